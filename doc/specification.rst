@@ -1,0 +1,381 @@
+Specification
+=============
+
+The coherent I/O adapter connects the I/O chiplet's fabric to one compute die over
+a die-to-die link. PCIe DMA reads and writes arrive on a 256-bit AXI4 slave as 64 B
+lines. The adapter turns each line into coherent requests to the home agent on the
+compute die, keeps every line in flight in a hazard table, and carries headers and
+data over four DDR lane groups in each direction. The chiplet holds four copies,
+so the block is built once and placed four times.
+
+The block is implemented in ASAP7 as one flat level, ``cioa``. What is seen at the
+ports and registers is specified in the interface page. This page gives the
+structure, the protocol rules that the structure follows, the pipeline and its
+budgets, and the sizes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Runs
+   * - core_clk
+     - port core_clk
+     - 1.125 GHz (0.888 ns)
+     - request and response pipelines, tables, all 21 macros, core side of every
+       crossing FIFO
+   * - ctrl_clk
+     - core_clk divided by two on the block, taken after a clock mux
+     - 562.5 MHz
+     - AXI4-Lite registers
+   * - ctrl_clk_out
+     - port ctrl_clk_out, from ctrl_clk
+     - 562.5 MHz
+     - the external AXI4-Lite master
+   * - rx_clk0 to rx_clk3
+     - port rx_clk[g]
+     - 1.0 GHz, both edges
+     - capture flops and write side of the receive FIFO of group g
+   * - tx_clk
+     - port tx_clk
+     - 1.0 GHz, both edges
+     - read side of the transmit FIFO and the DDR launch flops
+   * - tx_fwd_clk0 to tx_fwd_clk3
+     - port tx_fwd_clk[g], from tx_clk
+     - 1.0 GHz
+     - reference of the transmit data of group g
+
+core_clk and ctrl_clk are synchronous and every path between them is timed. A
+signal that crosses from core_clk to ctrl_clk is held for at least two core_clk
+cycles. Every other pair of clocks is asynchronous.
+
+The mode ``func`` has scan_en and test_mode at 0. The mode ``shift`` has both at 1,
+every clock port at 100 MHz, and the divider bypassed by the clock mux, so that the
+ctrl registers shift on core_clk.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Module
+     - Function
+     - Storage
+   * - cioa
+     - top: reset synchronizers, divider, the units below
+     -
+   * - cioa_core
+     - the request side, from the AXI4 ports to the header queue and back
+     -
+   * - cioa_axi_in
+     - AW, W and AR intake with skid registers, legality check
+     - flops
+   * - cioa_hazard
+     - hazard lookup, way allocation, release, wake of waiting requests and snoops
+     - u_hazard_way0 to 3 (128x64), 512 valid and 512 owned flops
+   * - cioa_txn
+     - transaction slots, request type, byte masks, write-back scheduling,
+       response queue
+     - flops
+   * - cioa_snoop
+     - snoop queue of 16, lookup, wait, snoop response
+     - flops
+   * - cioa_wbuf
+     - write line buffer, merge of RdOwn data under the inverse byte mask
+     - u_wbuf0 to 7 (64x64)
+   * - cioa_rbuf
+     - read line buffer
+     - u_rbuf0 to 7 (64x64)
+   * - cioa_axi_out
+     - R and B in order per AXI ID
+     - flops
+   * - cioa_hdr_queue
+     - four VC queues of 32 headers, credit counters, VC arbitration
+     - u_hdr_store (128x64)
+   * - cioa_tx_pack
+     - header and data flit packing, alignment flits in link reset
+     - flops
+   * - cioa_rx_unpack
+     - flit unpacking, dispatch of the four slots, commit of received lines
+     - flops
+   * - cioa_lane_align
+     - deskew of the four receive groups on core_clk
+     - flops
+   * - cioa_rx_lane (four)
+     - DDR capture, 64-bit word, receive crossing FIFO
+     - flops
+   * - cioa_tx_fifo_ctrl
+     - pointers of the transmit crossing FIFO, one read control for all groups
+     - flops
+   * - cioa_tx_lane (four)
+     - transmit FIFO storage of one group, DDR launch, forwarded clock
+     - flops
+   * - cioa_link
+     - link state, link reset, error and status counters
+     - flops
+   * - cioa_csr
+     - AXI4-Lite registers and interrupt
+     - flops
+
+The SRAMs, clock gates, synchronizers and the divider sit behind wrappers
+(cioa_ram_128x64, cioa_ram_64x64, cioa_clock_gate, cioa_sync, cioa_clock_div).
+All 21 macros are the kit's 1R1W register files, fakeregfile_128x64 and
+fakeregfile_64x64, with rclk and wclk on core_clk. Their read is synchronous: the
+read address is taken at a rising edge and the data is valid in the next cycle.
+The kit ships only a typical Liberty view for them and a Verilog model with the
+wrong ports, so the project has its own model, and every figure that rests on
+their timing is an estimate. A read and a write of the same address in one cycle
+are never relied on: the RTL bypasses them.
+
+The sizing parameter is OUTSTANDING, the number of transaction slots, 64. The
+slots, byte masks, ordering ranks and the used depth of the line buffers follow
+it. At 64 each line buffer is full (64 lines of 512 bits over eight 64-bit
+macros, word w of a line in macro w).
+
+Protocol rules
+--------------
+
+The message formats are given in the interface page. These rules make the link
+protocol free of deadlock, and the message model checks them.
+
+1. A request (RdShared, RdOwn, MkOwn) leaves only with a credit entry of its VC.
+   Each Credit adds 8 entries. Counters are 0 after link reset, the home returns
+   four Credits per VC once the link runs, each request sent takes one entry, and
+   a Credit that would take a counter past 32 is a credit error.
+2. Responses take no credit. The adapter reserves a slot and a line buffer entry
+   when it accepts a request. The home reserves room for a SnpResp when it sends
+   a snoop, and room for a WrBack and its data when it grants ownership. WrBack and
+   SnpResp wait in a response queue that the packer serves first.
+3. The home keeps at most 16 snoops outstanding.
+4. Each direction delivers messages in order, and the four slots of a header flit
+   take effect in slot order.
+5. A line is held from the hazard decision that issues its request until its
+   release: the CompData header for RdShared, WrAck for a write. A request to a held
+   line waits for the release, whatever its channel.
+6. A snoop to an owned line waits for WrAck, then answers. Ownership begins with
+   the CompOwn header, or the CompData header of a RdOwn. A snoop to a line whose
+   request has had no response is answered at once. A snoop is judged by the state
+   that all earlier messages, including earlier slots of its own flit, have made.
+7. The home accepts a WrBack while it has a snoop outstanding for that line.
+8. A write's WrBack is queued once its ownership arrives and, for RdOwn, its line
+   has been committed. The write sends B once WrBack and both data flits are in the
+   transmit FIFO and every older write of its ID has sent B. Its hazard entry stays
+   held until WrAck, so the hazard table holds more lines than there are slots.
+9. A request's tag is its slot. A WrBack's tag is its hazard entry.
+10. A request takes its slot at the hazard decision, whether it issues or waits.
+    A waiting request keeps its slot and enters the lookup again when an entry of
+    its set is released, so later requests of its ID can never take every slot
+    ahead of it.
+11. Waiting requests of one set issue in the order of their first decision. Only
+    the oldest waiter of a set enters the lookup again. A new request that meets a
+    set with waiters waits behind them without taking an entry, so a new write can
+    never overtake an older waiting write to the same line.
+12. A line received just before a link reset is kept back until the next flit in
+    header position shows that it was not cut short (see the interface page).
+
+The home's ordering decision is recorded here. The requirements say that a request
+or snoop to a held line waits for the release. For a snoop this holds only for an
+owned line. A snoop to a line whose request has had no response is answered at
+once, because the home has ordered that request after the snooping transaction,
+and a snoop that waited for it would deadlock.
+
+Request pipeline
+----------------
+
+Cycles count from the AXI handshake at edge 0. Cycle n ends at edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1
+     - intake register, arbitration between AW, AR, waiting requests and snoops,
+       hazard macro read address, valid bits of the set sampled
+   * - 2
+     - macro data, four-way tag compare, issue decision, slot taken
+   * - 3
+     - W beats written to the write buffer
+   * - 4
+     - header build and write into the header store
+   * - 5 and 6
+     - header store read, bypassed when the VC queue is empty
+   * - 7 and 8
+     - VC arbitration, credit check and flit packing
+   * - 9
+     - transmit FIFO write at edge 9
+
+A write starts its lookup and takes its slot on AW. Its header is built in cycle 4,
+where the 64 strobes choose MkOwn or RdOwn, so the 9-cycle limit holds when both W
+beats arrive within two cycles of AW. A later W beat delays the header by the same
+amount.
+
+The decision in cycle 2 uses the valid bits sampled in cycle 1. It applies every
+allocation and release made in cycle 1 to the sampled bits, and takes the tag of an
+entry allocated in cycle 1 from the allocation, not from the macro, whose read in
+cycle 1 saw the old word. A request then never misses a release (and waits forever)
+or an allocation (and takes a second entry for one line). The same applies to the
+set's waiter count.
+
+A completion that leaves a receive FIFO at edge 0 is registered by the aligner at
+edge 1 and dispatched by the unpacker at edge 2. The core side clears the valid
+bit at edge 3 and wakes the oldest waiter of the set, which is at the lookup
+arbiter in cycle 6 at the latest.
+
+Boundary between the request side and the link side
+---------------------------------------------------
+
+``cioa_core`` holds the AXI4 ports and the request-side units. The rest of the
+block talks to it over the signals below, all on core_clk, all registered at their
+source unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Dir (core)
+     - Meaning
+   * - link_up
+     - in
+     - 1 while the link runs. Its fall is the start of link reset
+   * - protocol_error
+     - out
+     - one-cycle pulse: 17th snoop, or a response that no slot or entry expects
+   * - hdr_space[3:0]
+     - in
+     - the VC's header queue can take a header in this cycle
+   * - hdr_valid, hdr_vc[1:0], hdr_word[63:0]
+     - out
+     - request header for VC hdr_vc, taken when hdr_valid is 1. The core asserts it
+       only when hdr_space[hdr_vc] is 1
+   * - rsp_valid, rsp_ready, rsp_word[63:0], rsp_data, rsp_slot[5:0]
+     - out, in, out, out, out
+     - response queue head (WrBack or SnpResp). rsp_data marks a WrBack, whose
+       data lies in slot rsp_slot of the write buffer. Taken when both valid and
+       ready are 1
+   * - wbd_read, wbd_slot[5:0], wbd_half
+     - in
+     - read of one data flit (half 0 bytes 0 to 31, half 1 bytes 32 to 63) of a
+       write buffer line
+   * - wbd_data[255:0]
+     - out
+     - the flit, valid in the second cycle after wbd_read
+   * - wb_sent, wb_sent_slot[5:0]
+     - in
+     - the WrBack of that slot and both its data flits are in the transmit FIFO
+   * - msg_valid[3:0], msg_word[3:0][63:0]
+     - in
+     - received CompData, CompOwn, WrAck and Snoop slots of one header flit, in slot
+       order. Never held off
+   * - rxd_valid, rxd_slot[5:0], rxd_half, rxd_data[255:0]
+     - in
+     - a received data flit of the CompData of that slot
+   * - commit_valid[3:0], commit_slot[3:0][5:0]
+     - in
+     - these lines were not cut short by a link reset and may be used
+   * - slots_used[6:0]
+     - out
+     - transaction slots in use
+   * - lost_valid, lost_count[9:0]
+     - out
+     - one-cycle pulse at the start of link reset with the number of writes that
+       had B but no WrAck
+
+A header presented in the cycle ending at edge k, with its VC queue empty, a credit
+entry available and the packer idle, is written into the transmit FIFO at edge
+k+5. The wbuf read port serves the packer only, and the core gives the receive
+merge priority over W beats on the write buffer's write port.
+
+Link side
+---------
+
+Receive lanes
+~~~~~~~~~~~~~
+
+Each group captures its 32 pins on both edges of its rx_clk, forms a 64-bit word
+each cycle, and writes it into its own receive FIFO of 8 words with Gray pointers.
+The four rx_clk are asynchronous to each other, so the aligner on core_clk deskews
+the groups. The FIFO is written every rx_clk cycle. A write into a full FIFO is an
+overflow, which is a protocol error.
+
+Transmit lanes
+~~~~~~~~~~~~~~
+
+The transmit FIFO holds 16 flits with one write pointer on core_clk and one read
+pointer on tx_clk. The storage of group g sits with that group's launch flops, and
+one read control pops the four groups together, so all four words of a flit always
+leave in the same lane clock. The entry of a header flit also holds the number of
+data flits that follow it (0, 2 or 4), and the read control starts a header flit
+only when the whole sequence is in the FIFO, so an idle flit can never fall between
+a header and its data. When no sequence is ready, the read control sends idle.
+
+Each group launches its 64-bit word as two halves, bits 31:0 from a flop on the
+falling edge before the rising edge and bits 63:32 from a flop on the rising edge,
+through a mux that tx_clk selects. The forwarded clock leaves through the same kind
+of mux with constant inputs, so that data and clock of a group change together.
+
+Packer
+~~~~~~
+
+While the link runs, the packer fills each header flit with responses first, then
+with request headers of VCs that hold a credit entry, in round robin over the VCs.
+It puts at most two data-bearing slots into one header flit, which keeps a sequence
+at five flits and still carries a write stream at 2.5 flits per line. It sends a
+header flit as soon as it has something to send and room in the FIFO, and never
+waits to fill it. During link reset it sends alignment flits, and finishes any
+sequence that it had started first.
+
+Link control
+~~~~~~~~~~~~
+
+cioa_link holds the link state (down, aligning, running), takes every cause of link
+reset, counts LINK_RESETS and LOST_WRITES, and keeps the error bits. rx_rst_n and
+tx_rst_n reach it through core_clk synchronizers. phy_link_up passes a
+synchronizer first.
+
+Resets
+------
+
+Every flop has a synchronous reset or none. Each reset input passes through a
+two-flop synchronizer in every domain that it resets. Both sides of a crossing FIFO
+are held in reset while either side's reset is asserted, because a pointer reset on
+one side alone replays or loses flits. Each side therefore also gets a synchronized
+copy of the other side's reset.
+
+core_rst_n resets the divider, so ctrl_clk stops low. The ctrl domain's reset is
+ctrl_rst_n, synchronized on ctrl_clk, or a core_clk register that holds it for four
+core_clk cycles (two ctrl_clk edges) after the divider restarts. The ctrl domain is
+therefore defined after every core reset, whichever reset is released first.
+
+Sizes
+-----
+
+Headers sit in one 128x64 store, 32 entries per VC at addresses 32v to 32v+31. The
+hazard table has 128 sets of four ways. Its entry is {way, set} and its word holds
+the tag (line address bits 41:7), the VC, the slot and whether the request is a
+write. The valid and owned bits of the 512 entries are flops.
+
+The 160 ns round trip is a slot's whole life at full rate, from allocation to
+release, and 64 slots cover it at one line per 2.5 ns. About 20 ns of it is the
+adapter's own pipeline and crossings, so the home must answer within about 140 ns
+at the pins. A VC's credit loop, from the last header of a block leaving the header
+store to its Credit being counted, must be at most 60 ns: 32 entries, less a block
+of 7 waiting at the home, then carry 0.4 requests per ns, the rate of a one-class
+stream.
+
+Throughput
+----------
+
+A write line needs two headers and two data flits, 2.5 flits when four headers
+share a header flit, which is the specification's rate exactly. A read line needs
+one header and two data flits inbound (2.25 flits). A stream of reads and writes
+together needs more than the link carries, so each direction's rate is measured with
+its own stream: writes for transmit and reads for receive, both of one traffic
+class.
