@@ -1,0 +1,28 @@
+# Coherent I/O adapter build
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/cioa.toml
+BUILD   := build
+
+.PHONY: help model bench function lock
+
+help:
+	@echo "make bench      lock, design and testbench through sign-off"
+	@echo "make function   bench with mutants, as CI runs it"
+	@echo "make model      protocol model checks (outside CI)"
+
+# Check the locked limits against the project's copy
+lock:
+	$(SIGNOFF) run $(CONFIG) --only lock --out $(BUILD)/signoff_lock
+
+# Run the testbench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# Run the testbench with mutants
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# Check the link protocol models
+model:
+	bash model/protocol/run.sh
