@@ -1,0 +1,139 @@
+// Link state and status
+
+module cioa_link (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        rx_reset,
+  input  logic        tx_reset,
+  input  logic        phy_up,
+  input  logic        link_reset_request,
+  input  logic [2:0]  error_clear,
+  input  logic        status_clear,
+  input  logic        unpack_error,
+  input  logic [3:0]  lane_overflow,
+  input  logic        core_error,
+  input  logic        credit_error,
+  input  logic        aligned,
+  input  logic        align_valid,
+  input  logic        align_ack,
+  input  logic        ack_sent,
+  input  logic        lost_valid,
+  input  logic [9:0]  lost_count,
+  output logic        link_up,
+  output logic        restart,
+  output logic [1:0]  link_state,
+  output logic [2:0]  error,
+  output logic [15:0] lost_writes,
+  output logic [15:0] link_resets
+);
+
+  localparam logic [1:0] DOWN     = 2'd0;
+  localparam logic [1:0] ALIGNING = 2'd1;
+  localparam logic [1:0] RUNNING  = 2'd2;
+
+  logic        request_seen;
+  logic [2:0]  clear_seen;
+  logic        request;
+  logic [2:0]  clear;
+  logic        protocol;
+  logic        hold_down;
+  logic        cause;
+  logic        entry;
+  logic        sent;
+  logic        received;
+  logic        received_now;
+  logic [16:0] lost_sum;
+
+  // Take each request from the ctrl domain once
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_seen <= 1'b0;
+      clear_seen   <= 3'b000;
+    end else begin
+      request_seen <= link_reset_request;
+      clear_seen   <= error_clear;
+    end
+  end
+
+  assign request = link_reset_request && !request_seen;
+  assign clear   = error_clear & ~clear_seen;
+
+  // Causes of link reset
+  assign protocol  = unpack_error || (|lane_overflow) || core_error;
+  assign hold_down = rx_reset || tx_reset || !phy_up;
+  assign cause     = hold_down || request || credit_error || protocol
+                  || (link_up && align_valid && !align_ack);
+  assign entry     = link_up && cause;
+
+  // Leave link reset once an acknowledged alignment flit went each way
+  assign received_now = !link_up && align_valid && align_ack;
+
+  always_ff @(posedge clk) begin
+    if (reset || cause || !aligned) begin
+      sent <= 1'b0;
+    end else if (ack_sent) begin
+      sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || cause) begin
+      received <= 1'b0;
+    end else if (received_now) begin
+      received <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || hold_down) begin
+      link_state <= DOWN;
+      link_up    <= 1'b0;
+    end else if (cause) begin
+      link_state <= ALIGNING;
+      link_up    <= 1'b0;
+    end else if (link_state == DOWN) begin
+      link_state <= ALIGNING;
+    end else if (link_state == ALIGNING && aligned && (sent || ack_sent)
+                 && (received || received_now)) begin
+      link_state <= RUNNING;
+      link_up    <= 1'b1;
+    end
+  end
+
+  // Drop the receive alignment on every cause
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart <= 1'b1;
+    end else begin
+      restart <= cause;
+    end
+  end
+
+  // Error bits, sticky until written with 1
+  always_ff @(posedge clk) begin
+    if (reset || status_clear) begin
+      error <= 3'b000;
+    end else begin
+      error <= (error & ~clear)
+             | {lost_valid && (lost_count != 10'd0), protocol, credit_error};
+    end
+  end
+
+  // Saturating counters
+  assign lost_sum = {1'b0, lost_writes} + {7'd0, lost_count};
+
+  always_ff @(posedge clk) begin
+    if (reset || status_clear) begin
+      lost_writes <= 16'd0;
+      link_resets <= 16'd0;
+    end else begin
+      if (lost_valid) begin
+        lost_writes <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      end
+      if (entry && link_resets != 16'hFFFF) begin
+        link_resets <= link_resets + 16'd1;
+      end
+    end
+  end
+
+endmodule
