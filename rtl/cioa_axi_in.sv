@@ -6,6 +6,7 @@ module cioa_axi_in #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         link_up,
 
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -44,6 +45,8 @@ module cioa_axi_in #(
   output logic         ar_legal,
   input  logic         ar_take,
 
+  output logic         aw_first,
+
   output logic [2:0]   w_count,
   output logic [255:0] w_data0,
   output logic [31:0]  w_strb0,
@@ -67,7 +70,7 @@ module cioa_axi_in #(
     logic        legal;
   } request_t;
 
-  // Legality of the incoming requests
+  // Legality of the incoming requests; one that arrives while the link is down is answered like an illegal one
   request_t aw_in;
   request_t ar_in;
 
@@ -75,13 +78,13 @@ module cioa_axi_in #(
   assign aw_in.line      = axi_awaddr[47:6];
   assign aw_in.class_bit = axi_awclass;
   assign aw_in.len       = axi_awlen;
-  assign aw_in.legal     = (axi_awlen == 8'd1) && (axi_awsize == 3'd5) && (axi_awburst == 2'd1) && (axi_awaddr[5:0] == 6'd0);
+  assign aw_in.legal     = (axi_awlen == 8'd1) && (axi_awsize == 3'd5) && (axi_awburst == 2'd1) && (axi_awaddr[5:0] == 6'd0) && link_up;
 
   assign ar_in.id        = axi_arid;
   assign ar_in.line      = axi_araddr[47:6];
   assign ar_in.class_bit = axi_arclass;
   assign ar_in.len       = axi_arlen;
-  assign ar_in.legal     = (axi_arlen == 8'd1) && (axi_arsize == 3'd5) && (axi_arburst == 2'd1) && (axi_araddr[5:0] == 6'd0);
+  assign ar_in.legal     = (axi_arlen == 8'd1) && (axi_arsize == 3'd5) && (axi_arburst == 2'd1) && (axi_araddr[5:0] == 6'd0) && link_up;
 
   logic aw_push;
   logic ar_push;
@@ -158,6 +161,40 @@ module cioa_axi_in #(
   assign ar_class = ar_entry0.class_bit;
   assign ar_len   = ar_entry0.len;
   assign ar_legal = ar_entry0.legal;
+
+  // Order of the address handshakes, AW first when both come in one cycle
+  logic [3:0] order_q;
+  logic [2:0] order_fill;
+  logic [2:0] order_kept;
+  logic [3:0] order_shifted;
+  logic [3:0] order_next;
+  logic       order_take;
+
+  assign order_take    = aw_take || ar_take;
+  assign order_kept    = order_fill - 3'(order_take);
+  assign order_shifted = order_take ? {1'b0, order_q[3:1]} : order_q;
+
+  always_comb begin
+    order_next = order_shifted;
+    if (aw_push) begin
+      order_next[order_kept[1:0]] = 1'b1;
+    end
+    if (ar_push) begin
+      order_next[2'(order_kept + 3'(aw_push))] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_fill <= 3'd0;
+      order_q    <= 4'd0;
+    end else begin
+      order_fill <= order_kept + 3'(aw_push) + 3'(ar_push);
+      order_q    <= order_next;
+    end
+  end
+
+  assign aw_first = order_q[0];
 
   // W beat queue of four
   logic [255:0] w_data_q [4];

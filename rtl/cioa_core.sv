@@ -109,6 +109,7 @@ module cioa_core #(
   logic [7:0]           ar_len;
   logic                 ar_legal;
   logic                 ar_take;
+  logic                 aw_first;
   logic [2:0]           w_count;
   logic [255:0]         w_data0;
   logic [31:0]          w_strb0;
@@ -129,6 +130,7 @@ module cioa_core #(
   ) u_axi_in (
     .clk         (clk),
     .rst         (rst),
+    .link_up     (link_up),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awid    (axi_awid),
@@ -163,6 +165,7 @@ module cioa_core #(
     .ar_len      (ar_len),
     .ar_legal    (ar_legal),
     .ar_take     (ar_take),
+    .aw_first    (aw_first),
     .w_count     (w_count),
     .w_data0     (w_data0),
     .w_strb0     (w_strb0),
@@ -211,7 +214,9 @@ module cioa_core #(
   logic                 decision_class;
   logic [7:0]           decision_len;
   logic [3:0]           decision_snoop_tag;
+  logic [3:0]           wrack_valid;
   logic                 wrack_error;
+  logic                 b_okay_live;
 
   cioa_hazard #(
     .OUTSTANDING(OUTSTANDING)
@@ -234,6 +239,7 @@ module cioa_core #(
     .ar_len            (ar_len),
     .ar_legal          (ar_legal),
     .ar_take           (ar_take),
+    .aw_first          (aw_first),
     .snoop_valid       (snoop_valid),
     .snoop_tag         (snoop_tag),
     .snoop_line        (snoop_line),
@@ -254,7 +260,7 @@ module cioa_core #(
     .release_valid     (release_valid),
     .own_valid         (own_valid),
     .event_entry       (event_entry),
-    .b_okay_valid      (b_okay),
+    .b_okay_valid      (b_okay_live),
     .b_okay_entry      (b_okay_entry),
     .decision_valid    (decision_valid),
     .decision_new      (decision_new),
@@ -270,6 +276,7 @@ module cioa_core #(
     .decision_class    (decision_class),
     .decision_len      (decision_len),
     .decision_snoop_tag(decision_snoop_tag),
+    .wrack_valid       (wrack_valid),
     .wrack_error       (wrack_error),
     .lost_valid        (lost_valid),
     .lost_count        (lost_count)
@@ -425,8 +432,11 @@ module cioa_core #(
     .b_free_slot     (b_free_slot),
     .r_free          (r_free),
     .r_free_slot     (r_free_slot),
+    .b_okay          (b_okay),
     .b_okay_slot     (b_okay_slot),
+    .b_okay_live     (b_okay_live),
     .b_okay_entry    (b_okay_entry),
+    .wrack_valid     (wrack_valid),
     .slots_used      (slots_used)
   );
 

@@ -24,6 +24,7 @@ module cioa_hazard #(
   input  logic [7:0]           ar_len,
   input  logic                 ar_legal,
   output logic                 ar_take,
+  input  logic                 aw_first,
 
   // Snoop waiting for its lookup
   input  logic                 snoop_valid,
@@ -73,6 +74,7 @@ module cioa_hazard #(
   output logic [7:0]           decision_len,
   output logic [3:0]           decision_snoop_tag,
 
+  output logic [3:0]           wrack_valid,
   output logic                 wrack_error,
   output logic                 lost_valid,
   output logic [9:0]           lost_count
@@ -107,30 +109,20 @@ module cioa_hazard #(
     end
   end
 
+  assign wrack_valid = wrack_ok;
   assign wrack_error = |(wrack_seen & ~wrack_ok);
 
-  // Lookup arbitration: snoops, then retries, then new requests in turn
+  // Lookup arbitration: snoops, then retries, then new requests in handshake order
   logic                 retry_valid_q;
   logic [SLOT_BITS-1:0] retry_slot_q;
   logic [6:0]           retry_set_q;
-  logic                 prefer_ar;
   logic                 take_retry;
   logic                 take_new;
 
   assign take_retry = retry_valid_q && !snoop_valid;
-  assign aw_take    = !snoop_valid && !retry_valid_q && aw_valid && (!ar_valid || !prefer_ar);
-  assign ar_take    = !snoop_valid && !retry_valid_q && ar_valid && (!aw_valid || prefer_ar);
+  assign aw_take    = !snoop_valid && !retry_valid_q && aw_valid && (!ar_valid || aw_first);
+  assign ar_take    = !snoop_valid && !retry_valid_q && ar_valid && (!aw_valid || !aw_first);
   assign take_new   = aw_take || ar_take;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefer_ar <= 1'b0;
-    end else if (aw_take) begin
-      prefer_ar <= 1'b1;
-    end else if (ar_take) begin
-      prefer_ar <= 1'b0;
-    end
-  end
 
   // Lookup stage, with the set presented to the ways
   logic                 decision_retry;
@@ -426,7 +418,17 @@ module cioa_hazard #(
   logic [3:0] release_seen;
   logic [3:0][8:0] release_entry;
 
-  assign b_okay_owned = b_okay_valid && owned_q[b_okay_entry[6:0]][b_okay_entry[8:7]];
+  // A write whose WrAck arrives with its B is not lost
+  logic b_okay_acked;
+
+  always_comb begin
+    b_okay_acked = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      b_okay_acked = b_okay_acked || (wrack_ok[i] && (wrack_entry[i] == b_okay_entry));
+    end
+  end
+
+  assign b_okay_owned = b_okay_valid && owned_q[b_okay_entry[6:0]][b_okay_entry[8:7]] && !b_okay_acked;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin

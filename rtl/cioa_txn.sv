@@ -101,8 +101,11 @@ module cioa_txn #(
   input  logic [SLOT_BITS-1:0]   b_free_slot,
   input  logic                   r_free,
   input  logic [SLOT_BITS-1:0]   r_free_slot,
+  input  logic                   b_okay,
   input  logic [SLOT_BITS-1:0]   b_okay_slot,
+  output logic                   b_okay_live,
   output logic [8:0]             b_okay_entry,
+  input  logic [3:0]             wrack_valid,
   output logic [6:0]             slots_used
 );
 
@@ -643,6 +646,29 @@ module cioa_txn #(
   assign slot_error = error_q;
   assign slot_write = write_q;
 
+  // WrAck of a write whose B has not been given yet, so that its B is not counted as lost
+  logic [OUTSTANDING-1:0] acked_q;
+  logic [OUTSTANDING-1:0] acked_now;
+
+  always_comb begin
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      acked_now[s] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        acked_now[s] = acked_now[s] || (wrack_valid[i] && (msg_word[i][57:49] == entry_q[s]));
+      end
+      acked_now[s] = acked_now[s] && (wrback_out_q[s] || wrback_sent_q[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acked_q <= '0;
+    end else begin
+      acked_q <= acked_now | (acked_q & ~allocate);
+    end
+  end
+
+  assign b_okay_live  = b_okay && !acked_q[b_okay_slot];
   assign b_okay_entry = entry_q[b_okay_slot];
 
   // Received data goes to the buffer of its slot's direction
