@@ -6,6 +6,7 @@ module cioa_axi_in #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         link_up,
 
   input  logic         axi_awvalid,
@@ -218,12 +219,28 @@ module cioa_axi_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_push) begin
-      w_data_q[w_write_ptr] <= axi_wdata;
-      w_strb_q[w_write_ptr] <= axi_wstrb;
-      w_full_q[w_write_ptr] <= &axi_wstrb;
+  for (genvar k = 0; k < 4; k++) begin : g_w_entry
+    logic         entry_clk;
+    logic [255:0] data_entry;
+    logic [31:0]  strb_entry;
+    logic         full_entry;
+
+    cioa_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (w_push && (w_write_ptr == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_entry <= axi_wdata;
+      strb_entry <= axi_wstrb;
+      full_entry <= &axi_wstrb;
     end
+
+    assign w_data_q[k] = data_entry;
+    assign w_strb_q[k] = strb_entry;
+    assign w_full_q[k] = full_entry;
   end
 
   assign w_data0 = w_data_q[w_read_ptr];

@@ -28,6 +28,7 @@ module cioa_axi_out #(
   output logic [SLOT_BITS-1:0]   rbuf_slot,
   output logic                   rbuf_half,
   input  logic [255:0]           rbuf_data,
+  input  logic                   rbuf_low_busy,
 
   output logic                   axi_bvalid,
   input  logic                   axi_bready,
@@ -72,10 +73,14 @@ module cioa_axi_out #(
     end
   end
 
+  logic                   tail_found;
+  logic [SLOT_BITS-1:0]   tail_slot;
+
   for (genvar s = 0; s < OUTSTANDING; s++) begin : g_row
-    logic       row_clk;
-    logic [7:0] id_row;
-    logic [7:0] len_row;
+    logic                 row_clk;
+    logic [7:0]           id_row;
+    logic [7:0]           len_row;
+    logic [SLOT_BITS-1:0] prev_row;
 
     cioa_clock_gate u_row_gate (
       .clk        (clk),
@@ -85,18 +90,18 @@ module cioa_axi_out #(
     );
 
     always_ff @(posedge row_clk) begin
-      id_row  <= decision_id;
-      len_row <= decision_len;
+      id_row   <= decision_id;
+      len_row  <= decision_len;
+      prev_row <= tail_slot;
     end
 
-    assign id_q[s]  = id_row;
-    assign len_q[s] = len_row;
+    assign id_q[s]   = id_row;
+    assign len_q[s]  = len_row;
+    assign prev_q[s] = prev_row;
   end
 
   // Youngest open slot of the same ID and direction
   logic [OUTSTANDING-1:0] tail_match;
-  logic                   tail_found;
-  logic [SLOT_BITS-1:0]   tail_slot;
   logic                   tail_leaving;
 
   always_comb begin
@@ -140,14 +145,6 @@ module cioa_axi_out #(
       head_q <= (allocate & {OUTSTANDING{!tail_found || tail_leaving}}) | (~allocate & ~freeing & (head_q | follows));
       tail_q <= allocate | (tail_q & ~loses_tail);
       busy_q <= b_pick_load | r_pick_load | (busy_q & ~freeing);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < OUTSTANDING; s++) begin
-      if (allocate[s]) begin
-        prev_q[s] <= tail_slot;
-      end
     end
   end
 
@@ -305,7 +302,7 @@ module cioa_axi_out #(
   logic [SLOT_BITS-1:0] out_slot;
 
   assign out_pop    = axi_rvalid && axi_rready;
-  assign beat_issue = burst_valid && ((2'(out_fill) + 2'(in_flight) - 2'(out_pop)) <= 2'd1);
+  assign beat_issue = burst_valid && ((2'(out_fill) + 2'(in_flight) - 2'(out_pop)) <= 2'd1) && !(rbuf_low_busy && !burst_high && !burst_error);
   assign in_flight  = arrive_valid;
 
   assign rbuf_read = beat_issue && !burst_error;
@@ -343,14 +340,37 @@ module cioa_axi_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((out_fill == 2'd0) || ((out_fill == 2'd1) && out_pop)) begin
+  // Output beat from the arriving one or from the skid
+  logic out_take_arrival;
+  logic out_load;
+  logic out_clk;
+  logic skid_clk;
+
+  assign out_take_arrival = (out_fill == 2'd0) || ((out_fill == 2'd1) && out_pop);
+  assign out_load         = (out_take_arrival && arrive_valid) || (out_pop && (out_fill == 2'd2));
+
+  cioa_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  cioa_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (arrive_valid),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (out_take_arrival) begin
       axi_rdata <= arrive_data;
       axi_rid   <= arrive_id;
       axi_rresp <= arrive_error ? RESP_SLVERR : RESP_OKAY;
       axi_rlast <= arrive_last;
       out_slot  <= arrive_slot;
-    end else if (out_pop) begin
+    end else begin
       axi_rdata <= skid_data;
       axi_rid   <= skid_id;
       axi_rresp <= skid_resp;
@@ -359,14 +379,12 @@ module cioa_axi_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_valid) begin
-      skid_data <= arrive_data;
-      skid_id   <= arrive_id;
-      skid_resp <= arrive_error ? RESP_SLVERR : RESP_OKAY;
-      skid_last <= arrive_last;
-      skid_slot <= arrive_slot;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= arrive_data;
+    skid_id   <= arrive_id;
+    skid_resp <= arrive_error ? RESP_SLVERR : RESP_OKAY;
+    skid_last <= arrive_last;
+    skid_slot <= arrive_slot;
   end
 
   always_ff @(posedge clk) begin

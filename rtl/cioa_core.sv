@@ -130,6 +130,7 @@ module cioa_core #(
   ) u_axi_in (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .link_up     (link_up),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -195,7 +196,7 @@ module cioa_core #(
   logic [3:0][8:0]      event_entry;
   logic                 b_okay;
   logic [SLOT_BITS-1:0] b_okay_slot;
-  logic [8:0]           b_okay_entry;
+  logic [6:0]           slot_set [OUTSTANDING];
   logic                 claim_valid;
   logic                 claim_write;
   logic                 claim_drop;
@@ -216,13 +217,13 @@ module cioa_core #(
   logic [3:0]           decision_snoop_tag;
   logic [3:0]           wrack_valid;
   logic                 wrack_error;
-  logic                 b_okay_live;
 
   cioa_hazard #(
     .OUTSTANDING(OUTSTANDING)
   ) u_hazard (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .link_up           (link_up),
     .link_reset        (link_reset),
     .aw_valid          (aw_valid),
@@ -246,6 +247,7 @@ module cioa_core #(
     .lookup_snoop_tag  (lookup_snoop_tag),
     .lookup_snoop_skip (lookup_snoop_skip),
     .next_slot         (next_slot),
+    .slot_set          (slot_set),
     .claim_valid       (claim_valid),
     .claim_write       (claim_write),
     .claim_drop        (claim_drop),
@@ -260,8 +262,6 @@ module cioa_core #(
     .release_valid     (release_valid),
     .own_valid         (own_valid),
     .event_entry       (event_entry),
-    .b_okay_valid      (b_okay_live),
-    .b_okay_entry      (b_okay_entry),
     .decision_valid    (decision_valid),
     .decision_new      (decision_new),
     .decision_snoop    (decision_snoop),
@@ -277,9 +277,7 @@ module cioa_core #(
     .decision_len      (decision_len),
     .decision_snoop_tag(decision_snoop_tag),
     .wrack_valid       (wrack_valid),
-    .wrack_error       (wrack_error),
-    .lost_valid        (lost_valid),
-    .lost_count        (lost_count)
+    .wrack_error       (wrack_error)
   );
 
   // Snoops
@@ -292,6 +290,7 @@ module cioa_core #(
   cioa_snoop u_snoop (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .link_up           (link_up),
     .link_reset        (link_reset),
     .msg_valid         (msg_valid),
@@ -351,6 +350,11 @@ module cioa_core #(
   logic [OUTSTANDING-1:0] slot_error;
   logic [OUTSTANDING-1:0] slot_write;
   logic [SLOT_BITS-1:0]   rsp_slot_core;
+  logic                   mask_write;
+  logic [63:0]            mask_bits;
+  logic [63:0]            mask_enable;
+  logic                   mask_read;
+  logic [63:0]            mask_data;
 
   cioa_txn #(
     .OUTSTANDING (OUTSTANDING),
@@ -395,6 +399,13 @@ module cioa_core #(
     .beat_strb0      (beat_strb0),
     .beat_data1      (beat_data1),
     .beat_strb1      (beat_strb1),
+    .mask_write      (mask_write),
+    .mask_bits       (mask_bits),
+    .mask_enable     (mask_enable),
+    .mask_read       (mask_read),
+    .mask_data       (mask_data),
+    .rxd_valid       (rxd_valid),
+    .rxd_slot        (rxd_slot),
     .rxd_valid_q     (rxd_valid_q),
     .rxd_slot_q      (rxd_slot_q),
     .rxd_half_q      (rxd_half_q),
@@ -434,10 +445,11 @@ module cioa_core #(
     .r_free_slot     (r_free_slot),
     .b_okay          (b_okay),
     .b_okay_slot     (b_okay_slot),
-    .b_okay_live     (b_okay_live),
-    .b_okay_entry    (b_okay_entry),
     .wrack_valid     (wrack_valid),
-    .slots_used      (slots_used)
+    .slots_used      (slots_used),
+    .slot_set        (slot_set),
+    .lost_valid      (lost_valid),
+    .lost_count      (lost_count)
   );
 
   assign rsp_slot = 6'(rsp_slot_core);
@@ -479,8 +491,15 @@ module cioa_core #(
     .fill_data (rxd_data_q),
     .beat_read (rbuf_read),
     .beat_slot (rbuf_slot),
-    .beat_half (rbuf_half),
-    .beat_data (rbuf_data)
+    .beat_half      (rbuf_half),
+    .beat_data      (rbuf_data),
+    .mask_write     (mask_write),
+    .mask_write_slot(beat_slot),
+    .mask_bits      (mask_bits),
+    .mask_enable    (mask_enable),
+    .mask_read      (mask_read),
+    .mask_read_slot (SLOT_BITS'(rxd_slot)),
+    .mask_data      (mask_data)
   );
 
   // Responses in order per ID
@@ -505,6 +524,7 @@ module cioa_core #(
     .rbuf_slot     (rbuf_slot),
     .rbuf_half     (rbuf_half),
     .rbuf_data     (rbuf_data),
+    .rbuf_low_busy (mask_read),
     .axi_bvalid    (axi_bvalid),
     .axi_bready    (axi_bready),
     .axi_bid       (axi_bid),

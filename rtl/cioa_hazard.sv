@@ -6,6 +6,7 @@ module cioa_hazard #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 link_up,
   input  logic                 link_reset,
 
@@ -40,6 +41,9 @@ module cioa_hazard #(
   output logic                 claim_drop,
   output logic [8:0]           claim_beats,
 
+  // Set of each slot's line
+  input  logic [6:0]           slot_set [OUTSTANDING],
+
   // Slot read port, used by retries first
   output logic                 port_retry,
   output logic [SLOT_BITS-1:0] port_retry_slot,
@@ -53,10 +57,6 @@ module cioa_hazard #(
   input  logic [3:0]           release_valid,
   input  logic [3:0]           own_valid,
   input  logic [3:0][8:0]      event_entry,
-
-  // Write with B loaded as OKAY
-  input  logic                 b_okay_valid,
-  input  logic [8:0]           b_okay_entry,
 
   // Decision record
   output logic                 decision_valid,
@@ -75,9 +75,7 @@ module cioa_hazard #(
   output logic [3:0]           decision_snoop_tag,
 
   output logic [3:0]           wrack_valid,
-  output logic                 wrack_error,
-  output logic                 lost_valid,
-  output logic [9:0]           lost_count
+  output logic                 wrack_error
 );
 
   localparam int SETS = 128;
@@ -96,16 +94,13 @@ module cioa_hazard #(
   // Entry state
   logic [3:0] valid_q [SETS];
   logic [3:0] owned_q [SETS];
-  logic [3:0] written_q [SETS];
 
   // WrAck is taken only for an owned entry
   logic [3:0] wrack_ok;
-  logic [3:0] wrack_written;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      wrack_ok[i]      = wrack_seen[i] && owned_q[wrack_entry[i][6:0]][wrack_entry[i][8:7]];
-      wrack_written[i] = wrack_ok[i] && written_q[wrack_entry[i][6:0]][wrack_entry[i][8:7]];
+      wrack_ok[i] = wrack_seen[i] && owned_q[wrack_entry[i][6:0]][wrack_entry[i][8:7]];
     end
   end
 
@@ -281,7 +276,6 @@ module cioa_hazard #(
   logic [OUTSTANDING-1:0] wait_tail_q;
   logic [OUTSTANDING-1:0] retrying_q;
   logic [SLOT_BITS-1:0]   wait_prev_q [OUTSTANDING];
-  logic [6:0]             wait_set_q  [OUTSTANDING];
 
   // Decide from the ways, the entry state and the last decision
   logic [6:0]  lookup_set;
@@ -364,7 +358,7 @@ module cioa_hazard #(
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      set_waiters[s] = waiting_q[s] && (wait_set_q[s] == lookup_set) && !(recent_retry_issue && (decision_slot == SLOT_BITS'(s)));
+      set_waiters[s] = waiting_q[s] && (slot_set[s] == lookup_set) && !(recent_retry_issue && (decision_slot == SLOT_BITS'(s)));
     end
   end
 
@@ -414,21 +408,8 @@ module cioa_hazard #(
   end
 
   // Events on the entries
-  logic       b_okay_owned;
   logic [3:0] release_seen;
   logic [3:0][8:0] release_entry;
-
-  // A write whose WrAck arrives with its B is not lost
-  logic b_okay_acked;
-
-  always_comb begin
-    b_okay_acked = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      b_okay_acked = b_okay_acked || (wrack_ok[i] && (wrack_entry[i] == b_okay_entry));
-    end
-  end
-
-  assign b_okay_owned = b_okay_valid && owned_q[b_okay_entry[6:0]][b_okay_entry[8:7]] && !b_okay_acked;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -437,25 +418,48 @@ module cioa_hazard #(
     end
   end
 
+  // Decode each event once: its set, and its way among the four
+  logic [3:0][SETS-1:0] event_set;
+  logic [3:0][SETS-1:0] release_set;
+  logic [3:0][3:0]      release_way;
+  logic [3:0][3:0]      wrack_way;
+  logic [3:0][3:0]      own_way;
+  logic [SETS-1:0]      issue_set;
+  logic [3:0]           issue_way;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < SETS; s++) begin
+        release_set[i][s] = (release_entry[i][6:0] == 7'(s));
+        event_set[i][s]   = (event_entry[i][6:0] == 7'(s));
+      end
+      for (int w = 0; w < 4; w++) begin
+        release_way[i][w] = release_seen[i] && (release_entry[i][8:7] == 2'(w));
+        wrack_way[i][w]   = wrack_ok[i] && (release_entry[i][8:7] == 2'(w));
+        own_way[i][w]     = link_up && own_valid[i] && (event_entry[i][8:7] == 2'(w));
+      end
+    end
+    for (int s = 0; s < SETS; s++) begin
+      issue_set[s] = (decision_entry[6:0] == 7'(s));
+    end
+    for (int w = 0; w < 4; w++) begin
+      issue_way[w] = issue_commit && (decision_entry[8:7] == 2'(w));
+    end
+  end
+
   logic [3:0] clear_valid [SETS];
   logic [3:0] clear_owned [SETS];
   logic [3:0] set_own     [SETS];
-  logic [3:0] set_valid_now [SETS];
-  logic [3:0] set_written [SETS];
 
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
-      for (int w = 0; w < 4; w++) begin
-        clear_valid[s][w]   = 1'b0;
-        clear_owned[s][w]   = 1'b0;
-        set_own[s][w]       = 1'b0;
-        set_valid_now[s][w] = issue_commit && (decision_entry == {2'(w), 7'(s)});
-        set_written[s][w]   = b_okay_owned && (b_okay_entry == {2'(w), 7'(s)});
-        for (int i = 0; i < 4; i++) begin
-          clear_valid[s][w] = clear_valid[s][w] || (release_seen[i] && (release_entry[i] == {2'(w), 7'(s)}));
-          clear_owned[s][w] = clear_owned[s][w] || (wrack_ok[i] && (wrack_entry[i] == {2'(w), 7'(s)}));
-          set_own[s][w]     = set_own[s][w] || (link_up && own_valid[i] && (event_entry[i] == {2'(w), 7'(s)}));
-        end
+      clear_valid[s] = 4'd0;
+      clear_owned[s] = 4'd0;
+      set_own[s]     = 4'd0;
+      for (int i = 0; i < 4; i++) begin
+        clear_valid[s] = clear_valid[s] | (release_way[i] & {4{release_set[i][s]}});
+        clear_owned[s] = clear_owned[s] | (wrack_way[i] & {4{release_set[i][s]}});
+        set_own[s]     = set_own[s] | (own_way[i] & {4{event_set[i][s]}});
       end
     end
   end
@@ -463,46 +467,12 @@ module cioa_hazard #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
       if (rst || link_reset) begin
-        valid_q[s]   <= 4'd0;
-        owned_q[s]   <= 4'd0;
-        written_q[s] <= 4'd0;
+        valid_q[s] <= 4'd0;
+        owned_q[s] <= 4'd0;
       end else begin
-        valid_q[s]   <= set_valid_now[s] | (valid_q[s] & ~clear_valid[s]);
-        owned_q[s]   <= set_own[s] | (owned_q[s] & ~clear_owned[s]);
-        written_q[s] <= set_written[s] | (written_q[s] & ~clear_owned[s]);
+        valid_q[s] <= (issue_way & {4{issue_set[s]}}) | (valid_q[s] & ~clear_valid[s]);
+        owned_q[s] <= set_own[s] | (owned_q[s] & ~clear_owned[s]);
       end
-    end
-  end
-
-  // Writes with B but no WrAck
-  logic [9:0] lost_q;
-  logic [9:0] lost_next;
-  logic [2:0] lost_acked;
-
-  always_comb begin
-    lost_acked = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      lost_acked = lost_acked + 3'(wrack_written[i]);
-    end
-  end
-
-  assign lost_next = lost_q + 10'(b_okay_owned) - 10'(lost_acked);
-
-  always_ff @(posedge clk) begin
-    if (rst || link_reset) begin
-      lost_q <= 10'd0;
-    end else begin
-      lost_q <= lost_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lost_valid <= 1'b0;
-      lost_count <= 10'd0;
-    end else begin
-      lost_valid <= link_reset;
-      lost_count <= link_reset ? lost_next : 10'd0;
     end
   end
 
@@ -529,11 +499,9 @@ module cioa_hazard #(
   logic [SETS-1:0] wake_set;
 
   always_comb begin
-    for (int s = 0; s < SETS; s++) begin
-      wake_set[s] = recent_retry_issue && (decision_entry[6:0] == 7'(s));
-      for (int i = 0; i < 4; i++) begin
-        wake_set[s] = wake_set[s] || (release_seen[i] && (release_entry[i][6:0] == 7'(s)));
-      end
+    wake_set = {SETS{recent_retry_issue}} & issue_set;
+    for (int i = 0; i < 4; i++) begin
+      wake_set = wake_set | ({SETS{release_seen[i]}} & release_set[i]);
     end
   end
 
@@ -568,7 +536,7 @@ module cioa_hazard #(
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      head_match[s] = waiting_q[s] && wait_head_q[s] && !retrying_q[s] && (wait_set_q[s] == wake_set_q);
+      head_match[s] = waiting_q[s] && wait_head_q[s] && !retrying_q[s] && (slot_set[s] == wake_set_q);
     end
   end
 
@@ -610,7 +578,7 @@ module cioa_hazard #(
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      tail_match[s] = waiting_q[s] && wait_tail_q[s] && (wait_set_q[s] == decision_entry[6:0]);
+      tail_match[s] = waiting_q[s] && wait_tail_q[s] && (slot_set[s] == decision_entry[6:0]);
     end
   end
 
@@ -652,13 +620,22 @@ module cioa_hazard #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < OUTSTANDING; s++) begin
-      if (join_wait && (decision_slot == SLOT_BITS'(s))) begin
-        wait_prev_q[s] <= tail_slot;
-        wait_set_q[s]  <= decision_entry[6:0];
-      end
+  for (genvar s = 0; s < OUTSTANDING; s++) begin : g_wait
+    logic                 prev_clk;
+    logic [SLOT_BITS-1:0] prev_slot;
+
+    cioa_clock_gate u_prev_gate (
+      .clk        (clk),
+      .enable     (joins[s]),
+      .test_enable(scan_en),
+      .gated_clk  (prev_clk)
+    );
+
+    always_ff @(posedge prev_clk) begin
+      prev_slot <= tail_slot;
     end
+
+    assign wait_prev_q[s] = prev_slot;
   end
 
 endmodule

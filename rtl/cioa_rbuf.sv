@@ -15,7 +15,16 @@ module cioa_rbuf #(
   input  logic                 beat_read,
   input  logic [SLOT_BITS-1:0] beat_slot,
   input  logic                 beat_half,
-  output logic [255:0]         beat_data
+  output logic [255:0]         beat_data,
+
+  // Byte mask of a write slot in word 0 of its line
+  input  logic                 mask_write,
+  input  logic [SLOT_BITS-1:0] mask_write_slot,
+  input  logic [63:0]          mask_bits,
+  input  logic [63:0]          mask_enable,
+  input  logic                 mask_read,
+  input  logic [SLOT_BITS-1:0] mask_read_slot,
+  output logic [63:0]          mask_data
 );
 
   logic [1:0]  half_write;
@@ -29,15 +38,16 @@ module cioa_rbuf #(
     end
   end
 
+  // Word 0 is shared with the masks; the fill and the R beats come first
   cioa_ram_64x64 u_rbuf0 (
     .clk          (clk),
-    .read_enable  (half_read[0]),
-    .read_address (6'(beat_slot)),
+    .read_enable  (half_read[0] || mask_read),
+    .read_address (6'(half_read[0] ? beat_slot : mask_read_slot)),
     .read_data    (read_data[0]),
-    .write_enable (half_write[0]),
-    .write_address(6'(fill_slot)),
-    .write_data   (fill_data[63:0]),
-    .write_mask   ({64{1'b1}})
+    .write_enable (half_write[0] || mask_write),
+    .write_address(6'(half_write[0] ? fill_slot : mask_write_slot)),
+    .write_data   (half_write[0] ? fill_data[63:0] : mask_bits),
+    .write_mask   (half_write[0] ? {64{1'b1}} : mask_enable)
   );
 
   cioa_ram_64x64 u_rbuf1 (
@@ -116,6 +126,8 @@ module cioa_rbuf #(
     .write_data   (fill_data[255:192]),
     .write_mask   ({64{1'b1}})
   );
+
+  assign mask_data = read_data[0];
 
   // Half of the last read
   logic read_half_q;

@@ -3,6 +3,7 @@
 module cioa_snoop (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             link_up,
   input  logic             link_reset,
 
@@ -81,6 +82,19 @@ module cioa_snoop (
   assign overflow_error = |refused;
 
   // Grants in later slots of the same flit do not count against the snoop
+  logic [3:0][3:0] later_slot_grant;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      later_slot_grant[i] = 4'd0;
+      for (int j = i + 1; j < 4; j++) begin
+        if (own_valid[j] && (event_entry[j][6:0] == msg_word[i][6:0])) begin
+          later_slot_grant[i][event_entry[j][8:7]] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < DEPTH; t++) begin
       arrive_tag[t]  = 1'b0;
@@ -90,11 +104,7 @@ module cioa_snoop (
         if (arrive[i] && (snoop_tag_in[i] == 4'(t))) begin
           arrive_tag[t]  = 1'b1;
           arrive_line[t] = msg_word[i][41:0];
-          for (int j = i + 1; j < 4; j++) begin
-            if (own_valid[j] && (event_entry[j][6:0] == msg_word[i][6:0])) begin
-              arrive_skip[t][event_entry[j][8:7]] = 1'b1;
-            end
-          end
+          arrive_skip[t] = later_slot_grant[i];
         end
       end
     end
@@ -198,10 +208,27 @@ module cioa_snoop (
     end
   end
 
+  for (genvar t = 0; t < DEPTH; t++) begin : g_entry
+    logic        line_clk;
+    logic [41:0] line_entry;
+
+    cioa_clock_gate u_line_gate (
+      .clk        (clk),
+      .enable     (arrive_tag[t]),
+      .test_enable(scan_en),
+      .gated_clk  (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_entry <= arrive_line[t];
+    end
+
+    assign line_q[t] = line_entry;
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < DEPTH; t++) begin
       if (arrive_tag[t]) begin
-        line_q[t] <= arrive_line[t];
         skip_q[t] <= arrive_skip[t];
       end else begin
         skip_q[t] <= skip_q[t] | later_grant[t];

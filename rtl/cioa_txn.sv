@@ -55,7 +55,16 @@ module cioa_txn #(
   output logic [255:0]           beat_data1,
   output logic [31:0]            beat_strb1,
 
-  // Received data flit, one cycle after its arrival
+  // Byte masks, kept in the read buffer line of the write slot
+  output logic                   mask_write,
+  output logic [63:0]            mask_bits,
+  output logic [63:0]            mask_enable,
+  output logic                   mask_read,
+  input  logic [63:0]            mask_data,
+
+  // Received data flit, at its arrival and one cycle later
+  input  logic                   rxd_valid,
+  input  logic [5:0]             rxd_slot,
   input  logic                   rxd_valid_q,
   input  logic [SLOT_BITS-1:0]   rxd_slot_q,
   input  logic                   rxd_half_q,
@@ -103,10 +112,11 @@ module cioa_txn #(
   input  logic [SLOT_BITS-1:0]   r_free_slot,
   input  logic                   b_okay,
   input  logic [SLOT_BITS-1:0]   b_okay_slot,
-  output logic                   b_okay_live,
-  output logic [8:0]             b_okay_entry,
   input  logic [3:0]             wrack_valid,
-  output logic [6:0]             slots_used
+  output logic [6:0]             slots_used,
+  output logic [6:0]             slot_set [OUTSTANDING],
+  output logic                   lost_valid,
+  output logic [9:0]             lost_count
 );
 
   localparam logic [3:0] OP_RDSHARED = 4'd1;
@@ -137,8 +147,6 @@ module cioa_txn #(
   logic [8:0]             entry_q [OUTSTANDING];
   logic [OUTSTANDING-1:0] write_q;
   logic [OUTSTANDING-1:0] class_q;
-  logic [31:0]            mask_low_q  [OUTSTANDING];
-  logic [31:0]            mask_high_q [OUTSTANDING];
 
   // Next free slot, with this cycle's claims taken out
   logic [OUTSTANDING-1:0] claimed;
@@ -245,12 +253,15 @@ module cioa_txn #(
   logic       high_from_second;
   logic       finish_full;
 
+  logic       mask_busy;
+
   assign half_low_busy  = rxd_to_wbuf && !rxd_half_q;
   assign half_high_busy = rxd_to_wbuf && rxd_half_q;
+  assign mask_busy      = rxd_to_rbuf && !rxd_half_q;
 
-  assign take_low         = bind_valid && !bind_drop && !bind_high && (w_count != 3'd0) && !half_low_busy;
+  assign take_low         = bind_valid && !bind_drop && !bind_high && (w_count != 3'd0) && !half_low_busy && !mask_busy;
   assign high_from_second = !bind_high;
-  assign take_high        = bind_valid && !bind_drop && !half_high_busy && (bind_high ? (w_count != 3'd0) : (take_low && (w_count >= 3'd2)));
+  assign take_high        = bind_valid && !bind_drop && !half_high_busy && !mask_busy && (bind_high ? (w_count != 3'd0) : (take_low && (w_count >= 3'd2)));
   assign take_drop        = bind_valid && bind_drop && (w_count != 3'd0);
   assign bind_finish      = take_high || (take_drop && (bind_left == 9'd1));
   assign finish_full      = high_from_second ? (w_full0 && w_full1) : (bind_full_low && w_full0);
@@ -288,55 +299,51 @@ module cioa_txn #(
   assign beat_data1 = high_from_second ? w_data1 : w_data0;
   assign beat_strb1 = high_from_second ? w_strb1 : w_strb0;
 
+  assign mask_write  = take_low || take_high;
+  assign mask_bits   = {beat_strb1, beat_strb0};
+  assign mask_enable = {{32{take_high}}, {32{take_low}}};
+
   logic [OUTSTANDING-1:0] w_finish;
-  logic [OUTSTANDING-1:0] mask_low_load;
-  logic [OUTSTANDING-1:0] mask_high_load;
+  logic [OUTSTANDING-1:0] full_low_load;
+  logic [OUTSTANDING-1:0] full_high_load;
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
       w_finish[s]       = bind_finish && (bind_slot == SLOT_BITS'(s));
-      mask_low_load[s]  = take_low && (bind_slot == SLOT_BITS'(s));
-      mask_high_load[s] = take_high && (bind_slot == SLOT_BITS'(s));
+      full_low_load[s]  = take_low && (bind_slot == SLOT_BITS'(s));
+      full_high_load[s] = take_high && (bind_slot == SLOT_BITS'(s));
     end
   end
 
-  // Slot rows and byte masks
+  // Whether each beat had all strobes set
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      if (full_low_load[s]) begin
+        full_low_q[s] <= w_full0;
+      end
+      if (full_high_load[s]) begin
+        full_high_q[s] <= high_from_second ? w_full1 : w_full0;
+      end
+    end
+  end
+
+  // Slot rows
   logic [OUTSTANDING-1:0] row_load;
 
   assign row_load = allocate | issue;
 
   for (genvar s = 0; s < OUTSTANDING; s++) begin : g_row
     logic        row_clk;
-    logic        low_clk;
-    logic        high_clk;
     logic [41:0] line_row;
     logic [8:0]  entry_row;
     logic        write_row;
     logic        class_row;
-    logic [31:0] mask_low_row;
-    logic [31:0] mask_high_row;
-    logic        full_low_row;
-    logic        full_high_row;
 
     cioa_clock_gate u_row_gate (
       .clk        (clk),
       .enable     (row_load[s]),
       .test_enable(scan_en),
       .gated_clk  (row_clk)
-    );
-
-    cioa_clock_gate u_mask_low_gate (
-      .clk        (clk),
-      .enable     (mask_low_load[s]),
-      .test_enable(scan_en),
-      .gated_clk  (low_clk)
-    );
-
-    cioa_clock_gate u_mask_high_gate (
-      .clk        (clk),
-      .enable     (mask_high_load[s]),
-      .test_enable(scan_en),
-      .gated_clk  (high_clk)
     );
 
     always_ff @(posedge row_clk) begin
@@ -346,24 +353,11 @@ module cioa_txn #(
       class_row <= decision_class;
     end
 
-    always_ff @(posedge low_clk) begin
-      mask_low_row <= beat_strb0;
-      full_low_row <= w_full0;
-    end
-
-    always_ff @(posedge high_clk) begin
-      mask_high_row <= beat_strb1;
-      full_high_row <= high_from_second ? w_full1 : w_full0;
-    end
-
-    assign line_q[s]      = line_row;
-    assign entry_q[s]     = entry_row;
-    assign write_q[s]     = write_row;
-    assign class_q[s]     = class_row;
-    assign mask_low_q[s]  = mask_low_row;
-    assign mask_high_q[s] = mask_high_row;
-    assign full_low_q[s]  = full_low_row;
-    assign full_high_q[s] = full_high_row;
+    assign line_q[s]   = line_row;
+    assign entry_q[s]  = entry_row;
+    assign write_q[s]  = write_row;
+    assign class_q[s]  = class_row;
+    assign slot_set[s] = line_row[6:0];
   end
 
   // Responses from the home, in slot order
@@ -646,35 +640,89 @@ module cioa_txn #(
   assign slot_error = error_q;
   assign slot_write = write_q;
 
-  // WrAck of a write whose B has not been given yet, so that its B is not counted as lost
-  logic [OUTSTANDING-1:0] acked_q;
-  logic [OUTSTANDING-1:0] acked_now;
+  // Writes that hold ownership, have no WrAck and have not given B
+  logic [OUTSTANDING-1:0]   owner_q;
+  logic [OUTSTANDING-1:0]   acked_q;
+  logic [OUTSTANDING-1:0]   b_given_q;
+  logic [OUTSTANDING-1:0]   acked_now;
+  logic [OUTSTANDING-1:0]   open_owner;
+  logic [OUTSTANDING-1:0]   granted;
+  logic [OUTSTANDING-1:0]   b_given;
+  logic [OUTSTANDING-1:0][3:0] ack_match;
+  logic [3:0]               ack_open;
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      acked_now[s] = 1'b0;
+      open_owner[s] = owner_q[s] && !acked_q[s] && !b_given_q[s];
+      granted[s]    = got_own[s] || (got_data[s] && write_q[s]);
+      b_given[s]    = b_okay && (b_okay_slot == SLOT_BITS'(s));
       for (int i = 0; i < 4; i++) begin
-        acked_now[s] = acked_now[s] || (wrack_valid[i] && (msg_word[i][57:49] == entry_q[s]));
+        ack_match[s][i] = wrack_valid[i] && (msg_word[i][57:49] == entry_q[s]) && (wrback_out_q[s] || wrback_sent_q[s]);
       end
-      acked_now[s] = acked_now[s] && (wrback_out_q[s] || wrback_sent_q[s]);
+      acked_now[s] = |ack_match[s];
+    end
+    for (int i = 0; i < 4; i++) begin
+      ack_open[i] = 1'b0;
+      for (int s = 0; s < OUTSTANDING; s++) begin
+        ack_open[i] = ack_open[i] || (ack_match[s][i] && open_owner[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      owner_q   <= '0;
+      acked_q   <= '0;
+      b_given_q <= '0;
+    end else begin
+      owner_q   <= granted | (owner_q & ~allocate);
+      acked_q   <= (acked_now | acked_q) & ~allocate;
+      b_given_q <= b_given | (b_given_q & ~allocate);
+    end
+  end
+
+  // Lost writes at link reset: owned entries less the owners that are still open
+  logic [9:0] owned_count;
+  logic [9:0] owned_next;
+  logic [6:0] open_count;
+  logic [6:0] open_next;
+  logic [2:0] grant_total;
+  logic [2:0] wrack_total;
+  logic [2:0] ack_open_total;
+  logic       b_close;
+
+  assign grant_total    = 3'(own_valid[0]) + 3'(own_valid[1]) + 3'(own_valid[2]) + 3'(own_valid[3]);
+  assign wrack_total    = 3'(wrack_valid[0]) + 3'(wrack_valid[1]) + 3'(wrack_valid[2]) + 3'(wrack_valid[3]);
+  assign ack_open_total = 3'(ack_open[0]) + 3'(ack_open[1]) + 3'(ack_open[2]) + 3'(ack_open[3]);
+  assign b_close        = b_okay && open_owner[b_okay_slot] && !acked_now[b_okay_slot];
+  assign owned_next     = owned_count + 10'(grant_total) - 10'(wrack_total);
+  assign open_next      = open_count + 7'(grant_total) - 7'(ack_open_total) - 7'(b_close);
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      owned_count <= 10'd0;
+      open_count  <= 7'd0;
+    end else begin
+      owned_count <= owned_next;
+      open_count  <= open_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acked_q <= '0;
+      lost_valid <= 1'b0;
+      lost_count <= 10'd0;
     end else begin
-      acked_q <= acked_now | (acked_q & ~allocate);
+      lost_valid <= link_reset;
+      lost_count <= link_reset ? (owned_next - 10'(open_next)) : 10'd0;
     end
   end
-
-  assign b_okay_live  = b_okay && !acked_q[b_okay_slot];
-  assign b_okay_entry = entry_q[b_okay_slot];
 
   // Received data goes to the buffer of its slot's direction
   assign rxd_to_wbuf      = rxd_valid_q && write_q[rxd_slot_q];
   assign rxd_to_rbuf      = rxd_valid_q && !write_q[rxd_slot_q];
-  assign rxd_merge_strobe = ~(rxd_half_q ? mask_high_q[rxd_slot_q] : mask_low_q[rxd_slot_q]);
+  assign rxd_merge_strobe = ~(rxd_half_q ? mask_data[63:32] : mask_data[31:0]);
+  assign mask_read        = rxd_valid && link_up && write_q[SLOT_BITS'(rxd_slot)];
 
   // Slots in use
   always_ff @(posedge clk) begin
