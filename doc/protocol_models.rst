@@ -1,0 +1,405 @@
+Protocol models
+===============
+
+Two Murphi models check the link protocol and the hazard lookup before the
+hazard, transaction and snoop RTL is relied on. The message model follows the
+messages between the adapter, the home agent and a CPU that the home snoops for.
+The pipeline model follows the hazard lookup cycle by cycle, with its tables.
+Both are checked with rumur, an explicit-state model checker, at the smallest
+size at which requests collide.
+
+Running the models
+------------------
+
+You run every variant with::
+
+   model/protocol/run.sh
+
+or a few of them by name, for example ``model/protocol/run.sh message
+pipeline``. The script installs nothing. It needs rumur (the Debian package
+``rumur``), a C compiler and python3. For each variant it writes a copy of the
+model with the variant's switches set, generates the verifier with rumur,
+compiles it with ``cc -O2 -mcx16``, runs it for at most 5 minutes
+(``MODEL_TIME_LIMIT``) and prints one line of result. The compiled verifiers and
+their logs go to ``/var/cache/cioa-build/model`` (``MODEL_BUILD``). A variant
+that fails prints its counterexample, one line per step, through
+``model/protocol/trace.py``. The script exits non-zero when a variant that
+should pass fails, when one that should fail passes, or when one runs out of
+time. The models run outside CI.
+
+Each model has switches (constants at the top of the file). A switch at 1 is
+the specification's rule. A negative variant sets one switch to 0 and must fail
+with a counterexample, which shows that the rule is needed.
+
+Message model
+-------------
+
+``model/protocol/message.m`` contains the adapter, the home and a CPU. The
+adapter holds transaction slots, one hazard entry per line, the waiters of the
+set in order, a header queue per VC, credit counters, the response queue and the
+snoop queue. The link is one ordered channel in each direction. The home keeps
+one request buffer per VC, served in order, and for each line the owner, the
+memory and whether a CPU write is waiting for a snoop response. The CPU writes
+full lines at the home. The home may snoop the adapter for any CPU write, which
+stands for an inexact snoop filter or a directory that records the adapter after
+RdShared, and must snoop when it has granted the line to the adapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Size
+     - Model
+     - Design
+   * - Transaction slots
+     - 2
+     - 64
+   * - Lines
+     - 2, in one set
+     - 512 entries
+   * - AXI IDs
+     - 2
+     - 256
+   * - VCs
+     - 2 (one traffic class)
+     - 4
+   * - Credit
+     - 1 entry a Credit, 1 entry a VC
+     - 8 entries a Credit, 32 a VC
+   * - Snoops outstanding
+     - 1
+     - 16
+   * - Line data
+     - two halves of values 0 to 3
+     - 64 bytes
+   * - Requests a run
+     - 4 AXI requests, 2 CPU writes
+     -
+
+An AXI request is a read, a full-line write (MkOwn) or a write of one half
+(RdOwn, merged under the inverse mask). Every run ends after its requests, so the
+verifier runs with stuck-state detection. Only the state in which every
+transaction is complete, every credit has returned and every queue is empty may
+stay where it is. Any other state from which nothing can move is a deadlock.
+
+The model checks these properties:
+
+- Ownership: the CPU never writes a line that the home has granted to the
+  adapter, and the adapter never holds a write for a line that the home does not
+  record as granted.
+- Data: memory holds the last write, in the home's order, of every line that the
+  adapter does not own. A WrBack carries exactly that last write, so a merged
+  partial write never overwrites a CPU write ordered before it. RdShared reads
+  the last write.
+- Order: the home orders a write after every older write of its AXI ID to its
+  line.
+- Deadlock: every transaction completes.
+- Protocol: a message that the receiver's state does not expect is an error,
+  and so are a Credit past the limit, a request without a credit entry and a
+  snoop past the limit.
+
+It leaves out link reset with rule 12 and the alignment handshake, the second
+traffic class, illegal AXI requests, writes with no strobe set, full-set waits
+and the timing of the hazard pipeline. A waiting request issues as soon as its
+line is free, and the pipeline model checks how it is woken. Data flits travel
+with their header.
+
+Pipeline model
+--------------
+
+``model/protocol/pipeline.m`` advances one core clock edge a step. An edge
+applies the home messages dispatched at the edge before (a grant sets the
+owned bit, a release clears the valid bit and wakes the oldest waiter), then the
+decision of the request or snoop in cycle 2, then moves cycle 1 to cycle 2 with
+the valid bits, owned bits and tags as they were in that cycle, and finally takes
+the arbiter's choice into cycle 1. The arbiter takes a new AXI request, the
+woken waiter or a snoop, in any order and with any delay. A flit from the home
+carries up to two messages in slot order, and a snoop can reach cycle 1 in the
+cycle at whose end the earlier messages of its flit take effect. This follows
+the specification's timing, in which the unpacker dispatches at edge 2 and the
+valid bit clears at edge 3.
+
+The decision applies the bypasses that the switches select to its sample:
+the allocation and the releases made in cycle 1, the ownership taken in cycle 1,
+and the releases made in cycle 2 itself. The model uses the set's waiter list as
+it stands in cycle 2, which is the sample with the cycle 1 changes applied,
+because only the cycle 2 decision changes the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Size
+     - Model
+     - Design
+   * - Sets, ways
+     - 1, 2
+     - 128, 4
+   * - Lines
+     - 3, so the set can fill
+     -
+   * - Requests in the pipeline or waiting
+     - 3
+     - 64
+   * - AXI IDs
+     - 1
+     - 256
+   * - Snoops
+     - 1 at a time
+     - 16
+   * - Requests a round
+     - 4, then the tables must be empty and the round starts again
+     -
+
+The model checks that a request is never issued for a line that has an entry,
+that an allocation never writes over a valid entry, that a write never issues
+ahead of an older write of its ID to its line, and that a snoop is never answered
+while its line is owned by the messages before it. The verifier runs with
+stuttering detection, so a request or snoop that waits for a release that has
+already happened shows up as a state that only repeats itself.
+
+It leaves out the set index (there is one set), the transaction engine after
+the issue (a request leaves its slot when it issues), data, and the difference
+between RdOwn and MkOwn. The home may answer at once, which only adds cases.
+
+Results
+-------
+
+Each run below is ``model/protocol/run.sh`` on the 15-core machine, with rumur
+v2025.02.02. The whole script took 4 minutes 5 seconds, of which about 110
+seconds went into generating and compiling the verifiers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 10 10 14 10
+
+   * - Variant
+     - Switches
+     - Expected
+     - Result
+     - States
+     - Time
+   * - message
+     - rules as specified
+     - pass
+     - pass
+     - 42,948,730
+     - 68 s
+   * - message-literal-snoop
+     - SNOOP_RULE=0
+     - fail
+     - deadlock
+     - 8,667
+     - 0 s
+   * - message-flit-start
+     - SNOOP_SLOT_ORDER=0
+     - fail
+     - CPU write while the adapter owns the line
+     - 12,940
+     - 0 s
+   * - message-no-rule-11
+     - WAITER_ORDER=0
+     - fail
+     - write overtook an older write
+     - 344,148
+     - 1 s
+   * - message-no-rule-7
+     - HOME_WRBACK_IN_SNOOP=0
+     - fail
+     - deadlock
+     - 329,048
+     - 0 s
+   * - pipeline
+     - every bypass, releases of cycle 2 included
+     - pass
+     - pass
+     - 2,277,246
+     - 32 s
+   * - pipeline-wake-after
+     - SAME_CYCLE_RELEASE=0, WAKE_AFTER_CLEAR=1
+     - pass
+     - pass
+     - 2,197,695
+     - 32 s
+   * - pipeline-cycle-1-only
+     - SAME_CYCLE_RELEASE=0
+     - fail
+     - deadlock
+     - 71,639
+     - 0 s
+   * - pipeline-no-owned
+     - BYPASS_OWNED=0
+     - fail
+     - snoop answered while its line is owned
+     - 91,267
+     - 0 s
+   * - pipeline-no-release
+     - BYPASS_RELEASE=0
+     - fail
+     - deadlock
+     - 302,624
+     - 1 s
+   * - pipeline-no-alloc
+     - BYPASS_ALLOC=0
+     - fail
+     - allocation over a valid entry
+     - 888
+     - 0 s
+   * - pipeline-no-rule-11
+     - WAITER_ORDER=0
+     - fail
+     - write overtook an older write
+     - 16,129
+     - 0 s
+
+For a failing variant the state count is the number explored before the error,
+and it changes from run to run because the verifier is multi-threaded. So does
+the counterexample, which is then often longer than the shortest one. The
+counterexamples below are the shortest, from the same variants generated with
+``rumur --threads 1``.
+
+Counterexamples
+---------------
+
+Message model, literal snoop rule (deadlock). The adapter sends RdShared for
+line 0 and the home puts it in its read VC. A CPU write to line 0 arrives, the
+home orders it first and sends a Snoop of line 0. The adapter holds the snoop,
+because line 0 is held. The home waits for the SnpResp, and the RdShared waits
+behind the CPU write.
+
+Message model, snoop judged at the start of its flit (ownership). The adapter
+sends MkOwn for line 0 and the home answers CompOwn. A CPU write to line 0 makes
+the home send a Snoop, and CompOwn and Snoop share one header flit. Judged before
+the CompOwn, the snoop finds no response and the adapter answers at once. The
+home then writes the CPU's line while the adapter owns it, and the adapter's
+WrBack would overwrite it.
+
+Message model, without rule 11 (order). A read of line 0 issues. A full write A
+of line 0 (ID 0) waits for it. CompData releases the line and the read sends R.
+A full write B of line 0 (ID 0) arrives before A has entered the lookup again,
+finds the line free and issues, so MkOwn of B reaches the home before MkOwn of A.
+
+Message model, without rule 7 (deadlock). A full write of line 0 gets CompOwn,
+sends WrBack and then B. A CPU write to line 0 makes the home send a Snoop. The
+home holds the WrBack while its snoop is open, and the adapter answers the snoop
+only after WrAck.
+
+Pipeline model, releases of cycle 1 only (deadlock). A read of line 0 issues at
+edge 3, and a second read of line 0 enters cycle 1 at the same edge. Its
+CompData is dispatched at edge 4 and clears the valid bit at edge 5. The second
+read decides at edge 5 from its sample (valid) and the changes of edge 4 (none),
+so it waits. The release at edge 5 woke the waiters of the set as they were
+before, which did not include it, and nothing is left to release. A re-entering
+waiter and a snoop fail the same way when their decision falls on the edge of
+the release.
+
+Pipeline model, without the ownership bypass (ownership). A write of line 0
+issues in way 0. The home sends CompOwn and a Snoop of line 0 in one flit, and
+the snoop enters cycle 1 at once. The grant sets the owned bit at the end of that
+cycle, the snoop's sample does not have it, and the snoop is answered at once.
+
+Pipeline model, without the release bypass (design review case A). A read of
+line 0 issues. Its CompData clears the valid bit at the end of the next read's
+cycle 1. The next read, of line 0 too, decides from its sample and waits for an
+entry that is gone.
+
+Pipeline model, without the allocation bypass (design review case B). Two reads
+of line 0 enter cycle 1 on consecutive edges. The first issues in way 0. The
+second decides from a sample taken before that allocation, finds no entry for
+line 0 and issues again. When the second request is for another line of the set,
+it writes over way 0 instead.
+
+Pipeline model, without rule 11 (order). A read of line 0 issues. Write A of
+line 0 waits behind it. Write B of line 0 (same ID) decides at the edge where
+the read's release takes effect, finds the line free and issues before A.
+
+What the models found
+---------------------
+
+The message-level rules hold. Under rule 6 with slot order the message model
+passes, and each of rules 6, 7 and 11 and the slot order is needed, because
+removing one gives a counterexample.
+
+The pipeline as specified does not hold. The request pipeline section lets the
+decision apply the allocations and releases made in cycle 1. Two more changes
+are needed, and the ``pipeline`` variant passes with both:
+
+- A release made in cycle 2, at the edge of the decision, must also be applied
+  (variant ``pipeline-cycle-1-only`` fails without it). The alternative that also
+  passes (``pipeline-wake-after``) wakes the oldest waiter, and answers a snoop
+  waiting for the entry, one edge after the valid bit clears, from the list as
+  it stands then. That costs the release path one cycle.
+- Ownership taken in cycle 1 must be applied to the sample as well (variant
+  ``pipeline-no-owned`` fails without it), or a snoop must enter cycle 1 no
+  earlier than the cycle after the grants of its own flit take effect.
+
+When a release and an allocation hit one entry at the same edge, the allocation
+wins, so the entry stays valid.
+
+Decisions the specification left open
+-------------------------------------
+
+The models rest on these choices, which the specification does not state:
+
+- The home serves each VC in order and orders a CPU write and an adapter request
+  to one line either way. It returns a Credit when it takes a request from its
+  VC buffer.
+- The packer sends a request only when the response queue is empty, which is
+  the order within one header flit.
+- A snoop that waits is answered at the release of its line, and the adapter
+  answers every snoop with no copy.
+- The wake of the oldest waiter has no effect when that waiter is already on its
+  way through the lookup. If it then finds its line still held or the set full,
+  it waits again at the head of the set.
+- When the oldest waiter issues, the next waiter is not woken. It waits for the
+  next release in its set, even when its own line is free.
+- A new request takes the lowest free way of its decision's view.
+- A flit with two releases wakes the same oldest waiter twice.
+
+Testbench cases
+---------------
+
+Each counterexample is a testbench case. Lines of one set are 8 KiB apart.
+Where a case depends on the cycle in which a request meets a release, run it
+once for each offset of the AXI handshake from 4 cycles before to 8 cycles after
+the completion leaves the receive FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Snoop of a line whose request has had no response
+     - AXI read (and, separately, partial write) of line X. The link partner
+       withholds the response and sends Snoop of X, then CompData.
+     - SnpResp before any response, then the transaction completes with OKAY
+   * - Snoop in the flit of the grant
+     - AXI full write of X. The link partner sends CompOwn of X in slot 0 and
+       Snoop of X in slot 1 of one header flit. Repeat with CompData of a RdOwn,
+       with other slot pairs, and with the Snoop 1 to 3 flits later.
+     - WrBack of X, then SnpResp only after the link partner's WrAck
+   * - Snoop while the WrBack is out
+     - AXI partial write of X. After the WrBack, the link partner sends Snoop of
+       X and holds WrAck for 50 cycles.
+     - No SnpResp before WrAck, SnpResp after it
+   * - New write against a waiting write
+     - AXI read of X (ID 1) with CompData held. Full write A of X (ID 0) waits.
+       The link partner sends CompData, and full write B of X (ID 0) is sent at
+       each offset.
+     - MkOwn of A before MkOwn of B, B responses of A then B, memory holds B
+   * - Request in the cycle of a release
+     - AXI read of X, then a second read of X at each offset from the CompData
+       of the first. Repeat with a second request of X already waiting, a read
+       of X plus 8 KiB whose CompData wakes it first, and the CompData of X at
+       each offset after that wake.
+     - The second RdShared leaves within 100 cycles of the CompData
+   * - Snoop in the cycle of a release
+     - AXI full write of X, CompOwn, WrBack. The link partner sends WrAck of X
+       and, 0 to 3 flits later, Snoop of X.
+     - SnpResp within 100 cycles of the WrAck
+   * - Back-to-back requests to one set
+     - Two AXI reads of X on consecutive cycles, then reads of X and of X plus
+       8 KiB on consecutive cycles.
+     - One RdShared of X at a time, both lines of the set issue and complete
