@@ -91,9 +91,14 @@ module cioa_axi_in #(
   logic ar_push;
   logic w_push;
 
-  assign aw_push = axi_awvalid && axi_awready;
-  assign ar_push = axi_arvalid && axi_arready;
-  assign w_push  = axi_wvalid && axi_wready;
+  // Copies of the ready flops for the logic, so that each port flop drives its pin alone
+  logic aw_ready_copy;
+  logic ar_ready_copy;
+  logic w_ready_copy;
+
+  assign aw_push = axi_awvalid && aw_ready_copy;
+  assign ar_push = axi_arvalid && ar_ready_copy;
+  assign w_push  = axi_wvalid && w_ready_copy;
 
   // AW skid register, entry 0 is the head
   request_t   aw_entry0;
@@ -266,7 +271,7 @@ module cioa_axi_in #(
   end
 
   // Count a handshake wherever ready is high, so that no input reaches the ready flops
-  assign slot_credit_low = slot_credit + CREDIT_BITS'(slot_release) - CREDIT_BITS'(axi_awready) - CREDIT_BITS'(axi_arready);
+  assign slot_credit_low = slot_credit + CREDIT_BITS'(slot_release) - CREDIT_BITS'(aw_ready_copy) - CREDIT_BITS'(ar_ready_copy);
 
   logic credit_two;
   logic credit_one;
@@ -288,7 +293,7 @@ module cioa_axi_in #(
     end
   end
 
-  assign write_window_high = write_window + WINDOW_BITS'(axi_awready) - WINDOW_BITS'(write_bound);
+  assign write_window_high = write_window + WINDOW_BITS'(aw_ready_copy) - WINDOW_BITS'(write_bound);
 
   // W beats allowed: one line ahead plus the beats of every accepted AW
   logic [12:0] w_allow;
@@ -302,26 +307,40 @@ module cioa_axi_in #(
     end
   end
 
-  assign w_allow_low = w_allow - 13'(axi_wready);
+  assign w_allow_low = w_allow - 13'(w_ready_copy);
 
   // Registered ready
   logic [2:0] aw_room;
   logic [2:0] ar_room;
   logic [3:0] w_room;
 
-  assign aw_room = {1'b0, aw_fill} + {2'd0, axi_awready} - {2'd0, aw_take};
-  assign ar_room = {1'b0, ar_fill} + {2'd0, axi_arready} - {2'd0, ar_take};
-  assign w_room  = {1'b0, w_count} + {3'd0, axi_wready} - {2'd0, w_take};
+  assign aw_room = {1'b0, aw_fill} + {2'd0, aw_ready_copy} - {2'd0, aw_take};
+  assign ar_room = {1'b0, ar_fill} + {2'd0, ar_ready_copy} - {2'd0, ar_take};
+  assign w_room  = {1'b0, w_count} + {3'd0, w_ready_copy} - {2'd0, w_take};
+
+  logic aw_ready_next;
+  logic ar_ready_next;
+  logic w_ready_next;
+
+  assign aw_ready_next = (aw_room < 3'd2) && (write_window_high < WINDOW_BITS'(WRITE_WINDOW)) && (credit_two || (credit_one && prefer_aw));
+  assign ar_ready_next = (ar_room < 3'd2) && (credit_two || (credit_one && !prefer_aw));
+  assign w_ready_next  = (w_room < 4'd4) && (w_allow_low != 13'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_awready <= 1'b0;
-      axi_arready <= 1'b0;
-      axi_wready  <= 1'b0;
+      axi_awready   <= 1'b0;
+      axi_arready   <= 1'b0;
+      axi_wready    <= 1'b0;
+      aw_ready_copy <= 1'b0;
+      ar_ready_copy <= 1'b0;
+      w_ready_copy  <= 1'b0;
     end else begin
-      axi_awready <= (aw_room < 3'd2) && (write_window_high < WINDOW_BITS'(WRITE_WINDOW)) && (credit_two || (credit_one && prefer_aw));
-      axi_arready <= (ar_room < 3'd2) && (credit_two || (credit_one && !prefer_aw));
-      axi_wready  <= (w_room < 4'd4) && (w_allow_low != 13'd0);
+      axi_awready   <= aw_ready_next;
+      axi_arready   <= ar_ready_next;
+      axi_wready    <= w_ready_next;
+      aw_ready_copy <= aw_ready_next;
+      ar_ready_copy <= ar_ready_next;
+      w_ready_copy  <= w_ready_next;
     end
   end
 

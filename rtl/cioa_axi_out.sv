@@ -116,8 +116,6 @@ module cioa_axi_out #(
     .index (tail_slot)
   );
 
-  assign tail_leaving = (b_free && (b_free_slot == tail_slot)) || (r_free && (r_free_slot == tail_slot));
-
   // Chain updates
   logic [OUTSTANDING-1:0] freeing;
   logic [OUTSTANDING-1:0] follows;
@@ -130,6 +128,8 @@ module cioa_axi_out #(
       loses_tail[s] = freeing[s] || (alloc_valid && tail_found && (tail_slot == SLOT_BITS'(s)));
     end
   end
+
+  assign tail_leaving = |(tail_match & freeing);
 
   logic [OUTSTANDING-1:0] b_pick_load;
   logic [OUTSTANDING-1:0] r_pick_load;
@@ -300,6 +300,7 @@ module cioa_axi_out #(
   logic                 skid_last;
   logic [SLOT_BITS-1:0] skid_slot;
   logic [SLOT_BITS-1:0] out_slot;
+  logic                 out_last;
 
   assign out_pop    = axi_rvalid && axi_rready;
   assign beat_issue = burst_valid && ((2'(out_fill) + 2'(in_flight) - 2'(out_pop)) <= 2'd1) && !(rbuf_low_busy && !burst_high && !burst_error);
@@ -343,18 +344,10 @@ module cioa_axi_out #(
   // Output beat from the arriving one or from the skid
   logic out_take_arrival;
   logic out_load;
-  logic out_clk;
   logic skid_clk;
 
   assign out_take_arrival = (out_fill == 2'd0) || ((out_fill == 2'd1) && out_pop);
   assign out_load         = (out_take_arrival && arrive_valid) || (out_pop && (out_fill == 2'd2));
-
-  cioa_clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (out_load),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
 
   cioa_clock_gate u_skid_gate (
     .clk        (clk),
@@ -363,18 +356,21 @@ module cioa_axi_out #(
     .gated_clk  (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (out_take_arrival) begin
+  // Port registers stay on the ungated clock, near the mean insertion delay
+  always_ff @(posedge clk) begin
+    if (out_load && out_take_arrival) begin
       axi_rdata <= arrive_data;
       axi_rid   <= arrive_id;
       axi_rresp <= arrive_error ? RESP_SLVERR : RESP_OKAY;
       axi_rlast <= arrive_last;
+      out_last  <= arrive_last;
       out_slot  <= arrive_slot;
-    end else begin
+    end else if (out_load) begin
       axi_rdata <= skid_data;
       axi_rid   <= skid_id;
       axi_rresp <= skid_resp;
       axi_rlast <= skid_last;
+      out_last  <= skid_last;
       out_slot  <= skid_slot;
     end
   end
@@ -391,7 +387,7 @@ module cioa_axi_out #(
     if (rst) begin
       r_free <= 1'b0;
     end else begin
-      r_free <= out_pop && axi_rlast;
+      r_free <= out_pop && out_last;
     end
   end
 

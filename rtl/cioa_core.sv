@@ -315,18 +315,9 @@ module cioa_core #(
   );
 
   // Received data flits, registered before the buffers
-  logic                 rxd_valid_q;
   logic [SLOT_BITS-1:0] rxd_slot_q;
   logic                 rxd_half_q;
   logic [255:0]         rxd_data_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rxd_valid_q <= 1'b0;
-    end else begin
-      rxd_valid_q <= rxd_valid && link_up;
-    end
-  end
 
   always_ff @(posedge clk) begin
     rxd_slot_q <= SLOT_BITS'(rxd_slot);
@@ -406,8 +397,6 @@ module cioa_core #(
     .mask_data       (mask_data),
     .rxd_valid       (rxd_valid),
     .rxd_slot        (rxd_slot),
-    .rxd_valid_q     (rxd_valid_q),
-    .rxd_slot_q      (rxd_slot_q),
     .rxd_half_q      (rxd_half_q),
     .rxd_to_wbuf     (rxd_to_wbuf),
     .rxd_to_rbuf     (rxd_to_rbuf),

@@ -65,8 +65,6 @@ module cioa_txn #(
   // Received data flit, at its arrival and one cycle later
   input  logic                   rxd_valid,
   input  logic [5:0]             rxd_slot,
-  input  logic                   rxd_valid_q,
-  input  logic [SLOT_BITS-1:0]   rxd_slot_q,
   input  logic                   rxd_half_q,
   output logic                   rxd_to_wbuf,
   output logic                   rxd_to_rbuf,
@@ -421,7 +419,6 @@ module cioa_txn #(
   logic [1:0]             port_user_q;
   logic [SLOT_BITS-1:0]   port_slot_q;
   logic                   port_turn_q;
-  logic [OUTSTANDING-1:0] port_serving;
   logic [OUTSTANDING-1:0] header_ready;
   logic                   header_found;
   logic [SLOT_BITS-1:0]   header_slot;
@@ -432,19 +429,18 @@ module cioa_txn #(
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      port_serving[s] = port_user_q[1] && (port_slot_q == SLOT_BITS'(s));
       header_ready[s] = header_pending_q[s] && hdr_space[{class_q[s], write_q[s]}];
     end
   end
 
   cioa_first_set #(.WIDTH(OUTSTANDING)) u_header_pick (
-    .vector(header_ready & ~port_serving),
+    .vector(header_ready),
     .found (header_found),
     .index (header_slot)
   );
 
   cioa_first_set #(.WIDTH(OUTSTANDING)) u_wrback_pick (
-    .vector(wrback_pending_q & ~port_serving),
+    .vector(wrback_pending_q),
     .found (wrback_found),
     .index (wrback_slot)
   );
@@ -681,30 +677,54 @@ module cioa_txn #(
     end
   end
 
-  // Lost writes at link reset: owned entries less the owners that are still open
+  // Lost writes: owned entries less the owners that are still open. The
+  // counts of each cycle are registered first and added one cycle later, so
+  // the figure is taken in the cycle after the start of link reset.
   logic [9:0] owned_count;
-  logic [9:0] owned_next;
   logic [6:0] open_count;
-  logic [6:0] open_next;
   logic [2:0] grant_total;
   logic [2:0] wrack_total;
   logic [2:0] ack_open_total;
   logic       b_close;
+  logic [2:0] grant_total_q;
+  logic [2:0] wrack_total_q;
+  logic [2:0] ack_open_total_q;
+  logic       b_close_q;
+  logic       link_reset_q;
+  logic [9:0] owned_sum;
+  logic [6:0] open_sum;
 
   assign grant_total    = 3'(own_valid[0]) + 3'(own_valid[1]) + 3'(own_valid[2]) + 3'(own_valid[3]);
   assign wrack_total    = 3'(wrack_valid[0]) + 3'(wrack_valid[1]) + 3'(wrack_valid[2]) + 3'(wrack_valid[3]);
   assign ack_open_total = 3'(ack_open[0]) + 3'(ack_open[1]) + 3'(ack_open[2]) + 3'(ack_open[3]);
   assign b_close        = b_okay && open_owner[b_okay_slot] && !acked_now[b_okay_slot];
-  assign owned_next     = owned_count + 10'(grant_total) - 10'(wrack_total);
-  assign open_next      = open_count + 7'(grant_total) - 7'(ack_open_total) - 7'(b_close);
 
   always_ff @(posedge clk) begin
-    if (rst || link_reset) begin
+    if (rst) begin
+      grant_total_q    <= 3'd0;
+      wrack_total_q    <= 3'd0;
+      ack_open_total_q <= 3'd0;
+      b_close_q        <= 1'b0;
+      link_reset_q     <= 1'b0;
+    end else begin
+      grant_total_q    <= grant_total;
+      wrack_total_q    <= wrack_total;
+      ack_open_total_q <= ack_open_total;
+      b_close_q        <= b_close;
+      link_reset_q     <= link_reset;
+    end
+  end
+
+  assign owned_sum = owned_count + 10'(grant_total_q) - 10'(wrack_total_q);
+  assign open_sum  = open_count + 7'(grant_total_q) - 7'(ack_open_total_q) - 7'(b_close_q);
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset_q) begin
       owned_count <= 10'd0;
       open_count  <= 7'd0;
     end else begin
-      owned_count <= owned_next;
-      open_count  <= open_next;
+      owned_count <= owned_sum;
+      open_count  <= open_sum;
     end
   end
 
@@ -713,16 +733,25 @@ module cioa_txn #(
       lost_valid <= 1'b0;
       lost_count <= 10'd0;
     end else begin
-      lost_valid <= link_reset;
-      lost_count <= link_reset ? (owned_next - 10'(open_next)) : 10'd0;
+      lost_valid <= link_reset_q;
+      lost_count <= link_reset_q ? (owned_sum - 10'(open_sum)) : 10'd0;
     end
   end
 
-  // Received data goes to the buffer of its slot's direction
-  assign rxd_to_wbuf      = rxd_valid_q && write_q[rxd_slot_q];
-  assign rxd_to_rbuf      = rxd_valid_q && !write_q[rxd_slot_q];
+  // Received data goes to the buffer of its slot's direction, chosen as it arrives
+  assign mask_read = rxd_valid && link_up && write_q[SLOT_BITS'(rxd_slot)];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rxd_to_wbuf <= 1'b0;
+      rxd_to_rbuf <= 1'b0;
+    end else begin
+      rxd_to_wbuf <= mask_read;
+      rxd_to_rbuf <= rxd_valid && link_up && !write_q[SLOT_BITS'(rxd_slot)];
+    end
+  end
+
   assign rxd_merge_strobe = ~(rxd_half_q ? mask_data[63:32] : mask_data[31:0]);
-  assign mask_read        = rxd_valid && link_up && write_q[SLOT_BITS'(rxd_slot)];
 
   // Slots in use
   always_ff @(posedge clk) begin
