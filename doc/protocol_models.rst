@@ -167,7 +167,9 @@ Results
 
 Each run below is ``model/protocol/run.sh`` on the 15-core machine, with rumur
 v2025.02.02. The whole script took 4 minutes 5 seconds, of which about 110
-seconds went into generating and compiling the verifiers.
+seconds went into generating and compiling the verifiers. A second run while
+other jobs loaded the machine took 6 minutes 54 seconds, with 107, 82 and 94
+seconds for the three passing variants, which is still well inside the limit.
 
 .. list-table::
    :header-rows: 1
