@@ -216,12 +216,22 @@ where the 64 strobes choose MkOwn or RdOwn, so the 9-cycle limit holds when both
 beats arrive within two cycles of AW. A later W beat delays the header by the same
 amount.
 
-The decision in cycle 2 uses the valid bits sampled in cycle 1. It applies every
-allocation and release made in cycle 1 to the sampled bits, and takes the tag of an
-entry allocated in cycle 1 from the allocation, not from the macro, whose read in
-cycle 1 saw the old word. A request then never misses a release (and waits forever)
-or an allocation (and takes a second entry for one line). The same applies to the
-set's waiter count.
+The decision in cycle 2 uses the valid and owned bits sampled in cycle 1. It
+applies every allocation, release and grant of ownership made in cycle 1, and
+takes the tag of an entry allocated in cycle 1 from the allocation, not from the
+macro, whose read in cycle 1 saw the old word. When a release and an allocation
+meet on one entry at the same edge, the entry stays valid. A request then never
+misses an allocation (and takes a second entry for one line), and a snoop never
+misses a grant.
+
+A release that clears a valid bit at the edge that ends a decision would still be
+missed by that decision. To avoid it, a release wakes the oldest waiter of its set,
+and answers a snoop that waits for its entry, at an edge after the one that clears
+the valid bit, from the waiter list as it stands then. A request that decided to
+wait in the cycle of the clear is therefore on the list when the wake is taken.
+When the oldest waiter of a set issues, the next waiter of the set is woken. A
+snoop enters the lookup no earlier than the cycle after the grants of its own
+header flit have set their owned bits.
 
 A completion that leaves a receive FIFO at edge 0 is registered by the aligner at
 edge 1 and dispatched by the unpacker at edge 2. The core side clears the valid
