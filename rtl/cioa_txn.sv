@@ -410,13 +410,16 @@ module cioa_txn #(
     end
   end
 
-  // Slot read port: a retry first, then pending headers and write-backs in turn
-  localparam logic [1:0] PORT_IDLE   = 2'd0;
-  localparam logic [1:0] PORT_RETRY  = 2'd1;
-  localparam logic [1:0] PORT_HEADER = 2'd2;
-  localparam logic [1:0] PORT_WRBACK = 2'd3;
+  // Slot read port: a retry first, then the write waiting for its W beats,
+  // then pending headers and write-backs in turn
+  localparam logic [2:0] PORT_IDLE    = 3'd0;
+  localparam logic [2:0] PORT_RETRY   = 3'd1;
+  localparam logic [2:0] PORT_WBEATS  = 3'd2;
+  localparam logic [2:0] PORT_HEADER  = 3'd3;
+  localparam logic [2:0] PORT_WRBACK  = 3'd4;
 
-  logic [1:0]             port_user_q;
+  logic [2:0]             port_user_q;
+  logic                   beats_want;
   logic [SLOT_BITS-1:0]   port_slot_q;
   logic                   port_turn_q;
   logic [OUTSTANDING-1:0] header_ready;
@@ -445,6 +448,10 @@ module cioa_txn #(
     .index (wrback_slot)
   );
 
+  // A write whose header waits for the W beats of the bound AW
+  assign beats_want = bind_valid && !bind_drop &&
+                      (header_wait_q[bind_slot] || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_user_q <= PORT_IDLE;
@@ -452,6 +459,8 @@ module cioa_txn #(
     end else begin
       if (port_retry) begin
         port_user_q <= PORT_RETRY;
+      end else if (beats_want) begin
+        port_user_q <= PORT_WBEATS;
       end else if (header_found && (!wrback_found || !port_turn_q)) begin
         port_user_q <= PORT_HEADER;
       end else if (wrback_found) begin
@@ -459,7 +468,7 @@ module cioa_txn #(
       end else begin
         port_user_q <= PORT_IDLE;
       end
-      if (!port_retry && header_found && wrback_found) begin
+      if (!port_retry && !beats_want && header_found && wrback_found) begin
         port_turn_q <= !port_turn_q;
       end
     end
@@ -468,6 +477,8 @@ module cioa_txn #(
   always_ff @(posedge clk) begin
     if (port_retry) begin
       port_slot_q <= port_retry_slot;
+    end else if (beats_want) begin
+      port_slot_q <= bind_slot;
     end else if (header_found && (!wrback_found || !port_turn_q)) begin
       port_slot_q <= header_slot;
     end else begin
@@ -481,7 +492,8 @@ module cioa_txn #(
   assign port_entry = entry_q[port_slot_q];
   assign port_full  = full_low_q[port_slot_q] && full_high_q[port_slot_q];
 
-  // Request header: the decision's own issue first, else a pending one
+  // Request header: the decision's own issue first, then a write whose last
+  // W beat is taken now, else a pending one
   logic [3:0]           vc_open;
   logic [1:0]           fast_vc;
   logic                 fast_known;
@@ -489,6 +501,8 @@ module cioa_txn #(
   logic                 fast_go;
   logic                 fast_bound;
   logic                 pending_go;
+  logic                 beats_go;
+  logic [3:0]           beats_op;
   logic [1:0]           pending_vc;
   logic [3:0]           fast_op;
   logic [3:0]           pending_op;
@@ -506,6 +520,10 @@ module cioa_txn #(
   assign fast_op    = !decision_write ? OP_RDSHARED : (fast_full ? OP_MKOWN : OP_RDOWN);
   assign fast_go    = decision_live && link_up && decision_issue && fast_known && vc_open[fast_vc];
 
+  assign beats_op = finish_full ? OP_MKOWN : OP_RDOWN;
+  assign beats_go = (port_user_q == PORT_WBEATS) && (port_slot_q == bind_slot) && bind_finish && header_wait_q[bind_slot] &&
+                    !fast_go && vc_open[{port_class, 1'b1}];
+
   assign pending_vc = {port_class, port_write};
   assign pending_op = !port_write ? OP_RDSHARED : (port_full ? OP_MKOWN : OP_RDOWN);
   assign pending_go = (port_user_q == PORT_HEADER) && header_pending_q[port_slot_q] && !fast_go && vc_open[pending_vc];
@@ -514,7 +532,7 @@ module cioa_txn #(
     if (rst) begin
       hdr_valid <= 1'b0;
     end else begin
-      hdr_valid <= fast_go || pending_go;
+      hdr_valid <= fast_go || beats_go || pending_go;
     end
   end
 
@@ -522,6 +540,9 @@ module cioa_txn #(
     if (fast_go) begin
       hdr_vc   <= fast_vc;
       hdr_word <= {fast_op, fast_vc, 3'd0, 6'(decision_slot), 7'd0, decision_line};
+    end else if (beats_go) begin
+      hdr_vc   <= {port_class, 1'b1};
+      hdr_word <= {beats_op, port_class, 1'b1, 3'd0, 6'(port_slot_q), 7'd0, port_line};
     end else if (pending_go) begin
       hdr_vc   <= pending_vc;
       hdr_word <= {pending_op, pending_vc, 3'd0, 6'(port_slot_q), 7'd0, port_line};
@@ -534,7 +555,7 @@ module cioa_txn #(
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      header_sent[s]    = (fast_go && (decision_slot == SLOT_BITS'(s))) || (pending_go && (port_slot_q == SLOT_BITS'(s)));
+      header_sent[s]    = (fast_go && (decision_slot == SLOT_BITS'(s))) || ((beats_go || pending_go) && (port_slot_q == SLOT_BITS'(s)));
       header_stall[s]   = issue[s] && !fast_known;
       header_blocked[s] = issue[s] && fast_known && !fast_go;
     end
@@ -621,7 +642,7 @@ module cioa_txn #(
       end else begin
         error_q          <= (allocate & {OUTSTANDING{decision_error}}) | (error_q & ~allocate);
         header_wait_q    <= header_stall | (header_wait_q & ~w_finish);
-        header_pending_q <= header_blocked | (header_wait_q & w_finish) | (header_pending_q & ~header_sent);
+        header_pending_q <= header_blocked | (header_wait_q & w_finish & ~header_sent) | (header_pending_q & ~header_sent);
         expect_q         <= header_sent | (expect_q & ~got_data & ~got_own);
         data_wait_q      <= got_data | (data_wait_q & ~commit_now);
         wrback_pending_q <= got_own | (commit_now & write_q) | (wrback_pending_q & ~wrback_load);
