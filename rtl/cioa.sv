@@ -448,6 +448,7 @@ module cioa (
     .reset            (tx_core_reset),
     .running          (link_up),
     .aligned          (aligned),
+    .restart          (restart),
     .rsp_valid        (rsp_valid),
     .rsp_ready        (rsp_ready),
     .rsp_word         (rsp_word),

@@ -42,6 +42,8 @@ module cioa_link (
   logic        sent;
   logic        received;
   logic        received_now;
+  logic        cleared_seen;
+  logic [7:0]  settle;
   logic [16:0] lost_sum;
 
   // Take each request from the ctrl domain once
@@ -65,8 +67,27 @@ module cioa_link (
                   || (link_up && align_valid && !align_ack);
   assign entry     = link_up && cause;
 
+  // Trust a received alignment flit with the bit set only once the other
+  // side has shown the bit clear since the restart, or 256 cycles after it.
+  // Its flits from before it last started to run may still be in flight and
+  // would otherwise end link reset here while it never resets.
+  always_ff @(posedge clk) begin
+    if (reset || cause) begin
+      cleared_seen <= align_valid && !align_ack;
+      settle       <= 8'd255;
+    end else begin
+      if (align_valid && !align_ack) begin
+        cleared_seen <= 1'b1;
+      end
+      if (settle != 8'd0) begin
+        settle <= settle - 8'd1;
+      end
+    end
+  end
+
   // Leave link reset once an acknowledged alignment flit went each way
-  assign received_now = !link_up && align_valid && align_ack;
+  assign received_now = !link_up && align_valid && align_ack
+                     && (cleared_seen || settle == 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset || cause || !aligned) begin

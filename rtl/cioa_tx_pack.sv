@@ -5,6 +5,7 @@ module cioa_tx_pack (
   input  logic             reset,
   input  logic             running,
   input  logic             aligned,
+  input  logic             restart,
   input  logic             rsp_valid,
   output logic             rsp_ready,
   input  logic [63:0]      rsp_word,
@@ -57,6 +58,8 @@ module cioa_tx_pack (
   logic [4:0]       reserve_pointer;
   logic [4:0]       used;
   logic [7:0]       align_sequence;
+  logic [2:0]       quiet;
+  logic             align_ack;
 
   logic             launch;
   logic [3:0]       launch_size;
@@ -208,14 +211,28 @@ module cioa_tx_pack (
   assign busy        = header_wait || header_write || read_active || wbd_read
                     || return_valid1 || return_valid2;
   assign align_write = !running && !busy && (used != 5'd16);
-  assign align_word  = {ALIGN_MARK, aligned, align_sequence, 39'd0};
+  assign align_word  = {ALIGN_MARK, align_ack, align_sequence, 39'd0};
+
+  // Clear the alignment received bit in the first four alignment flits after
+  // every restart, even if the receiver is still aligned. The other side then
+  // always sees the reset, and alignment flits still in flight from before it
+  // cannot end the new handshake on their own.
+  assign align_ack = aligned && !restart && (quiet == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset || restart) begin
+      quiet <= 3'd4;
+    end else if (align_write && quiet != 3'd0) begin
+      quiet <= quiet - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       align_sequence <= 8'd0;
       ack_sent       <= 1'b0;
     end else begin
-      ack_sent <= align_write && aligned;
+      ack_sent <= align_write && align_ack;
       if (align_write) begin
         align_sequence <= align_sequence + 8'd1;
       end
