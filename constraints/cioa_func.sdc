@@ -1,0 +1,88 @@
+# Functional mode (ps, fF)
+
+# core_clk, 1.125 GHz
+create_clock -name core_clk -period 888 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# ctrl_clk, core_clk divided by two, taken after the test clock mux
+set ctrl_clock_pin [get_pins -of_objects [get_cells u_clock_div.u_clock_mux] -filter "direction == output"]
+create_generated_clock -name ctrl_clk -source [get_ports core_clk] -divide_by 2 $ctrl_clock_pin
+set_clock_uncertainty -setup 50 [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
+
+create_generated_clock -name ctrl_clk_out -source $ctrl_clock_pin -master_clock ctrl_clk -divide_by 1 [get_ports ctrl_clk_out]
+set_clock_uncertainty -setup 50 [get_clocks ctrl_clk_out]
+set_clock_uncertainty -hold 10 [get_clocks ctrl_clk_out]
+
+# rx_clk0 to rx_clk3, forwarded by the PHY
+foreach group {0 1 2 3} {
+  create_clock -name rx_clk$group -period 1000 [get_ports "rx_clk[$group]"]
+}
+set_clock_uncertainty -setup 30 [get_clocks rx_clk*]
+set_clock_uncertainty -hold 10 [get_clocks rx_clk*]
+
+# tx_clk and the forwarded clocks
+create_clock -name tx_clk -period 1000 [get_ports tx_clk]
+foreach group {0 1 2 3} {
+  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -divide_by 1 [get_ports "tx_fwd_clk[$group]"]
+}
+set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
+set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]
+
+# Hold the test inputs in functional operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/cioa_common.sdc
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set ctrl_reference [at_mean_arrival ctrl_clk]
+
+# AXI4 slave on core_clk
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$core_reference -max 400 $axi_inputs
+set_input_delay {*}$core_reference -min 0 $axi_inputs
+set_output_delay {*}$core_reference -max 400 $axi_outputs
+set_output_delay {*}$core_reference -min 0 $axi_outputs
+
+# AXI4-Lite on ctrl_clk
+set csr_inputs [get_ports csr_* -filter "direction == input"]
+set csr_outputs [get_ports csr_* -filter "direction == output"]
+set_input_delay {*}$ctrl_reference -max 800 $csr_inputs
+set_input_delay {*}$ctrl_reference -min 0 $csr_inputs
+set_output_delay {*}$ctrl_reference -max 800 $csr_outputs
+set_output_delay {*}$ctrl_reference -min 0 $csr_outputs
+
+# RX lanes: data stable from 150 ps before to 150 ps after each edge of its
+# group's clock at the pins
+foreach group {0 1 2 3} {
+  set lanes [get_ports "rx_data[[expr {32 * $group + 31}]:[expr {32 * $group}]]"]
+  set_input_delay -clock rx_clk$group -max 350 $lanes
+  set_input_delay -clock rx_clk$group -min 150 $lanes
+  set_input_delay -clock rx_clk$group -clock_fall -max 350 -add_delay $lanes
+  set_input_delay -clock rx_clk$group -clock_fall -min 150 -add_delay $lanes
+}
+
+# TX lanes: every bit changes within 60 ps of its forwarded edge at the pins
+foreach group {0 1 2 3} {
+  set lanes [get_ports "tx_data[[expr {32 * $group + 31}]:[expr {32 * $group}]]"]
+  set_output_delay -clock tx_fwd_clk$group -max -60 $lanes
+  set_output_delay -clock tx_fwd_clk$group -min 60 $lanes
+  set_output_delay -clock tx_fwd_clk$group -clock_fall -max -60 -add_delay $lanes
+  set_output_delay -clock tx_fwd_clk$group -clock_fall -min 60 -add_delay $lanes
+}
+
+# Each lane's output mux is selected by tx_clk, so a lane changes on the
+# same tx_clk edge that makes its forwarded edge. Such a path starts at the
+# tx_clk port and is compared with that edge itself: multicycle 0 for setup
+# and -1 for hold. Paths from the launch flops keep the default edges.
+foreach edge {rise fall} {
+  foreach group {0 1 2 3} {
+    set_multicycle_path 0 -setup -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
+    set_multicycle_path -1 -hold -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
+  }
+}
