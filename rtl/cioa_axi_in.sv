@@ -71,7 +71,7 @@ module cioa_axi_in #(
     logic        legal;
   } request_t;
 
-  // Legality of the incoming requests; one that arrives while the link is down is answered like an illegal one
+  // Check legality. A request that arrives while the link is down is answered like an illegal one.
   request_t aw_in;
   request_t ar_in;
 

@@ -195,9 +195,17 @@ module cioa_axi_out #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_bid   <= 8'd0;
+      axi_bresp <= RESP_OKAY;
+    end else if (b_present) begin
+      axi_bid   <= id_q[b_pick_slot];
+      axi_bresp <= (slot_error[b_pick_slot] || link_reset) ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (b_present) begin
-      axi_bid    <= id_q[b_pick_slot];
-      axi_bresp  <= (slot_error[b_pick_slot] || link_reset) ? RESP_SLVERR : RESP_OKAY;
       b_out_slot <= b_pick_slot;
     end
   end
@@ -358,19 +366,30 @@ module cioa_axi_out #(
 
   // Port registers stay on the ungated clock, near the mean insertion delay
   always_ff @(posedge clk) begin
-    if (out_load && out_take_arrival) begin
-      axi_rdata <= arrive_data;
+    if (rst) begin
+      axi_rid   <= 8'd0;
+      axi_rresp <= RESP_OKAY;
+      axi_rlast <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (out_load && out_take_arrival) begin
       axi_rid   <= arrive_id;
       axi_rresp <= arrive_error ? RESP_SLVERR : RESP_OKAY;
       axi_rlast <= arrive_last;
       out_last  <= arrive_last;
-      out_slot  <= arrive_slot;
     end else if (out_load) begin
-      axi_rdata <= skid_data;
       axi_rid   <= skid_id;
       axi_rresp <= skid_resp;
       axi_rlast <= skid_last;
       out_last  <= skid_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && out_take_arrival) begin
+      axi_rdata <= arrive_data;
+      out_slot  <= arrive_slot;
+    end else if (out_load) begin
+      axi_rdata <= skid_data;
       out_slot  <= skid_slot;
     end
   end

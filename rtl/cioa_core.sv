@@ -473,13 +473,13 @@ module cioa_core #(
   cioa_rbuf #(
     .SLOT_BITS(SLOT_BITS)
   ) u_rbuf (
-    .clk       (clk),
-    .fill_write(rxd_to_rbuf),
-    .fill_half (rxd_half_q),
-    .fill_slot (rxd_slot_q),
-    .fill_data (rxd_data_q),
-    .beat_read (rbuf_read),
-    .beat_slot (rbuf_slot),
+    .clk            (clk),
+    .fill_write     (rxd_to_rbuf),
+    .fill_half      (rxd_half_q),
+    .fill_slot      (rxd_slot_q),
+    .fill_data      (rxd_data_q),
+    .beat_read      (rbuf_read),
+    .beat_slot      (rbuf_slot),
     .beat_half      (rbuf_half),
     .beat_data      (rbuf_data),
     .mask_write     (mask_write),

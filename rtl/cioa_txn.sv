@@ -62,7 +62,7 @@ module cioa_txn #(
   output logic                   mask_read,
   input  logic [63:0]            mask_data,
 
-  // Received data flit, at its arrival and one cycle later
+  // Received data flit
   input  logic                   rxd_valid,
   input  logic [5:0]             rxd_slot,
   input  logic                   rxd_half_q,
@@ -325,7 +325,7 @@ module cioa_txn #(
     end
   end
 
-  // Slot rows
+  // Load a row at allocation and again at issue
   logic [OUTSTANDING-1:0] row_load;
 
   assign row_load = allocate | issue;
@@ -420,6 +420,7 @@ module cioa_txn #(
 
   logic [2:0]             port_user_q;
   logic                   beats_want;
+  logic                   fast_known;
   logic [SLOT_BITS-1:0]   port_slot_q;
   logic                   port_turn_q;
   logic [OUTSTANDING-1:0] header_ready;
@@ -496,7 +497,6 @@ module cioa_txn #(
   // W beat is taken now, else a pending one
   logic [3:0]           vc_open;
   logic [1:0]           fast_vc;
-  logic                 fast_known;
   logic                 fast_full;
   logic                 fast_go;
   logic                 fast_bound;
@@ -537,14 +537,23 @@ module cioa_txn #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_vc <= 2'd0;
+    end else if (fast_go) begin
+      hdr_vc <= fast_vc;
+    end else if (beats_go) begin
+      hdr_vc <= {port_class, 1'b1};
+    end else if (pending_go) begin
+      hdr_vc <= pending_vc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (fast_go) begin
-      hdr_vc   <= fast_vc;
       hdr_word <= {fast_op, fast_vc, 3'd0, 6'(decision_slot), 7'd0, decision_line};
     end else if (beats_go) begin
-      hdr_vc   <= {port_class, 1'b1};
       hdr_word <= {beats_op, port_class, 1'b1, 3'd0, 6'(port_slot_q), 7'd0, port_line};
     end else if (pending_go) begin
-      hdr_vc   <= pending_vc;
       hdr_word <= {pending_op, pending_vc, 3'd0, 6'(port_slot_q), 7'd0, port_line};
     end
   end
@@ -591,14 +600,23 @@ module cioa_txn #(
   end
 
   always_ff @(posedge clk) begin
-    if (wrback_go) begin
-      rsp_word <= {OP_WRBACK, 2'd0, port_entry, 7'd0, port_line};
+    if (rst) begin
+      rsp_data <= 1'b0;
+      rsp_slot <= '0;
+    end else if (wrback_go) begin
       rsp_data <= 1'b1;
       rsp_slot <= port_slot_q;
     end else if (answer_go) begin
-      rsp_word <= {OP_SNPRESP, 2'd0, 5'd0, answer_tag, 7'd0, answer_line};
       rsp_data <= 1'b0;
       rsp_slot <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wrback_go) begin
+      rsp_word <= {OP_WRBACK, 2'd0, port_entry, 7'd0, port_line};
+    end else if (answer_go) begin
+      rsp_word <= {OP_SNPRESP, 2'd0, 5'd0, answer_tag, 7'd0, answer_line};
     end
   end
 
