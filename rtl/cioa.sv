@@ -134,6 +134,7 @@ module cioa (
   // Receive path
   logic [3:0]       lane_available;
   logic [3:0][63:0] lane_word;
+  logic [3:0]       lane_word_align;
   logic [3:0]       lane_pop;
   logic [3:0]       lane_overflow;
   logic             flit_valid;
@@ -336,62 +337,68 @@ module cioa (
 
   // Receive lanes
   cioa_rx_lane u_rx_lane0 (
-    .rx_clk   (rx_clk[0]),
-    .rx_reset (rx_lane_reset[0]),
-    .rx_pins  (rx_data[31:0]),
-    .clk      (core_clk),
-    .reset    (rx_core_reset),
-    .scan_en  (scan_en),
-    .pop      (lane_pop[0]),
-    .available(lane_available[0]),
-    .word     (lane_word[0]),
-    .overflow (lane_overflow[0])
+    .rx_clk    (rx_clk[0]),
+    .rx_reset  (rx_lane_reset[0]),
+    .rx_pins   (rx_data[31:0]),
+    .clk       (core_clk),
+    .reset     (rx_core_reset),
+    .scan_en   (scan_en),
+    .pop       (lane_pop[0]),
+    .available (lane_available[0]),
+    .word      (lane_word[0]),
+    .word_align(lane_word_align[0]),
+    .overflow  (lane_overflow[0])
   );
 
   cioa_rx_lane u_rx_lane1 (
-    .rx_clk   (rx_clk[1]),
-    .rx_reset (rx_lane_reset[1]),
-    .rx_pins  (rx_data[63:32]),
-    .clk      (core_clk),
-    .reset    (rx_core_reset),
-    .scan_en  (scan_en),
-    .pop      (lane_pop[1]),
-    .available(lane_available[1]),
-    .word     (lane_word[1]),
-    .overflow (lane_overflow[1])
+    .rx_clk    (rx_clk[1]),
+    .rx_reset  (rx_lane_reset[1]),
+    .rx_pins   (rx_data[63:32]),
+    .clk       (core_clk),
+    .reset     (rx_core_reset),
+    .scan_en   (scan_en),
+    .pop       (lane_pop[1]),
+    .available (lane_available[1]),
+    .word      (lane_word[1]),
+    .word_align(lane_word_align[1]),
+    .overflow  (lane_overflow[1])
   );
 
   cioa_rx_lane u_rx_lane2 (
-    .rx_clk   (rx_clk[2]),
-    .rx_reset (rx_lane_reset[2]),
-    .rx_pins  (rx_data[95:64]),
-    .clk      (core_clk),
-    .reset    (rx_core_reset),
-    .scan_en  (scan_en),
-    .pop      (lane_pop[2]),
-    .available(lane_available[2]),
-    .word     (lane_word[2]),
-    .overflow (lane_overflow[2])
+    .rx_clk    (rx_clk[2]),
+    .rx_reset  (rx_lane_reset[2]),
+    .rx_pins   (rx_data[95:64]),
+    .clk       (core_clk),
+    .reset     (rx_core_reset),
+    .scan_en   (scan_en),
+    .pop       (lane_pop[2]),
+    .available (lane_available[2]),
+    .word      (lane_word[2]),
+    .word_align(lane_word_align[2]),
+    .overflow  (lane_overflow[2])
   );
 
   cioa_rx_lane u_rx_lane3 (
-    .rx_clk   (rx_clk[3]),
-    .rx_reset (rx_lane_reset[3]),
-    .rx_pins  (rx_data[127:96]),
-    .clk      (core_clk),
-    .reset    (rx_core_reset),
-    .scan_en  (scan_en),
-    .pop      (lane_pop[3]),
-    .available(lane_available[3]),
-    .word     (lane_word[3]),
-    .overflow (lane_overflow[3])
+    .rx_clk    (rx_clk[3]),
+    .rx_reset  (rx_lane_reset[3]),
+    .rx_pins   (rx_data[127:96]),
+    .clk       (core_clk),
+    .reset     (rx_core_reset),
+    .scan_en   (scan_en),
+    .pop       (lane_pop[3]),
+    .available (lane_available[3]),
+    .word      (lane_word[3]),
+    .word_align(lane_word_align[3]),
+    .overflow  (lane_overflow[3])
   );
 
   cioa_lane_align u_lane_align (
     .clk       (core_clk),
     .reset     (rx_core_reset),
+    .scan_en   (scan_en),
     .available (lane_available),
     .word      (lane_word),
+    .word_align(lane_word_align),
     .realign   (realign),
     .restart   (restart),
     .pop       (lane_pop),
@@ -403,6 +410,7 @@ module cioa (
   cioa_rx_unpack u_rx_unpack (
     .clk           (core_clk),
     .reset         (rx_core_reset),
+    .scan_en       (scan_en),
     .running       (link_up),
     .aligned       (aligned),
     .flit_valid    (flit_valid),

@@ -3,8 +3,10 @@
 module cioa_lane_align (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic [3:0]       available,
   input  logic [3:0][63:0] word,
+  input  logic [3:0]       word_align,
   input  logic             realign,
   input  logic             restart,
   output logic [3:0]       pop,
@@ -14,53 +16,72 @@ module cioa_lane_align (
 );
 
   logic [3:0]      held;
-  logic [3:0]      is_align;
+  logic [3:0]      shown_align;
   logic [3:0][7:0] sequence_number;
   logic [3:0]      behind;
   logic            all_align;
   logic            all_equal;
   logic            stuck;
+  logic            waiting;
+  logic [2:0]      wait_count;
+  logic            give_up;
   logic            drop_alignment;
   logic            lock;
   logic            deliver;
   logic            flit_pop;
   logic [3:0]      search_drop;
   logic [3:0]      free;
+  logic            flit_clk;
 
-  // Classify the word that each group shows
   for (genvar group = 0; group < 4; group++) begin : g_group
-    assign is_align[group]        = (word[group][63:48] == 16'hFA1C);
     assign sequence_number[group] = word[group][46:39];
   end
 
-  // Find the groups whose sequence number trails another group's
+  // Find the groups that trail another group. The FIFOs bound the skew to
+  // far less than 8 flits, so the low four bits of the numbers decide.
   always_comb begin
     behind = 4'b0000;
     for (int group = 0; group < 4; group++) begin
       for (int other = 0; other < 4; other++) begin
-        logic [7:0] lead;
-        lead = sequence_number[other] - sequence_number[group];
-        if (other != group && lead != 8'd0 && !lead[7]) begin
+        logic [3:0] lead;
+        lead = sequence_number[other][3:0] - sequence_number[group][3:0];
+        if (other != group && lead != 4'd0 && !lead[3]) begin
           behind[group] = 1'b1;
         end
       end
     end
   end
 
-  assign all_align = &(held & is_align);
-  assign all_equal = (sequence_number[0] == sequence_number[1])
-                  && (sequence_number[1] == sequence_number[2])
-                  && (sequence_number[2] == sequence_number[3]);
+  assign shown_align = held & word_align;
+  assign all_align   = &shown_align;
+  assign all_equal   = (sequence_number[0] == sequence_number[1])
+                    && (sequence_number[1] == sequence_number[2])
+                    && (sequence_number[2] == sequence_number[3]);
 
-  // Numbers half the range apart leave no group behind, so drop all four
+  // Numbers that no group trails cannot be brought together, so drop all four
   assign stuck = !all_equal && (behind == 4'b0000);
+
+  // Give up on Align words that the other groups do not match in time. A
+  // data word that looks like an Align word would otherwise hold its group
+  // until the FIFO overflows.
+  assign waiting = !aligned && (|shown_align) && !lock;
+  assign give_up = (wait_count == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (reset || !waiting || give_up) begin
+      wait_count <= 3'd0;
+    end else begin
+      wait_count <= wait_count + 3'd1;
+    end
+  end
 
   // Decide what leaves the held words
   assign drop_alignment = realign || restart;
   assign lock           = !aligned && all_align && all_equal;
   assign deliver        = (&held) && (aligned || lock) && !drop_alignment;
   assign search_drop    = aligned ? 4'b0000
-                        : held & (~is_align | ({4{all_align && !all_equal}} & (behind | {4{stuck}})));
+                        : give_up ? held
+                        : held & (~word_align | ({4{all_align && !all_equal}} & (behind | {4{stuck}})));
   assign free           = ~held | search_drop | {4{deliver}};
 
   // Pop the four groups together once aligned, each on its own while searching
@@ -96,10 +117,15 @@ module cioa_lane_align (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deliver) begin
-      flit <= word;
-    end
+  cioa_clock_gate u_flit_gate (
+    .clk        (clk),
+    .enable     (deliver),
+    .test_enable(scan_en),
+    .gated_clk  (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    flit <= word;
   end
 
 endmodule

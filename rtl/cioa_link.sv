@@ -60,8 +60,9 @@ module cioa_link (
   assign request = link_reset_request && !request_seen;
   assign clear   = error_clear & ~clear_seen;
 
-  // Causes of link reset
-  assign protocol  = unpack_error || (|lane_overflow) || core_error;
+  // Causes of link reset. An overflow outside the running state only costs
+  // alignment flits, and a misaligned one brings a realignment.
+  assign protocol  = unpack_error || (link_up && (|lane_overflow)) || core_error;
   assign hold_down = rx_reset || tx_reset || !phy_up;
   assign cause     = hold_down || request || credit_error || protocol
                   || (link_up && align_valid && !align_ack);

@@ -10,6 +10,7 @@ module cioa_rx_lane (
   input  logic        pop,
   output logic        available,
   output logic [63:0] word,
+  output logic        word_align,
   output logic        overflow
 );
 
@@ -30,6 +31,8 @@ module cioa_rx_lane (
   logic [3:0]       read_next;
   logic [3:0]       write_gray_sync;
   logic             take;
+  logic             word_clk;
+  logic [63:0]      head_word;
   logic             overflow_sync;
   logic             overflow_seen;
 
@@ -126,10 +129,19 @@ module cioa_rx_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      word <= row_data[read_pointer[2:0]];
-    end
+  // Hold the popped word and mark Align words as they leave
+  assign head_word = row_data[read_pointer[2:0]];
+
+  cioa_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word       <= head_word;
+    word_align <= (head_word[63:48] == 16'hFA1C);
   end
 
   // Report each overflow once

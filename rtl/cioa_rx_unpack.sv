@@ -3,6 +3,7 @@
 module cioa_rx_unpack (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             running,
   input  logic             aligned,
   input  logic             flit_valid,
@@ -46,6 +47,9 @@ module cioa_rx_unpack (
   logic [3:0]      is_comp_data;
   logic [3:0]      is_illegal;
   logic            error_now;
+  logic            valid;
+  logic            misaligned;
+  logic            word_clk;
 
   // Decode the four slots
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
@@ -60,8 +64,11 @@ module cioa_rx_unpack (
     assign is_illegal[slot]   = !is_message[slot] && !is_credit[slot] && (op != OP_EMPTY);
   end
 
-  assign header      = flit_valid && (data_mask == 4'b0000);
-  assign data_flit   = flit_valid && (data_mask != 4'b0000);
+  // Skip the flit behind a misaligned alignment flit, which the aligner
+  // delivered before it could drop the alignment
+  assign valid       = flit_valid && !realign;
+  assign header      = valid && (data_mask == 4'b0000);
+  assign data_flit   = valid && (data_mask != 4'b0000);
   assign all_align   = &is_align;
   assign any_align   = |is_align;
   assign align_equal = (flit[47:39] == flit[111:103])
@@ -72,13 +79,21 @@ module cioa_rx_unpack (
   // Alignment flits
   assign align_valid = header && all_align && align_equal;
   assign align_ack   = flit[47];
-  assign realign     = header && all_align && !align_equal;
+  assign misaligned  = header && all_align && !align_equal;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      realign <= 1'b0;
+    end else begin
+      realign <= misaligned;
+    end
+  end
 
   // A flit that breaks the format is a protocol error while the link runs.
   // Mismatched alignment numbers in a running link count too, because the
   // lanes can no longer be trusted.
   assign error_now = running && ((header && any_align && !all_align)
-                              || realign
+                              || misaligned
                               || (ordinary && (|is_illegal)));
 
   always_ff @(posedge clk) begin
@@ -147,10 +162,15 @@ module cioa_rx_unpack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flit_valid) begin
-      flit_word <= flit;
-    end
+  cioa_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (valid),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    flit_word <= flit;
   end
 
   always_ff @(posedge clk) begin
