@@ -49,6 +49,7 @@ module cioa_axi_in #(
   output logic         aw_first,
 
   output logic [2:0]   w_count,
+  output logic         w_push_now,
   output logic [255:0] w_data0,
   output logic [31:0]  w_strb0,
   output logic         w_full0,
@@ -99,6 +100,8 @@ module cioa_axi_in #(
   assign aw_push = axi_awvalid && aw_ready_copy;
   assign ar_push = axi_arvalid && ar_ready_copy;
   assign w_push  = axi_wvalid && w_ready_copy;
+
+  assign w_push_now = w_push;
 
   // AW skid register, entry 0 is the head
   request_t   aw_entry0;

@@ -111,6 +111,7 @@ module cioa_core #(
   logic                 ar_take;
   logic                 aw_first;
   logic [2:0]           w_count;
+  logic                 w_push_now;
   logic [255:0]         w_data0;
   logic [31:0]          w_strb0;
   logic                 w_full0;
@@ -168,6 +169,7 @@ module cioa_core #(
     .ar_take     (ar_take),
     .aw_first    (aw_first),
     .w_count     (w_count),
+    .w_push_now  (w_push_now),
     .w_data0     (w_data0),
     .w_strb0     (w_strb0),
     .w_full0     (w_full0),
@@ -376,6 +378,7 @@ module cioa_core #(
     .port_write      (port_write),
     .port_class      (port_class),
     .w_count         (w_count),
+    .w_push_now      (w_push_now),
     .w_data0         (w_data0),
     .w_strb0         (w_strb0),
     .w_full0         (w_full0),

@@ -38,6 +38,7 @@ module cioa_txn #(
 
   // W beats
   input  logic [2:0]             w_count,
+  input  logic                   w_push_now,
   input  logic [255:0]           w_data0,
   input  logic [31:0]            w_strb0,
   input  logic                   w_full0,
@@ -449,9 +450,34 @@ module cioa_txn #(
     .index (wrback_slot)
   );
 
-  // A write whose header waits for the W beats of the bound AW
-  assign beats_want = bind_valid && !bind_drop &&
-                      (header_wait_q[bind_slot] || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
+  // A write whose header waits for the W beats of the bound AW, in the cycle
+  // before its last beat can be taken
+  logic [3:0] beats_ready;
+
+  assign beats_ready = {1'b0, w_count} + 4'(w_push_now);
+  assign beats_want  = bind_valid && !bind_drop && (beats_ready >= (bind_high ? 4'd1 : 4'd2)) &&
+                       (header_wait_q[bind_slot] || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
+
+  // Take a pending header or write-back out of its pool when it is picked,
+  // and put it back if the port could not serve it
+  logic                   pick_header;
+  logic                   pick_wrback;
+  logic [OUTSTANDING-1:0] header_picked;
+  logic [OUTSTANDING-1:0] header_back;
+  logic [OUTSTANDING-1:0] wrback_picked;
+  logic [OUTSTANDING-1:0] wrback_back;
+
+  assign pick_header = !port_retry && !beats_want && header_found && (!wrback_found || !port_turn_q);
+  assign pick_wrback = !port_retry && !beats_want && wrback_found && !pick_header;
+
+  always_comb begin
+    for (int s = 0; s < OUTSTANDING; s++) begin
+      header_picked[s] = pick_header && (header_slot == SLOT_BITS'(s));
+      wrback_picked[s] = pick_wrback && (wrback_slot == SLOT_BITS'(s));
+      header_back[s]   = (port_user_q == PORT_HEADER) && !pending_go && (port_slot_q == SLOT_BITS'(s));
+      wrback_back[s]   = (port_user_q == PORT_WRBACK) && !wrback_go && (port_slot_q == SLOT_BITS'(s));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -462,14 +488,14 @@ module cioa_txn #(
         port_user_q <= PORT_RETRY;
       end else if (beats_want) begin
         port_user_q <= PORT_WBEATS;
-      end else if (header_found && (!wrback_found || !port_turn_q)) begin
+      end else if (pick_header) begin
         port_user_q <= PORT_HEADER;
-      end else if (wrback_found) begin
+      end else if (pick_wrback) begin
         port_user_q <= PORT_WRBACK;
       end else begin
         port_user_q <= PORT_IDLE;
       end
-      if (!port_retry && !beats_want && header_found && wrback_found) begin
+      if (pick_header || pick_wrback) begin
         port_turn_q <= !port_turn_q;
       end
     end
@@ -480,7 +506,7 @@ module cioa_txn #(
       port_slot_q <= port_retry_slot;
     end else if (beats_want) begin
       port_slot_q <= bind_slot;
-    end else if (header_found && (!wrback_found || !port_turn_q)) begin
+    end else if (pick_header) begin
       port_slot_q <= header_slot;
     end else begin
       port_slot_q <= wrback_slot;
@@ -526,7 +552,7 @@ module cioa_txn #(
 
   assign pending_vc = {port_class, port_write};
   assign pending_op = !port_write ? OP_RDSHARED : (port_full ? OP_MKOWN : OP_RDOWN);
-  assign pending_go = (port_user_q == PORT_HEADER) && header_pending_q[port_slot_q] && !fast_go && vc_open[pending_vc];
+  assign pending_go = link_up && (port_user_q == PORT_HEADER) && !fast_go && vc_open[pending_vc];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,7 +603,7 @@ module cioa_txn #(
   logic rsp_turn_q;
 
   assign rsp_free    = !rsp_valid || rsp_ready;
-  assign wrback_go   = link_up && rsp_free && (port_user_q == PORT_WRBACK) && wrback_pending_q[port_slot_q] && !(answer_valid && rsp_turn_q);
+  assign wrback_go   = link_up && rsp_free && (port_user_q == PORT_WRBACK) && !(answer_valid && rsp_turn_q);
   assign answer_go   = link_up && rsp_free && answer_valid && !wrback_go;
   assign answer_take = answer_go;
 
@@ -660,10 +686,10 @@ module cioa_txn #(
       end else begin
         error_q          <= (allocate & {OUTSTANDING{decision_error}}) | (error_q & ~allocate);
         header_wait_q    <= header_stall | (header_wait_q & ~w_finish);
-        header_pending_q <= header_blocked | (header_wait_q & w_finish & ~header_sent) | (header_pending_q & ~header_sent);
+        header_pending_q <= header_blocked | (header_wait_q & w_finish & ~header_sent) | header_back | (header_pending_q & ~header_picked);
         expect_q         <= header_sent | (expect_q & ~got_data & ~got_own);
         data_wait_q      <= got_data | (data_wait_q & ~commit_now);
-        wrback_pending_q <= got_own | (commit_now & write_q) | (wrback_pending_q & ~wrback_load);
+        wrback_pending_q <= got_own | (commit_now & write_q) | wrback_back | (wrback_pending_q & ~wrback_picked);
         wrback_out_q     <= wrback_load | (wrback_out_q & ~wrback_sent_now);
       end
     end
