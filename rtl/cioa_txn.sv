@@ -422,6 +422,8 @@ module cioa_txn #(
   logic [2:0]             port_user_q;
   logic                   beats_want;
   logic                   fast_known;
+  logic                   pending_go;
+  logic                   wrback_go;
   logic [SLOT_BITS-1:0]   port_slot_q;
   logic                   port_turn_q;
   logic [OUTSTANDING-1:0] header_ready;
@@ -526,7 +528,6 @@ module cioa_txn #(
   logic                 fast_full;
   logic                 fast_go;
   logic                 fast_bound;
-  logic                 pending_go;
   logic                 beats_go;
   logic [3:0]           beats_op;
   logic [1:0]           pending_vc;
@@ -598,7 +599,6 @@ module cioa_txn #(
 
   // Response queue head: write-backs and snoop responses in turn
   logic rsp_free;
-  logic wrback_go;
   logic answer_go;
   logic rsp_turn_q;
 
