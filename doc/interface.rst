@@ -179,7 +179,9 @@ Write data
 ~~~~~~~~~~
 
 W beats are bound to write bursts in the order of their AW handshakes. The slave
-can take W beats of up to one line ahead of their AW. A full-line write (all 64
+can take W beats of up to one line ahead of their AW, and holds at most 16 write
+bursts whose W beats are not all taken: axi_awready is low while it holds 16.
+axi_wlast is not read, because the burst length already marks the last beat. A full-line write (all 64
 strobes set) becomes MkOwn. Any other write becomes RdOwn, and the line that the
 home returns is merged under the inverse of the byte mask. A write with no strobe
 set is still a write: it becomes RdOwn, and the home's data is written back
@@ -440,12 +442,15 @@ Link reset does the following, once, when it starts:
   response and waiting snoop,
 - releases every hazard entry,
 - completes every open AXI transaction with SLVERR, in the order of its ID. A
-  write still waiting for W beats takes them first,
+  write still waiting for W beats takes them first. An R burst that has already
+  started finishes with its data and OKAY, and a B that is already presented
+  keeps OKAY,
 - counts the writes that already had B but no WrAck in LOST_WRITES and sets
   ERROR.LOST,
 - counts one in LINK_RESETS.
 
-Requests that arrive while the link is not running complete with SLVERR.
+Requests that arrive while the link is not running complete with SLVERR. The
+link state is judged at the request's handshake.
 
 A line that arrives just before a link reset is kept back until the next flit in
 header position shows that it was not cut short. If that flit is an alignment

@@ -82,7 +82,8 @@ Units
    * - cioa_txn
      - transaction slots, request type, byte masks, write-back scheduling,
        response queue
-     - flops
+     - flops, and the byte mask of a write in word 0 of its slot's read buffer
+       line, which a write never uses
    * - cioa_snoop
      - snoop queue of 16, lookup, wait, snoop response
      - flops
@@ -161,7 +162,9 @@ protocol free of deadlock, and the message model checks them.
 6. A snoop to an owned line waits for WrAck, then answers. Ownership begins with
    the CompOwn header, or the CompData header of a RdOwn. A snoop to a line whose
    request has had no response is answered at once. A snoop is judged by the state
-   that all earlier messages, including earlier slots of its own flit, have made.
+   at its arrival, which all earlier messages, including earlier slots of its own
+   flit, have made. A grant in a later slot of its flit does not make it wait. A
+   snoop whose tag is still in use counts as a seventeenth snoop.
 7. The home accepts a WrBack while it has a snoop outstanding for that line.
 8. A write's WrBack is queued once its ownership arrives and, for RdOwn, its line
    has been committed. The write sends B once WrBack and both data flits are in the
