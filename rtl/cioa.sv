@@ -142,6 +142,7 @@ module cioa (
   logic             aligned;
   logic             realign;
   logic             restart;
+  logic             trusted;
   logic             align_valid;
   logic             align_ack;
   logic             unpack_error;
@@ -457,6 +458,7 @@ module cioa (
     .running          (link_up),
     .aligned          (aligned),
     .restart          (restart),
+    .trusted          (trusted),
     .rsp_valid        (rsp_valid),
     .rsp_ready        (rsp_ready),
     .rsp_word         (rsp_word),
@@ -565,6 +567,7 @@ module cioa (
     .lost_count        (lost_count),
     .link_up           (link_up),
     .restart           (restart),
+    .trusted           (trusted),
     .link_state        (link_state),
     .error             (error),
     .lost_writes       (lost_writes),

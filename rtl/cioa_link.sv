@@ -21,6 +21,7 @@ module cioa_link (
   input  logic [9:0]  lost_count,
   output logic        link_up,
   output logic        restart,
+  output logic        trusted,
   output logic [1:0]  link_state,
   output logic [2:0]  error,
   output logic [15:0] lost_writes,
@@ -68,10 +69,10 @@ module cioa_link (
                   || (link_up && align_valid && !align_ack);
   assign entry     = link_up && cause;
 
-  // Trust a received alignment flit with the bit set only once the other
-  // side has shown the bit clear since the restart, or 256 cycles after it.
-  // Its flits from before it last started to run may still be in flight and
-  // would otherwise end link reset here while it never resets.
+  // Trust the other side's alignment flits only once one with the bit clear
+  // has arrived since the restart, or 256 cycles after it. Its flits from
+  // before it last started to run may still be in flight. Taken as they
+  // come, they would end link reset here while the other side never resets.
   always_ff @(posedge clk) begin
     if (reset || cause) begin
       cleared_seen <= align_valid && !align_ack;
@@ -86,9 +87,10 @@ module cioa_link (
     end
   end
 
+  assign trusted = cleared_seen || (settle == 8'd0);
+
   // Leave link reset once an acknowledged alignment flit went each way
-  assign received_now = !link_up && align_valid && align_ack
-                     && (cleared_seen || settle == 8'd0);
+  assign received_now = !link_up && align_valid && align_ack && trusted;
 
   always_ff @(posedge clk) begin
     if (reset || cause || !aligned) begin

@@ -6,6 +6,7 @@ module cioa_tx_pack (
   input  logic             running,
   input  logic             aligned,
   input  logic             restart,
+  input  logic             trusted,
   input  logic             rsp_valid,
   output logic             rsp_ready,
   input  logic [63:0]      rsp_word,
@@ -214,10 +215,10 @@ module cioa_tx_pack (
   assign align_word  = {ALIGN_MARK, align_ack, align_sequence, 39'd0};
 
   // Clear the alignment received bit in the first four alignment flits after
-  // every restart, even if the receiver is still aligned. The other side then
-  // always sees the reset, and alignment flits still in flight from before it
-  // cannot end the new handshake on their own.
-  assign align_ack = aligned && !restart && (quiet == 3'd0);
+  // every restart, even if the receiver is still aligned, so that the other
+  // side always sees the reset. Hold it clear too while the receiver may have
+  // aligned on flits that the other side sent before the restart.
+  assign align_ack = aligned && trusted && !restart && (quiet == 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
