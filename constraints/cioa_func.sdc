@@ -86,3 +86,11 @@ foreach edge {rise fall} {
     set_multicycle_path -1 -hold -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
   }
 }
+
+# Scan ports carry nothing in this mode, and no port budget applies to them
+# here. They are bounded like the asynchronous inputs, which keeps the first
+# SI pins and the scan outputs timed.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 800 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
