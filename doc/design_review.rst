@@ -84,8 +84,9 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
        trip, so 64 slots give about 2.8 lane clocks per line.
      - serious as raised
      - Not adopted. The requirements fix the line buffers at eight 64x64 macros each
-       way and define 64 slots as covering the round trip, so the home must answer
-       within about 140 ns at the pins.
+       way, and OUTSTANDING was later set to 48 by the cell count (see the
+       specification, Units). The slots then cover a 120 ns life at full rate, and
+       the home must answer within about 100 ns at the pins.
      - ``test=workload`` with the partner's latency of the integration notes
    * - DR-10
      - Reads and writes together need more than the link carries.

@@ -43,8 +43,8 @@ adapter's throughput and freedom from deadlock rest:
 
    * - Rule
      - Value
-   * - Answer to a request, at the pins
-     - within about 140 ns
+   * - Answer to a request, at the pins, for the full rate
+     - within about 100 ns
    * - Credit loop of a VC, from the last header of a block leaving the header
        store to its Credit being counted
      - at most 60 ns

@@ -203,7 +203,7 @@ transaction that link reset ends returns SLVERR (see `Link reset`_).
 Capacity
 ~~~~~~~~
 
-The adapter holds OUTSTANDING (64) transactions. A request takes a transaction
+The adapter holds OUTSTANDING (48) transactions. A request takes a transaction
 slot at its hazard decision, and keeps it until its R burst or its B response is
 sent. While every slot is in use, axi_arready and axi_awready stay low.
 

@@ -134,10 +134,14 @@ wrong ports, so the project has its own model, and every figure that rests on
 their timing is an estimate. A read and a write of the same address in one cycle
 are never relied on: the RTL bypasses them.
 
-The sizing parameter is OUTSTANDING, the number of transaction slots, 64. The
-slots, byte masks, ordering ranks and the used depth of the line buffers follow
-it. At 64 each line buffer is full (64 lines of 512 bits over eight 64-bit
-macros, word w of a line in macro w).
+The sizing parameter is OUTSTANDING, the number of transaction slots. The slots,
+byte masks, ordering tables and the used depth of the line buffers follow it. The
+plan was 64, with 48 to 72 accepted. The first synthesis at 64 gave 79,029 cells
+against the planned 50,000, so OUTSTANDING is set to 48, the value nearest that
+size. Each line buffer then uses 48 of its 64 lines (512 bits over eight 64-bit
+macros, word w of a line in macro w). The block is still above the planned size
+at 48, because its flops and their read muxes, not the slots, set most of its
+cells.
 
 Protocol rules
 --------------
@@ -375,10 +379,10 @@ hazard table has 128 sets of four ways. Its entry is {way, set} and its word hol
 the tag (line address bits 41:7), the VC, the slot and whether the request is a
 write. The valid and owned bits of the 512 entries are flops.
 
-The 160 ns round trip is a slot's whole life at full rate, from allocation to
-release, and 64 slots cover it at one line per 2.5 ns. About 20 ns of it is the
-adapter's own pipeline and crossings, so the home must answer within about 140 ns
-at the pins. A VC's credit loop, from the last header of a block leaving the header
+A slot's whole life at full rate, from allocation to release, is the round trip
+that the slots cover at one line per 2.5 ns: 120 ns for 48 slots (the plan's 64
+covered 160 ns). About 20 ns of it is the adapter's own pipeline and crossings, so
+the home must answer within about 100 ns at the pins for the full rate. A VC's credit loop, from the last header of a block leaving the header
 store to its Credit being counted, must be at most 60 ns: 32 entries, less a block
 of 7 waiting at the home, then carry 0.4 requests per ns, the rate of a one-class
 stream.

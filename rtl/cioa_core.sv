@@ -1,7 +1,7 @@
 // Request side of the adapter
 
 module cioa_core #(
-  parameter int OUTSTANDING = 64
+  parameter int OUTSTANDING = 48
 ) (
   input  logic                clk,
   input  logic                rst,
