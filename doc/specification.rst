@@ -136,9 +136,9 @@ are never relied on: the RTL bypasses them.
 
 The sizing parameter is OUTSTANDING, the number of transaction slots. The slots,
 byte masks, ordering tables and the used depth of the line buffers follow it. The
-plan was 64, with 48 to 72 accepted. The first synthesis at 64 gave 79,029 cells
-against the planned 50,000, so OUTSTANDING is set to 48, the value nearest that
-size. Each line buffer then uses 48 of its 64 lines (512 bits over eight 64-bit
+plan was 64, with 48 to 72 accepted. At 64 the first synthesis gave 96,374 cells,
+and 79,029 once the request side had been reduced, against the planned 50,000, so
+OUTSTANDING is set to 48, the value nearest that size. Each line buffer then uses 48 of its 64 lines (512 bits over eight 64-bit
 macros, word w of a line in macro w). The block is still above the planned size
 at 48, because its flops and their read muxes, not the slots, set most of its
 cells.
