@@ -1,0 +1,41 @@
+# Tools of the flow
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+
+export OPENROAD_EXE := $(LAYPNR)
+
+# Synthesis
+SYNTH_DIR     := $(FLOW_WORK)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
+SYNTH_LOG     := $(SYNTH_DIR)/synthesis.log
+
+$(SYNTH_NETLIST): $(FLOW_SOURCES) $(FLOW_SDC) $(FLOW_SDC_SHARED) tools/synthesis.tcl
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_TOP=$(FLOW_TOP) \
+	SYNTH_SOURCES="$(FLOW_SOURCES)" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(FLOW_SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(FLOW_TECH_LEF) \
+	SYNTH_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
+	SYNTH_TIE_HIGH="$(FLOW_TIE_HIGH)" \
+	SYNTH_TIE_LOW="$(FLOW_TIE_LOW)" \
+	SYNTH_THREADS=$(FLOW_CORES) \
+	SYNTH_EFFORT=$(FLOW_SYNTH_EFFORT) \
+	$(FLOW_PIN) $(GATESYN) tools/synthesis.tcl 2>&1 | tee $(SYNTH_LOG); \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the placed netlist with the RTL. eqcheck runs in the real
+# folder behind the build link, with scan_en held at 0 and the scan outputs
+# taken off both sides.
+FLOW_ALL_SLOW_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))
+
+.PHONY: flow-equivalence
+flow-equivalence: $(FLOW_RESULTS)/$(FLOW_STAGE).v
+	python3 tools/equivalence.py --work $(realpath $(FLOW_WORK))/equivalence --netlist $< \
+	  --top $(FLOW_TOP) --sources $(FLOW_SOURCES) --libs $(FLOW_ALL_SLOW_LIBS) --boxes $(wildcard $(FLOW_RTL)/rtl/macros/*.v) \
+	  --hints $(SYNTH_DIR)/stages --clocks core_clk 'rx_clk[0]' 'rx_clk[1]' 'rx_clk[2]' 'rx_clk[3]' tx_clk \
+	  --constant scan_en=0 --remove scan_out --wall 3600
