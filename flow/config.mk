@@ -1,0 +1,43 @@
+# Layout settings
+
+CIOA_FLOW := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+CIOA_ROOT := $(abspath $(CIOA_FLOW)/..)
+
+# Design
+export DESIGN_NAME     = cioa
+export DESIGN_NICKNAME = cioa
+export PLATFORM        = asap7
+export SDC_FILE        = $(CIOA_ROOT)/constraints/cioa_func.sdc
+
+# Cells and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+CIOA_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS += $(CIOA_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CIOA_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CIOA_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(CIOA_FLOW)/outline.tcl
+export FOOTPRINT_TCL       = $(CIOA_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(CIOA_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CIOA_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(CIOA_FLOW)/lanes.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(CIOA_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(CIOA_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(CIOA_ROOT)/tools/place_repair.tcl
+
+# Routing layers for signals
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,149 @@
+# Layout flow
+
+SHELL := /bin/bash
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORES   ?= 8
+FLOW_WORK    ?= build/flow
+FLOW_TOP     := cioa
+FLOW_CONFIG  := flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(FLOW_TOP)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(FLOW_TOP)/base
+
+# The stage whose database the checks, reports and pictures read
+FLOW_STAGE ?= 3_place
+
+# Pin the heavy steps to FLOW_CORES processors
+FLOW_PIN ?= taskset -c 0-$(shell echo $$(($(FLOW_CORES) - 1)))
+
+# Sources as the design description lists them, with the macros' models left
+# out because synthesis takes the macros from their Liberty views. FLOW_RTL
+# names another root, such as a snapshot of a commit from flow-snapshot.
+FLOW_RTL     ?= .
+FLOW_SOURCES ?= $(addprefix $(FLOW_RTL)/,$(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_RTL)/design.json"))["files"]))')))
+FLOW_SDC        := constraints/cioa_func.sdc
+FLOW_SDC_SHARED := constraints/cioa_common.sdc
+
+# Kit views for synthesis: the slow corner in the threshold flavors that
+# synthesis may use, and the macros' typical views
+ASAP7_DIR       := $(FLOW_HOME)/platforms/asap7
+FLOW_SYNTH_VT   ?= L R
+FLOW_SLOW_LIBS  := $(foreach vt,$(FLOW_SYNTH_VT),$(filter-out %FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))
+FLOW_MACRO_LIBS := $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+FLOW_TECH_LEF   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+FLOW_CELL_LEFS  := $(foreach vt,$(FLOW_SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_MACRO_LEFS := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+FLOW_TIE_HIGH   := TIEHIx1_ASAP7_75t_L H
+FLOW_TIE_LOW    := TIELOx1_ASAP7_75t_L L
+FLOW_SYNTH_EFFORT ?= medium
+
+# Cells that no step may pick: the platform's own list, and the flops that
+# have no scan twin (DFFHQx4, DFFLQx4) or an asynchronous reset
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+include tools/tools.mk
+
+# The ORFS make flow. Its synthesis step only copies the netlist, which is
+# also its VERILOG_FILES, and the -o words keep make from copying it again at
+# every call. The platform sets DONT_USE_CELLS itself, so the list goes on
+# the command line.
+FLOW_ORFS = $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	VERILOG_FILES=$(abspath $(SYNTH_NETLIST)) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_KEEP = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-clean flow-snapshot
+
+# Copy the RTL and the design description of a commit, so that a run does
+# not pick up edits in progress
+FLOW_COMMIT ?= HEAD
+flow-snapshot:
+	rm -rf $(FLOW_WORK)/snapshot && mkdir -p $(FLOW_WORK)/snapshot
+	git archive $(FLOW_COMMIT) rtl design.json | tar -x -C $(FLOW_WORK)/snapshot
+	git rev-parse $(FLOW_COMMIT) > $(FLOW_WORK)/snapshot/commit
+
+flow-synth: $(SYNTH_NETLIST)
+	$(FLOW_ORFS) synth
+
+flow-floorplan: flow-synth
+	$(FLOW_ORFS) $(FLOW_KEEP) floorplan
+
+flow-global-place: flow-floorplan
+	$(FLOW_ORFS) $(FLOW_KEEP) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
+
+flow-place: flow-floorplan
+	$(FLOW_ORFS) $(FLOW_KEEP) place
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# Reports, views and checks of a stage's database
+FLOW_RUN      = $(FLOW_ORFS) $(FLOW_KEEP) run
+FLOW_LEFS    := $(FLOW_TECH_LEF) $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
+FLOW_MODES   := func shift
+FLOW_PICTURE ?= doc/placement.png
+
+# The timer's words for a name or a list that matches nothing
+FLOW_UNMATCHED := STA-(0349|0350|0351|0352|0353|0363|0365|0366|0471|0472)
+
+.PHONY: flow-timing flow-power-grid flow-check-design flow-check-floorplan flow-check-cases flow-picture flow-early flow-ci
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	DATABASE=$< DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	DATABASE=$< NETLIST=$@ $(OPENROAD_EXE) -exit flow/write_netlist.tcl
+
+flow-timing:
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_timing \
+	  DATABASE=$(FLOW_STAGE).odb SDC=$(FLOW_STAGE).sdc REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_timing.rpt
+	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_timing.rpt
+
+flow-power-grid:
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/power_grid.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_power_grid \
+	  DATABASE=$(FLOW_STAGE).odb SDC=$(FLOW_STAGE).sdc REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_power_grid.rpt
+	grep -A9 'IR report' $(FLOW_REPORTS)/$(FLOW_STAGE)_power_grid.rpt
+
+# Unmatched names, macros and supplies in each mode, and endpoints that no
+# mode constrains. The timer reports a name that matches nothing only as a
+# warning, so the session's log is searched for it.
+flow-check-design:
+	@for mode in $(FLOW_MODES); do \
+	  echo "Design checks of $(FLOW_STAGE) in mode $$mode"; \
+	  $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/check_design.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_check_$$mode \
+	    DATABASE=$(FLOW_STAGE).odb MODE=constraints/cioa_$$mode.sdc \
+	    LOOSE=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_unconstrained_$$mode.txt > /dev/null || exit 1; \
+	  grep -h '^pass\|^FAIL\|^Design checks\|without a check' $(FLOW_LOGS)/$(FLOW_STAGE)_check_$$mode.log; \
+	  if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/$(FLOW_STAGE)_check_$$mode.log; then \
+	    echo "FAIL constraints of mode $$mode name objects that do not exist"; exit 1; \
+	  fi; \
+	  echo "pass every name in constraints/cioa_$$mode.sdc matches"; \
+	done
+	@cat $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(FLOW_STAGE)_unconstrained_$(mode).txt) | grep . | sort | uniq -c \
+	  | awk '$$1 == $(words $(FLOW_MODES)) { print "FAIL unconstrained in every mode: " $$2; failed = 1 } \
+	         END { if (failed) exit 1; print "pass every endpoint is constrained in some mode" }'
+
+# Floorplan and scan targets, on the floorplan and the placed layout
+flow-check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	python3 flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS)
+
+flow-picture: $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	klayout -zz -r flow/picture.py -rd design=$< -rd lefs="$(FLOW_LEFS)" -rd image=$(FLOW_PICTURE)
+
+# Sign-off's early checks of the constraints and taps on the placed DEF
+flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	signoff run signoff/cioa.toml --early $< --out build/signoff_early
+
+# What CI runs on every landing
+flow-ci: flow-place flow-check-design flow-check-floorplan flow-equivalence flow-early
+
+# The floorplan check must fail on each bad input in tests/cases
+flow-check-cases: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	python3 flow/check_floorplan_cases.py --work $(FLOW_WORK)/cases --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS)

@@ -1,0 +1,4 @@
+# Placed database to DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)

@@ -1,0 +1,4 @@
+# Placed database to a netlist without taps and fill
+
+read_db $::env(DATABASE)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
