@@ -1,0 +1,7 @@
+run,commit,stage,core_wns_ps,core_tns_ps,hold_ps,overflow,drc,area_um2,cells
+r01,3cd5dce+,detailed placement,-546.0,-,-7.2,0.0995,-,23594,117428
+r02,3cd5dce+,detailed placement,-143.0,-,-5.2,0.0987,-,23703,-
+r03,8df0434,detailed placement,-39.4,-,-0.9,0.0990,-,23513,-
+r04,8df0434,detailed placement,-30.0,-,-0.7,0.0990,-,23479,116342
+r05,f552fe2,detailed placement,7.1,0.0,4.8,0.0993,-,20243,96050
+r06,f552fe2,detailed placement,-14.4,-14.4,4.4,0.0956,-,20238,96579
