@@ -1,0 +1,313 @@
+Layout
+======
+
+The adapter is laid out flat, from its synthesized netlist to detailed
+placement, by the ORFS make flow with the project's own settings and hooks
+in ``flow/``. This page derives the outline, gives the placement of the
+macros and pins, the power grid and the scan chains, and tells you how to
+run and check the flow. ``tools/README.rst`` says which tool runs each step.
+
+.. image:: placement.png
+   :width: 100%
+
+The picture shows the placed cells by unit and the 21 register files in
+dark grey: the write and read buffers across the middle, the hazard ways
+above them at the middle, the header store below.
+
+Running the flow
+----------------
+
+Every target runs from the project's root, with ``make -f flow/flow.mk``
+or through the top Makefile, and writes to ``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Does
+   * - ``flow-place``
+     - synthesis, floorplan, power grid, scan, global and detailed placement
+   * - ``flow-global-place``
+     - the same, up to global placement and the scan stitch
+   * - ``flow-timing``
+     - worst setup and hold of each clock at both corners
+   * - ``flow-check-design``
+     - fails on an unconstrained endpoint, a constraint that matches nothing,
+       an illegal macro or an unconnected supply, in each mode
+   * - ``flow-check-floorplan``
+     - holds the layout and the settings to the floorplan and scan targets
+   * - ``flow-check-cases``
+     - runs the floorplan check on the bad inputs of ``tests/cases``, each of
+       which it must fail
+   * - ``flow-equivalence``
+     - proves the placed netlist equal to the RTL with scan_en at 0
+   * - ``flow-early``
+     - sign-off's early checks of the constraints and taps on the placed DEF
+   * - ``flow-power-grid``
+     - static drop estimate of each supply net
+   * - ``flow-picture``
+     - the placement picture, ``doc/placement.png`` by default
+   * - ``flow-ci``
+     - ``flow-place`` and every check above, as CI runs it
+
+``FLOW_RTL=build/flow/snapshot`` runs the flow on a copy of a commit's RTL
+that ``flow-snapshot`` makes (``FLOW_COMMIT``, default ``HEAD``), so that
+edits in progress in the working tree are not picked up. ``FLOW_STAGE``
+picks the database that the checks read, ``3_place`` by default.
+
+Outline
+-------
+
+The core holds the standard cells after the scan swap, the tap cells and the
+macros at 53% utilization, and is twice as wide as it is tall.
+``flow/outline.tcl`` sums these from the netlist before the floorplan is
+made, so the outline follows the RTL. For commit f552fe2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - Standard cells from synthesis
+     - 12,566
+   * - Scan swap (21,672 flops, 0.073 um2 each)
+     - 1,580
+   * - Tap cells, estimated
+     - 189
+   * - Register files (5 of 8.36 x 33.6 um, 16 of 8.36 x 28.0 um)
+     - 5,150
+   * - Total
+     - 19,485
+   * - Core at 53%, rounded to row pairs and sites
+     - 271.08 x 135.54 um
+
+The die adds 2.16 um on each side for the pins. The plan's estimate of 230
+by 115 um assumed 15,000 flops; the core grows and shrinks with the register
+count of the RTL.
+
+Bands and macros
+----------------
+
+``flow/macros.tcl`` finds the register files by master and takes their roles
+from their wrapper instances. Their pins lie on M4 along one side, so they
+keep R0 (pins west) or MY (pins east).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Band
+     - Contents
+   * - middle
+     - the 16 line buffers in one row at 35% of the core height: the write
+       buffers in the west half and the read buffers in the east half. Pair
+       k holds words k and k+4 of a line, which share bits 64k+63 to 64k of
+       a beat; its left macro is mirrored, so both pin edges face the channel
+       between them. A 10.8 um strip stays free at the west edge and a
+       10.8 um gap at the middle, where the request pipeline reaches the
+       header store.
+   * - north
+     - the four hazard ways at the middle, just above the buffers, as two
+       pairs whose channels hold the lookup and the issue decision
+   * - south
+     - the header store at the middle, below the buffers; under it the
+       packer and the lane logic
+   * - lanes
+     - each group's RX capture flops, and its TX output muxes with their
+       launch flops, confined to a strip twelve rows deep above that group's
+       pins (``flow/lanes.tcl``)
+
+Rows are cut 1.08 um around every macro, which keeps cells out of that
+keep-out. Macro edges sit on the site grid across and on a 2.16 um grid up,
+which keeps their pins on M4 tracks.
+
+Pins
+----
+
+``flow/pins.tcl`` places every port by name, spread evenly along its stretch
+of edge, on M5 on the north and south edges and on M4 on the west and east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Order
+   * - north, west half
+     - W data and strobes in word order above the write buffers, the W
+       controls, then AW toward the middle
+   * - north, east half
+     - AR and B from the middle, then R controls and R data in word order
+       above the read buffers
+   * - south
+     - lane groups 0 to 3 from west to east. In each group the 32 RX pins
+       with rx_clk[g] in their middle, then the 32 TX pins with
+       tx_fwd_clk[g] in their middle. tx_clk stands between groups 1 and 2
+   * - west
+     - phy_link_up and the resets from the south, core_clk at the middle,
+       then the AXI4-Lite port and ctrl_clk_out
+   * - east
+     - scan_in[n] and scan_out[n] beside each other, chain 0 at the north,
+       with scan_en and test_mode at the middle
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) runs from the M1 and M2 rails to M9, and the
+block's supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, since pdngen's default arrays break the spacing rules of V6 and
+V8. The register files' M4 supply pins join the M5 straps over them.
+
+The static drop estimate (``flow-power-grid``) feeds each net over its M9
+straps, gives each register file 2 mW and the cells the timer's power at the
+slow corner. For commit f552fe2 it read 1.14% on VDD and 1.22% on VSS at
+94 mW, against the limit of 2%. M5 at a pitch of 5.4 um and M7 at 10.8 um
+read 2.87% (see ``runs/r05.rst``). The figure is an estimate: sign-off
+computes the drop at the typical corner with the workload's activity.
+
+Scan
+----
+
+Every flop becomes the scan flop of the same drive and edge, under the same
+name, after the floorplan (``flow/scan_swap.tcl``). The kit's scan flops have
+QN only, as do the flops that synthesis may use, so the data polarity stays
+and every chain stage inverts the shifted bit. SE joins scan_en at once.
+
+After global placement ``flow/scan_stitch.tcl`` wires 20 chains by place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Order
+   * - 0 to 14
+     - core_clk, with the ctrl_clk registers in one of them
+     - bands of equal count from north to south, each run west along its
+       upper half and back east along its lower half
+   * - 15 to 18
+     - rx_clk0 to rx_clk3
+     - the falling-edge flops from east to west, then the rising-edge flops
+       from west to east
+   * - 19
+     - tx_clk
+     - as the RX chains
+
+A DLLx1 lockup latch, clocked by the launching flop's clock, stands wherever
+a chain passes from core_clk to ctrl_clk or back. Falling-edge flops come
+first in a chain. No chain ends on the first stage of a synchronizer, which
+must feed its second stage alone. The ties that the RTL puts on scan_out are
+replaced by a buffer from each chain's last flop.
+
+Placement
+---------
+
+Global placement is timing-driven, with the ports buffered. The scan chains
+are stitched right after it, then the flow buffers for slew and load and
+repairs setup (``tools/place_repair.tcl``) before detailed placement. The
+stock flow repairs setup only after the clock tree. Repairing here shows
+which paths the logic itself leaves late, which the RTL can then shorten.
+Hold is repaired after the clock tree.
+
+The TX select paths start at the tx_clk port and run through its clock net
+to the output muxes, so they cannot be judged before the tree is built. The
+repair leaves them out, and the placed timing lists them apart.
+
+Checks
+------
+
+``flow-check-floorplan`` reads the floorplan's DEF and the placed DEF and
+fails unless:
+
+- the outline is sized for 53% and is 2:1 (within 0.5% and 0.02), and the
+  placed utilization is at most 60%,
+- every cell is placed inside the core and out of every macro keep-out,
+- there are 21 fixed register files in R0 or MY, inside the core, apart,
+  with the buffers in facing pairs and the bands as above,
+- every port lies on its edge, the AXI4 ports lie above their line buffers,
+  the lane pins are in PHY order and the lane cells above their pins,
+- every flop is a scan flop on one of 20 chains, each chain shifts on its
+  clocks with a lockup latch at each change, and none ends on a
+  synchronizer's first stage,
+- signals route on M1 to M7, and the supply pins lie on M9.
+
+``flow-check-cases`` proves that it fails: it edits a copy of the placed DEF
+or of the settings as each file in ``tests/cases`` says, and expects the
+named check to fail.
+
+Results
+-------
+
+The latest run (r06 in ``runs/``, commit f552fe2) against the targets that
+this phase can measure. Timing is at the slow corner with placement
+parasitics and ideal clocks. Figures that rest on the register files'
+typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - Core outline
+     - 2:1 at 53%
+     - 271.08 x 135.54 um, 53.1%
+   * - Standard cells placed (without taps)
+     - about 50,000
+     - 90,412
+   * - Scan flops, on chains
+     - all, 20 chains
+     - 21,672, 20 chains
+   * - core_clk worst setup after placement
+     - no worse than -44 ps
+     - -14.4 ps
+   * - rx_clk0 to rx_clk3, tx_clk worst setup after placement
+     - no worse than -50 ps
+     - +36.8 ps, +92.2 ps
+   * - ctrl_clk worst setup after placement
+     - no worse than -89 ps
+     - +217.3 ps
+   * - TX select paths
+     - within 60 ps of the forwarded edge
+     - not judged before the clock tree
+   * - Static drop, estimate
+     - at most 2% per rail
+     - 1.11% VDD, 1.03% VSS
+   * - Equivalence of the placed netlist with the RTL
+     - equivalent
+     - equivalent
