@@ -93,10 +93,12 @@ module cioa_tx_fifo_ctrl (
     end
   end
 
-  // Start a header flit only when its whole sequence is in the FIFO
+  // Start a header flit only when its whole sequence is in the FIFO. Test
+  // for an empty FIFO first, because the row's follow count is not written yet.
   assign count       = write_pointer_tx - read_pointer;
   assign head_follow = follow_store[read_pointer[3:0]];
-  assign start       = (data_left == 3'd0) && (count > {2'b00, head_follow, 1'b0});
+  assign start       = (data_left == 3'd0) && (count != 5'd0)
+                    && (count > {2'b00, head_follow, 1'b0});
   assign pop         = start || (data_left != 3'd0);
   assign read_next   = read_pointer + 5'd1;
   assign read_row    = read_pointer[3:0];
