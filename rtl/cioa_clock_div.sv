@@ -9,17 +9,18 @@ module cioa_clock_div (
   output logic ctrl_hold
 );
 
-  logic [1:0] entry_delay;
+  logic       entry;
   logic       stop;
   logic       divided;
   logic [2:0] hold_count;
+  logic       hold;
   logic       test_mode_n;
 
-  // Stop the divider three cycles into a core reset. The control domain
-  // then takes its reset on one more ctrl_clk edge before the clock stops low.
+  // Stop the divider two cycles into a core reset. The control domain then
+  // takes its reset on one more ctrl_clk edge before the clock stops low.
   always_ff @(posedge clk) begin
-    entry_delay <= {entry_delay[0], rst};
-    stop        <= entry_delay[1];
+    entry <= rst;
+    stop  <= entry;
   end
 
   // Divide by two
@@ -32,18 +33,20 @@ module cioa_clock_div (
   end
 
   // Hold the control reset until two ctrl_clk edges after the restart. The
-  // divider restarts four cycles after rst falls, so the count starts at six.
+  // divider restarts three cycles after rst falls, so the count starts at five.
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_count <= 3'd6;
+      hold_count <= 3'd5;
     end else if (hold_count != 3'd0) begin
       hold_count <= hold_count - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    ctrl_hold <= rst | (hold_count != 3'd0);
+    hold <= (hold_count != 3'd0);
   end
+
+  assign ctrl_hold = rst | hold;
 
   // Clock mux, core_clk in shift mode. The SDC names these cells.
   INVx1_ASAP7_75t_R u_select_invert (
