@@ -46,6 +46,7 @@ module cioa_link (
   logic        cleared_seen;
   logic [7:0]  settle;
   logic [16:0] lost_sum;
+  logic        lost_update;
 
   // Take each request from the ctrl domain once
   always_ff @(posedge clk) begin
@@ -143,15 +144,28 @@ module cioa_link (
     end
   end
 
-  // Saturating counters
-  assign lost_sum = {1'b0, lost_writes} + {7'd0, lost_count};
+  // Saturating counters. The lost writes are added in one cycle and limited
+  // in the next, which is safe because link reset entries are far apart.
+  always_ff @(posedge clk) begin
+    if (reset || status_clear) begin
+      lost_update <= 1'b0;
+    end else begin
+      lost_update <= lost_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lost_valid) begin
+      lost_sum <= {1'b0, lost_writes} + {7'd0, lost_count};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || status_clear) begin
       lost_writes <= 16'd0;
       link_resets <= 16'd0;
     end else begin
-      if (lost_valid) begin
+      if (lost_update) begin
         lost_writes <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
       end
       if (entry && link_resets != 16'hFFFF) begin
