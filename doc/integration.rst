@@ -21,7 +21,9 @@ divided by two on the block. ctrl_clk_out stops low while core_rst_n is asserted
 rx_clk[g] comes from the PHY with the data of group g, centred on both edges with
 150 ps of valid data either side of each edge at the pins. tx_fwd_clk[g] leaves
 with the data of group g, which changes within 60 ps of each forwarded edge at the
-pins. The PHY places the sampling point.
+pins. The PHY places the sampling point. The four receive groups may arrive skewed by
+at most two lane clocks (2 ns) at the pins, because each group's receive FIFO
+holds eight words.
 
 Resets
 ------

@@ -250,8 +250,8 @@ Registers
 ---------
 
 The registers are read and written over AXI4-Lite. Addresses are byte addresses
-of 32-bit registers. An unmapped address, or a write to a read-only register,
-answers SLVERR and changes nothing. csr_wstrb is ignored.
+of 32-bit registers. An unmapped or unaligned address, or a write to a read-only
+register, answers SLVERR and changes nothing, and such a read returns 0. csr_wstrb is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -428,13 +428,25 @@ alignment flit with the bit set and received one with the bit set. While running
 a side ignores alignment flits with the bit set, so the other side's late
 alignment flits cannot restart the reset.
 
+Alignment flits that the other side sent before it last started to run can still
+arrive after this side enters link reset. To avoid taking them as an answer, a
+side clears "alignment received" in its first four alignment flits after each
+entry. It treats a received bit as valid, and sets its own, only after an
+alignment flit with the bit clear has arrived since the entry, or 256 core_clk
+cycles after the entry. Sequence numbers keep counting across link resets.
+
 The receiver aligns its four groups on the sequence number. It drops words in
 each group until every group shows an Align word, then drops words in the groups
 that are behind until all four show the same sequence number. It drops alignment
-again if a later alignment flit shows different numbers in different groups.
+again if a later alignment flit shows different numbers in different groups, and
+while the link runs that is also a protocol error. The groups may be skewed by at
+most two lane clocks at the pins. A receive FIFO that overflows while the link
+runs is a protocol error. In link reset an overflow only costs alignment words.
 
 When it runs, the home returns four Credits for each VC. A request leaves only
-with a credit entry of its VC, and each Credit adds 8 entries.
+with a credit entry of its VC, and each Credit adds 8 entries. A Credit is judged
+against the count before the request of its cycle, and an excess Credit leaves the
+counter as it was.
 
 Link reset does the following, once, when it starts:
 
@@ -447,7 +459,9 @@ Link reset does the following, once, when it starts:
   keeps OKAY,
 - counts the writes that already had B but no WrAck in LOST_WRITES and sets
   ERROR.LOST,
-- counts one in LINK_RESETS.
+- counts one in LINK_RESETS, if the link was running. A cause that arrives while
+  the link is aligning restarts the handshake without a count, and the first
+  link-up after reset is not counted.
 
 Requests that arrive while the link is not running complete with SLVERR. The
 link state is judged at the request's handshake.
@@ -478,7 +492,8 @@ resets. The table gives what a reset of one domain alone does.
        are held empty and send alignment words
    * - ctrl_rst_n
      - csr_awready, csr_wready and csr_arready are low, and every register returns
-       to its reset value. csr_irq is low
+       to its reset value: CTRL, ERROR, LOST_WRITES and LINK_RESETS are cleared,
+       and STATUS and CREDITS show live state. csr_irq is low
      - None. AXI4 traffic and the link go on
    * - rx_rst_n
      - Both sides of the four receive FIFOs are held empty. The link is in link
