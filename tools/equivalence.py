@@ -39,12 +39,14 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--sources", nargs="+", required=True)
     parser.add_argument("--libs", nargs="+", required=True, help="standard cell Liberty files")
-    parser.add_argument("--boxes", nargs="+", default=[], help="macro models, compared at their pins")
     parser.add_argument("--hints", help="stages folder of synthesis")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held during the proof")
+    parser.add_argument("--reset", action="append", default=[], help="PORT=VALUE that resets the design")
+    parser.add_argument("--reset-cycles", type=int, default=16)
+    parser.add_argument("--macro-libs", nargs="*", default=[], help="Liberty views of the macros, compared at their pins")
     parser.add_argument("--remove", nargs="*", default=[], help="outputs that scan insertion rewired")
-    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--wall", type=int, default=900)
     arguments = parser.parse_args()
 
     work = os.path.realpath(arguments.work)
@@ -55,13 +57,11 @@ def main():
     # Reference from the RTL, with the rewired outputs taken off
     reference = os.path.join(inputs, "reference.v")
     command = ["gatesyn", "ref", "--top", arguments.top, "-o", reference, "--findings", reference + ".found"]
-    for lib in arguments.libs:
+    for lib in arguments.libs + arguments.macro_libs:
         command += ["--lib", lib]
-    for model in arguments.boxes:
-        command += ["--blackbox", os.path.splitext(os.path.basename(model))[0]]
     for port in arguments.remove:
         command += ["--remove-port", port]
-    sources = [os.path.abspath(source) for source in arguments.boxes + arguments.sources]
+    sources = [os.path.abspath(source) for source in arguments.sources]
     if run(command + sources, os.path.join(work, "reference.log")):
         return 4
 
@@ -71,20 +71,31 @@ def main():
     if arguments.hints:
         shutil.copytree(arguments.hints, os.path.join(inputs, "stages"))
 
-    boxes = "in/reference.v.boxes"
+    # Where the RTL leaves a value open (x, an undriven net, a full or
+    # parallel case), any value of the netlist passes there
+    with open(reference + ".found") as handle:
+        kinds = {line.split()[0] for line in handle if line.strip()}
+    open_values = sorted(kinds & {"x", "undriven", "full_case", "parallel_case"})
+    golden_x = "dont_care" if open_values else "free"
+    print(f"the reference leaves values open ({', '.join(open_values)}): golden_x {golden_x}" if open_values
+          else "the reference leaves no value open: golden_x free", flush=True)
+
     constants = ", ".join(item.replace("=", ": ") for item in arguments.constant)
+    resets = ", ".join(item.replace("=", ": ") for item in arguments.reset)
     job = [
         "input_paths:",
-        f"  - ['in/reference.v', '{boxes}']",
-        f"  - ['in/netlist.v', '{boxes}']",
+        "  - ['in/reference.v']",
+        "  - ['in/netlist.v']",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
-        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in arguments.libs) + "]",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in arguments.libs + arguments.macro_libs) + "]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in arguments.clocks) + "]",
         f"constants: {{{constants}}}",
+        f"reset: {{{resets}}}",
+        f"reset_cycles: {arguments.reset_cycles}",
         "control_rule: off",
         f"budget_wall_s: {arguments.wall}",
         "threads: 8",
