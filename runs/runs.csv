@@ -5,3 +5,4 @@ r03,8df0434,detailed placement,-39.4,-,-0.9,0.0990,-,23513,-
 r04,8df0434,detailed placement,-30.0,-,-0.7,0.0990,-,23479,116342
 r05,f552fe2,detailed placement,7.1,0.0,4.8,0.0993,-,20243,96050
 r06,f552fe2,detailed placement,-14.4,-14.4,4.4,0.0956,-,20238,96579
+r07,3a86d34,detailed placement,12.0,0.0,3.3,0.0960,-,17434,75619
