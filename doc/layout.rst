@@ -62,7 +62,7 @@ Outline
 The core holds the standard cells after the scan swap, the tap cells and the
 macros at 53% utilization, and is twice as wide as it is tall.
 ``flow/outline.tcl`` sums these from the netlist before the floorplan is
-made, so the outline follows the RTL. For commit f552fe2:
+made, so the outline follows the RTL. For the RTL of commit f071a91:
 
 .. list-table::
    :header-rows: 1
@@ -70,21 +70,21 @@ made, so the outline follows the RTL. For commit f552fe2:
    * - Part
      - Area (um2)
    * - Standard cells from synthesis
-     - 12,566
-   * - Scan swap (21,672 flops, 0.073 um2 each)
-     - 1,580
+     - 10,185
+   * - Scan swap (18,718 flops, 0.073 um2 each)
+     - 1,365
    * - Tap cells, estimated
-     - 189
+     - 176
    * - Register files (5 of 8.36 x 33.6 um, 16 of 8.36 x 28.0 um)
      - 5,150
    * - Total
-     - 19,485
+     - 16,876
    * - Core at 53%, rounded to row pairs and sites
-     - 271.08 x 135.54 um
+     - 252.72 x 126.36 um
 
 The die adds 2.16 um on each side for the pins. The plan's estimate of 230
-by 115 um assumed 15,000 flops; the core grows and shrinks with the register
-count of the RTL.
+by 115 um assumed 15,000 flops. The first full RTL held 26,556 and needed
+292.7 by 146.3 um; the core follows the register count of the RTL.
 
 Bands and macros
 ----------------
@@ -195,8 +195,8 @@ V8. The register files' M4 supply pins join the M5 straps over them.
 
 The static drop estimate (``flow-power-grid``) feeds each net over its M9
 straps, gives each register file 2 mW and the cells the timer's power at the
-slow corner. For commit f552fe2 it read 1.14% on VDD and 1.22% on VSS at
-94 mW, against the limit of 2%. M5 at a pitch of 5.4 um and M7 at 10.8 um
+slow corner. For the RTL of commit f071a91 it read 1.28% on VDD and 1.00%
+on VSS at 87 mW, against the limit of 2%. M5 at a pitch of 5.4 um and M7 at 10.8 um
 read 2.87% (see ``runs/r05.rst``). The figure is an estimate: sign-off
 computes the drop at the typical corner with the workload's activity.
 
@@ -273,10 +273,10 @@ named check to fail.
 Results
 -------
 
-The latest run (r06 in ``runs/``, commit f552fe2) against the targets that
-this phase can measure. Timing is at the slow corner with placement
-parasitics and ideal clocks. Figures that rest on the register files'
-typical-only view are estimates.
+The latest run (r07 in ``runs/``, RTL of commit f071a91) against the
+targets that this phase can measure. Timing is at the slow corner with
+placement parasitics and ideal clocks. Figures that rest on the register
+files' typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -286,28 +286,31 @@ typical-only view are estimates.
      - Measured
    * - Core outline
      - 2:1 at 53%
-     - 271.08 x 135.54 um, 53.1%
-   * - Standard cells placed (without taps)
-     - about 50,000
-     - 90,412
+     - 252.72 x 126.36 um, 52.9%
+   * - Standard cells placed, without taps
+     - about 50,000 planned
+     - 69,962
    * - Scan flops, on chains
      - all, 20 chains
-     - 21,672, 20 chains
+     - 18,718, 20 chains
    * - core_clk worst setup after placement
      - no worse than -44 ps
-     - -14.4 ps
+     - +12.0 ps
    * - rx_clk0 to rx_clk3, tx_clk worst setup after placement
      - no worse than -50 ps
-     - +36.8 ps, +92.2 ps
+     - +31.1 ps, +88.0 ps
    * - ctrl_clk worst setup after placement
      - no worse than -89 ps
-     - +217.3 ps
+     - +196.6 ps
    * - TX select paths
      - within 60 ps of the forwarded edge
      - not judged before the clock tree
+   * - SLVT share of cells
+     - at most 32%
+     - 10.7%
    * - Static drop, estimate
      - at most 2% per rail
-     - 1.11% VDD, 1.03% VSS
+     - 1.28% VDD, 1.00% VSS
    * - Equivalence of the placed netlist with the RTL
      - equivalent
      - equivalent
