@@ -49,7 +49,8 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-picture``
      - the placement picture, ``doc/placement.png`` by default
    * - ``flow-ci``
-     - ``flow-place`` and every check above, as CI runs it
+     - ``flow-place``, the design, floorplan and equivalence checks and the
+       early sign-off run, as CI runs them (about 20 minutes on 8 cores)
 
 ``FLOW_RTL=build/flow/snapshot`` runs the flow on a copy of a commit's RTL
 that ``flow-snapshot`` makes (``FLOW_COMMIT``, default ``HEAD``), so that
