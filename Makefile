@@ -4,12 +4,15 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cioa.toml
 BUILD   := build
 
-.PHONY: help model bench function lock
+.PHONY: help model bench function lock ci-install
 
 help:
 	@echo "make bench      lock, design and testbench through sign-off"
 	@echo "make function   bench with mutants, as CI runs it"
 	@echo "make model      protocol model checks (outside CI)"
+	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
+
+include flow/flow.mk
 
 # Check the locked limits against the project's copy
 lock:
@@ -26,3 +29,10 @@ function:
 # Check the link protocol models
 model:
 	bash model/protocol/run.sh
+
+# Install what CI uses that a new machine may lack
+ci-install:
+	@for command in signoff verilator yosys openroad klayout python3 taskset; do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
