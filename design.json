@@ -42,7 +42,22 @@
       "target_ns": 1.0
     },
     {
-      "port": "rx_clk",
+      "port": "rx_clk[0]",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk[3]",
       "period_ns": 1.0,
       "target_ns": 1.0
     }
