@@ -8,25 +8,39 @@ mkdir -p "$work"
 
 # Release orders to run, and plusargs for every run. ctrl_only leaves the
 # core domain without its reset and +early checks before the resets act,
-# so both must fail.
+# so both must fail. --netlist runs a placed netlist instead of the RTL.
 orders=()
 plusargs=()
-for word in "$@"; do
-  case $word in
-    +*) plusargs+=("$word") ;;
-    *) orders+=("$word") ;;
+netlist=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist) netlist=$(realpath "$2"); shift ;;
+    +*) plusargs+=("$1") ;;
+    *) orders+=("$1") ;;
   esac
+  shift
 done
 if [ ${#orders[@]} -eq 0 ]; then
   orders=(core_first ctrl_first)
 fi
 
-# List the kit's own cell models, the RTL of the design description and the testbench
-{
-  ls "$kit"/asap7sc7p5t_*.v
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
-  echo checks/reset_x_tb.sv
-} > "$work/files.f"
+# List the kit's own cell models, the design and the testbench
+if [ -n "$netlist" ]; then
+  echo "netlist $netlist"
+  cp "$netlist" "$work/netlist.v" || exit 2
+  {
+    python3 checks/kit_models.py --tables "$work/models"
+    ls rtl/macros/*.v
+    echo "$work/netlist.v"
+    echo checks/reset_x_tb.sv
+  } > "$work/files.f"
+else
+  {
+    ls "$kit"/asap7sc7p5t_*.v
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    echo checks/reset_x_tb.sv
+  } > "$work/files.f"
+fi
 
 # Run each order from X, four-state, without the cells' timing
 failed=0
