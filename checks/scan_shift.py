@@ -287,10 +287,11 @@ def main():
                         help="Verilog or DEF, by default the newer of 3_place.v and 3_place.def of the flow")
     parser.add_argument("--case", help="file of edits that make a bad netlist from this one")
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
-    parser.add_argument("--work", type=Path, default=WORK)
+    parser.add_argument("--work", type=Path, help=f"scratch folder, {WORK} by default")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
-    work = arguments.work.resolve()
+    work = arguments.work or (WORK / Path(arguments.case).stem if arguments.case else WORK)
+    work = work.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     # Take a copy of the netlist, since the flow may rewrite it
@@ -300,6 +301,9 @@ def main():
         if not candidates:
             sys.exit(f"FAIL no placed netlist in {RESULTS}")
         source = max(candidates, key=lambda path: path.stat().st_mtime)
+        database = RESULTS / "3_place.odb"
+        if database.exists() and database.stat().st_mtime > source.stat().st_mtime:
+            print(f"note: {database.name} is newer than {source.name}, which the flow has not written again yet")
     source = source.resolve()
     print(f"netlist {source} ({time.ctime(source.stat().st_mtime)})", flush=True)
     if source.suffix == ".def":
