@@ -262,6 +262,8 @@ module cioa_axi_in #(
   logic [CREDIT_BITS-1:0] slot_credit;
   logic [CREDIT_BITS-1:0] slot_credit_low;
   logic                   prefer_aw;
+  logic                   credit_two;
+  logic                   credit_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,15 +271,14 @@ module cioa_axi_in #(
       prefer_aw   <= 1'b0;
     end else begin
       slot_credit <= slot_credit + CREDIT_BITS'(slot_release) - CREDIT_BITS'(aw_push) - CREDIT_BITS'(ar_push);
-      prefer_aw   <= !prefer_aw;
+      if (credit_one) begin
+        prefer_aw <= !prefer_aw;
+      end
     end
   end
 
   // Count a handshake wherever ready is high, so that no input reaches the ready flops
   assign slot_credit_low = slot_credit + CREDIT_BITS'(slot_release) - CREDIT_BITS'(aw_ready_copy) - CREDIT_BITS'(ar_ready_copy);
-
-  logic credit_two;
-  logic credit_one;
 
   assign credit_two = (slot_credit_low >= CREDIT_BITS'(2));
   assign credit_one = (slot_credit_low == CREDIT_BITS'(1));
