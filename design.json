@@ -87,14 +87,31 @@
   "bench": {
     "top": "cioa_tb",
     "files": [
+      "model/cioa_model.sv",
+      "tb/home_agent.sv",
+      "tb/axi_master.sv",
+      "tb/csr_master.sv",
+      "tb/link_partner.sv",
+      "tb/cioa_tests.sv",
       "tb/cioa_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=snoops",
+      "+test=writes",
+      "+test=order",
+      "+test=credits",
+      "+test=linkreset",
+      "+test=resets",
+      "+test=illegal",
+      "+test=csr",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
