@@ -75,11 +75,15 @@ module cioa_lane_align (
     end
   end
 
-  // Decide what leaves the held words
+  // Decide what leaves the held words. Keep draining the groups while the
+  // alignment is dropped. A restart can last as long as a reset input, and
+  // groups that stopped popping would overflow and lose words behind the
+  // ones that the next lock is taken on.
   assign drop_alignment = realign || restart;
   assign lock           = !aligned && all_align && all_equal;
   assign deliver        = (&held) && (aligned || lock) && !drop_alignment;
-  assign search_drop    = aligned ? 4'b0000
+  assign search_drop    = drop_alignment ? held
+                        : aligned ? 4'b0000
                         : give_up ? held
                         : held & (~word_align | ({4{all_align && !all_equal}} & (behind | {4{stuck}})));
   assign free           = ~held | search_drop | {4{deliver}};
