@@ -5,6 +5,11 @@ LAYPNR  ?= /usr/local/bin/laypnr
 
 export OPENROAD_EXE := $(LAYPNR)
 
+# Clock tree. laypnr spends skew on setup unless -max_skew bounds it, and the
+# RX capture flops allow 20 ps across a group. The tree takes SLVT buffers.
+export CTS_ARGS = -repair_clock_nets -max_skew 20 \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
 # Synthesis
 SYNTH_DIR     := $(FLOW_WORK)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
