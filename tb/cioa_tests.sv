@@ -138,7 +138,7 @@ module cioa_tests;
 
   task automatic wait_link_up();
     realtime start = $realtime;
-    while (!cioa_tb.u_link.running()) begin
+    while (!(model.link_running() && cioa_tb.u_link.running())) begin
       @(posedge cioa_tb.core_clk);
       if ($realtime - start > 5000.0) begin
         model.fail("link did not come up within 5 us");
