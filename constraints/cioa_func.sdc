@@ -22,10 +22,12 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 30 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk*]
 
-# tx_clk and the forwarded clocks
+# tx_clk and the forwarded clocks. Each forwarded clock is tx_clk through
+# its mux select, since the mux's data inputs come from flops that hold 1
+# and 0. It is combinational, so its latency is never traced through them.
 create_clock -name tx_clk -period 1000 [get_ports tx_clk]
 foreach group {0 1 2 3} {
-  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -divide_by 1 [get_ports "tx_fwd_clk[$group]"]
+  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -combinational [get_ports "tx_fwd_clk[$group]"]
 }
 set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]

@@ -51,6 +51,17 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-ci``
      - ``flow-place``, the design, floorplan and equivalence checks and the
        early sign-off run, as CI runs them (about 20 minutes on 8 cores)
+   * - ``flow-cts``
+     - clock trees and timing repair, from the placed database
+   * - ``flow-global-route``
+     - global routing and its repair, from the clock tree's database
+   * - ``flow-route``
+     - global and detailed routing and fill
+   * - ``flow-final``
+     - the final database, its DEF, netlist and SPEF, and the GDS
+   * - ``flow-signoff``
+     - the layout from the RTL to GDS, then the whole sign-off run into
+       ``build/signoff_full`` and the project's own latency and reset checks
 
 ``FLOW_RTL=build/flow/snapshot`` runs the flow on a copy of a commit's RTL
 that ``flow-snapshot`` makes (``FLOW_COMMIT``, default ``HEAD``), so that
@@ -248,6 +259,73 @@ Hold is repaired after the clock tree.
 The TX select paths start at the tx_clk port and run through its clock net
 to the output muxes, so they cannot be judged before the tree is built. The
 repair leaves them out, and the placed timing lists them apart.
+
+Clock trees
+-----------
+
+``flow/clock_prepare.tcl`` and ``flow/clock_finish.tcl`` run around the tree
+builder. The tree is estimated with M5's resistance, and its trunks are
+routed on M5 to M7, so that global routing sees the tree as it was built.
+The 42 clock pins of the register files are taken off core_clk before the
+tree is built and put on the nearest leaf net of the register tree after
+it. The tree builder would otherwise give them a tree of their own, clocked
+apart from the registers that read and write them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Target
+   * - core_clk
+     - 16,807, and the 42 register file pins
+     - insertion at most 350 ps, skew at most 80 ps
+   * - ctrl_clk
+     - the AXI4-Lite registers, behind the clock mux after the divider
+     - insertion at most 420 ps from the core_clk pin
+   * - rx_clk0 to rx_clk3
+     - 663 each, the 64 capture flops among them
+     - insertion at most 120 ps, 20 ps across the capture flops
+   * - tx_clk
+     - 816, the launch flops and the select pins of the output muxes
+     - at every TX pin within 150 ps, every bit within 60 ps of its
+       forwarded edge
+
+After the tree the constraints are read again with the tree built, so that
+the port budgets count from the mean clock arrival at the registers, and
+setup and hold are repaired at both corners with a hold margin of 10 ps.
+scan_en reaches its 20,008 SE pins through a buffer tree of 926 cells,
+which the placement's repair builds.
+
+The forwarded clocks are generated clocks on their ports. Each is tx_clk
+through the select of its output mux, whose data inputs are flops that hold
+1 and 0, so it is declared combinational. Traced through those flops, its
+late latency took in their clock-to-output delay, and the TX bits read hold
+misses of up to 47 ps at the fast corner that no placement can mend.
+
+Note that the flow times both corners in one session, where a generated
+clock's latency mixes them. Its hold repair sees misses on ctrl_clk and on
+the TX pins that sign-off, which times one corner at a time, does not.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock trunks on M5 to M7. Global routing
+must end without overflow before detailed routing starts. The final report
+gives M8 and M9 the extraction rules' resistance (``flow/final_rc.tcl``),
+since the platform gives them none and the drop analysis stops without it.
+The DEF that sign-off reads is written before extraction.
+
+Sign-off
+--------
+
+``make -f flow/flow.mk flow-signoff`` builds the layout from the RTL and
+runs the whole sign-off (``signoff/cioa.toml``), which takes over 20
+minutes and about 36 GB at this size. Run nothing else heavy beside it. The
+drop check feeds each supply where the chiplet's grid lands on the block's
+M9 straps, at three points on each strap, 43.2 um apart. Power comes from
+the testbench's workload run. Every check that fails stands with its figure
+in ``signoff/pending``.
 
 Checks
 ------

@@ -41,3 +41,16 @@ export POST_RESIZE_TCL       = $(CIOA_ROOT)/tools/place_repair.tcl
 # Routing layers for signals
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree. The constraints are read again after the tree, for the port
+# budgets, so the stock repair in the tree step is left out.
+export PRE_CTS_TCL            = $(CIOA_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL           = $(CIOA_FLOW)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CIOA_SDC               = $(CIOA_ROOT)/constraints/cioa_func.sdc
+export CIOA_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CIOA_CLOCK_LAYERS      = M5-$(MAX_ROUTING_LAYER)
+export HOLD_SLACK_MARGIN      = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(CIOA_FLOW)/final_rc.tcl

@@ -79,6 +79,39 @@ flow-global-place: flow-floorplan
 flow-place: flow-floorplan
 	$(FLOW_ORFS) $(FLOW_KEEP) place
 
+# Clock trees, routing, and the final database, DEF and GDS. Each target
+# goes on from the last stage's database, without running the stages before.
+.PHONY: flow-cts flow-global-route flow-route flow-final flow-signoff
+
+flow-cts:
+	$(FLOW_ORFS) $(FLOW_KEEP) cts
+
+flow-global-route:
+	$(FLOW_ORFS) $(FLOW_KEEP) grt
+
+flow-route:
+	$(FLOW_ORFS) $(FLOW_KEEP) route
+
+# The final report stops at extraction when the routing left shorts. The GDS
+# is then streamed all the same, so that sign-off can judge the layout, and
+# the target still fails.
+FLOW_GDS_ANYWAY = { echo "The final report failed, see 6_report.log. Streaming the GDS for sign-off."; \
+	$(FLOW_ORFS) $(FLOW_KEEP) do-gds; }
+
+flow-final:
+	$(FLOW_ORFS) $(FLOW_KEEP) finish || { $(FLOW_GDS_ANYWAY); exit 1; }
+
+# The layout from the RTL, the whole sign-off and the project's own checks.
+# Every check runs, even when an earlier one fails.
+FLOW_SIGNOFF_OUT ?= build/signoff_full
+flow-signoff: flow-place
+	$(FLOW_ORFS) $(FLOW_KEEP) finish || $(FLOW_GDS_ANYWAY)
+	@failed=0; \
+	signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) || failed=1; \
+	python3 checks/latency.py || failed=1; \
+	bash tools/reset_x.sh || failed=1; \
+	exit $$failed
+
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
