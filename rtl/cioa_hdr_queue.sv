@@ -154,7 +154,9 @@ module cioa_hdr_queue (
     end
   end
 
-  // Report room from the occupancy after this edge
+  // Report room for two headers from the occupancy after this edge. The
+  // core sees the flag one cycle late, so it may already have sent one
+  // header against it, and it can then send the next without a gap.
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       hdr_space <= 4'b1111;
@@ -168,7 +170,7 @@ module cioa_hdr_queue (
         if (take[vc]) begin
           next_occupancy = next_occupancy - 6'd1;
         end
-        hdr_space[vc] <= (next_occupancy < 6'd32);
+        hdr_space[vc] <= (next_occupancy < 6'd31);
       end
     end
   end

@@ -536,7 +536,7 @@ module cioa_txn #(
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      vc_open[v] = link_up && hdr_space[v] && !(hdr_valid && (hdr_vc == 2'(v)));
+      vc_open[v] = link_up && hdr_space[v];
     end
   end
 
