@@ -346,11 +346,13 @@ package cioa_model_pkg;
     function void expected_line(axi_txn txn, output line_data_t value_before, output line_data_t alternative,
                                 output bit has_alternative);
       line_data_t value = initial_line(txn.line);
+      axi_txn history[$] = line_history[txn.line];
       has_alternative = 0;
       alternative = value;
-      foreach (line_history[txn.line][i]) begin
-        axi_txn other = line_history[txn.line][i];
-        if (other == txn || !other.is_write || !other.applied) continue;
+      foreach (history[i]) begin
+        axi_txn other = history[i];
+        if (other == txn) continue;
+        if (!other.is_write || !other.applied) continue;
         if (other.accept_time < txn.accept_time)
           value = merge_line(value, other.data, other.mask);
         else if (other.accept_time == txn.accept_time) begin
@@ -370,9 +372,11 @@ package cioa_model_pkg;
     endfunction
 
     function void show_line_history(line_addr_t line);
+      axi_txn history[$];
       if (!line_history.exists(line)) return;
-      foreach (line_history[line][i]) begin
-        axi_txn txn = line_history[line][i];
+      history = line_history[line];
+      foreach (history[i]) begin
+        axi_txn txn = history[i];
         $display("    %s accepted %0.3f applied %0d resp %0d mask %h", txn.describe(), txn.accept_time, txn.applied,
                  txn.resp, txn.mask);
       end
@@ -431,9 +435,10 @@ package cioa_model_pkg;
                        found.accept_time, older.describe(), older.accept_time,
                        same_line ? "line" : "set and VC"));
       end
-      for (int i = waiting_for_request.size() - 1; i >= 0; i--)
-        if (waiting_for_request[i] == found || waiting_for_request[i].skipped)
-          waiting_for_request.delete(i);
+      for (int i = waiting_for_request.size() - 1; i >= 0; i--) begin
+        if (waiting_for_request[i] == found) waiting_for_request.delete(i);
+        else if (waiting_for_request[i].skipped) waiting_for_request.delete(i);
+      end
 
       if (found.is_write) begin
         logic [3:0] expected_op = &found.mask ? OP_MKOWN : OP_RDOWN;
@@ -549,12 +554,12 @@ package cioa_model_pkg;
     function void cancel_open(realtime now);
       int count;
       foreach (read_queue[id]) begin
-        foreach (read_queue[id][i]) read_queue[id][i].cancelled = 1;
+        for (int i = 0; i < read_queue[id].size(); i++) read_queue[id][i].cancelled = 1;
         count += read_queue[id].size();
         read_queue[id].delete();
       end
       foreach (write_queue[id]) begin
-        foreach (write_queue[id][i]) write_queue[id][i].cancelled = 1;
+        for (int i = 0; i < write_queue[id].size(); i++) write_queue[id][i].cancelled = 1;
         count += write_queue[id].size();
         write_queue[id].delete();
       end
@@ -603,10 +608,10 @@ package cioa_model_pkg;
       int open = open_count();
       if (open != 0) begin
         fail($sformatf("%0d AXI transactions never completed", open));
-        foreach (read_queue[id]) foreach (read_queue[id][i])
-          $display("  open %s", read_queue[id][i].describe());
-        foreach (write_queue[id]) foreach (write_queue[id][i])
-          $display("  open %s", write_queue[id][i].describe());
+        foreach (read_queue[id])
+          for (int i = 0; i < read_queue[id].size(); i++) $display("  open %s", read_queue[id][i].describe());
+        foreach (write_queue[id])
+          for (int i = 0; i < write_queue[id].size(); i++) $display("  open %s", write_queue[id][i].describe());
       end
       foreach (all_txns[i]) begin
         axi_txn txn = all_txns[i];
@@ -626,11 +631,11 @@ package cioa_model_pkg;
     // Final contents of one line: every applied write in the order of acceptance
     function void check_memory_line(line_addr_t line, line_data_t held);
       line_data_t value = initial_line(line);
-      if (line_history.exists(line))
-        foreach (line_history[line][i]) begin
-          axi_txn txn = line_history[line][i];
-          if (txn.is_write && txn.applied) value = merge_line(value, txn.data, txn.mask);
-        end
+      if (line_history.exists(line)) begin
+        axi_txn history[$] = line_history[line];
+        foreach (history[i])
+          if (history[i].is_write && history[i].applied) value = merge_line(value, history[i].data, history[i].mask);
+      end
       if (held !== value)
         fail($sformatf("memory line %h holds %h, expected %h", line, held, value));
     endfunction

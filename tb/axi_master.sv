@@ -115,7 +115,10 @@ module axi_master
 
   function automatic bit w_allowed(axi_txn txn);
     if (txn.w_delay < 0) return 1;
-    if (txn.w_delay == 0) return aw_current == txn || aw_cycle.exists(txn.serial);
+    if (txn.w_delay == 0) begin
+      if (aw_current == txn) return 1;
+      return aw_cycle.exists(txn.serial);
+    end
     return aw_cycle.exists(txn.serial) && cycle >= aw_cycle[txn.serial] + txn.w_delay - 1;
   endfunction
 

@@ -281,9 +281,9 @@ module cioa_tb;
 
   // Run
   initial begin
-    string test_name = "workload";
-    int    seed = 1;
-    int    delay = 4;
+    static string test_name = "workload";
+    static int    seed = 1;
+    static int    delay = 4;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed * 1000 + test_name.len() * 17 + int'(test_name[0]));
@@ -319,6 +319,8 @@ module cioa_tb;
       endcase
       #(real'(random_range(1, 9)));
     end
+    #10.0;
+    u_link.judging = 1;
     u_tests.wait_link_up();
     $display("%0.3f ns: link up, starting %s", $realtime, test_name);
 
