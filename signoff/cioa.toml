@@ -1,6 +1,10 @@
 include = "signoff/cioa.limits.toml"
 design = "design.json"
 
+# The flat layout holds about 110,000 instances, so every tool gets three
+# times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/cioa/base/1_2_yosys.v"
 def = "build/flow/results/asap7/cioa/base/6_final.def"
