@@ -1,8 +1,8 @@
 include = "signoff/cioa.limits.toml"
 design = "design.json"
 
-# The flat layout holds about 110,000 instances, so every tool gets three
-# times its usual time
+# The flat layout with its fill holds over 200,000 instances, so every tool
+# gets three times its usual time
 patience = 3
 
 [files]
