@@ -85,8 +85,9 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
      - serious as raised
      - Not adopted. The requirements fix the line buffers at eight 64x64 macros each
        way, and OUTSTANDING was later set to 48 by the cell count (see the
-       specification, Units). The slots then cover a 120 ns life at full rate, and
-       the home must answer within about 100 ns at the pins.
+       specification, Units). The slots then cover a 120 ns life at full rate. The
+       adapter's own share measured 40 ns, so the home must answer within 75 ns
+       at the pins.
      - ``test=workload`` with the partner's latency of the integration notes
    * - DR-10
      - Reads and writes together need more than the link carries.

@@ -46,7 +46,7 @@ adapter's throughput and freedom from deadlock rest:
    * - Rule
      - Value
    * - Answer to a request, at the pins, for the full rate
-     - within about 100 ns
+     - within 75 ns
    * - Credit loop of a VC, from the last header of a block leaving the header
        store to its Credit being counted
      - at most 60 ns

@@ -381,8 +381,11 @@ write. The valid and owned bits of the 512 entries are flops.
 
 A slot's whole life at full rate, from allocation to release, is the round trip
 that the slots cover at one line per 2.5 ns: 120 ns for 48 slots (the plan's 64
-covered 160 ns). About 20 ns of it is the adapter's own pipeline and crossings, so
-the home must answer within about 100 ns at the pins for the full rate. A VC's credit loop, from the last header of a block leaving the header
+covered 160 ns). The adapter's own share of a write slot's life was measured at
+40 ns in the workload run (19 ns from AW to the request at the pins, 21 ns from the
+grant at the pins to B), and 33 ns for a read, against the plan's estimate of 20 ns.
+The home must therefore answer within 75 ns at the pins for the full rate, with a
+few nanoseconds of margin. A VC's credit loop, from the last header of a block leaving the header
 store to its Credit being counted, must be at most 60 ns: 32 entries, less a block
 of 7 waiting at the home, then carry 0.4 requests per ns, the rate of a one-class
 stream.
