@@ -133,8 +133,6 @@ package cioa_model_pkg;
     axi_txn      overtaken_by;
     realtime     request_time;
     int          tag;
-    int          vc;
-    logic [3:0]  op;
     bit          grant_sent;
     realtime     grant_time;
     bit          comp_data_sent;
@@ -142,13 +140,10 @@ package cioa_model_pkg;
     bit          applied;
     bit          wrack_sent;
     realtime     wrack_time;
-    int          lost_epoch;
-    bit          lost_certain;
 
     function new();
       serial = next_serial++;
       w_delay = 0;
-      lost_epoch = -1;
     endfunction
 
     function void prepare();
@@ -162,17 +157,15 @@ package cioa_model_pkg;
       end
     endfunction
 
-    function int traffic_class();
-      return qos[3];
-    endfunction
-
     function int vc_expected();
       return 2 * int'(qos[3]) + int'(is_write);
     endfunction
 
     function string describe();
-      return $sformatf("%s #%0d id %0d addr %h len %0d size %0d burst %0d qos %0d",
-                       is_write ? "write" : "read", serial, id, addr, len, size, burst, qos);
+      string text = $sformatf("%s #%0d id %0d addr %h len %0d size %0d burst %0d qos %0d",
+                              is_write ? "write" : "read", serial, id, addr, len, size, burst, qos);
+      if (mapped) text = {text, $sformatf(" (slot %0d)", tag)};
+      return text;
     endfunction
   endclass
 
@@ -453,8 +446,6 @@ package cioa_model_pkg;
       found.mapped = 1;
       found.request_time = now;
       found.tag = tag;
-      found.vc = vc;
-      found.op = op;
       return found;
     endfunction
 

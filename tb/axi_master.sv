@@ -64,12 +64,6 @@ module axi_master
   longint aw_cycle[int unsigned];
   bit     in_reset;
 
-  // Figures
-  int      beats_written;
-  int      beats_read;
-  longint  ready_low_cycles;
-  realtime last_response_time;
-
   function automatic void push_write(axi_txn txn);
     write_pending.push_back(txn);
     w_pending.push_back(txn);
@@ -156,7 +150,6 @@ module axi_master
       w_fire = wvalid && wready;
       ar_fire = arvalid && arready;
       if (w_fire) begin
-        beats_written++;
         w_beat++;
         if (w_beat == int'(w_pending[0].len) + 1) begin
           void'(w_pending.pop_front());
@@ -175,18 +168,14 @@ module axi_master
       end
       if (bvalid && bready) begin
         model.write_response(bid, bresp, $realtime);
-        last_response_time = $realtime;
       end
       if (ar_fire) begin
         model.read_accepted(ar_current, $realtime);
         ar_current = null;
       end
       if (rvalid && rready) begin
-        beats_read++;
         model.read_beat(rid, rdata, rresp, rlast, $realtime);
-        last_response_time = $realtime;
       end
-      if ((awvalid && !awready) || (arvalid && !arready)) ready_low_cycles++;
       if (trace && (aw_fire || w_fire || ar_fire || (bvalid && bready) || (rvalid && rready)))
         $display("%0.3f ns: AXI%s%s%s%s%s", $realtime, aw_fire ? $sformatf(" AW id %0d %h", awid, awaddr) : "",
                  w_fire ? $sformatf(" W %0s", wlast ? "last" : "first") : "", ar_fire ? $sformatf(" AR id %0d %h", arid, araddr) : "",

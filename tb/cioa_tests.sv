@@ -19,7 +19,6 @@ module cioa_tests;
   int         counter_base;
   logic [31:0] lost_at_clear = '0;
   int         w_delay_choice = 0;
-  int         full_percent = 50;
 
   // Addresses
   function automatic void new_region();
@@ -57,7 +56,7 @@ module cioa_tests;
 
   function automatic axi_txn make_write(int id, line_addr_t line, int kind = WRITE_ANY, int traffic_class = 0);
     axi_txn txn = new();
-    if (kind == WRITE_ANY) kind = random_chance(full_percent) ? WRITE_FULL : WRITE_PARTIAL;
+    if (kind == WRITE_ANY) kind = random_chance(50) ? WRITE_FULL : WRITE_PARTIAL;
     txn.is_write = 1;
     txn.id = 8'(id);
     txn.addr = {line, 6'd0};
@@ -149,13 +148,14 @@ module cioa_tests;
     cioa_tb.u_axi.hold = 0;
   endtask
 
+  // Random snoops go on until the AXI side is idle, then stop so that the home can empty
   task automatic drain(realtime limit = 6000.0);
     realtime start = $realtime;
     realtime snoop_interval = home.snoop_interval;
-    home.snoop_interval = 0.0;
     $display("%0.3f ns: draining", $realtime);
     while (!(cioa_tb.u_axi.idle() && home.idle())) begin
       @(posedge cioa_tb.core_clk);
+      if (cioa_tb.u_axi.idle()) home.snoop_interval = 0.0;
       if ($realtime - start > limit) begin
         model.fail($sformatf("traffic did not drain within %0.0f ns (%0d AXI open, %0d lines at the home, %0d snoops)",
                              limit, model.open_count() + cioa_tb.u_axi.queued(), home.lines_held(),
@@ -717,9 +717,17 @@ module cioa_tests;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  task automatic check_lost_increment(logic [31:0] earlier, int expected, string what);
+    logic [31:0] after;
+    csr_read(REG_LOST_WRITES, after);
+    if (after - earlier != 32'(expected))
+      model.fail($sformatf("LOST_WRITES rose by %0d for %s, expected %0d", after - earlier, what, expected));
+  endtask
+
   task automatic test_linkreset();
     axi_txn lost_writes[$];
     logic [31:0] error;
+    logic [31:0] lost_before;
     line_addr_t line;
 
     home.latency_min = 30.0;
@@ -792,10 +800,15 @@ module cioa_tests;
     end
     cioa_tb.u_axi.ready_percent = 100;
     cioa_tb.u_axi.wait_idle();
+    foreach (lost_writes[i])
+      if (lost_writes[i].resp !== RESP_OKAY)
+        model.fail($sformatf("%s did not answer OKAY while its WrAck was held", lost_writes[i].describe()));
+    csr_read(REG_LOST_WRITES, lost_before);
     software_link_reset(1);
     wait_link_up();
     home.wrack_hold = 0;
     drain();
+    check_lost_increment(lost_before, 10, "ten writes with B and no WrAck");
     check_counters("after lost writes");
     check_register(REG_ERROR, 32'h4, 32'h4);
     @(posedge cioa_tb.ctrl_clk_out);
@@ -835,6 +848,7 @@ module cioa_tests;
     end
     while (home.snoops_outstanding() < 16 || !cioa_tb.u_axi.idle()) @(posedge cioa_tb.core_clk);
     wait_ns(100.0);
+    csr_read(REG_LOST_WRITES, lost_before);
     // Sixteen tags are all in use, so the seventeenth snoop reuses tag 0.
     announce_reset("seventeenth snoop");
     home.raw_slots.push_back(home.slot_word(OP_SNOOP, 0, 0, fresh_line()));
@@ -843,6 +857,7 @@ module cioa_tests;
     home.wrack_hold = 0;
     drain();
     check_register(REG_ERROR, 32'h6, 32'h6);
+    check_lost_increment(lost_before, 16, "sixteen owned lines with B and no WrAck");
     check_counters("after a seventeenth snoop");
     clear_errors();
     traffic_runs_again("after a seventeenth snoop");

@@ -54,7 +54,7 @@ package home_agent_pkg;
     int  credits_queued[$];
     logic [63:0] raw_slots[$];
 
-    bit  tag_busy[64];
+    bit  tag_busy[OUTSTANDING];
     bit  writeback_busy[512];
     bit  running;
 
@@ -84,6 +84,8 @@ package home_agent_pkg;
       this.model = model;
     endfunction
 
+    // Written with if, not ?:, because Verilator 5.046 returns zeros from the
+    // conditional form when the key is missing.
     function line_data_t read_line(line_addr_t line);
       line_data_t value;
       if (memory.exists(line)) value = memory[line];
@@ -339,10 +341,7 @@ package home_agent_pkg;
           if (!model.line_value_allowed(record.txn, data)) begin
             model.fail($sformatf("memory line %h, served to %s, misses the writes ordered before it",
                                  response.line, record.txn.describe()));
-            if (model.errors < 3) begin
-              model.show_line_history(response.line);
-              $display("    held %0d %h\n    initial %h", memory.exists(response.line), data, initial_line(response.line));
-            end
+            if (model.errors <= model.max_errors) model.show_line_history(response.line);
           end
           record.txn.comp_data = data;
           record.txn.comp_data_sent = 1;

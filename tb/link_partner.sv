@@ -46,7 +46,6 @@ module link_partner
   bit       adapter_reset_expected;
   bit       unexpected_reset;
   bit       adapter_seen_running;
-  int       link_ups;
 
   // Injections
   bit       inject_reset;
@@ -62,12 +61,10 @@ module link_partner
   bit       have_last_align;
   logic [7:0] last_align_sequence = '0;
   longint   flit_index;
-  int       idle_in_reset;
 
   // Toward the adapter
   logic [63:0]  lane_queue[4][$];
   logic [255:0] tx_sequence[$];
-  longint       flits_produced;
 
   // From the adapter
   logic [63:0]  sample_queue[4][$];
@@ -117,7 +114,6 @@ module link_partner
   function automatic void try_run(realtime now);
     if (state == PARTNER_RESET && sent_bitset && seen_bitset) begin
       state = PARTNER_RUN;
-      link_ups++;
       model.partner_running(now);
       home.link_up(now);
       $display("%0.3f ns: partner running", now);
@@ -194,7 +190,6 @@ module link_partner
     end
 
     for (int g = 0; g < 4; g++) lane_queue[g].push_back(flit[64*g +: 64]);
-    flits_produced++;
     if (trace) $display("%0.3f ns: partner sends %h", now, flit);
     try_run(now);
   endfunction
@@ -364,9 +359,7 @@ module link_partner
           seen_bitset = 1;
           try_run(pin_time);
         end
-      end else if (flit == '0) begin
-        idle_in_reset++;
-      end else if (receiver_aligned && !hold_alignment) begin
+      end else if (flit != '0 && receiver_aligned && !hold_alignment) begin
         model.fail($sformatf("adapter sent %h during the alignment handshake", flit));
       end
       return;
