@@ -335,7 +335,7 @@ module cioa_tests;
     line_addr_t stream[$];
     int written_before;
 
-    realtime answer_ns = 100.0;
+    realtime answer_ns = 75.0;
     void'($value$plusargs("home_latency_ns=%f", answer_ns));
     $display("%0.3f ns: home answers %0.1f ns after a request at the pins", $realtime, answer_ns);
     home.latency_min = answer_ns;
