@@ -267,7 +267,8 @@ source unless noted.
      - one-cycle pulse: 17th snoop, or a response that no slot or entry expects
    * - hdr_space[3:0]
      - in
-     - the VC's header queue can take a header in this cycle
+     - the VC's header queue can take a header in this cycle and another in the
+       next, so the core may send headers of one VC in consecutive cycles
    * - hdr_valid, hdr_vc[1:0], hdr_word[63:0]
      - out
      - request header for VC hdr_vc, taken when hdr_valid is 1. The core asserts it
