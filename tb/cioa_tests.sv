@@ -334,6 +334,9 @@ module cioa_tests;
     real tx_figure, rx_figure;
     line_addr_t stream[$];
     int written_before;
+    int fast_lines = 300;
+    int fast_window = 150;
+    realtime fast_answer_ns = 40.0;
 
     realtime answer_ns = 75.0;
     void'($value$plusargs("home_latency_ns=%f", answer_ns));
@@ -368,6 +371,26 @@ module cioa_tests;
     $display("%0.3f ns: fewest credit entries left on the read VC: %0d", $realtime, home.lowest_available[0]);
     $display("FIGURE rx_lane_clocks_per_line %0.3f", rx_figure);
     if (rx_figure > 2.5) model.fail($sformatf("read stream took %0.3f lane clocks per line, limit 2.5", rx_figure));
+
+    // A home that answers sooner than the bound must still give the full rate
+    home.latency_min = fast_answer_ns;
+    home.latency_max = fast_answer_ns;
+    written_before = home.writeback_times.size();
+    $display("%0.3f ns: write stream of %0d lines with the home answering in %0.1f ns", $realtime, fast_lines,
+             fast_answer_ns);
+    for (int i = 0; i < fast_lines; i++) begin
+      axi_txn txn = make_write(i % 4, fresh_line(), WRITE_FULL, 0);
+      txn.w_delay = 0;
+      write(txn);
+    end
+    drain();
+    tx_span = home.writeback_times[written_before + first + fast_window] - home.writeback_times[written_before + first];
+    tx_figure = tx_span / 1.0 / real'(fast_window);
+    $display("%0.3f ns: write stream with the home answering in %0.1f ns: %0.3f lane clocks per line", $realtime,
+             fast_answer_ns, tx_figure);
+    if (tx_figure > 2.5)
+      model.fail($sformatf("write stream took %0.3f lane clocks per line with the home answering in %0.1f ns, limit 2.5",
+                           tx_figure, fast_answer_ns));
   endtask
 
   //--------------------------------------------------------------------------------------------
