@@ -169,6 +169,23 @@ flow-check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STA
 flow-picture: $(FLOW_RESULTS)/$(FLOW_STAGE).def
 	klayout -zz -r flow/picture.py -rd design=$< -rd lefs="$(FLOW_LEFS)" -rd image=$(FLOW_PICTURE)
 
+# The routed layers of the final GDS
+FLOW_ROUTED_PICTURE ?= doc/routed.png
+.PHONY: flow-picture-routed
+flow-picture-routed: $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r flow/picture_layout.py -rd gds=$< -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp -rd image=$(FLOW_ROUTED_PICTURE)
+
+# Clock insertion and skew of a stage, and the TX mux selects, one corner a
+# session. The final stage is timed on its SPEF.
+.PHONY: flow-clock-report
+flow-clock-report:
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner DATABASE=$(FLOW_STAGE).odb MODE_SDC=$(abspath $(FLOW_SDC)) \
+	    SPEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).spef REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_clocks_$$corner.rpt \
+	    $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_clocks_$$corner > /dev/null || exit 1; \
+	  cat $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks_$$corner.rpt; \
+	done
+
 # Sign-off's early checks of the constraints and taps on the placed DEF
 flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).def
 	signoff run signoff/cioa.toml --early $< --out build/signoff_early

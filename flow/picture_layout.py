@@ -4,10 +4,6 @@
 
 import pya
 
-layout = pya.Layout()
-layout.read(gds)
-top = layout.top_cell()
-
 view = pya.LayoutView()
 index = view.load_layout(gds, False)
 view.load_layer_props(layers)
@@ -15,13 +11,19 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Show the routing layers and the macros' outlines, not the cells' insides
-shown = {"M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "BOUNDARY"}
+# Show the drawn routing layers, not the cells' insides. The platform's
+# layer names read "19 / 0 M1 drawing".
+colors = {"M2": 0x4363d8, "M3": 0xe6194b, "M4": 0x3cb44b, "M5": 0xf58231, "M6": 0x911eb4, "M7": 0x42a4c4}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    name = properties.name.split()[0] if properties.name else ""
-    properties.visible = any(name.upper().startswith(layer) for layer in shown)
+    words = properties.name.replace("/", " ").split()
+    layer = words[2] if len(words) >= 4 and words[3] == "drawing" else ""
+    properties.visible = layer in colors
+    if layer in colors:
+        properties.fill_color = colors[layer]
+        properties.frame_color = colors[layer]
+        properties.dither_pattern = 0
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
