@@ -64,3 +64,69 @@ sources.VSS = [
   ["M9", 226.76, 23.76], ["M9", 226.76, 66.96], ["M9", 226.76, 110.16],
   ["M9", 248.36, 23.76], ["M9", 248.36, 66.96], ["M9", 248.36, 110.16],
 ]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_link_up"]
+to = ["u_phy_up_sync.stage1"]
+reason = "PHY status from outside, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.overflow_flag", "u_rx_lane*.read_gray", "u_rx_lane*.u_overflow_sync.sync_out", "u_rx_lane*.write_gray", "u_tx_fifo_ctrl.read_gray", "u_tx_fifo_ctrl.write_gray"]
+reason = "Gray-coded FIFO pointers and the overflow flag and its return, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_lane*.g_row[*].row_word", "u_tx_fifo_ctrl.follow_store"]
+reason = "transmit FIFO words and their data flit counts, read on tx_clk only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane*.g_row[*].row_word"]
+reason = "receive FIFO words, read on core_clk only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_rx_reset_sync*.stage*", "u_tx_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized in core_clk and in each lane domain that it holds"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous AXI4-Lite reset, synchronized on ctrl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_core_sync.stage1", "u_rx_reset_sync*.stage*"]
+modes = ["func"]
+reason = "asynchronous receive reset, synchronized on core_clk and on each rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_core_sync.stage1", "u_tx_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous transmit reset, synchronized on core_clk and on tx_clk"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and ctrl_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast", "axi_arqos[0]", "axi_arqos[1]", "axi_arqos[2]", "axi_awqos[0]", "axi_awqos[1]", "axi_awqos[2]"]
+reason = "the burst length marks the last W beat, and only AxQOS[3] selects the traffic class"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wstrb", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "csr_wstrb is ignored, and the writable fields of CTRL and ERROR lie in bits 2 to 0"
