@@ -59,6 +59,11 @@ or through the top Makefile, and writes to ``build/flow``.
      - global and detailed routing and fill
    * - ``flow-final``
      - the final database, its DEF, netlist and SPEF, and the GDS
+   * - ``flow-clock-report``
+     - insertion and skew of every clock and the TX mux selects, at each
+       corner alone, of ``FLOW_STAGE`` (on its SPEF at ``6_final``)
+   * - ``flow-picture-routed``
+     - the routed layers of the final GDS, ``doc/routed.png`` by default
    * - ``flow-signoff``
      - the layout from the RTL to GDS, then the whole sign-off run into
        ``build/signoff_full`` and the project's own latency and reset checks
@@ -310,6 +315,12 @@ the TX pins that sign-off, which times one corner at a time, does not.
 Routing
 -------
 
+.. image:: routed.png
+   :width: 100%
+
+The picture shows the routed layers M2 to M7 of r11, with the supply straps
+of M5 to M7 among them (``flow-picture-routed``).
+
 Signals route on M2 to M7 and the clock trunks on M5 to M7. Global routing
 must end without overflow before detailed routing starts. The final report
 gives M8 and M9 the extraction rules' resistance (``flow/final_rc.tcl``),
@@ -352,10 +363,11 @@ named check to fail.
 Results
 -------
 
-The latest run (r07 in ``runs/``, RTL of commit f071a91) against the
-targets that this phase can measure. Timing is at the slow corner with
-placement parasitics and ideal clocks. Figures that rest on the register
-files' typical-only view are estimates.
+The latest run (r11 in ``runs/``, RTL of commit c3c5c58) against the
+targets, from the whole sign-off run at every corner with extracted
+parasitics. The clock figures come from ``flow-clock-report`` on the final
+database and its SPEF, one corner a session. Figures that rest
+on the register files' typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -365,31 +377,54 @@ files' typical-only view are estimates.
      - Measured
    * - Core outline
      - 2:1 at 53%
-     - 252.72 x 126.36 um, 52.9%
-   * - Standard cells placed, without taps
+     - 262.44 x 131.22 um, 54.9% placed, 58.6% routed
+   * - Cells after synthesis, registers
      - about 50,000 planned
-     - 69,962
+     - 71,177, 20,008
    * - Scan flops, on chains
      - all, 20 chains
-     - 18,718, 20 chains
-   * - core_clk worst setup after placement
-     - no worse than -44 ps
-     - +12.0 ps
-   * - rx_clk0 to rx_clk3, tx_clk worst setup after placement
-     - no worse than -50 ps
-     - +31.1 ps, +88.0 ps
-   * - ctrl_clk worst setup after placement
-     - no worse than -89 ps
-     - +196.6 ps
-   * - TX select paths
-     - within 60 ps of the forwarded edge
-     - not judged before the clock tree
+     - 20,008, 20 chains
+   * - core_clk worst setup, SS
+     - 0 ps
+     - -1.7 ps (2 ends)
+   * - Worst hold, FF, functional mode
+     - 0 ps
+     - -2.4 ps (3 ends)
+   * - Worst hold, shift mode
+     - 0 ps
+     - -119 ps (15 ends from scan_in)
+   * - TX bits against their forwarded edge
+     - within 60 ps
+     - setup -55 ps, hold -9 ps
+   * - core_clk insertion, SS, derates included
+     - at most 350 ps
+     - 224 to 424 ps, 99% of the pins under 330 ps
+   * - ctrl_clk insertion from the core_clk pin, SS
+     - at most 420 ps
+     - 634 to 747 ps
+   * - rx_clk insertion, SS
+     - at most 120 ps
+     - 130 to 203 ps
+   * - Skew across a group's capture flops, SS and FF, derates included
+     - at most 20 ps
+     - 26 to 31 ps, 16 to 18 ps
+   * - tx_clk at the TX pins, SS
+     - within 150 ps
+     - 213 to 220 ps at tx_fwd_clk
+   * - Slew
+     - 320 ps
+     - 155 pins over at SS, worst 440 ps
    * - SLVT share of cells
      - at most 32%
-     - 10.7%
-   * - Static drop, estimate
+     - 19.5%
+   * - Detailed routing markers
+     - none
+     - 9 by the router between back-to-back macros; sign-off's routing,
+       DRC and LVS checks pass
+   * - Static drop
      - at most 2% per rail
-     - 1.28% VDD, 1.00% VSS
-   * - Equivalence of the placed netlist with the RTL
+     - not measured by sign-off (no workload activity); the final report's
+       estimate reads 14.3 mV (2.3%) on VDD and 13.5 mV on VSS
+   * - Equivalence of the final netlist with the RTL
      - equivalent
-     - equivalent
+     - equivalent (sign-off's equiv and rtl checks)

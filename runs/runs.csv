@@ -6,3 +6,7 @@ r04,8df0434,detailed placement,-30.0,-,-0.7,0.0990,-,23479,116342
 r05,f552fe2,detailed placement,7.1,0.0,4.8,0.0993,-,20243,96050
 r06,f552fe2,detailed placement,-14.4,-14.4,4.4,0.0956,-,20238,96579
 r07,3a86d34,detailed placement,12.0,0.0,3.3,0.0960,-,17434,75619
+r08,a09e4c8+,global route,-85.8,-,3.2,616,-,20032,-
+r09,a09e4c8+,detailed route,-95.0,-,-,813,378,20090,-
+r10,a09e4c8+,detailed route,-,-,-,2033,340,-,-
+r11,c3c5c58,sign-off,-1.7,-1.9,-2.4,1203,9,20191,94785
