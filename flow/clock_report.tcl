@@ -52,9 +52,10 @@ line "Clock report of $::env(DATABASE) at the $corner corner"
 foreach clock {core_clk ctrl_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-      lappend pins $pin
-    }
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+    if {$clock eq "core_clk" && "ctrl_clk" in $clocks} continue
+    lappend pins $pin
   }
   lassign [spread $pins rise] low high
   line [format "%-9s %5d clock pins  insertion %6.1f to %6.1f ps  skew %5.1f ps" $clock [llength $pins] $low $high [expr {$high - $low}]]
