@@ -300,7 +300,9 @@ After the tree the constraints are read again with the tree built, so that
 the port budgets count from the mean clock arrival at the registers, and
 setup and hold are repaired at both corners with a hold margin of 10 ps.
 scan_en reaches its 20,008 SE pins through a buffer tree of 926 cells,
-which the placement's repair builds.
+which the placement's repair builds. No later repair sees that tree, since
+the constraints hold scan_en at 0, and its slew after routing is over the
+limit (see Results).
 
 The forwarded clocks are generated clocks on their ports. Each is tx_clk
 through the select of its output mux, whose data inputs are flops that hold
@@ -413,7 +415,7 @@ on the register files' typical-only view are estimates.
      - 213 to 220 ps at tx_fwd_clk
    * - Slew
      - 320 ps
-     - 155 pins over at SS, worst 440 ps
+     - 155 pins of the scan_en tree over at SS, worst 440 ps
    * - SLVT share of cells
      - at most 32%
      - 19.5%

@@ -48,8 +48,8 @@ Sign-off
      - -2.4 ps at FF on 3 ends into u_csr.csr_rdata
    * - electrical
      - fail
-     - 155 pins over the 320 ps slew limit at SS (worst 440 ps), 17 scan_in
-       ports without a buffer
+     - 155 pins of the scan_en tree over the 320 ps slew limit at SS (worst
+       440 ps), 17 scan_in ports without a buffer
    * - structure
      - fail
      - the two lockup latches and 40 inputs that the RTL does not read are
@@ -79,6 +79,13 @@ The two arcs are 76 ps apart at the mux outputs, against a window of 60 ps
 less 30 ps of uncertainty, and no placement of the muxes mends that. The
 tree builder also copied the group's select inverter to every mux. The mux
 structure must change in the RTL.
+
+The slew misses are all on the scan_en buffer tree, at its buffers and SE
+pins. The placement's repair built that tree, and no later repair looks at
+it, since the flow's constraints hold scan_en at 0::
+
+  rebuffer2453/A                          0.320000    0.440197   -0.120197 (VIOLATED)
+  u_rx_lane3.word[47]$_DFF_P_/SE          0.320000    0.387762   -0.067762 (VIOLATED)
 
 The shift hold misses are the paths from scan_in to the first flop of a
 chain. The flow repairs hold in the functional mode alone, where scan_in is
