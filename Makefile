@@ -11,6 +11,7 @@ help:
 	@echo "make function   bench with mutants, as CI runs it"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
+	@echo "make signoff    the layout to GDS, the whole sign-off and the own checks"
 
 include flow/flow.mk
 
@@ -36,3 +37,7 @@ ci-install:
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
+
+# Build the layout to GDS and run the whole sign-off and the project's checks
+.PHONY: signoff
+signoff: flow-signoff

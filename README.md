@@ -11,40 +11,56 @@ modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 
 ![Placed layout](doc/placement.png)
 
-**State: not signed off.** The RTL, testbench, constraints and the flow through
-detailed placement are in place. Clock trees, routing, GDS and a whole sign-off
-run are the next stage. The figures below name the run that gave them.
+**State: not signed off.** Every stage runs, from the RTL to a routed GDS and a
+whole sign-off run (r11), and the misses stand in `signoff/pending`. The figures
+below name the run that gave them. r07 is the placement of commit 3a86d34, r11
+the first whole sign-off, on the layout of commit c3c5c58 (runs/r11.rst).
 
 ## Targets
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 0.888 ns | +12.0 ps worst setup after placement | r07 (placement, ideal clocks) |
-| Lane and ctrl clocks | 1.0 ns, 1.776 ns | +31.1 ps (lanes), +196.6 ps (ctrl) | r07 |
-| Placed cells | about 50,000 | 69,962 (61,728 after synthesis) at OUTSTANDING 48 | r07 |
+| core_clk setup at SS, 0.63 V, 100 C | 0.888 ns | -1.7 ps on 2 ends (ctrl to core); core paths met | r11 sign-off |
+| Hold at SS and FF | 0 | -2.4 ps on 3 ends at FF (core to ctrl); shift mode -119 ps from scan_in | r11 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | setup -55 ps on 128 bits, hold -9 ps on 87: the output mux's two arcs differ by 76 ps | r11 sign-off |
+| Insertion delay core_clk, ctrl_clk | 350 ps, 420 ps | up to 424 ps, 634 to 747 ps at SS | r11, flow-clock-report |
+| Insertion delay rx_clk, tx_clk to pins | 120 ps, 150 ps | 130 to 203 ps, 213 to 220 ps at SS | r11 |
+| Skew core_clk, rx capture flops | 80 ps, 20 ps | 12 ps (tree estimate), 26 to 31 ps at SS | r11 |
+| Placed cells | about 50,000 | 94,785 instances with fill and taps; 71,177 after synthesis | r11 |
 | Utilization, outline | 53%, 2:1 | 52.9%, 252.72 x 126.36 um | r07 |
 | SLVT share | at most 32% | 10.7% | r07 |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 1.28% VDD, 1.00% VSS (flow estimate) | r07 |
-| Pins: lanes south in PHY order, AXI4 north, AXI4-Lite, clocks and resets west | as stated | floorplan check passes | r07 |
-| Address to transmit FIFO | at most 9 core cycles | 9 (read, W at 0, 1, 2 cycles) | `checks/latency.py` on RTL |
-| Completion to blocked request eligible | at most 6 core cycles | 6 | `checks/latency.py` on RTL |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | open, see below | bench `test=workload` |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | open, see below | bench `test=workload` |
-| Insertion delay, skew, lane window, routing layers | see the specification | not yet measured: no clock tree | |
-| Sign-off | SIGNOFF PASS | not yet run whole | |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r11 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 14.3 mV VDD, 13.5 mV VSS (2.3%, 2.1% of 0.63 V) from the flow's own report; sign-off's figure not yet measured | r11 |
+| Address to transmit FIFO | at most 9 core cycles | 9 (read, and W beats 0, 1, 2 cycles after AW) | `checks/latency.py` on the RTL |
+| Completion to blocked request eligible | at most 6 core cycles | 6 | `checks/latency.py` on the RTL |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 with the home at 75 ns; 3.727 with the home at 40 ns | bench `test=workload` |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 with the home at 75 ns | bench `test=workload` |
+| Sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r11 |
 
 ## Closed and open
 
-Closed at this commit: the specification and interface pages, the protocol
-models (`make model`, outside CI), the RTL of every unit, the constraints of
-both modes, synthesis to detailed placement with scan, the floorplan, design and
-equivalence checks, the early sign-off of the constraints, the latency check,
-the four-state reset check and the scan shift check.
+Closed: the specification and interface pages, the protocol models (`make
+model`, outside CI), the RTL of every unit, the constraints of both modes, the
+flow from synthesis to GDS with scan, equivalence of the netlists with the RTL,
+routing, DRC and LVS, the latency check, the four-state reset check and the scan
+shift check.
 
-Open: the testbench does not pass every run yet (signoff/pending lists each
-run with its first fault), so mutants and coverage are not in CI yet. The block
-is above its planned size at the smallest accepted OUTSTANDING. Clock trees,
-routing and the whole sign-off run come next.
+Open, each with its figure in signoff/pending:
+
+- The write stream keeps the full rate only when the home answers in about
+  75 ns. With a faster home the grants return together and the rate falls to
+  3.727 lane clocks per line. Mutants cannot be judged while that run fails.
+  Where they could, 24 of 30 were caught (85% needed), and the six survivors
+  need better tests.
+- Clock trees: ctrl_clk, rx_clk and tx_clk are over their insertion limits,
+  core_clk has a 424 ps tail on the leaf that carries the hazard register files,
+  and the rx capture skew is 26 to 31 ps.
+- The transmit output mux misses the 60 ps window by 55 ps, which needs a new
+  mux structure in the RTL.
+- Slew on the scan_en tree, hold in shift mode and buffers on the scan_in
+  ports, which the flow does not repair yet.
+- At OUTSTANDING 48, the smallest accepted value, the block is still about 40%
+  above its planned 50,000 cells.
 
 ## Using the repository
 
@@ -54,6 +70,7 @@ routing and the whole sign-off run come next.
 | `make function` | the same with mutants |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make flow-place` | synthesis to detailed placement, see doc/layout.rst |
+| `make signoff` | the layout to GDS and the whole sign-off run |
 | `make flow-ci` | the flow with its design, floorplan, equivalence and early checks |
 | `python3 checks/latency.py` | the two latencies on the RTL |
 | `tools/reset_x.sh` | outputs known after reset, both release orders |
