@@ -4,7 +4,8 @@ r11: the first whole sign-off
 r11 built the layout from the RTL of commit c3c5c58 with the flow of that
 commit (synthesis to GDS in about 15 minutes on 8 cores) and ran the whole
 sign-off on it, in both modes at every corner, from an export of that
-commit. The run took 31 minutes. Every miss stands in ``signoff/pending``.
+commit. Every check but the constraint audits had reported after 31
+minutes. Every miss stands in ``signoff/pending``.
 
 Layout
 ------
@@ -51,12 +52,12 @@ Sign-off
      - 155 pins of the scan_en tree over the 320 ps slew limit at SS (worst
        440 ps), 17 scan_in ports without a buffer
    * - structure
-     - fail
-     - the two lockup latches and 40 inputs that the RTL does not read are
+     - fail, then pass
+     - the two lockup latches and 40 inputs that the RTL does not read were
        not listed
    * - crossings
-     - fail
-     - no crossing was listed yet
+     - fail, then pass
+     - no crossing was listed
    * - bench, gatesim, coverage, mutants
      - fail
      - the workload run ends at 2.996 lane clocks per line (limit 2.5)
@@ -144,9 +145,26 @@ core register (276 ps). Both functional slack misses cross between the two,
 the setup from u_csr.link_reset_request into u_link and the hold from
 u_link into u_csr.csr_rdata.
 
+Crossings and structure
+-----------------------
+
+The crossings check wrote drafts of the entries it missed. signoff/cioa.toml
+now lists the reset and phy_link_up synchronizers, the Gray pointers and
+overflow flags of the crossing FIFOs, and the FIFO words that a synchronized
+pointer qualifies. It also allows the two lockup latches and the 40 inputs
+that the specification leaves unread (AxQOS[2:0], axi_wlast, csr_wstrb and
+csr_wdata[31:3]). Both checks then passed on the same layout::
+
+  PASS  structure    7 of 7 items passed, 90 s
+  PASS  crossings    10 of 10 items passed, 432 s
+
 Not run or not judged
 ---------------------
 
 The lock was not compared, since the export has no locked limits beside it
 (``make lock`` compares them in CI). Power and drop were not measured. The
-project's latency and reset checks were not run in this pass.
+project's latency and reset checks were not run in this pass. The audit of
+the functional constraints at SS (the checks sdc, constrained, exceptions
+and clocks, and then goals and record) was still running after 60 minutes,
+one thread on the extracted layout, and had not reported when this record
+was written. Its results are in ``build/signoff_full`` once it ends.
