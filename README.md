@@ -28,9 +28,9 @@ the first whole sign-off, on the layout of commit c3c5c58 (runs/r11.rst).
 | Skew core_clk, rx capture flops | 80 ps, 20 ps | 12 ps (tree estimate), 26 to 31 ps at SS | r11 |
 | Placed cells | about 50,000 | 94,785 instances with fill and taps; 71,177 after synthesis | r11 |
 | Utilization, outline | 53%, 2:1 | 52.9%, 252.72 x 126.36 um | r07 |
-| SLVT share | at most 32% | 10.7% | r07 |
+| SLVT share | at most 32% | 19.5% | r11 |
 | Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r11 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 14.3 mV VDD, 13.5 mV VSS (2.3%, 2.1% of 0.63 V) from the flow's own report; sign-off's figure not yet measured | r11 |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 14.3 mV VDD, 13.5 mV VSS from the flow's own report (2.0% and 1.9% of 0.7 V, 2.3% and 2.1% of 0.63 V); sign-off's figure not yet measured | r11 |
 | Address to transmit FIFO | at most 9 core cycles | 9 (read, and W beats 0, 1, 2 cycles after AW) | `checks/latency.py` on the RTL |
 | Completion to blocked request eligible | at most 6 core cycles | 6 | `checks/latency.py` on the RTL |
 | Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 with the home at 75 ns; 3.727 with the home at 40 ns | bench `test=workload` |
