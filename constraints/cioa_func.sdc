@@ -81,7 +81,9 @@ foreach group {0 1 2 3} {
 # Each lane's output mux is selected by tx_clk, so a lane changes on the
 # same tx_clk edge that makes its forwarded edge. Such a path starts at the
 # tx_clk port and is compared with that edge itself: multicycle 0 for setup
-# and -1 for hold. Paths from the launch flops keep the default edges.
+# and -1 for hold. Paths from the launch flops keep the default edges. The
+# testbench asserts in every run that each group's data changes only with an
+# edge of its forwarded clock.
 foreach edge {rise fall} {
   foreach group {0 1 2 3} {
     set_multicycle_path 0 -setup -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]

@@ -130,3 +130,8 @@ reason = "the burst length marks the last W beat, and only AxQOS[3] selects the 
 what = "unread_input"
 names = ["csr_wstrb", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "csr_wstrb is ignored, and the writable fields of CTRL and ERROR lie in bits 2 to 0"
+
+# The testbench holds each transmit group's data to its forwarded clock's edges
+[[fault]]
+patch = "tests/cases/tx_forward/data_late.patch"
+fails = "bench"

@@ -247,6 +247,21 @@ module cioa_tb;
     end
   end
 
+  // Check that each group's data holds still between the edges of its forwarded
+  // clock. The constraints compare each transmit bit with the same edge of its
+  // forwarded clock (a multicycle of 0 for setup and -1 for hold), and this is
+  // what makes that comparison the right one.
+  for (genvar g = 0; g < 4; g++) begin : g_forward_check
+    always @(tx_fwd_clk[g]) begin
+      logic [31:0] after_edge;
+      #0.01;
+      after_edge = tx_data[32*g +: 32];
+      #0.47;
+      if (tx_data[32*g +: 32] !== after_edge && model != null)
+        model.fail($sformatf("tx_data group %0d changed between edges of tx_fwd_clk[%0d] at %0.3f ns", g, g, $realtime));
+    end
+  end
+
   // Watchdog: a time limit for the run, and progress while transactions are open
   realtime time_limit = 60000.0;
 
