@@ -101,6 +101,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=fast_home",
       "+test=hazards",
       "+test=snoops",
       "+test=writes",
@@ -108,8 +109,7 @@
       "+test=credits",
       "+test=linkreset",
       "+test=resets",
-      "+test=illegal",
-      "+test=csr",
+      "+test=csr+illegal",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

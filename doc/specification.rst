@@ -345,9 +345,20 @@ Packer
 While the link runs, the packer fills each header flit with responses first, then
 with request headers of VCs that hold a credit entry, in round robin over the VCs.
 It puts at most two data-bearing slots into one header flit, which keeps a sequence
-at five flits and still carries a write stream at 2.5 flits per line. It sends a
-header flit as soon as it has something to send and room in the FIFO, and never
-waits to fill it. During link reset it sends alignment flits, and finishes any
+at five flits and still carries a write stream at 2.5 flits per line. While the
+FIFO has room for a whole five-flit sequence (at most 11 flits used), it sends a
+header flit as soon as it has something to send. Above that level the link is
+busy for at least 11 lane clocks, so only a full header flit (four slots) leaves,
+and a partial one keeps filling. Without this rule, under a backlog each flit of
+room let a header go with a single request or write-back, and a write stream with
+the home answering in 40 ns fell to 3.7 lane clocks per line.
+
+Write-backs leave in the order in which their writes may send B. The transaction
+engine picks the write-back of a write that is the oldest open write of its ID
+first, and any other pending write-back only when no such write has one. Picked
+by slot number alone, the write-backs of younger writes went first, their B waited
+for the oldest, and the slots then came free in bursts that kept the link short
+of write-backs. During link reset it sends alignment flits, and finishes any
 sequence that it had started first.
 
 Link control
@@ -400,3 +411,13 @@ one header and two data flits inbound (2.25 flits). A stream of reads and writes
 together needs more than the link carries, so each direction's rate is measured with
 its own stream: writes for transmit and reads for receive, both of one traffic
 class.
+
+The full rate is also the link's own limit, since a write line can never take
+less than 2.5 flits. A stream therefore meets it only while every flit carries
+two write-backs and the link never idles. With the home answering in 75 ns the
+slots hold the stream just below the link's rate, and the write stream measures
+2.500. With a home that answers in 40 ns, the stream's first 48 requests leave
+together and their grants return together, and the start-up bursts take several
+round trips to settle. Over lines 100 to 250 of such a stream the bench measured
+2.533 lane clocks per line (run test=fast_home), against 3.727 before write-backs
+were picked in B order and partial header flits were held back.

@@ -47,7 +47,10 @@ module cioa_axi_out #(
   output logic                   r_free,
   output logic [SLOT_BITS-1:0]   r_free_slot,
   output logic                   b_okay,
-  output logic [SLOT_BITS-1:0]   b_okay_slot
+  output logic [SLOT_BITS-1:0]   b_okay_slot,
+
+  // Oldest open slot of each ID and direction
+  output logic [OUTSTANDING-1:0] chain_head
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
@@ -65,6 +68,7 @@ module cioa_axi_out #(
   logic [OUTSTANDING-1:0] allocate;
   logic                   alloc_valid;
 
+  assign chain_head  = open_q & head_q;
   assign alloc_valid = decision_valid && decision_new;
 
   always_comb begin

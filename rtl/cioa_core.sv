@@ -339,6 +339,7 @@ module cioa_core #(
   logic [31:0]            rxd_merge_strobe;
   logic                   response_error;
   logic [OUTSTANDING-1:0] write_done;
+  logic [OUTSTANDING-1:0] chain_head;
   logic [OUTSTANDING-1:0] read_done;
   logic [OUTSTANDING-1:0] slot_error;
   logic [OUTSTANDING-1:0] slot_write;
@@ -431,6 +432,7 @@ module cioa_core #(
     .read_done       (read_done),
     .slot_error      (slot_error),
     .slot_write      (slot_write),
+    .chain_head      (chain_head),
     .b_free          (b_free),
     .b_free_slot     (b_free_slot),
     .r_free          (r_free),
@@ -532,7 +534,8 @@ module cioa_core #(
     .r_free        (r_free),
     .r_free_slot   (r_free_slot),
     .b_okay        (b_okay),
-    .b_okay_slot   (b_okay_slot)
+    .b_okay_slot   (b_okay_slot),
+    .chain_head    (chain_head)
   );
 
   // Protocol errors

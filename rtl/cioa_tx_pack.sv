@@ -64,6 +64,7 @@ module cioa_tx_pack (
 
   logic             launch;
   logic [3:0]       launch_size;
+  logic             room_any;
   logic             busy;
   logic             align_write;
   logic             rsp_take;
@@ -73,14 +74,18 @@ module cioa_tx_pack (
   logic [1:0]       next_data;
   logic [63:0]      align_word;
 
-  // Launch a header flit once its sequence has room and follows the last one
+  // Launch a header flit once its sequence has room and follows the last one.
+  // While the FIFO has no room for a whole five-flit sequence, the link is
+  // busy for at least eleven flits, so only a full header flit leaves and a
+  // partial one keeps filling. Lone headers would otherwise take the link.
   assign used        = reserve_pointer - fifo_read_pointer;
   assign launch_size = 4'd1 + {1'b0, data_count, 1'b0};
+  assign room_any    = (used <= 5'd11);
   assign launch      = running
                     && (slot_count != 3'd0)
                     && !header_wait
                     && (gap == 3'd0)
-                    && ({1'b0, used} + {1'b0, launch_size} <= 6'd16);
+                    && (room_any || ((slot_count == 3'd4) && ({1'b0, used} + {1'b0, launch_size} <= 6'd16)));
 
   // Take a response and a request into the free slots, responses first
   assign rsp_take   = rsp_valid && rsp_ready;

@@ -105,6 +105,7 @@ module cioa_txn #(
   output logic [OUTSTANDING-1:0] read_done,
   output logic [OUTSTANDING-1:0] slot_error,
   output logic [OUTSTANDING-1:0] slot_write,
+  input  logic [OUTSTANDING-1:0] chain_head,
   input  logic                   b_free,
   input  logic [SLOT_BITS-1:0]   b_free_slot,
   input  logic                   r_free,
@@ -446,11 +447,26 @@ module cioa_txn #(
     .index (header_slot)
   );
 
+  // Pick the write-back of a write at the head of its ID's chain first. Its B
+  // is the next that the ID may send, so slots then free as their write-backs
+  // leave, and not in bursts when a late head lets its whole chain go.
+  logic                   head_wrback_found;
+  logic [SLOT_BITS-1:0]   head_wrback_slot;
+  logic [SLOT_BITS-1:0]   any_wrback_slot;
+
+  cioa_first_set #(.WIDTH(OUTSTANDING)) u_head_wrback_pick (
+    .vector(wrback_pending_q & chain_head),
+    .found (head_wrback_found),
+    .index (head_wrback_slot)
+  );
+
   cioa_first_set #(.WIDTH(OUTSTANDING)) u_wrback_pick (
     .vector(wrback_pending_q),
     .found (wrback_found),
-    .index (wrback_slot)
+    .index (any_wrback_slot)
   );
+
+  assign wrback_slot = head_wrback_found ? head_wrback_slot : any_wrback_slot;
 
   // A write whose header waits for the W beats of the bound AW, in the cycle
   // before its last beat can be taken

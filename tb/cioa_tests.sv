@@ -334,9 +334,6 @@ module cioa_tests;
     real tx_figure, rx_figure;
     line_addr_t stream[$];
     int written_before;
-    int fast_lines = 300;
-    int fast_window = 150;
-    realtime fast_answer_ns = 40.0;
 
     realtime answer_ns = 75.0;
     void'($value$plusargs("home_latency_ns=%f", answer_ns));
@@ -372,7 +369,21 @@ module cioa_tests;
     $display("FIGURE rx_lane_clocks_per_line %0.3f", rx_figure);
     if (rx_figure > 2.5) model.fail($sformatf("read stream took %0.3f lane clocks per line, limit 2.5", rx_figure));
 
-    // A home that answers sooner than the bound must still give the full rate
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Sustained write stream with a home that answers sooner than the bound
+  task automatic test_fast_home();
+    int first = 100;
+    int fast_lines = 300;
+    int fast_window = 150;
+    realtime fast_answer_ns = 40.0;
+    realtime tx_span;
+    real tx_figure;
+    int written_before;
+
+    home.wrack_min = 20.0;
+    home.wrack_max = 40.0;
     home.latency_min = fast_answer_ns;
     home.latency_max = fast_answer_ns;
     written_before = home.writeback_times.size();
@@ -1228,12 +1239,28 @@ module cioa_tests;
     check_idle_registers("end of random");
   endtask
 
-  task automatic run(string name, int seed);
+  // A run may name several tests, joined by '+', which then run in turn
+  task automatic run(string names, int seed);
+    string name;
+    int start;
     model = cioa_tb.model;
     home = cioa_tb.home;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        name = names.substr(start, i - 1);
+        start = i + 1;
+        run_one(name, seed);
+      end
+    end
+  endtask
+
+  task automatic run_one(string name, int seed);
+    $display("%0.3f ns: test %s", $realtime, name);
     new_region();
     case (name)
       "workload": test_workload();
+      "fast_home": test_fast_home();
       "hazards": test_hazards();
       "snoops": test_snoops();
       "writes": test_writes();
