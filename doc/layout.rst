@@ -38,8 +38,8 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-check-floorplan``
      - holds the layout and the settings to the floorplan and scan targets
    * - ``flow-check-cases``
-     - runs the floorplan check on the bad inputs of ``tests/cases``, each of
-       which it must fail
+     - runs the floorplan check and the lane table on the bad inputs of
+       ``tests/cases``, each of which they must fail
    * - ``flow-equivalence``
      - proves the placed netlist equal to the RTL with scan_en at 0
    * - ``flow-early``
@@ -62,11 +62,17 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-clock-report``
      - insertion and skew of every clock and the TX mux selects, at each
        corner alone, of ``FLOW_STAGE`` (on its SPEF at ``6_final``)
+   * - ``flow-lane-table``
+     - window margin of every lane group and clock edge at SS and FF, of
+       ``FLOW_STAGE`` (see Lane table)
+   * - ``flow-lane-cases``
+     - runs the lane table on the bad inputs of ``tests/cases/lanes``
    * - ``flow-picture-routed``
      - the routed layers of the final GDS, ``doc/routed.png`` by default
    * - ``flow-signoff``
      - the layout from the RTL to GDS, then the whole sign-off run into
-       ``build/signoff_full`` and the project's own latency and reset checks
+       ``build/signoff_full``, the lane table of ``6_final`` and the
+       project's own latency and reset checks
 
 ``FLOW_RTL=build/flow/snapshot`` runs the flow on a copy of a commit's RTL
 that ``flow-snapshot`` makes (``FLOW_COMMIT``, default ``HEAD``), so that
@@ -340,6 +346,61 @@ M9 straps, at three points on each strap, 43.2 um apart. Power comes from
 the testbench's workload run. Every check that fails stands with its figure
 in ``signoff/pending``.
 
+Lane table
+----------
+
+``flow-lane-table`` times the lane pins of ``FLOW_STAGE`` under the
+functional constraints, derates and uncertainty included. It runs one
+session at the slow corner and one at the fast corner, each on the stage's
+SPEF, or on placement estimates where the stage is not routed yet. The two
+reports (``STAGE_lanes_slow.rpt`` and ``STAGE_lanes_fast.rpt`` in the reports
+folder) are then merged into ``STAGE_lanes.txt``, which has one row per
+group, direction and clock edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Rows
+     - Margin
+     - Pin given
+   * - RX, rise and fall
+     - setup and hold slack from the group's rx_data pins to the flops that
+       capture on that edge of its rx_clk
+     - the rx_data pin that starts the worst path
+   * - TX, rise and fall
+     - setup and hold slack at the group's tx_data pins against that edge of
+       its tx_fwd_clk
+     - the tx_data pin that ends the worst path
+
+Note that an RX setup margin belongs to data launched on the other edge,
+and the hold margin to data launched on the same edge, so both measure the
+window around the named edge. The TX rows use only ports, clocks and the
+timer's paths, so the table does not depend on how the output stage is
+built.
+
+The table has no blank cells. A session fails with a ``FAIL`` line when a
+group has fewer than 32 data ports, when a lane clock is missing or is not
+defined on its own port, when any port of a group has no timed path to an
+edge, or when a routed stage has no SPEF. The merge fails when a report is
+missing or lacks a row. ``flow-lane-cases`` checks this on the bad inputs in
+``tests/cases/lanes``: three edits of the functional constraints and one
+report without a row.
+
+You can time another extraction or another constraints file with
+``FLOW_LANE_SPEF`` and ``FLOW_LANE_SDC``, and keep its reports apart with
+``FLOW_LANE_NAME``. Before the clock tree is built, the lane clocks are
+timed through their unbuffered nets, so the table means something from
+``4_cts`` on.
+
+On r11 (``runs/lanes_r11.txt``) the flow's timer, on the flow's own
+extraction, reads the TX margins 2 to 10 ps worse than OpenROAD on
+sign-off's database and extraction, and the RX margins within 5 ps of it.
+Run by OpenROAD on those inputs, the same script gave sign-off's own
+figures (-55.4 ps setup at SS on tx_data[127], -9.0 ps hold on
+tx_data[41]), so the difference lies in the timers and their inputs, not in
+the way the table collects its paths.
+
 Checks
 ------
 
@@ -367,8 +428,9 @@ Results
 
 The latest run (r11 in ``runs/``, RTL of commit c3c5c58) against the
 targets, from the whole sign-off run at every corner with extracted
-parasitics. The clock figures come from ``flow-clock-report`` on the final
-database and its SPEF, one corner a session. Figures that rest
+parasitics. The clock figures come from ``flow-clock-report`` and the RX
+margins from ``flow-lane-table``, on the final database and its SPEF, one
+corner a session. Figures that rest
 on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -398,6 +460,9 @@ on the register files' typical-only view are estimates.
    * - TX bits against their forwarded edge
      - within 60 ps
      - setup -55 ps, hold -9 ps
+   * - RX window margin, SS and FF
+     - 0 ps
+     - setup 92.4 and 122.8 ps, hold 36.8 and 65.4 ps
    * - core_clk insertion, SS, derates included
      - at most 350 ps
      - 224 to 424 ps, 99% of the pins under 330 ps

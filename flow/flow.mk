@@ -108,6 +108,7 @@ flow-signoff: flow-place
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || $(FLOW_GDS_ANYWAY)
 	@failed=0; \
 	signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
 	python3 checks/latency.py || failed=1; \
 	bash tools/reset_x.sh || failed=1; \
 	exit $$failed
@@ -186,6 +187,32 @@ flow-clock-report:
 	  cat $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks_$$corner.rpt; \
 	done
 
+# Window margins of every lane group and edge, one corner a session, then
+# both corners in one table. The final stage is timed on its SPEF.
+FLOW_LANE_SDC    ?= $(FLOW_SDC)
+FLOW_LANE_NAME   ?= $(FLOW_STAGE)_lanes
+FLOW_LANE_SPEF   ?= $(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).spef
+FLOW_LANE_COMMIT ?= $(shell cat $(FLOW_RTL)/commit 2>/dev/null || git rev-parse HEAD)
+.PHONY: flow-lane-table
+flow-lane-table:
+	@for corner in slow fast; do \
+	  echo "Timing the lanes of $(FLOW_STAGE) at the $$corner corner"; \
+	  rm -f $(FLOW_REPORTS)/$(FLOW_LANE_NAME)_$$corner.rpt; \
+	  LANE_CORNER=$$corner DATABASE=$(FLOW_STAGE).odb MODE_SDC=$(abspath $(FLOW_LANE_SDC)) \
+	    SPEF=$(abspath $(FLOW_LANE_SPEF)) REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_LANE_NAME)_$$corner.rpt \
+	    $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/lane_table.tcl) RUN_LOG_NAME_STEM=$(FLOW_LANE_NAME)_$$corner > /dev/null \
+	    || { grep -h '^FAIL\|^Error' $(FLOW_LOGS)/$(FLOW_LANE_NAME)_$$corner.log; \
+	         echo "FAIL no lane report at the $$corner corner, see $(FLOW_LOGS)/$(FLOW_LANE_NAME)_$$corner.log"; exit 1; }; \
+	done
+	python3 flow/lane_table.py --stage $(FLOW_STAGE) --commit $(FLOW_LANE_COMMIT) \
+	  --slow $(FLOW_REPORTS)/$(FLOW_LANE_NAME)_slow.rpt --fast $(FLOW_REPORTS)/$(FLOW_LANE_NAME)_fast.rpt \
+	  --out $(FLOW_REPORTS)/$(FLOW_LANE_NAME).txt
+
+# The lane table must fail on each bad input in tests/cases/lanes
+.PHONY: flow-lane-cases
+flow-lane-cases:
+	python3 flow/lane_table_cases.py --sdc $(FLOW_SDC) --work $(FLOW_WORK)/cases/lanes
+
 # Sign-off's early checks of the constraints and taps on the placed DEF
 flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).def
 	signoff run signoff/cioa.toml --early $< --out build/signoff_early
@@ -193,7 +220,11 @@ flow-early: $(FLOW_RESULTS)/$(FLOW_STAGE).def
 # What CI runs on every landing
 flow-ci: flow-place flow-check-design flow-check-floorplan flow-equivalence flow-early
 
-# The floorplan check must fail on each bad input in tests/cases
+# The floorplan check and the lane table must fail on each bad input in
+# tests/cases
 flow-check-cases: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	@failed=0; \
 	python3 flow/check_floorplan_cases.py --work $(FLOW_WORK)/cases --floorplan $(FLOW_RESULTS)/2_floorplan.def \
-	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS)
+	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS) || failed=1; \
+	python3 flow/lane_table_cases.py --sdc $(FLOW_SDC) --work $(FLOW_WORK)/cases/lanes || failed=1; \
+	exit $$failed
