@@ -496,6 +496,7 @@ module cioa_tests;
   task automatic test_snoops();
     line_addr_t line;
     int answered;
+    int set;
 
     home.latency_min = 40.0;
     home.latency_max = 40.0;
@@ -545,6 +546,71 @@ module cioa_tests;
     end
     drain();
     if (home.snoops_waited < 8) model.fail($sformatf("only %0d snoops waited for WrAck", home.snoops_waited));
+
+    // Snoop ahead of the grant in one header flit: answered at once, with every WrAck held
+    $display("%0.3f ns: snoop ahead of the grant in one header flit", $realtime);
+    home.wrack_hold = 1;
+    answered = home.snoops_answered;
+    for (int kind = 0; kind < 6; kind++) begin
+      axi_txn txn;
+      line = fresh_line();
+      home.snoop_before_grant[line] = kind % 3;
+      txn = make_write(3, line, kind % 2 ? WRITE_FULL : WRITE_PARTIAL, kind / 3);
+      write(txn);
+      while (!txn.responded) @(posedge cioa_tb.core_clk);
+    end
+    wait_ns(300.0);
+    if (home.snoops_answered - answered != 6 || home.snoops_outstanding() != 0)
+      model.fail($sformatf("%0d of 6 snoops ahead of their grant answered with WrAck held, %0d still waiting",
+                           home.snoops_answered - answered, home.snoops_outstanding()));
+    home.release_wracks($realtime);
+    drain();
+
+    // Grant one or two flits after a snoop to its line, in every way of a set. The snoop was
+    // judged before the grant arrived, so it must not wait for the held WrAck.
+    $display("%0.3f ns: grant in the flits just after a snoop, in every way", $realtime);
+    home.wrack_hold = 1;
+    answered = home.snoops_answered;
+    for (int gap = 1; gap <= 2; gap++) begin
+      set = random_range(0, 63) + 64 * (gap - 1);
+      for (int way = 0; way < 4; way++) begin
+        axi_txn txn;
+        line = line_in_set(set, way);
+        home.grant_after_snoop[line] = gap;
+        txn = make_write(5, line, way % 2 ? WRITE_FULL : WRITE_PARTIAL);
+        write(txn);
+        while (!txn.responded) @(posedge cioa_tb.core_clk);
+      end
+    end
+    wait_ns(300.0);
+    if (home.snoops_answered - answered != 8 || home.snoops_outstanding() != 0)
+      model.fail($sformatf("%0d of 8 snoops followed by their grant answered with WrAck held, %0d still waiting",
+                           home.snoops_answered - answered, home.snoops_outstanding()));
+    home.release_wracks($realtime);
+    drain();
+
+    // The same with every snoop tag, the grant in way 1 of its set. Each answered snoop leaves a
+    // snoop waiting on its owned line, so that the next one takes the next tag.
+    $display("%0.3f ns: grant in the flit just after a snoop, with every snoop tag", $realtime);
+    home.wrack_hold = 1;
+    for (int tag = 0; tag < 16; tag++) write(make_write(6, line_in_set(tag, 0), WRITE_FULL));
+    cioa_tb.u_axi.wait_idle();
+    for (int tag = 0; tag < 16; tag++) begin
+      axi_txn txn;
+      answered = home.snoops_answered;
+      line = line_in_set(tag, 1);
+      home.grant_after_snoop[line] = 1;
+      txn = make_write(7, line, WRITE_FULL);
+      write(txn);
+      while (!txn.responded) @(posedge cioa_tb.core_clk);
+      wait_ns(60.0);
+      if (home.snoops_answered - answered != 1 || home.snoops_outstanding() != tag)
+        model.fail($sformatf("snoop with tag %0d followed by its grant not answered with WrAck held", tag));
+      home.send_snoop(line);
+      while (home.snoops_outstanding() != tag + 1) @(posedge cioa_tb.core_clk);
+    end
+    home.release_wracks($realtime);
+    drain();
 
     // Sixteen snoops wait on owned lines until their WrAcks go
     $display("%0.3f ns: sixteen snoops waiting", $realtime);
@@ -749,6 +815,7 @@ module cioa_tests;
 
   task automatic test_linkreset();
     axi_txn lost_writes[$];
+    axi_txn early[$];
     logic [31:0] error;
     logic [31:0] lost_before;
     line_addr_t line;
@@ -840,6 +907,85 @@ module cioa_tests;
     cycles(4);
     if (cioa_tb.csr_irq !== 1'b0) model.fail("csr_irq still high after ERROR was cleared");
     csr_write(REG_CTRL, 32'h0);
+
+    // Grants and WrAcks come several to a header flit, and 485 writes set most bits of the count.
+    // A read followed by a write of its line must leave no owner behind in the read's slot.
+    $display("%0.3f ns: lost writes in bulk", $realtime);
+    home.latency_min = 40.0;
+    home.latency_max = 40.0;
+    home.wrack_min = 30.0;
+    home.wrack_max = 30.0;
+    for (int i = 0; i < 4; i++) begin
+      axi_txn first, second;
+      line = fresh_line();
+      first = make_read(i, line);
+      second = make_write(i, line, WRITE_FULL);
+      read(first);
+      wait_accepted(first);
+      cycles(2);
+      write(second);
+      while (!first.responded || !second.responded || !home.idle()) @(posedge cioa_tb.core_clk);
+    end
+    for (int i = 0; i < 48; i++) write(make_write(i % 4, fresh_line(), i % 4 == 3 ? WRITE_PARTIAL : WRITE_FULL));
+    cioa_tb.u_axi.wait_idle();
+    while (!home.idle()) @(posedge cioa_tb.core_clk);
+    home.wrack_hold = 1;
+    for (int i = 0; i < 485; i++) write(make_write(i % 4, fresh_line(), i % 5 == 4 ? WRITE_PARTIAL : WRITE_FULL));
+    cioa_tb.u_axi.wait_idle();
+    csr_read(REG_LOST_WRITES, lost_before);
+    software_link_reset();
+    wait_link_up();
+    home.wrack_hold = 0;
+    drain();
+    check_lost_increment(lost_before, 485, "485 writes with B and no WrAck");
+    check_counters("after lost writes in bulk");
+    clear_errors();
+
+    // WrAcks ahead of B, which waits behind an older write of the ID. Rounds 0 and 1 give B before
+    // the link reset and the others hold it across, with the WrAcks pinned to each slot of the flit
+    // in turn. The older write takes slot 0 or slot 1, so that every slot is met.
+    for (int round = 0; round < 10; round++) begin
+      axi_txn blocker;
+      bit b_first = round < 2;
+      $display("%0.3f ns: WrAck ahead of B, round %0d", $realtime, round);
+      home.response_slot = b_first ? 0 : (round - 2) / 2;
+      if (round % 2 == 1) begin
+        axi_txn first = make_read(10, fresh_line());
+        read(first);
+        wait_accepted(first);
+        blocker = make_write(9, fresh_line(), WRITE_FULL);
+        home.line_latency[blocker.addr[47:6]] = b_first ? 400.0 : 5000.0;
+        write(blocker);
+        while (!first.responded) @(posedge cioa_tb.core_clk);
+      end else begin
+        blocker = make_write(9, fresh_line(), WRITE_FULL);
+        home.line_latency[blocker.addr[47:6]] = b_first ? 400.0 : 5000.0;
+        write(blocker);
+      end
+      wait_accepted(blocker);
+      early.delete();
+      for (int i = 0; i < OUTSTANDING - 1; i++) begin
+        axi_txn txn = make_write(9, fresh_line(), WRITE_FULL);
+        early.push_back(txn);
+        write(txn);
+      end
+      foreach (early[i]) while (!early[i].wrack_sent) @(posedge cioa_tb.core_clk);
+      if (b_first) cioa_tb.u_axi.wait_idle();
+      wait_ns(60.0);
+      csr_read(REG_LOST_WRITES, lost_before);
+      software_link_reset();
+      wait_link_up();
+      drain();
+      check_lost_increment(lost_before, 0, $sformatf("writes acknowledged ahead of B, round %0d", round));
+      home.line_latency.delete();
+    end
+    home.response_slot = -1;
+    check_counters("after WrAcks ahead of B");
+    clear_errors();
+    home.latency_min = 30.0;
+    home.latency_max = 150.0;
+    home.wrack_min = 10.0;
+    home.wrack_max = 60.0;
 
     // Protocol errors: an outbound op, a partial alignment flit, a seventeenth snoop
     $display("%0.3f ns: protocol errors", $realtime);

@@ -41,6 +41,9 @@ package home_agent_pkg;
     line_addr_t   snoop_requests[$];
     realtime      snoop_request_bounds[$];
     bit           snoop_with_grant[line_addr_t];
+    int           snoop_before_grant[line_addr_t];
+    int           grant_after_snoop[line_addr_t];
+    bit           early_grant[line_addr_t];
     bit           wracked_grants[int];
     int           next_grant_id = 1;
     line_addr_t   recent_lines[$];
@@ -70,6 +73,8 @@ package home_agent_pkg;
     realtime next_random_snoop;
     realtime tx_delay_ns = 4.0;
     bit      snoop_after_grants;
+    realtime snoop_ahead_bound = 200.0;
+    int      response_slot = -1;
 
     // Figures
     realtime writeback_times[$];
@@ -123,6 +128,9 @@ package home_agent_pkg;
       snoop_request_bounds.delete();
       snoops_to_line.delete();
       snoop_with_grant.delete();
+      snoop_before_grant.delete();
+      grant_after_snoop.delete();
+      early_grant.delete();
       foreach (snoops[i]) snoops[i].valid = 0;
       credits_queued.delete();
       raw_slots.delete();
@@ -288,7 +296,7 @@ package home_agent_pkg;
 
     // Slots of one header flit toward the adapter
     function bit withheld(response_t response);
-      return response.op != OP_WRACK && snoops_to_line.exists(response.line);
+      return response.op != OP_WRACK && snoops_to_line.exists(response.line) && !early_grant.exists(response.line);
     endfunction
 
     function logic [63:0] slot_word(logic [3:0] op, int vc, int tag, line_addr_t line);
@@ -334,6 +342,7 @@ package home_agent_pkg;
       end
 
       tag_busy[response.tag] = 0;
+      early_grant.delete(response.line);
       if (response.op == OP_COMPDATA) begin
         data = read_line(response.line);
         compdata_times.push_back(pin_time);
@@ -376,6 +385,7 @@ package home_agent_pkg;
     function int fill_header(realtime now, output logic [63:0] slots[4], output line_data_t data[4],
                              output bit has_data[4]);
       int count, data_slots, tag;
+      bit responded_here;
       for (int i = 0; i < 4; i++) begin
         slots[i] = '0;
         data[i] = '0;
@@ -401,8 +411,35 @@ package home_agent_pkg;
           i++;
           continue;
         end
-        responses.delete(i);
+
+        // One response a flit, in the slot asked for, when a test pins the slot
+        if (response_slot >= 0 && (responded_here || count > response_slot)) begin
+          i++;
+          continue;
+        end
         grant = response.op == OP_COMPOWN || (response.op == OP_COMPDATA && lines[response.line].op == OP_RDOWN);
+
+        // Send the snoop now and its line's grant a few flits later, while the snoop may still
+        // wait for its lookup
+        if (grant && grant_after_snoop.exists(response.line) && snoop_tag_free(tag)) begin
+          slots[count++] = make_snoop(response.line, tag, now, snoop_ahead_bound);
+          responses[i].ready = now + real'(grant_after_snoop[response.line]);
+          grant_after_snoop.delete(response.line);
+          early_grant[response.line] = 1;
+          i++;
+          continue;
+        end
+        responses.delete(i);
+
+        // Put the snoop ahead of the grant, in the slot asked for if it is still free. Empty
+        // slots fill the gap. The line is only requested there, so the snoop must not wait.
+        if (grant && count < 3 && snoop_before_grant.exists(response.line) && snoop_tag_free(tag)) begin
+          while (count < snoop_before_grant[response.line] && count < 2) count++;
+          slots[count++] = make_snoop(response.line, tag, now, snoop_ahead_bound);
+          snoop_before_grant.delete(response.line);
+        end
+        while (count < response_slot) count++;
+        responded_here = 1;
         slots[count] = send_response(response, now, data[count]);
         has_data[count] = response.op == OP_COMPDATA;
         data_slots += has_data[count];
