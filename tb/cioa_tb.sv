@@ -305,6 +305,13 @@ module cioa_tb;
     if (test_name == "linkreset") delay = 12;
     if (test_name == "linkreset" || test_name == "resets") u_link.lane_skew_words = '{0, 2, 1, 0};
 
+    // Groups in phase and apart by whole words. Every group's word then reaches the aligner in
+    // the same cycle, so groups released on different words meet only by dropping the behind ones.
+    if (test_name == "resets") begin
+      u_link.lane_phase = '{0.130, 0.130, 0.130, 0.130};
+      u_link.wander_ps = '{0, 0, 0, 0};
+    end
+
     model = new();
     home = new(model);
     void'($value$plusargs("max_errors=%d", model.max_errors));

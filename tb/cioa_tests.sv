@@ -1059,6 +1059,7 @@ module cioa_tests;
     axi_txn first_read, first_write;
     logic [31:0] value;
     logic [1:0] resp;
+    realtime held_from;
 
     home.latency_min = 30.0;
     home.latency_max = 120.0;
@@ -1132,7 +1133,12 @@ module cioa_tests;
     wait_ns(50.0);
     announce_reset("rx_rst_n");
     cioa_tb.rx_rst_n = 0;
-    wait_ns(40.0);
+    held_from = $realtime;
+    wait_ns(8.0);
+    csr_read(REG_STATUS, value);
+    if (value[1:0] == 2'd2 || value[2])
+      model.fail($sformatf("STATUS %h while rx_rst_n is asserted, expected link reset and receiver not aligned", value));
+    wait_ns(40.0 - ($realtime - held_from));
     cioa_tb.u_axi.hold = 0;
     first_read = make_read(3, fresh_line());
     first_write = make_write(3, fresh_line(), WRITE_FULL);
@@ -1143,6 +1149,7 @@ module cioa_tests;
     drain();
     expect_slverr(first_read, "rx reset");
     expect_slverr(first_write, "rx reset");
+    check_register(REG_ERROR, 32'h0, 32'h3);
     check_counters("after rx reset");
     traffic_runs_again("after rx reset");
 
@@ -1158,6 +1165,9 @@ module cioa_tests;
     wait_ns(20.0);
     cioa_tb.u_link.judging = 1;
     cioa_tb.u_link.expect_reset_words = 1;
+    csr_read(REG_STATUS, value);
+    if (value[1:0] == 2'd2)
+      model.fail($sformatf("STATUS %h while tx_rst_n is asserted, expected link reset", value));
     wait_ns(20.0);
     cioa_tb.u_axi.hold = 0;
     first_read = make_read(4, fresh_line());
