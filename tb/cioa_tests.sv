@@ -1267,6 +1267,15 @@ module cioa_tests;
     check_register(REG_CREDITS, 32'h2020_2020);
     check_register(REG_STATUS, 32'h0000_000E);
 
+    $display("%0.3f ns: read data held while rready is low", $realtime);
+    cioa_tb.u_csr.rready_delay = 4;
+    check_register(REG_ID, ID_VALUE);
+    if (cioa_tb.u_csr.held_read_changed) model.fail("ID read data changed while rready was low");
+    csr_read(12'h020, value, RESP_SLVERR);
+    if (cioa_tb.u_csr.held_read_changed || value !== 32'h0)
+      model.fail($sformatf("unmapped read held with rready low gave %h", value));
+    cioa_tb.u_csr.rready_delay = 0;
+
     $display("%0.3f ns: CTRL", $realtime);
     csr_write(REG_CTRL, 32'h2);
     check_register(REG_CTRL, 32'h2);

@@ -25,6 +25,8 @@ module csr_master (
   realtime drive_delay = 0.100;
   realtime last_write_time;
   int      accesses;
+  int      rready_delay;
+  bit      held_read_changed;
 
   initial begin
     awvalid = 0;
@@ -69,6 +71,9 @@ module csr_master (
 
   task automatic read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] resp,
                       input bit wait_edge = 1);
+    bit          held_valid;
+    logic [31:0] held_data;
+    logic [1:0]  held_resp;
     if (wait_edge) @(posedge clk);
     #(drive_delay);
     araddr = address;
@@ -76,8 +81,23 @@ module csr_master (
     do @(posedge clk); while (!arready);
     #(drive_delay);
     arvalid = 0;
+
+    // Hold off rready and see that the slave keeps its data
+    held_read_changed = 0;
+    held_valid = 0;
+    repeat (rready_delay) begin
+      @(posedge clk);
+      if (held_valid && (!rvalid || rdata !== held_data || rresp !== held_resp)) held_read_changed = 1;
+      if (rvalid && !held_valid) begin
+        held_valid = 1;
+        held_data = rdata;
+        held_resp = rresp;
+      end
+    end
+    #(drive_delay);
     rready = 1;
     do @(posedge clk); while (!rvalid);
+    if (held_valid && (rdata !== held_data || rresp !== held_resp)) held_read_changed = 1;
     value = rdata;
     resp = rresp;
     #(drive_delay);
