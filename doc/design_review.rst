@@ -112,7 +112,8 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
      - minor
      - core_rst_n is also the fabric's ARESETn. Writes with B but no WrAck at link
        reset are counted in LOST_WRITES and raise csr_irq.
-     - ``test=linkreset``, ``test=resets``
+     - ``test=linkreset`` (exact counts, also beside WrAcks that arrive ahead of B),
+       ``test=resets``
    * - DR-14
      - The literal rule, in which a snoop to any held line waits, deadlocks: the
        home orders the adapter's request after the snooping transaction.
@@ -132,7 +133,7 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
      - serious
      - Alignment flits carry a counting sequence number, and the aligner holds each
        group at the same number.
-     - ``test=resets`` (groups released on different words), ``test=linkreset``
+     - ``test=resets`` (groups in phase, released on different words), ``test=linkreset``
    * - R2-3
      - A new write to a line overtakes an older write of its ID that waits for the
        same line, so memory ends with the older data.
@@ -146,7 +147,8 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
      - serious
      - Slots take effect in slot order, and ownership begins with the CompOwn or
        CompData header.
-     - ``test=snoops`` (grant and snoop in one flit)
+     - ``test=snoops`` (grant and snoop in one flit in either order, and a grant in the
+       flits just after a snoop)
    * - R2-5
      - A reset in the middle of a line delivers alignment or idle flits as data, and
        the read returns OKAY with wrong bytes.
