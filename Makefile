@@ -8,7 +8,7 @@ BUILD   := build
 
 help:
 	@echo "make bench      lock, design and testbench through sign-off"
-	@echo "make function   bench with mutants, as CI runs it"
+	@echo "make function   bench with coverage and mutants, as CI runs it"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
 	@echo "make signoff    the layout to GDS, the whole sign-off and the own checks"
@@ -23,9 +23,9 @@ lock:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-# Run the testbench with mutants
+# Run the testbench with coverage and mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # Check the link protocol models
 model:
