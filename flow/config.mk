@@ -7,7 +7,7 @@ CIOA_ROOT := $(abspath $(CIOA_FLOW)/..)
 export DESIGN_NAME     = cioa
 export DESIGN_NICKNAME = cioa
 export PLATFORM        = asap7
-export SDC_FILE        = $(CIOA_ROOT)/constraints/cioa_func.sdc
+export SDC_FILE        = $(CIOA_ROOT)/constraints/cioa_flow.sdc
 
 # Cells and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL            = $(CIOA_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL           = $(CIOA_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CIOA_SDC               = $(CIOA_ROOT)/constraints/cioa_func.sdc
+export CIOA_SDC               = $(CIOA_ROOT)/constraints/cioa_flow.sdc
 export CIOA_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CIOA_CLOCK_LAYERS      = M5-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN      = 10

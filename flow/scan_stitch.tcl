@@ -148,12 +148,35 @@ proc port_net {name} {
   return $net
 }
 
+# Buffer each scan input at its port, as sign-off wants a buffer at every
+# port that switches. The buffer is kept from the repairs, which took the
+# port buffers off 17 inputs.
+proc scan_input {chain} {
+  set block [ord::get_db_block]
+  set net [port_net "scan_in\[$chain\]"]
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  set port [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set output [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # Wire each chain
 set lockups 0
 set report {}
 dict for {chain names} [lsort -stride 2 -integer -index 0 $chains] {
   set first [flop [lindex $names 0] inst]
-  [$first findITerm SI] connect [port_net "scan_in\[$chain\]"]
+  [$first findITerm SI] connect [scan_input $chain]
   for {set index 1} {$index < [llength $names]} {incr index} {
     set from [lindex $names [expr {$index - 1}]]
     set to [lindex $names $index]
