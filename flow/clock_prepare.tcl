@@ -23,3 +23,61 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] register file clock pins set aside"
+
+# Find the ctrl_clk divider and clock mux from the clock's source. The mux's
+# core_clk pin is its test path, and the one register behind its other
+# inputs is the divider.
+set block [ord::get_db_block]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set ctrl_source [lindex [get_property [get_clocks ctrl_clk] sources] 0]
+set ::ctrl_mux [get_full_name [get_cells -of_objects $ctrl_source]]
+set ::ctrl_test_pin {}
+set dividers {}
+foreach iterm [[$block findInst $::ctrl_mux] getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set pin "$::ctrl_mux/[[$iterm getMTerm] getName]"
+  if {[$iterm getNet] eq $core_clock_net} {
+    lappend ::ctrl_test_pin $pin
+    continue
+  }
+  foreach start [get_cells -quiet -of_objects [get_fanin -to [get_pins $pin] -flat -startpoints_only]] {
+    if {[get_property $start is_sequential]} {
+      lappend dividers [get_full_name $start]
+      set ::ctrl_select_pin $pin
+    }
+  }
+}
+set dividers [lsort -unique $dividers]
+if {[llength $dividers] != 1 || [llength $::ctrl_test_pin] != 1} {
+  utl::error FLW 940 "Clock mux $::ctrl_mux: found dividers {$dividers} and core_clk pins {$::ctrl_test_pin}, not one each."
+}
+set ::ctrl_divider [lindex $dividers 0]
+
+# Move the divider beside the mux, with the logic at its D input and
+# between it and the mux. Placed by its data, it stood 200 um from the mux.
+set cells [get_fanin -to [get_pins [list $::ctrl_divider/D $::ctrl_select_pin]] -flat -only_cells]
+set mux_box [[$block findInst $::ctrl_mux] getBBox]
+set moved 0
+foreach cell $cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst isFixed] || ([get_property $cell is_sequential] && [get_full_name $cell] ne $::ctrl_divider)} continue
+  $inst setLocation [$mux_box xMin] [$mux_box yMin]
+  incr moved
+}
+
+# Buffer the divider's other loads, such as the next flop of its scan chain,
+# which would otherwise load the clock path with a long wire
+set moved_names [lmap cell $cells {get_full_name $cell}]
+set far_loads {}
+foreach iterm [[[[$block findInst $::ctrl_divider] findITerm QN] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[$iterm getInst] getName] in $moved_names} continue
+  lappend far_loads "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+if {[llength $far_loads]} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $far_loads] \
+    -location [list [expr {double([$mux_box xMin]) / [$block getDbUnitsPerMicron]}] [expr {double([$mux_box yMin]) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name ctrl_divider_load -net_name ctrl_divider_load
+}
+detailed_placement
+puts "Clock tree: ctrl_clk divider $::ctrl_divider and $moved cells moved beside $::ctrl_mux"
