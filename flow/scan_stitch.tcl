@@ -164,10 +164,10 @@ proc scan_input {chain} {
   $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   set output [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
   return $output
 }
 
