@@ -17,13 +17,15 @@ unset_case_analysis [get_ports scan_en]
 
 # Scan ports on the clock of their chain, with hold checked against the mean
 # arrival as in shift mode. Chains 0 to 14 shift on core_clk, 15 to 18 on
-# rx_clk0 to rx_clk3, 19 on tx_clk.
+# rx_clk0 to rx_clk3, 19 on tx_clk. The late budget is kept small because a
+# lane chain starts on a falling-edge flop, which has half a period here but
+# 5 ns on the tester.
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 set scan_clocks [concat [lrepeat 15 core_clk] rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk]
 for {set chain 0} {$chain < 20} {incr chain} {
   set reference [at_mean_arrival [lindex $scan_clocks $chain]]
-  set_input_delay {*}$reference -max 400 [get_ports "scan_in[$chain]"]
+  set_input_delay {*}$reference -max 100 [get_ports "scan_in[$chain]"]
   set_input_delay {*}$reference -min 0 [get_ports "scan_in[$chain]"]
   set_output_delay {*}$reference -max 400 [get_ports "scan_out[$chain]"]
   set_output_delay {*}$reference -min 0 [get_ports "scan_out[$chain]"]
