@@ -125,56 +125,123 @@ dict for {name iterms} $macro_pins {
     [$feed getName] [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr regfile_buffers
 }
-# Put each group's RX capture flops on a buffer of their own, fed straight
-# from the rx_clk pin. The tree builder balanced them against the FIFO rows
-# behind their clock gates, six buffers deep, and the derates alone then
-# spread them by more than the 20 ps that they allow.
+
+# Rebuild each RX group's tree flat. The tree builder balanced every
+# register against the FIFO rows behind their clock gates, six buffers deep,
+# so the group reached its registers in 130 to 203 ps, and the derates alone
+# spread the capture flops by more than the 20 ps that they allow. Now the
+# capture flops and the clock gates hang on buffers of their own at the
+# pin, and the other registers on cluster buffers under a third one there.
+proc tree_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $sinks
+}
+
+proc center_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc clock_buffer {name input x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
 for {set group 0} {$group < 4} {incr group} {
   set port_net [[$block findBTerm "rx_clk\[$group\]"] getNet]
   set captures {}
-  foreach inst [$block getInsts] {
+  set gates {}
+  set others {}
+  foreach iterm [tree_sinks $port_net] {
+    set inst [$iterm getInst]
     set name [string map {\\ {}} [$inst getName]]
     if {[string match "u_rx_lane$group.rise_capture*" $name] || [string match "u_rx_lane$group.fall_capture*" $name]} {
-      lappend captures $inst
+      lappend captures $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend others $iterm
     }
   }
   if {[llength $captures] == 0} {
     utl::error FLW 941 "rx_clk$group has no capture flops."
   }
-  set center_x 0
-  set center_y 0
-  foreach inst $captures {
-    set box [$inst getBBox]
-    incr center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_capture_$group"]
-  $buffer setLocation [expr {$center_x / [llength $captures]}] [expr {$center_y / [llength $captures]}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_capture_$group"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  foreach inst $captures {
-    [$inst findITerm CLK] connect $net
-  }
-  puts "Clock tree: [llength $captures] capture flops of rx_clk$group on [$buffer getName]"
-}
 
-# Remove the tree buffers that now drive nothing
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+  # Capture flops, clock gates and root, all at the pin
+  lassign [center_of $captures] x y
+  clock_buffer "clkbuf_rx${group}_capture" $port_net $x $y $captures
+  set pin_box [[lindex [[$block findBTerm "rx_clk\[$group\]"] getBPins] 0] getBBox]
+  set root_y [expr {[$core_box yMin] + round(1.5 * $dbu)}]
+  clock_buffer "clkbuf_rx${group}_gates" $port_net [$pin_box xMin] $root_y $gates
+  set root [clock_buffer "clkbuf_rx${group}_root" $port_net [$pin_box xMin] $root_y {}]
+
+  # Each clock gate drives its row itself, as the kit's strongest SLVT gate.
+  # The RTL's ICGx1 and a buffer under it took 105 ps at SS.
+  foreach gate $gates {
+    set gate_inst [$gate getInst]
+    set gate_net [[$gate_inst findITerm GCLK] getNet]
+    set row [tree_sinks $gate_net]
+    $gate_inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+    foreach iterm $row {
+      $iterm connect $gate_net
     }
-    set removed 1
   }
+
+  # The other registers in clusters of at most 24 within 15 um squares
+  set bins {}
+  foreach iterm $others {
+    set box [[$iterm getInst] getBBox]
+    dict lappend bins "[expr {[$box xMin] / (15 * $dbu)}] [expr {[$box yMin] / (15 * $dbu)}]" $iterm
+  }
+  set clusters 0
+  dict for {key members} $bins {
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
+      set cluster [lrange $members $first [expr {$first + 23}]]
+      lassign [center_of $cluster] x y
+      clock_buffer "clkbuf_rx${group}_cluster_$clusters" $root $x $y $cluster
+      incr clusters
+    }
+  }
+  puts "Clock tree: rx_clk$group rebuilt with [llength $captures] capture flops, [llength $gates] clock gates and $clusters clusters of [llength $others] other sinks"
 }
 
 global_connect

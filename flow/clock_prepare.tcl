@@ -57,21 +57,20 @@ set ::ctrl_divider [lindex $dividers 0]
 # between it and the mux. Placed by its data, it stood 200 um from the mux.
 set cells [get_fanin -to [get_pins [list $::ctrl_divider/D $::ctrl_select_pin]] -flat -only_cells]
 set mux_box [[$block findInst $::ctrl_mux] getBBox]
-set moved 0
+set moved {}
 foreach cell $cells {
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL" || [$inst isFixed] || ([get_property $cell is_sequential] && [get_full_name $cell] ne $::ctrl_divider)} continue
   $inst setLocation [$mux_box xMin] [$mux_box yMin]
-  incr moved
+  lappend moved [$inst getName]
 }
 
 # Buffer the divider's other loads, such as the next flop of its scan chain,
 # which would otherwise load the clock path with a long wire
-set moved_names [lmap cell $cells {get_full_name $cell}]
 set far_loads {}
 foreach iterm [[[[$block findInst $::ctrl_divider] findITerm QN] getNet] getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[$iterm getInst] getName] in $moved_names} continue
+  if {[[$iterm getInst] getName] in $moved} continue
   lappend far_loads "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
 }
 if {[llength $far_loads]} {
@@ -80,4 +79,4 @@ if {[llength $far_loads]} {
     -buffer_name ctrl_divider_load -net_name ctrl_divider_load
 }
 detailed_placement
-puts "Clock tree: ctrl_clk divider $::ctrl_divider and $moved cells moved beside $::ctrl_mux"
+puts "Clock tree: ctrl_clk divider $::ctrl_divider and [llength $moved] cells moved beside $::ctrl_mux, [llength $far_loads] other loads buffered"
