@@ -71,6 +71,52 @@ proc put {inst x y orient} {
     [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orient]
 }
 
+# Shift a group of register files together by the fewest sites that keep
+# each pin edge 0.6 um clear of the M5 supply straps in front of it. The
+# straps come in pairs 0.312 um wide every 2.7 um from 0.3 um into the core
+# (pdn.tcl). A pair 0.26 um in front of a hazard way's pins left 257 routing
+# markers along them.
+proc clear_of_straps {insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps_from [expr {double([[$block getCoreArea] xMin]) / $dbu + 0.3}]
+  set order {0}
+  for {set steps 1} {$steps <= 25} {incr steps} {
+    lappend order -$steps $steps
+  }
+  foreach steps $order {
+    set shift [expr {$steps * $::macro_x_grid}]
+    set clear 1
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "MY"} {
+        set low [expr {double([$box xMax]) / $dbu + $shift}]
+      } else {
+        set low [expr {double([$box xMin]) / $dbu + $shift - 0.6}]
+      }
+      set high [expr {$low + 0.6}]
+      set first [expr {floor(($low - $straps_from) / 2.7) - 1}]
+      for {set pair $first} {$pair <= $first + 2} {incr pair} {
+        set start [expr {$straps_from + $pair * 2.7}]
+        if {$start < $high && $start + 0.312 > $low} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      foreach inst $insts {
+        set box [$inst getBBox]
+        $inst setLocation [expr {[$box xMin] + round($shift * $dbu)}] [$box yMin]
+      }
+      if {$steps != 0} {
+        puts [format "Macros %s moved %.3f um clear of the M5 straps" [lmap inst $insts {$inst getName}] $shift]
+      }
+      return
+    }
+  }
+  utl::warn FLW 905 "Register files [lmap inst $insts {$inst getName}] stay within 0.6 um of an M5 strap."
+}
+
 # Middle band: the write buffers in the west half and the read buffers in
 # the east half. Pair k holds words k and k+4 of a line, which share data
 # bits 64k+63 to 64k of a beat, and lies below those bits' pins. The left
@@ -92,6 +138,7 @@ foreach role {wbuf rbuf} start [list [expr {$core_left + $west_strip}] [expr {$m
     set pair_right [snap [expr {$start + ($word + 1) * $pair_width - $buffer_width}] $x_grid floor]
     put [dict get $macros $left] $pair_left $band_bottom MY
     put [dict get $macros $right] $pair_right $band_bottom R0
+    clear_of_straps [list [dict get $macros $left] [dict get $macros $right]]
   }
 }
 
@@ -104,6 +151,7 @@ put [dict get $macros hazard_way0] $hazard_left $hazard_bottom MY
 put [dict get $macros hazard_way1] [expr {$hazard_left + $wide_width + $hazard_channel}] $hazard_bottom R0
 put [dict get $macros hazard_way2] [expr {$hazard_left + 2 * $wide_width + $hazard_channel}] $hazard_bottom MY
 put [dict get $macros hazard_way3] [expr {$hazard_left + 3 * $wide_width + 2 * $hazard_channel}] $hazard_bottom R0
+clear_of_straps [lmap way {0 1 2 3} {dict get $macros hazard_way$way}]
 
 # South band: the header store at the middle, between the buffer band and
 # the packer, with its pins facing west toward the request side of the packer
@@ -112,3 +160,4 @@ if {$store_bottom < $core_bottom || $hazard_bottom + $tall_height > $core_top} {
   utl::error FLW 904 "The core is too low for the three macro bands."
 }
 put [dict get $macros hdr_store] [expr {$middle_x - $wide_width / 2}] $store_bottom R0
+clear_of_straps [list [dict get $macros hdr_store]]
