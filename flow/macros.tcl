@@ -95,7 +95,7 @@ proc clear_of_straps {insts} {
         set low [expr {double([$box xMin]) / $dbu + $shift - 0.6}]
       }
       set high [expr {$low + 0.6}]
-      set first [expr {floor(($low - $straps_from) / 2.7) - 1}]
+      set first [expr {int(floor(($low - $straps_from) / 2.7)) - 1}]
       for {set pair $first} {$pair <= $first + 2} {incr pair} {
         set start [expr {$straps_from + $pair * 2.7}]
         if {$start < $high && $start + 0.312 > $low} {
