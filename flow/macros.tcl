@@ -106,7 +106,9 @@ proc clear_of_straps {insts} {
     if {$clear} {
       foreach inst $insts {
         set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {[$box xMin] + round($shift * $dbu)}] [$box yMin]
+        $inst setPlacementStatus FIRM
       }
       if {$steps != 0} {
         puts [format "Macros %s moved %.3f um clear of the M5 straps" [lmap inst $insts {$inst getName}] $shift]
