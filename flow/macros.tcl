@@ -75,7 +75,8 @@ proc put {inst x y orient} {
 # each pin edge 0.6 um clear of the M5 supply straps in front of it. The
 # straps come in pairs 0.312 um wide every 2.7 um from 0.3 um into the core
 # (pdn.tcl). A pair 0.26 um in front of a hazard way's pins left 257 routing
-# markers along them.
+# markers along them. The line buffers stand back to back in their band and
+# cannot move alone, so only the hazard ways and the header store move.
 proc clear_of_straps {insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -140,7 +141,6 @@ foreach role {wbuf rbuf} start [list [expr {$core_left + $west_strip}] [expr {$m
     set pair_right [snap [expr {$start + ($word + 1) * $pair_width - $buffer_width}] $x_grid floor]
     put [dict get $macros $left] $pair_left $band_bottom MY
     put [dict get $macros $right] $pair_right $band_bottom R0
-    clear_of_straps [list [dict get $macros $left] [dict get $macros $right]]
   }
 }
 
