@@ -71,53 +71,28 @@ proc put {inst x y orient} {
     [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orient]
 }
 
-# Shift a group of register files together by the fewest sites that keep
-# each pin edge 0.6 um clear of the M5 supply straps in front of it. The
-# straps come in pairs 0.312 um wide every 2.7 um from 0.3 um into the core
-# (pdn.tcl). A pair 0.26 um in front of a hazard way's pins left 257 routing
-# markers along them. The line buffers stand back to back in their band and
-# cannot move alone, so only the hazard ways and the header store move.
-proc clear_of_straps {insts} {
+# Put the hazard ways at the phase against the M5 supply straps at which
+# they routed clean in r11: way 1's pin edge 1.05 um past the start of a
+# strap pair (pairs every 2.7 um from 0.3 um into the core, pdn.tcl). The
+# outline follows the RTL, and at phases of 0.51 and 0.0 um detailed routing
+# left 257 and 378 markers along the pins of ways 1 and 2.
+proc strap_phase {insts edge_inst phase} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set straps_from [expr {double([[$block getCoreArea] xMin]) / $dbu + 0.3}]
-  set order {0}
-  for {set steps 1} {$steps <= 25} {incr steps} {
-    lappend order -$steps $steps
+  set edge [expr {double([[$edge_inst getBBox] xMin]) / $dbu}]
+  set offset [expr {fmod($edge - $straps_from - $phase, 2.7)}]
+  if {$offset > 1.35} {
+    set offset [expr {$offset - 2.7}]
   }
-  foreach steps $order {
-    set shift [expr {$steps * $::macro_x_grid}]
-    set clear 1
-    foreach inst $insts {
-      set box [$inst getBBox]
-      if {[$inst getOrient] eq "MY"} {
-        set low [expr {double([$box xMax]) / $dbu + $shift}]
-      } else {
-        set low [expr {double([$box xMin]) / $dbu + $shift - 0.6}]
-      }
-      set high [expr {$low + 0.6}]
-      set first [expr {int(floor(($low - $straps_from) / 2.7)) - 1}]
-      for {set pair $first} {$pair <= $first + 2} {incr pair} {
-        set start [expr {$straps_from + $pair * 2.7}]
-        if {$start < $high && $start + 0.312 > $low} {
-          set clear 0
-        }
-      }
-    }
-    if {$clear} {
-      foreach inst $insts {
-        set box [$inst getBBox]
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {[$box xMin] + round($shift * $dbu)}] [$box yMin]
-        $inst setPlacementStatus FIRM
-      }
-      if {$steps != 0} {
-        puts [format "Macros %s moved %.3f um clear of the M5 straps" [lmap inst $insts {$inst getName}] $shift]
-      }
-      return
-    }
+  set shift [expr {-round($offset / $::macro_x_grid) * $::macro_x_grid}]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$box xMin] + round($shift * $dbu)}] [$box yMin]
+    $inst setPlacementStatus FIRM
   }
-  utl::warn FLW 905 "Register files [lmap inst $insts {$inst getName}] stay within 0.6 um of an M5 strap."
+  puts [format "Macros %s moved %.3f um to their strap phase" [lmap inst $insts {$inst getName}] $shift]
 }
 
 # Middle band: the write buffers in the west half and the read buffers in
@@ -153,7 +128,7 @@ put [dict get $macros hazard_way0] $hazard_left $hazard_bottom MY
 put [dict get $macros hazard_way1] [expr {$hazard_left + $wide_width + $hazard_channel}] $hazard_bottom R0
 put [dict get $macros hazard_way2] [expr {$hazard_left + 2 * $wide_width + $hazard_channel}] $hazard_bottom MY
 put [dict get $macros hazard_way3] [expr {$hazard_left + 3 * $wide_width + 2 * $hazard_channel}] $hazard_bottom R0
-clear_of_straps [lmap way {0 1 2 3} {dict get $macros hazard_way$way}]
+strap_phase [lmap way {0 1 2 3} {dict get $macros hazard_way$way}] [dict get $macros hazard_way1] 1.05
 
 # South band: the header store at the middle, between the buffer band and
 # the packer, with its pins facing west toward the request side of the packer
@@ -162,4 +137,3 @@ if {$store_bottom < $core_bottom || $hazard_bottom + $tall_height > $core_top} {
   utl::error FLW 904 "The core is too low for the three macro bands."
 }
 put [dict get $macros hdr_store] [expr {$middle_x - $wide_width / 2}] $store_bottom R0
-clear_of_straps [list [dict get $macros hdr_store]]
