@@ -5,8 +5,8 @@ LAYPNR  ?= /usr/local/bin/laypnr
 
 export OPENROAD_EXE := $(LAYPNR)
 
-# Clock tree. laypnr spends skew on setup unless -max_skew bounds it, and the
-# RX capture flops allow 20 ps across a group. The tree takes SLVT buffers.
+# Clock tree. laypnr spends skew on setup unless -max_skew bounds it, which
+# keeps core_clk and tx_clk balanced. The tree takes SLVT buffers.
 export CTS_ARGS = -repair_clock_nets -max_skew 20 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
