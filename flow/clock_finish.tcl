@@ -1,4 +1,4 @@
-# Register files on the register tree, then timing repair
+# Clock tree completion and timing repair
 
 set block [ord::get_db_block]
 set core_clock_net [[$block findBTerm core_clk] getNet]
@@ -26,7 +26,7 @@ foreach net [$block getNets] {
   }
   if {!$drives_register} continue
   set driver [driver_of $net]
-  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+  if {$driver eq "NULL"} continue
   set trace $net
   while {$trace ne $core_clock_net} {
     set source [driver_of $trace]
@@ -70,7 +70,7 @@ set best_box [$best getBBox]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_divider_clock]
 $tap setLocation [$best_box xMin] [$best_box yMin]
 $tap setPlacementStatus PLACED
-set tap_net [odb::dbNet_create $block ctrl_divider_clock]
+set tap_net [odb::dbNet_create $block ctrl_divider_clock_net]
 $tap_net setSigType CLOCK
 [$tap findITerm A] connect [[$best findITerm Y] getNet]
 [$tap findITerm Y] connect $tap_net
