@@ -137,7 +137,14 @@ keep R0 (pins west) or MY (pins east).
 
 Rows are cut 1.08 um around every macro, which keeps cells out of that
 keep-out. Macro edges sit on the site grid across and on a 2.16 um grid up,
-which keeps their pins on M4 tracks.
+which keeps their pins on M4 tracks. The hazard ways also keep one phase
+against the M5 supply straps, which come in pairs every 2.7 um: way 1's pin
+edge stands 1.05 um past the start of a pair, as in r11, where they routed
+clean. The outline follows the RTL, so without that the straps fall
+elsewhere along the pin edges at each new outline. At 0.51 um detailed
+routing left 257 markers and 64 shorts along way 1's pins, and at 0.0 um
+(a shift meant to keep 0.6 um clear of the straps outside the macros, which
+put a pair 0.19 um inside way 2's edge) 378 markers along way 2's pins.
 
 Pins
 ----
@@ -249,7 +256,36 @@ A DLLx1 lockup latch, clocked by the launching flop's clock, stands wherever
 a chain passes from core_clk to ctrl_clk or back. Falling-edge flops come
 first in a chain. No chain ends on the first stage of a synchronizer, which
 must feed its second stage alone. The ties that the RTL puts on scan_out are
-replaced by a buffer from each chain's last flop.
+replaced by a buffer from each chain's last flop. Each scan_in port reaches
+its first flop through a BUFx2 of its own, which is marked dont_touch, since
+sign-off wants a buffer at every port that switches and the repairs had
+removed the port buffers of 17 inputs.
+
+The flow does not read the functional mode's constraints as they are. They
+hold scan_en at 0, so no repair would see the scan_en buffer tree, and they
+bound scan_in without a hold check, so no repair would pad the shift paths.
+The flow reads ``constraints/cioa_flow.sdc`` instead, which sources the
+functional mode, leaves scan_en free and gives the scan ports budgets on the
+clock of their chain, from its mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Late (ps)
+     - Early (ps)
+   * - scan_in
+     - 100
+     - 0
+   * - scan_out
+     - 400
+     - 0
+
+scan_in has a small late budget because a lane chain starts on a
+falling-edge flop, which has half a period in the flow and 5 ns on the
+tester. test_mode stays at 0, since freeing it would clock the ctrl
+registers from core_clk through the mux as well as from ctrl_clk. Sign-off
+still times the two modes, with scan_en held by case analysis in each.
 
 Placement
 ---------
@@ -271,10 +307,37 @@ Clock trees
 ``flow/clock_prepare.tcl`` and ``flow/clock_finish.tcl`` run around the tree
 builder. The tree is estimated with M5's resistance, and its trunks are
 routed on M5 to M7, so that global routing sees the tree as it was built.
-The 42 clock pins of the register files are taken off core_clk before the
-tree is built and put on the nearest leaf net of the register tree after
-it. The tree builder would otherwise give them a tree of their own, clocked
-apart from the registers that read and write them.
+The tree builder builds core_clk, the ctrl_clk tree behind the clock mux and
+tx_clk. The hooks build three parts of the clock network themselves.
+
+The register files' 42 clock pins are taken off core_clk before the tree is
+built, because the tree builder would give them a tree of their own, clocked
+apart from the registers that read and write them. After the tree, each
+register file gets a BUFx12f beside its pins, fed from the net that feeds
+the nearest leaf buffer, so that its pins see the edge with the leaves. Hung
+on the leaf net itself, as before r12, three hazard ways loaded one leaf and
+reached 424 ps.
+
+The ctrl_clk divider is the one register behind the clock mux's select
+inputs, and the hooks find both from the source pin of ctrl_clk. Before the
+tree, the divider is moved beside the mux, with the logic at its D input and
+between it and the mux, and its other loads (the next flop of its scan
+chain) get a buffer. After the tree, it is clocked through a buffer of its
+own from the core_clk tree net whose arrival lets the divided edge reach the
+mux with the edge of the test path. The tree builder balances the test path
+against the core registers, so ctrl_clk then reaches its registers with
+core_clk. Note that the divider itself sees core_clk about 200 ps before
+the other core registers. On a leaf of its own tree, as before r12, it put a
+whole core tree ahead of the ctrl tree.
+
+Each RX group's tree is removed after the tree builder has run and rebuilt
+flat from three BUFx12f at the rx_clk pin. The first drives the 64 capture
+flops, the second the clock gates of the FIFO rows, and the third a buffer
+for each cluster of the other registers (at most 24 within a 15 um square).
+Each clock gate becomes the kit's ICGx8DC in SLVT and drives its row of 64
+flops itself. The tree builder had balanced every register against the rows
+behind their gates, six buffers deep, and the derates alone then spread the
+capture flops by more than 20 ps.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +359,14 @@ apart from the registers that read and write them.
      - at every TX pin within 150 ps, every bit within 60 ps of its
        forwarded edge
 
-After the tree the constraints are read again with the tree built, so that
-the port budgets count from the mean clock arrival at the registers, and
-setup and hold are repaired at both corners with a hold margin of 10 ps.
-scan_en reaches its 20,008 SE pins through a buffer tree of 926 cells,
-which the placement's repair builds. No later repair sees that tree, since
-the constraints hold scan_en at 0, and its slew after routing is over the
-limit (see Results).
+After the tree the flow's constraints are read again with the tree built,
+so that the port budgets count from the mean clock arrival at the registers,
+and setup and hold are repaired at both corners with a hold margin of 10 ps.
+scan_en reaches its 20,008 SE pins through a buffer tree that the
+placement's repair builds, and every later repair keeps that tree within the
+slew limit, since the flow's constraints leave scan_en free. The hold repair
+also pads the shift paths, from scan_in and along the chains. Most of its
+buffers go to chain steps that meet hold by less than the 10 ps margin.
 
 The forwarded clocks are generated clocks on their ports. Each is tx_clk
 through the select of its output mux, whose data inputs are flops that hold
@@ -365,68 +429,100 @@ named check to fail.
 Results
 -------
 
-The latest run (r11 in ``runs/``, RTL of commit c3c5c58) against the
-targets, from the whole sign-off run at every corner with extracted
-parasitics. The clock figures come from ``flow-clock-report`` on the final
-database and its SPEF, one corner a session. Figures that rest
-on the register files' typical-only view are estimates.
+The latest runs against the targets. r11 (RTL of commit c3c5c58) had the
+whole sign-off run at every corner with extracted parasitics. r12 (RTL of
+commit 0dc5a35, ``runs/r12.rst``) changed the clock trees, the scan repair
+and the hazard ways' place, and had sign-off's slack and electrical checks
+alone. The clock figures come from ``flow-clock-report`` on the final
+database and its SPEF, one corner a session, derates included. Figures that
+rest on the register files' typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 18 40 12
 
    * - Figure
      - Target
      - Measured
+     - Run
    * - Core outline
      - 2:1 at 53%
-     - 262.44 x 131.22 um, 54.9% placed, 58.6% routed
+     - 261.36 x 130.68 um, 55.1% placed, 58% routed
+     - r12
    * - Cells after synthesis, registers
      - about 50,000 planned
-     - 71,177, 20,008
+     - 70,613, 20,008
+     - r12
    * - Scan flops, on chains
      - all, 20 chains
      - 20,008, 20 chains
+     - r12
    * - core_clk worst setup, SS
      - 0 ps
-     - -1.7 ps (2 ends)
+     - +17.3 ps
+     - r12
    * - Worst hold, FF, functional mode
      - 0 ps
-     - -2.4 ps (3 ends)
+     - +3.4 ps
+     - r12
    * - Worst hold, shift mode
      - 0 ps
-     - -119 ps (15 ends from scan_in)
+     - +20.3 ps at SS, +2.9 ps at FF
+     - r12
    * - TX bits against their forwarded edge
      - within 60 ps
-     - setup -55 ps, hold -9 ps
-   * - core_clk insertion, SS, derates included
+     - setup -7.0 ps on 42 bits at SS, hold -34.9 ps on 128 bits at SS
+     - r12
+   * - core_clk insertion, SS
      - at most 350 ps
-     - 224 to 424 ps, 99% of the pins under 330 ps
+     - 229 to 320 ps, and the ctrl_clk divider at 50 ps by design
+     - r12
+   * - core_clk skew, SS and FF, without the divider
+     - at most 80 ps
+     - 91 ps, 61 ps
+     - r12
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 634 to 747 ps
+     - 226 to 278 ps
+     - r12
    * - rx_clk insertion, SS
      - at most 120 ps
-     - 130 to 203 ps
-   * - Skew across a group's capture flops, SS and FF, derates included
+     - 49 to 168 ps, the FIFO rows over in three groups
+     - r12
+   * - Skew across a group's capture flops, SS and FF
      - at most 20 ps
-     - 26 to 31 ps, 16 to 18 ps
+     - 17 to 19 ps, 9 to 12 ps
+     - r12
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 213 to 220 ps at tx_fwd_clk
+     - 227 to 235 ps at tx_fwd_clk
+     - r12
    * - Slew
      - 320 ps
-     - 155 pins of the scan_en tree over at SS, worst 440 ps
+     - none over at SS, 29 ps to spare
+     - r12
+   * - Buffers at switching ports
+     - every port
+     - every scan_in port buffered
+     - r12
    * - SLVT share of cells
      - at most 32%
      - 19.5%
+     - r11
+   * - Global routing overflow
+     - none before detailed routing
+     - 902 tracks after the first pass, 856 after repair
+     - r12
    * - Detailed routing markers
      - none
-     - 9 by the router between back-to-back macros; sign-off's routing,
-       DRC and LVS checks pass
+     - 21 by the router, all between back-to-back macros
+     - r12
    * - Static drop
      - at most 2% per rail
      - not measured by sign-off (no workload activity); the final report's
        estimate reads 14.3 mV (2.3%) on VDD and 13.5 mV on VSS
+     - r11
    * - Equivalence of the final netlist with the RTL
      - equivalent
      - equivalent (sign-off's equiv and rtl checks)
+     - r11
