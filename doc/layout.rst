@@ -326,7 +326,7 @@ chain) get a buffer. After the tree, it is clocked through a buffer of its
 own from the core_clk tree net whose arrival lets the divided edge reach the
 mux with the edge of the test path. The tree builder balances the test path
 against the core registers, so ctrl_clk then reaches its registers with
-core_clk. Note that the divider itself sees core_clk about 200 ps before
+core_clk. Note that the divider itself sees core_clk about 180 ps before
 the other core registers. On a leaf of its own tree, as before r12, it put a
 whole core tree ahead of the ctrl tree.
 
@@ -431,7 +431,7 @@ Results
 
 The latest runs against the targets. r11 (RTL of commit c3c5c58) had the
 whole sign-off run at every corner with extracted parasitics. r12 (RTL of
-commit 0dc5a35, ``runs/r12.rst``) changed the clock trees, the scan repair
+commit 0dc5a35, its run record in ``runs/``) changed the clock trees, the scan repair
 and the hazard ways' place, and had sign-off's slack and electrical checks
 alone. The clock figures come from ``flow-clock-report`` on the final
 database and its SPEF, one corner a session, derates included. Figures that
