@@ -1,4 +1,4 @@
-# Register files on the register tree, then timing repair
+# Clock tree completion and timing repair
 
 set block [ord::get_db_block]
 set core_clock_net [[$block findBTerm core_clk] getNet]
@@ -39,12 +39,66 @@ foreach net [$block getNets] {
 }
 puts "Clock tree: [llength $leaves] core_clk leaf nets"
 
-# Hang each register file clock pin on the nearest leaf buffer's net
+# Clock the ctrl_clk divider from the core_clk tree net whose arrival lets
+# the divided edge reach the mux with the test path's edge, which the tree
+# builder balanced against the core registers. On a leaf, the divider put a
+# whole core tree ahead of the ctrl tree (634 to 747 ps).
+estimate_parasitics -placement
+proc latest {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+set divider_clock [[$block findInst $::ctrl_divider] findITerm CLK]
+set target [expr {[latest $::ctrl_test_pin] - ([latest $::ctrl_select_pin] - [latest $::ctrl_divider/CLK])}]
+set divider_box [[$block findInst $::ctrl_divider] getBBox]
+set best {}
+set best_cost {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*core_clk [$inst getName]]} continue
+  set box [$inst getBBox]
+  set distance [expr {double(abs([$box xMin] - [$divider_box xMin]) + abs([$box yMin] - [$divider_box yMin])) / [$block getDbUnitsPerMicron]}]
+  set cost [expr {abs([latest [$inst getName]/Y] + 25 - $target) + 0.1 * $distance}]
+  if {$best_cost eq "" || $cost < $best_cost} {
+    set best $inst
+    set best_cost $cost
+  }
+}
+
+# Tap the net with a buffer of its own beside its driver, which then drives
+# the wire to the divider, so that the tree itself takes no load
+set best_box [$best getBBox]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_divider_clock]
+$tap setLocation [$best_box xMin] [$best_box yMin]
+$tap setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block ctrl_divider_clock_net]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect [[$best findITerm Y] getNet]
+[$tap findITerm Y] connect $tap_net
+$divider_clock connect $tap_net
+estimate_parasitics -placement
+puts [format "Clock tree: %s behind %s, at %.1f ps against a target of %.1f ps" $::ctrl_divider [$best getName] \
+  [latest $::ctrl_divider/CLK] $target]
+
+# Give each register file a buffer of its own beside its clock pins, fed
+# from the net above the nearest leaf buffer, so that it stands at the
+# leaves' level. Hung on a leaf net itself, the hazard ways loaded one leaf
+# with six pins and 48 um of wire, and reached 424 ps.
+set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm old_name
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set regfile_buffers 0
+dict for {name iterms} $macro_pins {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
   set best {}
   set best_distance {}
   foreach leaf $leaves {
@@ -55,10 +109,143 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set leaf_buffer [[driver_of $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_regfile_$regfile_buffers"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_regfile_$regfile_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "Clock tree: %s on %s, fed from %s beside %s, %.1f um away" $name [$buffer getName] \
+    [$feed getName] [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr regfile_buffers
 }
+
+# Rebuild each RX group's tree flat. The tree builder balanced every
+# register against the FIFO rows behind their clock gates, six buffers deep,
+# so the group reached its registers in 130 to 203 ps, and the derates alone
+# spread the capture flops by more than the 20 ps that they allow. Now the
+# capture flops and the clock gates hang on buffers of their own at the
+# pin, and the other registers on cluster buffers under a third one there.
+proc tree_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $sinks
+}
+
+proc center_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc clock_buffer {name input x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+for {set group 0} {$group < 4} {incr group} {
+  set port_net [[$block findBTerm "rx_clk\[$group\]"] getNet]
+  set captures {}
+  set gates {}
+  set others {}
+  foreach iterm [tree_sinks $port_net] {
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_rx_lane$group.rise_capture*" $name] || [string match "u_rx_lane$group.fall_capture*" $name]} {
+      lappend captures $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $captures] == 0} {
+    utl::error FLW 941 "rx_clk$group has no capture flops."
+  }
+
+  # Capture flops, clock gates and root, all at the pin
+  lassign [center_of $captures] x y
+  clock_buffer "clkbuf_rx${group}_capture" $port_net $x $y $captures
+  set pin_box [[lindex [[$block findBTerm "rx_clk\[$group\]"] getBPins] 0] getBBox]
+  set root_y [expr {[$core_box yMin] + round(1.5 * $dbu)}]
+  clock_buffer "clkbuf_rx${group}_gates" $port_net [$pin_box xMin] $root_y $gates
+  set root [clock_buffer "clkbuf_rx${group}_root" $port_net [$pin_box xMin] $root_y {}]
+
+  # Each clock gate drives its row itself, as the kit's strongest SLVT gate.
+  # The RTL's ICGx1 and a buffer under it took 105 ps at SS.
+  foreach gate $gates {
+    set gate_inst [$gate getInst]
+    set gate_net [[$gate_inst findITerm GCLK] getNet]
+    set row [tree_sinks $gate_net]
+    $gate_inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+    foreach iterm $row {
+      $iterm connect $gate_net
+    }
+  }
+
+  # The other registers in clusters of at most 24 within 15 um squares
+  set bins {}
+  foreach iterm $others {
+    set box [[$iterm getInst] getBBox]
+    dict lappend bins "[expr {[$box xMin] / (15 * $dbu)}] [expr {[$box yMin] / (15 * $dbu)}]" $iterm
+  }
+  set clusters 0
+  dict for {key members} $bins {
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
+      set cluster [lrange $members $first [expr {$first + 23}]]
+      lassign [center_of $cluster] x y
+      clock_buffer "clkbuf_rx${group}_cluster_$clusters" $root $x $y $cluster
+      incr clusters
+    }
+  }
+  puts "Clock tree: rx_clk$group rebuilt with [llength $captures] capture flops, [llength $gates] clock gates and $clusters clusters of [llength $others] other sinks"
+}
+
+global_connect
+detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -71,6 +71,30 @@ proc put {inst x y orient} {
     [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orient]
 }
 
+# Put the hazard ways at the phase against the M5 supply straps at which
+# they routed clean in r11: way 1's pin edge 1.05 um past the start of a
+# strap pair (pairs every 2.7 um from 0.3 um into the core, pdn.tcl). The
+# outline follows the RTL, and at phases of 0.51 and 0.0 um detailed routing
+# left 257 and 378 markers along the pins of ways 1 and 2.
+proc strap_phase {insts edge_inst phase} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps_from [expr {double([[$block getCoreArea] xMin]) / $dbu + 0.3}]
+  set edge [expr {double([[$edge_inst getBBox] xMin]) / $dbu}]
+  set offset [expr {fmod($edge - $straps_from - $phase, 2.7)}]
+  if {$offset > 1.35} {
+    set offset [expr {$offset - 2.7}]
+  }
+  set shift [expr {-round($offset / $::macro_x_grid) * $::macro_x_grid}]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$box xMin] + round($shift * $dbu)}] [$box yMin]
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "Macros %s moved %.3f um to their strap phase" [lmap inst $insts {$inst getName}] $shift]
+}
+
 # Middle band: the write buffers in the west half and the read buffers in
 # the east half. Pair k holds words k and k+4 of a line, which share data
 # bits 64k+63 to 64k of a beat, and lies below those bits' pins. The left
@@ -104,6 +128,7 @@ put [dict get $macros hazard_way0] $hazard_left $hazard_bottom MY
 put [dict get $macros hazard_way1] [expr {$hazard_left + $wide_width + $hazard_channel}] $hazard_bottom R0
 put [dict get $macros hazard_way2] [expr {$hazard_left + 2 * $wide_width + $hazard_channel}] $hazard_bottom MY
 put [dict get $macros hazard_way3] [expr {$hazard_left + 3 * $wide_width + 2 * $hazard_channel}] $hazard_bottom R0
+strap_phase [lmap way {0 1 2 3} {dict get $macros hazard_way$way}] [dict get $macros hazard_way1] 1.05
 
 # South band: the header store at the middle, between the buffer band and
 # the packer, with its pins facing west toward the request side of the packer
