@@ -11,7 +11,8 @@ help:
 	@echo "make function   bench with coverage and mutants, as CI runs it"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
-	@echo "make signoff    the layout to GDS, the whole sign-off and the own checks"
+	@echo "make signoff    the layout to GDS, its views, the whole sign-off and the own checks"
+	@echo "make views      the hand-off views of the final layout in build/views"
 
 include flow/flow.mk
 
@@ -37,6 +38,10 @@ ci-install:
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
+
+# Write and check the hand-off views of the final layout
+.PHONY: views
+views: flow-views
 
 # Build the layout to GDS and run the whole sign-off and the project's checks
 .PHONY: signoff

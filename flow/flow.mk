@@ -101,12 +101,14 @@ FLOW_GDS_ANYWAY = { echo "The final report failed, see 6_report.log. Streaming t
 flow-final:
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || { $(FLOW_GDS_ANYWAY); exit 1; }
 
-# The layout from the RTL, the whole sign-off and the project's own checks.
-# Every check runs, even when an earlier one fails.
+# The layout from the RTL, its hand-off views, the whole sign-off and the
+# project's own checks. Every check runs, even when an earlier one fails.
 FLOW_SIGNOFF_OUT ?= build/signoff_full
 flow-signoff: flow-place
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || $(FLOW_GDS_ANYWAY)
 	@failed=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-views || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-views-cases || failed=1; \
 	signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
 	python3 checks/latency.py || failed=1; \
@@ -228,3 +230,57 @@ flow-check-cases: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STAGE).
 	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS) || failed=1; \
 	python3 flow/lane_table_cases.py --sdc $(FLOW_SDC) --work $(FLOW_WORK)/cases/lanes || failed=1; \
 	exit $$failed
+
+# Hand-off views of the final layout in build/views, then their check. The
+# mode constraints are written flat at the slow corner. Each Liberty model is
+# written in a session of its own corner from the flat functional mode with
+# its set_driving_cell lines taken out: the model would otherwise count the
+# driver at the clock ports into every arc, and the chip times its own
+# drivers.
+FLOW_VIEWS        ?= build/views
+FLOW_VIEW_WORK    ?= $(FLOW_WORK)/views
+FLOW_VIEW_CORNERS := slow:SS fast:FF
+FLOW_VIEW_SPEF    := $(abspath $(FLOW_RESULTS))/6_final.spef
+FLOW_VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7 M8
+FLOW_VIEW_RUN      = $(FLOW_RUN) DATABASE=6_final.odb SPEF=$(FLOW_VIEW_SPEF) \
+	VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_WORK=$(abspath $(FLOW_VIEW_WORK))
+
+# Name the log of a session that stopped
+FLOW_VIEW_FAILED = { grep -h '^FAIL\|^Error' $(FLOW_LOGS)/$(1).log; echo "FAIL $(1) stopped, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+
+.PHONY: flow-views flow-check-views flow-views-cases
+flow-views:
+	rm -rf $(FLOW_VIEWS) $(FLOW_VIEW_WORK)
+	mkdir -p $(FLOW_VIEWS) $(FLOW_VIEW_WORK)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/cioa.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/cioa.spef
+	@echo "Writing the abstract and the netlists"
+	@$(FLOW_VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_layout.tcl) RUN_LOG_NAME_STEM=views_layout \
+	  VIEW_OBSTRUCTION_LAYERS="$(FLOW_VIEW_BLOCKED)" > /dev/null || $(call FLOW_VIEW_FAILED,views_layout)
+	@for mode in $(FLOW_MODES); do \
+	  echo "Writing the constraints of mode $$mode"; \
+	  $(FLOW_VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    MODE_SDC=$(abspath constraints/cioa_$$mode.sdc) VIEW_SDC=$(abspath $(FLOW_VIEWS))/cioa_$$mode.sdc > /dev/null || $(call FLOW_VIEW_FAILED,views_sdc_$$mode); \
+	done
+	awk '{ command = command $$0 "\n" } !/\\$$/ { if (command !~ /^set_driving_cell/) printf "%s", command; command = "" }' \
+	  $(FLOW_VIEWS)/cioa_func.sdc > $(FLOW_VIEW_WORK)/model_func.sdc
+	@for pair in $(FLOW_VIEW_CORNERS); do \
+	  corner=$${pair%:*}; name=$${pair#*:}; \
+	  echo "Writing the timing model at the $$corner corner"; \
+	  $(FLOW_VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_model.tcl) RUN_LOG_NAME_STEM=views_model_$$corner \
+	    VIEW_CORNER=$$corner VIEW_LIBRARY=cioa_$$name MODEL_SDC=$(abspath $(FLOW_VIEW_WORK))/model_func.sdc \
+	    VIEW_LIB=$(abspath $(FLOW_VIEWS))/cioa_$$name.lib \
+	    VIEW_CLOCKS=$(abspath $(FLOW_VIEWS))/cioa_$${name}_clocks.txt > /dev/null || $(call FLOW_VIEW_FAILED,views_model_$$corner); \
+	  cat $(FLOW_VIEWS)/cioa_$${name}_clocks.txt; \
+	done
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-views
+
+# Read the abstract and the models back and hold every view to the
+# netlist's ports
+flow-check-views:
+	python3 flow/check_views.py --views $(FLOW_VIEWS) --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED)
+
+# The view check must fail on each bad input in tests/cases/views
+flow-views-cases:
+	python3 flow/check_views_cases.py --views $(FLOW_VIEWS) --work $(FLOW_VIEW_WORK)/cases \
+	  --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED)

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Run the view check on the bad inputs of tests/cases/views, each of which it must fail."""
+
+import argparse
+import glob
+import os
+import shutil
+import subprocess
+import sys
+
+
+def read_case(path):
+    # An expected failure and the edits that make the bad views
+    expect, edits = None, []
+    for line in open(path):
+        line = line.rstrip("\n")
+        if line.startswith("expect: "):
+            expect = line[len("expect: "):]
+        elif line.startswith("replace: "):
+            edits.append(["replace", line[len("replace: "):].strip(), None, None])
+        elif line.startswith("old: ") and edits:
+            edits[-1][2] = line[len("old: "):]
+        elif line.startswith("new: ") and edits:
+            edits[-1][3] = line[len("new: "):]
+        elif line.startswith("remove: "):
+            edits.append(["remove", line[len("remove: "):].strip(), None, None])
+    return expect, edits
+
+
+def make_views(case_views, views, edits):
+    # Link every good view, and copy the ones that a case edits
+    shutil.rmtree(case_views, ignore_errors=True)
+    os.makedirs(case_views)
+    for name in os.listdir(views):
+        os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(case_views, name))
+    for kind, view, old, new in edits:
+        target = os.path.join(case_views, view)
+        if not os.path.lexists(target):
+            return f"there is no view {view} to edit"
+        text = None if kind == "remove" else open(target).read()
+        os.remove(target)
+        if kind == "replace":
+            if not old or new is None:
+                return f"the edit of {view} has no old or no new text"
+            if old not in text:
+                return f"{view} has no text '{old}'"
+            open(target, "w").write(text.replace(old, new))
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", default="tests/cases/views")
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--obstructions", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    paths = sorted(glob.glob(os.path.join(arguments.cases, "*.case")))
+    if not paths:
+        print(f"FAIL no cases in {arguments.cases}")
+        return 1
+    if not os.path.isdir(arguments.views):
+        print(f"FAIL no views in {arguments.views}: run flow-views first")
+        return 1
+
+    missed = 0
+    for path in paths:
+        name = os.path.splitext(os.path.basename(path))[0]
+        expect, edits = read_case(path)
+        if not expect or not edits:
+            print(f"case {name}: NOT caught: the case names no expected failure or no edit")
+            missed += 1
+            continue
+        print(f"case {name}: expecting FAIL ... {expect}", flush=True)
+        case_views = os.path.join(arguments.work, name)
+        problem = make_views(case_views, arguments.views, edits)
+        if problem:
+            print(f"  NOT caught: {problem}")
+            missed += 1
+            continue
+        result = subprocess.run([sys.executable, "flow/check_views.py", "--views", case_views,
+                                 "--tech-lef", arguments.tech_lef, "--obstructions", *arguments.obstructions],
+                                capture_output=True, text=True)
+        failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+        caught = [line for line in failures if expect in line]
+        if result.returncode != 0 and caught:
+            print(f"  failed as expected: {caught[0]}")
+        else:
+            print(f"  NOT caught: exit {result.returncode}, {failures or 'no FAIL line'}")
+            missed += 1
+    print(f"{missed} of {len(paths)} cases not caught" if missed else f"Every one of {len(paths)} bad inputs was caught")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
