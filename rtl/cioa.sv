@@ -96,7 +96,10 @@ module cioa (
   logic             rx_reset_core;
   logic             tx_reset_core;
   logic [3:0]       rx_lane_reset;
+  logic             tx_lane_reset_sync;
+  logic [1:0]       tx_lane_reset_tail;
   logic             tx_lane_reset;
+  logic             tx_lane_restart;
   logic             ctrl_clk;
   logic             ctrl_hold;
   logic             ctrl_reset;
@@ -252,8 +255,18 @@ module cioa (
   assign tx_reset_core = !tx_rst_n_core;
   assign rx_core_reset = core_reset || rx_reset_core;
   assign tx_core_reset = core_reset || tx_reset_core;
-  assign tx_lane_reset = !(&tx_rst_n_tx);
+  assign tx_lane_reset_sync = !(&tx_rst_n_tx);
   assign ctrl_reset    = !ctrl_rst_n_sync || ctrl_hold;
+
+  // Hold the transmit lanes two lane clocks past the release. The output
+  // flops of every pin restart in those clocks (cioa_tx_lane), while the
+  // lanes still send alignment words.
+  always_ff @(posedge tx_clk) begin
+    tx_lane_reset_tail <= {tx_lane_reset_tail[0], tx_lane_reset_sync};
+  end
+
+  assign tx_lane_reset   = tx_lane_reset_sync || (|tx_lane_reset_tail);
+  assign tx_lane_restart = tx_lane_reset && !tx_lane_reset_sync;
 
   assign rx_lane_reset[0] = !(&rx_rst_n_rx[0]);
   assign rx_lane_reset[1] = !(&rx_rst_n_rx[1]);
@@ -500,6 +513,7 @@ module cioa (
     .write_word(fifo_flit[63:0]),
     .tx_clk    (tx_clk),
     .tx_reset  (tx_lane_reset),
+    .tx_restart(tx_lane_restart),
     .pop       (fifo_pop),
     .read_row  (fifo_read_row),
     .tx_data   (tx_data[31:0]),
@@ -513,6 +527,7 @@ module cioa (
     .write_word(fifo_flit[127:64]),
     .tx_clk    (tx_clk),
     .tx_reset  (tx_lane_reset),
+    .tx_restart(tx_lane_restart),
     .pop       (fifo_pop),
     .read_row  (fifo_read_row),
     .tx_data   (tx_data[63:32]),
@@ -526,6 +541,7 @@ module cioa (
     .write_word(fifo_flit[191:128]),
     .tx_clk    (tx_clk),
     .tx_reset  (tx_lane_reset),
+    .tx_restart(tx_lane_restart),
     .pop       (fifo_pop),
     .read_row  (fifo_read_row),
     .tx_data   (tx_data[95:64]),
@@ -539,6 +555,7 @@ module cioa (
     .write_word(fifo_flit[255:192]),
     .tx_clk    (tx_clk),
     .tx_reset  (tx_lane_reset),
+    .tx_restart(tx_lane_restart),
     .pop       (fifo_pop),
     .read_row  (fifo_read_row),
     .tx_data   (tx_data[127:96]),

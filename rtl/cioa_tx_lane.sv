@@ -7,6 +7,7 @@ module cioa_tx_lane (
   input  logic [63:0] write_word,
   input  logic        tx_clk,
   input  logic        tx_reset,
+  input  logic        tx_restart,
   input  logic        pop,
   input  logic [3:0]  read_row,
   output logic [31:0] tx_data,
@@ -17,11 +18,9 @@ module cioa_tx_lane (
 
   logic [15:0][63:0] row_data;
   logic [63:0]       lane_word;
-  logic [31:0]       launch_low;
   logic [31:0]       launch_high;
-  logic              tx_clk_n;
-  logic              clock_high;
-  logic              clock_low;
+  logic              restart_held;
+  logic              restart_later;
 
   // Storage rows, written on core_clk
   for (genvar row = 0; row < 16; row++) begin : g_row
@@ -53,52 +52,43 @@ module cioa_tx_lane (
     end
   end
 
-  // Launch bits 31:0 for the high phase and bits 63:32 for the low phase
-  always_ff @(negedge tx_clk) begin
-    launch_low <= lane_word[31:0];
-  end
-
+  // Hold bits 63:32 for the falling edge, since lane_word moves on at the rising edge
   always_ff @(posedge tx_clk) begin
     launch_high <= lane_word[63:32];
   end
 
-  // Invert the select once for the group
-  INVx2_ASAP7_75t_R u_clock_invert (
-    .A(tx_clk),
-    .Y(tx_clk_n)
-  );
+  // Restart the output flops in the first two lane clocks after the reset,
+  // which hold alignment words. A four-state simulation needs that, because
+  // the flops start unknown and their XOR loop keeps them so. Set to fixed
+  // values, the forwarded clock sends one more word or none, depending on
+  // its phase, and then stays low. The data flops are set one lane clock
+  // later, with the clock already low, and both start again together. Each
+  // falling-edge flop follows the rising-edge flop of its lane clock.
+  always_ff @(posedge tx_clk) begin
+    restart_held  <= tx_restart;
+    restart_later <= restart_held;
+  end
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_pin
     cioa_ddr_out u_data_out (
-      .clock     (tx_clk),
-      .clock_n   (tx_clk_n),
-      .high_phase(launch_low[bit_index]),
-      .low_phase (launch_high[bit_index]),
-      .pin       (tx_data[bit_index])
+      .clock    (tx_clk),
+      .rise_stop(tx_restart && restart_held),
+      .fall_stop(restart_held && restart_later),
+      .rise_bit (lane_word[bit_index]),
+      .fall_bit (launch_high[bit_index]),
+      .pin      (tx_data[bit_index])
     );
   end
 
-  // Forward the clock through the same structure from flops that hold 1 and 0.
-  // They are instantiated cells, kept by name in synthesis, because inferred
-  // constant registers would be removed. Each stores the inverse of its output.
-  DFFLQNx1_ASAP7_75t_R u_clock_high (
-    .CLK(tx_clk),
-    .D  (1'b0),
-    .QN (clock_high)
-  );
-
-  DFFHQNx1_ASAP7_75t_R u_clock_low (
-    .CLK(tx_clk),
-    .D  (1'b1),
-    .QN (clock_low)
-  );
-
+  // Forward the clock through its own copy of the output, which sends 1
+  // after every rising edge and 0 after every falling edge
   cioa_ddr_out u_clock_out (
-    .clock     (tx_clk),
-    .clock_n   (tx_clk_n),
-    .high_phase(clock_high),
-    .low_phase (clock_low),
-    .pin       (tx_fwd_clk)
+    .clock    (tx_clk),
+    .rise_stop(tx_restart),
+    .fall_stop(restart_held),
+    .rise_bit (1'b1),
+    .fall_bit (1'b0),
+    .pin      (tx_fwd_clk)
   );
 
 endmodule
