@@ -22,12 +22,14 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 30 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk*]
 
-# tx_clk and the forwarded clocks. Each forwarded clock is tx_clk through
-# its mux select, since the mux's data inputs come from flops that hold 1
-# and 0. It is combinational, so its latency is never traced through them.
+# tx_clk and the forwarded clocks. Each forwarded clock leaves through a
+# rising-edge flop, a falling-edge flop and an XNOR, as its group's data do,
+# and its latency is traced through them. The edges are named because the
+# XNOR is not unate: with -divide_by 1 the timer would also take a rise of
+# the port from tx_clk's fall through the falling-edge flop.
 create_clock -name tx_clk -period 1000 [get_ports tx_clk]
 foreach group {0 1 2 3} {
-  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -combinational [get_ports "tx_fwd_clk[$group]"]
+  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -edges {1 2 3} [get_ports "tx_fwd_clk[$group]"]
 }
 set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]
@@ -78,16 +80,15 @@ foreach group {0 1 2 3} {
   set_output_delay -clock tx_fwd_clk$group -clock_fall -min 60 -add_delay $lanes
 }
 
-# Each lane's output mux is selected by tx_clk, so a lane changes on the
-# same tx_clk edge that makes its forwarded edge. Such a path starts at the
-# tx_clk port and is compared with that edge itself: multicycle 0 for setup
-# and -1 for hold. Paths from the launch flops keep the default edges. The
+# A bit and its forwarded edge are launched by the same tx_clk edge, so each
+# bit is compared with that edge itself: multicycle 0 for setup and -1 for
+# hold. Bits that change at the other edge keep the default half period. The
 # testbench asserts in every run that each group's data changes only with an
 # edge of its forwarded clock.
 foreach edge {rise fall} {
   foreach group {0 1 2 3} {
-    set_multicycle_path 0 -setup -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
-    set_multicycle_path -1 -hold -${edge}_from [get_ports tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
+    set_multicycle_path 0 -setup -${edge}_from [get_clocks tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
+    set_multicycle_path -1 -hold -${edge}_from [get_clocks tx_clk] -${edge}_to [get_clocks tx_fwd_clk$group]
   }
 }
 

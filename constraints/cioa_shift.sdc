@@ -16,9 +16,11 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 30 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk*]
 
+# Each forwarded clock is traced through its launch flops, with its edges
+# named as in the functional mode
 create_clock -name tx_clk -period 10000 [get_ports tx_clk]
 foreach group {0 1 2 3} {
-  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -combinational [get_ports "tx_fwd_clk[$group]"]
+  create_generated_clock -name tx_fwd_clk$group -source [get_ports tx_clk] -edges {1 2 3} [get_ports "tx_fwd_clk[$group]"]
 }
 set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]
