@@ -505,5 +505,11 @@ resets. The table gives what a reset of one domain alone does.
        link reset
      - Open AXI transactions complete with SLVERR through link reset
 
+The transmit lanes leave reset two lane clocks after core_rst_n and tx_rst_n are
+both released, and restart their output flops in those two clocks. In the first,
+each tx_fwd_clk sends one more Align word or none, in the second it stays low, and
+it then runs again, starting with an Align word. A receiver therefore sees one or
+two lane clocks without forwarded edges there.
+
 An access in the first cycle after a reset ends is taken as usual: once ready
 rises, the port takes a transfer.

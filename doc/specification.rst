@@ -334,10 +334,22 @@ data flits that follow it (0, 2 or 4), and the read control starts a header flit
 only when the whole sequence is in the FIFO, so an idle flit can never fall between
 a header and its data. When no sequence is ready, the read control sends idle.
 
-Each group launches its 64-bit word as two halves, bits 31:0 from a flop on the
-falling edge before the rising edge and bits 63:32 from a flop on the rising edge,
-through a mux that tx_clk selects. The forwarded clock leaves through the same kind
-of mux with constant inputs, so that data and clock of a group change together.
+Each group sends its 64-bit word as two halves, bits 31:0 after the rising edge
+and bits 63:32 after the falling edge, and holds bits 63:32 in a flop of their own
+for the falling edge. Every pin is the XNOR of a flop on the rising edge and a flop
+on the falling edge. Each flop stores its bit XOR the other flop's state, so an
+edge changes only the flop that it clocks, and the pin switches once, through one
+clock-to-output and one XNOR arc, without a glitch. The forwarded clock leaves
+through its own copy of this output, which sends 1 after every rising edge and 0
+after every falling edge, so data and clock of a group switch through the same
+cells. The launch flops of the four groups take tx_clk through a short tree of
+their own.
+
+The output flops keep no reset value, since each holds the XOR of all earlier
+bits. The lanes stay in reset for two lane clocks after their reset is released,
+and in those two clocks the output flops are set to fixed values: the forwarded
+clock's flops first, and those of the data one lane clock later, when the clock
+is already low. Both then start together with an alignment word.
 
 Packer
 ~~~~~~
