@@ -60,6 +60,8 @@ foreach entry $::macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+source [file join [file dirname [info script]] tx_clock.tcl]
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(CIOA_SDC)

@@ -23,3 +23,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] register file clock pins set aside"
+source [file join [file dirname [info script]] tx_clock.tcl]

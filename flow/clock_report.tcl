@@ -68,16 +68,29 @@ for {set group 0} {$group < 4} {incr group} {
   line [format "rx_clk%d   %5d capture flops insertion %6.1f to %6.1f ps  skew %5.1f ps" $group [llength $pins] $low $high [expr {$high - $low}]]
 }
 
-# tx_clk at the select pins of each group's output muxes, against its
-# forwarded clock's mux
+# tx_clk at each group's launch flops and at the flops of its forwarded
+# clock, each edge at the flops that it clocks, and the forwarded clock's
+# late latency at its pin, as its data's hold checks take it
 for {set group 0} {$group < 4} {incr group} {
-  set selects [get_pins "u_tx_lane$group.g_pin*.u_data_out.u_mux/A1"]
-  lassign [spread $selects rise] low high
-  set clock_select [get_pins "u_tx_lane$group.u_clock_out.u_mux/A1"]
-  set clock_at [arrival $clock_select rise max]
-  set port_at [arrival [sta::get_port_pin [get_ports "tx_fwd_clk[$group]"]] rise max]
-  line [format "tx group %d %3d data selects at %6.1f to %6.1f ps, clock select at %6.1f ps, tx_fwd_clk at the pin %6.1f ps" \
-    $group [llength $selects] $low $high $clock_at $port_at]
+  set prefix "u_tx_lane$group"
+  lassign [spread [get_pins "$prefix.g_pin*.u_data_out.u_rise/CLK"] rise] rise_low rise_high
+  lassign [spread [get_pins "$prefix.g_pin*.u_data_out.u_fall/CLK"] fall] fall_low fall_high
+  set clock_rise [arrival [get_pins "$prefix.u_clock_out.u_rise/CLK"] rise max]
+  set clock_fall [arrival [get_pins "$prefix.u_clock_out.u_fall/CLK"] fall max]
+
+  set lanes [get_ports "tx_data[[expr {32 * $group + 31}]:[expr {32 * $group}]]"]
+  set latency {}
+  foreach path_end [find_timing_paths -to $lanes -path_delay min -group_path_count 256 -endpoint_path_count 4] {
+    dict set latency [[$path_end target_clk_edge] transition] [sta::time_sta_ui [$path_end target_clk_delay]]
+  }
+  if {![dict exists $latency ^] || ![dict exists $latency v]} {
+    error "tx group $group: no hold check of its data against both edges of tx_fwd_clk$group"
+  }
+
+  line [format "tx group %d rise: data flops %6.1f to %6.1f ps, clock flop %6.1f ps, tx_fwd_clk at the pin %6.1f ps" \
+    $group $rise_low $rise_high $clock_rise [dict get $latency ^]]
+  line [format "tx group %d fall: data flops %6.1f to %6.1f ps, clock flop %6.1f ps, tx_fwd_clk at the pin %6.1f ps" \
+    $group [expr {$fall_low - 500}] [expr {$fall_high - 500}] [expr {$clock_fall - 500}] [dict get $latency v]]
 }
 
 close $report

@@ -1,0 +1,227 @@
+# TX launch tree
+
+# The launch flops of every TX pin take tx_clk through a short tree of their
+# own: a root buffer beside the tx_clk pin, a trunk buffer over each group,
+# and four leaf buffers among the group's data flops. The tree builder would
+# balance them against the other tx_clk registers, deep behind the pin.
+# This file is sourced before the tree is built, to set the flops aside,
+# and again after it, to build theirs.
+
+set ::tx_root_cell BUFx16f_ASAP7_75t_SL
+set ::tx_trunk_cell BUFx16f_ASAP7_75t_SL
+set ::tx_leaf_cell BUFx12f_ASAP7_75t_SL
+set ::tx_leaves_per_group 4
+set ::tx_flop_drive x4
+set ::tx_pin_cell XNOR2x2_ASAP7_75t_SL
+set ::tx_mix_cell XOR2x2_ASAP7_75t_R
+set ::tx_output_cell BUFx4f_ASAP7_75t_SL
+set ::tx_scan_cell BUFx2_ASAP7_75t_SL
+
+# The forwarded clock's flops take tx_clk from the trunk through four small
+# inverters, about 8 ps later than the data's leaves at the slow corner. A
+# data bit that switches through the XNOR's slow arc is compared with the
+# clock's fast arc in the setup check, whose window is 20 ps narrower than
+# the hold check's for the uncertainty, so the clock is moved into the middle.
+set ::tx_clock_delay_cells {INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
+
+# Collect the launch cells of one group, data and clock
+proc tx_launch_cells {group} {
+  set pattern [format {^u_tx_lane%d\.(g_pin\[[0-9]+\]\.u_data_out|u_clock_out)\.u_(rise|fall|pin|rise_mix|fall_mix)$} $group]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc tx_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tx_swap {inst master} {
+  set twin [[ord::get_db] findMaster $master]
+  if {$twin eq "NULL"} {
+    utl::error FLW 940 "No cell $master for [$inst getName]."
+  }
+  $inst swapMaster $twin
+}
+
+# Drive the scan input that a launch flop feeds through a buffer of its own.
+# The chain may run to a flop of another group, and its wire would load the
+# flop's output unlike any other.
+proc tx_isolate_scan {inst} {
+  set block [ord::get_db_block]
+  set output [[$inst findITerm QN] getNet]
+  set scan_pins [lmap iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} continue
+    set iterm
+  }]
+  if {[llength $scan_pins] == 0} return
+  set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_scan"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tx_scan_cell] $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  foreach iterm $scan_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [tx_center $inst] x y
+  $buffer setLocation $x [lindex [$inst getLocation] 1]
+  $buffer setPlacementStatus PLACED
+}
+
+# Take the launch flops off tx_clk before the tree is built. Every launch
+# cell, data and clock alike, takes one master again, since the floorplan's
+# repair resized only the data's: the flops and XNORs SLVT and the flops the
+# strongest drive, the port buffers of the TX pins a stronger SLVT buffer,
+# and the XORs that load the flops' outputs the smaller input. Those cells
+# and their nets are kept from repair, which would break the match.
+proc tx_launch_set_aside {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm tx_clk] getNet]
+  array unset ::tx_launch_pins
+  set count 0
+  for {set group 0} {$group < 4} {incr group} {
+    set ::tx_launch_pins($group) {}
+    foreach inst [tx_launch_cells $group] {
+      set master [[$inst getMaster] getName]
+      if {[string match *_mix [$inst getName]]} {
+        tx_swap $inst $::tx_mix_cell
+        $inst setDoNotTouch 1
+        continue
+      }
+      if {![string match SDF* $master]} {
+        tx_swap $inst $::tx_pin_cell
+        $inst setDoNotTouch 1
+        continue
+      }
+      tx_swap $inst [regsub {x[0-9]_ASAP7_75t_.*$} $master "${::tx_flop_drive}_ASAP7_75t_SL"]
+      set clock_pin [$inst findITerm CLK]
+      if {[$clock_pin getNet] ne $clock_net} {
+        utl::error FLW 941 "Launch flop [$inst getName] is not on the tx_clk net."
+      }
+      $clock_pin disconnect
+      lappend ::tx_launch_pins($group) $clock_pin
+      tx_isolate_scan $inst
+      incr count
+    }
+    if {[llength $::tx_launch_pins($group)] != 66} {
+      utl::error FLW 942 "TX group $group has [llength $::tx_launch_pins($group)] launch flops, not 66."
+    }
+  }
+
+  set ports 0
+  foreach term [$block getBTerms] {
+    if {![string match {tx_data*} [$term getName]] && ![string match {tx_fwd_clk*} [$term getName]]} continue
+    set net [$term getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] ne $::tx_output_cell && [string match BUF* [[$driver getMaster] getName]]} {
+          tx_swap $driver $::tx_output_cell
+        }
+        $driver setDoNotTouch 1
+        [[$driver findITerm A] getNet] setDoNotTouch 1
+        incr ports
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  puts "TX launch tree: $count launch flops set aside, $ports TX port drivers kept"
+}
+
+proc tx_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$x - $width / 2}] $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $net
+}
+
+proc tx_average {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Build the tree once the other clocks have theirs. Each leaf takes a run
+# of the group's data flops in pin order. The port then drives the root
+# alone, and the tree builder's root of tx_clk moves behind it. The flops
+# and their output nets are kept from repair as well.
+proc tx_launch_tree {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm tx_clk]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set row_y [[$block getCoreArea] yMin]
+  set root [tx_buffer $::tx_root_cell tx_launch_root $port_net \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $row_y]
+
+  for {set group 0} {$group < 4} {incr group} {
+    set flops {}
+    set clock_flops {}
+    foreach pin $::tx_launch_pins($group) {
+      set entry [concat [tx_center [$pin getInst]] [list $pin]]
+      if {[string match *u_clock_out* [[$pin getInst] getName]]} {
+        lappend clock_flops $entry
+      } else {
+        lappend flops $entry
+      }
+    }
+    set trunk [tx_buffer $::tx_trunk_cell tx_launch_trunk$group $root {*}[tx_average [concat $flops $clock_flops]]]
+
+    set flops [lsort -integer -index 0 $flops]
+    set size [expr {int(ceil([llength $flops] / double($::tx_leaves_per_group)))}]
+    for {set leaf 0} {$leaf < $::tx_leaves_per_group} {incr leaf} {
+      set members [lrange $flops [expr {$leaf * $size}] [expr {$leaf * $size + $size - 1}]]
+      set net [tx_buffer $::tx_leaf_cell tx_launch_leaf${group}_$leaf $trunk {*}[tx_average $members]]
+      foreach member $members {
+        [lindex $member 2] connect $net
+      }
+    }
+
+    set net $trunk
+    set stage 0
+    foreach cell $::tx_clock_delay_cells {
+      set net [tx_buffer $cell tx_launch_delay${group}_$stage $net {*}[tx_average $clock_flops]]
+      incr stage
+    }
+    foreach member $clock_flops {
+      [lindex $member 2] connect $net
+    }
+
+    foreach pin $::tx_launch_pins($group) {
+      set inst [$pin getInst]
+      $inst setDoNotTouch 1
+      [[$inst findITerm QN] getNet] setDoNotTouch 1
+    }
+  }
+
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] eq "tx_launch_root"} continue
+    $iterm disconnect
+    $iterm connect $root
+  }
+  global_connect
+  puts "TX launch tree: a root, 4 trunks, [expr {4 * $::tx_leaves_per_group}] leaves and 4 delay chains from the tx_clk port"
+}
+
+if {[info exists ::tx_launch_pins]} {
+  tx_launch_tree
+} else {
+  tx_launch_set_aside
+}
