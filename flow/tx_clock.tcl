@@ -62,7 +62,7 @@ proc tx_isolate_scan {inst} {
   if {[llength $scan_pins] == 0} return
   set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_scan"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tx_scan_cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm A] connect $output
   [$buffer findITerm Y] connect $net
   foreach iterm $scan_pins {
@@ -134,10 +134,12 @@ proc tx_launch_set_aside {} {
   puts "TX launch tree: $count launch flops set aside, $ports TX port drivers kept"
 }
 
+# Name each net apart from its driver, because the parasitics reader takes
+# name:node for a pin when an instance bears the net's name
 proc tx_buffer {master name input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
