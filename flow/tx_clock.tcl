@@ -161,9 +161,11 @@ proc tx_average {points} {
 }
 
 # Build the tree once the other clocks have theirs. Each leaf takes a run
-# of the group's data flops in pin order. The port then drives the root
-# alone, and the tree builder's root of tx_clk moves behind it. The flops
-# and their output nets are kept from repair as well.
+# of the group's data flops in pin order. The tree builder's root of tx_clk
+# stays on the port: behind the launch root, the other tx_clk registers and
+# their mean arrival came so late that TX pins and scan hops out of the
+# launch flops missed hold in shift mode. The flops and their output nets
+# are kept from repair as well.
 proc tx_launch_tree {} {
   set block [ord::get_db_block]
   set port [$block findBTerm tx_clk]
@@ -213,11 +215,6 @@ proc tx_launch_tree {} {
     }
   }
 
-  foreach iterm [$port_net getITerms] {
-    if {[[$iterm getInst] getName] eq "tx_launch_root"} continue
-    $iterm disconnect
-    $iterm connect $root
-  }
   global_connect
   puts "TX launch tree: a root, 4 trunks, [expr {4 * $::tx_leaves_per_group}] leaves and 4 delay chains from the tx_clk port"
 }
