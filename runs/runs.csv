@@ -10,3 +10,4 @@ r08,a09e4c8+,global route,-85.8,-,3.2,616,-,20032,-
 r09,a09e4c8+,detailed route,-95.0,-,-,813,378,20090,-
 r10,a09e4c8+,detailed route,-,-,-,2033,340,-,-
 r11,c3c5c58,sign-off,-1.7,-1.9,-2.4,1203,9,20191,94785
+r13,84bfd9f,sign-off timing,-,-,-,387,9,20816,-
