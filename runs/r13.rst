@@ -26,13 +26,13 @@ Each flop stores its bit XOR the other flop's state, so an edge changes one
 flop only, and the pin switches once, through one clock-to-output and one
 XNOR arc. The forwarded clock is a copy of that output that sends 1 and 0, so
 data and clock leave through the same cells for every transition at both
-edges (doc/specification.rst, Transmit lanes).
+edges (Specification, Transmit lanes).
 
 The constraints define each forwarded clock with edges 1 2 3 on its port. The
 timer then traces its rise from tx_clk's rise through the rising-edge flop and
 its fall from the fall. With -divide_by 1 it also took a rise of the port from
 tx_clk's fall through the falling-edge flop, since the XNOR is not unate, and
-the checks came out 40 ps too pessimistic. The same-edge multicycles now start
+compared each bit with the other flop's arcs. The same-edge multicycles now start
 at the clock tx_clk.
 
 ``flow/tx_clock.tcl`` clocks the 264 launch flops through a tree of their
