@@ -246,6 +246,7 @@ for {set group 0} {$group < 4} {incr group} {
 
 global_connect
 detailed_placement
+source [file join [file dirname [info script]] tx_clock.tcl]
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

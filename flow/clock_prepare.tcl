@@ -80,3 +80,4 @@ if {[llength $far_loads]} {
 }
 detailed_placement
 puts "Clock tree: ctrl_clk divider $::ctrl_divider and [llength $moved] cells moved beside $::ctrl_mux, [llength $far_loads] other loads buffered"
+source [file join [file dirname [info script]] tx_clock.tcl]
