@@ -164,8 +164,9 @@ they include the insertion delay of the block's trees. Note these exceptions:
   divided by two, but the model refers their arcs to core_clk. Each setup
   check is then one core_clk period tighter than the real one. Set a
   setup multicycle of 2 (hold 1) on these pins at the chip if you need the room.
-- tx_data, tx_fwd_clk and ctrl_clk_out have no arcs, because they are driven
-  from the clock network through the output muxes and the clock mux. Create
+- tx_data, tx_fwd_clk and ctrl_clk_out have no arcs in the models (written
+  from r11, whose TX pins were muxes on the clock network; not yet rewritten
+  for the XNOR launch). Create
   tx_fwd_clk[g] at the chip as a generated clock of tx_clk on the block's pin,
   and ctrl_clk_out as core_clk divided by two, with the latencies of the
   table below. The data of a group changes within 60 ps of its forwarded edge

@@ -60,7 +60,7 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-final``
      - the final database, its DEF, netlist and SPEF, and the GDS
    * - ``flow-clock-report``
-     - insertion and skew of every clock and the TX mux selects, at each
+     - insertion and skew of every clock and the TX launch flops, at each
        corner alone, of ``FLOW_STAGE`` (on its SPEF at ``6_final``)
    * - ``flow-lane-table``
      - window margin of every lane group and clock edge at SS and FF, of
@@ -137,8 +137,8 @@ keep R0 (pins west) or MY (pins east).
      - the header store at the middle, below the buffers; under it the
        packer and the lane logic
    * - lanes
-     - each group's RX capture flops, and its TX output muxes with their
-       launch flops, confined to a strip twelve rows deep above that group's
+     - each group's RX capture flops, and its TX launch flop pairs with
+       their XNOR outputs, confined to a strip twelve rows deep above that group's
        pins (``flow/lanes.tcl``)
 
 Rows are cut 1.08 um around every macro, which keeps cells out of that
@@ -303,9 +303,10 @@ stock flow repairs setup only after the clock tree. Repairing here shows
 which paths the logic itself leaves late, which the RTL can then shorten.
 Hold is repaired after the clock tree.
 
-The TX select paths start at the tx_clk port and run through its clock net
-to the output muxes, so they cannot be judged before the tree is built. The
-repair leaves them out, and the placed timing lists them apart.
+The TX output paths start at launch flops whose tree is built by
+``flow/tx_clock.tcl`` after placement, so they cannot be judged before it.
+The placement's repair leaves out every path of clock tx_clk to the TX pins,
+and the placed timing lists them apart.
 
 Clock trees
 -----------
@@ -361,7 +362,8 @@ capture flops by more than 20 ps.
      - 663 each, the 64 capture flops among them
      - insertion at most 120 ps, 20 ps across the capture flops
    * - tx_clk
-     - 816, the launch flops and the select pins of the output muxes
+     - the 264 launch flops on a tree of their own, the rest on the tree
+       builder's
      - at every TX pin within 150 ps, every bit within 60 ps of its
        forwarded edge
 
@@ -374,11 +376,13 @@ slew limit, since the flow's constraints leave scan_en free. The hold repair
 also pads the shift paths, from scan_in and along the chains. Most of its
 buffers go to chain steps that meet hold by less than the 10 ps margin.
 
-The forwarded clocks are generated clocks on their ports. Each is tx_clk
-through the select of its output mux, whose data inputs are flops that hold
-1 and 0, so it is declared combinational. Traced through those flops, its
-late latency took in their clock-to-output delay, and the TX bits read hold
-misses of up to 47 ps at the fast corner that no placement can mend.
+The forwarded clocks are generated clocks on their ports with the edges of
+tx_clk. Each leaves through its own copy of the pin structure (a rising-edge
+and a falling-edge flop into an XNOR), so a data bit and its forwarded clock
+pass the same cells at both edges, and OpenSTA traces the clock's latency
+through its two flops. The mux of r11, selected by tx_clk, made a falling bit
+76 ps slower than its clock, which no placement could mend (runs/r11.rst,
+runs/r13.rst).
 
 Note that the flow times both corners in one session, where a generated
 clock's latency mixes them. Its hold repair sees misses on ctrl_clk and on
