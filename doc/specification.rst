@@ -358,8 +358,23 @@ engine picks the write-back of a write that is the oldest open write of its ID
 first, and any other pending write-back only when no such write has one. Picked
 by slot number alone, the write-backs of younger writes went first, their B waited
 for the oldest, and the slots then came free in bursts that kept the link short
-of write-backs. During link reset it sends alignment flits, and finishes any
-sequence that it had started first.
+of write-backs.
+
+The packer must find a write-back whenever a header flit has a free data slot.
+The transaction engine's slot read port serves, one per cycle, a retry, the header
+of a write whose last W beat comes after its decision, a pending header or a
+write-back. A pending write-back is picked ahead of the W-beat read, and the header
+of that write then waits in the pending pool, which costs nothing while its VC
+queue holds requests. With the W-beat read first, a burst of AW handshakes held
+the port for up to eight cycles, the packer found no write-back, filled the header
+flit with requests and sent it with one data slot. Each such flit cost the link
+one lane clock, and the write stream with the home at 40 ns measured 2.533 lane
+clocks per line.
+
+A header or write-back that the port picked in the cycle of a link reset is not
+put back into its pool while the link is down, so nothing from before the reset
+leaves after the restart. During link reset the packer sends alignment flits, and
+finishes any sequence that it had started first.
 
 Link control
 ~~~~~~~~~~~~
@@ -416,8 +431,47 @@ The full rate is also the link's own limit, since a write line can never take
 less than 2.5 flits. A stream therefore meets it only while every flit carries
 two write-backs and the link never idles. With the home answering in 75 ns the
 slots hold the stream just below the link's rate, and the write stream measures
-2.500. With a home that answers in 40 ns, the stream's first 48 requests leave
-together and their grants return together, and the start-up bursts take several
-round trips to settle. Over lines 100 to 250 of such a stream the bench measured
-2.533 lane clocks per line (run test=fast_home), against 3.727 before write-backs
-were picked in B order and partial header flits were held back.
+2.500. With a home that answers in 40 ns, the stream's first requests leave one
+per header flit at the AXI rate, while no write-back exists yet, and their grants
+return together. The first two write-backs leave in header flits of their own on
+an otherwise idle link. From the third on, every header flit of the run carries
+two write-backs, so the stream runs at the link's rate without a settling phase.
+
+The table gives the write stream's figure over lines 100 to 250 against the home's
+latency, before and after the port rule of the Packer section. The 40 ns row is
+run test=fast_home, the others are run test=workload with ``+home_latency_ns``.
+The 50 ns figure lies just below the link's own limit, which a window of 150
+lines can show but a long stream cannot keep, and it was not traced further. The
+read stream stays at 2.400 with the home at 75 ns. Above 75 ns the slots, not the
+link, set the rate (see Sizes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Home latency
+     - Before
+     - Now
+   * - 20 ns
+     - 2.744
+     - 2.500
+   * - 30 ns
+     - 2.696
+     - 2.500
+   * - 40 ns
+     - 2.533
+     - 2.500
+   * - 50 ns
+     - 2.528
+     - 2.492
+   * - 60 ns
+     - 2.500
+     - 2.500
+   * - 75 ns
+     - 2.500
+     - 2.500
+   * - 90 ns
+     - 2.784
+     - 2.784
+
+Earlier still, before write-backs were picked in B order and partial header flits
+were held back, the 40 ns stream measured 3.727.

@@ -477,7 +477,9 @@ module cioa_txn #(
                        (header_wait_q[bind_slot] || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
 
   // Take a pending header or write-back out of its pool when it is picked,
-  // and put it back if the port could not serve it
+  // and put it back if the port could not serve it. Nothing goes back while
+  // the link is down, because a pick made in the cycle of the link reset
+  // would otherwise survive the reset and leave after the restart.
   logic                   pick_header;
   logic                   pick_wrback;
   logic [OUTSTANDING-1:0] header_picked;
@@ -485,15 +487,22 @@ module cioa_txn #(
   logic [OUTSTANDING-1:0] wrback_picked;
   logic [OUTSTANDING-1:0] wrback_back;
 
-  assign pick_header = !port_retry && !beats_want && header_found && (!wrback_found || !port_turn_q);
-  assign pick_wrback = !port_retry && !beats_want && wrback_found && !pick_header;
+  // A pending write-back goes ahead of the W-beat read. The header of that
+  // write then waits in the pending pool, which costs nothing while its VC
+  // queue holds requests, whereas a packer that finds no write-back fills
+  // the header flit with requests and sends it with one data slot.
+  logic beats_pick;
+
+  assign beats_pick  = beats_want && !wrback_found;
+  assign pick_header = !port_retry && !beats_pick && header_found && (!wrback_found || !port_turn_q);
+  assign pick_wrback = !port_retry && !beats_pick && wrback_found && !pick_header;
 
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
       header_picked[s] = pick_header && (header_slot == SLOT_BITS'(s));
       wrback_picked[s] = pick_wrback && (wrback_slot == SLOT_BITS'(s));
-      header_back[s]   = (port_user_q == PORT_HEADER) && !pending_go && (port_slot_q == SLOT_BITS'(s));
-      wrback_back[s]   = (port_user_q == PORT_WRBACK) && !wrback_go && (port_slot_q == SLOT_BITS'(s));
+      header_back[s]   = link_up && (port_user_q == PORT_HEADER) && !pending_go && (port_slot_q == SLOT_BITS'(s));
+      wrback_back[s]   = link_up && (port_user_q == PORT_WRBACK) && !wrback_go && (port_slot_q == SLOT_BITS'(s));
     end
   end
 
@@ -504,7 +513,7 @@ module cioa_txn #(
     end else begin
       if (port_retry) begin
         port_user_q <= PORT_RETRY;
-      end else if (beats_want) begin
+      end else if (beats_pick) begin
         port_user_q <= PORT_WBEATS;
       end else if (pick_header) begin
         port_user_q <= PORT_HEADER;
@@ -522,7 +531,7 @@ module cioa_txn #(
   always_ff @(posedge clk) begin
     if (port_retry) begin
       port_slot_q <= port_retry_slot;
-    end else if (beats_want) begin
+    end else if (beats_pick) begin
       port_slot_q <= bind_slot;
     end else if (pick_header) begin
       port_slot_q <= header_slot;
