@@ -254,6 +254,54 @@ source $::env(CIOA_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep a buffer at every signal port. Timing repair removes buffers in its
+# way, the ports' own among them (axi_rready and csr_araddr[3] lost theirs in
+# r14), and sign-off wants one at each port that switches. A port that has
+# lost its buffer gets a new one beside the pin, and every port buffer is then
+# kept from later repair.
+set port_buffers 0
+set port_rebuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {!$buffered && [llength $iterms] > 0} {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set name "port_buffer_[llength $port_rebuffered]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "${name}_net"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    lappend port_rebuffered [$bterm getName]
+    set iterms [$net getITerms]
+  }
+  foreach iterm $iterms {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "Ports: $port_buffers port buffers kept, new ones at [llength $port_rebuffered] ports {$port_rebuffered}"
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

@@ -53,14 +53,29 @@ if {[llength $dividers] != 1 || [llength $::ctrl_test_pin] != 1} {
 }
 set ::ctrl_divider [lindex $dividers 0]
 
-# Move the divider beside the mux, with the logic at its D input and
-# between it and the mux. Placed by its data, it stood 200 um from the mux.
-set cells [get_fanin -to [get_pins [list $::ctrl_divider/D $::ctrl_select_pin]] -flat -only_cells]
-set mux_box [[$block findInst $::ctrl_mux] getBBox]
+# Move the mux beside the core_clk pin, where the tree starts, and the
+# divider beside the mux, with the logic at its D input and at the mux's
+# other inputs (the select inverter). Placed by their data, the divider stood 200 um from the mux in
+# r11, and in r14 both stood 230 um from the pin, so the divider's clock and
+# its divided edge crossed the core twice.
+set clock_pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set mux_inst [$block findInst $::ctrl_mux]
+$mux_inst setLocation [expr {[$clock_pin_box xMax] + 4 * [$block getDbUnitsPerMicron]}] [$clock_pin_box yMin]
+set mux_inputs {}
+foreach iterm [$mux_inst getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set pin "$::ctrl_mux/[[$iterm getMTerm] getName]"
+  if {$pin ne $::ctrl_test_pin} {
+    lappend mux_inputs $pin
+  }
+}
+set cells [get_fanin -to [get_pins [concat $::ctrl_divider/D $mux_inputs]] -flat -only_cells]
+lappend cells [get_cells $::ctrl_divider]
+set mux_box [$mux_inst getBBox]
 set moved {}
 foreach cell $cells {
   set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [$inst isFixed] || ([get_property $cell is_sequential] && [get_full_name $cell] ne $::ctrl_divider)} continue
+  if {$inst eq "NULL" || [$inst isFixed] || [$inst getName] in $moved || ([get_property $cell is_sequential] && [get_full_name $cell] ne $::ctrl_divider)} continue
   $inst setLocation [$mux_box xMin] [$mux_box yMin]
   lappend moved [$inst getName]
 }

@@ -33,36 +33,38 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # Power at the workload's activity. The chiplet's grid lands on each M9 strap
-# of the block where its own straps cross, every 43.2 um up the core.
+# of the block where its own M8 straps of the same net cross, every 43.2 um up
+# the core. The lists are printed by flow/power_sources.py from the final DEF,
+# and must be printed again when the outline or the grid moves.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 7.56, 23.76], ["M9", 7.56, 66.96], ["M9", 7.56, 110.16],
-  ["M9", 29.16, 23.76], ["M9", 29.16, 66.96], ["M9", 29.16, 110.16],
-  ["M9", 50.76, 23.76], ["M9", 50.76, 66.96], ["M9", 50.76, 110.16],
-  ["M9", 72.36, 23.76], ["M9", 72.36, 66.96], ["M9", 72.36, 110.16],
-  ["M9", 93.96, 23.76], ["M9", 93.96, 66.96], ["M9", 93.96, 110.16],
-  ["M9", 115.56, 23.76], ["M9", 115.56, 66.96], ["M9", 115.56, 110.16],
-  ["M9", 137.16, 23.76], ["M9", 137.16, 66.96], ["M9", 137.16, 110.16],
-  ["M9", 158.76, 23.76], ["M9", 158.76, 66.96], ["M9", 158.76, 110.16],
-  ["M9", 180.36, 23.76], ["M9", 180.36, 66.96], ["M9", 180.36, 110.16],
-  ["M9", 201.96, 23.76], ["M9", 201.96, 66.96], ["M9", 201.96, 110.16],
-  ["M9", 223.56, 23.76], ["M9", 223.56, 66.96], ["M9", 223.56, 110.16],
-  ["M9", 245.16, 23.76], ["M9", 245.16, 66.96], ["M9", 245.16, 110.16],
+  ["M9", 10.76, 32.36], ["M9", 10.76, 75.56], ["M9", 10.76, 118.76],
+  ["M9", 32.36, 32.36], ["M9", 32.36, 75.56], ["M9", 32.36, 118.76],
+  ["M9", 53.96, 32.36], ["M9", 53.96, 75.56], ["M9", 53.96, 118.76],
+  ["M9", 75.56, 32.36], ["M9", 75.56, 75.56], ["M9", 75.56, 118.76],
+  ["M9", 97.16, 32.36], ["M9", 97.16, 75.56], ["M9", 97.16, 118.76],
+  ["M9", 118.76, 32.36], ["M9", 118.76, 75.56], ["M9", 118.76, 118.76],
+  ["M9", 140.36, 32.36], ["M9", 140.36, 75.56], ["M9", 140.36, 118.76],
+  ["M9", 161.96, 32.36], ["M9", 161.96, 75.56], ["M9", 161.96, 118.76],
+  ["M9", 183.56, 32.36], ["M9", 183.56, 75.56], ["M9", 183.56, 118.76],
+  ["M9", 205.16, 32.36], ["M9", 205.16, 75.56], ["M9", 205.16, 118.76],
+  ["M9", 226.76, 32.36], ["M9", 226.76, 75.56], ["M9", 226.76, 118.76],
+  ["M9", 248.36, 32.36], ["M9", 248.36, 75.56], ["M9", 248.36, 118.76],
 ]
 sources.VSS = [
-  ["M9", 10.76, 23.76], ["M9", 10.76, 66.96], ["M9", 10.76, 110.16],
-  ["M9", 32.36, 23.76], ["M9", 32.36, 66.96], ["M9", 32.36, 110.16],
-  ["M9", 53.96, 23.76], ["M9", 53.96, 66.96], ["M9", 53.96, 110.16],
-  ["M9", 75.56, 23.76], ["M9", 75.56, 66.96], ["M9", 75.56, 110.16],
-  ["M9", 97.16, 23.76], ["M9", 97.16, 66.96], ["M9", 97.16, 110.16],
-  ["M9", 118.76, 23.76], ["M9", 118.76, 66.96], ["M9", 118.76, 110.16],
-  ["M9", 140.36, 23.76], ["M9", 140.36, 66.96], ["M9", 140.36, 110.16],
-  ["M9", 161.96, 23.76], ["M9", 161.96, 66.96], ["M9", 161.96, 110.16],
-  ["M9", 183.56, 23.76], ["M9", 183.56, 66.96], ["M9", 183.56, 110.16],
-  ["M9", 205.16, 23.76], ["M9", 205.16, 66.96], ["M9", 205.16, 110.16],
-  ["M9", 226.76, 23.76], ["M9", 226.76, 66.96], ["M9", 226.76, 110.16],
-  ["M9", 248.36, 23.76], ["M9", 248.36, 66.96], ["M9", 248.36, 110.16],
+  ["M9", 7.56, 29.16], ["M9", 7.56, 72.36], ["M9", 7.56, 115.56],
+  ["M9", 29.16, 29.16], ["M9", 29.16, 72.36], ["M9", 29.16, 115.56],
+  ["M9", 50.76, 29.16], ["M9", 50.76, 72.36], ["M9", 50.76, 115.56],
+  ["M9", 72.36, 29.16], ["M9", 72.36, 72.36], ["M9", 72.36, 115.56],
+  ["M9", 93.96, 29.16], ["M9", 93.96, 72.36], ["M9", 93.96, 115.56],
+  ["M9", 115.56, 29.16], ["M9", 115.56, 72.36], ["M9", 115.56, 115.56],
+  ["M9", 137.16, 29.16], ["M9", 137.16, 72.36], ["M9", 137.16, 115.56],
+  ["M9", 158.76, 29.16], ["M9", 158.76, 72.36], ["M9", 158.76, 115.56],
+  ["M9", 180.36, 29.16], ["M9", 180.36, 72.36], ["M9", 180.36, 115.56],
+  ["M9", 201.96, 29.16], ["M9", 201.96, 72.36], ["M9", 201.96, 115.56],
+  ["M9", 223.56, 29.16], ["M9", 223.56, 72.36], ["M9", 223.56, 115.56],
+  ["M9", 245.16, 29.16], ["M9", 245.16, 72.36], ["M9", 245.16, 115.56],
 ]
 
 # Crossings
