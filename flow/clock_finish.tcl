@@ -265,7 +265,11 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
-  set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  set buffered 0
+  if {[llength $iterms] == 1} {
+    set only_master [[[lindex $iterms 0] getInst] getMaster]
+    set buffered [string match BUF* [$only_master getName]]
+  }
   if {!$buffered && [llength $iterms] > 0} {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set name "port_buffer_[llength $port_rebuffered]"
