@@ -47,12 +47,28 @@ proc line {text} {
 }
 line "Clock report of $::env(DATABASE) at the $corner corner"
 
+# The ctrl_clk divider is part of ctrl_clk's source, clocked early from the
+# core_clk root on purpose, so it is reported apart from core_clk's registers
+set ctrl_mux [get_cells -of_objects [lindex [get_property [get_clocks ctrl_clk] sources] 0]]
+set dividers {}
+foreach start [get_cells -quiet -of_objects [get_fanin -to [get_pins -of_objects $ctrl_mux -filter "direction == input"] -flat -startpoints_only]] {
+  if {[get_property $start is_sequential]} {
+    lappend dividers [get_full_name $start]
+  }
+}
+if {[llength $dividers] != 1} {
+  puts "FAIL expected one ctrl_clk divider behind [get_full_name $ctrl_mux], found {$dividers}"
+  exit 1
+}
+set divider_pin [get_pins "[lindex $dividers 0]/CLK"]
+
 # Insertion and skew at the register clock pins of each clock, macros
 # included and clock gates left out
 foreach clock {core_clk ctrl_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    if {[get_full_name $pin] eq [get_full_name $divider_pin]} continue
     set clocks [lmap found [get_property $pin clocks] {get_name $found}]
     if {$clock eq "core_clk" && "ctrl_clk" in $clocks} continue
     lappend pins $pin
@@ -60,6 +76,7 @@ foreach clock {core_clk ctrl_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   lassign [spread $pins rise] low high
   line [format "%-9s %5d clock pins  insertion %6.1f to %6.1f ps  skew %5.1f ps" $clock [llength $pins] $low $high [expr {$high - $low}]]
 }
+line [format "ctrl_clk divider %s  clock at %6.1f ps" [lindex $dividers 0] [arrival $divider_pin rise max]]
 
 # Skew across each group's capture flops, both edges
 for {set group 0} {$group < 4} {incr group} {

@@ -67,11 +67,14 @@ Open, each with its figure in signoff/pending:
 | Command | Does |
 |---|---|
 | `make bench` | lock, design and testbench through the sign-off command |
-| `make function` | the same with mutants |
+| `make function` | the same with coverage and mutants, as CI runs it |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make flow-place` | synthesis to detailed placement, see doc/layout.rst |
 | `make signoff` | the layout to GDS and the whole sign-off run |
 | `make flow-ci` | the flow with its design, floorplan, equivalence and early checks |
+| `make views` | the hand-off views of the final layout in build/views, checked against its netlist |
+| `make flow-clock-report FLOW_STAGE=6_final` | insertion and skew of every clock, one corner a session |
+| `make flow-lane-table FLOW_STAGE=6_final` | window margin of every lane group and edge at SS and FF |
 | `python3 checks/latency.py` | the two latencies on the RTL |
 | `tools/reset_x.sh` | outputs known after reset, both release orders |
 | `python3 checks/scan_shift.py` | a pattern through every scan chain of the placed netlist |
