@@ -206,13 +206,18 @@ for {set group 0} {$group < 4} {incr group} {
     utl::error FLW 941 "rx_clk$group has no capture flops."
   }
 
-  # Capture flops, clock gates and root, all at the pin
+  # Capture flops and root at the pin. The clock gates hang on a buffer of
+  # their own under the root, beside them: driven from the pin, their wire
+  # put 445 ps of slew on the far gates of group 3 in r16.
   lassign [center_of $captures] x y
   clock_buffer "clkbuf_rx${group}_capture" $port_net $x $y $captures
   set pin_box [[lindex [[$block findBTerm "rx_clk\[$group\]"] getBPins] 0] getBBox]
   set root_y [expr {[$core_box yMin] + round(1.5 * $dbu)}]
-  clock_buffer "clkbuf_rx${group}_gates" $port_net [$pin_box xMin] $root_y $gates
   set root [clock_buffer "clkbuf_rx${group}_root" $port_net [$pin_box xMin] $root_y {}]
+  if {[llength $gates]} {
+    lassign [center_of $gates] x y
+    clock_buffer "clkbuf_rx${group}_gates" $root $x $y $gates
+  }
 
   # Each clock gate drives its row itself, as the kit's strongest SLVT gate.
   # The RTL's ICGx1 and a buffer under it took 105 ps at SS.
