@@ -111,6 +111,9 @@ flow-signoff: flow-place
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-views-cases || failed=1; \
 	signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
+	python3 checks/vt_share.py $(FLOW_RESULTS)/6_final.v || failed=1; \
+	python3 checks/scan_shift.py $(FLOW_RESULTS)/6_final.v || failed=1; \
 	python3 checks/latency.py || failed=1; \
 	bash tools/reset_x.sh || failed=1; \
 	exit $$failed
@@ -229,6 +232,11 @@ flow-check-cases: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/$(FLOW_STAGE).
 	python3 flow/check_floorplan_cases.py --work $(FLOW_WORK)/cases --floorplan $(FLOW_RESULTS)/2_floorplan.def \
 	  --placed $(FLOW_RESULTS)/$(FLOW_STAGE).def --lef $(FLOW_LEFS) || failed=1; \
 	python3 flow/lane_table_cases.py --sdc $(FLOW_SDC) --work $(FLOW_WORK)/cases/lanes || failed=1; \
+	if python3 checks/vt_share.py tests/cases/vt_share/slvt_heavy.v; then \
+	  echo "FAIL the SLVT share check passed a netlist with 67% SLVT cells"; failed=1; \
+	else \
+	  echo "pass the SLVT share check fails on tests/cases/vt_share/slvt_heavy.v"; \
+	fi; \
 	exit $$failed
 
 # Hand-off views of the final layout in build/views, then their check. The
