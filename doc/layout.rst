@@ -494,13 +494,11 @@ named check to fail.
 Results
 -------
 
-The latest runs against the targets. r11 (RTL of commit c3c5c58) had the
-whole sign-off run at every corner with extracted parasitics. r12 (RTL of
-commit 0dc5a35, its run record in ``runs/``) changed the clock trees, the scan repair
-and the hazard ways' place, and had sign-off's slack and electrical checks
-alone. The clock figures come from ``flow-clock-report`` on the final
-database and its SPEF, one corner a session, derates included, and the RX
-margins from ``flow-lane-table`` (r11). Figures that
+The latest layout against the targets. r16 (RTL of commit 2edee7c, flow of
+commit 1ccdc55, runs/r16.rst) had the whole sign-off but the constraint audits
+at every corner with extracted parasitics. The clock figures come from
+``flow-clock-report`` and the lane margins from ``flow-lane-table`` on the final
+database and its SPEF, one corner a session, derates included. Figures that
 rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -511,88 +509,68 @@ rest on the register files' typical-only view are estimates.
      - Target
      - Measured
      - Run
-   * - Core outline
+   * - Die, core
      - 2:1 at 53%
-     - 261.36 x 130.68 um, 55.1% placed, 58% routed
-     - r12
-   * - Cells after synthesis, registers
+     - 266.76 x 135.54 um die, 34,437 um2 core, 54.0% standard cells and
+       60.8% with the macros after routing
+     - r16
+   * - Cells after synthesis, after routing (fill and taps aside)
      - about 50,000 planned
-     - 70,613, 20,008
-     - r12
-   * - Scan flops, on chains
-     - all, 20 chains
-     - 20,008, 20 chains
-     - r12
-   * - core_clk worst setup, SS
+     - 71,181, 108,283 (29,121 of them repair buffers and inverters)
+     - r16
+   * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - +17.3 ps
-     - r12
-   * - Worst hold, FF, functional mode
-     - 0 ps
-     - +3.4 ps
-     - r12
-   * - Worst hold, shift mode
-     - 0 ps
-     - +20.3 ps at SS, +2.9 ps at FF
-     - r12
-   * - TX bits against their forwarded edge
+     - met, worst setup +6.8 ps, worst hold +3.7 ps
+     - r16 sign-off
+   * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup -7.0 ps on 42 bits at SS, hold -34.9 ps on 128 bits at SS
-     - r12
-   * - RX window margin, SS and FF
+     - setup +7.3 ps, hold +8.7 ps
+     - r16
+   * - RX window margin, SS
      - 0 ps
-     - setup 92.4 and 122.8 ps, hold 36.8 and 65.4 ps
-     - r11
-   * - core_clk insertion, SS
-     - at most 350 ps
-     - 229 to 320 ps, and the ctrl_clk divider at 50 ps by design
-     - r12
-   * - core_clk skew, SS and FF, without the divider
-     - at most 80 ps
-     - 91 ps, 61 ps
-     - r12
+     - setup +110.5 ps, hold +59.4 ps
+     - r16
+   * - core_clk insertion and skew, SS (FF)
+     - 350 ps, 80 ps
+     - 240 to 318 ps, 77.6 ps (55.2 ps); the ctrl_clk divider at 50 ps by design
+     - r16
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 226 to 278 ps
-     - r12
+     - 246 to 297 ps
+     - r16
    * - rx_clk insertion, SS
      - at most 120 ps
-     - 49 to 168 ps, the FIFO rows over in three groups
-     - r12
+     - capture flops 50 to 75 ps, FIFO rows up to 327 ps
+     - r16
    * - Skew across a group's capture flops, SS and FF
      - at most 20 ps
-     - 17 to 19 ps, 9 to 12 ps
-     - r12
+     - 17.3 to 18.7 ps, 9.4 to 11.1 ps
+     - r16
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 227 to 235 ps at tx_fwd_clk
-     - r12
-   * - Slew
-     - 320 ps
-     - none over at SS, 29 ps to spare
-     - r12
-   * - Buffers at switching ports
-     - every port
-     - every scan_in port buffered
-     - r12
+     - 226 to 249 ps at tx_fwd_clk
+     - r16
+   * - Slew, buffers at switching ports
+     - 320 ps, every port
+     - 8 RX clock-gate pins of group 3 over (445 ps), every port buffered
+     - r16 sign-off
    * - SLVT share of cells
      - at most 32%
-     - 19.5%
-     - r11
+     - 15.8%
+     - r16
    * - Global routing overflow
      - none before detailed routing
-     - 902 tracks after the first pass, 856 after repair
-     - r12
+     - 189 tracks over the adjusted capacity, all with free tracks
+     - r16
    * - Detailed routing markers
      - none
-     - 21 by the router, all between back-to-back macros
-     - r12
-   * - Static drop
+     - 9 by the router; sign-off's routing check passes
+     - r16
+   * - Static drop, 206 mW
      - at most 2% per rail
-     - not measured by sign-off (no workload activity); the final report's
-       estimate reads 14.3 mV (2.3%) on VDD and 13.5 mV on VSS
-     - r11
+     - 2.64% on VDD, 2.38% on VSS, highest at the register files
+     - r16 sign-off
    * - Equivalence of the final netlist with the RTL
      - equivalent
      - equivalent (sign-off's equiv and rtl checks)
-     - r11
+     - r16 sign-off

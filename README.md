@@ -9,58 +9,84 @@ direction at 1.0 GHz. It has 21 register-file macros, four clock families, the
 modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 `cioa`, and the chiplet places it four times.
 
-![Placed layout](doc/placement.png)
+![Placed layout of r16: the register files in the middle band, the request side above, the link side below](doc/placement.png)
 
-**State: not signed off.** Every stage runs, from the RTL to a routed GDS and a
-whole sign-off run (r11), and the misses stand in `signoff/pending`. The figures
-below name the run that gave them. r07 is the placement of commit 3a86d34, r11
-the first whole sign-off, on the layout of commit c3c5c58 (runs/r11.rst).
+**State: not signed off.** The RTL is frozen at commit 2edee7c. Layout r16 (flow
+of commit 1ccdc55) went through the whole sign-off but the constraint audits,
+which had not reported when this was written: every setup and hold check in
+both modes at SS, TT and FF passed, and so did lock, design, bench, coverage,
+mutants, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+drc, lvs, parasitics, corners, goals and faults. Five items remain open, each
+in `signoff/pending` with its figure, and the list below says what limits each.
+r17 (flow of commit 090caf4) moved one clock buffer per RX group and had
+sign-off's timing and electrical checks alone. The figures below name the run
+that gave them (runs/runs.csv, runs/r16.rst).
 
 ## Targets
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 0.888 ns | -1.7 ps on 2 ends (ctrl to core); core paths met | r11 sign-off |
-| Hold at SS and FF | 0 | -2.4 ps on 3 ends at FF (core to ctrl); shift mode -119 ps from scan_in | r11 sign-off |
-| TX bits within 60 ps of their forwarded edge | 60 ps | setup -55 ps on 128 bits, hold -9 ps on 87: the output mux's two arcs differ by 76 ps | r11 sign-off |
-| Insertion delay core_clk, ctrl_clk | 350 ps, 420 ps | up to 424 ps, 634 to 747 ps at SS | r11, flow-clock-report |
-| Insertion delay rx_clk, tx_clk to pins | 120 ps, 150 ps | 130 to 203 ps, 213 to 220 ps at SS | r11 |
-| Skew core_clk, rx capture flops | 80 ps, 20 ps | 12 ps (tree estimate), 26 to 31 ps at SS | r11 |
-| Placed cells | about 50,000 | 94,785 instances with fill and taps; 71,177 after synthesis | r11 |
-| Utilization, outline | 53%, 2:1 | 52.9%, 252.72 x 126.36 um | r07 |
-| SLVT share | at most 32% | 19.5% | r11 |
-| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r11 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 14.3 mV VDD, 13.5 mV VSS from the flow's own report (2.0% and 1.9% of 0.7 V, 2.3% and 2.1% of 0.63 V); sign-off's figure not yet measured | r11 |
-| Address to transmit FIFO | at most 9 core cycles | 9 (read, and W beats 0, 1, 2 cycles after AW) | `checks/latency.py` on the RTL |
+| core_clk setup at SS, 0.63 V, 100 C | 0.888 ns | met, worst +6.8 ps | r16 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met, worst hold +3.7 ps | r16 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +7.3 ps, hold +8.7 ps at SS | r16, runs/lanes_r16.txt |
+| RX window, 150 ps either side of each edge | 0 | met: setup +110.5 ps, hold +59.4 ps at SS | r16, runs/lanes_r16.txt |
+| Insertion delay core_clk, skew | 350 ps, 80 ps | 240 to 318 ps, 77.6 ps at SS (55.2 ps at FF) | r16, `flow-clock-report` |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 246 to 297 ps at SS | r16 |
+| Insertion delay rx_clk | 120 ps | capture flops 50 to 75 ps; FIFO rows up to 327 ps (open) | r16 |
+| Skew across a group's RX capture flops | 20 ps | 17.3 to 18.7 ps at SS, 9.4 to 11.1 ps at FF | r16 |
+| tx_clk to the TX pins | 150 ps | 226 to 249 ps at SS (open) | r16 |
+| Slew, capacitance, fanout, port buffers | Liberty, SDC | 8 RX clock-gate pins over 320 ps in r16 (open); see r17 below | r16 sign-off |
+| Placed cells | about 50,000 | 71,181 after synthesis; 108,283 after routing without fill and taps, of which 29,121 repair buffers and inverters | r16 |
+| Utilization, outline | 53%, 2:1 | 54.0% of the core in standard cells, 60.8% with the macros; die 266.76 x 135.54 um | r16 |
+| SLVT share | at most 32% | 15.8% of 102,228 cells (fill and taps aside) | r16, `checks/vt_share.py` |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r16 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 2.64% VDD, 2.38% VSS at 206 mW (open) | r16 sign-off |
+| Address to transmit FIFO | at most 9 core cycles | 9 | `checks/latency.py` on the RTL |
 | Completion to blocked request eligible | at most 6 core cycles | 6 | `checks/latency.py` on the RTL |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 with the home at 75 ns; 3.727 with the home at 40 ns | bench `test=workload` |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 with the home at 75 ns | bench `test=workload` |
-| Sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r11 |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 (home at 75 ns), 2.500 (home at 40 ns, run test=fast_home) | r16 sign-off, bench |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r16 sign-off, bench |
+| Coverage, lines and branches | 90% | passes | r16 sign-off |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | passes (survivors 17 and 99 listed) | r16 sign-off |
+| Sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r16 |
+
+## RTL freeze
+
+The RTL is frozen at commit 2edee7c, whose layout r16 placed 15,803 um2 of
+standard cells and 5,150 um2 of register-file macros in a core of 34,437 um2
+(the outline of 2:1 sized for 53%). Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 ## Closed and open
 
 Closed: the specification and interface pages, the protocol models (`make
 model`, outside CI), the RTL of every unit, the constraints of both modes, the
-flow from synthesis to GDS with scan, equivalence of the netlists with the RTL,
-routing, DRC and LVS, the latency check, the four-state reset check and the scan
-shift check.
+flow from synthesis to GDS with scan, the hand-off views (`make views`),
+equivalence of the netlists with the RTL, routing, DRC and LVS, timing in both
+modes at every corner, the TX and RX lane windows, core_clk and ctrl_clk trees,
+the RX capture skew, throughput in both directions, coverage and mutants, and
+the project's latency, four-state reset and scan shift checks.
 
 Open, each with its figure in signoff/pending:
 
-- The write stream keeps the full rate only when the home answers in about
-  75 ns. With a faster home the grants return together and the rate falls to
-  3.727 lane clocks per line. Mutants cannot be judged while that run fails.
-  Where they could, 24 of 30 were caught (85% needed), and the six survivors
-  need better tests.
-- Clock trees: ctrl_clk, rx_clk and tx_clk are over their insertion limits,
-  core_clk has a 424 ps tail on the leaf that carries the hazard register files,
-  and the rx capture skew is 26 to 31 ps.
-- The transmit output mux misses the 60 ps window by 55 ps, which needs a new
-  mux structure in the RTL.
-- Slew on the scan_en tree, hold in shift mode and buffers on the scan_in
-  ports, which the flow does not repair yet.
-- At OUTSTANDING 48, the smallest accepted value, the block is still about 40%
-  above its planned 50,000 cells.
+- Gate-level runs pass from all ones but fail from two of three random starts:
+  right after start-up the TX groups leave their alignment words one lane clock
+  apart. The bench's pairing of words before the reset acts is under study.
+- Static drop is 2.64% on VDD and 2.38% on VSS, highest at the register files.
+  The grid over the macros needs more metal, which means a new floorplan run.
+- rx_clk reaches the RX FIFO rows in up to 327 ps, against 120 ps. The capture
+  flops, which the window needs, see it in 50 to 75 ps.
+- tx_clk reaches the forwarded clock pins in 226 to 249 ps, against 150 ps. The
+  launch structure that meets the 60 ps window (a flop pair and an XNOR, runs/r13.rst)
+  takes about 95 ps, and the tree to groups up to 115 um from the pin about 120
+  ps. The mux of r11 took 213 to 220 ps and missed the window by 55 ps.
+- Eight RX clock-gate pins of r16 were over the slew limit. r17 puts their buffer
+  beside them; sign-off's timing and electrical checks on r17 are reported in
+  runs/r16.rst.
+- The constraint audits of sign-off (clocks, sdc, constrained, exceptions)
+  take about 15 s a port at this size and had not reported on r16.
+- The block is far above its planned 50,000 cells: 71,181 after synthesis at
+  OUTSTANDING 48, the smallest accepted value, and 108,283 after routing. Most
+  of the growth is hold padding on the scan chain steps, with a 10 ps margin.
 
 ## Using the repository
 
