@@ -12,3 +12,5 @@ r10,a09e4c8+,detailed route,-,-,-,2033,340,-,-
 r11,c3c5c58,sign-off,-1.7,-1.9,-2.4,1203,9,20191,94785
 r12,f85b0cd,slack and electrical,17.3,0.0,3.4,902,21,19789,-
 r13,84bfd9f,sign-off timing,-,-,-,387,9,20816,-
+r14,3e4a2d6,slack electrical power ir,-4.4,-4.4,0.3,-,-,-,-
+r16,1ccdc55,sign-off but audits,6.8,0.0,3.7,189,9,20953,108283
