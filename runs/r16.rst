@@ -135,3 +135,16 @@ r11 they need hours.
 The RX clock-gate slew is answered in r17 by a buffer beside the gates, fed
 from the group's root at the pin. The drop needs more metal over the register
 files, which is a new floorplan and placement, and was not tried.
+
+r17
+---
+
+r17 rebuilt r16's layout from the clock tree on, with each RX group's clock
+gates on a buffer beside them, fed from the group's root at the pin (commit
+090caf4), and went through the same sign-off. Every check passed but gatesim
+and ir, which are open as in r16 (drop 2.64% and 2.38%, unchanged). The 8 slew
+misses are gone, setup improved to +8.5 ps and hold to +5.9 ps, and
+``flow-clock-report`` gives core_clk 238 to 314 ps with 76.1 ps of skew,
+ctrl_clk 246 to 297 ps, the RX capture flops 44 to 63 ps with 14.8 to 15.4 ps
+of skew, the FIFO rows up to 290 ps, and the forwarded clocks 224 to 245 ps at
+the pins, all at SS. The lane table was not run again on r17.

@@ -14,3 +14,4 @@ r12,f85b0cd,slack and electrical,17.3,0.0,3.4,902,21,19789,-
 r13,84bfd9f,sign-off timing,-,-,-,387,9,20816,-
 r14,3e4a2d6,slack electrical power ir,-4.4,-4.4,0.3,-,-,-,-
 r16,1ccdc55,sign-off but audits,6.8,0.0,3.7,189,9,20953,108283
+r17,090caf4,sign-off but audits,8.5,0.0,5.9,189,-,-,-

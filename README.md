@@ -11,43 +11,44 @@ modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 
 ![Placed layout of r16: the register files in the middle band, the request side above, the link side below](doc/placement.png)
 
-**State: not signed off.** The RTL is frozen at commit 2edee7c. Layout r16 (flow
-of commit 1ccdc55) went through the whole sign-off but the constraint audits,
-which had not reported when this was written: every setup and hold check in
-both modes at SS, TT and FF passed, and so did lock, design, bench, coverage,
-mutants, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-drc, lvs, parasitics, corners, goals and faults. Five items remain open, each
-in `signoff/pending` with its figure, and the list below says what limits each.
-r17 (flow of commit 090caf4) moved one clock buffer per RX group and had
-sign-off's timing and electrical checks alone. The figures below name the run
-that gave them (runs/runs.csv, runs/r16.rst).
+**State: not signed off.** The RTL is frozen at commit 2edee7c. Layout r17
+(flow of commit 090caf4) went through the whole sign-off but the constraint
+audits: every check passed except gatesim and ir, which stand open in
+`signoff/pending` with the other misses. Setup and hold are met in both modes
+at SS, TT and FF, and lock, design, bench, coverage, mutants, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, drc, lvs, electrical,
+power, parasitics, corners, goals and faults passed. The audits of the
+constraints (clocks, sdc, constrained, exceptions) passed in CI's early run on
+the placed DEF, but on the routed layout they advance by about a port a minute
+and had not reported. The figures below name the run that gave them
+(runs/runs.csv, runs/r16.rst).
 
 ## Targets
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 0.888 ns | met, worst +6.8 ps | r16 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | met, worst hold +3.7 ps | r16 sign-off |
+| core_clk setup at SS, 0.63 V, 100 C | 0.888 ns | met, worst +8.5 ps | r17 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met, worst hold +5.9 ps | r17 sign-off |
 | TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +7.3 ps, hold +8.7 ps at SS | r16, runs/lanes_r16.txt |
 | RX window, 150 ps either side of each edge | 0 | met: setup +110.5 ps, hold +59.4 ps at SS | r16, runs/lanes_r16.txt |
-| Insertion delay core_clk, skew | 350 ps, 80 ps | 240 to 318 ps, 77.6 ps at SS (55.2 ps at FF) | r16, `flow-clock-report` |
-| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 246 to 297 ps at SS | r16 |
-| Insertion delay rx_clk | 120 ps | capture flops 50 to 75 ps; FIFO rows up to 327 ps (open) | r16 |
-| Skew across a group's RX capture flops | 20 ps | 17.3 to 18.7 ps at SS, 9.4 to 11.1 ps at FF | r16 |
-| tx_clk to the TX pins | 150 ps | 226 to 249 ps at SS (open) | r16 |
-| Slew, capacitance, fanout, port buffers | Liberty, SDC | 8 RX clock-gate pins over 320 ps in r16 (open); see r17 below | r16 sign-off |
+| Insertion delay core_clk, skew | 350 ps, 80 ps | 238 to 314 ps, 76.1 ps at SS (54.0 ps at FF) | r17, `flow-clock-report` |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 246 to 297 ps at SS | r17 |
+| Insertion delay rx_clk | 120 ps | capture flops 44 to 63 ps; FIFO rows up to 290 ps (open) | r17 |
+| Skew across a group's RX capture flops | 20 ps | 14.8 to 15.4 ps at SS, 8.8 to 9.2 ps at FF | r17 |
+| tx_clk to the TX pins | 150 ps | 224 to 245 ps at SS (open) | r17 |
+| Slew, capacitance, fanout, port buffers | Liberty, SDC | met (8 RX clock-gate pins were over in r16) | r17 sign-off |
 | Placed cells | about 50,000 | 71,181 after synthesis; 108,283 after routing without fill and taps, of which 29,121 repair buffers and inverters | r16 |
 | Utilization, outline | 53%, 2:1 | 54.0% of the core in standard cells, 60.8% with the macros; die 266.76 x 135.54 um | r16 |
 | SLVT share | at most 32% | 15.8% of 102,228 cells (fill and taps aside) | r16, `checks/vt_share.py` |
-| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r16 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 2.64% VDD, 2.38% VSS at 206 mW (open) | r16 sign-off |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r17 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 2.64% VDD, 2.38% VSS (open) | r17 sign-off |
 | Address to transmit FIFO | at most 9 core cycles | 9 | `checks/latency.py` on the RTL |
 | Completion to blocked request eligible | at most 6 core cycles | 6 | `checks/latency.py` on the RTL |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 (home at 75 ns), 2.500 (home at 40 ns, run test=fast_home) | r16 sign-off, bench |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r16 sign-off, bench |
-| Coverage, lines and branches | 90% | passes | r16 sign-off |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | passes (survivors 17 and 99 listed) | r16 sign-off |
-| Sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r16 |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 (home at 75 ns), 2.500 (home at 40 ns, run test=fast_home) | r17 sign-off, bench |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r17 sign-off, bench |
+| Coverage, lines and branches | 90% | passes | r17 sign-off |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | passes (survivors 17 and 99 in runs/r16.rst) | r17 sign-off |
+| Sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r17 |
 
 ## RTL freeze
 
@@ -73,17 +74,16 @@ Open, each with its figure in signoff/pending:
   apart. The bench's pairing of words before the reset acts is under study.
 - Static drop is 2.64% on VDD and 2.38% on VSS, highest at the register files.
   The grid over the macros needs more metal, which means a new floorplan run.
-- rx_clk reaches the RX FIFO rows in up to 327 ps, against 120 ps. The capture
-  flops, which the window needs, see it in 50 to 75 ps.
-- tx_clk reaches the forwarded clock pins in 226 to 249 ps, against 150 ps. The
+- rx_clk reaches the RX FIFO rows in up to 290 ps, against 120 ps (r17). The
+  capture flops, which the window needs, see it in 44 to 63 ps.
+- tx_clk reaches the forwarded clock pins in 224 to 245 ps, against 150 ps (r17). The
   launch structure that meets the 60 ps window (a flop pair and an XNOR, runs/r13.rst)
   takes about 95 ps, and the tree to groups up to 115 um from the pin about 120
   ps. The mux of r11 took 213 to 220 ps and missed the window by 55 ps.
-- Eight RX clock-gate pins of r16 were over the slew limit. r17 puts their buffer
-  beside them; sign-off's timing and electrical checks on r17 are reported in
-  runs/r16.rst.
-- The constraint audits of sign-off (clocks, sdc, constrained, exceptions)
-  take about 15 s a port at this size and had not reported on r16.
+- The constraint audits of sign-off (clocks, sdc, constrained, exceptions) pass
+  in CI's early run on the placed DEF, but on the routed layout they took about
+  15 s a port on r11 and a minute a port on r16, and have not reported on a
+  routed layout.
 - The block is far above its planned 50,000 cells: 71,181 after synthesis at
   OUTSTANDING 48, the smallest accepted value, and 108,283 after routing. Most
   of the growth is hold padding on the scan chain steps, with a 10 ps margin.
