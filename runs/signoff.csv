@@ -2,12 +2,12 @@ name,figure,value
 cioa,bench_cycles,2867
 cioa,bench_rx_lane_clocks_per_line,2.4
 cioa,bench_tx_lane_clocks_per_line,2.5
-cioa,cell_area_um2,15626.9
+cioa,cell_area_um2,15284.8
 cioa,core_area_um2,34437.4
 cioa,die_area_um2,36156.7
-cioa,hold_slack_ns,0.00373
+cioa,hold_slack_ns,0.005942
 cioa,period_ns,0.888
-cioa,power_mw,206.292
-cioa,setup_slack_ns,0.006818
+cioa,power_mw,205.862
+cioa,setup_slack_ns,0.008475
 cioa,synth_cells,71181
-cioa,wire_length_um,909500
+cioa,wire_length_um,902234
