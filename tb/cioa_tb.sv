@@ -339,10 +339,10 @@ module cioa_tb;
         2: rx_rst_n = 1;
         3: tx_rst_n = 1;
       endcase
+      if (core_rst_n && tx_rst_n) u_link.transmit_released = 1;
       #(real'(random_range(1, 9)));
     end
     #10.0;
-    u_link.judging = 1;
     u_tests.wait_link_up();
     $display("%0.3f ns: link up, starting %s", $realtime, test_name);
 

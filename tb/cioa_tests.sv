@@ -324,6 +324,12 @@ module cioa_tests;
              response / (to - from));
   endfunction
 
+  // Round a span between pin times to whole picoseconds. The difference of two realtime
+  // values can land a hair above its exact value and fail a limit that it meets.
+  function automatic realtime pin_span(realtime from_time, realtime to_time);
+    return real'(longint'((to_time - from_time) * 1000.0)) / 1000.0;
+  endfunction
+
   //--------------------------------------------------------------------------------------------
   // Sustained write stream, then sustained read stream, on one traffic class
   task automatic test_workload();
@@ -352,7 +358,7 @@ module cioa_tests;
     end
     drain();
     report_life("write", first, first + window);
-    tx_span = home.writeback_times[first + window] - home.writeback_times[first];
+    tx_span = pin_span(home.writeback_times[first], home.writeback_times[first + window]);
     tx_figure = tx_span / 1.0 / real'(window);
     $display("%0.3f ns: fewest credit entries left on the write VC: %0d", $realtime, home.lowest_available[1]);
     $display("FIGURE tx_lane_clocks_per_line %0.3f", tx_figure);
@@ -363,7 +369,7 @@ module cioa_tests;
     for (int i = 0; i < lines; i++) read(make_read(i % 4, stream[i], 0));
     drain();
     report_life("read", lines + first, lines + first + window);
-    rx_span = home.compdata_times[written_before + first + window] - home.compdata_times[written_before + first];
+    rx_span = pin_span(home.compdata_times[written_before + first], home.compdata_times[written_before + first + window]);
     rx_figure = rx_span / 1.0 / real'(window);
     $display("%0.3f ns: fewest credit entries left on the read VC: %0d", $realtime, home.lowest_available[0]);
     $display("FIGURE rx_lane_clocks_per_line %0.3f", rx_figure);
@@ -395,7 +401,8 @@ module cioa_tests;
       write(txn);
     end
     drain();
-    tx_span = home.writeback_times[written_before + first + fast_window] - home.writeback_times[written_before + first];
+    tx_span = pin_span(home.writeback_times[written_before + first],
+                       home.writeback_times[written_before + first + fast_window]);
     tx_figure = tx_span / 1.0 / real'(fast_window);
     $display("%0.3f ns: write stream with the home answering in %0.1f ns: %0.3f lane clocks per line", $realtime,
              fast_answer_ns, tx_figure);

@@ -245,27 +245,59 @@ module link_partner
 
   always @(posedge tx_clk) tx_cycle++;
 
+  // The pins count from the restart of the transmit lanes after power-on. Until then
+  // the launch flops hold their power-up state, so a forwarded clock can show one
+  // edge more than another group's and pair the groups a word apart. Each group
+  // starts at the first rising edge that follows the restart pause.
+  bit transmit_released;
+  bit group_started[4];
+  bit judging;
+
   // Lane groups from the adapter, sampled a quarter period after each forwarded edge
   for (genvar g = 0; g < 4; g++) begin : lane_in
     initial begin
       logic [31:0] low;
-      longint stamp;
+      logic [63:0] word;
+      longint      stamp;
+      realtime     last_rise = 0.0;
+      bit          first_word;
       forever begin
         @(posedge tx_fwd_clk[g]);
+        if (transmit_released && !group_started[g] && $realtime - last_rise > 1.5) begin
+          group_started[g] = 1;
+          first_word = 1;
+          if (group_started[0] && group_started[1] && group_started[2] && group_started[3]) begin
+            judging = 1;
+            $display("%0.3f ns: transmit lanes restarted, judging the pins", $realtime);
+          end
+        end
+        last_rise = $realtime;
         #0.250;
         low = tx_data[32*g +: 32];
         stamp = tx_cycle;
         @(negedge tx_fwd_clk[g]);
         #0.250;
-        sample_queue[g].push_back({tx_data[32*g +: 32], low});
-        stamp_queue[g].push_back(stamp);
-        assemble_flits();
+        word = {tx_data[32*g +: 32], low};
+        if (group_started[g]) begin
+          if (first_word && word !== align_word(0, 8'd0))
+            model.fail($sformatf("group %0d restarted with %h, expected Align with sequence 0", g, word));
+          first_word = 0;
+          sample_queue[g].push_back(word);
+          stamp_queue[g].push_back(stamp);
+          assemble_flits();
+        end
       end
     end
   end
 
-  // Pins are judged only once the resets of the transmit side have acted
-  bit judging;
+  // Check that every group restarts soon after the release
+  initial begin
+    wait (transmit_released);
+    repeat (8) @(posedge tx_clk);
+    for (int g = 0; g < 4; g++)
+      if (!group_started[g])
+        model.fail($sformatf("tx_fwd_clk[%0d] showed no restart pause within 8 lane clocks of the release", g));
+  end
 
   function automatic void assemble_flits();
     while (sample_queue[0].size() > 0 && sample_queue[1].size() > 0 &&
