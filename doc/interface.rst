@@ -508,8 +508,17 @@ resets. The table gives what a reset of one domain alone does.
 The transmit lanes leave reset two lane clocks after core_rst_n and tx_rst_n are
 both released, and restart their output flops in those two clocks. In the first,
 each tx_fwd_clk sends one more Align word or none, in the second it stays low, and
-it then runs again, starting with an Align word. A receiver therefore sees one or
-two lane clocks without forwarded edges there.
+it then runs again, starting with an Align word with sequence number 0 and
+"alignment received" clear. A receiver therefore sees one or two lane clocks
+without forwarded edges there.
+
+The output flops power up in any state, so tx_fwd_clk and tx_data are undefined
+from power-on until this first restart. Before it, a group's tx_fwd_clk can show
+one edge more or fewer than another group's. The pins are defined from the first
+rising edge of each tx_fwd_clk after the pause, which comes in the same lane clock
+for all four groups, and you must discard what you sampled before it. After that
+the output flops hold known values, so the pins stay defined through every later
+reset.
 
 An access in the first cycle after a reset ends is taken as usual: once ready
 rises, the port takes a transfer.
