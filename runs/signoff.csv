@@ -1,5 +1,5 @@
 name,figure,value
-cioa,bench_cycles,2867
+cioa,bench_cycles,2614
 cioa,bench_rx_lane_clocks_per_line,2.4
 cioa,bench_tx_lane_clocks_per_line,2.5
 cioa,cell_area_um2,15284.8
