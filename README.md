@@ -13,14 +13,16 @@ modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 
 **State: not signed off.** The RTL is frozen at commit 2edee7c. Layout r17
 (flow of commit 090caf4) went through the whole sign-off but the constraint
-audits: every check passed except gatesim and ir, which stand open in
-`signoff/pending` with the other misses. Setup and hold are met in both modes
+audits, and every check passed except gatesim and ir: setup and hold are met in both modes
 at SS, TT and FF, and lock, design, bench, coverage, mutants, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, drc, lvs, electrical,
-power, parasitics, corners, goals and faults passed. The audits of the
-constraints (clocks, sdc, constrained, exceptions) passed in CI's early run on
-the placed DEF, but on the routed layout they advance by about a port a minute
-and had not reported. The figures below name the run that gave them
+power, parasitics, corners, goals and faults passed. gatesim failed there from
+random starts because the bench paired the TX groups' words from power-on; with
+the bench of commit 186c9f0 it passed on r17's netlists (24 of 24 runs, a run of
+its own). The audits of the constraints (clocks, sdc, constrained, exceptions)
+passed in CI's early run on the placed DEF, but on the routed layout they
+advance by about a port a minute and had not reported. Every open item stands in
+`signoff/pending` with its figure. The figures below name the run that gave them
 (runs/runs.csv, runs/r16.rst).
 
 ## Targets
@@ -69,9 +71,6 @@ the project's latency, four-state reset and scan shift checks.
 
 Open, each with its figure in signoff/pending:
 
-- Gate-level runs pass from all ones but fail from two of three random starts:
-  right after start-up the TX groups leave their alignment words one lane clock
-  apart. The bench's pairing of words before the reset acts is under study.
 - Static drop is 2.64% on VDD and 2.38% on VSS, highest at the register files.
   The grid over the macros needs more metal, which means a new floorplan run.
 - rx_clk reaches the RX FIFO rows in up to 290 ps, against 120 ps (r17). The
@@ -84,6 +83,9 @@ Open, each with its figure in signoff/pending:
   in CI's early run on the placed DEF, but on the routed layout they took about
   15 s a port on r11 and a minute a port on r16, and have not reported on a
   routed layout.
+- Two checks that the bench gained last (each group's first word after the
+  restart is Align with sequence 0, and every group restarts within 8 lane
+  clocks of the release) have not yet been seen to fail on a bad input.
 - The block is far above its planned 50,000 cells: 71,181 after synthesis at
   OUTSTANDING 48, the smallest accepted value, and 108,283 after routing. Most
   of the growth is hold padding on the scan chain steps, with a 10 ps margin.
