@@ -221,6 +221,49 @@ flow-clock-report:
 	  --slow $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks_slow.rpt --fast $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks_fast.rpt \
 	  --out $(FLOW_CLOCK_TABLE)
 
+# Clock pins of FLOW_STAGE in each mode, one session per corner on the
+# stage's SPEF: the slew at every register and macro clock pin at the
+# typical corner, and the registers on port paths against the mean arrival
+# of their clock at every corner. Ports that the limits time against a
+# forwarded clock at the pin are left out. FLOW_CLOCK_CASE names a Tcl file
+# that is read after the parasitics, for the cases.
+FLOW_LIMITS         := signoff/cioa.limits.toml
+FLOW_CLOCK_SLEW     ?= 60
+FLOW_PORT_SHARE     ?= 5
+FLOW_PORT_FLOOR     ?= 30
+FLOW_CLOCK_MODES    ?= $(FLOW_MODES)
+FLOW_CLOCK_CORNERS  ?= slow typical fast
+FLOW_CLOCK_CASE     ?=
+FLOW_CLOCK_PIN_NAME ?= $(FLOW_STAGE)_clock_pins
+FLOW_PIN_TIMED      := import sys, tomllib; \
+	ports = tomllib.load(open(sys.argv[1], "rb"))["timing"]["port"]; \
+	print(" ".join(port["name"] for port in ports if port.get("against") == "pin" and sys.argv[2] in port.get("modes", [sys.argv[2]])))
+.PHONY: flow-check-clocks
+flow-check-clocks:
+	@failed=0; \
+	for mode in $(FLOW_CLOCK_MODES); do \
+	  pin_timed=$$(python3 -c '$(FLOW_PIN_TIMED)' $(FLOW_LIMITS) $$mode) || { echo "FAIL cannot read the ports of $(FLOW_LIMITS)"; exit 1; }; \
+	  for corner in $(FLOW_CLOCK_CORNERS); do \
+	    name=$(FLOW_CLOCK_PIN_NAME)_$${mode}_$$corner; \
+	    echo "Checking the clock pins of $(FLOW_STAGE) in mode $$mode at the $$corner corner"; \
+	    rm -f $(FLOW_REPORTS)/$$name.rpt; \
+	    CLOCK_CORNER=$$corner DATABASE=$(FLOW_STAGE).odb MODE_SDC=$(abspath constraints)/cioa_$$mode.sdc \
+	      SPEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).spef REPORT=$(abspath $(FLOW_REPORTS))/$$name.rpt \
+	      CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW) PORT_SHARE=$(FLOW_PORT_SHARE) PORT_FLOOR=$(FLOW_PORT_FLOOR) \
+	      PORTS_AGAINST_PIN="$$pin_timed" CLOCK_CASE=$(if $(FLOW_CLOCK_CASE),$(abspath $(FLOW_CLOCK_CASE))) \
+	      $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/check_clocks.tcl) RUN_LOG_NAME_STEM=$$name > /dev/null || failed=1; \
+	    if [ -f $(FLOW_REPORTS)/$$name.rpt ]; then \
+	      cat $(FLOW_REPORTS)/$$name.rpt; \
+	    else \
+	      grep -h '^FAIL\|^Error' $(FLOW_LOGS)/$$name.log; \
+	      echo "FAIL no clock pin report in mode $$mode at the $$corner corner, see $(FLOW_LOGS)/$$name.log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "pass clock pins of $(FLOW_STAGE) in modes $(FLOW_CLOCK_MODES) at $(FLOW_CLOCK_CORNERS)"; \
+	else echo "FAIL clock pins of $(FLOW_STAGE), see the lines above"; fi; \
+	exit $$failed
+
 # Hold of every scan chain step at one corner, each step's need split
 # into clock skew and the rest. The final stage is timed on its SPEF.
 FLOW_SCAN_MARGIN ?= 10
