@@ -358,9 +358,27 @@ FLOW_CHECK_CLOCK_CASES = \
 	  fi; \
 	done;
 
+# Run the clock pin check of FLOW_STAGE on each case in
+# tests/cases/clock_pins, in the functional mode at TT. Each case must fail
+# with the words of its expect line, which name a pin that passes without it.
+FLOW_CLOCK_PIN_CASES := $(wildcard tests/cases/clock_pins/*.case)
+FLOW_CHECK_CLOCK_PIN_CASES = \
+	if [ -z "$(FLOW_CLOCK_PIN_CASES)" ]; then echo "FAIL no clock pin cases in tests/cases/clock_pins"; failed=1; fi; \
+	for case in $(FLOW_CLOCK_PIN_CASES); do \
+	  expect=$$(sed -n 's/^\# expect: //p' $$case); \
+	  echo "case $$case: expecting FAIL ... $$expect"; \
+	  output=$$($(MAKE) --no-print-directory -f flow/flow.mk flow-check-clocks FLOW_CLOCK_CASE=$$case \
+	    FLOW_CLOCK_MODES=func FLOW_CLOCK_CORNERS=typical FLOW_CLOCK_PIN_NAME=case_$$(basename $$case .case) 2>&1); status=$$?; \
+	  if [ -n "$$expect" ] && [ $$status -ne 0 ] && grep '^FAIL' <<< "$$output" | grep -qF -- "$$expect"; then \
+	    echo "  failed as expected: $$(grep '^FAIL' <<< "$$output" | grep -F -- "$$expect" | head -1)"; \
+	  else \
+	    echo "  NOT caught: exit $$status"; failed=1; \
+	  fi; \
+	done;
+
 .PHONY: flow-clock-cases
 flow-clock-cases:
-	@failed=0; $(FLOW_CHECK_CLOCK_CASES) exit $$failed
+	@failed=0; $(FLOW_CHECK_CLOCK_CASES) $(FLOW_CHECK_CLOCK_PIN_CASES) exit $$failed
 
 # Hand-off views of the final layout in build/views, then their check. The
 # mode constraints are written flat at the slow corner. Each Liberty model is
