@@ -531,7 +531,11 @@ constrained and exceptions). On the routed layout each takes about a minute
 a port over 1,143 ports, the command's own cost (runs/audit_time.rst), and
 the design check of each mode on the final database at SS and FF stands in
 for them: no unconstrained endpoint, no name that matches nothing, and
-check_setup. ``SIGNOFF_AUDITS=1`` runs them too. ``SIGNOFF_ARGS=--record``
+check_setup. ``SIGNOFF_AUDITS=1`` runs them too. For the clocks audit, the
+clock pin check (``flow-check-clocks``) also holds every register and
+register file clock pin to 60 ps of slew at TT, and every register on a port
+path to within the looser of 5% of its clock's period and 30 ps of the
+clock's mean arrival, in each mode at SS, TT and FF. ``SIGNOFF_ARGS=--record``
 renews runs/signoff.csv.
 
 The drop check feeds each supply where the chiplet's grid lands on the

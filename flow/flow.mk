@@ -106,7 +106,9 @@ flow-final:
 # The constraint audits (clocks, sdc, constrained, exceptions) are left out:
 # on the routed layout they take about a minute a port over 1,143 ports
 # (runs/audit_time.rst), and the design check of each mode stands in for
-# them, on the final database at both corners. SIGNOFF_AUDITS=1 runs them too.
+# them, on the final database at both corners. SIGNOFF_AUDITS=1 runs them
+# too. The clock pin check stands in for the slew and port register parts of
+# the clocks audit.
 FLOW_SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
 SIGNOFF_AUDITS ?= 0
@@ -122,6 +124,7 @@ flow-signoff: flow-place
 	  signoff run signoff/cioa.toml --only $(SIGNOFF_CHECKS) --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	fi; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-design FLOW_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clocks FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-floorplan FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
