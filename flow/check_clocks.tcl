@@ -106,7 +106,7 @@ if {$corner eq "typical"} {
 # Ports that carry an input or output delay in this mode, from the
 # constraints as the timer holds them. The written file is read in an
 # interpreter of its own that keeps only the port names of those commands.
-set written [file join [file dirname $::env(REPORT)] check_clocks_${mode}_$corner.sdc]
+set written $::env(REPORT).sdc
 write_sdc -no_timestamp $written
 set reader [interp create -safe]
 $reader eval {
@@ -260,7 +260,7 @@ proc arrival {pin edge side} {
 set share $::env(PORT_SHARE)
 set floor $::env(PORT_FLOOR)
 say "Each register at the midpoint of its earliest and latest arrival at its active edge, held to the looser of $share% of the period and $floor ps from the mean"
-say [format "%-6s %-6s %-14s %9s %9s %9s %9s" mode corner clock registers mean_ps worst_ps bound_ps]
+say [format "%-6s %-6s %-14s %9s %9s %9s %9s  %s" mode corner clock registers mean_ps worst_ps bound_ps worst_pin]
 set rows {}
 dict for {name entry} $port_registers {
   lassign $entry pin port
@@ -280,6 +280,7 @@ dict for {name members} $rows {
   set period [get_property $clock period]
   set bound [expr {max($share / 100.0 * $period, $floor)}]
   set worst 0.0
+  set worst_pin ""
   foreach member $members {
     lassign $member clock_pin port
     set key $name,[get_full_name $clock_pin]
@@ -294,13 +295,16 @@ dict for {name members} $rows {
     }
     set at [expr {($early + $late) / 2.0 - $time}]
     set distance [expr {abs($at - $mean)}]
-    set worst [expr {max($worst, $distance)}]
+    if {$distance >= $worst} {
+      set worst $distance
+      set worst_pin [get_full_name $clock_pin]
+    }
     if {$distance > $bound} {
       miss [format "%s %s %s: %s (from %s) at %.1f ps, %.1f ps from the mean %.1f ps, bound %.1f ps" \
               $mode $label $name [get_full_name $clock_pin] $port $at $distance $mean $bound]
     }
   }
-  say [format "%-6s %-6s %-14s %9d %9.1f %9.1f %9.1f" $mode $label $name [llength $members] $mean $worst $bound]
+  say [format "%-6s %-6s %-14s %9d %9.1f %9.1f %9.1f  %s" $mode $label $name [llength $members] $mean $worst $bound $worst_pin]
 }
 if {![dict size $rows]} {
   fail "no port registers in mode $mode"
