@@ -61,12 +61,15 @@ proc arrival {pin edge side} {
 }
 
 # Earliest and latest arrival of a clock over a list of its register clock
-# pins, each at its active edge. A pin that the clock does not reach is left
-# out, so that the count of the row shows it.
+# pins, each at its active edge and from the pin's arrival at that edge and
+# derate. The last figure is the earliest arrival from the pin's late
+# arrival, which the skew counts from. A pin that the clock does not reach is
+# left out, so that the count of the row shows it.
 proc spread {clock pins} {
   upvar 1 edges edges
   set low ""
   set high ""
+  set skew_low ""
   set count 0
   foreach pin $pins {
     set key $clock,[get_full_name $pin]
@@ -75,25 +78,28 @@ proc spread {clock pins} {
     set early [arrival $pin $edge min]
     set late [arrival $pin $edge max]
     if {$early eq "" || $late eq ""} continue
-    set early [expr {$early - $time}]
-    set late [expr {$late - $time}]
+    set skew_early [expr {$early - $time - [pin_delay $clock $edge max]}]
+    set early [expr {$early - $time - [pin_delay $clock $edge min]}]
+    set late [expr {$late - $time - [pin_delay $clock $edge max]}]
     if {$low eq "" || $early < $low} { set low $early }
     if {$high eq "" || $late > $high} { set high $late }
+    if {$skew_low eq "" || $skew_early < $skew_low} { set skew_low $skew_early }
     incr count
   }
-  return [list $count $low $high]
+  return [list $count $low $high $skew_low]
 }
 
 set report [open $::env(REPORT).part w]
-proc row {name count low high} {
+proc row {name count low high skew_low} {
   upvar 1 report report
-  set figures [expr {$count == 0 || $low eq "" || $high eq "" ? "none none" : [format "%.1f %.1f" $low $high]}]
+  set figures [expr {$count == 0 || $low eq "" || $high eq "" || $skew_low eq "" ? "none none none"
+                     : [format "%.1f %.1f %.1f" $low $high $skew_low]}]
   set line [format "%-24s %6d %s" $name $count $figures]
   puts $report $line
   puts $line
 }
-puts $report "Clock report of $::env(DATABASE) at the $corner corner, parasitics from $parasitics"
-puts $report "row sinks early_ps late_ps"
+puts $report "Clock report of $::env(DATABASE) at the $corner corner, parasitics from $parasitics, insertion from the clock pins"
+puts $report "row sinks early_ps late_ps skew_early_ps"
 
 set clocks {}
 foreach name {core_clk ctrl_clk ctrl_clk_out rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
@@ -104,6 +110,91 @@ foreach name {core_clk ctrl_clk ctrl_clk_out rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_
   } else {
     puts "no clock $name"
   }
+}
+
+# The clock pin of each clock, and the pin's edge that times each of the
+# clock's edges. ctrl_clk divides core_clk by two, so both of its edges, and
+# those of ctrl_clk_out, follow a rising edge of core_clk.
+set clock_pins {core_clk core_clk rx_clk0 rx_clk[0] rx_clk1 rx_clk[1] rx_clk2 rx_clk[2] rx_clk3 rx_clk[3] tx_clk tx_clk}
+set origins {
+  core_clk     {core_clk rise fall}
+  ctrl_clk     {core_clk rise rise}
+  ctrl_clk_out {core_clk rise rise}
+  rx_clk0      {rx_clk0 rise fall}
+  rx_clk1      {rx_clk1 rise fall}
+  rx_clk2      {rx_clk2 rise fall}
+  rx_clk3      {rx_clk3 rise fall}
+  tx_clk       {tx_clk rise fall}
+  tx_fwd_clk0  {tx_clk rise fall}
+  tx_fwd_clk1  {tx_clk rise fall}
+  tx_fwd_clk2  {tx_clk rise fall}
+  tx_fwd_clk3  {tx_clk rise fall}
+}
+
+# Read the arrival at each clock pin after its clock's edge, early and late,
+# from the launching clock path of a register on that edge. The timer puts
+# the driving cell's delay on the port's net, so the pin's own vertex arrives
+# at the edge, and only the path report gives the driver's delay, on the
+# pin's line. The driving cell stays on the port for the pin's slew, and this
+# delay is taken off every figure below.
+proc port_line {port edge side register} {
+  sta::redirect_string_begin
+  report_checks -from $register -path_delay $side -format full_clock_expanded -digits 3 -fields {} -group_path_count 1
+  set text [sta::redirect_string_end]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+([v^])\s+(\S+) \(in\)$} $line -> delay time transition name]
+        && $name eq $port} {
+      if {$transition ne $mark} {
+        fail "the path from $register leaves $port on the wrong edge: $line"
+      }
+      return [list $delay $time]
+    }
+  }
+  return {}
+}
+
+foreach {master port} $clock_pins {
+  set clock [get_clocks -quiet $master]
+  set object [get_ports -quiet $port]
+  if {[llength $clock] != 1 || [llength $object] != 1} {
+    fail "no clock $master or no port $port"
+  }
+  if {$port ni [lmap source [get_property $clock sources] {get_full_name $source}]} {
+    fail "the clock $master is not defined on the port $port"
+  }
+  set waveform [lmap time [$clock waveform] {sta::time_sta_ui $time}]
+  set period [sta::time_sta_ui [$clock period]]
+  foreach edge {rise fall} time $waveform {
+    set registers [lrange [get_cells -quiet [all_registers -${edge}_clock $clock -cells] -filter "is_sequential && ref_name !~ ICG*"] 0 9]
+    if {[llength $registers] == 0} continue
+    foreach side {min max} {
+      set found {}
+      foreach register $registers {
+        set found [port_line $port $edge $side $register]
+        if {$found ne ""} break
+      }
+      if {$found eq ""} {
+        fail "no $side path from a register on the $edge edge of $master starts at the clock pin $port"
+      }
+      lassign $found delay at
+      set cycles [expr {($at - $delay - $time) / $period}]
+      if {abs($cycles - round($cycles)) > 1e-4} {
+        fail "the $side path of $master at its $edge edge reaches $port at $at ps, not $delay ps after an edge"
+      }
+      set pin_delays($master,$edge,$side) $delay
+    }
+  }
+}
+
+proc pin_delay {clock edge side} {
+  upvar #0 origins origins pin_delays pin_delays
+  lassign [dict get $origins $clock] master rise fall
+  set master_edge [expr {$edge eq "rise" ? $rise : $fall}]
+  if {![info exists pin_delays($master,$master_edge,$side)]} {
+    fail "no arrival of $master at its $master_edge edge, which times $clock at its $edge edge"
+  }
+  return $pin_delays($master,$master_edge,$side)
 }
 
 # The ctrl_clk divider is part of ctrl_clk's source, clocked early from the
@@ -140,6 +231,13 @@ proc sinks {clocks name divider} {
   return $pins
 }
 
+# The driver's delay at each clock pin, left out of every row below
+foreach {master port} $clock_pins {
+  set delays [lmap key [array names pin_delays $master,*] {set pin_delays($key)}]
+  set early [tcl::mathfunc::min {*}$delays]
+  row $master.driver 1 $early [tcl::mathfunc::max {*}$delays] $early
+}
+
 row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk $divider]]
 row core_clk.divider {*}[spread core_clk [get_pins -quiet $divider]]
 row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk $divider]]
@@ -148,9 +246,16 @@ row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk $divider]]
 set port [get_ports -quiet ctrl_clk_out]
 if {[dict exists $clocks ctrl_clk_out] && [llength $port] == 1} {
   set out_pin [sta::get_port_pin $port]
-  row ctrl_clk_out.pin 1 [arrival $out_pin rise min] [arrival $out_pin rise max]
+  set early [arrival $out_pin rise min]
+  set late [arrival $out_pin rise max]
+  if {$early ne "" && $late ne ""} {
+    row ctrl_clk_out.pin 1 [expr {$early - [pin_delay ctrl_clk_out rise min]}] [expr {$late - [pin_delay ctrl_clk_out rise max]}] \
+      [expr {$early - [pin_delay ctrl_clk_out rise max]}]
+  } else {
+    row ctrl_clk_out.pin 0 "" "" ""
+  }
 } else {
-  row ctrl_clk_out.pin 0 "" ""
+  row ctrl_clk_out.pin 0 "" "" ""
 }
 
 # Each rx_clk over every sink, and over the 64 capture flops of its group
@@ -182,6 +287,7 @@ for {set group 0} {$group < 4} {incr group} {
   foreach edge {rise fall} time $waveform {
     set low ""
     set high ""
+    set skew_low ""
     set seen {}
     if {$timed} {
       foreach side {min max} {
@@ -189,14 +295,17 @@ for {set group 0} {$group < 4} {incr group} {
                             -path_delay $side -group_path_count 100000 -endpoint_path_count 4] {
           set name [get_full_name [get_property $path_end endpoint]]
           if {$name ni $lanes} continue
-          set at [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $time}]
+          set arrival [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $time}]
+          set at [expr {$arrival - [pin_delay tx_clk $edge $side]}]
+          set skew_at [expr {$arrival - [pin_delay tx_clk $edge max]}]
           if {$side eq "min" && ($low eq "" || $at < $low)} { set low $at }
+          if {$side eq "min" && ($skew_low eq "" || $skew_at < $skew_low)} { set skew_low $skew_at }
           if {$side eq "max" && ($high eq "" || $at > $high)} { set high $at }
           if {$name ni $seen} { lappend seen $name }
         }
       }
     }
-    row tx_clk.data$group.$edge [llength $seen] $low $high
+    row tx_clk.data$group.$edge [llength $seen] $low $high $skew_low
 
     set early ""
     set late ""
@@ -205,9 +314,10 @@ for {set group 0} {$group < 4} {incr group} {
       set late [arrival $fwd_pin $edge max]
     }
     if {$early ne "" && $late ne ""} {
-      row tx_clk.fwd$group.$edge 1 [expr {$early - $time}] [expr {$late - $time}]
+      row tx_clk.fwd$group.$edge 1 [expr {$early - $time - [pin_delay tx_fwd_clk$group $edge min]}] \
+        [expr {$late - $time - [pin_delay tx_fwd_clk$group $edge max]}] [expr {$early - $time - [pin_delay tx_fwd_clk$group $edge max]}]
     } else {
-      row tx_clk.fwd$group.$edge 0 "" ""
+      row tx_clk.fwd$group.$edge 0 "" "" ""
     }
   }
 }

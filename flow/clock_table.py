@@ -7,7 +7,9 @@ import sys
 
 GROUPS = range(4)
 EDGES = ("rise", "fall")
-ROW = re.compile(r"^(\S+)\s+(\d+)\s+(?:(-?\d+\.\d)\s+(-?\d+\.\d)|none\s+none)$")
+ROW = re.compile(r"^(\S+)\s+(\d+)\s+(?:(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)|none\s+none\s+none)$")
+DEFINITION = "insertion from the clock pins"
+PINS = ("core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "tx_clk")
 
 # Caps in ps from the clock tree targets of the layout guide and the clock
 # notes of the integration guide. ctrl_clk_out is held to the ctrl_clk cap,
@@ -30,6 +32,8 @@ def read_report(path, corner):
         return None, None, [f"no clock report of the {corner} corner: {error}"]
     if not lines or f"at the {corner} corner" not in lines[0]:
         return None, None, [f"{path} is not a clock report of the {corner} corner"]
+    if not lines[0].endswith(DEFINITION):
+        return None, None, [f"{path} does not count its insertion from the clock pins"]
     rows = {}
     problems = []
     for line in lines[2:]:
@@ -37,10 +41,10 @@ def read_report(path, corner):
         if not match:
             problems.append(f"{path}: cannot read the line '{line}'")
             continue
-        name, count, early, late = match.groups()
+        name, count, *figures = match.groups()
         if name in rows:
             problems.append(f"{path}: the row {name} is given twice")
-        rows[name] = (int(count), None if early is None else float(early), None if late is None else float(late))
+        rows[name] = (int(count), *(None if figure is None else float(figure) for figure in figures))
     return lines[0], rows, problems
 
 
@@ -124,11 +128,11 @@ def main():
         if name not in reports[corner]:
             problems.append(f"no row {name} in the {corner} report")
             return None
-        count, early, late = reports[corner][name]
+        count, early, late, skew_early = reports[corner][name]
         if count == 0 or early is None:
             problems.append(f"{name}: nothing measured at {corner} ({count} sinks)")
             return None
-        return count, early, late
+        return count, early, late, skew_early
 
     rows = []
 
@@ -137,8 +141,13 @@ def main():
         for corner in ("SS", "FF"):
             found = figures(corner, name)
             if found:
-                row.measure(corner, *found)
+                count, early, late, skew_early = found
+                row.measure(corner, count, early, late, late - skew_early)
         rows.append(row)
+
+    # The driver's delay at each clock pin, taken off every row below
+    for pin in PINS:
+        simple(f"{pin} pin, the driver's delay", f"{pin}.driver")
 
     # Registers and pins of each clock
     simple("core_clk registers and register files", "core_clk.registers", CORE_INSERTION, CORE_SKEW)
@@ -171,9 +180,13 @@ def main():
             if len(measured) != len(EDGES):
                 continue
             counts = {bits[0] for bits, _ in measured}
-            data.measure(corner, min(counts), min(bits[1] for bits, _ in measured), max(bits[2] for bits, _ in measured))
-            clock.measure(corner, 1, min(edge[1] for _, edge in measured), max(edge[2] for _, edge in measured))
-            distance = max(max(bits[2] - edge[1], edge[2] - bits[1]) for bits, edge in measured)
+            late = max(bits[2] for bits, _ in measured)
+            data.measure(corner, min(counts), min(bits[1] for bits, _ in measured), late,
+                         late - min(bits[3] for bits, _ in measured))
+            late = max(edge[2] for _, edge in measured)
+            clock.measure(corner, 1, min(edge[1] for _, edge in measured), late,
+                          late - min(edge[3] for _, edge in measured))
+            distance = max(max(bits[2] - edge[3], edge[2] - bits[3]) for bits, edge in measured)
             window.measure(corner, min(counts), None, None, distance)
         rows += [data, clock, window]
 
@@ -185,10 +198,15 @@ def main():
         + (f" FLOW_CLOCK_RUN={arguments.run}" if arguments.run else "") + f" with the scripts of commit {arguments.commit}",
         f"SS: {titles['SS']}",
         f"FF: {titles['FF']}",
-        "Arrivals are in ps from the clock's edge at its source pin, each register at its active edge, with 5% OCV.",
-        "Skew is the latest arrival less the earliest. A TX group's window row gives the farthest that a bit",
-        "can lie from its forwarded edge at the pins, late bit against early clock or late clock against early bit,",
-        "without credit for the shared clock path. The lane table judges the 60 ps window.",
+        "Insertion counts from the arrival at the clock pin itself, at the sink's edge, corner and derate, each",
+        "register at its active edge, with 5% OCV. ctrl_clk and ctrl_clk_out count from the core_clk pin and",
+        "tx_fwd_clk from the tx_clk pin. The driving cell of the constraints stays on each clock port and sets",
+        "the pin's slew, and its delay, given in the pin rows, is left out. Arrivals are in ps.",
+        "No row credits the clock path that its sinks share, the pin's own early and late arrivals included.",
+        "Skew is the latest arrival less the earliest, both counted from the pin's late arrival at the sink's",
+        "edge. A TX group's window row gives the farthest that a bit can lie from its forwarded edge at the",
+        "pins, late bit against early clock or late clock against early bit, counted alike. The lane table",
+        "judges the 60 ps window.",
         "",
         f"{'':<40} {'':>6} {'caps':^11}  {'SS':^22}  {'FF':^22}",
         f"{'clock and sinks':<40} {'sinks':>6} {'ins':>5} {'skew':>5}  "

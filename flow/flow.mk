@@ -200,8 +200,10 @@ flow-picture-routed: $(FLOW_RESULTS)/6_final.gds
 	  -rd window="$(FLOW_ROUTED_WINDOW)" -rd image=$(FLOW_ROUTED_PICTURE)
 
 # Insertion and skew of every clock at SS and FF against the caps, in one
-# table. Each corner is timed in a session of its own, and the final stage on
-# its SPEF. FLOW_CLOCK_RUN=r17 writes the table to runs/clocks_r17.txt.
+# table. Insertion counts from the arrival at each clock pin, and the driving
+# cell of the constraints only sets the pin's slew. Each corner is timed in a
+# session of its own, and the final stage on its SPEF. FLOW_CLOCK_RUN=r17
+# writes the table to runs/clocks_r17.txt.
 FLOW_CLOCK_RUN     ?=
 FLOW_CLOCK_TABLE   ?= $(if $(FLOW_CLOCK_RUN),runs/clocks_$(FLOW_CLOCK_RUN).txt,$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.txt)
 FLOW_CLOCK_SCRIPTS := flow/clock_report.tcl flow/clock_table.py
