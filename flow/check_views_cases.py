@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--model-block", required=True, help="the block's figures of the model check's last run")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--clock-reports", nargs=2, metavar=("SLOW", "FAST"),
+                        help="the clock reports of the final stage, for the clock cases")
     arguments = parser.parse_args()
 
     paths = sorted(glob.glob(os.path.join(arguments.cases, "*.case")))
@@ -113,7 +115,7 @@ def main():
     for path in paths:
         name = os.path.splitext(os.path.basename(path))[0]
         expect, check, edits = read_case(path)
-        if not expect or not edits or check not in ("views", "model"):
+        if not expect or not edits or check not in ("views", "model", "clocks"):
             print(f"case {name}: NOT caught: the case names no expected failure, no edit or no known check")
             missed += 1
             continue
@@ -124,9 +126,16 @@ def main():
             print(f"  NOT caught: {problem}")
             missed += 1
             continue
+        if check == "clocks" and not arguments.clock_reports:
+            print("  NOT caught: no clock reports given for the clock check")
+            missed += 1
+            continue
         if check == "views":
             command = [sys.executable, "flow/check_views.py", "--views", case_views, "--tech-lef", arguments.tech_lef,
                        "--layer-map", arguments.layer_map, "--obstructions", *arguments.obstructions]
+        elif check == "clocks":
+            command = [sys.executable, "flow/check_clock_model.py", "--views", case_views,
+                       "--slow", arguments.clock_reports[0], "--fast", arguments.clock_reports[1]]
         else:
             command = [sys.executable, "flow/check_views_model.py", "--views", case_views,
                        "--work", os.path.join(arguments.work, name + "_model"), "--block", arguments.model_block]

@@ -185,6 +185,14 @@ foreach {master port} $clock_pins {
       set pin_delays($master,$edge,$side) $delay
     }
   }
+
+  # Note the driver's slew at the pin, which the timing models are read at
+  set vertex [lindex [[sta::get_port_pin $object] vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set pin_slews($master,$edge,$side) [sta::time_sta_ui [$vertex slew $edge $side]]
+    }
+  }
 }
 
 proc pin_delay {clock edge side} {
@@ -231,11 +239,15 @@ proc sinks {clocks name divider} {
   return $pins
 }
 
-# The driver's delay at each clock pin, left out of every row below
+# The driver's delay at each clock pin, left out of every row below, and its
+# slew at the pin at each edge
 foreach {master port} $clock_pins {
   set delays [lmap key [array names pin_delays $master,*] {set pin_delays($key)}]
   set early [tcl::mathfunc::min {*}$delays]
   row $master.driver 1 $early [tcl::mathfunc::max {*}$delays] $early
+  foreach edge {rise fall} {
+    row $master.slew.$edge 1 $pin_slews($master,$edge,min) $pin_slews($master,$edge,max) $pin_slews($master,$edge,min)
+  }
 }
 
 row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk $divider]]

@@ -115,6 +115,8 @@ flow-signoff: flow-place
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || $(FLOW_GDS_ANYWAY)
 	@failed=0; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-views || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clock-model || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-views-cases || failed=1; \
 	if [ "$(SIGNOFF_AUDITS)" = 1 ]; then \
 	  signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
@@ -124,7 +126,6 @@ flow-signoff: flow-place
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-design FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-floorplan FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
-	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
 	python3 checks/vt_share.py $(FLOW_RESULTS)/6_final.v || failed=1; \
 	python3 checks/scan_shift.py $(FLOW_RESULTS)/6_final.v || failed=1; \
 	python3 checks/latency.py || failed=1; \
@@ -387,9 +388,19 @@ flow-check-model:
 	@$(FLOW_PIN) python3 flow/check_views_model.py --views $(FLOW_VIEWS) --work $(FLOW_VIEW_WORK)/model \
 	  --corner "SS=$(call FLOW_VIEW_KIT,SS)" --corner "FF=$(call FLOW_VIEW_KIT,FF)"
 
+# The clock tree paths of both models, read at the driver's slew at each
+# clock pin, and the clock arrivals at the output pins, against the clock
+# reports of the final stage (flow-clock-report)
+FLOW_CLOCK_REPORTS = $(FLOW_REPORTS)/6_final_clocks_slow.rpt $(FLOW_REPORTS)/6_final_clocks_fast.rpt
+.PHONY: flow-check-clock-model
+flow-check-clock-model:
+	python3 flow/check_clock_model.py --views $(FLOW_VIEWS) \
+	  --slow $(word 1,$(FLOW_CLOCK_REPORTS)) --fast $(word 2,$(FLOW_CLOCK_REPORTS))
+
 # The view and model checks must fail on each bad input in tests/cases/views.
-# The model's cases reuse the block's figures of the last flow-check-model.
+# The model's cases reuse the block's figures of the last flow-check-model,
+# and the clock cases the clock reports of the final stage.
 flow-views-cases:
 	python3 flow/check_views_cases.py --views $(FLOW_VIEWS) --work $(FLOW_VIEW_WORK)/cases \
 	  --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED) --layer-map $(FLOW_VIEW_LAYERS) \
-	  --model-block $(FLOW_VIEW_WORK)/model
+	  --model-block $(FLOW_VIEW_WORK)/model --clock-reports $(FLOW_CLOCK_REPORTS)
