@@ -330,6 +330,11 @@ The last steps of ``make views`` check the views, and each check fails with a
   supply straps.
 - ``make -f flow/flow.mk flow-check-model`` holds both models to the block's
   own timing (see Accuracy of the timing models).
+- ``make -f flow/flow.mk flow-check-clock-model`` holds the clock tree paths
+  of both models and the clock arrivals of ``cioa_SS_clocks.txt`` and
+  ``cioa_FF_clocks.txt`` to the clock reports of the final stage, which
+  ``make -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final`` writes (see
+  Lane and clock tables).
 
 ``make -f flow/flow.mk flow-views-cases`` runs the same checks on the bad
 inputs of ``tests/cases/views``, each of which must fail them.
@@ -595,7 +600,7 @@ Lane and clock tables
 These are the tables of layout r26, the layout of release 1.0, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r26.txt and runs/clocks_r26.txt). Margins and arrivals are in ps.
+runs/lanes_r26.txt and runs/clocks_r26_pins.txt). Margins and arrivals are in ps.
 
 The window margin at the pins of every lane group and edge. An RX row times
 the group's rx_data pins to the flops that capture on that edge against the
@@ -708,9 +713,20 @@ forwarded clock and the 60 ps window.
      - 17.4
      - 24.9
 
-Insertion delay and skew of every clock against its cap. Each register counts
-at its active edge, and the TX rows count from the tx_clk pin to the pins.
-The rows marked FAIL stand open in the block's pending list.
+Insertion delay and skew of every clock against its cap, counted from the
+block's clock pins, to which the chip balances its trees. Each sink's arrival
+at its active edge is taken less the arrival at the clock pin itself, at the
+same edge, corner and derate. The driving cell of the constraints (a BUFx2
+on every input) stays on each clock port and sets the slew at the pin, but
+its delay, given in the pin rows, is not counted, as in the timing models.
+ctrl_clk and ctrl_clk_out count from the core_clk pin, and the TX rows from
+the tx_clk pin to the pins. Skew is the latest arrival less the earliest,
+both counted from the pin's late arrival, so no row takes credit for the
+clock path that its sinks share. The figures come from the same design
+rebuilt from commit b0e2c99, whose layout gives runs/clocks_r26.txt to the
+last digit when counted from the clock's source (run record r26, section
+Insertion from the clock pin). The rows marked FAIL stand open in the
+block's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -720,128 +736,220 @@ The rows marked FAIL stand open in the block's pending list.
      - SS, ps (skew)
      - FF, ps (skew)
      - Result
+   * - core_clk pin, the driver's delay
+     - none
+     - 3.4 to 5.3 (1.9)
+     - 2.0 to 2.7 (0.7)
+     - info
+   * - rx_clk0 pin, the driver's delay
+     - none
+     - 23.8 to 37.8 (14.0)
+     - 12.7 to 17.5 (4.8)
+     - info
+   * - rx_clk1 pin, the driver's delay
+     - none
+     - 23.3 to 37.1 (13.8)
+     - 12.4 to 17.1 (4.7)
+     - info
+   * - rx_clk2 pin, the driver's delay
+     - none
+     - 23.6 to 37.5 (13.9)
+     - 12.6 to 17.3 (4.7)
+     - info
+   * - rx_clk3 pin, the driver's delay
+     - none
+     - 23.0 to 36.6 (13.6)
+     - 12.3 to 17.0 (4.7)
+     - info
+   * - tx_clk pin, the driver's delay
+     - none
+     - 28.0 to 47.7 (19.7)
+     - 15.8 to 23.0 (7.2)
+     - info
    * - core_clk registers and register files
      - 350 / 80
-     - 233.2 to 306.3 (73.1)
-     - 147.8 to 201.6 (53.8)
+     - 229.3 to 301.0 (73.1)
+     - 145.7 to 199.0 (53.9)
      - pass
    * - core_clk at the ctrl_clk divider
      - none
-     - 42.6 to 49.6 (7.0)
-     - 23.0 to 26.4 (3.4)
+     - 38.7 to 44.3 (6.9)
+     - 20.9 to 23.7 (3.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 266.2 to 317.1 (50.9)
-     - 135.3 to 164.2 (28.9)
+     - 262.3 to 311.8 (50.9)
+     - 133.2 to 161.5 (28.9)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 289.4 to 338.1 (48.7)
-     - 148.6 to 171.6 (23.0)
+     - 285.5 to 332.8 (48.7)
+     - 146.5 to 168.9 (22.9)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 57.0 to 136.5 (79.5)
-     - 33.2 to 81.4 (48.2)
-     - FAIL
+     - 31.8 to 98.8 (75.3)
+     - 19.4 to 63.9 (48.0)
+     - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 57.0 to 79.1 (22.1)
-     - 33.2 to 43.0 (9.8)
-     - FAIL
+     - 31.8 to 42.9 (19.4)
+     - 19.4 to 26.9 (11.0)
+     - pass
    * - rx_clk1 every sink
      - 120
-     - 55.4 to 133.0 (77.6)
-     - 31.6 to 77.5 (45.9)
-     - FAIL
+     - 30.8 to 95.9 (73.3)
+     - 18.3 to 60.4 (45.5)
+     - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 55.4 to 78.6 (23.2)
-     - 31.6 to 42.8 (11.2)
+     - 30.8 to 43.0 (20.4)
+     - 18.3 to 27.1 (12.2)
      - FAIL
    * - rx_clk2 every sink
      - 120
-     - 56.6 to 133.6 (77.0)
-     - 32.7 to 77.7 (45.0)
-     - FAIL
+     - 31.8 to 96.1 (72.6)
+     - 19.2 to 60.4 (44.6)
+     - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 56.6 to 79.0 (22.4)
-     - 32.7 to 43.0 (10.3)
-     - FAIL
+     - 31.8 to 43.0 (19.5)
+     - 19.2 to 26.9 (11.1)
+     - pass
    * - rx_clk3 every sink
      - 120
-     - 55.1 to 133.6 (78.5)
-     - 31.7 to 78.1 (46.4)
-     - FAIL
+     - 31.0 to 96.9 (74.1)
+     - 18.5 to 61.1 (46.0)
+     - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 55.1 to 78.3 (23.2)
-     - 31.7 to 42.9 (11.2)
+     - 31.0 to 43.0 (20.2)
+     - 18.5 to 27.1 (12.0)
      - FAIL
    * - tx_clk registers
      - none
-     - 70.2 to 202.9 (132.7)
-     - 41.7 to 137.3 (95.6)
+     - 40.5 to 155.2 (127.5)
+     - 24.6 to 114.3 (95.1)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 75.5 to 126.1 (50.6)
-     - 47.5 to 79.8 (32.3)
+     - 46.5 to 85.3 (51.6)
+     - 31.3 to 59.1 (33.2)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 70.2 to 119.8 (49.6)
-     - 41.7 to 71.2 (29.5)
+     - 40.5 to 78.0 (50.3)
+     - 24.6 to 50.4 (31.2)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 71.2 to 117.1 (45.9)
-     - 42.9 to 68.3 (25.4)
+     - 41.6 to 75.0 (46.2)
+     - 26.0 to 47.5 (27.0)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 75.8 to 121.0 (45.2)
-     - 47.6 to 73.0 (25.4)
+     - 45.4 to 79.7 (47.1)
+     - 30.1 to 52.3 (27.6)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 157.0 to 219.4 (62.4)
-     - 97.8 to 134.2 (36.4)
+     - 129.0 to 176.8 (60.3)
+     - 80.2 to 113.5 (38.7)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 178.0 to 225.5 (47.5)
-     - 109.2 to 139.5 (30.3)
+     - 143.0 to 187.3 (57.0)
+     - 91.7 to 118.7 (32.4)
      - FAIL
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 150.6 to 212.9 (62.3)
-     - 89.9 to 125.9 (36.0)
+     - 122.3 to 169.3 (59.8)
+     - 72.3 to 105.1 (38.2)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 173.8 to 218.3 (44.5)
-     - 104.0 to 130.8 (26.8)
+     - 138.9 to 180.1 (54.0)
+     - 86.5 to 110.0 (29.0)
      - FAIL
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 151.0 to 208.1 (57.1)
-     - 91.4 to 121.5 (30.1)
+     - 122.9 to 164.7 (53.8)
+     - 73.9 to 100.7 (32.3)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 174.1 to 217.0 (42.9)
-     - 103.1 to 128.7 (25.6)
+     - 139.2 to 178.8 (52.3)
+     - 85.6 to 107.9 (27.7)
      - FAIL
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 157.5 to 216.3 (58.8)
-     - 96.4 to 129.5 (33.1)
+     - 128.1 to 172.3 (57.0)
+     - 78.9 to 108.7 (35.2)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 176.1 to 220.7 (44.6)
-     - 105.7 to 133.0 (27.3)
+     - 141.2 to 182.5 (54.1)
+     - 88.1 to 112.2 (29.5)
      - FAIL
+
+The models' clock figures against the clock table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow-check-clock-model`` reads the min and max clock tree paths of each
+clock pin from both models at the driver's slew at the pin, and derates them
+by the mode's 0.95 and 1.05, since the models leave the derates out of these
+paths as of the clock-to-output arcs. It compares them with the earliest and
+latest sink of the clock's rows, and the arrivals of the clocks that leave
+the block with their rows. It holds each figure within the tolerance of
+Accuracy of the timing models (2 ps optimistic, 6 ps pessimistic). A late
+figure is optimistic when the model's is lower, an early one when it is
+higher. On the views of the layout in the table above, model less table, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Figure
+     - SS
+     - FF
+     - Result
+   * - core_clk
+     - min, max tree path
+     - +0.1, +1.7
+     - 0.0, +13.5
+     - FAIL at FF
+   * - rx_clk[0] to rx_clk[3]
+     - min, max tree path
+     - -0.3 to -0.1, -0.5 to -0.4
+     - -0.3 to -0.2, +1.8 to +2.2
+     - pass
+   * - tx_clk
+     - min, max tree path
+     - -0.2, +13.2
+     - -0.2, +12.9
+     - FAIL
+   * - ctrl_clk_out
+     - early, late arrival
+     - -3.0, -3.8
+     - -1.3, -1.6
+     - FAIL at SS
+   * - tx_fwd_clk[0] to tx_fwd_clk[3]
+     - early, late arrival
+     - -15.1 to -14.3, -20.3 to -17.6
+     - -7.9 to -6.1, -10.1 to -7.4
+     - FAIL
+
+Two differences remain open. A model's latest clock tree path spans every
+register clock pin at both edges, while the table counts each register at
+its active edge. The latest tx_clk path is the falling edge at a rising-edge
+register (u_tx_lane1.lane_word[44], 10 ps after its rising edge at FF). At
+FF core_clk's latest path is of the falling edge too, 12.5 ps after the
+model's latest rising edge. Those figures cost margin at the chip, but they
+do not hide delay. The clock arrivals of
+``cioa_SS_clocks.txt`` and ``cioa_FF_clocks.txt`` are timed with no driver
+and no slew at the clock pins, and they lie up to 20 ps before the table's
+(tx_fwd_clk at SS), which sets the driver's slew there (87 to 108 ps at
+tx_clk at SS). Note that a generated clock created from those latencies is
+early by that much unless your driver's slew at the pin is as sharp.
+

@@ -454,6 +454,19 @@ TX pins then missed hold.
      - at every TX pin within 150 ps, every bit within 60 ps of its
        forwarded edge
 
+Insertion counts from the clock pin, as the chip balances its trees to the
+block's pins. Each sink's arrival at its active edge is taken less the
+arrival at the pin itself, at the same edge, corner and derate. The driving
+cell that the constraints put on each clock port (a BUFx2) stays there and
+sets the slew at the pin, but its delay is left out. At SS it is 23 to 38 ps
+at rx_clk, 28 to 48 ps at tx_clk and 3 to 5 ps at core_clk. ctrl_clk and
+ctrl_clk_out count from the core_clk pin, and the forwarded clocks from the
+tx_clk pin. The timer keeps that delay on the port's net, so
+``flow/clock_report.tcl`` reads it from the pin's line of a launching clock
+path. Skew is the latest arrival less the earliest, both counted from the
+pin's late arrival, so no target takes credit for the clock path that its
+sinks share. ``flow-clock-report`` gives every target at SS and FF.
+
 After the tree the flow's constraints are read again with the tree built,
 so that the port budgets count from the mean clock arrival at the registers,
 the scan chains are stitched again (see Scan), and setup and hold are
@@ -622,8 +635,12 @@ Results
 The closing run r26 (``make signoff`` from a clean checkout of commit
 aad6b10, runs/r26.rst) against the targets. The clock figures come from
 ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on the
-final database and its SPEF, one corner a session, derates included. Figures
-that rest on the register files' typical-only view are estimates.
+final database and its SPEF, one corner a session, derates included. The
+clock figures count from the clock pins (runs/clocks_r26_pins.txt). They
+were taken on the same design rebuilt from commit b0e2c99, whose layout
+gives r26's own clock table to the last digit when counted from the source
+(run record r26, section Insertion from the clock pin). Figures that rest on
+the register files' typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -649,19 +666,19 @@ that rest on the register files' typical-only view are estimates.
      - setup +69.6 ps, hold +75.4 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 233 to 306 ps, 73.1 ps (53.8 ps)
+     - 229 to 301 ps, 73.1 ps (53.9 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 266 to 317 ps
+     - 262 to 312 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 133.0 to 136.5 ps (open)
+     - 95.9 to 98.8 ps
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 22.1 to 23.2 ps (open)
+     - 19.4 to 20.4 ps (open in groups 1 and 3)
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 150.6 to 225.5 ps (open)
+     - 122.3 to 187.3 ps (open)
    * - Static drop per rail
      - at most 2%
      - 1.57%

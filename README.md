@@ -35,11 +35,11 @@ Every figure is from r26 (runs/r26.rst) unless the row names another run.
 | Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +1.3 ps (func, SS), +22.3 ps in shift | r26 sign-off |
 | TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +8.6 ps, hold +0.6 ps at SS; +17.4 and +17.9 ps at FF | r26, runs/lanes_r26.txt |
 | RX window, 150 ps either side of each edge | 0 | met: setup +69.6 ps, hold +75.4 ps at SS | r26, runs/lanes_r26.txt |
-| Insertion delay core_clk, skew | 350 ps, 80 ps | 233 to 306 ps, 73.1 ps at SS (53.8 ps at FF) | r26, runs/clocks_r26.txt |
-| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 266 to 317 ps at SS | r26 |
-| Insertion delay rx_clk, every sink | 120 ps | 133.0 to 136.5 ps at SS (open) | r26 |
-| Skew across a group's RX capture flops | 20 ps | 22.1 to 23.2 ps at SS, each flop at its active edge (open) | r26 |
-| tx_clk to the TX pins | 150 ps | 150.6 to 225.5 ps at SS (open, three attempts in runs/r18.rst) | r26 |
+| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 229 to 301 ps, 73.1 ps at SS (53.9 ps at FF) | r26, runs/clocks_r26_pins.txt |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 262 to 312 ps at SS | r26 |
+| Insertion delay rx_clk from its pin, every sink | 120 ps | met: 95.9 to 98.8 ps at SS | r26 |
+| Skew across a group's RX capture flops | 20 ps | 19.4 to 20.4 ps at SS, each flop at its active edge (open in groups 1 and 3) | r26 |
+| tx_clk from its pin to the TX pins | 150 ps | 122.3 to 187.3 ps at SS (open, three attempts in runs/r18.rst) | r26 |
 | Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r26 sign-off |
 | Static IR drop per rail, 2 mW per macro | at most 2% | 1.57% (10.98 mV) | r26 sign-off |
 | Synthesized cells | about 71,000 (plan, revision 2) | 71,181 | r26 sign-off |
@@ -91,13 +91,14 @@ Open, each in signoff/pending with its figure:
   the routed layout. Each takes about a minute a port over 1,143 ports there,
   the command's own cost (runs/audit_time.rst). The design check of each mode
   on the final database at SS and FF stands in (`make signoff` runs it).
-- rx_clk reaches every sink in up to 136.5 ps at SS, against 120 ps (290 ps in
-  r17), and the capture flops spread by 22.1 to 23.2 ps at their edges,
-  against 20 ps (17.4 to 18.2 ps in r17).
-- tx_clk reaches the TX pins in 150.6 to 225.5 ps at SS, against 150 ps. The
-  third attempt, floorplan revision 2 with a one-stage launch tree, took it
-  from 222 to 245 ps in r17. The launch itself (flop, XNOR and port buffer)
-  takes 80 to 110 ps, and the port and the group buffer about 70 ps.
+- The capture flops of RX groups 1 and 3 spread by 20.4 and 20.2 ps at their
+  edges at SS, against 20 ps (17.4 to 18.2 ps in r17, counted from the
+  source). rx_clk reaches every sink within 98.8 ps of its pin.
+- tx_clk reaches the TX pins in 122.3 to 187.3 ps from its pin at SS, against
+  150 ps. The third attempt, floorplan revision 2 with a one-stage launch
+  tree, took it from 222 to 245 ps in r17, counted from the source. The launch
+  itself (flop, XNOR and port buffer) takes 80 to 110 ps, and the group buffer
+  about 40 ps.
 - Repair cells: 18,522 buffers and inverters, against 29,121 in r17, not the
   few thousand aimed at. Most hold cells now sit on functional paths.
 - Mutants 17 and 99 survive, each with the reason in runs/mutants_r18.rst.
