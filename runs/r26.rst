@@ -105,3 +105,117 @@ the same figure was 17.4 to 18.2 ps; it rose when the capture flops moved
 into the deeper lane regions of revision 2 (r21), and the twelve-row capture
 strip of r23 did not bring it back. The cause was not traced further in this
 session.
+
+Insertion from the clock pin
+----------------------------
+
+The clock table of r26 counted every insertion from the clock's edge at its
+source, so the BUFx2 that the constraints put on each clock port
+(``set_driving_cell``) was charged to the block. The chip balances its trees
+to the block's pins, and the timing models are written without that driver.
+From commit 9db89f9 the table counts each sink from the arrival at the clock
+pin itself, at the sink's edge, corner and derate, and the driving cell
+stays on the port for the slew at the pin. The timer keeps the driver's
+delay on the port's net, so the pin's own vertex arrives at the edge (0 ps)
+and only the path report shows the delay, on the pin's line. The clock
+report reads it from there, as in this launch path of a capture flop at SS::
+
+     Cap     Slew    Delay     Time   Description
+                     0.000    0.000   clock rx_clk0 (rise edge)
+                     0.000    0.000   clock source latency
+  10.895   86.771   37.780   37.780 ^ rx_clk[0] (in)
+  35.275   41.910   37.200   74.981 ^ clkbuf_rx0_capture/Y (BUFx12f_ASAP7_75t_SL)
+
+At SS the driver takes 29.5 ps early and 37.8 ps late on the rising edge of
+rx_clk[0] and 23.8 and 30.6 ps on the falling edge, 34.9 and 47.7 ps, 28.0
+and 38.2 ps at tx_clk, and 3.9 and 5.3 ps at core_clk. r26's own database
+was not at hand, so both counts were taken on this machine's baseline of
+commit b0e2c99, the same design, rebuilt and copied to a work folder
+(``FLOW_WORK=/var/cache/wt-ins/flow FLOW_CORES=2``). With the scripts of
+b0e2c99 it gives runs/clocks_r26.txt to the last digit, header aside. The
+new table is runs/clocks_r26_pins.txt, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cap
+     - SS, from the source
+     - SS, from the pin
+     - FF, from the source
+     - FF, from the pin
+   * - rx_clk every sink, latest, four groups
+     - 120
+     - 133.0 to 136.5
+     - 95.9 to 98.8
+     - 77.5 to 81.4
+     - 60.4 to 63.9
+   * - RX capture skew, four groups
+     - 20
+     - 22.1 to 23.2
+     - 19.4 to 20.4
+     - 9.8 to 11.2
+     - 11.0 to 12.2
+   * - tx_clk to the TX pins, data and forwarded clocks
+     - 150
+     - 150.6 to 225.5
+     - 122.3 to 187.3
+     - 89.9 to 139.5
+     - 72.3 to 118.7
+   * - core_clk registers (skew)
+     - 350 (80)
+     - 233.2 to 306.3 (73.1)
+     - 229.3 to 301.0 (73.1)
+     - 147.8 to 201.6 (53.8)
+     - 145.7 to 199.0 (53.9)
+   * - ctrl_clk registers
+     - 420
+     - 266.2 to 317.1
+     - 262.3 to 311.8
+     - 135.3 to 164.2
+     - 133.2 to 161.5
+   * - ctrl_clk_out pin
+     - 420
+     - 289.4 to 338.1
+     - 285.5 to 332.8
+     - 148.6 to 171.6
+     - 146.5 to 168.9
+
+The table now misses 10 of its 19 capped rows, against 16. rx_clk meets its
+cap at every sink. The capture skew of groups 1 and 3 stays over 20 ps
+(20.4 and 20.2 ps), and every TX row stays over 150 ps (176.8 ps at most on
+the data pins, 187.3 ps at the forwarded clocks). A new count is not a new
+attempt at a target, so both rows stay in signoff/pending with these
+figures.
+
+No row credits the clock path that its sinks share. Skew counts both ends
+from the pin's late arrival at the sink's edge, which leaves every skew of
+one edge as it was, within rounding (core_clk 73.1 ps at SS, the TX windows
+63.2 to 68.5 ps). Only
+rows with sinks on both edges change, since each edge now starts at its own
+arrival at the pin and the driver's rise and fall differ. Counted from the
+pin at each sink's own derate, the skew would take the pin's early and late
+difference (8.3 ps on the rising edge of rx_clk[0] at SS) as credit. The
+timer's own pessimism removal gives none of it where two sinks part at the
+port: the setup check from rise_capture[0] to rx_word[0], whose clocks part
+there, credits 0.000 ps, while two falling-edge capture flops behind
+clkbuf_rx0_capture get 14.028 ps.
+
+The models' clock tree paths, read at the driver's slew at each pin and
+derated as the chip derates the block, agree with the new table within the
+model check's 2 ps and 6 ps at rx_clk (0.5 ps at SS, 2.2 ps at FF) and in
+every early figure (0.3 ps). The latest path of tx_clk (+13.2 ps at SS,
++12.9 ps at FF) and of core_clk at FF (+13.5 ps) does not, since it is the
+falling edge at rising-edge registers, which the table does not count. The
+clock arrivals of cioa_SS_clocks.txt, timed with no driver and no slew at
+the pins, lie 14.3 to 20.3 ps before the table at the forwarded clocks at
+SS and 3.8 ps at ctrl_clk_out. ``flow-check-clock-model`` fails on both,
+and both are open. With the latest tree path of rx_clk[0] 20 ps shorter in
+the SS model, it fails as it must::
+
+  FAIL cioa_SS.lib rx_clk[0] clock tree path max is 77.3 ps, the clock table 98.8 ps: -21.5 ps, 21.5 ps optimistic
+
+Not run in this session: ``make signoff`` and the whole of
+``flow-views-cases``, of which only the new clock case ran. The clock cases
+of the table were taken again from this baseline, and all six fail as
+expected.
