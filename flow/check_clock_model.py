@@ -65,7 +65,8 @@ def liberty_trees(path):
             body = text[start + group.end():end]
             following = body.find("timing_type")
             body = body if following < 0 else body[:following]
-            if not re.search(r"timing_sense\s*:\s*positive_unate", text[start:start + group.start() + 200]):
+            head = text[start:start + group.start()]
+            if not re.search(r"timing_sense\s*:\s*positive_unate", head[head.rfind("timing()"):]):
                 return None, f"{path}: the {group.group(1)} clock tree path of {pin} is not positive unate"
             for edge, table, numbers in re.findall(r'cell_(rise|fall)\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"', body):
                 values = [float(value) * scale for value in numbers.split(",")]
@@ -151,7 +152,7 @@ def main():
         arrivals = clock_arrivals(clocks)
         derates = cell_derates(os.path.join(arguments.views, "cioa_func.sdc"))
         if set(derates) != {"min", "max"}:
-            fail(f"cioa_func.sdc has no early and late cell derate for the clock tree paths")
+            fail("cioa_func.sdc has no early and late cell derate for the clock tree paths")
             continue
 
         def table(row, index):
