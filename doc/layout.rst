@@ -74,6 +74,9 @@ or through the top Makefile, and writes to ``build/flow``.
    * - ``flow-clock-report``
      - insertion and skew of every clock and the TX launch flops, at each
        corner alone, of ``FLOW_STAGE`` (on its SPEF at ``6_final``)
+   * - ``flow-check-clock-model``
+     - holds the timing models' clock tree paths and clock arrivals to the
+       clock reports of ``6_final``
    * - ``flow-lane-table``
      - window margin of every lane group and clock edge at SS and FF, of
        ``FLOW_STAGE`` (see Lane table)
