@@ -215,7 +215,9 @@ the SS model, it fails as it must::
 
   FAIL cioa_SS.lib rx_clk[0] clock tree path max is 77.3 ps, the clock table 98.8 ps: -21.5 ps, 21.5 ps optimistic
 
-Not run in this session: ``make signoff`` and the whole of
-``flow-views-cases``, of which only the new clock case ran. The clock cases
-of the table were taken again from this baseline, and all six fail as
-expected.
+``make views`` on the same layout passed (the model check at most 5.6 ps at
+SS and 3.3 ps at FF), and ``flow-views-cases`` caught every one of its 10
+bad inputs, this one among them. The clock cases of the table were taken
+again from this baseline, with one more for a report counted from the
+source, and all six fail as expected. ``make signoff`` was not run in this
+session.
