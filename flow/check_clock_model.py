@@ -11,17 +11,17 @@ from clock_table import read_report
 
 CORNERS = (("SS", "slow"), ("FF", "fast"))
 
-# Clock pins with the report rows of their register sinks. The model's clock
-# tree paths span every register clock pin that the clock reaches, so
-# core_clk takes its registers, the ctrl_clk divider and, through the clock
-# mux's test input, the ctrl_clk registers.
+# Clock pins with the name of their clock in the clock report. The model's
+# clock tree paths of each edge of the pin span every register clock pin that
+# the clock reaches, whether or not the edge is active there, which the
+# report's rows <clock>.every.<edge> measure alike.
 TREES = {
-    "core_clk": ("core_clk.registers", "core_clk.divider", "ctrl_clk.registers"),
-    "rx_clk[0]": ("rx_clk0.sinks",),
-    "rx_clk[1]": ("rx_clk1.sinks",),
-    "rx_clk[2]": ("rx_clk2.sinks",),
-    "rx_clk[3]": ("rx_clk3.sinks",),
-    "tx_clk": ("tx_clk.registers",),
+    "core_clk": "core_clk",
+    "rx_clk[0]": "rx_clk0",
+    "rx_clk[1]": "rx_clk1",
+    "rx_clk[2]": "rx_clk2",
+    "rx_clk[3]": "rx_clk3",
+    "tx_clk": "tx_clk",
 }
 
 # Clocks that leave the block, with their report rows by edge and the time
@@ -122,15 +122,15 @@ def main():
         print(f"FAIL {text}", flush=True)
         failed += 1
 
-    def compare(name, label, side, model, table):
+    def compare(name, label, side, model, table, edge):
         # Late figures are optimistic when the model's is lower, early ones
         # when it is higher
         difference = model - table
         pessimism = difference if side == "max" else -difference
-        print(f"{label:32} {side:4} {model:8.1f} {table:8.1f} {difference:7.1f}")
+        print(f"{label:32} {edge:4} {side:4} {model:8.1f} {table:8.1f} {difference:7.1f}")
         if pessimism < -arguments.optimistic or pessimism > arguments.pessimistic:
             kind = "optimistic" if pessimism < 0 else "pessimistic"
-            fail(f"cioa_{name}.lib {label} {side} is {model:.1f} ps, the clock table {table:.1f} ps: "
+            fail(f"cioa_{name}.lib {label} {side} is {model:.1f} ps at the {edge}, the clock table {table:.1f} ps: "
                  f"{difference:+.1f} ps, {abs(pessimism):.1f} ps {kind}")
         return abs(difference)
 
@@ -163,28 +163,26 @@ def main():
 
         print(f"\nModel cioa_{name}.lib against the clock table at {name} (ps, model minus table), the clock tree "
               f"paths derated by {derates['min']:g} and {derates['max']:g}", flush=True)
-        print(f"{'clock pin':32} {'side':4} {'model':>8} {'table':>8} {'diff':>7}")
+        print(f"{'clock pin':32} {'edge':4} {'side':4} {'model':>8} {'table':>8} {'diff':>7}")
         worst = 0.0
 
-        # Clock tree paths of each clock pin, read at the driver's slew at the
-        # pin, against its earliest and latest sink
-        for pin, names in TREES.items():
+        # Clock tree paths of each clock pin and edge, read at the driver's slew
+        # at the pin, against the earliest and latest register clock pin at
+        # that edge
+        for pin, master in TREES.items():
             paths = trees.get(pin, {})
             wanted = {(side, edge) for side in ("min", "max") for edge in ("rise", "fall")}
             if set(paths) != wanted:
                 fail(f"cioa_{name}.lib has not the min and max clock tree path of both edges at {pin}")
                 continue
-            early = [table(row, 1) for row in names]
-            late = [table(row, 2) for row in names]
-            master = names[0].split(".")[0]
-            slews = {(edge, side): table(f"{master}.slew.{edge}", 1 if side == "min" else 2)
-                     for edge in ("rise", "fall") for side in ("min", "max")}
-            if None in early or None in late or None in slews.values():
-                continue
-            model = {side: [derates[side] * interpolate(*paths[(side, edge)], slews[(edge, side)])
-                            for edge in ("rise", "fall")] for side in ("min", "max")}
-            worst = max(worst, compare(name, f"{pin} clock tree path", "min", min(model["min"]), min(early)))
-            worst = max(worst, compare(name, f"{pin} clock tree path", "max", max(model["max"]), max(late)))
+            for edge in ("rise", "fall"):
+                for side, index in (("min", 1), ("max", 2)):
+                    slew = table(f"{master}.slew.{edge}", index)
+                    figure = table(f"{master}.every.{edge}", index)
+                    if slew is None or figure is None:
+                        continue
+                    model = derates[side] * interpolate(*paths[(side, edge)], slew)
+                    worst = max(worst, compare(name, f"{pin} clock tree path", side, model, figure, edge))
 
         # Clock arrivals at the output pins, each edge from its source edge
         for pin, edges in OUTPUTS.items():
@@ -195,8 +193,8 @@ def main():
                 for side, index in (("min", 1), ("max", 2)):
                     figure = table(row, index)
                     if figure is not None:
-                        worst = max(worst, compare(name, f"{pin} {edge}", side,
-                                                   arrivals[pin][(edge, side)] - time, figure))
+                        worst = max(worst, compare(name, f"{pin} arrival", side,
+                                                   arrivals[pin][(edge, side)] - time, figure, edge))
         print(f"largest difference at {name}: {worst:.1f} ps", flush=True)
 
     if failed:

@@ -203,6 +203,58 @@ foreach {master port} $clock_pins {
   }
 }
 
+# Each clock pin over every register clock pin that it reaches, at each edge
+# and whether or not that edge is active at the register, as the timing
+# models count their clock tree paths. The models count a generated clock's
+# registers under its source's pin, at the generated clock's own edge, so
+# ctrl_clk's registers go with core_clk.
+set edge_times {}
+dict for {name origin} $origins {
+  if {[dict exists $clocks $name]} {
+    lassign [lmap time [[dict get $clocks $name] waveform] {sta::time_sta_ui $time}] rise fall
+    dict set edge_times $name [dict create rise $rise fall $fall]
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set iterator [$vertex path_iterator $transition $side]
+      while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {![regexp {(\S+) ([\^v]) \(clock prop\)} [$path tag] -> clock mark]} continue
+        if {![dict exists $edge_times $clock]} continue
+        set master [lindex [dict get $origins $clock] 0]
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set arrival [expr {[sta::time_sta_ui [$path arrival]] - [dict get $edge_times $clock $edge]}]
+        set key $master,$edge
+        set reached($key,[get_full_name $pin]) 1
+        if {$side eq "min"} {
+          set early [expr {$arrival - [pin_delay $clock $edge min]}]
+          set skew_early [expr {$arrival - [pin_delay $clock $edge max]}]
+          if {![info exists every_low($key)] || $early < $every_low($key)} { set every_low($key) $early }
+          if {![info exists every_skew($key)] || $skew_early < $every_skew($key)} { set every_skew($key) $skew_early }
+        } else {
+          set late [expr {$arrival - [pin_delay $clock $edge max]}]
+          if {![info exists every_high($key)] || $late > $every_high($key)} { set every_high($key) $late }
+        }
+      }
+      $iterator finish
+    }
+  }
+}
+foreach {master port} $clock_pins {
+  foreach edge {rise fall} {
+    set key $master,$edge
+    set count [llength [array names reached $key,*]]
+    if {[info exists every_low($key)] && [info exists every_high($key)]} {
+      row $master.every.$edge $count $every_low($key) $every_high($key) $every_skew($key)
+    } else {
+      row $master.every.$edge 0 "" "" ""
+    }
+  }
+}
+
 row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk $divider]]
 row core_clk.divider {*}[spread core_clk [get_pins -quiet $divider]]
 row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk $divider]]

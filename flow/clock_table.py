@@ -149,6 +149,13 @@ def main():
     for pin in PINS:
         simple(f"{pin} pin, the driver's delay", f"{pin}.driver")
 
+    # Every register clock pin that each clock pin reaches, at both of its
+    # edges whether or not the edge is active there, as the timing models
+    # count their clock tree paths
+    for pin in PINS:
+        for edge in EDGES:
+            simple(f"{pin} every register clock pin, {edge}", f"{pin}.every.{edge}")
+
     # Registers and pins of each clock
     simple("core_clk registers and register files", "core_clk.registers", CORE_INSERTION, CORE_SKEW)
     simple("core_clk at the ctrl_clk divider", "core_clk.divider")
