@@ -391,7 +391,8 @@ flow-clock-cases:
 # written in a session of its own corner from the flat functional mode with
 # its set_driving_cell lines taken out: the model would otherwise count the
 # driver at the clock ports into every arc, and the chip times its own
-# drivers.
+# drivers. The same session puts them back to time the clocks that leave
+# the block as the clock table does.
 FLOW_VIEWS        ?= build/views
 FLOW_VIEW_WORK    ?= $(FLOW_WORK)/views
 FLOW_VIEW_CORNERS := slow:SS fast:FF
@@ -420,11 +421,15 @@ flow-views:
 	done
 	awk '{ command = command $$0 "\n" } !/\\$$/ { if (command !~ /^set_driving_cell/) printf "%s", command; command = "" }' \
 	  $(FLOW_VIEWS)/cioa_func.sdc > $(FLOW_VIEW_WORK)/model_func.sdc
+	awk '{ command = command $$0 "\n" } !/\\$$/ { if (command ~ /^set_driving_cell/) printf "%s", command; command = "" }' \
+	  $(FLOW_VIEWS)/cioa_func.sdc > $(FLOW_VIEW_WORK)/model_drivers.sdc
+	@test -s $(FLOW_VIEW_WORK)/model_drivers.sdc || { echo "FAIL cioa_func.sdc sets no driving cell"; exit 1; }
 	@for pair in $(FLOW_VIEW_CORNERS); do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  echo "Writing the timing model at the $$corner corner"; \
 	  $(FLOW_VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_model.tcl) RUN_LOG_NAME_STEM=views_model_$$corner \
 	    VIEW_CORNER=$$corner VIEW_LIBRARY=cioa_$$name MODEL_SDC=$(abspath $(FLOW_VIEW_WORK))/model_func.sdc \
+	    MODEL_DRIVERS=$(abspath $(FLOW_VIEW_WORK))/model_drivers.sdc \
 	    VIEW_LIB=$(abspath $(FLOW_VIEWS))/cioa_$$name.lib \
 	    VIEW_CLOCKS=$(abspath $(FLOW_VIEWS))/cioa_$${name}_clocks.txt > /dev/null || $(call FLOW_VIEW_FAILED,views_model_$$corner); \
 	  cat $(FLOW_VIEWS)/cioa_$${name}_clocks.txt; \
