@@ -304,7 +304,8 @@ describes the whole block as the top cell ``cioa``.
      - the boundary timing models of the functional mode (see below)
      - the shift mode, ctrl_clk_out, and the block's clock uncertainty
    * - ``cioa_SS_clocks.txt``, ``cioa_FF_clocks.txt``
-     - the arrival of each clock that leaves the block at its output pin
+     - the arrival of each clock that leaves the block at its output pin,
+       counted from its source clock pin as in the clock table
      - the data pins
 
 The abstract is written by the router's abstract writer with every used layer
@@ -722,7 +723,11 @@ its delay, given in the pin rows, is not counted, as in the timing models.
 ctrl_clk and ctrl_clk_out count from the core_clk pin, and the TX rows from
 the tx_clk pin to the pins. Skew is the latest arrival less the earliest,
 both counted from the pin's late arrival, so no row takes credit for the
-clock path that its sinks share. The figures come from the same design
+clock path that its sinks share. The uncapped rows of every register clock
+pin count each register at both edges of its clock pin, whether or not that
+edge is active there, with ctrl_clk's registers under core_clk at ctrl_clk's
+own edges. They measure what the clock tree paths of the timing models give.
+The figures come from the same design
 rebuilt from commit b0e2c99, whose layout gives runs/clocks_r26.txt to the
 last digit when counted from the clock's source (run record r26, section
 Insertion from the clock pin). The rows marked FAIL stand open in the
@@ -765,6 +770,66 @@ block's pending list.
      - none
      - 28.0 to 47.7 (19.7)
      - 15.8 to 23.0 (7.2)
+     - info
+   * - core_clk every register clock pin, rise
+     - none
+     - 38.7 to 311.2 (273.8)
+     - 20.9 to 199.0 (178.7)
+     - info
+   * - core_clk every register clock pin, fall
+     - none
+     - 40.0 to 313.9 (275.1)
+     - 21.6 to 212.4 (191.4)
+     - info
+   * - rx_clk0 every register clock pin, rise
+     - none
+     - 31.8 to 98.8 (75.3)
+     - 19.4 to 63.9 (48.0)
+     - info
+   * - rx_clk0 every register clock pin, fall
+     - none
+     - 33.1 to 97.7 (71.4)
+     - 20.4 to 66.1 (49.0)
+     - info
+   * - rx_clk1 every register clock pin, rise
+     - none
+     - 30.8 to 95.9 (73.4)
+     - 18.2 to 60.4 (45.5)
+     - info
+   * - rx_clk1 every register clock pin, fall
+     - none
+     - 32.1 to 94.6 (69.3)
+     - 19.3 to 62.4 (46.3)
+     - info
+   * - rx_clk2 every register clock pin, rise
+     - none
+     - 31.7 to 96.1 (72.6)
+     - 19.2 to 60.4 (44.6)
+     - info
+   * - rx_clk2 every register clock pin, fall
+     - none
+     - 33.0 to 94.8 (68.6)
+     - 20.2 to 62.3 (45.3)
+     - info
+   * - rx_clk3 every register clock pin, rise
+     - none
+     - 30.9 to 96.9 (74.2)
+     - 18.4 to 61.1 (46.0)
+     - info
+   * - rx_clk3 every register clock pin, fall
+     - none
+     - 32.1 to 95.4 (70.0)
+     - 19.4 to 63.0 (46.8)
+     - info
+   * - tx_clk every register clock pin, rise
+     - none
+     - 40.5 to 155.2 (127.5)
+     - 24.6 to 114.3 (95.1)
+     - info
+   * - tx_clk every register clock pin, fall
+     - none
+     - 42.2 to 168.4 (136.4)
+     - 25.8 to 127.2 (106.3)
      - info
    * - core_clk registers and register files
      - 350 / 80
@@ -898,13 +963,16 @@ The models' clock figures against the clock table
 ``flow-check-clock-model`` reads the min and max clock tree paths of each
 clock pin from both models at the driver's slew at the pin, and derates them
 by the mode's 0.95 and 1.05, since the models leave the derates out of these
-paths as of the clock-to-output arcs. It compares them with the earliest and
-latest sink of the clock's rows, and the arrivals of the clocks that leave
-the block with their rows. It holds each figure within the tolerance of
-Accuracy of the timing models (2 ps optimistic, 6 ps pessimistic). A late
-figure is optimistic when the model's is lower, an early one when it is
-higher. On the views of the layout in the table above, model less table, in
-ps:
+paths as of the clock-to-output arcs. Each path holds a rise and a fall
+figure. The rise figure is the earliest (min) or latest (max) rising arrival
+over every register clock pin that the clock reaches, and the fall figure the
+same for the falling arrival, whether or not that edge clocks the register.
+The check compares each with the clock table's row of every register clock
+pin at the same edge, and the arrivals of the clocks that leave the block with
+their rows. It holds each figure within the tolerance of Accuracy of the
+timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
+optimistic when the model's is lower, an early one when it is higher. On the
+views of the layout in the table above, model less table, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -915,41 +983,34 @@ ps:
      - FF
      - Result
    * - core_clk
-     - min, max tree path
-     - +0.1, +1.7
-     - 0.0, +13.5
-     - FAIL at FF
+     - tree path rise min, max; fall min, max
+     - +0.1, 0.0; +0.1, -0.4
+     - 0.0, 0.0; 0.0, +0.1
+     - pass
    * - rx_clk[0] to rx_clk[3]
-     - min, max tree path
-     - -0.3 to -0.1, -0.5 to -0.4
-     - -0.3 to -0.2, +1.8 to +2.2
+     - tree path rise min, max; fall min, max
+     - -0.2 to -0.1, -0.5 to -0.4; 0.0, 0.0 to +0.1
+     - -0.3 to -0.2, -0.6 to -0.5; -0.1 to 0.0, -0.1 to 0.0
      - pass
    * - tx_clk
-     - min, max tree path
-     - -0.2, +13.2
-     - -0.2, +12.9
-     - FAIL
+     - tree path rise min, max; fall min, max
+     - -0.2, -0.2; +0.1, 0.0
+     - -0.2, -0.2; +0.1, 0.0
+     - pass
    * - ctrl_clk_out
      - early, late arrival
-     - -3.0, -3.8
-     - -1.3, -1.6
-     - FAIL at SS
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - pass
    * - tx_fwd_clk[0] to tx_fwd_clk[3]
-     - early, late arrival
-     - -15.1 to -14.3, -20.3 to -17.6
-     - -7.9 to -6.1, -10.1 to -7.4
-     - FAIL
+     - early, late arrival, both edges
+     - 0.0
+     - 0.0
+     - pass
 
-Two differences remain open. A model's latest clock tree path spans every
-register clock pin at both edges, while the table counts each register at
-its active edge. The latest tx_clk path is the falling edge at a rising-edge
-register (u_tx_lane1.lane_word[44], 10 ps after its rising edge at FF). At
-FF core_clk's latest path is of the falling edge too, 12.5 ps after the
-model's latest rising edge. Those figures cost margin at the chip, but they
-do not hide delay. The clock arrivals of
-``cioa_SS_clocks.txt`` and ``cioa_FF_clocks.txt`` are timed with no driver
-and no slew at the clock pins, and they lie up to 20 ps before the table's
-(tx_fwd_clk at SS), which sets the driver's slew there (87 to 108 ps at
-tx_clk at SS). Note that a generated clock created from those latencies is
-early by that much unless your driver's slew at the pin is as sharp.
+The chip balances its trees with the rise figures, the insertion of the
+clock's rising edge. The fall figures give the falling edge, which also
+reaches the rising-edge registers without clocking them, so the latest fall
+lies up to 13 ps after the latest rise (tx_clk at both corners, core_clk at
+FF).
 
