@@ -126,6 +126,30 @@ dict for {name iterms} $macro_pins {
   incr regfile_buffers
 }
 
+# Upsize the core_clk leaf buffers whose sinks see a slow edge. The tree
+# builder left a BUFx6f over 14 sinks whose far flops saw 88 ps of slew at
+# SS and 78 ps at TT, over the clock audit's 60 ps at TT.
+estimate_parasitics -placement
+set upsized {}
+set slowest 0.0
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  set inst [[driver_of $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive flavor] || $drive >= 12} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set slowest [expr {max($slowest, $worst)}]
+  if {$worst > $::env(CIOA_LEAF_SLEW)} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
+    lappend upsized [format "%s (%.0f ps)" [$inst getName] $worst]
+  }
+}
+puts [format "Clock tree: %d core_clk leaf buffers upsized to BUFx12f {%s}, slowest leaf sink %.1f ps at SS" \
+  [llength $upsized] $upsized $slowest]
+
 # Rebuild each RX group's tree flat. The tree builder balanced every
 # register against the FIFO rows behind their clock gates, six buffers deep,
 # so the group reached its registers in 130 to 203 ps, and the derates alone
@@ -222,13 +246,11 @@ for {set group 0} {$group < 4} {incr group} {
   set pin_box [[lindex [[$block findBTerm "rx_clk\[$group\]"] getBPins] 0] getBBox]
   set root_y [expr {[$core_box yMin] + round(1.5 * $dbu)}]
   set root [clock_buffer "clkbuf_rx${group}_root" $port_net [$pin_box xMin] $root_y {} lane_rx$group]
-  if {[llength $gates]} {
-    lassign [center_of $gates] x y
-    clock_buffer "clkbuf_rx${group}_gates" $port_net $x $y $gates lane_rxfifo$group BUFx16f_ASAP7_75t_SL
-  }
 
-  # Each clock gate drives its row itself, as the kit's strongest SLVT gate.
-  # The RTL's ICGx1 and a buffer under it took 105 ps at SS.
+  # Each clock gate drives its row itself, as the kit's strongest SLVT gate,
+  # from the middle of its row's flops. The RTL's ICGx1 and a buffer under
+  # it took 105 ps at SS. Placed by their enables, the gates stood at the
+  # top corner of the FIFO region, up to 35 um from their far flops (r26).
   foreach gate $gates {
     set gate_inst [$gate getInst]
     set gate_net [[$gate_inst findITerm GCLK] getNet]
@@ -237,6 +259,16 @@ for {set group 0} {$group < 4} {incr group} {
     foreach iterm $row {
       $iterm connect $gate_net
     }
+    lassign [center_of $row] x y
+    $gate_inst setLocation $x $y
+  }
+
+  # The gates' buffer stands beside the pin, so that the port net stays
+  # short and the long wire to the gates hangs on the buffer. At the gates'
+  # centre, 28 um of port net put 87 ps of slew on the pin at SS (r26).
+  if {[llength $gates]} {
+    clock_buffer "clkbuf_rx${group}_gates" $port_net [expr {[$pin_box xMax] + round(0.5 * $dbu)}] $root_y $gates \
+      lane_rx$group BUFx16f_ASAP7_75t_SL
   }
 
   # The other registers in clusters of at most 24 within 15 um squares
