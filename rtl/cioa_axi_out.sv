@@ -65,6 +65,15 @@ module cioa_axi_out #(
   logic [OUTSTANDING-1:0] tail_q;
   logic [OUTSTANDING-1:0] busy_q;
 
+  // Reads past the last slot take slots 32 to 47, as a pick that finds no slot gives slot 63
+  function automatic logic slot_flag(input logic [OUTSTANDING-1:0] flags, input logic [SLOT_BITS-1:0] slot);
+    return (slot < OUTSTANDING) ? flags[slot] : flags[{2'b10, slot[SLOT_BITS-3:0]}];
+  endfunction
+
+  function automatic logic [7:0] slot_byte(input logic [7:0] bytes [OUTSTANDING], input logic [SLOT_BITS-1:0] slot);
+    return (slot < OUTSTANDING) ? bytes[slot] : bytes[{2'b10, slot[SLOT_BITS-3:0]}];
+  endfunction
+
   logic [OUTSTANDING-1:0] allocate;
   logic                   alloc_valid;
 
@@ -203,8 +212,8 @@ module cioa_axi_out #(
       axi_bid   <= 8'd0;
       axi_bresp <= RESP_OKAY;
     end else if (b_present) begin
-      axi_bid   <= id_q[b_pick_slot];
-      axi_bresp <= (slot_error[b_pick_slot] || link_reset) ? RESP_SLVERR : RESP_OKAY;
+      axi_bid   <= slot_byte(id_q, b_pick_slot);
+      axi_bresp <= (slot_flag(slot_error, b_pick_slot) || link_reset) ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
@@ -220,7 +229,7 @@ module cioa_axi_out #(
       b_okay <= 1'b0;
     end else begin
       b_free <= axi_bvalid && axi_bready;
-      b_okay <= b_present && !slot_error[b_pick_slot] && !link_reset;
+      b_okay <= b_present && !slot_flag(slot_error, b_pick_slot) && !link_reset;
     end
   end
 
@@ -286,9 +295,9 @@ module cioa_axi_out #(
   always_ff @(posedge clk) begin
     if (r_start) begin
       burst_slot  <= r_pick_slot;
-      burst_id    <= id_q[r_pick_slot];
-      burst_error <= slot_error[r_pick_slot] || link_reset;
-      burst_left  <= (slot_error[r_pick_slot] || link_reset) ? len_q[r_pick_slot] : 8'd1;
+      burst_id    <= slot_byte(id_q, r_pick_slot);
+      burst_error <= slot_flag(slot_error, r_pick_slot) || link_reset;
+      burst_left  <= (slot_flag(slot_error, r_pick_slot) || link_reset) ? slot_byte(len_q, r_pick_slot) : 8'd1;
       burst_high  <= 1'b0;
     end else if (beat_issue) begin
       burst_left <= burst_left - 8'd1;

@@ -148,6 +148,19 @@ module cioa_txn #(
   logic [OUTSTANDING-1:0] write_q;
   logic [OUTSTANDING-1:0] class_q;
 
+  // Reads past the last slot take slots 32 to 47, so a bad slot from the link or an empty pick reads a defined value
+  function automatic logic slot_flag(input logic [OUTSTANDING-1:0] flags, input logic [SLOT_BITS-1:0] slot);
+    return (slot < OUTSTANDING) ? flags[slot] : flags[{2'b10, slot[SLOT_BITS-3:0]}];
+  endfunction
+
+  function automatic logic [41:0] slot_line(input logic [41:0] lines [OUTSTANDING], input logic [SLOT_BITS-1:0] slot);
+    return (slot < OUTSTANDING) ? lines[slot] : lines[{2'b10, slot[SLOT_BITS-3:0]}];
+  endfunction
+
+  function automatic logic [8:0] slot_entry(input logic [8:0] entries [OUTSTANDING], input logic [SLOT_BITS-1:0] slot);
+    return (slot < OUTSTANDING) ? entries[slot] : entries[{2'b10, slot[SLOT_BITS-3:0]}];
+  endfunction
+
   // Next free slot, with this cycle's claims taken out
   logic [OUTSTANDING-1:0] claimed;
   logic                   free_found;
@@ -376,18 +389,18 @@ module cioa_txn #(
       logic       repeated;
       op               = msg_word[i][63:60];
       response_slot[i] = msg_word[i][49 +: SLOT_BITS];
-      slot_full        = full_low_q[response_slot[i]] && full_high_q[response_slot[i]];
-      response_own[i]  = write_q[response_slot[i]];
+      slot_full        = slot_flag(full_low_q, response_slot[i]) && slot_flag(full_high_q, response_slot[i]);
+      response_own[i]  = slot_flag(write_q, response_slot[i]);
       response_seen[i] = link_up && msg_valid[i] && ((op == OP_COMPDATA) || (op == OP_COMPOWN));
       repeated         = 1'b0;
       for (int j = 0; j < i; j++) begin
         repeated = repeated || (response_seen[j] && (response_slot[j] == response_slot[i]));
       end
-      response_expected[i] = response_seen[i] && !repeated && (msg_word[i][57:49] < 9'(OUTSTANDING)) && expect_q[response_slot[i]] &&
-                             ((op == OP_COMPOWN) == (write_q[response_slot[i]] && slot_full));
+      response_expected[i] = response_seen[i] && !repeated && (msg_word[i][57:49] < 9'(OUTSTANDING)) && slot_flag(expect_q, response_slot[i]) &&
+                             ((op == OP_COMPOWN) == (slot_flag(write_q, response_slot[i]) && slot_full));
       release_valid[i] = response_expected[i] && !response_own[i];
       own_valid[i]     = response_expected[i] && response_own[i];
-      event_entry[i]   = entry_q[response_slot[i]];
+      event_entry[i]   = slot_entry(entry_q, response_slot[i]);
     end
   end
 
@@ -474,7 +487,7 @@ module cioa_txn #(
 
   assign beats_ready = {1'b0, w_count} + 4'(w_push_now);
   assign beats_want  = bind_valid && !bind_drop && (beats_ready >= (bind_high ? 4'd1 : 4'd2)) &&
-                       (header_wait_q[bind_slot] || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
+                       (slot_flag(header_wait_q, bind_slot) || (decision_live && decision_issue && !fast_known && (decision_slot == bind_slot)));
 
   // Take a pending header or write-back out of its pool when it is picked,
   // and put it back if the port could not serve it. Nothing goes back while
@@ -540,11 +553,11 @@ module cioa_txn #(
     end
   end
 
-  assign port_line  = line_q[port_slot_q];
-  assign port_write = write_q[port_slot_q];
-  assign port_class = class_q[port_slot_q];
-  assign port_entry = entry_q[port_slot_q];
-  assign port_full  = full_low_q[port_slot_q] && full_high_q[port_slot_q];
+  assign port_line  = slot_line(line_q, port_slot_q);
+  assign port_write = slot_flag(write_q, port_slot_q);
+  assign port_class = slot_flag(class_q, port_slot_q);
+  assign port_entry = slot_entry(entry_q, port_slot_q);
+  assign port_full  = slot_flag(full_low_q, port_slot_q) && slot_flag(full_high_q, port_slot_q);
 
   // Request header: the decision's own issue first, then a write whose last
   // W beat is taken now, else a pending one
@@ -567,13 +580,13 @@ module cioa_txn #(
 
   assign fast_vc    = {decision_class, decision_write};
   assign fast_bound = bind_finish && (bind_slot == decision_slot);
-  assign fast_known = !decision_write || fast_bound || w_done_q[decision_slot];
-  assign fast_full  = fast_bound ? finish_full : (full_low_q[decision_slot] && full_high_q[decision_slot]);
+  assign fast_known = !decision_write || fast_bound || slot_flag(w_done_q, decision_slot);
+  assign fast_full  = fast_bound ? finish_full : (slot_flag(full_low_q, decision_slot) && slot_flag(full_high_q, decision_slot));
   assign fast_op    = !decision_write ? OP_RDSHARED : (fast_full ? OP_MKOWN : OP_RDOWN);
   assign fast_go    = decision_live && link_up && decision_issue && fast_known && vc_open[fast_vc];
 
   assign beats_op = finish_full ? OP_MKOWN : OP_RDOWN;
-  assign beats_go = (port_user_q == PORT_WBEATS) && (port_slot_q == bind_slot) && bind_finish && header_wait_q[bind_slot] &&
+  assign beats_go = (port_user_q == PORT_WBEATS) && (port_slot_q == bind_slot) && bind_finish && slot_flag(header_wait_q, bind_slot) &&
                     !fast_go && vc_open[{port_class, 1'b1}];
 
   assign pending_vc = {port_class, port_write};
@@ -787,7 +800,7 @@ module cioa_txn #(
   assign grant_total    = 3'(own_valid[0]) + 3'(own_valid[1]) + 3'(own_valid[2]) + 3'(own_valid[3]);
   assign wrack_total    = 3'(wrack_valid[0]) + 3'(wrack_valid[1]) + 3'(wrack_valid[2]) + 3'(wrack_valid[3]);
   assign ack_open_total = 3'(ack_open[0]) + 3'(ack_open[1]) + 3'(ack_open[2]) + 3'(ack_open[3]);
-  assign b_close        = b_okay && open_owner[b_okay_slot] && !acked_now[b_okay_slot];
+  assign b_close        = b_okay && slot_flag(open_owner, b_okay_slot) && !slot_flag(acked_now, b_okay_slot);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -829,7 +842,7 @@ module cioa_txn #(
   end
 
   // Received data goes to the buffer of its slot's direction, chosen as it arrives
-  assign mask_read = rxd_valid && link_up && write_q[SLOT_BITS'(rxd_slot)];
+  assign mask_read = rxd_valid && link_up && slot_flag(write_q, SLOT_BITS'(rxd_slot));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -837,7 +850,7 @@ module cioa_txn #(
       rxd_to_rbuf <= 1'b0;
     end else begin
       rxd_to_wbuf <= mask_read;
-      rxd_to_rbuf <= rxd_valid && link_up && !write_q[SLOT_BITS'(rxd_slot)];
+      rxd_to_rbuf <= rxd_valid && link_up && !slot_flag(write_q, SLOT_BITS'(rxd_slot));
     end
   end
 
