@@ -146,6 +146,13 @@ its cells. The plan's size is corrected to that figure (revision 2 of the plan),
 and the outline at 53% is 266.76 by 135.54 um of die. The flow adds the clock
 trees, scan, port buffers and repair cells to that count.
 
+Slot numbers are 6 bits wide, so a slot field can name slots 48 to 63, which do
+not exist. The tag of a CompData or CompOwn and of its data flits comes from the
+link and can hold such a number, and a slot pick that finds no slot gives 63. A
+read of the slot state at slot n of 48 or more returns the state of slot n - 16
+(slots 32 to 47), in simulation and in the netlist alike. A response whose tag is
+48 or more is still a protocol error.
+
 Protocol rules
 --------------
 
