@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--macro-libs", nargs="*", default=[], help="Liberty views of the macros, compared at their pins")
     parser.add_argument("--remove", nargs="*", default=[], help="outputs that scan insertion rewired")
     parser.add_argument("--wall", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=8, help="threads of eqcheck")
     arguments = parser.parse_args()
 
     work = os.path.realpath(arguments.work)
@@ -98,7 +99,7 @@ def main():
         f"reset_cycles: {arguments.reset_cycles}",
         "control_rule: off",
         f"budget_wall_s: {arguments.wall}",
-        "threads: 8",
+        f"threads: {arguments.threads}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]

@@ -43,5 +43,5 @@ flow-equivalence: $(FLOW_RESULTS)/$(FLOW_STAGE).v
 	python3 tools/equivalence.py --work $(realpath $(FLOW_WORK))/equivalence --netlist $< \
 	  --top $(FLOW_TOP) --sources $(FLOW_SOURCES) --libs $(FLOW_ALL_SLOW_LIBS) \
 	  --hints $(SYNTH_DIR)/stages --clocks core_clk 'rx_clk[0]' 'rx_clk[1]' 'rx_clk[2]' 'rx_clk[3]' tx_clk \
-	  --constant scan_en=0 --remove scan_out --wall 900 --macro-libs $(FLOW_MACRO_LIBS) \
+	  --constant scan_en=0 --remove scan_out --wall 900 --threads $(FLOW_CORES) --macro-libs $(FLOW_MACRO_LIBS) \
 	  --reset core_rst_n=0 --reset ctrl_rst_n=0 --reset rx_rst_n=0 --reset tx_rst_n=0
