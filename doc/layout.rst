@@ -414,15 +414,31 @@ whole core tree ahead of the ctrl tree.
 
 Each RX group's tree is removed after the tree builder has run and rebuilt
 flat from the rx_clk pin. A BUFx12f drives the 64 capture flops, which stand
-in a strip of twelve rows right above the group's pins. A BUFx16f straight
-from the port drives the clock gates of the FIFO rows, and a third buffer at
-the pin feeds a buffer for each cluster of the other registers (at most 24
-within a 15 um square). The rows, their gates and the write side stand in a
-region right above the capture strip. Each clock gate becomes the kit's
-ICGx8DC in SLVT and drives its row of 64 flops itself. The tree builder had
-balanced every register against the rows behind their gates, six buffers
-deep, and the derates alone then spread the capture flops by more than 20
-ps. Under the capture buffer the rows were reached in 150 ps at SS (r18).
+in a strip of twelve rows right above the group's pins. A BUFx16f beside
+the pin, straight from the port, drives the clock gates of the FIFO rows,
+and a third buffer at the pin feeds a buffer for each cluster of the other
+registers (at most 24 within a 15 um square). The rows, their gates and the
+write side stand in a region right above the capture strip. Each clock gate
+becomes the kit's ICGx8DC in SLVT, is moved to the middle of its row's 64
+flops and drives them itself. The tree builder had balanced every register
+against the rows behind their gates, six buffers deep, and the derates alone
+then spread the capture flops by more than 20 ps. Under the capture buffer
+the rows were reached in 150 ps at SS (r18).
+
+Until r26 the gates' buffer stood at the gates' centre, and the gates where
+their enables had placed them, at the top corner of the region. The port
+net then ran 28 um to that buffer, which put 87 ps of slew on the pin at SS,
+and a gate stood up to 35 um from its far flops, whose clock slew reached
+72 ps at TT. With the buffer at the pin and each gate among its flops (r27),
+every sink is reached within 97 ps of the pin at SS, the capture flops
+spread by at most 18.5 ps, and no row flop sees more than 53 ps of clock
+slew at TT.
+
+The tree builder can leave a weak leaf buffer over distant sinks: in r27 a
+BUFx6f over 14 core flops gave them 78 ps of clock slew at TT. After the
+tree, every core_clk leaf buffer smaller than x12 whose sinks see more than
+72 ps at SS, with placement estimates (``CIOA_LEAF_SLEW``), becomes a
+BUFx12f.
 
 The TX launch flops take tx_clk through one stage (``flow/tx_clock.tcl``):
 a BUFx24 for each group beside the tx_clk pin, on the port net, driving the
