@@ -24,3 +24,5 @@ r23,08c7398,final,6.4,-,0.6,1796,9,-,-
 r24,fdd82a1,sign-off but audits,5.7,0.0,-13.6,-,0,14607,89490
 r26,aad6b10,sign-off but audits (release 1.0),5.1,0.0,1.3,-,0,14723,91447
 r25,72909e4,detailed route (stopped after the ECO's reading),1.6,-,-9.1,-,-,-,-
+r27,b0e2c99+,final (flow reports; RX gates at their rows),6.7,0.0,0.7,-,-,-,-
+r28,b0e2c99+,final (flow reports; r27 with leaf upsizing and 3x TX nets),9.5,0.0,0.7,-,-,-,-
