@@ -434,12 +434,6 @@ every sink is reached within 97 ps of the pin at SS, the capture flops
 spread by at most 18.5 ps, and no row flop sees more than 53 ps of clock
 slew at TT.
 
-The tree builder can leave a weak leaf buffer over distant sinks: in r27 a
-BUFx6f over 14 core flops gave them 78 ps of clock slew at TT. After the
-tree, every core_clk leaf buffer smaller than x12 whose sinks see more than
-72 ps at SS, with placement estimates (``CIOA_LEAF_SLEW``), becomes a
-BUFx12f.
-
 The TX launch flops take tx_clk through one stage (``flow/tx_clock.tcl``):
 a BUFx24 for each group beside the tx_clk pin, on the port net, driving the
 group's 66 launch flops over a net at twice the width and spacing. The

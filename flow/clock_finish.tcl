@@ -126,30 +126,6 @@ dict for {name iterms} $macro_pins {
   incr regfile_buffers
 }
 
-# Upsize the core_clk leaf buffers whose sinks see a slow edge. The tree
-# builder left a BUFx6f over 14 sinks whose far flops saw 88 ps of slew at
-# SS and 78 ps at TT, over the clock audit's 60 ps at TT.
-estimate_parasitics -placement
-set upsized {}
-set slowest 0.0
-foreach leaf $leaves {
-  set net [lindex $leaf 0]
-  set inst [[driver_of $net] getInst]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive flavor] || $drive >= 12} continue
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  set slowest [expr {max($slowest, $worst)}]
-  if {$worst > $::env(CIOA_LEAF_SLEW)} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
-    lappend upsized [format "%s (%.0f ps)" [$inst getName] $worst]
-  }
-}
-puts [format "Clock tree: %d core_clk leaf buffers upsized to BUFx12f {%s}, slowest leaf sink %.1f ps at SS" \
-  [llength $upsized] $upsized $slowest]
-
 # Rebuild each RX group's tree flat. The tree builder balanced every
 # register against the FIFO rows behind their clock gates, six buffers deep,
 # so the group reached its registers in 130 to 203 ps, and the derates alone

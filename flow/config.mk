@@ -53,9 +53,6 @@ export CIOA_SIGNAL_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CIOA_CLOCK_LAYERS      = M5-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN      = 10
 export CIOA_SCAN_HOLD_MARGIN  = 5
-# Slew in ps at SS, with placement estimates, over which a core_clk leaf
-# buffer is upsized
-export CIOA_LEAF_SLEW         = 72
 
 # Global routing. Its repair leaves the scan inputs' hold to the last hook,
 # which repairs it with their own margin.

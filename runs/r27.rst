@@ -102,9 +102,11 @@ at TT), and tries the TX group nets at three times the width.
      - 61.5 (TX group 0)
 
 Both RX targets are met from the pin, with 23 ps and 1.5 ps to spare. In
-r28 no leaf reached the upsizing bar (0 upsized), and the three-fold width
-left the TX slew where it was (61.5 ps against 61.3 ps), so the TX nets are
-back at twice the width.
+r28 no leaf reached the upsizing bar (0 upsized), and in r29 the slowest
+leaf sink read only 37.7 ps at SS with placement estimates, against 88 ps
+routed in r27: the estimate cannot find such a leaf, so the upsizing was
+taken out again. The three-fold width left the TX slew where it was (61.5
+ps against 61.3 ps), so the TX nets are back at twice the width.
 
 TX launch flops: slew against delay
 -----------------------------------
