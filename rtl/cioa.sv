@@ -73,7 +73,10 @@ module cioa (
 
   // Test
   input  logic         scan_en,
+  // Unread since release 1.1, kept for the tester's mode sequence
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         test_mode,
+  // verilator lint_on UNUSEDSIGNAL
   // verilator lint_off UNUSEDSIGNAL
   input  logic [19:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -277,7 +280,7 @@ module cioa (
   cioa_clock_div u_clock_div (
     .clk         (core_clk),
     .rst         (core_reset),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .ctrl_clk    (ctrl_clk),
     .ctrl_clk_out(ctrl_clk_out),
     .ctrl_hold   (ctrl_hold)

@@ -3,7 +3,7 @@
 module cioa_clock_div (
   input  logic clk,
   input  logic rst,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic ctrl_clk,
   output logic ctrl_clk_out,
   output logic ctrl_hold
@@ -11,10 +11,9 @@ module cioa_clock_div (
 
   logic       entry;
   logic       stop;
-  logic       divided;
+  logic       phase;
   logic [2:0] hold_count;
   logic       hold;
-  logic       test_mode_n;
 
   // Stop the divider two cycles into a core reset. The control domain then
   // takes its reset on one more ctrl_clk edge before the clock stops low.
@@ -23,17 +22,17 @@ module cioa_clock_div (
     stop  <= entry;
   end
 
-  // Divide by two
+  // Open the gate every second cycle
   always_ff @(posedge clk) begin
     if (stop) begin
-      divided <= 1'b0;
+      phase <= 1'b0;
     end else begin
-      divided <= ~divided;
+      phase <= ~phase;
     end
   end
 
   // Hold the control reset until two ctrl_clk edges after the restart. The
-  // divider restarts three cycles after rst falls, so the count starts at five.
+  // first edge comes four cycles after rst falls, so the count starts at five.
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_count <= 3'd5;
@@ -48,18 +47,13 @@ module cioa_clock_div (
 
   assign ctrl_hold = rst | hold;
 
-  // Clock mux, core_clk in shift mode. The SDC names these cells.
-  INVx1_ASAP7_75t_R u_select_invert (
-    .A(test_mode),
-    .Y(test_mode_n)
-  );
-
-  AO22x2_ASAP7_75t_R u_clock_mux (
-    .A1(clk),
-    .A2(test_mode),
-    .B1(divided),
-    .B2(test_mode_n),
-    .Y (ctrl_clk)
+  // Pass every second core_clk pulse. scan_en opens the gate for shifting,
+  // and capture follows the phase loaded by scan.
+  ICGx1_ASAP7_75t_R u_clock_gate (
+    .CLK (clk),
+    .ENA (phase),
+    .SE  (scan_en),
+    .GCLK(ctrl_clk)
   );
 
   BUFx4f_ASAP7_75t_R u_clock_out_buffer (

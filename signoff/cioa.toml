@@ -133,6 +133,11 @@ what = "unread_input"
 names = ["csr_wstrb", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "csr_wstrb is ignored, and the writable fields of CTRL and ERROR lie in bits 2 to 0"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan_en alone opens the ctrl_clk gate since release 1.1; the port stays in the tester's mode sequence"
+
 # The testbench holds each transmit group's data to its forwarded clock's edges
 [[fault]]
 patch = "tests/cases/tx_forward/data_late.patch"
