@@ -8,12 +8,10 @@
 source constraints/cioa_func.sdc
 
 # Free scan_en. It has no input delay, so its tree is repaired for slew,
-# capacitance and fanout, and the SE pins carry no timing check.
+# capacitance and fanout, and the SE pins carry no timing check. It also
+# reaches the ctrl_clk gate, but ctrl_clk is defined at the gate's output,
+# so the ctrl registers stay on ctrl_clk alone.
 unset_case_analysis [get_ports scan_en]
-
-# test_mode stays at 0. Left free, it would clock the ctrl registers from
-# core_clk through the mux as well as from ctrl_clk, and time every crossing
-# into them twice.
 
 # Scan ports on the clock of their chain, with hold checked against the mean
 # arrival as in shift mode. Chains 0 to 14 shift on core_clk, 15 to 18 on

@@ -5,9 +5,11 @@ create_clock -name core_clk -period 888 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# ctrl_clk, core_clk divided by two, taken after the test clock mux
-set ctrl_clock_pin [get_pins -of_objects [get_cells u_clock_div.u_clock_mux] -filter "direction == output"]
-create_generated_clock -name ctrl_clk -source [get_ports core_clk] -divide_by 2 $ctrl_clock_pin
+# ctrl_clk, every second core_clk pulse, taken at the divider's clock gate.
+# The gate passes whole pulses, so ctrl_clk is high for 444 ps of 1776. The
+# layout may resize the gate, so it is found by its output pin alone.
+set ctrl_clock_pin [get_pins u_clock_div.*/GCLK]
+create_generated_clock -name ctrl_clk -source [get_ports core_clk] -edges {1 2 5} $ctrl_clock_pin
 set_clock_uncertainty -setup 50 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
 
@@ -34,7 +36,8 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]
 
-# Hold the test inputs in functional operation
+# Hold the test inputs in functional operation. test_mode is unread, and
+# scan_en at 0 leaves the ctrl_clk gate to the divider.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,7 +1,8 @@
 # Scan shift mode (ps, fF)
 
-# Every clock port at the tester's 100 MHz. The clock mux passes core_clk
-# to the ctrl registers and to ctrl_clk_out, so ctrl_clk is not created.
+# Every clock port at the tester's 100 MHz. scan_en holds the ctrl_clk gate
+# open, so core_clk reaches the ctrl registers and ctrl_clk_out and ctrl_clk
+# is not created.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -25,7 +26,7 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 30 [get_clocks {tx_clk tx_fwd_clk*}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_clk tx_fwd_clk*}]
 
-# Hold the test inputs for shifting
+# Hold the test inputs for shifting. test_mode is unread.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
