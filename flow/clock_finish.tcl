@@ -39,46 +39,6 @@ foreach net [$block getNets] {
 }
 puts "Clock tree: [llength $leaves] core_clk leaf nets"
 
-# Clock the ctrl_clk divider from the core_clk tree net whose arrival lets
-# the divided edge reach the mux with the test path's edge, which the tree
-# builder balanced against the core registers. On a leaf, the divider put a
-# whole core tree ahead of the ctrl tree (634 to 747 ps).
-estimate_parasitics -placement
-proc latest {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
-  return [sta::time_sta_ui [$path arrival]]
-}
-set divider_clock [[$block findInst $::ctrl_divider] findITerm CLK]
-set target [expr {[latest $::ctrl_test_pin] - ([latest $::ctrl_select_pin] - [latest $::ctrl_divider/CLK])}]
-set divider_box [[$block findInst $::ctrl_divider] getBBox]
-set best {}
-set best_cost {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*core_clk [$inst getName]]} continue
-  set box [$inst getBBox]
-  set distance [expr {double(abs([$box xMin] - [$divider_box xMin]) + abs([$box yMin] - [$divider_box yMin])) / [$block getDbUnitsPerMicron]}]
-  set cost [expr {abs([latest [$inst getName]/Y] + 25 - $target) + 0.1 * $distance}]
-  if {$best_cost eq "" || $cost < $best_cost} {
-    set best $inst
-    set best_cost $cost
-  }
-}
-
-# Tap the net with a buffer of its own beside its driver, which then drives
-# the wire to the divider, so that the tree itself takes no load
-set best_box [$best getBBox]
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_divider_clock]
-$tap setLocation [$best_box xMin] [$best_box yMin]
-$tap setPlacementStatus PLACED
-set tap_net [odb::dbNet_create $block ctrl_divider_clock_net]
-$tap_net setSigType CLOCK
-[$tap findITerm A] connect [[$best findITerm Y] getNet]
-[$tap findITerm Y] connect $tap_net
-$divider_clock connect $tap_net
-estimate_parasitics -placement
-puts [format "Clock tree: %s behind %s, at %.1f ps against a target of %.1f ps" $::ctrl_divider [$best getName] \
-  [latest $::ctrl_divider/CLK] $target]
-
 # Give each register file a buffer of its own beside its clock pins, fed
 # from the net above the nearest leaf buffer, so that it stands at the
 # leaves' level. Hung on a leaf net itself, the hazard ways loaded one leaf

@@ -106,33 +106,25 @@ foreach name {core_clk ctrl_clk ctrl_clk_out rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_
   }
 }
 
-# The ctrl_clk divider is part of ctrl_clk's source, clocked early from the
-# core_clk root on purpose, so it is reported apart from core_clk's registers
-set divider ""
+# The ctrl_clk gate beside the core_clk pin is ctrl_clk's source, and its
+# clock pin is reported apart from the registers
+set gate_clock {}
 if {[dict exists $clocks ctrl_clk]} {
-  set ctrl_mux [get_cells -of_objects [lindex [get_property [dict get $clocks ctrl_clk] sources] 0]]
-  set dividers {}
-  foreach start [get_cells -quiet -of_objects [get_fanin -to [get_pins -of_objects $ctrl_mux -filter "direction == input"] -flat -startpoints_only]] {
-    if {[get_property $start is_sequential]} {
-      lappend dividers [get_full_name $start]
-    }
-  }
-  if {[llength $dividers] == 1} {
-    set divider "[lindex $dividers 0]/CLK"
-  } else {
-    puts "expected one ctrl_clk divider behind [get_full_name $ctrl_mux], found {$dividers}"
+  set ctrl_gate [get_cells -of_objects [lindex [get_property [dict get $clocks ctrl_clk] sources] 0]]
+  set gate_clock [get_pins -quiet -of_objects $ctrl_gate -filter "name == CLK"]
+  if {[llength $gate_clock] != 1} {
+    puts "expected one clock pin on the ctrl_clk gate [get_full_name $ctrl_gate], found [llength $gate_clock]"
   }
 }
 
 # Register clock pins of each clock, macros included and clock gates left out
-proc sinks {clocks name divider} {
+proc sinks {clocks name} {
   if {![dict exists $clocks $name]} {
     return {}
   }
   set pins {}
   foreach pin [all_registers -clock [dict get $clocks $name] -clock_pins] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
-    if {[get_full_name $pin] eq $divider} continue
     set on [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {$name eq "core_clk" && "ctrl_clk" in $on} continue
     lappend pins $pin
@@ -140,9 +132,13 @@ proc sinks {clocks name divider} {
   return $pins
 }
 
-row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk $divider]]
-row core_clk.divider {*}[spread core_clk [get_pins -quiet $divider]]
-row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk $divider]]
+row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk]]
+if {[llength $gate_clock] == 1} {
+  row core_clk.gate 1 [arrival $gate_clock rise min] [arrival $gate_clock rise max]
+} else {
+  row core_clk.gate 0 "" ""
+}
+row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk]]
 
 # ctrl_clk_out at its pin, from the core_clk pin
 set port [get_ports -quiet ctrl_clk_out]
@@ -155,10 +151,10 @@ if {[dict exists $clocks ctrl_clk_out] && [llength $port] == 1} {
 
 # Each rx_clk over every sink, and over the 64 capture flops of its group
 for {set group 0} {$group < 4} {incr group} {
-  row rx_clk$group.sinks {*}[spread rx_clk$group [sinks $clocks rx_clk$group $divider]]
+  row rx_clk$group.sinks {*}[spread rx_clk$group [sinks $clocks rx_clk$group]]
   row rx_clk$group.capture {*}[spread rx_clk$group [get_pins -quiet "u_rx_lane$group.rise_capture*/CLK u_rx_lane$group.fall_capture*/CLK"]]
 }
-row tx_clk.registers {*}[spread tx_clk [sinks $clocks tx_clk $divider]]
+row tx_clk.registers {*}[spread tx_clk [sinks $clocks tx_clk]]
 
 # The launch flops of each TX group's data and forwarded clock
 for {set group 0} {$group < 4} {incr group} {

@@ -142,7 +142,7 @@ def main():
 
     # Registers and pins of each clock
     simple("core_clk registers and register files", "core_clk.registers", CORE_INSERTION, CORE_SKEW)
-    simple("core_clk at the ctrl_clk divider", "core_clk.divider")
+    simple("core_clk at the ctrl_clk gate", "core_clk.gate")
     simple("ctrl_clk registers, from the core_clk pin", "ctrl_clk.registers", CTRL_INSERTION)
     simple("ctrl_clk_out pin, from the core_clk pin", "ctrl_clk_out.pin", CTRL_INSERTION)
     for group in GROUPS:

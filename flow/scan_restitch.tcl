@@ -183,9 +183,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 # A flop whose old successor hung behind a buffer of its own, which drives
-# scan inputs alone, keeps that buffer for its new successor. The ctrl_clk
-# divider and the TX launch flops have one, which keeps the scan load off
-# their outputs.
+# scan inputs alone, keeps that buffer for its new successor. The TX launch
+# flops have one, which keeps the scan load off their outputs.
 set scan_taps {}
 dict for {name info} $flops {
   if {![dict exists $tap $name]} continue

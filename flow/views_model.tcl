@@ -41,7 +41,7 @@ proc arrival {pin edge side} {
 
 set report [open $::env(VIEW_CLOCKS) w]
 puts $report "Clock arrivals at the output pins at the $corner corner in ps, with the source port rising at 0 and no driver on it"
-puts $report "tx_clk falls at 500 ps, and ctrl_clk_out at 888 ps, the second core_clk edge"
+puts $report "tx_clk falls at 500 ps, and ctrl_clk_out at 444 ps with core_clk, since the gate passes whole core_clk pulses"
 puts $report [format "%-16s %-10s %8s %8s %8s %8s" pin source rise_min rise_max fall_min fall_max]
 foreach {name source} {ctrl_clk_out core_clk tx_fwd_clk[0] tx_clk tx_fwd_clk[1] tx_clk tx_fwd_clk[2] tx_clk tx_fwd_clk[3] tx_clk} {
   set pin [sta::get_port_pin [get_ports $name]]
