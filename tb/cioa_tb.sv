@@ -234,6 +234,10 @@ module cioa_tb;
         model.fail("AXI response offered while core_rst_n is asserted");
       if (ctrl_clk_out !== 1'b0)
         model.fail("ctrl_clk_out not stopped low while core_rst_n is asserted");
+      if (csr_awready || csr_wready || csr_arready)
+        model.fail("register port ready high while core_rst_n is asserted");
+      if (csr_bvalid || csr_rvalid)
+        model.fail("register response offered while core_rst_n is asserted");
     end
   end
 

@@ -1116,6 +1116,7 @@ module cioa_tests;
     logic [31:0] value;
     logic [1:0] resp;
     realtime held_from;
+    bit register_read_open;
 
     home.latency_min = 30.0;
     home.latency_max = 120.0;
@@ -1130,7 +1131,26 @@ module cioa_tests;
     wait_ns(50.0);
     announce_reset("core_rst_n", 0);
     cioa_tb.u_link.sequence_restart = 1;
+
+    // Assert core_rst_n with a register read open, its address taken and
+    // rready held off, and reset the master with the core
+    cioa_tb.u_csr.rready_delay = 8;
+    register_read_open = 1;
+    fork
+      begin
+        logic [31:0] open_value;
+        logic [1:0]  open_resp;
+        cioa_tb.u_csr.read(REG_ID, open_value, open_resp);
+        register_read_open = 0;
+      end
+    join_none
+    do @(posedge cioa_tb.ctrl_clk_out); while (!(cioa_tb.csr_arvalid && cioa_tb.csr_arready));
+    @(posedge cioa_tb.ctrl_clk_out);
+    #0.3;
+    $display("%0.3f ns: core_rst_n with a register read open (rvalid %b, rready %b)", $realtime,
+             cioa_tb.csr_rvalid, cioa_tb.csr_rready);
     cioa_tb.core_rst_n = 0;
+    cioa_tb.u_csr.reset();
     cioa_tb.core_reset_check = 1;
     model.cancel_open($realtime);
     wait_ns(12.0);
@@ -1146,6 +1166,18 @@ module cioa_tests;
     cioa_tb.core_rst_n = 1;
     counter_base = model.epochs.size();
     lost_at_clear = 0;
+
+    // The ctrl domain takes the first two ctrl_clk edges after the restart in
+    // reset. The reset master has ended its read by then, and a read offered
+    // for the next edge, the first out of reset, is answered.
+    repeat (2) @(posedge cioa_tb.ctrl_clk_out);
+    if (register_read_open || !cioa_tb.u_csr.aborted)
+      model.fail("the register read open at the core reset did not end with the master's reset");
+    cioa_tb.u_csr.rready_delay = 0;
+    cioa_tb.u_csr.read(REG_ID, value, resp, 0);
+    $display("%0.3f ns: first register read after the core reset gave %h", $realtime, value);
+    if (value !== ID_VALUE || resp !== RESP_OKAY)
+      model.fail($sformatf("first register read after core reset gave %h (response %0d)", value, resp));
     wait_link_up();
     drain();
     expect_slverr(first_read, "core reset");

@@ -27,6 +27,8 @@ module csr_master (
   int      accesses;
   int      rready_delay;
   bit      held_read_changed;
+  int      resets;
+  bit      aborted;
 
   initial begin
     awvalid = 0;
@@ -40,11 +42,24 @@ module csr_master (
     araddr = '0;
   end
 
+  // Reset the master: every valid and ready drops at once, and the transfer
+  // in flight ends without a response at its next clock edge
+  task automatic reset();
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    arvalid = 0;
+    rready = 0;
+    resets++;
+  endtask
+
   // Address and data are offered together, and the write takes effect when the later one is taken
   task automatic write(input logic [11:0] address, input logic [31:0] value, output logic [1:0] resp,
                        input bit wait_edge = 1);
     bit address_done = 0;
     bit data_done = 0;
+    int started = resets;
+    aborted = 0;
     if (wait_edge) @(posedge clk);
     #(drive_delay);
     awaddr = address;
@@ -54,6 +69,7 @@ module csr_master (
     wvalid = 1;
     while (!(address_done && data_done)) begin
       @(posedge clk);
+      if (resets != started) break;
       if (awvalid && awready) address_done = 1;
       if (wvalid && wready) data_done = 1;
       if (address_done && data_done) last_write_time = $realtime;
@@ -61,8 +77,16 @@ module csr_master (
       if (address_done) awvalid = 0;
       if (data_done) wvalid = 0;
     end
+    if (resets != started) begin
+      aborted = 1;
+      return;
+    end
     bready = 1;
-    do @(posedge clk); while (!bvalid);
+    do @(posedge clk); while (!bvalid && resets == started);
+    if (resets != started) begin
+      aborted = 1;
+      return;
+    end
     resp = bresp;
     #(drive_delay);
     bready = 0;
@@ -74,19 +98,26 @@ module csr_master (
     bit          held_valid;
     logic [31:0] held_data;
     logic [1:0]  held_resp;
+    int          started = resets;
+    aborted = 0;
     if (wait_edge) @(posedge clk);
     #(drive_delay);
     araddr = address;
     arvalid = 1;
-    do @(posedge clk); while (!arready);
+    do @(posedge clk); while (!arready && resets == started);
+    if (resets != started) begin
+      aborted = 1;
+      return;
+    end
     #(drive_delay);
     arvalid = 0;
 
     // Hold off rready and see that the slave keeps its data
     held_read_changed = 0;
     held_valid = 0;
-    repeat (rready_delay) begin
+    for (int cycle = 0; cycle < rready_delay; cycle++) begin
       @(posedge clk);
+      if (resets != started) break;
       if (held_valid && (!rvalid || rdata !== held_data || rresp !== held_resp)) held_read_changed = 1;
       if (rvalid && !held_valid) begin
         held_valid = 1;
@@ -94,9 +125,17 @@ module csr_master (
         held_resp = rresp;
       end
     end
+    if (resets != started) begin
+      aborted = 1;
+      return;
+    end
     #(drive_delay);
     rready = 1;
-    do @(posedge clk); while (!rvalid);
+    do @(posedge clk); while (!rvalid && resets == started);
+    if (resets != started) begin
+      aborted = 1;
+      return;
+    end
     if (held_valid && (rdata !== held_data || rresp !== held_resp)) held_read_changed = 1;
     value = rdata;
     resp = rresp;
