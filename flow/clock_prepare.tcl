@@ -25,10 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Clock tree: [llength $::macro_clock_pins] register file clock pins set aside"
 
 # Find the ctrl_clk gate from the clock's source and move it beside the
-# core_clk pin, where the tree starts, so that the tree builder hangs the
-# ctrl registers under it at the core registers' level. Placed by its data,
-# the old divider stood 230 um from the pin in r14, and ctrl_clk reached its
-# registers at 586 to 680 ps.
+# core_clk pin, where the tree starts. The tree builder then hangs it on a
+# core_clk net near the pin and balances the ctrl registers under it against
+# the core registers. Placed by its data, the old divider stood 230 um from
+# the pin in r14, and ctrl_clk reached its registers at 586 to 680 ps.
 set block [ord::get_db_block]
 set ctrl_source [lindex [get_property [get_clocks ctrl_clk] sources] 0]
 set ::ctrl_gate [get_full_name [get_cells -of_objects $ctrl_source]]
