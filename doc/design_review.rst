@@ -5,8 +5,11 @@ The plan was reviewed against the requirements by engineers who had no part in
 it. They worked concrete cases through it, recomputed its budgets and reported
 faults that they could show. A second review of the plan added cases R2-1 to
 R2-6, and the review of its revision 2, from the first full layout, added R2-7
-to R2-10. The table keeps each failing case, its severity, the fix (or the reason for
-none) and the test or run that covers it. Bench runs are named by their plusargs
+to R2-10. The review of the ctrl_clk divider of release 1.1 added R3-1 and
+R3-2. It modelled the plan's divider with the kit's cell models and worked
+resets, mode changes and scan through it. The table keeps each failing case,
+its severity, the fix (or the reason for none) and the test or run that
+covers it. Bench runs are named by their plusargs
 (``test=hazards`` and so on).
 
 The budget pass confirmed these figures: the hazard cycle leaves about 553 ps after
@@ -201,3 +204,34 @@ of margin; every edge has room for its pins; the macros take 5,150 um2.
      - The margin is kept only where the routed run's hold slack shows it is
        needed, and the repair cells are counted by kind before and after.
      - ``runs/scan_restitch.rst``
+   * - R3-1
+     - A core reset alone loses an AXI4-Lite read in flight, and a master that
+       is not reset hangs. The slave takes the read's address, and core_rst_n
+       is asserted before the master raises RREADY, which AXI allows. At the
+       next ctrl_clk edge ctrl_hold resets the slave and RVALID falls, then
+       ctrl_clk_out stops. The master, frozen but not reset, waits for RVALID
+       after the restart and never gets it (1 read lost of 52 over 12 core
+       resets at 6 offsets).
+     - serious
+     - Not new in release 1.1: every core reset already resets the ctrl domain
+       through ctrl_hold, and the CSR block is unchanged. The integration notes
+       now require the AXI4-Lite master to be reset whenever core_rst_n is
+       asserted (its ARESETn taken as ctrl_rst_n AND core_rst_n), and the
+       testbench resets its master with the core.
+     - ``test=resets`` (a read open at core_rst_n, no csr ready or response
+       during the reset, a read in the first ctrl_clk cycle out of reset);
+       ``make bench-cases`` fails on a master left out of the reset and on a
+       ctrl domain that a core reset leaves alone
+   * - R3-2
+     - With the gate's test enable on test_mode, scan cannot detect a stuck
+       enable. In func, 20 core cycles give 10 ctrl_clk pulses, 20 with the
+       enable stuck at 1 and none with it stuck at 0. In capture test_mode
+       holds the gate open, so the ctrl flop captures the same value in the
+       good design and in both faulty ones.
+     - moderate
+     - The gate's test enable is scan_en. The gate is open in shift, and in
+       capture ctrl_clk follows the phase that scan loaded. The review's model
+       then told both faults apart (phase 0: good 0, stuck at 1 gives 1;
+       phase 1: good 1, stuck at 0 gives 0).
+     - the review's capture and shift cases; the shift mode's constraints time
+       the ctrl registers on core_clk through the open gate

@@ -23,12 +23,12 @@ Clocks
      - 1.125 GHz
      - balanced with the fabric and the neighbouring adapters
    * - ctrl_clk
-     - core_clk divided by two inside the block, after the test clock mux
-     - 562.5 MHz
+     - every second core_clk pulse, through a clock gate inside the block
+     - 562.5 MHz, 25% duty
      - not a port
    * - ctrl_clk_out
      - output port, a buffered copy of ctrl_clk
-     - 562.5 MHz
+     - 562.5 MHz, 25% duty
      - clocks the AXI4-Lite master
    * - rx_clk[3:0]
      - ports, forwarded by the PHY with the data of each receive group
@@ -52,8 +52,13 @@ and 800 ps of input and output delay) count from the mean clock arrival at the
 block's registers.
 
 The AXI4-Lite master must take its clock from ctrl_clk_out, so that the csr
-ports sit on the divided clock at the block boundary. ctrl_clk_out stops low
-while the block's core reset is asserted (see Resets).
+ports sit on the divided clock at the block boundary. ctrl_clk_out rises with
+every second rising edge of core_clk and falls with the falling edge that
+follows, so it is high for 444 ps of its 1.776 ns period. At the pin it lags
+the core_clk pin by the block's gate, tree and output buffer (see Lane and
+clock tables). A master that uses the falling edge of ctrl_clk_out has 444 ps
+after the rise, not half the period. ctrl_clk_out stops low while the block's
+core reset is asserted (see Resets).
 
 rx_clk[g] comes from the PHY with the data of group g, centred on both edges
 with 150 ps of valid data either side of each edge at the pins. tx_fwd_clk[g]
@@ -62,8 +67,15 @@ edge at the pins. The PHY places the sampling point. The four receive groups
 may arrive skewed by at most two lane clocks (2 ns) at the pins, because each
 group's receive FIFO holds eight words.
 
-In the shift mode (scan_en and test_mode at 1) every clock port runs at
-100 MHz, and the ctrl registers shift on core_clk through the test clock mux.
+In the shift mode (scan_en at 1) every clock port runs at 100 MHz, and scan_en
+holds the ctrl_clk gate open, so that the ctrl registers and ctrl_clk_out run
+on core_clk. In capture (scan_en at 0) the gate follows the divider's phase
+register as scan loaded it. The gate's latch passes a change of scan_en only
+while core_clk is low, so the gate opens or closes at the next rising edge of
+core_clk and never shortens or splits a pulse. Change scan_en with core_clk
+stopped low, or while core_clk is low, settled before its next rising edge.
+test_mode is unread since release 1.1, so it may change at any time. The
+tester keeps driving it, at 0 in functional operation and at 1 in shift.
 
 PHY lane order
 --------------
@@ -115,7 +127,8 @@ tx_rst_n or core_rst_n asserted.
    * - core_rst_n
      - core_clk, tx_clk, each rx_clk
      - the core domain, both sides of every crossing FIFO, the transmit and
-       receive lanes, and the ctrl domain through the divider
+       receive lanes, and the ctrl domain through the divider, which also ends
+       every AXI4-Lite transfer in flight
    * - ctrl_rst_n
      - ctrl_clk
      - the ctrl domain alone
@@ -134,11 +147,11 @@ A reset of one domain alone does the following, as the RTL implements it:
 
 - core_rst_n stops the divider two core_clk cycles after the synchronized
   assertion, once the ctrl domain has taken its reset on one more ctrl_clk
-  edge, so ctrl_clk and ctrl_clk_out stop low. After the release the divider
-  restarts three core_clk cycles later, and the ctrl domain stays in reset
-  until two ctrl_clk edges after the restart. Every core reset therefore
-  returns the registers to their reset values, whatever ctrl_rst_n does. The
-  lanes are held in reset with the core side, and the link is in link reset.
+  edge, so ctrl_clk and ctrl_clk_out stop low. After the synchronized release
+  the first ctrl_clk edge comes four core_clk cycles later, and the ctrl domain
+  stays in reset for the first two edges. Every core reset therefore returns
+  the registers to their reset values, whatever ctrl_rst_n does. The lanes are
+  held in reset with the core side, and the link is in link reset.
 - ctrl_rst_n resets the registers and the csr ports only. AXI4 traffic and
   the link go on.
 - rx_rst_n holds both sides of the four receive FIFOs empty and puts the link
@@ -147,6 +160,14 @@ A reset of one domain alone does the following, as the RTL implements it:
   link reset. The transmit lanes leave reset two tx_clk cycles after the
   synchronized release of both core_rst_n and tx_rst_n, and restart their
   output flops in those two cycles.
+
+A core reset ends every AXI4-Lite transfer in flight and stops ctrl_clk_out,
+so the AXI4-Lite master must be reset whenever core_rst_n is asserted, for
+example with its ARESETn taken as ctrl_rst_n AND core_rst_n. A master that is
+only frozen by the stopped clock waits forever for the response of a read or
+write that was open at the core reset. The master is then released with
+core_rst_n, and a transfer that it offers from then on is taken once the ctrl
+domain leaves reset, two ctrl_clk_out edges after the restart.
 
 What the ports show during and after each reset is given on the Interface
 page, section Resets.
@@ -386,9 +407,10 @@ exceptions:
   (``-edges {1 2 3}``), whose latency the model then gives. The data of a
   group changes within 60 ps of its forwarded edge at the pins, which the
   block holds itself.
-- ctrl_clk_out has no arc. Create it at the chip as core_clk divided by two on
-  the block's pin, with the latencies of ``cioa_SS_clocks.txt`` and
-  ``cioa_FF_clocks.txt``. It falls on the second rising edge of core_clk.
+- ctrl_clk_out has no arc. Create it at the chip as a generated clock of
+  core_clk on the block's pin with ``-edges {1 2 5}``, and the latencies of
+  ``cioa_SS_clocks.txt`` and ``cioa_FF_clocks.txt``. It falls with the first
+  falling edge of core_clk, 444 ps after its rise.
 - The resets and phy_link_up have setup arcs only. scan_in has setup arcs and
   scan_out has clock-to-output arcs on the clock of its chain, since the
   functional mode bounds both. scan_en, test_mode and the unread inputs
@@ -592,7 +614,8 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r26, the layout of release 1.0, timed on its
+These are the tables of layout r26, the layout of release 1.0 with the divider
+flop and clock mux that release 1.1 replaced by a clock gate, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
 runs/lanes_r26.txt and runs/clocks_r26.txt). Margins and arrivals are in ps.

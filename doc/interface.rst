@@ -124,7 +124,8 @@ Ports
    * - ctrl_clk_out
      - out
      - 1
-     - The block's ctrl_clk (core_clk divided by two), the clock of every csr port
+     - The block's ctrl_clk (every second core_clk pulse, high for 444 ps of
+       1.776 ns), the clock of every csr port
    * - rx_clk
      - in
      - 4
@@ -145,10 +146,16 @@ Ports
      - out
      - 128
      - Transmit lanes, group g on bits 32g+31 to 32g
-   * - scan_en, test_mode
+   * - scan_en
      - in
-     - 1, 1
-     - Scan shift enable and test mode. Both 0 in functional operation
+     - 1
+     - Scan shift enable, which also holds the ctrl_clk gate open. 0 in
+       functional operation, 1 in shift
+   * - test_mode
+     - in
+     - 1
+     - Unread since release 1.1. Kept in the interface and in the tester's mode
+       sequence (0 in functional operation, 1 in shift)
    * - scan_in, scan_out
      - in, out
      - 20, 20
@@ -506,10 +513,12 @@ resets. The table gives what a reset of one domain alone does.
      - Effect on the other domains
    * - core_rst_n
      - axi_awready, axi_wready and axi_arready are low. No AXI response is sent.
-       ctrl_clk and ctrl_clk_out stop low. Both sides of every crossing FIFO are
-       empty. The link is in link reset
+       ctrl_clk and ctrl_clk_out stop low. The csr ready and response outputs
+       are low. Both sides of every crossing FIFO are empty. The link is in link
+       reset
      - The ctrl domain is held in reset until two ctrl_clk edges after the divider
-       restarts, so the registers return to their reset values. The lane domains
+       restarts, so the registers return to their reset values and every
+       AXI4-Lite transfer in flight ends without a response. The lane domains
        are held empty and send alignment words
    * - ctrl_rst_n
      - csr_awready, csr_wready and csr_arready are low, and every register returns

@@ -322,11 +322,11 @@ the order keeps their need small. The bands matter in the RX chains, where
 each clock gate drives its row of 64 flops itself and the row's arrivals
 spread by up to 100 ps along the wire: the chain passes from row to row at
 each band instead of once per row. No chain ends on a synchronizer's first
-stage, each scan_out buffer stands at its pin, and the TX launch flops and
-the ctrl_clk divider keep the buffers that take the scan load off their
-outputs. Where the repairs have buffered a flop's output for its functional
-loads, the next flop's SI pin hangs on the buffer nearest to it, because a
-far successor on the flop's own output slows its functional paths. The
+stage, each scan_out buffer stands at its pin, and the TX launch flops keep
+the buffers that take the scan load off their outputs. Where the repairs have
+buffered a flop's output for its functional loads, the next flop's SI pin
+hangs on the buffer nearest to it, because a far successor on the flop's own
+output slows its functional paths. The
 script prints each chain's wire and the steps between leaves before and
 after.
 
@@ -361,9 +361,10 @@ clock of their chain, from its mean arrival:
 
 scan_in has a small late budget because a lane chain starts on a
 falling-edge flop, which has half a period in the flow and 5 ns on the
-tester. test_mode stays at 0, since freeing it would clock the ctrl
-registers from core_clk through the mux as well as from ctrl_clk. Sign-off
-still times the two modes, with scan_en held by case analysis in each.
+tester. Freed, scan_en also reaches the ctrl_clk gate, but ctrl_clk is
+defined at the gate's output, so the ctrl registers stay on ctrl_clk alone.
+test_mode is unread. Sign-off still times the two modes, with scan_en held by
+case analysis in each.
 
 Placement
 ---------
@@ -386,8 +387,9 @@ Clock trees
 ``flow/clock_prepare.tcl`` and ``flow/clock_finish.tcl`` run around the tree
 builder. The tree is estimated with M5's resistance, and its trunks are
 routed on M5 to M7, so that global routing sees the tree as it was built.
-The tree builder builds core_clk, the ctrl_clk tree behind the clock mux and
-tx_clk. The hooks build three parts of the clock network themselves.
+The tree builder builds core_clk, with the ctrl_clk registers behind the
+divider's clock gate, and tx_clk. The hooks build three parts of the clock
+network themselves.
 
 The register files' 42 clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, clocked
@@ -397,17 +399,17 @@ the nearest leaf buffer, so that its pins see the edge with the leaves. Hung
 on the leaf net itself, as before r12, three hazard ways loaded one leaf and
 reached 424 ps.
 
-The ctrl_clk divider is the one register behind the clock mux's select
-inputs, and the hooks find both from the source pin of ctrl_clk. Before the
-tree, the divider is moved beside the mux, with the logic at its D input and
-between it and the mux, and its other loads (the next flop of its scan
-chain) get a buffer. After the tree, it is clocked through a buffer of its
-own from the core_clk tree net whose arrival lets the divided edge reach the
-mux with the edge of the test path. The tree builder balances the test path
-against the core registers, so ctrl_clk then reaches its registers with
-core_clk. Note that the divider itself sees core_clk about 180 ps before
-the other core registers. On a leaf of its own tree, as before r12, it put a
-whole core tree ahead of the ctrl tree.
+ctrl_clk is taken at the divider's clock gate, and the hooks find the gate
+from the source pin of ctrl_clk. Before the tree, the gate is moved beside the
+core_clk pin. The tree builder then hangs it on a core_clk leaf net and
+builds the ctrl registers' tree under it, balanced against the core
+registers. In the tree of the first run with the gate, the gate stood 44 um
+from the pin and saw core_clk at 155 to 181 ps at SS, and ctrl_clk reached
+its 67 registers at 242 to 297 ps, against 229 to 305 ps for the core
+registers (placement estimates). The phase register that drives the gate's
+enable is an ordinary core register, and its path to the gate is timed like
+any other, so the gate needs no clock of its own. The old divider flop, whose
+output was the clock, needed one, tapped from a chosen core_clk net.
 
 Each RX group's tree is removed after the tree builder has run and rebuilt
 flat from the rx_clk pin. A BUFx12f drives the 64 capture flops, which stand
@@ -443,7 +445,7 @@ TX pins then missed hold.
      - 16,807, and the 42 register file pins
      - insertion at most 350 ps, skew at most 80 ps
    * - ctrl_clk
-     - the AXI4-Lite registers, behind the clock mux after the divider
+     - the AXI4-Lite registers, behind the divider's clock gate
      - insertion at most 420 ps from the core_clk pin
    * - rx_clk0 to rx_clk3
      - 663 each, the 64 capture flops among them

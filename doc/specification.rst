@@ -29,12 +29,13 @@ Clocks and modes
      - request and response pipelines, tables, all 21 macros, core side of every
        crossing FIFO
    * - ctrl_clk
-     - core_clk divided by two on the block, taken after a clock mux
-     - 562.5 MHz
-     - AXI4-Lite registers
+     - core_clk through one clock gate on the block, which passes every second
+       core_clk pulse
+     - 562.5 MHz, high for 444 ps of 1.776 ns (25%)
+     - AXI4-Lite registers and the ctrl reset synchronizer
    * - ctrl_clk_out
-     - port ctrl_clk_out, from ctrl_clk
-     - 562.5 MHz
+     - port ctrl_clk_out, from ctrl_clk through one buffer
+     - 562.5 MHz, 25%
      - the external AXI4-Lite master
    * - rx_clk0 to rx_clk3
      - port rx_clk[g]
@@ -53,9 +54,19 @@ core_clk and ctrl_clk are synchronous and every path between them is timed. A
 signal that crosses from core_clk to ctrl_clk is held for at least two core_clk
 cycles. Every other pair of clocks is asynchronous.
 
-The mode ``func`` has scan_en and test_mode at 0. The mode ``shift`` has both at 1,
-every clock port at 100 MHz, and the divider bypassed by the clock mux, so that the
-ctrl registers shift on core_clk.
+The divider is a phase register on core_clk that toggles every cycle and drives
+the enable of a kit clock gate (ICG) on core_clk. The gate passes the core_clk
+pulse that follows each cycle with the phase at 1, so every rising edge of
+ctrl_clk is a rising edge of core_clk, and a ctrl register takes a core register's
+value from before the shared edge, in simulation as in the cells. The gate's test
+enable is scan_en.
+
+The mode ``func`` has scan_en at 0. The mode ``shift`` has scan_en at 1, every clock
+port at 100 MHz, and the clock gate held open by scan_en, so that the ctrl
+registers shift on core_clk. In capture (scan_en at 0) ctrl_clk follows the phase
+that scan loaded, so scan can detect a stuck enable of the gate. test_mode is
+unread since release 1.1. The tester still drives it, at 0 in ``func`` and at 1 in
+``shift``.
 
 Units
 -----
@@ -126,6 +137,7 @@ Units
 
 The SRAMs, clock gates, synchronizers and the divider sit behind wrappers
 (cioa_ram_128x64, cioa_ram_64x64, cioa_clock_gate, cioa_sync, cioa_clock_div).
+cioa_clock_div holds its own clock gate and the ctrl_clk_out buffer as kit cells.
 All 21 macros are the kit's 1R1W register files, fakeregfile_128x64 and
 fakeregfile_64x64, with rclk and wclk on core_clk. Their read is synchronous: the
 read address is taken at a rising edge and the data is valid in the next cycle.
@@ -408,10 +420,14 @@ are held in reset while either side's reset is asserted, because a pointer reset
 one side alone replays or loses flits. Each side therefore also gets a synchronized
 copy of the other side's reset.
 
-core_rst_n resets the divider, so ctrl_clk stops low. The ctrl domain's reset is
-ctrl_rst_n, synchronized on ctrl_clk, or a core_clk register that holds it for four
-core_clk cycles (two ctrl_clk edges) after the divider restarts. The ctrl domain is
-therefore defined after every core reset, whichever reset is released first.
+core_rst_n resets the divider, so ctrl_clk stops low, since the gate's latch then
+holds 0. The ctrl domain's reset is ctrl_rst_n, synchronized on ctrl_clk, or
+ctrl_hold, a core_clk register that holds it after the divider restarts. The first
+ctrl_clk edge comes four core_clk cycles after the synchronized core reset falls,
+and the first two edges are held in reset. The ctrl domain is therefore defined
+after every core reset, whichever reset is released first. A core reset also ends
+every AXI4-Lite transfer in flight, so the external master must be reset with the
+core (Integration notes, section Resets).
 
 Sizes
 -----

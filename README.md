@@ -61,7 +61,13 @@ Every figure is from r26 (runs/r26.rst) unless the row names another run.
 The RTL is frozen at commit 2edee7c. It synthesizes to 71,181 cells with
 20,146 flops, and the outline at 53% on a 2:1 rectangle is 266.76 by 135.54 um
 of die. Later RTL changes need a reason from a report, a review finding or a
-failing test; none was made after the freeze.
+failing test. One has been made since, for release 1.1: ctrl_clk now comes from
+a clock gate on core_clk instead of a divider flop and a test clock mux, because
+the synthesis read warned that the flop's output clocked the ctrl registers.
+Simulation then gave those registers the core registers' new values at a
+shared edge, where the cells take the old ones. The layout of release 1.0 (r26)
+has the old divider. The change has been taken through the clock tree, not yet
+to a routed layout.
 
 ## Release 1.0
 
@@ -81,8 +87,9 @@ RX lane windows, static drop (runs/ir_grid.rst, r24 and r26), the core_clk
 and ctrl_clk trees, the scan chains stitched again after the trees
 (runs/scan_restitch.rst), the routed ECO stage, the shift-mode exception at
 the RX capture flops, the hand-off views and their checks, the integration
-notes, the tests for mutants 101 and 108, the two restart checks seen to fail
-on bad designs (`make bench-cases`), and the stream figures against the home's
+notes, the tests for mutants 101 and 108, the two restart checks and the two
+core reset checks of the register port seen to fail on bad designs
+(`make bench-cases`), and the stream figures against the home's
 latency (runs/bench_round_trip.rst).
 
 Open, each in signoff/pending with its figure:
