@@ -113,13 +113,13 @@ foreach name {core_clk ctrl_clk ctrl_clk_out rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_
 }
 
 # The clock pin of each clock, and the pin's edge that times each of the
-# clock's edges. ctrl_clk divides core_clk by two, so both of its edges, and
-# those of ctrl_clk_out, follow a rising edge of core_clk.
+# clock's edges. ctrl_clk passes every second core_clk pulse, so its edges,
+# and those of ctrl_clk_out, follow core_clk's own.
 set clock_pins {core_clk core_clk rx_clk0 rx_clk[0] rx_clk1 rx_clk[1] rx_clk2 rx_clk[2] rx_clk3 rx_clk[3] tx_clk tx_clk}
 set origins {
   core_clk     {core_clk rise fall}
-  ctrl_clk     {core_clk rise rise}
-  ctrl_clk_out {core_clk rise rise}
+  ctrl_clk     {core_clk rise fall}
+  ctrl_clk_out {core_clk rise fall}
   rx_clk0      {rx_clk0 rise fall}
   rx_clk1      {rx_clk1 rise fall}
   rx_clk2      {rx_clk2 rise fall}
@@ -158,33 +158,25 @@ proc pin_delay {clock edge side} {
   return $pin_delays($master,$master_edge,$side)
 }
 
-# The ctrl_clk divider is part of ctrl_clk's source, clocked early from the
-# core_clk root on purpose, so it is reported apart from core_clk's registers
-set divider ""
+# The ctrl_clk gate beside the core_clk pin is ctrl_clk's source, and its
+# clock pin is reported apart from the registers
+set gate_clock {}
 if {[dict exists $clocks ctrl_clk]} {
-  set ctrl_mux [get_cells -of_objects [lindex [get_property [dict get $clocks ctrl_clk] sources] 0]]
-  set dividers {}
-  foreach start [get_cells -quiet -of_objects [get_fanin -to [get_pins -of_objects $ctrl_mux -filter "direction == input"] -flat -startpoints_only]] {
-    if {[get_property $start is_sequential]} {
-      lappend dividers [get_full_name $start]
-    }
-  }
-  if {[llength $dividers] == 1} {
-    set divider "[lindex $dividers 0]/CLK"
-  } else {
-    puts "expected one ctrl_clk divider behind [get_full_name $ctrl_mux], found {$dividers}"
+  set ctrl_gate [get_cells -of_objects [lindex [get_property [dict get $clocks ctrl_clk] sources] 0]]
+  set gate_clock [get_pins -quiet -of_objects $ctrl_gate -filter "name == CLK"]
+  if {[llength $gate_clock] != 1} {
+    puts "expected one clock pin on the ctrl_clk gate [get_full_name $ctrl_gate], found [llength $gate_clock]"
   }
 }
 
 # Register clock pins of each clock, macros included and clock gates left out
-proc sinks {clocks name divider} {
+proc sinks {clocks name} {
   if {![dict exists $clocks $name]} {
     return {}
   }
   set pins {}
   foreach pin [all_registers -clock [dict get $clocks $name] -clock_pins] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
-    if {[get_full_name $pin] eq $divider} continue
     set on [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {$name eq "core_clk" && "ctrl_clk" in $on} continue
     lappend pins $pin
@@ -255,9 +247,20 @@ foreach {master port} $clock_pins {
   }
 }
 
-row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk $divider]]
-row core_clk.divider {*}[spread core_clk [get_pins -quiet $divider]]
-row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk $divider]]
+row core_clk.registers {*}[spread core_clk [sinks $clocks core_clk]]
+set early ""
+set late ""
+if {[llength $gate_clock] == 1} {
+  set early [arrival $gate_clock rise min]
+  set late [arrival $gate_clock rise max]
+}
+if {$early ne "" && $late ne ""} {
+  row core_clk.gate 1 [expr {$early - [pin_delay core_clk rise min]}] [expr {$late - [pin_delay core_clk rise max]}] \
+    [expr {$early - [pin_delay core_clk rise max]}]
+} else {
+  row core_clk.gate 0 "" "" ""
+}
+row ctrl_clk.registers {*}[spread ctrl_clk [sinks $clocks ctrl_clk]]
 
 # ctrl_clk_out at its pin, from the core_clk pin
 set port [get_ports -quiet ctrl_clk_out]
@@ -277,10 +280,10 @@ if {[dict exists $clocks ctrl_clk_out] && [llength $port] == 1} {
 
 # Each rx_clk over every sink, and over the 64 capture flops of its group
 for {set group 0} {$group < 4} {incr group} {
-  row rx_clk$group.sinks {*}[spread rx_clk$group [sinks $clocks rx_clk$group $divider]]
+  row rx_clk$group.sinks {*}[spread rx_clk$group [sinks $clocks rx_clk$group]]
   row rx_clk$group.capture {*}[spread rx_clk$group [get_pins -quiet "u_rx_lane$group.rise_capture*/CLK u_rx_lane$group.fall_capture*/CLK"]]
 }
-row tx_clk.registers {*}[spread tx_clk [sinks $clocks tx_clk $divider]]
+row tx_clk.registers {*}[spread tx_clk [sinks $clocks tx_clk]]
 
 # The launch flops of each TX group's data and forwarded clock
 for {set group 0} {$group < 4} {incr group} {
