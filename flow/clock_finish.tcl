@@ -39,6 +39,63 @@ foreach net [$block getNets] {
 }
 puts "Clock tree: [llength $leaves] core_clk leaf nets"
 
+# Hang the ctrl_clk gate on the core_clk tree net whose arrival puts the
+# ctrl registers with the core registers, through a buffer of its own beside
+# the net's driver, so that the tree itself takes no load. The gate and its
+# tree take what the ctrl registers see from the gate's own output, and about
+# 25 ps more for the gate and 20 ps for the buffer.
+estimate_parasitics -placement
+proc latest {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+proc mean_latest {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [latest $pin]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 942 "No clock arrival at any of [llength $pins] clock pins."
+  }
+  return [expr {$total / $count}]
+}
+set core_mean [mean_latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
+set ctrl_tree [mean_latest [all_registers -clock [get_clocks ctrl_clk] -clock_pins]]
+set target [expr {$core_mean - $ctrl_tree - 25 - 20}]
+set gate_inst [$block findInst $::ctrl_gate]
+set gate_box [$gate_inst getBBox]
+set best {}
+set best_cost {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*core_clk [$inst getName]]} continue
+  set box [$inst getBBox]
+  set distance [expr {double(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) / [$block getDbUnitsPerMicron]}]
+  set cost [expr {abs([latest [get_pins [$inst getName]/Y]] - $target) + 0.1 * $distance}]
+  if {$best_cost eq "" || $cost < $best_cost} {
+    set best $inst
+    set best_cost $cost
+  }
+}
+set best_box [$best getBBox]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_gate_clock]
+$tap setLocation [$best_box xMin] [$best_box yMin]
+$tap setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block ctrl_gate_clock_net]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect [[$best findITerm Y] getNet]
+[$tap findITerm Y] connect $tap_net
+[$gate_inst findITerm CLK] connect $tap_net
+estimate_parasitics -placement
+puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the core registers' %.1f ps" $::ctrl_gate \
+  [$best getName] [mean_latest [all_registers -clock [get_clocks ctrl_clk] -clock_pins]] $core_mean]
+
 # Give each register file a buffer of its own beside its clock pins, fed
 # from the net above the nearest leaf buffer, so that it stands at the
 # leaves' level. Hung on a leaf net itself, the hazard ways loaded one leaf

@@ -24,11 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock tree: [llength $::macro_clock_pins] register file clock pins set aside"
 
-# Find the ctrl_clk gate from the clock's source and move it beside the
-# core_clk pin, where the tree starts. The tree builder then hangs it on a
-# core_clk net near the pin and balances the ctrl registers under it against
-# the core registers. Placed by its data, the old divider stood 230 um from
-# the pin in r14, and ctrl_clk reached its registers at 586 to 680 ps.
+# Take the ctrl_clk gate's clock pin off core_clk, as the register files'.
+# The tree builder balances a gate's tree against the registers, and with
+# the gate's 67 registers spread over the west strip it made the whole
+# core_clk tree later: 252 to 335 ps at SS, skew 84 ps (r29), against 229 to
+# 304 ps with the old divider. clock_finish.tcl hangs the gate on the tree.
 set block [ord::get_db_block]
 set ctrl_source [lindex [get_property [get_clocks ctrl_clk] sources] 0]
 set ::ctrl_gate [get_full_name [get_cells -of_objects $ctrl_source]]
@@ -36,8 +36,6 @@ set gate_inst [$block findInst $::ctrl_gate]
 if {$gate_inst eq "NULL" || ![string match ICG* [[$gate_inst getMaster] getName]]} {
   utl::error FLW 940 "ctrl_clk's source $::ctrl_gate is not a clock gate."
 }
-set clock_pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-$gate_inst setLocation [expr {[$clock_pin_box xMax] + 4 * [$block getDbUnitsPerMicron]}] [$clock_pin_box yMin]
-detailed_placement
-puts "Clock tree: ctrl_clk gate $::ctrl_gate moved beside the core_clk pin"
+[$gate_inst findITerm CLK] disconnect
+puts "Clock tree: ctrl_clk gate $::ctrl_gate set aside"
 source [file join [file dirname [info script]] tx_clock.tcl]
