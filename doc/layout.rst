@@ -403,16 +403,21 @@ on the leaf net itself, as before r12, three hazard ways loaded one leaf and
 reached 424 ps.
 
 ctrl_clk is taken at the divider's clock gate, and the hooks find the gate
-from the source pin of ctrl_clk. Before the tree, the gate is moved beside the
-core_clk pin. The tree builder then hangs it on a core_clk leaf net and
-builds the ctrl registers' tree under it, balanced against the core
-registers. In the tree of the first run with the gate, the gate stood 44 um
-from the pin and saw core_clk at 155 to 181 ps at SS, and ctrl_clk reached
-its 67 registers at 242 to 297 ps, against 229 to 305 ps for the core
-registers (placement estimates). The phase register that drives the gate's
-enable is an ordinary core register, and its path to the gate is timed like
-any other, so the gate needs no clock of its own. The old divider flop, whose
-output was the clock, needed one, tapped from a chosen core_clk net.
+from the source pin of ctrl_clk. Before the tree, the gate's clock pin is
+taken off core_clk, as the register files' are, and the tree builder builds
+the ctrl registers' tree under the gate's output alone. Left on core_clk,
+the gate made the builder balance its tree of 67 registers over the west
+strip against the core registers, and the whole core_clk tree came later:
+252 to 335 ps at SS and 84 ps of skew, routed (r29). After the tree, the gate
+is hung through a BUFx4f of its own on the core_clk tree net whose arrival
+puts the ctrl registers with the core registers: the mean arrival of the
+core registers, less the mean of the ctrl registers from the gate's output,
+25 ps for the gate and 20 ps for the buffer. On r29's placement (r30) the
+core registers then came at 235 to 308 ps after the tree and the ctrl
+registers at 271 to 327 ps (placement estimates). The phase register that
+drives the gate's enable is an ordinary core register, and its path to the
+gate is timed like any other. The old divider flop, whose output was the
+clock, needed a clock of its own, tapped from a chosen core_clk net.
 
 Each RX group's tree is removed after the tree builder has run and rebuilt
 flat from the rx_clk pin. A BUFx12f drives the 64 capture flops, which stand
