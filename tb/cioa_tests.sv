@@ -1083,8 +1083,9 @@ module cioa_tests;
   // A transmit reset whose release lasts one lane clock, too short for the lanes to restart. The
   // groups must go on sending Align words with sequence 0. Each output flop pair holds the parity
   // of the bits sent since the last restart, which the traffic before each round sets at random,
-  // so a pin that restarts a flop wrongly shows it in about every second round.
-  int short_release_rounds = 4;
+  // so a pin that restarts a flop wrongly shows it in about every second round. Eight rounds leave
+  // it unseen in about one run of 256, where four missed it on tx_data[66] in a whole run.
+  int short_release_rounds = 8;
 
   task automatic short_transmit_release(int round);
     $display("%0.3f ns: tx_rst_n released for one lane clock, round %0d", $realtime, round);
