@@ -97,9 +97,12 @@ puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the co
   [$best getName] [mean_latest [all_registers -clock [get_clocks ctrl_clk] -clock_pins]] $core_mean]
 
 # Give each register file a buffer of its own beside its clock pins, fed
-# from the net above the nearest leaf buffer, so that it stands at the
-# leaves' level. Hung on a leaf net itself, the hazard ways loaded one leaf
-# with six pins and 48 um of wire, and reached 424 ps.
+# from the nearby core_clk tree net whose arrival puts its pins with the
+# core registers, about 40 ps for the buffer and the pins' load. Hung on a
+# leaf net itself, the hazard ways loaded one leaf with six pins and 48 um of
+# wire, and reached 424 ps. Fed from the net above the nearest leaf buffer,
+# the register files were the latest core_clk sinks, 15 ps after the latest
+# flop, and the skew reached 84 ps at SS (r30).
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm old_name
@@ -117,17 +120,19 @@ dict for {name iterms} $macro_pins {
   set pin_x [expr {$pin_x / [llength $iterms]}]
   set pin_y [expr {$pin_y / [llength $iterms]}]
   set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf net box
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set best_cost {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*core_clk [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) \
+      / [$block getDbUnitsPerMicron]}]
+    set cost [expr {abs([latest [get_pins [$inst getName]/Y]] + 40 - $core_mean) + 0.1 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
     }
   }
-  set leaf_buffer [[driver_of $best] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
+  set feed [[$best findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_regfile_$regfile_buffers"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -138,8 +143,8 @@ dict for {name iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "Clock tree: %s on %s, fed from %s beside %s, %.1f um away" $name [$buffer getName] \
-    [$feed getName] [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "Clock tree: %s on %s, fed from %s at %.1f ps" $name [$buffer getName] [$feed getName] \
+    [latest [get_pins [$best getName]/Y]]]
   incr regfile_buffers
 }
 
