@@ -6,9 +6,11 @@ LAYPNR  ?= /usr/local/bin/laypnr
 export OPENROAD_EXE := $(LAYPNR)
 
 # Clock tree. laypnr spends skew on setup unless -max_skew bounds it, which
-# keeps core_clk and tx_clk balanced. The tree takes SLVT buffers.
+# keeps core_clk and tx_clk balanced. The tree takes SLVT buffers of x6 and
+# up: behind two BUFx4f stages, core_clk's latest flops came 30 ps after the
+# bulk once routed, and its skew reached 86 ps at SS (r31).
 export CTS_ARGS = -repair_clock_nets -max_skew 20 \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # Synthesis
 SYNTH_DIR     := $(FLOW_WORK)/synth
