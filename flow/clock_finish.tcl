@@ -39,50 +39,70 @@ foreach net [$block getNets] {
 }
 puts "Clock tree: [llength $leaves] core_clk leaf nets"
 
-# Clock the ctrl_clk divider from the core_clk tree net whose arrival lets
-# the divided edge reach the mux with the test path's edge, which the tree
-# builder balanced against the core registers. On a leaf, the divider put a
-# whole core tree ahead of the ctrl tree (634 to 747 ps).
+# Hang the ctrl_clk gate on the core_clk tree net whose arrival puts the
+# ctrl registers with the core registers, through a buffer of its own beside
+# the net's driver, so that the tree itself takes no load. The gate and its
+# tree take what the ctrl registers see from the gate's own output, and about
+# 25 ps more for the gate and 20 ps for the buffer.
 estimate_parasitics -placement
 proc latest {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
   return [sta::time_sta_ui [$path arrival]]
 }
-set divider_clock [[$block findInst $::ctrl_divider] findITerm CLK]
-set target [expr {[latest $::ctrl_test_pin] - ([latest $::ctrl_select_pin] - [latest $::ctrl_divider/CLK])}]
-set divider_box [[$block findInst $::ctrl_divider] getBBox]
+proc mean_latest {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [latest $pin]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 942 "No clock arrival at any of [llength $pins] clock pins."
+  }
+  return [expr {$total / $count}]
+}
+set core_mean [mean_latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
+set ctrl_tree [mean_latest [all_registers -clock [get_clocks ctrl_clk] -clock_pins]]
+set target [expr {$core_mean - $ctrl_tree - 25 - 20}]
+set gate_inst [$block findInst $::ctrl_gate]
+set gate_box [$gate_inst getBBox]
 set best {}
 set best_cost {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*core_clk [$inst getName]]} continue
   set box [$inst getBBox]
-  set distance [expr {double(abs([$box xMin] - [$divider_box xMin]) + abs([$box yMin] - [$divider_box yMin])) / [$block getDbUnitsPerMicron]}]
-  set cost [expr {abs([latest [$inst getName]/Y] + 25 - $target) + 0.1 * $distance}]
+  set distance [expr {double(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) / [$block getDbUnitsPerMicron]}]
+  set cost [expr {abs([latest [get_pins [$inst getName]/Y]] - $target) + 0.1 * $distance}]
   if {$best_cost eq "" || $cost < $best_cost} {
     set best $inst
     set best_cost $cost
   }
 }
-
-# Tap the net with a buffer of its own beside its driver, which then drives
-# the wire to the divider, so that the tree itself takes no load
 set best_box [$best getBBox]
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_divider_clock]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ctrl_gate_clock]
 $tap setLocation [$best_box xMin] [$best_box yMin]
 $tap setPlacementStatus PLACED
-set tap_net [odb::dbNet_create $block ctrl_divider_clock_net]
+set tap_net [odb::dbNet_create $block ctrl_gate_clock_net]
 $tap_net setSigType CLOCK
 [$tap findITerm A] connect [[$best findITerm Y] getNet]
 [$tap findITerm Y] connect $tap_net
-$divider_clock connect $tap_net
+[$gate_inst findITerm CLK] connect $tap_net
 estimate_parasitics -placement
-puts [format "Clock tree: %s behind %s, at %.1f ps against a target of %.1f ps" $::ctrl_divider [$best getName] \
-  [latest $::ctrl_divider/CLK] $target]
+puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the core registers' %.1f ps" $::ctrl_gate \
+  [$best getName] [mean_latest [all_registers -clock [get_clocks ctrl_clk] -clock_pins]] $core_mean]
 
 # Give each register file a buffer of its own beside its clock pins, fed
-# from the net above the nearest leaf buffer, so that it stands at the
-# leaves' level. Hung on a leaf net itself, the hazard ways loaded one leaf
-# with six pins and 48 um of wire, and reached 424 ps.
+# from the nearby core_clk tree net whose arrival puts its pins with the
+# core registers, about 40 ps for the buffer and the pins' load. Hung on a
+# leaf net itself, the hazard ways loaded one leaf with six pins and 48 um of
+# wire, and reached 424 ps. Fed from the net above the nearest leaf buffer,
+# the register files were the latest core_clk sinks, 15 ps after the latest
+# flop, and the skew reached 84 ps at SS (r30).
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm old_name
@@ -100,17 +120,19 @@ dict for {name iterms} $macro_pins {
   set pin_x [expr {$pin_x / [llength $iterms]}]
   set pin_y [expr {$pin_y / [llength $iterms]}]
   set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf net box
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set best_cost {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*core_clk [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) \
+      / [$block getDbUnitsPerMicron]}]
+    set cost [expr {abs([latest [get_pins [$inst getName]/Y]] + 40 - $core_mean) + 0.1 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
     }
   }
-  set leaf_buffer [[driver_of $best] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
+  set feed [[$best findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_regfile_$regfile_buffers"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -121,8 +143,8 @@ dict for {name iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "Clock tree: %s on %s, fed from %s beside %s, %.1f um away" $name [$buffer getName] \
-    [$feed getName] [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "Clock tree: %s on %s, fed from %s at %.1f ps" $name [$buffer getName] [$feed getName] \
+    [latest [get_pins [$best getName]/Y]]]
   incr regfile_buffers
 }
 
