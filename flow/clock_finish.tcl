@@ -1,43 +1,6 @@
 # Clock tree completion and timing repair
 
 set block [ord::get_db_block]
-set core_clock_net [[$block findBTerm core_clk] getNet]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Collect the leaf nets of the core_clk tree: nets at register clock pins
-# that reach the port through tree buffers alone, so never behind a gate
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} continue
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_register 1
-      break
-    }
-  }
-  if {!$drives_register} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} continue
-  set trace $net
-  while {$trace ne $core_clock_net} {
-    set source [driver_of $trace]
-    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
-    set trace [[[$source getInst] findITerm A] getNet]
-  }
-  if {$trace eq $core_clock_net} {
-    lappend leaves [list $net [[$driver getInst] getBBox]]
-  }
-}
-puts "Clock tree: [llength $leaves] core_clk leaf nets"
 
 # Hang the ctrl_clk gate on the core_clk tree net whose arrival puts the
 # ctrl registers with the core registers, through a buffer of its own beside
