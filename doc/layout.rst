@@ -397,10 +397,13 @@ network themselves.
 The register files' 42 clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, clocked
 apart from the registers that read and write them. After the tree, each
-register file gets a BUFx12f beside its pins, fed from the net that feeds
-the nearest leaf buffer, so that its pins see the edge with the leaves. Hung
-on the leaf net itself, as before r12, three hazard ways loaded one leaf and
-reached 424 ps.
+register file gets a BUFx12f beside its pins, fed from the nearby core_clk
+tree net whose arrival, with about 40 ps for the buffer and the pins' load,
+puts the pins with the mean of the core registers (placement estimates, 0.1
+ps for each micron of distance). Hung on the leaf net itself, as before r12,
+three hazard ways loaded one leaf and reached 424 ps. Fed from the net above
+the nearest leaf buffer, as until r30, the register files were the latest
+core_clk sinks, 15 ps after the latest flop.
 
 ctrl_clk is taken at the divider's clock gate, and the hooks find the gate
 from the source pin of ctrl_clk. Before the tree, the gate's clock pin is
