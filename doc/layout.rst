@@ -390,9 +390,11 @@ Clock trees
 ``flow/clock_prepare.tcl`` and ``flow/clock_finish.tcl`` run around the tree
 builder. The tree is estimated with M5's resistance, and its trunks are
 routed on M5 to M7, so that global routing sees the tree as it was built.
-The tree builder builds core_clk, with the ctrl_clk registers behind the
-divider's clock gate, and tx_clk. The hooks build three parts of the clock
-network themselves.
+The tree builder builds core_clk, the ctrl_clk registers' tree under the
+divider's clock gate, and tx_clk, from SLVT buffers of x6 and up. With
+BUFx4f among them, routing slowed a core_clk branch under two of them by 30
+ps and the skew reached 86 ps at SS (r31). The hooks build three parts of
+the clock network themselves.
 
 The register files' 42 clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, clocked
