@@ -280,6 +280,10 @@ def clock_root(design, macros, nets, drivers, component, pin):
         if instance == "PIN":
             return output
         master = design.components[instance].master
+        # The divider's clock gate makes ctrl_clk, a clock of its own, whose
+        # registers a chain reaches through a lockup latch
+        if master.startswith("ICG") and instance.startswith("u_clock_div."):
+            return instance
         through = next((source for prefix, source in CLOCK_THROUGH.items() if master.startswith(prefix)), None)
         if through is None:
             return instance
