@@ -26,3 +26,8 @@ r26,aad6b10,sign-off but audits (release 1.0),5.1,0.0,1.3,-,0,14723,91447
 r25,72909e4,detailed route (stopped after the ECO's reading),1.6,-,-9.1,-,-,-,-
 r27,b0e2c99+,final (flow reports; RX gates at their rows),6.7,0.0,0.7,-,-,-,-
 r28,b0e2c99+,final (flow reports; r27 with leaf upsizing and 3x TX nets),9.5,0.0,0.7,-,-,-,-
+r29,b78b751,final (flow reports; the ctrl_clk gate beside the pin),11.4,0.0,0.6,-,-,-,-
+r30,b78b751+,final (flow reports; the gate set aside for the tree builder),10.8,0.0,2.0,-,-,-,-
+r31,a79184f+,final (flow reports; register files fed by arrival),4.2,0.0,0.0,-,-,-,-
+r32,7aa5f16+,final (flow reports; tree buffers of x6 and up),12.5,0.0,2.7,-,-,-,-
+r33,a29d5a7,sign-off but audits (release 1.1),12.1,0.0,3.1,-,0,14541,88490
