@@ -56,6 +56,9 @@ lines.
    * - cell area
      - 14,723 um2
      - 14,541 um2
+   * - repair buffers and inverters (``flow-repair-cells``)
+     - 18,522, of which hold 6,904
+     - 15,389, of which hold 5,527
    * - SLVT share
      - 17.5%
      - 17.0%
