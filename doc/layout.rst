@@ -10,7 +10,7 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r26's final layout by unit and the 21
+The picture shows the cells of r33's final layout by unit and the 21
 register files in dark grey: the write and read buffers across the middle,
 the hazard ways above them at the middle, the header store below. The marks
 outside the die are the pins, colored by interface. Synthesis flattens the
@@ -533,7 +533,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r26, the whole block on the left
+The picture shows the metals M1 to M9 of r33, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -561,13 +561,16 @@ and checks the hand-off views, and runs the sign-off (``signoff/cioa.toml``)
 and the project's own checks: the design check of each mode on the final
 database, the floorplan check on the final DEF, the lane and clock tables,
 the SLVT share, the scan shift simulation, the latencies and the four-state
-reset run. From a clean checkout it took about 65 minutes on 8 cores (r24),
-and the sign-off about 36 GB. Run nothing else heavy beside it.
+reset run. From a clean checkout it took about 65 minutes on 8 cores (r24,
+r26; 87 minutes for r33 beside other runs), and the sign-off about 36 GB.
+Run nothing else heavy beside it. ``make signoff`` exits with status 2 when
+any of these fails or the verdict is not SIGNOFF PASS.
 
 The sign-off runs without its four constraint audits (clocks, sdc,
-constrained and exceptions). On the routed layout each takes about a minute
-a port over 1,143 ports, the command's own cost (runs/audit_time.rst), and
-the design check of each mode on the final database at SS and FF stands in
+constrained and exceptions). On the routed layout they take hours, the
+command's own cost: with signoff 1.6d the clocks audit took about 4.4 s a
+port on one core, some 85 minutes for each mode and corner
+(runs/audit_time.rst), and the design check of each mode on the final database at SS and FF stands in
 for them: no unconstrained endpoint, no name that matches nothing, and
 check_setup. ``SIGNOFF_AUDITS=1`` runs them too. For the clocks audit, the
 clock pin check (``flow-check-clocks``) also holds every register and
@@ -661,15 +664,12 @@ named check to fail.
 Results
 -------
 
-The closing run r26 (``make signoff`` from a clean checkout of commit
-aad6b10, runs/r26.rst) against the targets. The clock figures come from
+The closing run r33 (``make signoff`` from a clean checkout of commit
+a29d5a7, runs/r33.rst) against the targets. The clock figures come from
 ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on the
-final database and its SPEF, one corner a session, derates included. The
-clock figures count from the clock pins (runs/clocks_r26_pins.txt). They
-were taken on the same design rebuilt from commit b0e2c99, whose layout
-gives r26's own clock table to the last digit when counted from the source
-(run record r26, section Insertion from the clock pin). Figures that rest on
-the register files' typical-only view are estimates.
+final database and its SPEF, one corner a session, derates included, and
+count from the clock pins (runs/clocks_r33.txt, runs/lanes_r33.txt). Figures
+that rest on the register files' typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -677,43 +677,46 @@ the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r26
+     - r33
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
-     - 266.76 x 135.54 um (36,157 um2), 53.2%
+     - 266.76 x 135.54 um (36,157 um2), 53.1%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 71,181, 91,447 (18,522 repair buffers and inverters)
+     - 71,031, 88,490 (15,389 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +5.1 ps, worst hold +1.3 ps
+     - met, worst setup +12.1 ps, worst hold +3.1 ps
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +8.6 ps, hold +0.6 ps
+     - setup +12.5 ps, hold +2.7 ps
    * - RX window margin, SS
      - 0 ps
-     - setup +69.6 ps, hold +75.4 ps
+     - setup +86.1 ps, hold +65.3 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 229 to 301 ps, 73.1 ps (53.9 ps)
+     - 245.0 to 322.1 ps, 78.7 ps (58.9 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 262 to 312 ps
+     - 274.5 to 328.9 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 95.9 to 98.8 ps
+     - 95.0 to 95.9 ps
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 19.4 to 20.4 ps (open in groups 1 and 3)
+     - 17.6 to 18.4 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 122.3 to 187.3 ps (open)
+     - 166.2 to 185.5 ps (open)
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 60.2 ps at TX group 0's launch flops (open)
    * - Static drop per rail
      - at most 2%
      - 1.57%
    * - SLVT share
      - at most 32%
-     - 17.5%
+     - 17.0%
    * - DRC, LVS, routing
      - clean
      - pass, 0 violations
