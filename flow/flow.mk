@@ -102,7 +102,8 @@ flow-final:
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || { $(FLOW_GDS_ANYWAY); exit 1; }
 
 # The layout from the RTL, its hand-off views, the sign-off and the
-# project's own checks. Every check runs, even when an earlier one fails.
+# project's own checks. Every check runs, even when an earlier one fails, and
+# the target fails unless the verdict is SIGNOFF PASS and every check passes.
 # The constraint audits (clocks, sdc, constrained, exceptions) are left out:
 # on the routed layout they take about a minute a port over 1,143 ports
 # (runs/audit_time.rst), and the design check of each mode stands in for
@@ -125,6 +126,9 @@ flow-signoff: flow-place
 	else \
 	  signoff run signoff/cioa.toml --only $(SIGNOFF_CHECKS) --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	fi; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(FLOW_SIGNOFF_OUT)/report.json) \
+	  || verdict="not read"; \
+	if [ "$$verdict" != PASS ]; then echo "FAIL not signed off: the verdict is $$verdict, not SIGNOFF PASS"; failed=1; fi; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-design FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clocks FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-floorplan FLOW_STAGE=6_final || failed=1; \
