@@ -620,11 +620,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r26, the layout of release 1.0 with the divider
-flop and clock mux that release 1.1 replaced by a clock gate, timed on its
+These are the tables of layout r33, the layout of release 1.1, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r26.txt and runs/clocks_r26_pins.txt). Margins and arrivals are in ps.
+runs/lanes_r33.txt and runs/clocks_r33.txt). Margins and arrivals are in ps.
 
 The window margin at the pins of every lane group and edge. An RX row times
 the group's rx_data pins to the flops that capture on that edge against the
@@ -642,100 +641,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 100.6
-     - 88.1
-     - 111.9
-     - 110.4
+     - 117.6
+     - 75.4
+     - 122.0
+     - 103.7
    * - RX 0
      - fall
-     - 83.8
-     - 75.4
-     - 109.0
-     - 102.8
+     - 86.1
+     - 66.0
+     - 109.1
+     - 98.3
    * - TX 0
      - rise
-     - 8.6
-     - 13.5
+     - 12.6
+     - 10.6
+     - 19.3
+     - 25.1
+   * - TX 0
+     - fall
+     - 16.2
+     - 2.7
      - 17.4
-     - 26.0
-   * - TX 0
-     - fall
-     - 15.9
-     - 0.6
-     - 17.5
-     - 17.9
+     - 20.3
    * - RX 1
      - rise
-     - 101.2
-     - 88.6
-     - 112.2
-     - 110.8
+     - 121.2
+     - 76.0
+     - 123.5
+     - 104.3
    * - RX 1
      - fall
-     - 84.2
-     - 76.6
-     - 109.6
-     - 103.2
+     - 86.9
+     - 65.7
+     - 109.7
+     - 98.0
    * - TX 1
      - rise
-     - 11.8
-     - 13.0
-     - 19.6
-     - 25.5
+     - 14.2
+     - 13.8
+     - 20.9
+     - 27.5
    * - TX 1
      - fall
-     - 18.9
-     - 2.3
-     - 19.9
      - 19.6
+     - 3.7
+     - 20.3
+     - 21.9
    * - RX 2
      - rise
-     - 104.0
-     - 87.8
-     - 113.2
-     - 110.2
-   * - RX 2
-     - fall
-     - 71.5
-     - 75.7
-     - 103.5
-     - 102.9
-   * - TX 2
-     - rise
-     - 17.1
-     - 14.7
-     - 23.1
-     - 28.4
-   * - TX 2
-     - fall
-     - 22.8
-     - 4.1
-     - 22.9
-     - 23.1
-   * - RX 3
-     - rise
-     - 101.4
-     - 88.8
-     - 112.5
-     - 110.4
-   * - RX 3
-     - fall
-     - 69.6
+     - 121.7
      - 76.5
-     - 102.7
-     - 103.3
+     - 122.6
+     - 104.3
+   * - RX 2
+     - fall
+     - 115.0
+     - 65.8
+     - 121.4
+     - 97.9
+   * - TX 2
+     - rise
+     - 14.0
+     - 14.7
+     - 21.3
+     - 27.3
+   * - TX 2
+     - fall
+     - 21.7
+     - 3.3
+     - 22.1
+     - 21.7
+   * - RX 3
+     - rise
+     - 121.6
+     - 75.6
+     - 123.6
+     - 104.0
+   * - RX 3
+     - fall
+     - 113.2
+     - 65.3
+     - 119.6
+     - 97.6
    * - TX 3
      - rise
-     - 9.9
-     - 15.5
-     - 17.5
-     - 29.5
+     - 12.5
+     - 13.4
+     - 19.2
+     - 27.7
    * - TX 3
      - fall
-     - 17.2
-     - 5.9
-     - 17.4
-     - 24.9
+     - 18.7
+     - 3.1
+     - 18.7
+     - 21.8
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -750,11 +749,7 @@ clock path that its sinks share. The uncapped rows of every register clock
 pin count each register at both edges of its clock pin, whether or not that
 edge is active there, with ctrl_clk's registers under core_clk at ctrl_clk's
 own edges. They measure what the clock tree paths of the timing models give.
-The figures come from the same design
-rebuilt from commit b0e2c99, whose layout gives runs/clocks_r26.txt to the
-last digit when counted from the clock's source (run record r26, section
-Insertion from the clock pin). The rows marked FAIL stand open in the
-block's pending list.
+The rows marked FAIL stand open in the block's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -766,219 +761,239 @@ block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 3.4 to 5.3 (1.9)
-     - 2.0 to 2.7 (0.7)
+     - 6.8 to 9.2 (2.4)
+     - 3.4 to 4.2 (0.8)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 23.8 to 37.8 (14.0)
-     - 12.7 to 17.5 (4.8)
+     - 16.8 to 27.6 (10.8)
+     - 9.5 to 13.6 (4.1)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 23.3 to 37.1 (13.8)
-     - 12.4 to 17.1 (4.7)
+     - 16.6 to 27.4 (10.8)
+     - 9.4 to 13.4 (4.0)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 23.6 to 37.5 (13.9)
-     - 12.6 to 17.3 (4.7)
+     - 16.3 to 27.0 (10.7)
+     - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 23.0 to 36.6 (13.6)
-     - 12.3 to 17.0 (4.7)
+     - 16.7 to 27.6 (10.9)
+     - 9.5 to 13.5 (4.0)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 28.0 to 47.7 (19.7)
-     - 15.8 to 23.0 (7.2)
+     - 27.0 to 46.3 (19.3)
+     - 15.4 to 22.5 (7.1)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 38.7 to 311.2 (273.8)
-     - 20.9 to 199.0 (178.7)
+     - 245.0 to 322.1 (78.7)
+     - 154.6 to 212.9 (58.9)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 40.0 to 313.9 (275.1)
-     - 21.6 to 212.4 (191.4)
+     - 253.3 to 334.6 (82.7)
+     - 160.3 to 225.5 (65.9)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 31.8 to 98.8 (75.3)
-     - 19.4 to 63.9 (48.0)
+     - 29.2 to 95.9 (74.1)
+     - 17.9 to 61.2 (46.4)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 33.1 to 97.7 (71.4)
-     - 20.4 to 66.1 (49.0)
+     - 29.8 to 95.0 (71.3)
+     - 18.4 to 64.0 (48.6)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 30.8 to 95.9 (73.4)
-     - 18.2 to 60.4 (45.5)
+     - 29.6 to 95.4 (73.1)
+     - 18.3 to 61.2 (46.0)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 32.1 to 94.6 (69.3)
-     - 19.3 to 62.4 (46.3)
+     - 30.1 to 94.7 (70.6)
+     - 18.8 to 63.9 (48.0)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 31.7 to 96.1 (72.6)
-     - 19.2 to 60.4 (44.6)
+     - 28.5 to 95.8 (74.7)
+     - 17.1 to 61.4 (47.3)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 33.0 to 94.8 (68.6)
-     - 20.2 to 62.3 (45.3)
+     - 28.9 to 95.0 (72.1)
+     - 17.6 to 64.0 (49.3)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 30.9 to 96.9 (74.2)
-     - 18.4 to 61.1 (46.0)
+     - 28.4 to 95.0 (74.0)
+     - 16.8 to 61.0 (47.2)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 32.1 to 95.4 (70.0)
-     - 19.4 to 63.0 (46.8)
+     - 28.9 to 94.4 (71.6)
+     - 17.4 to 63.8 (49.4)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 40.5 to 155.2 (127.5)
-     - 24.6 to 114.3 (95.1)
+     - 41.1 to 122.1 (93.7)
+     - 25.6 to 83.4 (63.2)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 42.2 to 168.4 (136.4)
-     - 25.8 to 127.2 (106.3)
+     - 42.6 to 131.2 (98.8)
+     - 26.7 to 90.4 (68.7)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 229.3 to 301.0 (73.1)
-     - 145.7 to 199.0 (53.9)
+     - 245.0 to 322.1 (78.7)
+     - 154.6 to 212.9 (58.9)
      - pass
-   * - core_clk at the ctrl_clk divider
+   * - core_clk at the ctrl_clk gate
      - none
-     - 38.7 to 44.3 (6.9)
-     - 20.9 to 23.7 (3.4)
+     - 168.9 to 193.8 (26.4)
+     - 109.7 to 125.3 (16.2)
      - info
    * - ctrl_clk registers, from the core_clk pin
-     - 420
-     - 262.3 to 311.8 (50.9)
-     - 133.2 to 161.5 (28.9)
-     - pass
+     - 7   42 / 0
+     - 274. to 5   328. (9   55.)
+     - 9    172. to 0   206. (4   35.)
+     - 0  pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 285.5 to 332.8 (48.7)
-     - 146.5 to 168.9 (22.9)
+     - 295.3 to 340.1 (46.3)
+     - 184.4 to 210.8 (27.1)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 31.8 to 98.8 (75.3)
-     - 19.4 to 63.9 (48.0)
+     - 29.7 to 95.9 (73.6)
+     - 18.4 to 61.2 (45.9)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 31.8 to 42.9 (19.4)
-     - 19.4 to 26.9 (11.0)
+     - 29.7 to 39.9 (17.6)
+     - 18.4 to 25.3 (10.0)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 30.8 to 95.9 (73.3)
-     - 18.3 to 60.4 (45.5)
+     - 29.6 to 95.4 (73.1)
+     - 18.3 to 61.2 (46.0)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 30.8 to 43.0 (20.4)
-     - 18.3 to 27.1 (12.2)
-     - FAIL
+     - 29.6 to 39.9 (17.6)
+     - 18.3 to 25.3 (10.1)
+     - pass
    * - rx_clk2 every sink
      - 120
-     - 31.8 to 96.1 (72.6)
-     - 19.2 to 60.4 (44.6)
+     - 28.5 to 95.8 (74.7)
+     - 17.1 to 61.4 (47.3)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 31.8 to 43.0 (19.5)
-     - 19.2 to 26.9 (11.1)
+     - 28.5 to 39.5 (18.4)
+     - 17.1 to 25.1 (11.0)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 31.0 to 96.9 (74.1)
-     - 18.5 to 61.1 (46.0)
+     - 28.9 to 95.0 (73.1)
+     - 17.4 to 61.0 (46.6)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 31.0 to 43.0 (20.2)
-     - 18.5 to 27.1 (12.0)
-     - FAIL
+     - 28.9 to 39.9 (18.0)
+     - 17.4 to 25.4 (11.0)
+     - pass
    * - tx_clk registers
      - none
-     - 40.5 to 155.2 (127.5)
-     - 24.6 to 114.3 (95.1)
+     - 41.1 to 122.1 (93.7)
+     - 25.6 to 83.4 (63.2)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 46.5 to 85.3 (51.6)
-     - 31.3 to 59.1 (33.2)
+     - 46.2 to 83.4 (49.8)
+     - 31.0 to 57.0 (31.4)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 40.5 to 78.0 (50.3)
-     - 24.6 to 50.4 (31.2)
+     - 42.3 to 76.7 (47.0)
+     - 27.0 to 49.7 (28.1)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 41.6 to 75.0 (46.2)
-     - 26.0 to 47.5 (27.0)
+     - 41.1 to 76.8 (48.4)
+     - 25.6 to 49.5 (29.3)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 45.4 to 79.7 (47.1)
-     - 30.1 to 52.3 (27.6)
+     - 44.9 to 79.8 (47.6)
+     - 29.8 to 53.1 (28.7)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 129.0 to 176.8 (60.3)
-     - 80.2 to 113.5 (38.7)
+     - 129.1 to 175.3 (58.9)
+     - 80.0 to 112.1 (37.5)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 143.0 to 187.3 (57.0)
-     - 91.7 to 118.7 (32.4)
+     - 145.9 to 185.5 (52.2)
+     - 92.5 to 116.7 (29.6)
      - FAIL
+   * - group 0 bits to their forwarded edge
+     - none
+     - 66.3
+     - 39.1
+     - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 122.3 to 169.3 (59.8)
-     - 72.3 to 105.1 (38.2)
+     - 123.7 to 167.9 (55.9)
+     - 75.1 to 104.1 (34.4)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 138.9 to 180.1 (54.0)
-     - 86.5 to 110.0 (29.0)
+     - 140.3 to 179.5 (51.8)
+     - 87.1 to 109.5 (27.8)
      - FAIL
+   * - group 1 bits to their forwarded edge
+     - none
+     - 66.0
+     - 38.0
+     - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 122.9 to 164.7 (53.8)
-     - 73.9 to 100.7 (32.3)
+     - 123.4 to 166.2 (55.4)
+     - 73.7 to 102.6 (34.3)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 139.2 to 178.8 (52.3)
-     - 85.6 to 107.9 (27.7)
+     - 138.3 to 180.0 (54.3)
+     - 86.0 to 109.7 (29.1)
      - FAIL
+   * - group 2 bits to their forwarded edge
+     - none
+     - 66.4
+     - 38.1
+     - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 128.1 to 172.3 (57.0)
-     - 78.9 to 108.7 (35.2)
+     - 127.2 to 171.4 (56.8)
+     - 78.4 to 108.4 (35.4)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 141.2 to 182.5 (54.1)
-     - 88.1 to 112.2 (29.5)
+     - 142.1 to 183.5 (54.1)
+     - 89.1 to 113.5 (29.7)
      - FAIL
+   * - group 3 bits to their forwarded edge
+     - none
+     - 65.9
+     - 37.5
+     - info
 
 The models' clock figures against the clock table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1007,18 +1022,18 @@ views of the layout in the table above, model less table, in ps:
      - Result
    * - core_clk
      - tree path rise min, max; fall min, max
-     - +0.1, 0.0; +0.1, -0.4
-     - 0.0, 0.0; 0.0, +0.1
+     - 0.0, +0.1; +0.1, +0.2
+     - 0.0, +0.1; 0.0, +0.1
      - pass
    * - rx_clk[0] to rx_clk[3]
      - tree path rise min, max; fall min, max
-     - -0.2 to -0.1, -0.5 to -0.4; 0.0, 0.0 to +0.1
-     - -0.3 to -0.2, -0.6 to -0.5; -0.1 to 0.0, -0.1 to 0.0
+     - -0.1, -0.1 to 0.0; 0.0 to +0.1, +0.1
+     - -0.2 to -0.1, -0.2 to -0.1; 0.0, 0.0 to +0.1
      - pass
    * - tx_clk
      - tree path rise min, max; fall min, max
-     - -0.2, -0.2; +0.1, 0.0
-     - -0.2, -0.2; +0.1, 0.0
+     - -0.1, -0.2; +0.1, +0.1
+     - -0.1, -0.2; 0.0, 0.0
      - pass
    * - ctrl_clk_out
      - early, late arrival
@@ -1034,6 +1049,6 @@ views of the layout in the table above, model less table, in ps:
 The chip balances its trees with the rise figures, the insertion of the
 clock's rising edge. The fall figures give the falling edge, which also
 reaches the rising-edge registers without clocking them, so the latest fall
-lies up to 13 ps after the latest rise (tx_clk at both corners, core_clk at
-FF).
+lies up to 13 ps after the latest rise (core_clk at both corners; 7 to 9 ps
+at tx_clk).
 
