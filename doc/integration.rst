@@ -995,6 +995,15 @@ The rows marked FAIL stand open in the block's pending list.
      - 37.5
      - info
 
+On the views of r33, the layout of release 1.1, the check fails on three
+hold figures, all on the pessimistic side: a falling axi_araddr[47] needs
+173.0 ps of hold in the SS model against 157.9 ps in the block (+15.1 ps)
+and +7.6 ps at FF, and a falling csr_awvalid +6.4 ps at SS. The rising data
+of the same ports agree within 0.3 ps, and every other figure lies within
+the tolerance. The models then ask the chip for up to 15 ps more hold than
+the block needs at that pin. The cause in the writer's hold arcs was not
+traced, and the three figures stand open in the block's pending list.
+
 The models' clock figures against the clock table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
