@@ -208,3 +208,23 @@ Not done
 The audits themselves were not run, and r11 was not timed. The reason why
 the placed DEF holds five times the routed layout's paths was not looked
 into, nor was the SDC of the early run timed on either layout.
+
+Again with signoff 1.6d
+-----------------------
+
+The four audits were tried again with signoff 1.6d on this machine's
+baseline, the design of r26 rebuilt from commit b0e2c99 and routed:
+``signoff run signoff/cioa.toml --only clocks`` and, beside it, ``--only
+sdc,constrained,exceptions``, each on one core. The clocks run timed its six
+modes and corners two at a time, about 12 minutes a session (13:23 to 14:38
+UTC), and then audited func at SS alone. That audit reached 1,045 of the
+1,143 ports in 77 minutes, about 4.4 s a port, where the earlier version
+advanced a minute a port. Both runs were stopped at 15:57 UTC to free the
+machine for release 1.1, and neither gave a verdict. A first clocks run had
+already been stopped by its own 50-minute time limit after the sessions.
+
+At that rate the audits need about 85 minutes for each mode and corner that
+they audit, so some hours on one core. They stay out of ``make signoff``.
+On r33's final layout they were started with four jobs
+(``--only clocks,sdc,constrained,exceptions -j 4``, 16:29 UTC); its timing
+sessions ran four at a time.
