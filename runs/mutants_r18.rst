@@ -138,3 +138,19 @@ all modules, and 19 caught and 1 survived in control logic. It catches 101 and
 
 A rerun from the RTL of 19669e1 was stopped after 28 of its mutants, and its
 numbers are not given.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 draws the mutants anew. In r33 the mutants check
+passed at 96.7% and 95.0% with the same two survivors, the first now
+numbered 18::
+
+  note: survivor 18 (all): rtl/cioa_lane_align.sv:48: 'lead != 4'd0' stuck at 1, in the logic of u_lane_align.behind
+  note: survivor 99 (control): rtl/cioa_link.sv:106: the value after 'received <= 1'b0;' stuck at 0, in the logic of u_link.received
+
+101 and 108 were caught again. After the register read held open across a
+core reset was added to the resets run, 108 survived once, because the read
+moved the traffic ahead of the four short transmit releases. The run now
+ends its transmit reset part with eight rounds, and a copy of the RTL with
+108 written in by hand was caught in rounds 4 and 5.
