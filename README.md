@@ -20,7 +20,10 @@ runs/release_1.1.rst). Its sign-off ran every check but the four constraint
 audits (clocks, sdc, constrained, exceptions), which take hours on the routed
 layout (runs/audit_time.rst) and stand in signoff/pending as the command's
 own cost, with the project's design check of each mode and its clock pin
-check in their place. Every check that ran passed. Verdict:
+check in their place. Every sign-off check that ran passed, lock among
+them. The project's own checks miss tx_clk at the TX pins, the clock slew of
+one TX group's launch flops and three hold figures of the timing models.
+Verdict:
 
     SIGNOFF PARTIAL cioa (not signed off): 25 passed; not applicable: frozen, antenna, rebuilt, levels, record; not run: clocks, sdc, constrained, exceptions
 
