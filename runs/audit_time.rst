@@ -226,5 +226,7 @@ already been stopped by its own 50-minute time limit after the sessions.
 At that rate the audits need about 85 minutes for each mode and corner that
 they audit, so some hours on one core. They stay out of ``make signoff``.
 On r33's final layout they were started with four jobs
-(``--only clocks,sdc,constrained,exceptions -j 4``, 16:29 UTC); its timing
-sessions ran four at a time.
+(``--only clocks,sdc,constrained,exceptions -j 4``, 16:29 UTC). Its six
+timing sessions ran four at a time beside a CI run and ended at 17:04, and
+the audits of func and shift at SS then started together. No verdict had
+come when release 1.1 was recorded.
