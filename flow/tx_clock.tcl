@@ -1,11 +1,11 @@
 # TX launch tree
 
 # The launch flops of every TX pin take tx_clk through one stage: a large
-# buffer for each group beside the tx_clk pin, driving the group's launch
-# flops over its clock wire. In r17 a root, a trunk and a leaf buffer took
-# about 100 ps of the 150 ps to the pins, and the span only about 20 ps.
-# This file is sourced before the tree is built, to set the flops aside,
-# and again after it, to build theirs.
+# buffer for each group in the middle of the group's data flops, on the
+# tx_clk port net. In r17 a root, a trunk and a leaf buffer took about
+# 100 ps of the 150 ps to the pins, and the span only about 20 ps. This
+# file is sourced before the tree is built, to set the flops aside, and
+# again after it, to build theirs.
 
 set ::tx_group_cell BUFx24_ASAP7_75t_SL
 set ::tx_flop_drive x4
@@ -183,21 +183,21 @@ proc tx_average {points} {
 }
 
 # Build the tree once the other clocks have theirs. Each group's buffer
-# stands beside the tx_clk pin, on the pin's side of its group, and takes
-# the tx_clk port net directly. The tree builder's root of tx_clk stays on
-# the port as well: behind a launch root, the other tx_clk registers and
-# their mean arrival came so late that TX pins and scan hops out of the
-# launch flops missed hold in shift mode. The flops and their output nets
-# are kept from repair.
+# stands in the middle of its data flops and takes the tx_clk port net.
+# Beside the pin, group 0's buffer drove 22 um of wire, and its far flops
+# saw 60.2 ps of clock slew at TT (r33). A root buffer beside the pin added
+# 15 ps to the TX pins (r34), and two buffers a group, each over half of
+# the flops, took the window's hold at SS to 0.0 ps (r35). The tree
+# builder's root of tx_clk stays on the port as well: behind a launch root,
+# the other tx_clk registers and their mean arrival came so late that TX
+# pins and scan hops out of the launch flops missed hold in shift mode. The
+# flops and their output nets are kept from repair.
 proc tx_launch_tree {} {
   set block [ord::get_db_block]
   create_ndr -name $::tx_spine_rule -width {*2} -spacing {*2}
-  set port [$block findBTerm tx_clk]
-  set port_net [$port getNet]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_net [[$block findBTerm tx_clk] getNet]
   set row_y [[$block getCoreArea] yMin]
-  set width [[[ord::get_db] findMaster $::tx_group_cell] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
   for {set group 0} {$group < 4} {incr group} {
     set flops {}
@@ -211,12 +211,10 @@ proc tx_launch_tree {} {
       }
     }
 
-    # Groups 0 and 1 lie west of the pin, 2 and 3 east. All four buffers
-    # stay in the regions next to the pin, those of groups 1 and 2.
-    set side [expr {$group < 2 ? -1 : 1}]
-    set near [expr {$group == 1 || $group == 2 ? 1 : 2}]
-    set x [expr {$pin_x + $side * ($near * $width + $width / 2)}]
-    set net [tx_buffer $::tx_group_cell tx_launch_drive$group $port_net $x $row_y [expr {$group < 2 ? 1 : 2}]]
+    # Group buffer on the row nearest the data flops' middle
+    lassign [tx_average $flops] x y
+    set y [expr {$row_y + round(double($y - $row_y) / $row_height) * $row_height}]
+    set net [tx_buffer $::tx_group_cell tx_launch_drive$group $port_net $x $y $group]
     assign_ndr -ndr $::tx_spine_rule -net [$net getName]
     foreach member $flops {
       [lindex $member 2] connect $net
@@ -239,7 +237,7 @@ proc tx_launch_tree {} {
   }
 
   global_connect
-  puts "TX launch tree: one buffer a group beside the tx_clk pin, and 4 delay chains to the forwarded clocks' flops"
+  puts "TX launch tree: a buffer in the middle of each group's data flops, and 4 delay chains to the forwarded clocks' flops"
 }
 
 if {[info exists ::tx_launch_pins]} {
