@@ -31,3 +31,6 @@ r30,b78b751+,final (flow reports; the gate set aside for the tree builder),10.8,
 r31,a79184f+,final (flow reports; register files fed by arrival),4.2,0.0,0.0,-,-,-,-
 r32,7aa5f16+,final (flow reports; tree buffers of x6 and up),12.5,0.0,2.7,-,-,-,-
 r33,a29d5a7,sign-off but audits (release 1.1),12.1,0.0,3.1,-,0,14541,88490
+r34,5cb84ef+,final (flow reports; TX group buffers in the groups' middle behind a root),11.5,0.0,5.2,-,-,-,-
+r35,5cb84ef+,final (flow reports; two TX buffers a group behind a root),10.5,0.0,0.0,-,-,-,-
+r36,693009e,final (flow reports; TX group buffers in the groups' middle on the port net),12.5,0.0,5.0,-,-,-,-
