@@ -156,8 +156,8 @@ keep R0 (pins west) or MY (pins east).
        write pointer and port buffers in one region right above its pins,
        as deep as those cells need at 50% density (59 rows in r18); each TX
        group's launch flop pairs, XNOR outputs and port buffers in a region
-       above its pins (29 rows). The TX group clock buffers stand in the
-       regions of groups 1 and 2, beside the tx_clk pin
+       above its pins (29 rows), with the group's clock buffer in the
+       middle of its data flops
        (``flow/lanes.tcl``, ``flow/port_buffers.tcl``)
 
 Rows are cut 1.08 um around every macro, which keeps cells out of that
@@ -447,10 +447,14 @@ spread by at most 18.5 ps, and no row flop sees more than 53 ps of clock
 slew at TT.
 
 The TX launch flops take tx_clk through one stage (``flow/tx_clock.tcl``):
-a BUFx24 for each group beside the tx_clk pin, on the port net, driving the
-group's 66 launch flops over a net at twice the width and spacing. The
-forwarded clock's two flops take the group net through two INVx4, which puts
-their edge into the middle of the 60 ps window. The other 426 tx_clk
+a BUFx24 for each group in the middle of the group's data flops, on the port
+net, driving its 64 data launch flops over a net at twice the width and
+spacing. The forwarded clock's two flops take the group net through two
+INVx4, which puts their edge into the middle of the 60 ps window. With the
+group buffers beside the pin, group 0's far flops saw 60.2 ps of clock slew
+at TT (r33); in the middle of the flops they see at most 38.5 ps (r36). A
+root buffer beside the pin, ahead of the group buffers, unloads the port's
+driver but added 15 ps to the TX pins (runs/r34.rst). The other 426 tx_clk
 registers (the lane words, the FIFO read control and the reset synchronizer)
 get a tree of their own from the port: a BUFx24 beside the pin, a BUFx16f
 trunk over each lane's registers and cluster buffers of 24. On the tree
