@@ -101,18 +101,15 @@ FLOW_GDS_ANYWAY = { echo "The final report failed, see 6_report.log. Streaming t
 flow-final:
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || { $(FLOW_GDS_ANYWAY); exit 1; }
 
-# The layout from the RTL, its hand-off views, the sign-off and the
+# The layout from the RTL, its hand-off views, the whole sign-off and the
 # project's own checks. Every check runs, even when an earlier one fails, and
 # the target fails unless the verdict is SIGNOFF PASS and every check passes.
-# The constraint audits (clocks, sdc, constrained, exceptions) are left out:
-# on the routed layout they take about a minute a port over 1,143 ports
-# (runs/audit_time.rst), and the design check of each mode stands in for
-# them, on the final database at both corners. SIGNOFF_AUDITS=1 runs them
-# too. The clock pin check stands in for the slew and port register parts of
-# the clocks audit.
+# The sign-off takes SIGNOFF_JOBS jobs on the cores of FLOW_PIN. Its timing
+# sessions held up to 3.0 GB each and the constraint audits 2.3 GB each on
+# r33, and the audits of func and shift take about 85 minutes each on one
+# core (runs/audit_time.rst).
 FLOW_SIGNOFF_OUT ?= build/signoff_full
-SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
-SIGNOFF_AUDITS ?= 0
+SIGNOFF_JOBS ?= $(FLOW_CORES)
 SIGNOFF_ARGS ?=
 flow-signoff: flow-place
 	$(FLOW_ORFS) $(FLOW_KEEP) finish || $(FLOW_GDS_ANYWAY)
@@ -121,11 +118,7 @@ flow-signoff: flow-place
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clock-model || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-views-cases || failed=1; \
-	if [ "$(SIGNOFF_AUDITS)" = 1 ]; then \
-	  signoff run signoff/cioa.toml --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
-	else \
-	  signoff run signoff/cioa.toml --only $(SIGNOFF_CHECKS) --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
-	fi; \
+	$(FLOW_PIN) signoff run signoff/cioa.toml -j $(SIGNOFF_JOBS) --out $(FLOW_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(FLOW_SIGNOFF_OUT)/report.json) \
 	  || verdict="not read"; \
 	if [ "$$verdict" != PASS ]; then echo "FAIL not signed off: the verdict is $$verdict, not SIGNOFF PASS"; failed=1; fi; \

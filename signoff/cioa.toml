@@ -1,9 +1,12 @@
 include = "signoff/cioa.limits.toml"
 design = "design.json"
 
-# The flat layout with its fill holds over 200,000 instances, so every tool
-# gets three times its usual time
-patience = 3
+# The flat layout with its fill holds over 200,000 instances.  The constraint
+# audits advance about 4.4 s a port on the routed layout (runs/audit_time.rst),
+# about 85 minutes for each mode they audit, and a first clocks run was
+# stopped by its own limit of 50 minutes at patience 3; patience 12 gives
+# such a check 200 minutes, over twice the measured need
+patience = 12
 
 [files]
 synth = "build/flow/results/asap7/cioa/base/1_2_yosys.v"
