@@ -12,6 +12,9 @@ export OPENROAD_EXE := $(LAYPNR)
 export CTS_ARGS = -repair_clock_nets -max_skew 20 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
+# Settings of the timing model sessions (flow/views_model.tcl)
+export VIEW_MODEL_TCL := $(abspath tools/views_model.tcl)
+
 # Synthesis
 SYNTH_DIR     := $(FLOW_WORK)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
