@@ -396,7 +396,9 @@ flow-clock-cases:
 # its set_driving_cell lines taken out: the model would otherwise count the
 # driver at the clock ports into every arc, and the chip times its own
 # drivers. The same session puts them back to time the clocks that leave
-# the block as the clock table does.
+# the block as the clock table does. The router's timer must read the block
+# as sign-off does for the model's arcs to agree with it, and the settings
+# that this needs come from tools/ (VIEW_MODEL_TCL).
 FLOW_VIEWS        ?= build/views
 FLOW_VIEW_WORK    ?= $(FLOW_WORK)/views
 FLOW_VIEW_CORNERS := slow:SS fast:FF

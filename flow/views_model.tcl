@@ -27,6 +27,14 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
+# Apply the router's own settings for the model, which tools/ keeps
+if {[info exists ::env(VIEW_MODEL_TCL)]} {
+  if {![file exists $::env(VIEW_MODEL_TCL)]} {
+    fail "no model settings $::env(VIEW_MODEL_TCL)"
+  }
+  source $::env(VIEW_MODEL_TCL)
+}
+
 write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name cioa $::env(VIEW_LIB)
 
 # Report the clocks that leave the block, which the model cannot carry. They
