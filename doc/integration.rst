@@ -461,8 +461,13 @@ The tolerance is set from the sources of difference between the two sides:
   OpenSTA by at most 1.5 ps (setup of axi_araddr[47]), except the hold of
   csr_awvalid. That hold, captured on ctrl_clk behind the divider, is 5.2 ps
   longer in the flow's timer at SS and 2.3 ps at FF, and the models give the
-  flow's timer's figure within 0.1 ps. The cause within the timers was not
-  traced.
+  flow's timer's figure within 0.1 ps. The cause was traced on r33: the
+  flow's timer times the inputs of a gate that share one net (such as A2 and
+  A3 of an AO32 tied together) as switching together, and so finds early
+  edges through such gates up to 15 ps sooner than the cells' Liberty arcs,
+  which OpenSTA and sign-off read one input at a time. The models are
+  therefore written with tied inputs timed one at a time, as sign-off times
+  the block.
 - The writer. Against the flow's own timer the models' input figures differ
   by at most 1.7 ps (setup of axi_araddr[47] at FF, the model lower), and
   against OpenSTA every figure but the csr_awvalid hold differs by at most
@@ -472,7 +477,9 @@ A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
 margin. The check therefore allows 2 ps on the optimistic side, above the
 largest optimistic difference seen with either timer (1.7 ps), and 6 ps on the
-pessimistic side, the csr_awvalid hold difference with 0.8 ps to spare.
+pessimistic side. The 6 ps were set on r17 from the csr_awvalid hold
+difference with 0.8 ps to spare. That difference came from the tied inputs
+and is gone from models written as above, but the tolerance is kept.
 Setup, hold and late figures are optimistic when the model's is lower than
 the block's, early figures when it is higher.
 
@@ -995,14 +1002,17 @@ The rows marked FAIL stand open in the block's pending list.
      - 37.5
      - info
 
-On the views of r33, the layout of release 1.1, the check fails on three
-hold figures, all on the pessimistic side: a falling axi_araddr[47] needs
-173.0 ps of hold in the SS model against 157.9 ps in the block (+15.1 ps)
-and +7.6 ps at FF, and a falling csr_awvalid +6.4 ps at SS. The rising data
-of the same ports agree within 0.3 ps, and every other figure lies within
-the tolerance. The models then ask the chip for up to 15 ps more hold than
-the block needs at that pin. The cause in the writer's hold arcs was not
-traced, and the three figures stand open in the block's pending list.
+The models of release 1.1 fail the check on three hold figures, all on the
+pessimistic side: a falling axi_araddr[47] needs 173.0 ps of hold in the SS
+model against 157.9 ps in the block (+15.1 ps) and +7.6 ps at FF, and a
+falling csr_awvalid +6.4 ps at SS. The rising data of the same ports agree
+within 0.3 ps. These models therefore ask the chip for up to 15 ps more hold
+than the block needs at that pin. The cause was the tied inputs described in
+Accuracy of the timing models. Written again from r33 with tied inputs timed
+one at a time, the models keep every one of the 112 figures at each corner
+within 0.5 ps of the block's, and their clock figures are unchanged. To get
+such models for release 1.1, run ``make views`` of the current flow on r33's
+final database.
 
 The models' clock figures against the clock table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
