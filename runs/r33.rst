@@ -90,7 +90,8 @@ The project's own checks
        ps in the SS model against 157.9 ps in the block (+15.1 ps), and 134.4
        against 126.8 ps at FF (+7.6 ps), and that of a falling csr_awvalid
        194.4 against 188.0 ps at SS (+6.4 ps), against 6 ps allowed. The
-       rising data of the same ports agree within 0.3 ps.
+       rising data of the same ports agree within 0.3 ps. The cause and its
+       fix are in the run record Timing models of r33.
    * - the models' clock figures against the clock table
      - pass, every figure within 2 ps optimistic and 6 ps pessimistic
    * - design check of each mode on the final database, SS and FF

@@ -63,7 +63,7 @@ constraints put on each clock port (doc/layout.rst, Clock trees).
 | Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r33 sign-off |
 | Coverage, lines and branches | 90% | 99.9%, 99.1% | r33 sign-off |
 | Mutants, general and control draws | 85%, 70% | 96.7%, 95.0% (survivors 18 and 99, runs/mutants_r18.rst) | r33 sign-off |
-| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | clock figures within 0.6 ps; 3 hold figures 6.4 to 15.1 ps pessimistic (open) | r33, `make views` |
+| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | clock figures within 0.6 ps; 3 hold figures 6.4 to 15.1 ps pessimistic in release 1.1, every figure within 0.5 ps once written again from r33 with the fix of the run record Timing models of r33 | r33, `make views` |
 | Power at the workload | | 206.0 mW | r33 sign-off |
 | Sign-off | SIGNOFF PASS | not signed off: PARTIAL, see signoff/pending | r33 |
 
@@ -125,8 +125,11 @@ Open, each in signoff/pending with its figure:
 - TX group 0's launch flops see 60.0 to 60.2 ps of clock slew at TT, against
   the clocks audit's 60 ps. Smaller flops cure it but cost 20 ps at the TX
   pins and the window's hold margin (runs/r27.rst).
-- Three hold figures of the timing models are pessimistic by 6.4 to 15.1 ps,
-  more than the 6 ps allowed (runs/r33.rst).
+- Three hold figures of release 1.1's timing models are pessimistic by 6.4
+  to 15.1 ps, more than the 6 ps allowed. The router's timer read gates with
+  tied inputs as faster than sign-off does. The models are now written with
+  sign-off's reading, and those of r33 written again pass within 0.5 ps
+  (run record Timing models of r33).
 - Repair cells: 15,389 repair buffers and inverters in r33 (5,527 cells for
   hold), against 18,522 in r26 and 29,121 in r17, not the few thousand
   aimed at in release 1.0 (`flow-repair-cells`).
