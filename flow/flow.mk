@@ -441,7 +441,7 @@ flow-views:
 # Read the abstract and the models back, hold every view to the netlist's
 # ports and the abstract to the GDS
 flow-check-views:
-	python3 flow/check_views.py --views $(FLOW_VIEWS) --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED) \
+	$(FLOW_PIN) python3 flow/check_views.py --views $(FLOW_VIEWS) --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED) \
 	  --layer-map $(FLOW_VIEW_LAYERS)
 
 # Time a few ports of each interface on both models and on the block with
