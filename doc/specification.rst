@@ -345,6 +345,19 @@ The four rx_clk are asynchronous to each other, so the aligner on core_clk deske
 the groups. The FIFO is written every rx_clk cycle. A write into a full FIFO is an
 overflow, which is a protocol error.
 
+The aligner searches on the sequence numbers of the Align words (Interface, section
+Link reset). While it searches, it pops each group on its own and drops every word
+that is not an Align word. Once every group holds an Align word, it holds back only
+a group whose number trails another group's, by dropping that group's word, and the
+other groups keep their words until the trailing groups catch up. It locks when all
+four show the same number. Numbers are compared modulo 16, and a group trails
+another when its number is lower by 1 to 7, which covers every skew that the
+receive FIFOs can hold. A group that no other group leads is therefore never held
+back, even when another group shows the same number. Apart from a restart or a
+realignment, the aligner drops the words of all four groups only when their numbers
+differ and none trails another, or when they have not met within eight core_clk
+cycles.
+
 Transmit lanes
 ~~~~~~~~~~~~~~
 
@@ -417,6 +430,15 @@ cioa_link holds the link state (down, aligning, running), takes every cause of l
 reset, counts LINK_RESETS and LOST_WRITES, and keeps the error bits. rx_rst_n and
 tx_rst_n reach it through core_clk synchronizers. phy_link_up passes a
 synchronizer first.
+
+The link comes up once the adapter has received an alignment flit with "alignment
+received" set, which it treats as valid, and has sent one, in either order.
+cioa_link keeps a received acknowledged flit until the next cause of link reset, so
+one that arrives before the adapter has sent its own still counts when the adapter
+sends it. The other side may restart its own handshake right after its
+acknowledged flit, so that no further acknowledged flit follows. The adapter then
+starts to run once it has sent its own, and the other side's next alignment flit
+with the bit clear starts link reset again, with one count in LINK_RESETS.
 
 Resets
 ------
