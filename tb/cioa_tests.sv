@@ -839,6 +839,60 @@ module cioa_tests;
       model.fail($sformatf("LOST_WRITES rose by %0d for %s, expected %0d", after - earlier, what, expected));
   endtask
 
+  // The partner restarts its own handshake right after its acknowledged flit, and a short drop of
+  // phy_link_up lets the adapter receive that flit before it sends its own. The partner then holds
+  // its receiver unaligned until the adapter has withdrawn its bit, so that it takes no flit from
+  // the adapter's short run as an answer.
+  task automatic restart_behind_acknowledge();
+    logic [31:0] resets_before, resets_after, status;
+    realtime start;
+
+    $display("%0.3f ns: partner restarting its handshake after its acknowledged flit", $realtime);
+    cioa_tb.u_link.hold_bitset = 1;
+    software_link_reset();
+    while (!(cioa_tb.u_link.in_reset() && cioa_tb.u_link.seen_bitset)) @(posedge cioa_tb.core_clk);
+    csr_read(REG_LINK_RESETS, resets_before);
+
+    // Send one flit with the bit set, then restart the partner with its receiver held
+    cioa_tb.u_link.restart_after_acknowledge(1);
+    cioa_tb.u_link.hold_bitset = 0;
+    wait (cioa_tb.u_link.bitset_flits == 1);
+    cioa_tb.u_link.hold_alignment = 1;
+    cioa_tb.u_link.watch_acknowledgements();
+
+    // Drop phy_link_up for one core cycle, 2 ns after the partner's flit reaches the pins. The
+    // adapter has aligned again when the flit reaches the aligner some 6 ns later, and it sends
+    // its own flit with the bit set about 3 ns after that.
+    wait_ns(real'(cioa_tb.u_link.tx_delay_flits) + 1.0);
+    @(posedge cioa_tb.core_clk);
+    model.link_reset_trigger("phy_link_up falling while aligning", $realtime, 0);
+    cioa_tb.phy_link_up = 0;
+    @(posedge cioa_tb.core_clk);
+    cioa_tb.phy_link_up = 1;
+
+    // Wait for the adapter to give its bit and withdraw it again at the pins
+    start = $realtime;
+    while (cioa_tb.u_link.withdrawn_acknowledgements == 0 && $realtime - start < 300.0) @(posedge cioa_tb.core_clk);
+    if (cioa_tb.u_link.withdrawn_acknowledgements != 1)
+      model.fail($sformatf("the adapter withdrew its alignment received bit %0d times after the partner's restart, expected once",
+                           cioa_tb.u_link.withdrawn_acknowledgements));
+    csr_read(REG_STATUS, status);
+    if (status[1:0] != 2'd1)
+      model.fail($sformatf("STATUS %h after the partner's restart, expected the link aligning", status));
+
+    cioa_tb.u_link.hold_alignment = 0;
+    wait_link_up();
+    csr_read(REG_LINK_RESETS, resets_after);
+    $display("%0.3f ns: LINK_RESETS %0d before the partner's acknowledged flit, %0d after", $realtime, resets_before,
+             resets_after);
+    if (resets_after != resets_before + 1)
+      model.fail($sformatf("LINK_RESETS went from %0d to %0d over the partner's restart, expected one entry",
+                           resets_before, resets_after));
+    drain();
+    check_counters("after the partner's restart behind its acknowledged flit");
+    traffic_runs_again("after the partner's restart behind its acknowledged flit");
+  endtask
+
   task automatic test_linkreset();
     axi_txn lost_writes[$];
     axi_txn early[$];
@@ -883,6 +937,8 @@ module cioa_tests;
     drain();
     check_counters("after partner alignment flit");
     traffic_runs_again("after partner alignment flit");
+
+    restart_behind_acknowledge();
 
     // CompData cut short, in the middle of its data and right after it
     for (int variant = 0; variant < 2; variant++) begin

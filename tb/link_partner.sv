@@ -40,6 +40,14 @@ module link_partner
   int       adapter_aligns;
   bit       sequence_restart;
   bit       hold_alignment;
+  bit       hold_bitset;
+  int       restart_after_bitset;
+  int       bitset_flits;
+  bit       restart_pending;
+  bit       adapter_bit_known;
+  bit       adapter_bit;
+  bit       adapter_bit_raised;
+  int       withdrawn_acknowledgements;
   logic [7:0] align_sequence = '0;
   realtime  first_align_pin_time;
   bit       first_align_sent;
@@ -112,7 +120,7 @@ module link_partner
   endfunction
 
   function automatic void try_run(realtime now);
-    if (state == PARTNER_RESET && sent_bitset && seen_bitset) begin
+    if (state == PARTNER_RESET && sent_bitset && seen_bitset && !restart_pending) begin
       state = PARTNER_RUN;
       model.partner_running(now);
       home.link_up(now);
@@ -142,6 +150,14 @@ module link_partner
       start_partner_reset("alignment flits cutting a CompData short", now);
     end
 
+    // Restart the own handshake after the last flit with the bit set. The adapter's flits
+    // in flight still carry its bit from before, so the check of its entry flits is skipped.
+    if (restart_pending) begin
+      restart_pending = 0;
+      start_partner_reset("the partner restarting its handshake after its acknowledged flit", now);
+      adapter_aligns = 4;
+    end
+
     if (tx_sequence.size() > 0) begin
       flit = tx_sequence.pop_front();
       if (cut_active) cut_data_sent++;
@@ -154,7 +170,7 @@ module link_partner
     if (!done && state == PARTNER_RESET) begin
       bit received;
       if (!trusted && now - entry_time >= trust_delay) trusted = 1;
-      received = receiver_aligned && trusted && !hold_alignment && clear_flits_left == 0;
+      received = receiver_aligned && trusted && !hold_alignment && !hold_bitset && clear_flits_left == 0;
       if (clear_flits_left > 0) clear_flits_left--;
       flit = {4{align_word(received, align_sequence)}};
       align_sequence++;
@@ -165,6 +181,13 @@ module link_partner
       if (received) begin
         if (!sent_bitset) model.partner_bitset_sent(now + pin_delay());
         sent_bitset = 1;
+        if (restart_after_bitset > 0) begin
+          bitset_flits++;
+          if (bitset_flits == restart_after_bitset) begin
+            restart_after_bitset = 0;
+            restart_pending = 1;
+          end
+        end
       end
       done = 1;
     end
@@ -363,6 +386,19 @@ module link_partner
     adapter_aligns++;
   endfunction
 
+  // Count the acknowledgements that the adapter gives and withdraws again at the pins
+  function automatic void track_adapter_bit(bit value);
+    if (adapter_bit_known && value != adapter_bit) begin
+      if (value) adapter_bit_raised = 1;
+      else if (adapter_bit_raised) begin
+        withdrawn_acknowledgements++;
+        adapter_bit_raised = 0;
+      end
+    end
+    adapter_bit = value;
+    adapter_bit_known = 1;
+  endfunction
+
   function automatic void receive_flit(logic [255:0] flit, realtime pin_time);
     logic [63:0] words[4];
     bit all_align, any_align;
@@ -378,7 +414,10 @@ module link_partner
       any_align |= words[g][63:60] == OP_ALIGN;
     end
 
-    if (all_align) check_adapter_entry(words[0]);
+    if (all_align) begin
+      check_adapter_entry(words[0]);
+      track_adapter_bit(words[0][47]);
+    end
     if (state == PARTNER_RESET) begin
       if (all_align) begin
         check_align_sequence(words[0]);
@@ -466,6 +505,10 @@ module link_partner
     return state == PARTNER_RUN && adapter_seen_running;
   endfunction
 
+  function automatic bit in_reset();
+    return state == PARTNER_RESET;
+  endfunction
+
   task automatic wait_running();
     wait (state == PARTNER_RUN && adapter_seen_running);
   endtask
@@ -477,6 +520,17 @@ module link_partner
 
   function automatic void request_reset();
     inject_reset = 1;
+  endfunction
+
+  // Send this many alignment flits with the bit set, then restart the own handshake
+  function automatic void restart_after_acknowledge(int flits);
+    restart_after_bitset = flits;
+    bitset_flits = 0;
+  endfunction
+
+  function automatic void watch_acknowledgements();
+    adapter_bit_raised = 0;
+    withdrawn_acknowledgements = 0;
   endfunction
 
   // Cut the next CompData sequence after this many data flits, or after all of them if negative
