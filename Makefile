@@ -4,13 +4,14 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cioa.toml
 BUILD   := build
 
-.PHONY: help model bench function lock ci-install bench-cases bench-round-trip
+.PHONY: help model bench function lock ci-install bench-cases bench-align bench-round-trip
 
 help:
 	@echo "make bench      lock, design and testbench through sign-off"
 	@echo "make function   bench with coverage and mutants, as CI runs it"
 	@echo "make model      protocol model checks (outside CI)"
 	@echo "make bench-cases       the testbench on each bad design in tests/cases/bench"
+	@echo "make bench-align       the testbench with the aligner's hold-back check, on the RTL and tests/cases/align"
 	@echo "make bench-round-trip  the workload's streams with a slower home (HOME_NS)"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
 	@echo "make signoff    the layout to GDS, its views, the whole sign-off and the own checks"
@@ -36,6 +37,10 @@ BENCH_PIN   ?= taskset -c 0-$(shell echo $$(($(BENCH_CORES) - 1)))
 
 bench-cases:
 	$(BENCH_PIN) python3 checks/bench_cases.py --jobs $(BENCH_CORES)
+
+# The aligner's hold-back check must pass on the RTL and fail on each bad design in tests/cases/align
+bench-align:
+	$(BENCH_PIN) python3 checks/bench_align.py --jobs $(BENCH_CORES)
 
 # Write and read streams with the home answering at each latency of HOME_NS
 HOME_NS ?= 140

@@ -32,20 +32,21 @@ def header(path):
     return fields
 
 
-def build(root, work, jobs):
-    """Build the bench of the sources under root in work; give the binary and the first clock's period."""
+def build(root, work, jobs, extra=()):
+    """Build the bench of the sources under root in work, with the extra bench files; give the binary and the first clock's period."""
     design = json.loads((root / "design.json").read_text())
     bench = design["bench"]
+    sources = [*design["files"], *bench["files"], *extra]
     work.mkdir(parents=True, exist_ok=True)
     cells, _ = kit_models.write_library(work / "models")
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT", "-Wno-SPECIFYIGN",
                "-MAKEFLAGS", FAST_BUILD, "--top-module", bench["top"], "-Mdir", str(work / "obj"), "-o", "bench",
-               str(cells), *design["files"], *bench["files"]]
+               str(cells), *sources]
 
     # Build again only when a source or the command changed
     digest = hashlib.sha256(" ".join(command).encode())
-    for name in [*design["files"], *bench["files"]]:
+    for name in sources:
         digest.update((root / name).read_bytes())
     stamp = work / "build.stamp"
     binary = work / "obj/bench"
@@ -64,7 +65,7 @@ def build(root, work, jobs):
     return binary, period
 
 
-def run_case(path, work, jobs):
+def run_case(path, work, jobs, extra=()):
     fields = header(path)
     name = path.stem
     copy = work / name
@@ -86,7 +87,7 @@ def run_case(path, work, jobs):
     print(f"  building the bench", flush=True)
     start = time.time()
     try:
-        binary, period = build(copy, copy, jobs)
+        binary, period = build(copy, copy, jobs, extra)
     except RuntimeError as error:
         return str(error)
     print(f"  built in {time.time() - start:.0f} s, running {fields['run']}", flush=True)

@@ -309,9 +309,12 @@ module cioa_tb;
     if (test_name == "linkreset") delay = 12;
     if (test_name == "linkreset" || test_name == "resets") u_link.lane_skew_words = '{0, 2, 1, 0};
 
+    // Put groups 1 and 2 a word or two ahead of the others
+    if (test_name == "align") u_link.lane_skew_words = '{1, 0, 0, 2};
+
     // Groups in phase and apart by whole words. Every group's word then reaches the aligner in
     // the same cycle, so groups released on different words meet only by dropping the behind ones.
-    if (test_name == "resets") begin
+    if (test_name == "resets" || test_name == "align") begin
       u_link.lane_phase = '{0.130, 0.130, 0.130, 0.130};
       u_link.wander_ps = '{0, 0, 0, 0};
     end

@@ -1364,6 +1364,35 @@ module cioa_tests;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Searches of the receive aligner with groups 1 and 2 ahead. Each cause is held while the
+  // partner's alignment flits arrive, and the aligner drains the groups meanwhile, so that the
+  // search starts from each group's newest word, and these differ by the skew.
+  task automatic test_align();
+    home.latency_min = 30.0;
+    home.latency_max = 120.0;
+
+    for (int round = 0; round < 2; round++) begin
+      $display("%0.3f ns: phy_link_up low across the partner's alignment flits, round %0d", $realtime, round);
+      random_traffic(20, 20);
+      drain();
+      phy_link_drop(60.0 + 7.0 * round);
+      wait_link_up();
+      check_counters($sformatf("after phy_link_up low, round %0d", round));
+    end
+
+    $display("%0.3f ns: rx_rst_n across the partner's alignment flits", $realtime);
+    announce_reset("rx_rst_n");
+    cioa_tb.rx_rst_n = 0;
+    wait_ns(60.0);
+    cioa_tb.rx_rst_n = 1;
+    wait_link_up();
+    check_counters("after rx_rst_n");
+
+    traffic_runs_again("after the skewed searches");
+    check_idle_registers("end of align");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task automatic test_illegal();
     line_addr_t lines[$];
     home.latency_min = 30.0;
@@ -1571,6 +1600,7 @@ module cioa_tests;
       "order": test_order();
       "credits": test_credits();
       "linkreset": test_linkreset();
+      "align": test_align();
       "resets": test_resets();
       "illegal": test_illegal();
       "csr": test_csr();
