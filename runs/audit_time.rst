@@ -230,3 +230,65 @@ On r33's final layout they were started with four jobs
 timing sessions ran four at a time beside a CI run and ended at 17:04, and
 the audits of func and shift at SS then started together. No verdict had
 come when release 1.1 was recorded.
+
+Passed on r33
+-------------
+
+The four audits were run on r33's final layout, rebuilt from commit
+a29d5a7, with commit 5cb84ef's constraints and patience 12 in the
+configuration (the constraints are those of a29d5a7)::
+
+  taskset -c 0-3 signoff run signoff/cioa.toml --only clocks,sdc,constrained,exceptions --out build/audit_r33 -j 4
+
+Each passed, with no item failing::
+
+  PASS  exceptions   3 of 3 items passed, 7072 s
+  PASS  clocks       43 of 43 items passed, 7073 s
+  PASS  constrained  19 of 19 items passed, 7073 s
+  PASS  sdc          27 of 27 items passed, 7075 s
+  figures: timed_endpoints=86098 exceptions=17 excepted_endpoints=3224 max_delays_ns=0.8 multicycles=-1
+
+The exceptions audit notes that the TX lanes' multicycle paths (0 for
+setup, -1 for hold, from tx_clk to each tx_fwd_clk) need the project's own
+proof. The testbench asserts in every run that each group's data change
+only with an edge of its forwarded clock, as the constraints' comment
+says. The constrained audit notes that the resets and phy_link_up are timed
+by their set_max_delay alone, with no port budget, which is how the
+constraints bound them. The case analysis on test_mode, which the design no
+longer reads, was not flagged and was left in both modes.
+
+The run took 7,112 s from start to verdict, with other work beside it on the
+other cores. The memory was sampled every 30 s over the run's OpenROAD
+processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Time (UTC)
+     - Jobs at once
+     - Largest process
+   * - Export of the layout and parasitics at SS, TT and FF
+     - 17:40 to 17:43
+     - 1
+     - 0.5 GB
+   * - Timing sessions, func and shift at SS, TT and FF (about 10.5 minutes each)
+     - 17:43 to 18:03
+     - 4
+     - 3.0 GB (11.2 GB for the four)
+   * - Audit of shift at SS
+     - 18:03 to 19:30 (87 minutes)
+     - 2
+     - 2.9 GB
+   * - Audit of func at SS
+     - 18:03 to 19:38 (95 minutes)
+     - 2
+     - 2.9 GB
+
+Each audit walked the ports twice: about 55 minutes for the first walk over
+all 1,143 ports, then a second walk that went at 20 to 90 ports a minute.
+The audits run after the timing sessions and only at SS, one job a mode,
+so more than two jobs shorten only the sessions. ``make signoff`` now runs
+the whole sign-off with ``-j $(SIGNOFF_JOBS)`` (the flow's cores, 8 by
+default) on the cores of ``FLOW_PIN``, and the sign-off takes about two hours
+of it.
