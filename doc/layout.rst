@@ -570,14 +570,14 @@ r26; 87 minutes for r33 beside other runs), and the sign-off about 36 GB.
 Run nothing else heavy beside it. ``make signoff`` exits with status 2 when
 any of these fails or the verdict is not SIGNOFF PASS.
 
-The sign-off runs without its four constraint audits (clocks, sdc,
-constrained and exceptions). On the routed layout they take hours, the
-command's own cost: with signoff 1.6d the clocks audit took about 4.4 s a
-port on one core, some 85 minutes for each mode and corner
-(runs/audit_time.rst), and the design check of each mode on the final database at SS and FF stands in
-for them: no unconstrained endpoint, no name that matches nothing, and
-check_setup. ``SIGNOFF_AUDITS=1`` runs them too. For the clocks audit, the
-clock pin check (``flow-check-clocks``) also holds every register and
+The sign-off runs every check, the four constraint audits (clocks, sdc,
+constrained and exceptions) among them, with ``SIGNOFF_JOBS`` jobs (the
+flow's cores by default) on the cores of ``FLOW_PIN``, and patience 12. The
+audits take most of its time. On r33 the six timing sessions took about
+10.5 minutes each and up to 3.0 GB each, and the audits of func and shift at
+SS, one job each, then took 87 and 95 minutes at up to 2.9 GB each
+(runs/audit_time.rst). Plan about two hours for the sign-off on 8 cores.
+The clock pin check (``flow-check-clocks``) also holds every register and
 register file clock pin to 60 ps of slew at TT, and every register on a port
 path to within the looser of 5% of its clock's period and 30 ps of the
 clock's mean arrival, in each mode at SS, TT and FF. ``SIGNOFF_ARGS=--record``
