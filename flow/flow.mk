@@ -104,10 +104,11 @@ flow-final:
 # The layout from the RTL, its hand-off views, the whole sign-off and the
 # project's own checks. Every check runs, even when an earlier one fails, and
 # the target fails unless the verdict is SIGNOFF PASS and every check passes.
-# The sign-off takes SIGNOFF_JOBS jobs on the cores of FLOW_PIN. Its timing
-# sessions held up to 3.0 GB each and the constraint audits 2.3 GB each on
-# r33, and the audits of func and shift take about 85 minutes each on one
-# core (runs/audit_time.rst).
+# The sign-off takes SIGNOFF_JOBS jobs on the cores of FLOW_PIN, one job a
+# core. On r33 its timing sessions held up to 3.0 GB each and the constraint
+# audits 2.9 GB each, so the six sessions fit at once in 18 GB beside the
+# other checks. The audits of func and shift then take 87 and 95 minutes,
+# one job each, whatever the job count (runs/audit_time.rst).
 FLOW_SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= $(FLOW_CORES)
 SIGNOFF_ARGS ?=
