@@ -154,3 +154,125 @@ core reset was added to the resets run, 108 survived once, because the read
 moved the traffic ahead of the four short transmit releases. The run now
 ends its transmit reset part with eight rounds, and a copy of the RTL with
 108 written in by hand was caught in rounds 4 and 5.
+
+Release 1.2: tests for 18 and 99
+--------------------------------
+
+The specification now states the two rules that these mutants break
+(Specification, sections Receive lanes and Link control), and the bench checks
+both. The mutants check catches 99. Mutant 18 (17 in r18) stays a survivor
+there, and the project's own check ``make bench-align`` catches it.
+
+99: a partner that restarts right after its acknowledged flit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+test=linkreset has a new part. After a CTRL.LINK_RESET the partner holds its bit
+clear until the adapter sends its own, then sends one alignment flit with the
+bit set and restarts its own handshake, with its receiver held unaligned. A
+drop of phy_link_up for one core cycle, 2 ns after that flit reaches the pins,
+restarts the adapter's handshake first. The adapter aligns again and takes the
+flit as received about 6 ns after the drop, but writes its own flit with the
+bit set only about 9 ns after it, since its first four alignment flits after a
+restart carry the bit clear. That is the order in which cioa_link must keep the
+received flit. The bench then requires that the adapter gives its bit and
+withdraws it again at the pins, that STATUS shows the link aligning, and that
+LINK_RESETS rises by exactly one over the part.
+
+The partner holds its receiver because without it the partner took the flits
+of the adapter's short run as an answer, ran, and then met the adapter's flits
+of the new link reset. LINK_RESETS then rose by two or three over the part
+instead of one.
+
+The drop's place matters to within a few nanoseconds. In a run of this part
+alone, with the drop moved in steps of 0.5 ns, the RTL passed with the drop 10
+to 15 ns after the partner's flit left (link delay 12 flits) and at 16 and 16.5
+ns, and lost the flit to the adapter's restart at 15.5 ns and from 17 ns on. A
+copy of the RTL with mutant 99 written in by hand failed from 11.5 ns on. The
+bench drops phy_link_up 13 ns after the flit leaves (the link delay plus 1 ns).
+With the mutation, in the mutants check's run::
+
+  3948.492 ns: ERROR the adapter withdrew its alignment received bit 0 times after the partner's restart, expected once
+  4025.848 ns: ERROR LINK_RESETS went from 4 to 4 over the partner's restart, expected one entry
+
+and with the RTL::
+
+  3763.000 ns: LINK_RESETS 4 before the partner's acknowledged flit, 5 after
+
+The mutation is also a bad design of ``make bench-cases``
+(tests/cases/bench/acknowledge_not_kept.patch). test=linkreset grew from
+17,593 to 18,071 core cycles.
+
+18: the hold-back check on the aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner may hold back only a group whose number trails another group's.
+tb/lane_align_check.sv is bound into cioa_lane_align and judges every search
+step in which all four groups hold Align words. A group dropped while no other
+group leads it fails the run, unless no group trails any other. The sign-off's
+bench may not reach into the design, and its mutant and gate runs simulate a
+flattened netlist that has no u_lane_align, so only ``make bench-align`` builds
+the check into the bench. It runs test=align and test=resets on the RTL, and
+test=align on a copy with the mutation written in
+(tests/cases/align/group2_behind_when_equal.patch).
+
+test=align puts groups 1 and 2 one word ahead of group 0 and two ahead of group
+3, in phase. The aligner searches at power-on, after two drops of phy_link_up
+(60 and 67 ns) and after rx_rst_n (60 ns), each held across the partner's
+alignment flits. The mutation was caught in each of the four searches::
+
+  61.716 ns: ERROR aligner held back group 2 at number 56, which no group leads (numbers 55 56 56 54)
+  1598.844 ns: ERROR aligner held back group 2 at number 212, which no group leads (numbers 211 212 212 210)
+
+On the RTL the check judged 12 search steps in test=align (12 words held back)
+and 49 in test=resets (58), and passed. The mutants check runs the sign-off's
+bench alone, where 18 changes only the time of the lock (section 17 above), so
+it stays a survivor there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - r33 (release 1.1)
+     - This change
+   * - 18 (all), u_lane_align.behind
+     - survived
+     - survived in the mutants check, caught by ``make bench-align``
+   * - 99 (control), u_link.received
+     - survived
+     - caught, test=linkreset
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (cores 4 and 5)
+     - Result
+     - Time
+   * - ``signoff run signoff/cioa.toml --only lock,design,bench --out build/so_bench -j 2``
+     - PASS, 20 of 20 bench items, 25.6 s of simulation over the runs
+     - 200 s
+   * - ``make bench-cases BENCH_CORES=2 BENCH_PIN="taskset -c 4-5"``
+     - every one of 5 bad designs caught
+     - 16 min
+   * - ``make bench-align BENCH_CORES=2 BENCH_PIN="taskset -c 4-5"``
+     - 3 passed, 0 failed
+     - 5 min
+   * - ``signoff run signoff/cioa.toml --only mutants --out build/so_mut -j 2``
+     - PASS
+     - 1,489 s
+
+The mutants check gave::
+
+  PASS  mutants      2 of 2 items passed, 1489 s
+        note: all: set aside by rule, without proof, and redrawn: 15, 17. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+        note: survivor 18 (all): rtl/cioa_lane_align.sv:48: 'lead != 4'd0' stuck at 1, in the logic of u_lane_align.behind
+
+Its mutants.csv gives 29 of 30 caught over all modules (1 equivalent, 2 set
+aside, 18 the only survivor) and 20 of 20 in control logic::
+
+  99,control,caught,test=linkreset
+
+Coverage, the gate-level runs and the whole sign-off were not run, so the new
+part of test=linkreset has not run on the netlists.
