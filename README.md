@@ -142,10 +142,11 @@ Open, each in signoff/pending with its figure:
 | `make bench` | lock, design and testbench through the sign-off command |
 | `make function` | the same with coverage and mutants, as CI runs it |
 | `make bench-cases` | the testbench on each bad design in tests/cases/bench, which it must fail |
+| `make bench-align` | the testbench with the aligner's hold-back assertion, on the RTL and on each bad design in tests/cases/align |
 | `make bench-round-trip HOME_NS="75 140"` | the write and read streams with a slower home |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make flow-place` | synthesis to detailed placement, see doc/layout.rst |
-| `make signoff` | the layout to GDS, its views, the sign-off without the four audits, and the project's checks; exit 2 when not signed off |
+| `make signoff` | the layout to GDS, its views, the whole sign-off and the project's checks; exit 2 when not signed off |
 | `make flow-ci` | the flow with its design, floorplan, equivalence and early checks |
 | `make views` | the hand-off views of the final layout in build/views, checked |
 | `make flow-clock-report FLOW_STAGE=6_final` | insertion from the clock pins and skew of every clock at SS and FF against its cap |
