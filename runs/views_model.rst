@@ -178,3 +178,95 @@ moves an untied pin of such a gate was not traced. Only the 24 ports of the
 check were compared, and the range table of the integration guide still
 gives r17's figures. The sign-off was not run again, since no layout input
 changed.
+
+Release 1.2 (r37)
+-----------------
+
+On r37, the layout of release 1.2, ``flow-check-model`` fails on one
+figure: the hold of a rising axi_awvalid at SS, 191.2 ps on the model
+against 198.3 ps on the block, so 7.1 ps optimistic where 2 ps are
+allowed. Every other figure agrees within 0.5 ps at both corners. The SS
+model written again from a copy of r37's database and SPEF is identical to
+the released one, and the check gives the same figure::
+
+  AXI4 in        axi_awvalid     hold   rise  fall     194.1    194.1    -0.0
+  AXI4 in        axi_awvalid     hold   rise  rise     191.2    198.3    -7.1
+  FAIL cioa_SS.lib axi_awvalid hold rise rise is 191.2 ps, the block 198.3 ps: -7.1 ps, 7.1 ps optimistic
+  largest difference at SS: 7.1 ps
+  largest difference at FF: 0.5 ps
+
+OpenSTA on the check's constraints and the router's timer on the model
+session's constraints, with the tied-input setting, agree on this arc to
+0.01 ps. Both end at the D pin of u_core.u_axi_in.w_allow[6] (SDFHx1,
+falling data) with core_clk at 302.17 and 302.18 ps at CLK, a hold time of 9.82 ps,
+the 0.95 early derate and no reconvergence credit. Both take the data
+through the full adder _104231_ (FAx1), whose CON output is left open:
+from B rising to CON falling in 13.44 ps and on to SN rising in 12.96 ps.
+The ASAP7 library gives FAx1 and HAxp5 timing arcs from the CON output to
+SN, and both timers use them. The direct arc from B to SN takes 33.50 ps.
+
+The model writer leaves out the paths through the arcs from CON to SN. At
+each index point of its table the model equals the router's own figure
+through the direct arc, 7.1 ps below the figure through CON:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and data slew (ps)
+     - 0, 0
+     - 20, 20
+     - 40, 40
+     - 30, 30
+   * - router, through CON (ps)
+     - 197.01
+     - 197.50
+     - 199.07
+     - 198.32
+   * - router, direct arc B to SN (ps)
+     - 189.92
+     - 190.40
+     - 191.97
+     - 191.22
+   * - model (ps)
+     - 189.92
+     - 190.40
+     - 191.97
+     - 191.19 (interpolated)
+
+A test block of one FAx1 and one flop, with A held at 1 and CI at 0,
+shows the same for a loaded CON. The router's timer gives a hold of
+-37.78 ps on B rising with CON open and -42.64 ps with CON driving an
+inverter, and the models give -43.37 and -43.86 ps. Those are the direct
+arc's 39.37 ps with the hold time at the slew that the CON arc leaves at
+SN. With the CON to SN arcs disabled, timer and model both give -46.05 ps.
+Connecting the open CON pins of r37 to nets in the model session did not
+change the model.
+
+r37 has 87 FAx1 cells, 5 of them with CON open, and no HAxp5. Disabling
+the CON to SN arcs in the router's timer moves the hold of 1 of the 1,332
+input port edges by more than 0.5 ps at SS (the rising axi_awvalid) and
+none at FF. A setup path takes the slower direct arc, so the model's setup
+figures are not affected.
+
+No fix on the project's side was found. The writer has no option for
+these arcs, and the session cannot make it follow them without changing
+the netlist or the cells. The check and its limits are unchanged, so
+``flow-check-model`` fails on r37 until the router's writer times the arcs
+from CON to SN. The views of release 1.2 keep the figure, 7.1 ps
+optimistic.
+
+Commands, on one core, with r37's final results copied to a build folder
+of its own and ``FLOW_WORK`` and ``FLOW_VIEWS`` pointing into it::
+
+  taskset -c 4 make -f flow/flow.mk flow-views FLOW_CORES=1 FLOW_PIN="taskset -c 4"
+
+This took 8 min. The traces, the sweep of the input ports and the test
+block were run in the router's timer and in OpenSTA with scripts by hand,
+which are not kept.
+
+Not done: ``flow-views-cases`` was not run, since no script changed. The
+model was not corrected by hand from the timer's figures. OpenSTA's own
+model writer was tried once at SS, and it writes single values at the
+constraints' own slews in place of tables, so it cannot stand in for the
+router's writer as it is. Whether the CON route is as fast on silicon as
+the library says was not simulated.
