@@ -627,10 +627,11 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r33, the layout of release 1.1, timed on its
+These are the tables of layout r37, the layout of release 1.2, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r33.txt and runs/clocks_r33.txt). Margins and arrivals are in ps.
+runs/lanes_r37.txt and runs/clocks_r37.txt). Margins and arrivals are in ps.
+Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
 the group's rx_data pins to the flops that capture on that edge against the
@@ -650,98 +651,98 @@ forwarded clock and the 60 ps window.
      - rise
      - 117.6
      - 75.4
-     - 122.0
-     - 103.7
+     - 122.2
+     - 103.6
    * - RX 0
      - fall
-     - 86.1
-     - 66.0
-     - 109.1
-     - 98.3
+     - 83.9
+     - 66.7
+     - 107.4
+     - 98.6
    * - TX 0
      - rise
-     - 12.6
-     - 10.6
-     - 19.3
-     - 25.1
+     - 13.4
+     - 18.5
+     - 21.1
+     - 31.0
    * - TX 0
      - fall
-     - 16.2
-     - 2.7
-     - 17.4
-     - 20.3
-   * - RX 1
-     - rise
-     - 121.2
-     - 76.0
-     - 123.5
-     - 104.3
-   * - RX 1
-     - fall
-     - 86.9
-     - 65.7
-     - 109.7
-     - 98.0
-   * - TX 1
-     - rise
-     - 14.2
-     - 13.8
-     - 20.9
-     - 27.5
-   * - TX 1
-     - fall
-     - 19.6
-     - 3.7
-     - 20.3
-     - 21.9
-   * - RX 2
-     - rise
-     - 121.7
-     - 76.5
-     - 122.6
-     - 104.3
-   * - RX 2
-     - fall
-     - 115.0
-     - 65.8
-     - 121.4
-     - 97.9
-   * - TX 2
-     - rise
-     - 14.0
-     - 14.7
+     - 19.9
+     - 9.3
      - 21.3
-     - 27.3
+     - 26.5
+   * - RX 1
+     - rise
+     - 120.1
+     - 75.8
+     - 122.7
+     - 104.2
+   * - RX 1
+     - fall
+     - 85.7
+     - 66.3
+     - 108.2
+     - 98.6
+   * - TX 1
+     - rise
+     - 12.5
+     - 19.4
+     - 19.3
+     - 32.5
+   * - TX 1
+     - fall
+     - 18.0
+     - 10.8
+     - 18.9
+     - 28.7
+   * - RX 2
+     - rise
+     - 121.3
+     - 76.6
+     - 122.5
+     - 104.2
+   * - RX 2
+     - fall
+     - 86.4
+     - 67.5
+     - 108.1
+     - 98.7
+   * - TX 2
+     - rise
+     - 13.9
+     - 18.9
+     - 20.8
+     - 32.1
    * - TX 2
      - fall
-     - 21.7
-     - 3.3
-     - 22.1
-     - 21.7
+     - 20.4
+     - 8.8
+     - 21.0
+     - 27.3
    * - RX 3
      - rise
-     - 121.6
-     - 75.6
-     - 123.6
+     - 120.4
+     - 75.7
+     - 123.5
      - 104.0
    * - RX 3
      - fall
-     - 113.2
-     - 65.3
-     - 119.6
-     - 97.6
+     - 87.8
+     - 67.4
+     - 108.8
+     - 98.9
    * - TX 3
      - rise
-     - 12.5
-     - 13.4
-     - 19.2
-     - 27.7
+     - 15.5
+     - 16.1
+     - 23.0
+     - 28.5
    * - TX 3
      - fall
-     - 18.7
-     - 3.1
-     - 18.7
-     - 21.8
+     - 23.2
+     - 4.9
+     - 23.9
+     - 23.7
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -768,13 +769,13 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 6.8 to 9.2 (2.4)
-     - 3.4 to 4.2 (0.8)
+     - 6.8 to 9.3 (2.5)
+     - 3.4 to 4.3 (0.9)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 16.8 to 27.6 (10.8)
-     - 9.5 to 13.6 (4.1)
+     - 16.8 to 27.7 (10.9)
+     - 9.6 to 13.6 (4.0)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
@@ -793,113 +794,113 @@ The rows marked FAIL stand open in the block's pending list.
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 27.0 to 46.3 (19.3)
-     - 15.4 to 22.5 (7.1)
+     - 37.4 to 61.4 (24.0)
+     - 19.8 to 28.0 (8.2)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 245.0 to 322.1 (78.7)
-     - 154.6 to 212.9 (58.9)
+     - 251.9 to 324.8 (74.5)
+     - 160.1 to 217.1 (57.7)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 253.3 to 334.6 (82.7)
-     - 160.3 to 225.5 (65.9)
+     - 261.2 to 338.1 (78.3)
+     - 166.8 to 230.5 (64.4)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 29.2 to 95.9 (74.1)
-     - 17.9 to 61.2 (46.4)
+     - 29.0 to 96.1 (74.5)
+     - 17.7 to 61.3 (46.7)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 29.8 to 95.0 (71.3)
-     - 18.4 to 64.0 (48.6)
+     - 29.6 to 95.2 (71.7)
+     - 18.2 to 64.1 (48.8)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.6 to 95.4 (73.1)
-     - 18.3 to 61.2 (46.0)
+     - 28.8 to 95.3 (73.8)
+     - 17.3 to 61.0 (46.8)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 30.1 to 94.7 (70.6)
-     - 18.8 to 63.9 (48.0)
+     - 29.3 to 94.5 (71.3)
+     - 17.8 to 63.7 (48.8)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.5 to 95.8 (74.7)
-     - 17.1 to 61.4 (47.3)
+     - 28.5 to 95.5 (74.4)
+     - 17.1 to 61.1 (47.0)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 28.9 to 95.0 (72.1)
-     - 17.6 to 64.0 (49.3)
+     - 28.9 to 94.6 (71.7)
+     - 17.6 to 63.7 (49.0)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 28.4 to 95.0 (74.0)
-     - 16.8 to 61.0 (47.2)
+     - 28.4 to 95.1 (74.1)
+     - 16.8 to 61.1 (47.4)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 28.9 to 94.4 (71.6)
-     - 17.4 to 63.8 (49.4)
+     - 28.9 to 94.5 (71.7)
+     - 17.4 to 63.9 (49.5)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 41.1 to 122.1 (93.7)
-     - 25.6 to 83.4 (63.2)
+     - 44.7 to 127.7 (97.0)
+     - 27.8 to 87.0 (65.0)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 42.6 to 131.2 (98.8)
-     - 26.7 to 90.4 (68.7)
+     - 48.0 to 138.2 (101.2)
+     - 29.8 to 95.1 (70.6)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 245.0 to 322.1 (78.7)
-     - 154.6 to 212.9 (58.9)
+     - 251.9 to 324.8 (74.5)
+     - 160.1 to 217.1 (57.7)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 168.9 to 193.8 (26.4)
-     - 109.7 to 125.3 (16.2)
+     - 175.0 to 200.7 (27.2)
+     - 115.0 to 131.3 (16.9)
      - info
    * - ctrl_clk registers, from the core_clk pin
-     - 7   42 / 0
-     - 274. to 5   328. (9   55.)
-     - 9    172. to 0   206. (4   35.)
-     - 0  pass
+     - 420
+     - 280.2 to 336.3 (57.7)
+     - 177.0 to 213.2 (36.9)
+     - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 295.3 to 340.1 (46.3)
-     - 184.4 to 210.8 (27.1)
+     - 301.2 to 346.6 (47.0)
+     - 189.5 to 216.6 (27.8)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 29.7 to 95.9 (73.6)
-     - 18.4 to 61.2 (45.9)
+     - 29.5 to 96.1 (74.0)
+     - 18.2 to 61.3 (46.2)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 29.7 to 39.9 (17.6)
-     - 18.4 to 25.3 (10.0)
+     - 29.5 to 39.9 (17.8)
+     - 18.2 to 25.4 (10.3)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.6 to 95.4 (73.1)
-     - 18.3 to 61.2 (46.0)
+     - 28.8 to 95.3 (73.8)
+     - 17.3 to 61.0 (46.8)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.6 to 39.9 (17.6)
-     - 18.3 to 25.3 (10.1)
+     - 28.8 to 40.0 (18.5)
+     - 17.3 to 25.5 (11.3)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.5 to 95.8 (74.7)
-     - 17.1 to 61.4 (47.3)
+     - 28.5 to 95.5 (74.4)
+     - 17.1 to 61.1 (47.0)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
@@ -908,8 +909,8 @@ The rows marked FAIL stand open in the block's pending list.
      - pass
    * - rx_clk3 every sink
      - 120
-     - 28.9 to 95.0 (73.1)
-     - 17.4 to 61.0 (46.6)
+     - 28.9 to 95.1 (73.2)
+     - 17.4 to 61.1 (46.7)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
@@ -918,88 +919,88 @@ The rows marked FAIL stand open in the block's pending list.
      - pass
    * - tx_clk registers
      - none
-     - 41.1 to 122.1 (93.7)
-     - 25.6 to 83.4 (63.2)
+     - 44.7 to 127.7 (97.0)
+     - 27.8 to 87.0 (65.0)
      - info
-   * - tx_clk launch flops of group 0
-     - none
-     - 46.2 to 83.4 (49.8)
-     - 31.0 to 57.0 (31.4)
+   * - tx_clk launch flops of group
+     - 66
+     - 45.9 to 80.0 (48.1)
+     - 29.1 to 50.6 (27.3)
      - info
-   * - tx_clk launch flops of group 1
-     - none
-     - 42.3 to 76.7 (47.0)
-     - 27.0 to 49.7 (28.1)
+   * - tx_clk launch flops of group
+     - 66
+     - 45.1 to 77.1 (46.0)
+     - 28.0 to 47.4 (25.2)
      - info
-   * - tx_clk launch flops of group 2
-     - none
-     - 41.1 to 76.8 (48.4)
-     - 25.6 to 49.5 (29.3)
+   * - tx_clk launch flops of group
+     - 66
+     - 45.3 to 78.3 (46.9)
+     - 28.4 to 48.4 (25.8)
      - info
-   * - tx_clk launch flops of group 3
-     - none
-     - 44.9 to 79.8 (47.6)
-     - 29.8 to 53.1 (28.7)
+   * - tx_clk launch flops of group
+     - 66
+     - 44.7 to 80.5 (49.8)
+     - 27.8 to 51.5 (29.5)
      - info
-   * - tx_clk to the tx_data pins of group 0
-     - 150
-     - 129.1 to 175.3 (58.9)
-     - 80.0 to 112.1 (37.5)
+   * - tx_clk to the tx_data pins of group
+     - 32 / 150
+     - 128.0 to 170.5 (56.4)
+     - 77.0 to 104.6 (33.4)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 145.9 to 185.5 (52.2)
-     - 92.5 to 116.7 (29.6)
+     - 140.3 to 180.9 (54.5)
+     - 86.6 to 109.6 (28.8)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - 66.3
-     - 39.1
+     - skew 61.9
+     - skew 34.8
      - info
-   * - tx_clk to the tx_data pins of group 1
-     - 150
-     - 123.7 to 167.9 (55.9)
-     - 75.1 to 104.1 (34.4)
+   * - tx_clk to the tx_data pins of group
+     - 32 / 150
+     - 127.1 to 170.6 (57.5)
+     - 75.8 to 104.4 (34.4)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 140.3 to 179.5 (51.8)
-     - 87.1 to 109.5 (27.8)
+     - 139.1 to 178.4 (53.2)
+     - 84.5 to 106.4 (27.7)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - 66.0
-     - 38.0
+     - skew 60.4
+     - skew 32.5
      - info
-   * - tx_clk to the tx_data pins of group 2
-     - 150
-     - 123.4 to 166.2 (55.4)
-     - 73.7 to 102.6 (34.3)
+   * - tx_clk to the tx_data pins of group
+     - 32 / 150
+     - 127.5 to 169.5 (56.0)
+     - 76.3 to 103.3 (32.8)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 138.3 to 180.0 (54.3)
-     - 86.0 to 109.7 (29.1)
+     - 139.6 to 180.2 (54.5)
+     - 85.0 to 107.8 (28.6)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - 66.4
-     - 38.1
+     - skew 62.2
+     - skew 33.6
      - info
-   * - tx_clk to the tx_data pins of group 3
-     - 150
-     - 127.2 to 171.4 (56.8)
-     - 78.4 to 108.4 (35.4)
+   * - tx_clk to the tx_data pins of group
+     - 32 / 150
+     - 126.9 to 169.9 (57.0)
+     - 75.7 to 103.8 (33.9)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 142.1 to 183.5 (54.1)
-     - 89.1 to 113.5 (29.7)
+     - 141.2 to 184.2 (56.9)
+     - 87.5 to 111.9 (30.2)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - 65.9
-     - 37.5
+     - skew 66.3
+     - skew 37.5
      - info
 
 The models of release 1.1 fail the check on three hold figures, all on the
