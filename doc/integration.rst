@@ -471,7 +471,13 @@ The tolerance is set from the sources of difference between the two sides:
 - The writer. Against the flow's own timer the models' input figures differ
   by at most 1.7 ps (setup of axi_araddr[47] at FF, the model lower), and
   against OpenSTA every figure but the csr_awvalid hold differs by at most
-  0.8 ps. The outputs were compared in OpenSTA alone.
+  0.8 ps. The outputs were compared in OpenSTA alone. The writer leaves out
+  the arcs from one output of a cell to another, which the kit gives FAx1
+  (CON to SN) and HAxp5 and both timers follow. In release 1.2 (r37) a
+  rising axi_awvalid reaches a register through such an arc, and the SS
+  model asks 191.2 ps of hold where the block needs 198.3 ps. Add 7.1 ps of
+  hold margin on axi_awvalid at SS when you time the chip with that model.
+  Every other figure of r37's models is within 0.5 ps of the block's.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
