@@ -10,7 +10,7 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r33's final layout by unit and the 21
+The picture shows the cells of r37's final layout by unit and the 21
 register files in dark grey: the write and read buffers across the middle,
 the hazard ways above them at the middle, the header store below. The marks
 outside the die are the pins, colored by interface. Synthesis flattens the
@@ -537,7 +537,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r33, the whole block on the left
+The picture shows the metals M1 to M9 of r37, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -565,8 +565,9 @@ and checks the hand-off views, and runs the sign-off (``signoff/cioa.toml``)
 and the project's own checks: the design check of each mode on the final
 database, the floorplan check on the final DEF, the lane and clock tables,
 the SLVT share, the scan shift simulation, the latencies and the four-state
-reset run. From a clean checkout it took about 65 minutes on 8 cores (r24,
-r26; 87 minutes for r33 beside other runs), and the sign-off about 36 GB.
+reset run. From a clean checkout it took 120 minutes on 8 cores for r37,
+of which the sign-off took about 95, and the machine used at most 32 GB
+with a CI run beside it.
 Run nothing else heavy beside it. ``make signoff`` exits with status 2 when
 any of these fails or the verdict is not SIGNOFF PASS.
 
@@ -668,11 +669,11 @@ named check to fail.
 Results
 -------
 
-The closing run r33 (``make signoff`` from a clean checkout of commit
-a29d5a7, runs/r33.rst) against the targets. The clock figures come from
+The closing run r37 (``make signoff`` from a clean checkout of commit
+97ab06c, runs/r37.rst) against the targets. The clock figures come from
 ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on the
 final database and its SPEF, one corner a session, derates included, and
-count from the clock pins (runs/clocks_r33.txt, runs/lanes_r33.txt). Figures
+count from the clock pins (runs/clocks_r37.txt, runs/lanes_r37.txt). Figures
 that rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -681,46 +682,46 @@ that rest on the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r33
+     - r37
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
      - 266.76 x 135.54 um (36,157 um2), 53.1%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 71,031, 88,490 (15,389 repair buffers and inverters)
+     - 71,031, 88,593 (15,600 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +12.1 ps, worst hold +3.1 ps
+     - met, worst setup +12.1 ps, worst hold +2.3 ps (shift, FF)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +12.5 ps, hold +2.7 ps
+     - setup +12.5 ps, hold +4.9 ps
    * - RX window margin, SS
      - 0 ps
-     - setup +86.1 ps, hold +65.3 ps
+     - setup +83.9 ps, hold +66.3 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 245.0 to 322.1 ps, 78.7 ps (58.9 ps)
+     - 251.9 to 324.8 ps, 74.5 ps (57.7 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 274.5 to 328.9 ps
+     - 280.2 to 336.3 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 95.0 to 95.9 ps
+     - 95.1 to 96.1 ps
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 17.6 to 18.4 ps
+     - 17.8 to 18.5 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 166.2 to 185.5 ps (open)
+     - 169.5 to 184.2 ps (open)
    * - Clock pin slew at TT
      - at most 60 ps
-     - 60.2 ps at TX group 0's launch flops (open)
+     - 51.6 ps at worst (an RX row flop), 38.5 ps at the TX launch flops
    * - Static drop per rail
      - at most 2%
      - 1.57%
    * - SLVT share
      - at most 32%
-     - 17.0%
+     - 17.1%
    * - DRC, LVS, routing
      - clean
      - pass, 0 violations

@@ -34,3 +34,4 @@ r33,a29d5a7,sign-off but audits (release 1.1),12.1,0.0,3.1,-,0,14541,88490
 r34,5cb84ef+,final (flow reports; TX group buffers in the groups' middle behind a root),11.5,0.0,5.2,-,-,-,-
 r35,5cb84ef+,final (flow reports; two TX buffers a group behind a root),10.5,0.0,0.0,-,-,-,-
 r36,693009e,final (flow reports; TX group buffers in the groups' middle on the port net),12.5,0.0,5.0,-,-,-,-
+r37,97ab06c,sign-off with the audits (release 1.2),12.1,0.0,2.3,-,0,14559,88593
