@@ -35,3 +35,4 @@ r34,5cb84ef+,final (flow reports; TX group buffers in the groups' middle behind 
 r35,5cb84ef+,final (flow reports; two TX buffers a group behind a root),10.5,0.0,0.0,-,-,-,-
 r36,693009e,final (flow reports; TX group buffers in the groups' middle on the port net),12.5,0.0,5.0,-,-,-,-
 r37,97ab06c,sign-off with the audits (release 1.2),12.1,0.0,2.3,-,0,14559,88593
+r38,884b8c4+,final (flow reports; FAx1 kept out of synthesis; not merged),13.6,0.0,7.0,-,-,-,-

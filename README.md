@@ -131,7 +131,9 @@ Open, each in signoff/pending with its figure, except the last two:
   buffer) 80 to 110 ps. A root buffer beside the pin added 15 ps (r34).
 - The SS model's hold of a rising axi_awvalid is 7.1 ps optimistic, from the
   model writer's missing CON to SN arcs of FAx1 (pending row starting with
-  'tool:').
+  'tool:'). Keeping FAx1 out of synthesis makes the models agree within
+  0.6 ps, but in r38 the new placement left core_clk's skew at 89.8 ps
+  against 80 ps, so the change waits for a tree fix (runs/r38.rst).
 - Repair cells: 15,600 repair buffers and inverters in r37 (5,568 cells for
   hold), against 18,522 in r26 and 29,121 in r17, not the few thousand
   aimed at in release 1.0 (`flow-repair-cells`).
