@@ -141,6 +141,10 @@ cioa_clock_div holds its own clock gate and the ctrl_clk_out buffer as kit cells
 All 21 macros are the kit's 1R1W register files, fakeregfile_128x64 and
 fakeregfile_64x64, with rclk and wclk on core_clk. Their read is synchronous: the
 read address is taken at a rising edge and the data is valid in the next cycle.
+Each port's clock comes through a clock gate in the wrapper, enabled by the
+port's own enable and opened by scan_en, so a register file's clock pin only
+toggles in the cycles that read or write it. The pins draw their Liberty
+energy at every edge, whether the port is enabled or not.
 The kit ships only a typical Liberty view for them and a Verilog model with the
 wrong ports, so the project has its own model, and every figure that rests on
 their timing is an estimate. A read and a write of the same address in one cycle

@@ -453,6 +453,7 @@ module cioa (
   // Transmit path
   cioa_hdr_queue u_hdr_queue (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .reset       (core_reset),
     .clear       (!link_up),
     .hdr_valid   (hdr_valid),

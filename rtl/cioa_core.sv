@@ -458,6 +458,7 @@ module cioa_core #(
     .SLOT_BITS(SLOT_BITS)
   ) u_wbuf (
     .clk         (clk),
+    .scan_en     (scan_en),
     .beat_write  (beat_write),
     .beat_slot   (beat_slot),
     .beat_data0  (beat_data0),
@@ -479,6 +480,7 @@ module cioa_core #(
     .SLOT_BITS(SLOT_BITS)
   ) u_rbuf (
     .clk            (clk),
+    .scan_en        (scan_en),
     .fill_write     (rxd_to_rbuf),
     .fill_half      (rxd_half_q),
     .fill_slot      (rxd_slot_q),

@@ -196,6 +196,7 @@ module cioa_hazard #(
 
   cioa_ram_128x64 u_hazard_way0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_address (read_set),
     .read_data    (way_data[0]),
@@ -207,6 +208,7 @@ module cioa_hazard #(
 
   cioa_ram_128x64 u_hazard_way1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_address (read_set),
     .read_data    (way_data[1]),
@@ -218,6 +220,7 @@ module cioa_hazard #(
 
   cioa_ram_128x64 u_hazard_way2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_address (read_set),
     .read_data    (way_data[2]),
@@ -229,6 +232,7 @@ module cioa_hazard #(
 
   cioa_ram_128x64 u_hazard_way3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_address (read_set),
     .read_data    (way_data[3]),

@@ -2,6 +2,7 @@
 
 module cioa_hdr_queue (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
   input  logic             clear,
   input  logic             hdr_valid,
@@ -96,6 +97,7 @@ module cioa_hdr_queue (
 
   cioa_ram_128x64 u_hdr_store (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (store_read),
     .read_address (store_read_address),
     .read_data    (store_read_data),

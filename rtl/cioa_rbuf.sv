@@ -4,6 +4,7 @@ module cioa_rbuf #(
   parameter int SLOT_BITS = 6
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // Received flit of a RdShared
   input  logic                 fill_write,
@@ -41,6 +42,7 @@ module cioa_rbuf #(
   // Word 0 is shared with the masks; the fill and the R beats come first
   cioa_ram_64x64 u_rbuf0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0] || mask_read),
     .read_address (6'(half_read[0] ? beat_slot : mask_read_slot)),
     .read_data    (read_data[0]),
@@ -52,6 +54,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[1]),
@@ -63,6 +66,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[2]),
@@ -74,6 +78,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[3]),
@@ -85,6 +90,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf4 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[4]),
@@ -96,6 +102,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf5 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[5]),
@@ -107,6 +114,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf6 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[6]),
@@ -118,6 +126,7 @@ module cioa_rbuf #(
 
   cioa_ram_64x64 u_rbuf7 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(beat_slot)),
     .read_data    (read_data[7]),

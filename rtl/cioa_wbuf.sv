@@ -4,6 +4,7 @@ module cioa_wbuf #(
   parameter int SLOT_BITS = 6
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // W beats, beat b into macros 4b to 4b+3
   input  logic [1:0]           beat_write,
@@ -53,6 +54,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[0]),
@@ -64,6 +66,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[1]),
@@ -75,6 +78,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[2]),
@@ -86,6 +90,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[0]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[3]),
@@ -97,6 +102,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf4 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[4]),
@@ -108,6 +114,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf5 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[5]),
@@ -119,6 +126,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf6 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[6]),
@@ -130,6 +138,7 @@ module cioa_wbuf #(
 
   cioa_ram_64x64 u_wbuf7 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (half_read[1]),
     .read_address (6'(wbd_slot)),
     .read_data    (read_data[7]),
