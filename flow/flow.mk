@@ -38,9 +38,12 @@ FLOW_TIE_HIGH   := TIEHIx1_ASAP7_75t_L H
 FLOW_TIE_LOW    := TIELOx1_ASAP7_75t_L L
 FLOW_SYNTH_EFFORT ?= medium
 
-# Cells that no step may pick: the platform's own list, and the flops that
-# have no scan twin (DFFHQx4, DFFLQx4) or an asynchronous reset
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+# Cells that no step may pick: the platform's own list, the flops that
+# have no scan twin (DFFHQx4, DFFLQx4) or an asynchronous reset, and the full
+# adder FAx1, whose arc from CON to SN the timing model writer leaves out, so
+# that the block's SS model was 7.1 ps optimistic on a hold (r37, r38; the
+# kit's other cell with such arcs, HAxp5, is already out under *xp*)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* FAx1_*
 
 include tools/tools.mk
 
