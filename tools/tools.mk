@@ -5,11 +5,17 @@ LAYPNR  ?= /usr/local/bin/laypnr
 
 export OPENROAD_EXE := $(LAYPNR)
 
-# Clock tree. laypnr spends skew on setup unless -max_skew bounds it, which
-# keeps core_clk and tx_clk balanced. The tree takes SLVT buffers of x6 and
-# up: behind two BUFx4f stages, core_clk's latest flops came 30 ps after the
-# bulk once routed, and its skew reached 86 ps at SS (r31).
-export CTS_ARGS = -repair_clock_nets -max_skew 20 \
+# Clock tree. -max_skew 0 puts no skew on purpose into the tree, and the
+# repairs after it then keep the tree as built. With -max_skew 20 the tree
+# builder and the repairs spent skew on setup up to the limit and a reserve
+# for routing: core_clk's registers lay 30 to 53 ps apart once routed, and
+# its skew at SS reached 87 to 115 ps (r41 to r55), against 75.2 ps with 0
+# (r56). 25 ps of slew at the registers, against the 37.5 that the tree
+# aims at unasked, took about 20 ps off core_clk's insertion (r49 against
+# r47). The tree takes SLVT buffers of x6 and up: behind two BUFx4f stages,
+# core_clk's latest flops came 30 ps after the bulk once routed, and its
+# skew reached 86 ps at SS (r31).
+export CTS_ARGS = -repair_clock_nets -max_skew 0 -max_slew 25 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # Settings of the timing model sessions (flow/views_model.tcl)
