@@ -66,50 +66,92 @@ puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the co
 # wire, and reached 424 ps. Fed from the net above the nearest leaf buffer,
 # the register files were the latest core_clk sinks, 15 ps after the latest
 # flop, and the skew reached 84 ps at SS (r30).
+#
+# A port's clock gate stands beside the register file's pins too, as the
+# kit's SLVT gate, which tracks the SLVT tree across the corners. The gate
+# took 69 ps at SS where 25 were allowed for it, and the register files came
+# 3 to 38 ps after the latest flop (r41). A feed picked by a guessed delay
+# missed by up to 19 ps, and one picked again by a delay fitted to distance
+# by up to 27 (r42, r43). So each register file tries the eight feeds nearest
+# in guessed arrival, timed one by one, and keeps the best.
 set macro_pins {}
 foreach entry $::macro_clock_pins {
-  lassign $entry iterm old_name
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  lassign $entry iterm macro_name
+  dict lappend macro_pins $macro_name $iterm
+}
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*core_clk [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend feeds [list [[$inst findITerm Y] getNet] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [latest [get_pins [$inst getName]/Y]]]
+  }
+}
+proc hang_on {buffer feed} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [lindex $feed 0]
 }
 set regfile_buffers 0
 dict for {name iterms} $macro_pins {
+  set macro [$block findInst $name]
   set pin_x 0
   set pin_y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
+  set clock_pins {}
+  foreach pin {rclk wclk} {
+    set box [[$macro findITerm $pin] getBBox]
     incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend clock_pins [get_pins "[$macro getName]/$pin"]
   }
-  set pin_x [expr {$pin_x / [llength $iterms]}]
-  set pin_y [expr {$pin_y / [llength $iterms]}]
-  set best {}
-  set best_cost {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_*core_clk [$inst getName]]} continue
-    set box [$inst getBBox]
-    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) \
-      / [$block getDbUnitsPerMicron]}]
-    set cost [expr {abs([latest [get_pins [$inst getName]/Y]] + 40 - $core_mean) + 0.1 * $distance}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
-    }
+  set pin_x [expr {$pin_x / 2}]
+  set pin_y [expr {$pin_y / 2}]
+  set gate_delay 0
+  foreach iterm $iterms {
+    set gate [$iterm getInst]
+    if {$gate eq $macro} continue
+    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set gate_delay 65
   }
-  set feed [[$best findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_regfile_$regfile_buffers"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clknet_regfile_$regfile_buffers"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "Clock tree: %s on %s, fed from %s at %.1f ps" $name [$buffer getName] [$feed getName] \
-    [latest [get_pins [$best getName]/Y]]]
+
+  # Guess 40 ps for the buffer and 0.1 ps a micron of wire
+  set target [expr {$core_mean - 40 - $gate_delay}]
+  set candidates {}
+  foreach feed $feeds {
+    set distance [expr {double(abs([lindex $feed 1] - $pin_x) + abs([lindex $feed 2] - $pin_y)) / [$block getDbUnitsPerMicron]}]
+    lappend candidates [list [expr {abs([lindex $feed 3] + 0.1 * $distance - $target)}] $feed]
+  }
+  set best {}
+  set best_miss {}
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    set feed [lindex $candidate 1]
+    hang_on $buffer $feed
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_latest $clock_pins] - $core_mean)}]
+    if {$best_miss eq "" || $miss < $best_miss} {
+      set best $feed
+      set best_miss $miss
+    }
+  }
+  hang_on $buffer $best
+  puts [format "Clock tree: %s on %s, fed from %s, %.1f ps from the core registers' mean" $name \
+    [$buffer getName] [[lindex $best 0] getName] $best_miss]
   incr regfile_buffers
 }
+estimate_parasitics -placement
 
 # Rebuild each RX group's tree flat. The tree builder balanced every
 # register against the FIFO rows behind their clock gates, six buffers deep,
