@@ -406,10 +406,16 @@ puts "Ports: $port_buffers port buffers kept, new ones at [llength $port_rebuffe
 # Repair setup and hold at both corners, the scan inputs' hold apart with
 # a margin of their own (Layout, section Clock trees)
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+# The hold repairs may use the kit's hold cells, which stay barred from every
+# other repair (flow/flow.mk).
 set_false_path -hold -to $scan_inputs
-repair_timing_helper
+repair_timing_helper -setup
+set hold_cells [get_lib_cells $::env(CIOA_HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(CIOA_SCAN_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

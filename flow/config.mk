@@ -36,6 +36,10 @@ export PDN_TCL             = $(CIOA_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY         = 0.62
+# Timing-driven placement keeps none of the buffers of its own trial
+# repairs. It kept about 9,400 in r37, most on paths that met with room to
+# spare; the setup repair after it buffers only where slack asks for it.
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(CIOA_FLOW)/place_finish.tcl
 export POST_RESIZE_TCL       = $(CIOA_ROOT)/tools/place_repair.tcl
 
