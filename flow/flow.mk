@@ -45,6 +45,20 @@ FLOW_SYNTH_EFFORT ?= medium
 # kit's other cell with such arcs, HAxp5, is already out under *xp*)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* FAx1_*
 
+# The kit's hold cells, which the platform's *xp* bars with the small gates.
+# The hold repairs of the tree step may use them (flow/clock_finish.tcl).
+# Without them hold repair padded with chains of plain BUFx2 and BUFx4:
+# 5,568 cells before 3,280 pins in r37, 2.2 before each register file input,
+# whose hold time is 50 ps at every corner. Elsewhere they stay barred: free
+# in every step, they replaced port and slew buffers.
+export CIOA_HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
+# The global routing step's repairs, mostly of hold, may use them too: its
+# list bars the other xp cells by name (flow/route_prepare.tcl).
+FLOW_XP_CELLS := $(shell grep -h '^MACRO' $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef | awk '{print $$2}' \
+	| sed 's/_ASAP7_75t_.*//' | grep xp | grep -v '^HB' | sort -u | sed 's/$$/_ASAP7*/')
+export CIOA_ROUTE_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(FLOW_XP_CELLS)
+
 include tools/tools.mk
 
 # The ORFS make flow. Its synthesis step only copies the netlist, which is
@@ -297,6 +311,19 @@ flow-repair-cells:
 	@DATABASE=$(FLOW_STAGE).odb REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_repair_cells.rpt \
 	  $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/repair_cells.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_repair_cells > /dev/null
 	@cat $(FLOW_REPORTS)/$(FLOW_STAGE)_repair_cells.rpt
+
+# The pins that hold cells pad, by kind and unit, with the corner and mode of
+# each pin's tightest hold, one corner and mode a session
+.PHONY: flow-hold-cells
+flow-hold-cells:
+	@for mode in $(FLOW_MODES); do for corner in slow fast; do \
+	  rm -f $(FLOW_REPORTS)/$(FLOW_STAGE)_hold_cells_$${mode}_$$corner.rpt; \
+	  CLOCK_CORNER=$$corner DATABASE=$(FLOW_STAGE).odb MODE_SDC=$(abspath constraints/cioa_$$mode.sdc) \
+	    SPEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).spef REPORT=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE)_hold_cells_$${mode}_$$corner.rpt \
+	    $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_cells.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_hold_cells_$${mode}_$$corner > /dev/null \
+	    || { grep -h '^FAIL\|^Error' $(FLOW_LOGS)/$(FLOW_STAGE)_hold_cells_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 flow/hold_cells.py $(foreach mode,$(FLOW_MODES),$(foreach corner,slow fast,$(mode)/$(if $(filter slow,$(corner)),SS,FF)=$(FLOW_REPORTS)/$(FLOW_STAGE)_hold_cells_$(mode)_$(corner).rpt))
 
 # Window margins of every lane group and edge, one corner a session, then
 # both corners in one table. The final stage is timed on its SPEF.
