@@ -87,8 +87,12 @@ if {$needed} {
         puts "ECO: [get_full_name $pin] has $setup ps of setup, too little for a hold buffer"
         continue
       }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -buffer_name eco_hold_$eco_buffers -net_name eco_hold_net_$eco_buffers
+      # A kept cell, such as a TX launch flop, takes no buffer at its pin
+      if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+             -buffer_name eco_hold_$eco_buffers -net_name eco_hold_net_$eco_buffers} message]} {
+        puts "ECO: no hold buffer at [get_full_name $pin]: $message"
+        continue
+      }
       incr eco_buffers
       incr inserted
     }
