@@ -18,6 +18,12 @@ export OPENROAD_EXE := $(LAYPNR)
 export CTS_ARGS = -repair_clock_nets -max_skew 0 -max_slew 25 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
+# Layers of the core_clk leaf nets (flow/route_prepare.tcl). With the tree
+# built to no skew on purpose, core_clk's skew at SS was 75.2 ps with its
+# leaves on M4 to M7 (r56), and 78.3 ps on the signal layers (r57).
+export CIOA_LEAF_CLOCK_TCL := $(abspath tools/leaf_clock_layers.tcl)
+export CIOA_LEAF_CLOCK_LAYERS = M4-M7
+
 # Settings of the timing model sessions (flow/views_model.tcl)
 export VIEW_MODEL_TCL := $(abspath tools/views_model.tcl)
 
