@@ -372,9 +372,11 @@ case analysis in each.
 Placement
 ---------
 
-Global placement is timing-driven, with the ports buffered. The scan chains
-are stitched right after it, then the flow buffers for slew and load and
-repairs setup (``tools/place_repair.tcl``) before detailed placement. The
+Global placement is timing-driven, with the ports buffered, and keeps none
+of the buffers of its own trial repairs (``GPL_KEEP_OVERFLOW = 0``). It kept
+about 9,400 in r37, most on paths that met with room to spare. The scan
+chains are stitched right after it, then the flow buffers for slew and load
+and repairs setup (``tools/place_repair.tcl``) before detailed placement. The
 stock flow repairs setup only after the clock tree. Repairing here shows
 which paths the logic itself leaves late, which the RTL can then shorten.
 Hold is repaired after the clock tree.
@@ -388,13 +390,19 @@ Clock trees
 -----------
 
 ``flow/clock_prepare.tcl`` and ``flow/clock_finish.tcl`` run around the tree
-builder. The tree is estimated with M5's resistance, and its trunks are
-routed on M5 to M7, so that global routing sees the tree as it was built.
-The tree builder builds core_clk, the ctrl_clk registers' tree under the
-divider's clock gate, and tx_clk, from SLVT buffers of x6 and up. With
-BUFx4f among them, routing slowed a core_clk branch under two of them by 30
-ps and the skew reached 86 ps at SS (r31). The hooks build three parts of
-the clock network themselves.
+builder. The tree is estimated with M5's resistance, its trunks are routed
+on M5 to M7 and its leaf nets on M4 to M7 (``tools/leaf_clock_layers.tcl``),
+so that global routing sees the tree as it was built. The router's layer
+range for clock nets leaves out the nets that reach register clock pins,
+which then took M2 and M3. The tree builder builds core_clk, the ctrl_clk
+registers' tree under the divider's clock gate, and tx_clk, from SLVT
+buffers of x6 and up, to 25 ps of slew at the registers, with no skew on
+purpose (``-max_skew 0``). With a bound of 20 ps, the tree builder and
+every repair after it spent skew on setup up to the bound and a reserve
+for routing, and core_clk's skew at SS reached 87 to 115 ps (runs/r39.rst).
+With BUFx4f among the buffers, routing slowed a core_clk branch under two
+of them by 30 ps and the skew reached 86 ps at SS (r31). The hooks build
+three parts of the clock network themselves.
 
 The register files' 42 clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, clocked
@@ -519,6 +527,21 @@ ended 0.5 ps short. A chain step runs from a flop's output to the next
 flop's SI pin over a short wire, so its estimate is close, and it does not
 need the margin that the functional paths do.
 
+The hold repairs of the tree and global routing steps may use the kit's
+hold cells HB1xp67 to HB4xp67, which the platform's list bars with the
+other xp cells. Without them the repairs padded with BUFx2 and BUFx4, 2.2
+cells before each register file input in r37, whose hold time is 50 ps at
+every corner. Freed in every step, they took the place of port and slew
+buffers in the placement, so every other step still bars them
+(``CIOA_HOLD_CELLS``, ``CIOA_ROUTE_DONT_USE``). After global routing the
+flow takes out every hold cell whose hold slack, less its own delay, keeps
+the margin and 5 ps more at both corners, the cells with most slack first.
+The tree step pads hold on placement estimates and the global routing step
+again on the routes, and cells of the first repair stayed where the routes
+had nothing to mend: in r42, 2,131 of the 2,501 padded pins kept 30 ps of
+hold slack or more. ``flow-hold-cells`` gives the pins that hold cells pad
+by kind and unit, with the mode and corner of each pin's tightest hold.
+
 The forwarded clocks are generated clocks on their ports with the edges of
 tx_clk. Each leaves through its own copy of the pin structure (a rising-edge
 and a falling-edge flop into an XNOR), so a data bit and its forwarded clock
@@ -529,7 +552,11 @@ runs/r13.rst).
 
 Note that the flow times both corners in one session, where a generated
 clock's latency mixes them. Its hold repair sees misses on ctrl_clk and on
-the TX pins that sign-off, which times one corner at a time, does not.
+the TX pins that sign-off, which times one corner at a time, does not. The
+port budgets there count from the one register that lies nearest the mean
+arrival at both corners, which at FF came 7 ps before the one that
+sign-off picks with one corner loaded (r42), so the flow pads the paths from
+the input ports further than sign-off needs.
 
 Routing
 -------
@@ -554,7 +581,8 @@ hold by a buffer ahead of each register pin that misses by less than 5 ps,
 where that pin's setup can take the delay. The placed cells are locked while
 the new ones are legalised, and only the nets whose pins changed are routed
 again. Ports are left alone, since the TX launch cells behind them are kept
-from repair. On a layout with nothing to mend it changes nothing, as in r21
+from repair, and so is a pin of any other kept cell, which cannot take a
+buffer. On a layout with nothing to mend it changes nothing, as in r21
 to r24.
 
 Sign-off
