@@ -68,7 +68,7 @@ def main():
         master, chain, _ = tables[labels[0]][name]
         slacks = {label: tables[label][name][2] for label in labels}
         timed = {label: value for label, value in slacks.items() if value is not None}
-        tight = min(timed, key=timed.get) if timed else "untimed"
+        tight = min(timed, key=timed.get) if timed else "no check at the pin"
         group = groups[kind(name, master)]
         group[0] += 1
         group[1] += chain
