@@ -42,9 +42,13 @@ set rows [expr {$height * $dbu / [$tap getHeight]}]
 set taps_per_row [expr {ceil($aspect * $height / $tap_distance) + 2}]
 set tap_area [expr {$rows * $taps_per_row * [master_area $tap]}]
 
+# Round the height down to whole row pairs, so that the die never exceeds
+# the area that the utilization gives. Rounded to the nearest pair, the
+# netlist of r58 (0.6% larger than at the freeze) took the die to 36,448
+# um2, over the 36,200 um2 of the outline's goal.
 set total [expr {$cell_area + $scan_area + $tap_area + $macro_area}]
 set height [expr {sqrt($total / $utilization / $aspect)}]
-set height [expr {round($height / $row_pair) * $row_pair}]
+set height [expr {floor($height / $row_pair) * $row_pair}]
 set width [expr {round($aspect * $height / $site_width) * $site_width}]
 
 set die_width [expr {$width + 2 * $margin}]
