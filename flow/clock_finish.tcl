@@ -71,9 +71,10 @@ puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the co
 # kit's SLVT gate, which tracks the SLVT tree across the corners. The gate
 # took 69 ps at SS where 25 were allowed for it, and the register files came
 # 3 to 38 ps after the latest flop (r41). A feed picked by a guessed delay
-# missed by up to 19 ps, and one picked again by a delay fitted to distance
-# by up to 27 (r42, r43). So each register file tries the eight feeds nearest
-# in guessed arrival, timed one by one, and keeps the best.
+# missed by up to 19 ps, and one picked again, for its miss or by a delay
+# fitted to distance, by up to 27 (r42, r43). So each register file tries
+# the eight feeds nearest in guessed arrival, timed one by one, and keeps
+# the best.
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm macro_name
