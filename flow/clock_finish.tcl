@@ -68,9 +68,11 @@ puts [format "Clock tree: %s behind %s, ctrl registers at %.1f ps against the co
 # flop, and the skew reached 84 ps at SS (r30).
 #
 # A port's clock gate stands beside the register file's pins too, as the
-# kit's SLVT gate, which tracks the SLVT tree across the corners. The gate
-# took 69 ps at SS where 25 were allowed for it, and the register files came
-# 3 to 38 ps after the latest flop (r41). A feed picked by a guessed delay
+# kit's strongest SLVT gate, which tracks the SLVT tree across the corners
+# and drives the pin's 25 fF with a sharp edge. The ICGx2 of r41 to r58 took
+# 69 ps at SS and left 68 to 70 ps of slew on the pins at TT, over the 60 ps
+# cap (r58). With 25 ps allowed for it the register files came 3 to 38 ps
+# after the latest flop (r41). A feed picked by a guessed delay
 # missed by up to 19 ps, and one picked again, for its miss or by a delay
 # fitted to distance, by up to 27 (r42, r43). So each register file tries
 # the eight feeds nearest in guessed arrival, timed one by one, and keeps
@@ -113,10 +115,10 @@ dict for {name iterms} $macro_pins {
   foreach iterm $iterms {
     set gate [$iterm getInst]
     if {$gate eq $macro} continue
-    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
-    set gate_delay 65
+    set gate_delay 30
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_regfile_$regfile_buffers"]
   $buffer setLocation $pin_x $pin_y
@@ -128,7 +130,8 @@ dict for {name iterms} $macro_pins {
     $iterm connect $net
   }
 
-  # Guess 40 ps for the buffer and 0.1 ps a micron of wire
+  # Guess 40 ps for the buffer, 30 ps for the gate and 0.1 ps a micron of
+  # wire
   set target [expr {$core_mean - 40 - $gate_delay}]
   set candidates {}
   foreach feed $feeds {
