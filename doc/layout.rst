@@ -406,14 +406,32 @@ three parts of the clock network themselves.
 
 The register files' 42 clock pins are taken off core_clk before the tree is
 built, because the tree builder would give them a tree of their own, clocked
-apart from the registers that read and write them. After the tree, each
-register file gets a BUFx12f beside its pins, fed from the nearby core_clk
-tree net whose arrival, with about 40 ps for the buffer and the pins' load,
-puts the pins with the mean of the core registers (placement estimates, 0.1
-ps for each micron of distance). Hung on the leaf net itself, as before r12,
-three hazard ways loaded one leaf and reached 424 ps. Fed from the net above
-the nearest leaf buffer, as until r30, the register files were the latest
-core_clk sinks, 15 ps after the latest flop.
+apart from the registers that read and write them. Each pin is driven by its
+port's clock gate, so the gate's clock pin is set aside in its place. After
+the tree, each register file's two gates become the kit's ICGx2 in SLVT,
+which tracks the SLVT tree across the corners, and stand beside its pins
+with a BUFx12f that drives both. The buffer is fed from the core_clk tree
+net that puts the pins with the mean of the core registers. The hook tries
+the eight nets nearest in a guessed arrival (40 ps for the buffer, 65 ps for
+the gate, 0.1 ps for each micron of wire), times the pins on placement
+estimates with each, and keeps the best. The gate alone takes about 69 ps
+at SS, and with 25 ps allowed for it the register files came up to 38 ps
+after the latest flop (r41). A net picked by a guess alone missed by up to
+19 ps, and one picked again, for its miss or by a delay fitted to the
+distance, by up to 27 ps (r42, r43). Timed one by one, every register file
+lay within 8 ps of the mean on the estimate (r44). Hung on the leaf net
+itself, as before r12, three hazard ways loaded one leaf and reached 424
+ps. Fed from the net above the nearest leaf buffer, as until r30, the
+register files were the latest core_clk sinks, 15 ps after the latest flop.
+
+Every other clock gate with eight registers or more is moved to the middle
+of its registers before the tree is built. The placer leaves a gate beside
+the logic of its enable, and the tree builder then starts the gate's own
+tree off centre. In r38 the gate of rx_unpack's 256 word registers stood
+26 um from their centre, its tree spread them over 296 to 336 ps at SS, and
+core_clk's skew rose to 89.8 ps. The tree above a gate balances the gate's
+clock pin wherever it stands, so the gate goes where its own tree is
+shortest.
 
 ctrl_clk is taken at the divider's clock gate, and the hooks find the gate
 from the source pin of ctrl_clk. Before the tree, the gate's clock pin is

@@ -215,9 +215,12 @@ from ``flow-clock-report``, with its earliest and latest arrival from the pin.
 
 r46, r50 and r54 changed only the routed ECO of r44, r49 and r53 and are
 described above. r55 repeated r53 on 7 threads from r42's placement and gave
-the same slacks to the tenth. r56 is the layout of release 1.3: r42's
-placement (7 threads) with the tree and everything after it on 7 threads,
-the settings of commit 9187e8b.
+the same slacks to the tenth. r56 is the layout of r58, the first closing run
+(runs/r58.rst): r42's placement (7 threads) with the tree and everything
+after it on 7 threads, the settings of commit 9187e8b. Every trial had a die
+of 267.84 x 136.08 um, since the outline rounded the core's height up for
+the larger netlist; r58's sign-off failed the outline goal for it, and the
+outline now rounds down.
 
 r56's RX and TX windows: RX setup +78.0 ps and hold +64.3 ps at SS, against
 +83.9 and +66.3 in r37; TX setup +13.4 and hold +7.8 ps at SS, against +12.5

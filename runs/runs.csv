@@ -36,3 +36,19 @@ r35,5cb84ef+,final (flow reports; two TX buffers a group behind a root),10.5,0.0
 r36,693009e,final (flow reports; TX group buffers in the groups' middle on the port net),12.5,0.0,5.0,-,-,-,-
 r37,97ab06c,sign-off with the audits (release 1.2),12.1,0.0,2.3,-,0,14559,88593
 r38,884b8c4+,final (flow reports; FAx1 kept out of synthesis; not merged),13.6,0.0,7.0,-,-,-,-
+r39,d1b9e67+,final (flow reports; FAx1 out; placement keeps no trial buffers; gates to their registers; ECO stopped),-57.4,-,2.8,-,-,-,-
+r40,d1b9e67+,final (flow reports; register file gates; hold cells at the tree),9.6,0.0,8.3,-,-,-,88029
+r41,d1b9e67+,final (flow reports; r40 with the placement keeping no trial buffers),6.8,0.0,7.9,-,-,-,86701
+r42,d1b9e67+,final (flow reports; hold cells at global routing),11.4,0.0,7.7,-,-,-,86134
+r43,d1b9e67+,final (flow reports; register file feeds by a fitted delay),14.5,0.0,1.0,-,-,-,84577
+r44,d1b9e67+,final (flow reports; eight feeds timed; power recovery at global routing),9.9,0.0,7.8,-,-,-,-
+r45,d1b9e67+,final (flow reports; tree without timing),6.1,0.0,6.9,-,-,-,-
+r47,d1b9e67+,final (flow reports; hold cells taken out after global routing),10.8,0.0,7.8,-,-,-,86391
+r48,d1b9e67+,final (flow reports; leaf clusters of 16),13.9,0.0,4.4,-,-,-,-
+r49,d1b9e67+,final (flow reports; tree to 25 ps of slew),12.5,0.0,8.3,-,-,-,-
+r51,d1b9e67+,final (flow reports; r49 with the placement keeping its buffers),9.4,0.0,7.5,-,-,-,-
+r52,d1b9e67+,final (flow reports; tree of x8 to x24 buffers),12.0,0.0,8.1,-,-,-,-
+r53,d1b9e67+,final (flow reports; leaf nets on M4 to M7),10.0,0.0,8.1,-,-,-,-
+r56,9187e8b,final (flow reports; -max_skew 0; the layout of release 1.3),13.4,0.0,7.8,-,-,-,86241
+r57,d1b9e67+,final (flow reports; r56 with the leaf nets on the signal layers),13.9,0.0,7.6,-,-,-,-
+r58,9187e8b,sign-off with the audits (first closing run for release 1.3; failed the die area goal and the register file clock pins' slew),13.1,0.0,8.1,-,0,14357,86220

@@ -38,6 +38,18 @@ block is not signed off:
 fails or the verdict is not SIGNOFF PASS, as it did for r37. Both misses
 stand in signoff/pending with their figure and cause.
 
+**Release 1.3 is in progress.** Its first closing run, r58 (commit 9187e8b,
+runs/r58.rst), brings the register files' port clock gates, the timing
+models within 0.8 ps of the block (FAx1 kept out of synthesis), a core_clk
+tree with no skew on purpose (75.2 ps of skew at SS) and 11,830 repair
+buffers and inverters, and draws 98.9 mW at the workload against 206.0 mW.
+It is not a release: its sign-off failed the outline goal (die 36,448 um2
+against at most 36,200 um2), and the project's clock pin check failed at
+the 42 register file pins (70.0 ps of slew at TT against 60 ps). Commits
+ff62b8b and 01bc3f6 mend both, and the tables below stay those of release
+1.2 until a closing run of the mended flow passes. The trials that led to
+r58 are in runs/r39.rst.
+
 ## Targets
 
 Every figure is from r37 (runs/r37.rst) unless the row names another run.
