@@ -1,0 +1,45 @@
+r59: second closing run for release 1.3
+=======================================
+
+r59 is ``make signoff FLOW_CORES=8 FLOW_PIN="taskset -c 7-14"
+SIGNOFF_ARGS=--record`` from a clean clone of commit 01bc3f6 with build/
+empty, beside the locked limits and testbench. It started at 03:19 UTC.
+It carries the two mends of r58's misses (runs/r58.rst): the outline
+rounds down, and the register files' port gates are ICGx8DC. This record
+was written from its flow stages and the checks that run before the
+sign-off; the sign-off was still running when it was landed.
+
+The outline is the frozen one again::
+
+  Outline: cells 11560 um2, scan swap 1469 um2, taps 184 um2, macros 5150 um2
+  Outline: core 262.440 x 131.220 um at 53.3% utilization
+
+The models pass, as in r58 (largest difference 0.6 ps at SS and FF), and
+the routed ECO read setup +13.2/+19.9 ps and hold +7.0/+8.6 ps at SS/FF.
+``flow-repair-cells``: 11,682 repair buffers and inverters, 3,505 of them
+hold cells, among 85,899 cells.
+
+But the new placement took core_clk's skew back over the cap::
+
+  core_clk registers and register files     16760   350    80    210.9   302.7   94.4    130.3   192.0   62.8  FAIL
+
+The register files lie inside the registers' range (259.2 to 294.1 ps late
+arrival at SS, against 257.2 to 312.2 ps), so the spread is the flops'
+own, 55 ps once routed. The latest leaves all drive the hazard table's
+owned_q registers (311 to 312 ps), which hang on core_clk's tree with no
+gate; the earliest drive registers behind clock gates, txn's g_row[44]
+and tx_lane1's rows (218 to 220 ps early arrival). Leaving out the 40
+latest and 40 earliest of 1,615 leaves would still leave 83.1 ps, so no
+few leaves set it. r44 and r47 showed the same pattern (runs/r39.rst):
+gated groups earliest, ungated groups in the middle band latest, after a
+tree that the builder reported at 18 ps. r56 and r58, on a die 1.08 um
+wider and 0.54 um taller, came out at 75.2 ps with the same settings. The
+skew therefore still rests on how routing departs from the tree's estimate
+for one placement or another; -max_skew 0 took away the skew spent on
+purpose, but not that.
+
+Other rows of the clock table: ctrl_clk 239.6 to 278.9 ps (cap 420), rx_clk
+every sink 94.3 to 98.3 ps (cap 120), capture flops 18.0 to 18.9 ps (cap
+20), tx_clk to the TX pins 169.3 to 182.3 ps (cap 150).
+
+r59 is therefore no release either. Release 1.2 stays the hand-off.
