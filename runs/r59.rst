@@ -42,4 +42,24 @@ Other rows of the clock table: ctrl_clk 239.6 to 278.9 ps (cap 420), rx_clk
 every sink 94.3 to 98.3 ps (cap 120), capture flops 18.0 to 18.9 ps (cap
 20), tx_clk to the TX pins 169.3 to 182.3 ps (cap 150).
 
+Timed on the tree step's own database (``4_cts.odb``, placement
+estimates, SS, late arrivals), the same registers already lay 257.9 to
+295.4 ps apart, 37.5 ps, where the tree builder reported 18.3 ps: the gated
+groups came 20 ps before the rest there too, and kept their arrivals to
+within 6 ps once routed. Routing then added 18 to 20 ps to the hazard
+table's ungated leaves (median over all registers +2.8 ps)::
+
+  earliest leaves (final late mean, tree step's estimate, change)
+    clkbuf_leaf_1__021534_         final 257.4 cts 259.6 delta -2.1 n=9
+    clkbuf_leaf_5__021389_         final 258.4 cts 258.2 delta +0.2 n=6
+  latest leaves
+    clkbuf_leaf_289_core_clk       final 312.0 cts 292.5 delta +19.5 n=16
+    clkbuf_leaf_287_core_clk       final 311.1 cts 292.0 delta +19.1 n=15
+
+So two causes remain, each about 20 ps: the tree builder's own delay of the
+gated groups differs from the timer's, and the routes around the hazard
+table's registers in the middle band run longer than their estimate. The
+first can be measured and mended at the tree step, before any repair; the
+second only once routed. Neither was tried in this session.
+
 r59 is therefore no release either. Release 1.2 stays the hand-off.
