@@ -60,6 +60,15 @@ So two causes remain, each about 20 ps: the tree builder's own delay of the
 gated groups differs from the timer's, and the routes around the hazard
 table's registers in the middle band run longer than their estimate. The
 first can be measured and mended at the tree step, before any repair; the
-second only once routed. Neither was tried in this session.
+second only once routed.
+
+A trial on r59's placement, r60 (``make flow-cts flow-final`` on 7 threads,
+branch commit not merged), put up to two BUFx2 ahead of each clock gate
+whose registers came more than 10 ps before the core registers' mean
+(271.2 ps) on the tree step's estimate. One gate qualified: the early
+registers lie within 10 ps of the mean on average per gate, and the spread
+is broad rather than a few early groups. The skew came out at 90.3 ps
+(211.6 to 299.3 ps), setup +13.4 ps and hold +5.9/+5.8 ps at SS/FF. The
+routing side was not tried.
 
 r59 is therefore no release either. Release 1.2 stays the hand-off.
