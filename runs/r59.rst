@@ -44,9 +44,9 @@ every sink 94.3 to 98.3 ps (cap 120), capture flops 18.0 to 18.9 ps (cap
 
 Timed on the tree step's own database (``4_cts.odb``, placement
 estimates, SS, late arrivals), the same registers already lay 257.9 to
-295.4 ps apart, 37.5 ps, where the tree builder reported 18.3 ps: the gated
-groups came 20 ps before the rest there too, and kept their arrivals to
-within 6 ps once routed. Routing then added 18 to 20 ps to the hazard
+295.4 ps apart, 37.5 ps, where the tree builder reported 18.3 ps: the
+earliest leaves, behind gates, came 13 ps before the registers' mean of
+271.2 ps there too, and kept their arrivals to within 6 ps once routed. Routing then added 18 to 20 ps to the hazard
 table's ungated leaves (median over all registers +2.8 ps)::
 
   earliest leaves (final late mean, tree step's estimate, change)
@@ -56,10 +56,10 @@ table's ungated leaves (median over all registers +2.8 ps)::
     clkbuf_leaf_289_core_clk       final 312.0 cts 292.5 delta +19.5 n=16
     clkbuf_leaf_287_core_clk       final 311.1 cts 292.0 delta +19.1 n=15
 
-So two causes remain, each about 20 ps: the tree builder's own delay of the
-gated groups differs from the timer's, and the routes around the hazard
-table's registers in the middle band run longer than their estimate. The
-first can be measured and mended at the tree step, before any repair; the
+So two causes remain: the timer finds twice the spread that the tree
+builder reports for its own tree, and the routes around the hazard table's
+registers in the middle band run longer than their estimate, by about 20
+ps. The first can be measured at the tree step, before any repair; the
 second only once routed.
 
 A trial on r59's placement, r60 (``make flow-cts flow-final`` on 7 threads,
