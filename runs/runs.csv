@@ -52,5 +52,5 @@ r53,d1b9e67+,final (flow reports; leaf nets on M4 to M7),10.0,0.0,8.1,-,-,-,-
 r56,9187e8b,final (flow reports; -max_skew 0; the layout of release 1.3),13.4,0.0,7.8,-,-,-,86241
 r57,d1b9e67+,final (flow reports; r56 with the leaf nets on the signal layers),13.9,0.0,7.6,-,-,-,-
 r58,9187e8b,sign-off with the audits (first closing run for release 1.3; failed the die area goal and the register file clock pins' slew),13.1,0.0,8.1,-,0,14357,86220
-r59,01bc3f6,final (make signoff's flow stages; frozen outline again; core_clk skew 94.4 ps over the cap),13.2,0.0,7.0,-,-,-,85899
+r59,01bc3f6,sign-off with the audits (SIGNOFF PASS; second closing run for release 1.3; core_clk skew 94.4 ps over the cap),12.7,0.0,6.8,-,0,14390,85878
 r60,01bc3f6+,final (flow reports; r59's placement with a buffer ahead of the one gate whose registers were early; not merged),13.4,0.0,5.8,-,-,-,-

@@ -47,9 +47,9 @@ It is not a release: its sign-off failed the outline goal (die 36,448 um2
 against at most 36,200 um2), and the project's clock pin check failed at
 the 42 register file pins (70.0 ps of slew at TT against 60 ps). Commits
 ff62b8b and 01bc3f6 mend both. The second closing run, r59 from commit
-01bc3f6 (runs/r59.rst), is on the frozen outline again, but its new
-placement took core_clk's skew to 94.4 ps at SS against the 80 ps cap, so
-it is no release either. The skew still rests on the placement (75.2 ps
+01bc3f6 (runs/r59.rst), is on the frozen outline again and gives SIGNOFF
+PASS with 99.1 mW at the workload, but its new placement took core_clk's
+skew to 94.4 ps at SS against the 80 ps cap, so it is no release either. The skew still rests on the placement (75.2 ps
 in r58, 94.4 ps in r59): the timer finds twice the spread at the tree step
 that the tree builder reports, and routing adds about 20 ps more to some
 leaves. That is open. The tables below stay those of release 1.2. The trials
