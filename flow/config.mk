@@ -63,8 +63,20 @@ export CIOA_SCAN_HOLD_MARGIN  = 5
 export PRE_GLOBAL_ROUTE_TCL  = $(CIOA_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CIOA_FLOW)/route_finish.tcl
 
-# Routing. The last violations are mended on the routed database.
+# Routing. core_clk's tree is balanced again on the extracted routes
+# (flow/clock_balance.tcl): the registers' late arrivals at SS aim to lie
+# within CIOA_BALANCE_GOAL ps; a buffer that is sized up holds no register
+# within CIOA_BALANCE_MARGIN ps of the earliest, one that is sized down none
+# within that of the latest, and keeps the slew at its loads within
+# CIOA_BALANCE_SLEW ps at SS. Then the last violations are mended on the
+# routed database.
 export POST_DETAIL_ROUTE_TCL = $(CIOA_FLOW)/route_eco.tcl
+export CIOA_BALANCE_TCL      = $(CIOA_FLOW)/clock_balance.tcl
+export CIOA_BALANCE_GOAL     = 25
+export CIOA_BALANCE_MARGIN   = 10
+export CIOA_BALANCE_SLEW     = 45
+export CIOA_BALANCE_ROUNDS   = 400
+export CIOA_BALANCE_PASSES   = 2
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CIOA_FLOW)/final_rc.tcl

@@ -30,8 +30,63 @@ proc eco_extract {} {
   read_spef $spef
 }
 
+# Place the resized cells again, with every other cell locked, and route
+# the nets on them again
+proc eco_replace {cells} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach name $cells {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set nets {}
+  foreach name $cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: [llength $cells] resized clock cells, [dict size $nets] nets routed again"
+  detailed_route {*}$::all_args
+}
+
 set_propagated_clock [all_clocks]
 eco_extract
+
+# Balance core_clk's tree on the extracted routes. A pass that routes the
+# resized cells again is judged anew on its own routes.
+if {![info exists ::env(CIOA_BALANCE_TCL)] || ![file exists $::env(CIOA_BALANCE_TCL)]} {
+  utl::error FLW 956 "No clock balance script."
+}
+source $::env(CIOA_BALANCE_TCL)
+for {set pass 0} {$pass < $::env(CIOA_BALANCE_PASSES)} {incr pass} {
+  set resized [balance::run $::env(CIOA_BALANCE_GOAL) $::env(CIOA_BALANCE_MARGIN) $::env(CIOA_BALANCE_SLEW) $::env(CIOA_BALANCE_ROUNDS)]
+  if {[llength $resized] == 0} break
+  eco_replace $resized
+  eco_extract
+}
+balance::report
+
 lassign [eco_state before] slacks counts
 set needed [expr {[lindex $counts 0] + [lindex $counts 1] > 0}]
 foreach {setup hold} $slacks {
