@@ -54,3 +54,7 @@ r57,d1b9e67+,final (flow reports; r56 with the leaf nets on the signal layers),1
 r58,9187e8b,sign-off with the audits (first closing run for release 1.3; failed the die area goal and the register file clock pins' slew),13.1,0.0,8.1,-,0,14357,86220
 r59,01bc3f6,sign-off with the audits (SIGNOFF PASS; second closing run for release 1.3; core_clk skew 94.4 ps over the cap),12.7,0.0,6.8,-,0,14390,85878
 r60,01bc3f6+,final (flow reports; r59's placement with a buffer ahead of the one gate whose registers were early; not merged),13.4,0.0,5.8,-,-,-,-
+r61,01bc3f6+,routed (r59's routed database; the router's own routed tree repair; core_clk skew 91.5 ps at SS),-,-,-,-,-,-,-
+r62,01bc3f6+,routed (r59's routed database; the first form of flow/clock_balance.tcl by size alone; core_clk skew 75.4 ps at SS),-,-,-,-,-,-,-
+r63,24fbf96+,final (flow reports; r59's global routes with the routed clock balance at a goal of 30 ps; core_clk skew 72.0 ps at SS),13.3,0.0,7.0,-,-,-,-
+r64,24fbf96,final (flow reports; r59's global routes with the routed clock balance at a goal of 25 ps; core_clk skew 68.2 ps at SS),9.1,0.0,6.6,-,-,-,-
