@@ -202,7 +202,8 @@ proc balance::step {cell direction} {
   set vts {R L SL}
   set vt_index [expr {[lsearch $vts $vt] + $direction}]
   if {$vt_index >= 0 && $vt_index < [llength $vts]} {
-    return ${base}_ASAP7_75t_[lindex $vts $vt_index]
+    set next ${base}_ASAP7_75t_[lindex $vts $vt_index]
+    return [expr {[[ord::get_db] findMaster $next] eq "NULL" ? "" : $next}]
   }
   set index [lsearch $up_ladder ${base}_ASAP7_75t_SL]
   if {$index < 0} {
@@ -213,7 +214,7 @@ proc balance::step {cell direction} {
     return ""
   }
   regsub {_SL$} [lindex $up_ladder $index] _$vt next
-  return $next
+  return [expr {[[ord::get_db] findMaster $next] eq "NULL" ? "" : $next}]
 }
 
 # Whether two masters differ in more than threshold voltage

@@ -87,6 +87,15 @@ for {set pass 0} {$pass < $::env(CIOA_BALANCE_PASSES)} {incr pass} {
 }
 balance::report
 
+# Read the constraints again, so that the port budgets follow the balanced
+# tree as sign-off's do: they count from the register whose arrival lies
+# nearest the mean, which the balance moves. In r64, on budgets from before
+# the balance, the ECO read hold +6.6 ps at SS, and sign-off found an AXI
+# write data input 0.6 ps short of hold in shift mode at SS.
+set ::clock_tree_built 1
+source $::env(CIOA_SDC)
+set_propagated_clock [all_clocks]
+
 lassign [eco_state before] slacks counts
 set needed [expr {[lindex $counts 0] + [lindex $counts 1] > 0}]
 foreach {setup hold} $slacks {
