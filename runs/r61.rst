@@ -120,3 +120,31 @@ actually has, so it should hold for the next placement as long as the
 threshold-voltage and size steps can reach the goal. Where they cannot, the
 log line ``Clock balance: routed core_clk registers ... apart`` says how far
 they came, and the clock table fails.
+
+r64's slack and r65
+-------------------
+
+The sign-off's slack and electrical checks on r64's layout (``signoff run
+--only slack,electrical``, 4 jobs) passed electrical and failed slack by one
+endpoint::
+
+  fail hold/shift/SS: -0.000593 ns (at least 0), axi_wdata[69] to
+  u_core.u_axi_in.g_w_entry[0].data_entry[69]$_DFF_P_/D; 1 of 42475 endpoints miss
+
+The port budgets count from the register whose arrival lies nearest the
+mean (the constraints' ``at_mean_arrival``). The ECO had timed them against
+the register chosen at the global-route stage, from the constraints written
+there, while sign-off chose one on the balanced tree: an early tx_lane1 row
+register (238.7 ps early arrival at SS), against an AXI write entry whose
+branch the balance had taken from SLVT to RVT (288.3 ps late). The routed
+ECO now reads the constraints again after the balance, as the tree step
+does (commit 0a6250a). r65 is r64 with that change: the ECO then read hold
++0.1 ps at SS, put one hold buffer, and ended at setup +11.3/+19.9 ps and
+hold +7.0/+5.7 ps at SS/FF, with the same balance (275.0 to 300.0 ps) and
+the clock table's core_clk skew at 68.2 ps. The sign-off's slack check on
+r65 passed, 36 of 36 items::
+
+  figures: period_ns=0.888 setup_slack_ns=0.012716 hold_slack_ns=0.005751
+
+Worst hold by mode and corner there: func 9.8, 9.0 and 5.8 ps at SS, TT
+and FF; shift 7.6, 9.0 and 5.8 ps.
