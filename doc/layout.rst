@@ -593,8 +593,37 @@ gives M8 and M9 the extraction rules' resistance (``flow/final_rc.tcl``),
 since the platform gives them none and the drop analysis stops without it.
 The DEF that sign-off reads is written before extraction.
 
-After detailed routing, ``flow/route_eco.tcl`` extracts the wires, times both
-corners and mends what routing left: slew and capacitance, then setup, then
+After detailed routing, ``flow/route_eco.tcl`` extracts the wires and first
+balances core_clk's tree on them (``flow/clock_balance.tcl``). The tree is
+built on placement estimates, and the routes depart from them net by net: in
+r59 the trunk above the hazard table's registers came 16 to 18 ps later once
+routed, where a 5-pin trunk net behind a BUFx6f routed 192 um long against a
+half-perimeter of 131 um, while the gated rows of txn and tx_lane kept
+their estimate; core_clk's skew at SS was 94.4 ps. The global routes
+foretell the final delays no better (1 to 34 ps late, runs/r61.rst). The
+balance walks the tree from the latest register down from the root and
+makes the first clock buffer none of whose registers lies within 10 ps of
+the earliest one step faster; then from the earliest register, the first
+buffer all of whose registers lie 10 ps before the latest one step slower,
+keeping the slew at its loads within 45 ps at SS. A step changes the
+threshold voltage first (RVT, LVT, SLVT share a footprint and pins, so the
+cell and its routes stay) and then the size, SLVT up and RVT down; each is
+judged on the extracted wires, and kept where it brings the registers it
+drives toward the others without moving the extremes the wrong way. The
+cells that changed size are placed again with all others locked and their
+nets routed again, and a second pass judges the new routes. The goal is 25
+ps between the registers' late arrivals at SS (``CIOA_BALANCE_GOAL`` in
+``flow/config.mk``), which gives about 68 ps in the clock table, since its
+skew adds the derates and early slews of one register, 41 to 43 ps here. On
+r59's placement it took 88 cells, 86 of them by threshold voltage alone,
+from 55.0 to 25.0 ps apart, and the clock table's skew from 94.4 to 68.2 ps
+(r65). The router's own routed tree repair reached 91.5 ps there (r61), and
+size steps alone 75.4 ps, since smaller buffers soon met the slew bound and
+the rerouted nets moved (r62).
+
+The ECO then reads the constraints again, so that the port budgets count
+from the register nearest the balanced tree's mean, as sign-off's do, and
+times both corners and mends what routing and the balance left: slew and capacitance, then setup, then
 hold by a buffer ahead of each register pin that misses by less than 5 ps,
 where that pin's setup can take the delay. The placed cells are locked while
 the new ones are legalised, and only the nets whose pins changed are routed
