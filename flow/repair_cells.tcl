@@ -17,6 +17,7 @@ set kinds {
   input     "input port buffers"
   output    "output port buffers"
   port_buffer "kept port buffers"
+  eco_hold  "routed ECO hold buffers"
 }
 set counts {}
 set buffers 0
