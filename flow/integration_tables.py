@@ -62,9 +62,12 @@ def clock_rows(path):
         result = fields[-1]
         if result not in ("info", "pass", "FAIL"):
             sys.exit(f"FAIL unread clock row in {path}: {line.rstrip()}")
-        start = next(index for index in range(len(fields)) if all(is_number(token) for token in fields[index:-1]))
-        name = " ".join(fields[:start])
-        numbers = fields[start:-1]
+        # The name stands apart from the figures by two spaces or more; a
+        # name may end in a number (the TX groups)
+        name = re.split(r"\s{2,}", line.strip())[0]
+        numbers = line.strip()[len(name):].split()[:-1]
+        if not all(is_number(token) for token in numbers):
+            sys.exit(f"FAIL unread clock row in {path}: {line.rstrip()}")
         if len(numbers) == 3:
             rows.append([name, "none", f"skew {numbers[1]}", f"skew {numbers[2]}", result])
             continue
