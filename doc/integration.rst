@@ -474,10 +474,13 @@ The tolerance is set from the sources of difference between the two sides:
   0.8 ps. The outputs were compared in OpenSTA alone. The writer leaves out
   the arcs from one output of a cell to another, which the kit gives FAx1
   (CON to SN) and HAxp5 and both timers follow. In release 1.2 (r37) a
-  rising axi_awvalid reaches a register through such an arc, and the SS
-  model asks 191.2 ps of hold where the block needs 198.3 ps. Add 7.1 ps of
-  hold margin on axi_awvalid at SS when you time the chip with that model.
-  Every other figure of r37's models is within 0.5 ps of the block's.
+  rising axi_awvalid reached a register through such an arc, and the SS
+  model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
+  neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
+  cells), no path of the block passes such an arc, and no margin needs to
+  be added: every figure of r66's models is within 0.6 ps of the block's at
+  SS and at FF, and the clock figures within 0.3 and 0.4 ps of the clock
+  table.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -633,10 +636,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r37, the layout of release 1.2, timed on its
+These are the tables of layout r66, the layout of release 1.3, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r37.txt and runs/clocks_r37.txt). Margins and arrivals are in ps.
+runs/lanes_r66.txt and runs/clocks_r66.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -655,100 +658,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 117.6
-     - 75.4
      - 122.2
-     - 103.6
+     - 74.1
+     - 124.1
+     - 102.9
    * - RX 0
      - fall
-     - 83.9
-     - 66.7
-     - 107.4
-     - 98.6
+     - 115.6
+     - 63.3
+     - 122.3
+     - 96.6
    * - TX 0
      - rise
-     - 13.4
-     - 18.5
+     - 14.3
+     - 18.2
      - 21.1
-     - 31.0
+     - 31.6
    * - TX 0
      - fall
-     - 19.9
-     - 9.3
-     - 21.3
-     - 26.5
-   * - RX 1
-     - rise
-     - 120.1
-     - 75.8
-     - 122.7
-     - 104.2
-   * - RX 1
-     - fall
-     - 85.7
-     - 66.3
-     - 108.2
-     - 98.6
-   * - TX 1
-     - rise
-     - 12.5
-     - 19.4
-     - 19.3
-     - 32.5
-   * - TX 1
-     - fall
-     - 18.0
-     - 10.8
-     - 18.9
-     - 28.7
-   * - RX 2
-     - rise
-     - 121.3
-     - 76.6
-     - 122.5
-     - 104.2
-   * - RX 2
-     - fall
-     - 86.4
-     - 67.5
-     - 108.1
-     - 98.7
-   * - TX 2
-     - rise
-     - 13.9
-     - 18.9
-     - 20.8
-     - 32.1
-   * - TX 2
-     - fall
-     - 20.4
-     - 8.8
-     - 21.0
+     - 19.5
+     - 9.2
+     - 20.6
      - 27.3
+   * - RX 1
+     - rise
+     - 93.3
+     - 75.0
+     - 110.7
+     - 103.7
+   * - RX 1
+     - fall
+     - 83.8
+     - 64.5
+     - 108.6
+     - 97.3
+   * - TX 1
+     - rise
+     - 13.8
+     - 18.4
+     - 20.7
+     - 31.7
+   * - TX 1
+     - fall
+     - 20.7
+     - 7.9
+     - 21.2
+     - 26.3
+   * - RX 2
+     - rise
+     - 123.1
+     - 75.3
+     - 122.8
+     - 103.7
+   * - RX 2
+     - fall
+     - 115.4
+     - 64.6
+     - 121.1
+     - 97.4
+   * - TX 2
+     - rise
+     - 14.9
+     - 16.4
+     - 22.0
+     - 29.8
+   * - TX 2
+     - fall
+     - 20.9
+     - 7.6
+     - 22.0
+     - 25.5
    * - RX 3
      - rise
-     - 120.4
-     - 75.7
-     - 123.5
-     - 104.0
+     - 121.1
+     - 75.5
+     - 123.7
+     - 103.8
    * - RX 3
      - fall
-     - 87.8
-     - 67.4
-     - 108.8
-     - 98.9
+     - 114.7
+     - 64.9
+     - 121.8
+     - 97.4
    * - TX 3
      - rise
-     - 15.5
-     - 16.1
-     - 23.0
-     - 28.5
+     - 13.3
+     - 18.9
+     - 19.9
+     - 32.1
    * - TX 3
      - fall
-     - 23.2
-     - 4.9
-     - 23.9
-     - 23.7
+     - 20.8
+     - 6.9
+     - 20.7
+     - 26.2
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -775,239 +778,240 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 6.8 to 9.3 (2.5)
-     - 3.4 to 4.3 (0.9)
+     - 6.0 to 9.5 (3.5)
+     - 3.5 to 4.9 (1.4)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 16.8 to 27.7 (10.9)
+     - 16.9 to 27.9 (11.0)
      - 9.6 to 13.6 (4.0)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.6 to 27.4 (10.8)
-     - 9.4 to 13.4 (4.0)
+     - 16.8 to 27.7 (10.9)
+     - 9.5 to 13.5 (4.0)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.3 to 27.0 (10.7)
-     - 9.3 to 13.3 (4.0)
+     - 16.4 to 27.1 (10.7)
+     - 9.4 to 13.4 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 16.7 to 27.6 (10.9)
-     - 9.5 to 13.5 (4.0)
+     - 16.5 to 27.3 (10.8)
+     - 9.4 to 13.3 (3.9)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 37.4 to 61.4 (24.0)
-     - 19.8 to 28.0 (8.2)
+     - 36.6 to 60.3 (23.7)
+     - 19.5 to 27.6 (8.1)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 251.9 to 324.8 (74.5)
-     - 160.1 to 217.1 (57.7)
+     - 224.8 to 290.4 (68.2)
+     - 136.3 to 189.8 (54.6)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 261.2 to 338.1 (78.3)
-     - 166.8 to 230.5 (64.4)
+     - 226.8 to 297.5 (73.1)
+     - 141.5 to 203.6 (63.2)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 29.0 to 96.1 (74.5)
-     - 17.7 to 61.3 (46.7)
+     - 30.0 to 96.2 (73.6)
+     - 18.6 to 61.6 (46.1)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 29.6 to 95.2 (71.7)
-     - 18.2 to 64.1 (48.8)
+     - 30.5 to 95.4 (71.0)
+     - 19.1 to 64.6 (48.4)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 28.8 to 95.3 (73.8)
-     - 17.3 to 61.0 (46.8)
+     - 29.1 to 98.3 (76.5)
+     - 17.6 to 63.2 (48.7)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.3 to 94.5 (71.3)
-     - 17.8 to 63.7 (48.8)
+     - 29.7 to 97.2 (73.6)
+     - 18.1 to 65.9 (50.7)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.5 to 95.5 (74.4)
-     - 17.1 to 61.1 (47.0)
+     - 28.6 to 94.3 (73.1)
+     - 16.9 to 60.6 (46.8)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 28.9 to 94.6 (71.7)
-     - 17.6 to 63.7 (49.0)
+     - 29.0 to 93.8 (70.9)
+     - 17.4 to 63.5 (49.1)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 28.4 to 95.1 (74.1)
-     - 16.8 to 61.1 (47.4)
+     - 29.3 to 95.9 (73.9)
+     - 18.0 to 62.4 (47.4)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 28.9 to 94.5 (71.7)
-     - 17.4 to 63.9 (49.5)
+     - 29.9 to 95.7 (71.9)
+     - 18.5 to 65.5 (49.9)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 44.7 to 127.7 (97.0)
-     - 27.8 to 87.0 (65.0)
+     - 44.8 to 134.0 (103.1)
+     - 28.2 to 86.9 (64.5)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 48.0 to 138.2 (101.2)
-     - 29.8 to 95.1 (70.6)
+     - 48.0 to 142.0 (104.9)
+     - 30.1 to 94.6 (69.7)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 251.9 to 324.8 (74.5)
-     - 160.1 to 217.1 (57.7)
+     - 224.8 to 290.4 (68.2)
+     - 136.3 to 189.8 (54.6)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 175.0 to 200.7 (27.2)
-     - 115.0 to 131.3 (16.9)
+     - 140.1 to 161.0 (23.5)
+     - 89.4 to 102.2 (13.9)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 280.2 to 336.3 (57.7)
-     - 177.0 to 213.2 (36.9)
+     - 239.2 to 278.6 (42.0)
+     - 147.2 to 171.1 (25.0)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 301.2 to 346.6 (47.0)
-     - 189.5 to 216.6 (27.8)
+     - 260.2 to 300.1 (42.5)
+     - 160.5 to 183.6 (24.2)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 29.5 to 96.1 (74.0)
-     - 18.2 to 61.3 (46.2)
+     - 30.0 to 96.2 (73.6)
+     - 18.6 to 61.6 (46.1)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 29.5 to 39.9 (17.8)
-     - 18.2 to 25.4 (10.3)
+     - 30.0 to 40.6 (18.0)
+     - 18.6 to 26.0 (10.5)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 28.8 to 95.3 (73.8)
-     - 17.3 to 61.0 (46.8)
+     - 29.1 to 98.3 (76.5)
+     - 17.6 to 63.2 (48.7)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 28.8 to 40.0 (18.5)
-     - 17.3 to 25.5 (11.3)
+     - 29.1 to 40.3 (18.5)
+     - 17.6 to 25.6 (11.1)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.5 to 95.5 (74.4)
-     - 17.1 to 61.1 (47.0)
+     - 28.6 to 94.3 (73.1)
+     - 16.9 to 60.6 (46.8)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 28.5 to 39.5 (18.4)
-     - 17.1 to 25.1 (11.0)
+     - 28.6 to 40.1 (18.9)
+     - 16.9 to 25.5 (11.7)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 28.9 to 95.1 (73.2)
-     - 17.4 to 61.1 (46.7)
+     - 29.3 to 95.9 (73.9)
+     - 18.0 to 62.4 (47.4)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 28.9 to 39.9 (18.0)
-     - 17.4 to 25.4 (11.0)
+     - 29.3 to 40.1 (18.1)
+     - 18.0 to 25.6 (10.6)
      - pass
    * - tx_clk registers
      - none
-     - 44.7 to 127.7 (97.0)
-     - 27.8 to 87.0 (65.0)
+     - 44.8 to 134.0 (103.1)
+     - 28.2 to 86.9 (64.5)
      - info
-   * - tx_clk launch flops of group
-     - 66
-     - 45.9 to 80.0 (48.1)
-     - 29.1 to 50.6 (27.3)
+   * - tx_clk launch flops of group 0
+     - none
+     - 45.6 to 78.7 (47.0)
+     - 28.9 to 49.4 (26.2)
      - info
-   * - tx_clk launch flops of group
-     - 66
-     - 45.1 to 77.1 (46.0)
-     - 28.0 to 47.4 (25.2)
+   * - tx_clk launch flops of group 1
+     - none
+     - 44.8 to 77.7 (46.8)
+     - 28.2 to 48.5 (26.1)
      - info
-   * - tx_clk launch flops of group
-     - 66
-     - 45.3 to 78.3 (46.9)
-     - 28.4 to 48.4 (25.8)
+   * - tx_clk launch flops of group 2
+     - none
+     - 45.3 to 79.3 (47.8)
+     - 28.7 to 50.1 (27.2)
      - info
-   * - tx_clk launch flops of group
-     - 66
-     - 44.7 to 80.5 (49.8)
-     - 27.8 to 51.5 (29.5)
+   * - tx_clk launch flops of group 3
+     - none
+     - 45.6 to 78.5 (46.8)
+     - 29.0 to 49.2 (25.9)
      - info
-   * - tx_clk to the tx_data pins of group
-     - 32 / 150
-     - 128.0 to 170.5 (56.4)
-     - 77.0 to 104.6 (33.4)
+   * - tx_clk to the tx_data pins of group 0
+     - 150
+     - 127.5 to 170.6 (56.9)
+     - 76.8 to 104.5 (33.5)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 140.3 to 180.9 (54.5)
-     - 86.6 to 109.6 (28.8)
+     - 140.4 to 180.4 (53.9)
+     - 86.0 to 108.6 (28.3)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 61.9
-     - skew 34.8
+     - skew 62.0
+     - skew 33.8
      - info
-   * - tx_clk to the tx_data pins of group
-     - 32 / 150
-     - 127.1 to 170.6 (57.5)
-     - 75.8 to 104.4 (34.4)
+   * - tx_clk to the tx_data pins of group 1
+     - 150
+     - 126.4 to 169.3 (56.8)
+     - 75.9 to 103.6 (33.4)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 139.1 to 178.4 (53.2)
-     - 84.5 to 106.4 (27.7)
+     - 139.0 to 180.3 (55.2)
+     - 85.1 to 108.3 (29.0)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 60.4
-     - skew 32.5
+     - skew 62.9
+     - skew 34.7
      - info
-   * - tx_clk to the tx_data pins of group
-     - 32 / 150
-     - 127.5 to 169.5 (56.0)
-     - 76.3 to 103.3 (32.8)
+   * - tx_clk to the tx_data pins of group 2
+     - 150
+     - 127.0 to 169.4 (56.2)
+     - 76.4 to 103.5 (32.9)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 139.6 to 180.2 (54.5)
-     - 85.0 to 107.8 (28.6)
+     - 141.2 to 181.1 (53.8)
+     - 86.9 to 109.5 (28.4)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 62.2
-     - skew 33.6
+     - skew 63.2
+     - skew 35.4
      - info
-   * - tx_clk to the tx_data pins of group
-     - 32 / 150
-     - 126.9 to 169.9 (57.0)
-     - 75.7 to 103.8 (33.9)
+   * - tx_clk to the tx_data pins of group 3
+     - 150
+     - 128.3 to 170.8 (56.4)
+     - 77.3 to 105.1 (33.6)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 141.2 to 184.2 (56.9)
-     - 87.5 to 111.9 (30.2)
+     - 140.2 to 182.3 (55.9)
+     - 85.9 to 109.6 (29.5)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 66.3
-     - skew 37.5
+     - skew 64.0
+     - skew 34.9
      - info
+
 
 The models of release 1.1 fail the check on three hold figures, all on the
 pessimistic side: a falling axi_araddr[47] needs 173.0 ps of hold in the SS

@@ -9,88 +9,69 @@ direction at 1.0 GHz. It has 21 register-file macros, four clock families, the
 modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 `cioa`, and the chiplet places it four times.
 
-![Final layout of r37: cells by unit with a legend, the register files in the middle band, the request side above, the lanes below (TX west, RX east), and the pins by interface on the die's edges](doc/placement.png)
+![Final layout of r66: cells by unit with a legend, the register files in the middle band, the request side above, the lanes below (TX west, RX east), and the pins by interface on the die's edges](doc/placement.png)
 
 **State: the sign-off command gives SIGNOFF PASS, but the block is not
-signed off. Release 1.2 is the hand-off of layout r37 at commit 97ab06c.**
+signed off. Release 1.3 is the hand-off of layout r66 at commit f2d94e1.**
 The block is judged by the installed sign-off command `signoff`, which the
-project needs, and only its SIGNOFF PASS counts. r37 is `make signoff` from a
-clean checkout of commit 97ab06c with build/ empty, in a folder beside the
-specification's locked limits (runs/r37.rst, runs/release_1.2.rst). Its
-sign-off ran every check, the four constraint audits among them, and every
-check passed:
+project needs, and only its SIGNOFF PASS counts. r66 is `make signoff` from a
+clean checkout of commit f2d94e1 with build/ empty, in a folder beside the
+specification's locked limits and testbench (runs/r66.rst,
+runs/release_1.3.rst). Its sign-off ran every check, the four constraint
+audits among them, and every check passed:
 
     SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The project's own checks miss two of the specification's targets, so the
+The project's own checks miss one of the specification's targets, so the
 block is not signed off:
 
-- tx_clk reaches the TX pins in 169.5 to 184.2 ps from its pin at SS,
+- tx_clk reaches the TX pins in 169.3 to 182.3 ps from its pin at SS,
   against 150 ps, after three attempts (runs/r18.rst) and a fourth form of
   the launch tree (runs/r34.rst).
-- The SS timing model asks 191.2 ps of hold of a rising axi_awvalid where
-  the block needs 198.3 ps, 7.1 ps optimistic against the 2 ps allowed. The
-  model writer leaves out the CON to SN arcs of a full adder on that path,
-  and no project setting changes it (runs/views_model.rst). The integration
-  guide tells the chip to add that margin.
 
-`make signoff` exits with status 2 whenever one of the project's own checks
-fails or the verdict is not SIGNOFF PASS, as it did for r37. Both misses
-stand in signoff/pending with their figure and cause.
-
-**Release 1.3 is in progress.** Its first closing run, r58 (commit 9187e8b,
-runs/r58.rst), brings the register files' port clock gates, the timing
-models within 0.8 ps of the block (FAx1 kept out of synthesis), a core_clk
-tree with no skew on purpose (75.2 ps of skew at SS) and 11,830 repair
-buffers and inverters, and draws 98.9 mW at the workload against 206.0 mW.
-It is not a release: its sign-off failed the outline goal (die 36,448 um2
-against at most 36,200 um2), and the project's clock pin check failed at
-the 42 register file pins (70.0 ps of slew at TT against 60 ps). Commits
-ff62b8b and 01bc3f6 mend both. The second closing run, r59 from commit
-01bc3f6 (runs/r59.rst), is on the frozen outline again and gives SIGNOFF
-PASS with 99.1 mW at the workload, but its new placement took core_clk's
-skew to 94.4 ps at SS against the 80 ps cap, so it is no release either. The skew still rests on the placement (75.2 ps
-in r58, 94.4 ps in r59): the timer finds twice the spread at the tree step
-that the tree builder reports, and routing adds about 20 ps more to some
-leaves. That is open. The tables below stay those of release 1.2. The trials
-that led to r58 are in runs/r39.rst.
+It is the only miss among the project's own checks. `make signoff` exits
+with status 2 whenever one of them fails or the verdict is not SIGNOFF
+PASS, as it did for r66; the miss stands in signoff/pending with its figure
+and cause. Release 1.3 also misses its own goal of at most 10,000 repair
+buffers and inverters (11,683; see Closed and open).
 
 ## Targets
 
-Every figure is from r37 (runs/r37.rst) unless the row names another run.
-Clock insertion counts from the clock pins, without the driver that the
-constraints put on each clock port (doc/layout.rst, Clock trees).
+Every figure is from r66 (runs/r66.rst), the closing run of release 1.3,
+unless the row names another run. Clock insertion counts from the clock pins,
+without the driver that the constraints put on each clock port
+(doc/layout.rst, Clock trees).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.888 ns | met, worst +12.1 ps | r37 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +5.6 ps in func (SS), +2.3 ps in shift (FF) | r37 sign-off |
-| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r37 sign-off |
-| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +12.5 ps, hold +4.9 ps at SS; +18.9 and +23.7 ps at FF | r37, runs/lanes_r37.txt |
-| RX window, 150 ps either side of each edge | 0 | met: setup +83.9 ps, hold +66.3 ps at SS | r37, runs/lanes_r37.txt |
-| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 251.9 to 324.8 ps, 74.5 ps at SS (57.7 ps at FF) | r37, runs/clocks_r37.txt |
-| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 280.2 to 336.3 ps at SS | r37 |
-| Insertion delay rx_clk from its pin, every sink | 120 ps | met: 95.1 to 96.1 ps at SS | r37 |
-| Skew across a group's RX capture flops | 20 ps | met: 17.8 to 18.5 ps at SS, 10.3 to 11.3 ps at FF, each flop at its active edge, no credit for the shared path | r37 |
-| tx_clk from its pin to the TX pins | 150 ps | 169.5 to 184.2 ps at SS (open, four attempts) | r37 |
-| Clock pin slew at TT | 60 ps | met: 51.6 ps at worst (an RX row flop), 38.5 ps at the TX launch flops (60.2 ps in r33) | r37 sign-off, `flow-check-clocks`; r36 for the TX flops |
-| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r37 sign-off, `flow-check-clocks` |
-| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r37 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 1.57% (11.0 mV) on VDD, 1.46% on VSS | r37 sign-off |
-| Synthesized cells | about 71,000 (plan, revision 2) | 71,031 | r37 sign-off |
-| Placed cells | | 88,593 without taps and fill, of which 15,600 repair buffers and inverters (5,568 cells for hold) | r37 sign-off, `flow-repair-cells` |
-| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.1% at the floorplan; die 266.76 x 135.54 um (36,157 um2) | r37 |
-| SLVT share | at most 32% | 17.1% | r37, `checks/vt_share.py` |
-| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass, 0 violations | r37 sign-off |
-| Address to transmit FIFO | at most 9 core cycles | 9 | r37, `checks/latency.py` |
-| Completion to blocked request eligible | at most 6 core cycles | 6 | r37, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 | r37 sign-off |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r37 sign-off |
-| Coverage, lines and branches | 90% | 99.9%, 99.1% | r37 sign-off |
-| Mutants, general and control draws | 85%, 70% | 96.7%, 100% (survivor 18, caught by `make bench-align`; runs/mutants_r18.rst) | r37 sign-off |
-| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | one hold figure 7.1 ps optimistic at SS (open), every other figure within 0.5 ps, clock figures within 2 ps | r37, `make views` |
-| Power at the workload | | 206.0 mW | r37 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the two open targets above | r37 |
+| core_clk setup at SS | 0.888 ns | met, worst +12.7 ps | r66 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +5.8 ps in func and in shift (FF) | r66 sign-off |
+| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r66 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +13.3 ps, hold +6.9 ps at SS; +19.9 and +25.5 ps at FF | r66, runs/lanes_r66.txt |
+| RX window, 150 ps either side of each edge | 0 | met: setup +83.8 ps, hold +63.3 ps at SS | r66, runs/lanes_r66.txt |
+| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 224.8 to 290.4 ps, 68.2 ps at SS (54.6 ps at FF) | r66, runs/clocks_r66.txt |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 239.2 to 278.6 ps at SS | r66 |
+| Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 94.3 to 98.3 ps at SS | r66 |
+| Skew across a group's RX capture flops | 20 ps | met: 18.0 to 18.9 ps at SS, 10.5 to 11.7 ps at FF, each flop at its active edge, no credit for the shared path | r66 |
+| tx_clk from its pin to the TX pins | 150 ps | 169.3 to 182.3 ps at SS (open, four attempts) | r66 |
+| Clock pin slew at TT | 60 ps | met: 54.2 ps at worst (an RX row flop) | r66, `flow-check-clocks` |
+| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r66, `flow-check-clocks` |
+| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r66 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 0.69% (4.8 mV) on VDD, 0.65% on VSS | r66 sign-off |
+| Synthesized cells | about 71,000 (plan, revision 2) | 72,136 | r66 sign-off |
+| Placed cells | | 85,900 without taps and fill, of which 11,683 repair buffers and inverters (3,506 cells for hold); the release's goal was at most 10,000 (missed) | r66, `flow-repair-cells` |
+| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.4% at the floorplan; die 266.76 x 135.54 um (36,157 um2) | r66 |
+| SLVT share | at most 32% | 16.1% | r66, `checks/vt_share.py` |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass, 0 violations | r66 sign-off |
+| Address to transmit FIFO | at most 9 core cycles | 9 | r66, `checks/latency.py` |
+| Completion to blocked request eligible | at most 6 core cycles | 6 | r66, `checks/latency.py` |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 | r66 sign-off |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r66 sign-off |
+| Coverage, lines and branches | 90% | 99.9%, 98.4% | r66 sign-off |
+| Mutants, general and control draws | 85%, 70% | 96.7%, 100% (survivor 18, caught by `make bench-align`; runs/mutants_r18.rst) | r66 sign-off |
+| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | within 0.6 ps at SS and FF; clock figures within 0.3 and 0.4 ps | r66, `make views` |
+| Power at the workload | | 99.0 mW (206.0 mW in r37); the register files are the largest share | r66 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above | r66 |
 
 ## RTL freeze
 
@@ -114,46 +95,56 @@ The synthesis read now prints none of those 33 warnings.
 
 ## Releases
 
-Release 1.2 is the hand-off of r37, built by `make signoff` from a clean
-checkout of commit 97ab06c (runs/release_1.2.rst, tag release-1.2). Release
-1.1 was r33 at commit a29d5a7 (runs/release_1.1.rst, tag release-1.1), and
-release 1.0 r26 at commit aad6b10 (runs/release_1.0.rst, tag release-1.0),
-with the old divider. `make views` within each run wrote and checked the
-GDS, the LEF abstract, the netlists, the SPEF, the SDC of each mode and the
-Liberty models at SS and FF (doc/integration.rst says how to use each). The
-release bars of the sign-off (`--release`) were not run, since not every
-project check passes.
+Release 1.3 is the hand-off of r66, built by `make signoff` from a clean
+checkout of commit f2d94e1 (runs/release_1.3.rst, tag release-1.3). Release
+1.2 was r37 at commit 97ab06c (runs/release_1.2.rst, tag release-1.2),
+release 1.1 r33 at commit a29d5a7 (runs/release_1.1.rst, tag release-1.1),
+and release 1.0 r26 at commit aad6b10 (runs/release_1.0.rst, tag
+release-1.0), with the old divider. `make views` within each run wrote and
+checked the GDS, the LEF abstract, the netlists, the SPEF, the SDC of each
+mode and the Liberty models at SS and FF (doc/integration.rst says how to
+use each). The release bars of the sign-off (`--release`) were not run,
+since not every project check passes.
 
 ## Closed and open
 
 Closed, each with its run: the floorplan of revision 2 (runs/r18.rst),
 setup and hold in both modes at every corner, the TX and RX lane windows,
 static drop (runs/ir_grid.rst), the core_clk and ctrl_clk trees with the
-ctrl_clk gate (runs/r29.rst), the RX trees within 120 ps of the pin and
-their capture flops within 20 ps (runs/r27.rst), the TX launch flops' clock
-slew (runs/r34.rst), insertion counted from the clock pins and the models'
-clock figures held to it (runs/r26.rst), the four constraint audits in
-`make signoff` (runs/audit_time.rst), the models' pessimistic holds of
-release 1.1 (runs/views_model.rst), the scan chains stitched again after the
-trees (runs/scan_restitch.rst), the routed ECO stage, the hand-off views, the
-integration notes, the register port's core reset with the master reset
-alongside, the tests for mutants 99, 101 and 108, and the stream figures
-against the home's latency (runs/bench_round_trip.rst).
+ctrl_clk gate (runs/r29.rst), core_clk's skew with the tree balanced again
+on the extracted routes (68.2 ps at SS in r66; runs/r61.rst, runs/r66.rst),
+the RX trees within 120 ps of the pin and their capture flops within 20 ps
+(runs/r27.rst), the TX launch flops' clock slew (runs/r34.rst), the
+register file clock pins' slew with the ICGx8DC port gates (runs/r58.rst),
+insertion counted from the clock pins and the models' clock figures held to
+it (runs/r26.rst), the timing models within 0.6 ps of the block with FAx1
+kept out of synthesis (r66; the 7.1 ps of release 1.2 are gone), the four
+constraint audits in `make signoff` (runs/audit_time.rst), the models'
+pessimistic holds of release 1.1 (runs/views_model.rst), the scan chains
+stitched again after the trees (runs/scan_restitch.rst), the routed ECO
+stage, the hand-off views, the integration notes, the register port's core
+reset with the master reset alongside, the tests for mutants 99, 101 and
+108, the stream figures against the home's latency
+(runs/bench_round_trip.rst), and power at the workload below release 1.2's
+(99.0 mW against 206.0 mW; the register files' clock pins were the largest
+share and now have a clock gate on each port's enable, runs/r58.rst).
 
-Open, each in signoff/pending with its figure, except the last two:
+Open, the first in signoff/pending with its figure, the others listed here:
 
-- tx_clk reaches the TX pins in 169.5 to 184.2 ps from its pin at SS, against
+- tx_clk reaches the TX pins in 169.3 to 182.3 ps from its pin at SS, against
   150 ps. The port's driver takes 37 to 61 ps into the four group buffers,
   the group buffer about 30 ps, and the launch itself (flop, XNOR and port
   buffer) 80 to 110 ps. A root buffer beside the pin added 15 ps (r34).
-- The SS model's hold of a rising axi_awvalid is 7.1 ps optimistic, from the
-  model writer's missing CON to SN arcs of FAx1 (pending row starting with
-  'tool:'). Keeping FAx1 out of synthesis makes the models agree within
-  0.6 ps, but in r38 the new placement left core_clk's skew at 89.8 ps
-  against 80 ps, so the change waits for a tree fix (runs/r38.rst).
-- Repair cells: 15,600 repair buffers and inverters in r37 (5,568 cells for
-  hold), against 18,522 in r26 and 29,121 in r17, not the few thousand
-  aimed at in release 1.0 (`flow-repair-cells`).
+- Repair cells: 11,683 repair buffers and inverters in r66 (3,506 cells for
+  hold), against 15,600 in r37 and the release's goal of at most 10,000.
+  What limits them: the placement's setup and slew buffers (4,338 and
+  2,633), 1,055 port buffers that the lane groups keep beside their pins,
+  and hold cells before the AXI inputs' registers (minimum input delay 0)
+  and the register files' inputs (50 ps hold time) (runs/r58.rst,
+  runs/r39.rst, `flow-hold-cells`).
+- The RX window's hold at SS is 63.3 ps in r66, 3.0 ps below r37's 66.3 ps
+  (release 1.3 asked for the RX figures as in r37 or better); setup is
+  83.8 ps against 83.9. Not worked on.
 - Mutant 18 survives the sign-off's mutants check. It only delays the
   aligner's lock at the ports, and the project's `make bench-align` catches
   it with an assertion bound into the aligner (runs/mutants_r18.rst).
