@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is the hand-off of layout r66, built from commit f2d94e1 (tag
-release-1.3). It brings a clock gate on each register file port, which
+Release 1.3 is the hand-off of layout r66, built from commit f2d94e1 and
+built again, the same by every figure compared, as r67 from commit afd874b,
+which carries the tag release-1.3. It brings a clock gate on each register file port, which
 takes the power at the workload from 206.0 to 99.0 mW; FAx1 kept out of
 synthesis, so that the timing models agree with the block within 0.6 ps at
 SS and FF; a core_clk tree with no skew on purpose, balanced again on the
@@ -50,3 +51,27 @@ give what limits them), and the RX window's hold at SS is 3.0 ps below
 r37's (+63.3 against +66.3 ps). Mutant 18 survives the sign-off's mutants
 check, which cannot see the aligner's hold-back rule at the ports; ``make
 bench-align`` catches it (runs/mutants_r18.rst).
+
+Repeat on the tagged commit: r67
+--------------------------------
+
+r67 is the same command, ``make signoff FLOW_CORES=8 FLOW_PIN="taskset -c
+7-14" SIGNOFF_ARGS=--record``, from a clean clone of commit afd874b (the
+commit that carries the tag release-1.3) with build/ empty, on a newly
+set-up machine of the same kind. It ran from 14:09:26 to 15:08:18 UTC and
+printed the same verdict lines::
+
+  SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  8 of 19 capped rows miss, 0 figures not measured
+  make signoff exit 2
+
+Its layout is r66's by every figure that was compared: the clock balance
+and routed ECO lines of the log are the same as r66's (above, in
+runs/r66.rst), the sign-off record that ``--record`` wrote is byte for byte
+runs/signoff.csv, the clock and lane tables of 6_final differ from
+runs/clocks_r66.txt and runs/lanes_r66.txt only in their first line (the
+commit named), and ``flow-repair-cells`` gives the same counts (11,683
+repair buffers and inverters). The database checksums of r66 were not kept,
+so they were not compared. A CI rehearsal of afd874b (``.ci/run`` with an
+empty HOME, cores 0 to 6) ran beside it from 14:09 to 14:23 and gave 9
+passed, 0 failed.

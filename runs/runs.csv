@@ -60,3 +60,4 @@ r63,24fbf96+,final (flow reports; r59's global routes with the routed clock bala
 r64,24fbf96,final (flow reports; r59's global routes with the routed clock balance at a goal of 25 ps; core_clk skew 68.2 ps at SS),9.1,0.0,6.6,-,-,-,-
 r65,0a6250a,final (flow reports and the sign-off's slack check; r64 with the constraints read again after the balance; core_clk skew 68.2 ps at SS),11.3,0.0,5.7,-,-,-,-
 r66,f2d94e1,sign-off with the audits (SIGNOFF PASS; closing run of release 1.3; core_clk skew 68.2 ps at SS; only the TX pin rows miss),12.7,0.0,5.8,-,0,14390,85900
+r67,afd874b,sign-off with the audits (SIGNOFF PASS; repeat of r66 on the commit tagged release-1.3 on a new machine; every compared figure equals r66's),12.7,0.0,5.8,-,0,14390,85900

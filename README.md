@@ -17,7 +17,8 @@ The block is judged by the installed sign-off command `signoff`, which the
 project needs, and only its SIGNOFF PASS counts. r66 is `make signoff` from a
 clean checkout of commit f2d94e1 with build/ empty, in a folder beside the
 specification's locked limits and testbench (runs/r66.rst,
-runs/release_1.3.rst). Its sign-off ran every check, the four constraint
+runs/release_1.3.rst); r67 repeated it on the tagged commit afd874b with
+the same verdict and figures. r66's sign-off ran every check, the four constraint
 audits among them, and every check passed:
 
     SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -96,7 +97,8 @@ The synthesis read now prints none of those 33 warnings.
 ## Releases
 
 Release 1.3 is the hand-off of r66, built by `make signoff` from a clean
-checkout of commit f2d94e1 (runs/release_1.3.rst, tag release-1.3). Release
+checkout of commit f2d94e1, and r67, its repeat from commit afd874b, which
+carries the tag release-1.3 (runs/release_1.3.rst). Release
 1.2 was r37 at commit 97ab06c (runs/release_1.2.rst, tag release-1.2),
 release 1.1 r33 at commit a29d5a7 (runs/release_1.1.rst, tag release-1.1),
 and release 1.0 r26 at commit aad6b10 (runs/release_1.0.rst, tag
