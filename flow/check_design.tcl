@@ -26,10 +26,17 @@ foreach clock [all_clocks] {
   }
 }
 set loose {}
+set spare_ends 0
 with_output_to_variable found { check_setup -verbose -unconstrained_endpoints }
 foreach line [split $found "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string first " " $name] >= 0 || $name in $sources} continue
+
+  # Spare flops have their clock tied low until a fix uses them
+  if {[string match spare_* $name]} {
+    incr spare_ends
+    continue
+  }
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports -quiet $name]
@@ -42,7 +49,7 @@ foreach line [split $found "\n"] {
 set file [open $::env(LOOSE) w]
 puts $file [join $loose "\n"]
 close $file
-puts "[llength $loose] endpoints without a check in this mode"
+puts "[llength $loose] endpoints without a check in this mode, and $spare_ends of spare flops"
 
 # Macros: fixed, inside the core, upright or mirrored, apart from each other
 set core [$block getCoreArea]

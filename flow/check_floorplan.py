@@ -331,8 +331,13 @@ def check_chains(report, design, macros):
         return found
 
     flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component.master)]
-    plain = [name for name, component in design.components.items() if re.match(r"^DFF", component.master)]
-    report.check("scan/flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} flops without scan {plain[:3]}")
+    # Spare flops stay off the chains, so that a metal-only fix can use them
+    plain = [name for name, component in design.components.items()
+             if re.match(r"^DFF", component.master) and not name.startswith("spare_")]
+    spares = sum(1 for name, component in design.components.items()
+                 if re.match(r"^DFF", component.master) and name.startswith("spare_"))
+    report.check("scan/flops", not plain and flops,
+                 f"{len(flops)} scan flops, {len(plain)} flops without scan {plain[:3]}, {spares} spare flops")
 
     visited = set()
     faults = []

@@ -41,6 +41,17 @@ export PLACE_DENSITY         = 0.62
 # spare; the setup repair after it buffers only where slack asks for it.
 export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(CIOA_FLOW)/place_finish.tcl
+
+# Spare cells for metal-only fixes (flow/spares.tcl): an island at the
+# middle of each 25 um tile's control registers where it holds 8 or more,
+# two where it holds over 250, and more until every control register has one
+# within 15 um at global placement
+export CIOA_CONTROL_UNITS = u_core.u_txn u_core.u_hazard u_core.u_snoop u_core.u_axi_in u_core.u_axi_out \
+                            u_link u_hdr_queue u_csr u_tx_pack u_rx_unpack
+export CIOA_SPARE_TILE    = 25
+export CIOA_SPARE_LEAST   = 8
+export CIOA_SPARE_DENSE   = 250
+export CIOA_SPARE_REACH   = 15
 export POST_RESIZE_TCL       = $(CIOA_ROOT)/tools/place_repair.tcl
 
 # Routing layers for signals
