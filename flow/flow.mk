@@ -7,9 +7,10 @@ FLOW_CORES   ?= 8
 FLOW_WORK    ?= build/flow
 FLOW_TOP     := cioa
 FLOW_CONFIG  := flow/config.mk
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/base
-FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(FLOW_TOP)/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(FLOW_TOP)/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(FLOW_TOP)/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(FLOW_TOP)/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(FLOW_TOP)/$(FLOW_VARIANT)
 
 # The stage whose database the checks, reports and pictures read
 FLOW_STAGE ?= 3_place
@@ -69,6 +70,7 @@ FLOW_ORFS = $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	NUM_CORES=$(FLOW_CORES) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	VERILOG_FILES=$(abspath $(SYNTH_NETLIST)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -503,3 +505,24 @@ flow-views-cases:
 	python3 flow/check_views_cases.py --views $(FLOW_VIEWS) --work $(FLOW_VIEW_WORK)/cases \
 	  --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED) --layer-map $(FLOW_VIEW_LAYERS) \
 	  --model-block $(FLOW_VIEW_WORK)/model --clock-reports $(FLOW_CLOCK_REPORTS)
+
+# Spare cells of a stage by kind and area, the utilization with and without
+# them, and each kind's largest distance from a control register, with the
+# islands and units as flow/config.mk gives them. FLOW_SPARE_TABLE takes the
+# table of every spare and its state.
+FLOW_CONTROL_UNITS := u_core.u_txn u_core.u_hazard u_core.u_snoop u_core.u_axi_in u_core.u_axi_out \
+                      u_link u_hdr_queue u_csr u_tx_pack u_rx_unpack
+FLOW_SPARE_ISLAND  := nand2:2 nor2:2 inv:2 buf:1 aoi22:1 oai22:1 xnor2:1 dff:2
+FLOW_SPARE_REACH   ?= 25
+FLOW_SPARE_TABLE   ?= $(FLOW_REPORTS)/$(FLOW_STAGE)_spares.csv
+FLOW_SPARE_ARGS    ?=
+FLOW_SPARE_CHECK    = --lef $(FLOW_LEFS) --units $(FLOW_CONTROL_UNITS) --island "$(FLOW_SPARE_ISLAND)" --reach $(FLOW_SPARE_REACH)
+.PHONY: flow-spares flow-spare-cases
+flow-spares: $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	python3 flow/spare_table.py --def $< $(FLOW_SPARE_CHECK) --table $(FLOW_SPARE_TABLE) $(FLOW_SPARE_ARGS)
+
+# The spare check must fail on each bad copy of the stage's layout
+flow-spare-cases: $(FLOW_RESULTS)/$(FLOW_STAGE).def
+	python3 flow/spare_table_cases.py --def $< $(FLOW_SPARE_CHECK) --work $(FLOW_WORK)/cases/spares
+
+include flow/eco.mk
