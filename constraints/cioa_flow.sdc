@@ -31,3 +31,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
   set_output_delay {*}$reference -max 400 [get_ports "scan_out[$chain]"]
   set_output_delay {*}$reference -min 0 [get_ports "scan_out[$chain]"]
 }
+
+# Shift mode times the csr inputs from core_clk's mean arrival, and their
+# registers take core_clk through the ctrl_clk gate, about 40 ps after it.
+# Add that hold budget, so that the repairs pad it too. In r68 five csr
+# inputs missed it by up to 3.8 ps in shift mode at FF.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay [get_ports csr_* -filter "direction == input"]
