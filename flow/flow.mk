@@ -146,6 +146,8 @@ flow-signoff: flow-place
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clocks FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-floorplan FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-spares FLOW_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-spare-cases FLOW_STAGE=6_final || failed=1; \
 	python3 checks/vt_share.py $(FLOW_RESULTS)/6_final.v || failed=1; \
 	python3 checks/scan_shift.py $(FLOW_RESULTS)/6_final.v || failed=1; \
 	python3 checks/latency.py || failed=1; \
