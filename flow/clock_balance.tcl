@@ -16,7 +16,10 @@
 # margin before the latest is made one step slower, where that brings its
 # registers later and keeps the slew at its loads within CIOA_BALANCE_SLEW.
 # A step is a threshold voltage first, which keeps the cell's footprint and
-# routes, then a size (balance::step); no cell is added. The steps are
+# routes, then a size (balance::step); no cell is added. A clock gate takes
+# threshold voltage steps only: in r69 the RVT gate of u_rx_lane2's word
+# registers held them 36 ps after the earliest, and LVT brought them 11 ps
+# earlier. The steps are
 # judged on the extracted wires, whose pins a step keeps. The caller then
 # places and routes the cells that changed size again.
 #
@@ -247,7 +250,6 @@ proc balance::run {goal margin slew_cap rounds} {
     # The latest register: a faster cell above it
     set floor [expr {[lindex $low 1] + $margin}]
     foreach cell [lreverse [ancestors [lindex $high 0]]] {
-      if {[string match ICG* [[[[ord::get_db_block] findInst $cell] getMaster] getName]]} continue
       if {[dict exists $refused $cell,up]} continue
       lassign [span $cell] cell_low cell_high
       if {$cell_low eq "" || $cell_low < $floor} continue
@@ -283,7 +285,6 @@ proc balance::run {goal margin slew_cap rounds} {
     lassign [extremes] low high
     set ceiling [expr {[lindex $high 1] - $margin}]
     foreach cell [lreverse [ancestors [lindex $low 0]]] {
-      if {[string match ICG* [[[[ord::get_db_block] findInst $cell] getMaster] getName]]} continue
       if {[dict exists $refused $cell,down]} continue
       lassign [span $cell] cell_low cell_high
       if {$cell_high eq "" || $cell_high > $ceiling} continue
