@@ -12,7 +12,14 @@ ECO_TIMES    = $(ECO_WORK)/times.txt
 ECO_SIGNOFF_OUT ?= build/signoff_eco_$(ECO)
 ECO_CHECKS  ?= frozen,equiv,timing,layout,drc,lvs
 
-.PHONY: eco-synth eco-route eco-tables flow-eco eco-signoff
+# A net that only gains pins keeps its wires (flow/eco.tcl); 0 routes every
+# changed net anew
+export ECO_KEEP_WIRES ?= 1
+
+# Layers of the routes that the ECO adds
+export ECO_SIGNAL_LAYERS ?= M2-M4
+
+.PHONY: eco-synth eco-route eco-paths eco-tables flow-eco eco-signoff
 
 # Synthesize a copy of the RTL with the patch applied
 eco-synth:
@@ -31,9 +38,24 @@ eco-route:
 	  $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco
 	$(FLOW_ORFS) $(FLOW_KEEP) do-6_report do-gds
 
+# Worst setup and hold through each pin that the patch joins, in each mode,
+# one corner a session on the patched layout's SPEF
+ECO_PATHS = $(FLOW_REPORTS)/6_final_eco_paths
+eco-paths:
+	@rm -f $(ECO_PATHS)_*.rpt
+	@for mode in $(FLOW_MODES); do for corner in slow fast; do \
+	  name=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  CLOCK_CORNER=$$corner CORNER_NAME=$$name MODE_NAME=$$mode DATABASE=6_final.odb MODE_SDC=$(abspath constraints)/cioa_$$mode.sdc \
+	    SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef ECO_PATCH=$(abspath eco/$(ECO).eco) REPORT=$(abspath $(ECO_PATHS))_$${mode}_$$corner.rpt \
+	    $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/eco_paths.tcl) RUN_LOG_NAME_STEM=6_final_eco_paths_$${mode}_$$corner > /dev/null \
+	    || { grep -h '^FAIL\|^Error' $(FLOW_LOGS)/6_final_eco_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@head -1 $(ECO_PATHS)_func_slow.rpt; for report in $(ECO_PATHS)_*.rpt; do tail -n +2 $$report; done
+
 # The release's own tables on the patched layout
 eco-tables:
 	@failed=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-paths || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-clock-report FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-lane-table FLOW_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-check-clocks FLOW_STAGE=6_final || failed=1; \

@@ -123,6 +123,10 @@ foreach step $steps {
   }
 }
 
+# Keep the new branches on the lower layers, so that the upper ones stay as
+# they are
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
+
 # Wire the spares
 global_route -start_incremental
 foreach step $steps {
@@ -165,19 +169,35 @@ if {$cells_after ne $cells_before} {
   stop "the cells changed"
 }
 
-# Route the nets whose pins changed, and no other
+# Route the nets whose pins changed, and no other. A net that lost a pin
+# loses its wires, which would still reach that pin. A net that only gained
+# pins keeps them, and the router adds the branches to the new pins, so
+# that a long net such as a reset or a clock leaf keeps its upper layers.
 set touched {}
+set kept {}
 foreach net [$block getNets] {
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  lappend touched $name
+  set lost 0
+  if {[dict exists $pins_before $name]} {
+    foreach id [dict get $pins_before $name] {
+      if {$id ni $pins} {
+        set lost 1
+      }
     }
-    lappend touched [$net getName]
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {$lost || !$::env(ECO_KEEP_WIRES)} {
+    odb::dbWire_destroy $wire
+  } else {
+    lappend kept $name
   }
 }
 puts "ECO: [llength $spares] spares used, [llength $touched] nets routed again: [join $touched {, }]"
+puts "ECO: [llength $kept] of them keep their wires and gain branches: [join $kept {, }]"
 global_route -end_incremental -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
