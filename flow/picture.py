@@ -41,6 +41,7 @@ UNITS = [
 # add, whatever unit they serve
 BUFFERS = ("clock and repair buffers", r"^(clkbuf|clkload|hold|rebuffer|input|output|load_slew|split|wire|max_length|tx_launch_|scan_(in|out)_buffer)", 0xa8a8a8)
 MACROS = ("register files", None, 0x303030)
+SPARES = ("spare cell islands", r"^spare_", 0x000000)
 
 # Pins by interface, in legend order
 INTERFACES = [
@@ -67,6 +68,8 @@ print(f"read {len(placed.components)} components and {len(placed.pins)} pins of 
 
 
 def unit_of(name):
+    if re.search(SPARES[1], name):
+        return SPARES[0]
     if re.search(BUFFERS[1], name):
         return BUFFERS[0]
     for unit, pattern, _ in UNITS:
@@ -123,7 +126,7 @@ print(f"{len(cells) - named - len(unplaced)} cells take their unit from their ne
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
-entries = UNITS + [BUFFERS, MACROS]
+entries = UNITS + [BUFFERS, MACROS, SPARES]
 layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(entries + INTERFACES)}
 unknown = layout.layer(99, 0)
 text = layout.layer(100, 0)
@@ -132,6 +135,18 @@ die = layout.layer(101, 0)
 for name, component in cells.items():
     unit = units[name]
     top.shapes(layers[unit] if unit else unknown).insert(pya.DBox(*component.box()))
+# Mark each spare island by the box around its cells, 1 um larger all round,
+# since the cells alone are too small to see
+islands = collections.defaultdict(list)
+for name, component in cells.items():
+    match = re.match(r"^spare_(\d+)_", name)
+    if match:
+        islands[match.group(1)].append(component.box())
+for boxes in islands.values():
+    island = pya.DBox(min(box[0] for box in boxes), min(box[1] for box in boxes),
+                      max(box[2] for box in boxes), max(box[3] for box in boxes))
+    top.shapes(layers[SPARES[0]]).insert(island.enlarged(1.0, 1.0))
+print(f"{len(islands)} spare islands marked")
 for box in macro_boxes:
     top.shapes(layers[MACROS[0]]).insert(pya.DBox(*box))
 left, bottom, right, upper = placed.die
