@@ -1082,3 +1082,75 @@ reaches the rising-edge registers without clocking them, so the latest fall
 lies up to 13 ps after the latest rise (core_clk at both corners; 7 to 9 ps
 at tx_clk).
 
+
+Metal-only fixes
+----------------
+
+The layout holds 79 islands of spare cells among its control logic, so that
+a fix found after the masks are made can be made in metal alone and the
+block's base layers, which every one of its four copies shares, stay as
+they are. The islands are described in the layout guide, section Spare
+cells. ``doc/spares.csv`` lists every spare of the release layout with its
+island, kind, cell and place in um. It is generated from the release's final
+DEF by ``make -f flow/flow.mk flow-spares FLOW_STAGE=6_final
+FLOW_SPARE_TABLE=doc/spares.csv``.
+
+To get a fix, write the RTL change as a patch of the repository
+(``eco/NAME.patch``) and the layout change as a patch file
+(``eco/NAME.eco``), then run, on a build of the release:
+
+.. code-block:: sh
+
+   make -f flow/flow.mk flow-eco ECO=NAME
+   make -f flow/flow.mk eco-signoff ECO=NAME
+
+``flow-eco`` synthesizes a copy of the RTL with the patch applied, for the
+equivalence check. It then reads the release's routed database, wires the
+spares as the patch file says, takes the wires off every net whose pins
+changed and routes those nets again, and writes the patched layout's
+database, SPEF, netlist and GDS under the FLOW_VARIANT ``eco_NAME``. Last it
+writes the clock table, the lane table, the clock pin checks and the spare
+table of the patched layout. ``build/eco/NAME/times.txt`` gives each step's
+run time. ``eco-signoff`` runs the sign-off checks that judge a patched
+layout (frozen, equiv, timing, the layout group, drc and lvs) with
+``signoff/cioa_eco.toml``. Its [frozen] table holds the ports, pins, pin
+order, outline and base layers of the release layout, and lists the metal
+and via layers that a patch may change.
+
+A patch file holds one step a line, and ``#`` starts a comment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Step
+     - Meaning
+   * - ``spare INSTANCE``
+     - the patch uses this spare, which must be free
+   * - ``net NAME INSTANCE/PIN``
+     - NAME is the net that this pin is on in the release layout
+   * - ``new NAME``
+     - a new net, written as ``eco_NAME``
+   * - ``cut INSTANCE/PIN``
+     - takes the pin off its net
+   * - ``join INSTANCE/PIN NAME``
+     - puts a pin that is on no net onto the net NAME
+
+Nets are looked up before any step runs, so a ``net`` line names the net as
+the release layout has it. Synthesis flattens the logic, so most nets have
+names such as ``_058251_``. Find them from the register whose next state
+changes: its D pin's net is the old next state, and the cells on that net
+show where the logic comes from. A spare input that the patch leaves tied
+stays on its island's tie cell, and a spare output that it leaves open stays
+open. Give a new flop its clock from the leaf net of a register nearby, so
+that it joins that register's tree.
+
+A patch cannot place, move, resize or remove a cell, or swap a threshold
+voltage, so it cannot speed a path up. The stage stops without writing a
+layout when a cell would change, when the router leaves a violation on a
+net, or when the patched layout misses setup or hold at either corner. An
+island holds two NAND2, NOR2, inverters and flops and one buffer, AOI22,
+OAI22 and XNOR2 each. Any other function must be built from these, from the
+spares of more than one island if needed, at the cost of longer wires. A
+spare flop has no scan input, so a register built from one is not on a scan
+chain, and its logic is not tested by the scan patterns.

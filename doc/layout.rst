@@ -386,6 +386,151 @@ The TX output paths start at launch flops whose tree is built by
 The placement's repair leaves out every path of clock tx_clk to the TX pins,
 and the placed timing lists them apart.
 
+Spare cells
+-----------
+
+The block is placed four times on the chiplet, so a fix found after its
+masks are made must be made in metal alone. The layout therefore holds
+islands of spare cells, from which a metal-only ECO builds the new logic
+(see Metal-only ECO below). A likely fix changes the next state of a
+control register: an extra term in its logic, a qualifier held for one
+cycle, or a register that counts or remembers one more event. Such a fix
+needs one or two flops and a handful of two-input gates, an AND-OR or
+OR-AND, a comparison, and perhaps a buffer to drive a far load. Each island
+holds exactly that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 32
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - any gate, with the inverters
+   * - inv
+     - INVx1
+     - 2
+     - polarity, a flop's Q from its QN
+   * - buf
+     - BUFx2
+     - 1
+     - a far load, a hold delay
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - 1 each
+     - a multiplexer or an enable
+   * - xnor2
+     - XNOR2x1
+     - 1
+     - a compare or a parity bit
+   * - dff
+     - DFFHQNx1
+     - 2
+     - a new state bit
+
+Every cell is RVT. The control logic around the islands is mostly LVT and
+RVT, and a metal-only change cannot swap a threshold voltage, which lies in
+the implant layers. RVT keeps the islands' leakage low at a speed that suits
+paths of a few gates. Each island also has one TIELOx1, whose output ties
+every input of the island's spares low, and every spare output is left open.
+The gates and the tie cell are dont_touch, so that no repair resizes,
+buffers or removes them. The flops are not, because the tree builder stops
+on a dont_touch register. Their clock and D are tied, so they are on no
+clock tree, and they are not scan flops (DFFHQN has no scan twin), so they
+stay off the chains. A fix that uses a spare flop takes its clock from a
+nearby leaf of the tree, and the flop then stays out of the scan chains.
+
+``flow/spares.tcl`` makes the islands right after the scan chains are
+stitched, from the control registers of u_txn, u_hazard, u_snoop, u_link,
+u_hdr_queue, u_csr, u_axi_in, u_axi_out, u_tx_pack and u_rx_unpack as the
+global placement put them. Every 25 um tile of the core that holds eight or
+more of them gets an island at the middle of its control registers, and a
+tile with over 250 gets two, one at the middle of each half along its longer
+side. That puts the islands closer together where the control logic is
+dense. Further islands are then added at the middle of any group of
+registers that still lies over 15 um from an island, and an island that
+falls within 2.2 um of a register file moves out of its keep-out. Each
+island is laid out in two rows of about 3 um, and detailed placement then
+legalizes it with the logic around it. On the global placement of commit
+5c2a8db this gave 79 islands (948 spares, 126.7 um2 with the tie cells,
+0.9% of the standard-cell area), with every control register within
+14.7 um of an island's middle. The script stops if any control register
+lies over 25 um from one.
+
+In r70, the layout of release 1.4, the islands hold 948 spares of
+123.2 um2 and 79 tie cells of 3.5 um2, 0.86% of the standard-cell area.
+With them the cells (macros included) cover 57.73% of the core, and 57.37%
+without them. The die stays at 266.76 by 135.54 um. The largest distance
+from a control register to the nearest spare of each kind, center to
+center, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 32
+
+   * - Kind
+     - um
+     - Register
+     - Spare
+   * - nand2
+     - 14.83
+     - u_core.u_hazard.owned_q[43][2]
+     - spare_54_nand2_1
+   * - nor2, inv, buf
+     - 14.85
+     - u_core.u_txn.g_row[25].entry_row[8]
+     - spare_43_nor2_0, _inv_1, _buf_0
+   * - aoi22
+     - 14.67
+     - u_core.u_hazard.valid_q[103][0]
+     - spare_63_aoi22_0
+   * - oai22
+     - 15.15
+     - u_core.u_snoop.g_entry[7].line_entry[8]
+     - spare_26_oai22_0
+   * - xnor2
+     - 14.75
+     - u_core.u_snoop.g_entry[7].line_entry[8]
+     - spare_26_xnor2_0
+   * - dff
+     - 13.97
+     - u_core.u_hazard.owned_q[43][3]
+     - spare_63_dff_1
+
+``make -f flow/flow.mk flow-spares FLOW_STAGE=6_final`` reads the final DEF
+and fails unless every island is whole and placed, every free spare is tied
+to its island's tie cell, and every control register has a spare of each
+kind within 25 um (``flow/spare_table.py``). It prints the spares by kind
+and area, the utilization with and without them, and each kind's largest
+distance, and writes the table of every spare. ``flow-spare-cases`` runs it
+on bad copies of the DEF, each of which it must fail.
+
+Metal-only ECO
+--------------
+
+``flow/eco.tcl`` changes the routed database of the release by a patch file
+that names spares, nets and pins (the integration notes, section Metal-only
+fixes, give its form and the make targets). It records every cell's master,
+place and orientation, frees the named spares and their tie nets from
+dont_touch, cuts and joins the pins, and stops if any cell differs
+afterwards. A net that lost a pin loses its wires, which would still reach
+that pin. A net that only gained pins, such as the reset or the clock leaf
+that a new flop joins, keeps its wires, and the router adds the branches,
+so that its upper layers stay. New routes are held to M2 to M4. The global
+router then routes only the changed nets, and the detailed router completes
+them. Every run reports the same nine spacing violations between the
+obstructions of abutted register files, 10 nm apart, with no wire in them,
+as the release's own routing does. Any other violation, or one on a net,
+stops the stage. The layout is then timed on its extraction at both
+corners, and a setup or hold miss anywhere stops the stage before it writes
+a database. Otherwise it writes the database as the fill stage of its own
+FLOW_VARIANT, and the flow's final report writes the DEF, netlist, SPEF and
+GDS from it.
+
 Clock trees
 -----------
 
@@ -732,9 +877,9 @@ fails unless:
   with the buffers in facing pairs and the bands as above,
 - every port lies on its edge, the AXI4 ports lie above their line buffers,
   the lane pins are in PHY order and the lane cells above their pins,
-- every flop is a scan flop on one of 20 chains, each chain shifts on its
-  clocks with a lockup latch at each change, and none ends on a
-  synchronizer's first stage,
+- every flop but the spare flops is a scan flop on one of 20 chains, each
+  chain shifts on its clocks with a lockup latch at each change, and none
+  ends on a synchronizer's first stage,
 - signals route on M1 to M7, and the supply pins lie on M9.
 
 ``flow-check-cases`` proves that it fails: it edits a copy of the placed DEF
