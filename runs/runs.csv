@@ -61,3 +61,7 @@ r64,24fbf96,final (flow reports; r59's global routes with the routed clock balan
 r65,0a6250a,final (flow reports and the sign-off's slack check; r64 with the constraints read again after the balance; core_clk skew 68.2 ps at SS),11.3,0.0,5.7,-,-,-,-
 r66,f2d94e1,sign-off with the audits (SIGNOFF PASS; closing run of release 1.3; core_clk skew 68.2 ps at SS; only the TX pin rows miss),12.7,0.0,5.8,-,0,14390,85900
 r67,afd874b,sign-off with the audits (SIGNOFF PASS; repeat of r66 on the commit tagged release-1.3 on a new machine; every compared figure equals r66's),12.7,0.0,5.8,-,0,14390,85900
+r68,5c2a8db,sign-off stopped after 56 minutes (first layout with the spare islands; slack fails hold by 3.8 ps at five csr inputs in shift mode at FF),-,-,-3.8,-,-,-,87921
+r69,8d06051,sign-off with the audits (SIGNOFF PASS; the flow's constraints carry the csr inputs' shift hold; core_clk skew 82.6 ps at SS fails the clock table),11.0,0.0,8.0,-,0,14556,87964
+r70,b4a3b46,sign-off with the audits (SIGNOFF PASS; closing run of release 1.4; clock gates in the routed balance; core_clk skew 77.7 ps at SS; only the TX pin rows miss),10.7,0.0,8.0,-,0,14556,87964
+r71,b4a3b46,metal-only ECO rehearsal on r70 (4 spares; frozen with M1 left out; equiv; timing; layout; drc and lvs pass; 49.9 um of wire added),11.4,0.0,8.0,-,0,14556,87964
