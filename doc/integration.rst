@@ -478,9 +478,9 @@ The tolerance is set from the sources of difference between the two sides:
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
   cells), no path of the block passes such an arc, and no margin needs to
-  be added: every figure of r66's models is within 0.6 ps of the block's at
-  SS and at FF, and the clock figures within 0.3 and 0.4 ps of the clock
-  table.
+  be added: every figure of r70's models is within 0.7 ps of the block's at
+  SS and 0.4 ps at FF, and the clock figures within 0.4 ps of the clock
+  table at both corners.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -636,10 +636,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r66, the layout of release 1.3, timed on its
+These are the tables of layout r70, the layout of release 1.4, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r66.txt and runs/clocks_r66.txt). Margins and arrivals are in ps.
+runs/lanes_r70.txt and runs/clocks_r70.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -658,100 +658,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 122.2
-     - 74.1
-     - 124.1
-     - 102.9
+     - 121.2
+     - 74.8
+     - 123.5
+     - 103.4
    * - RX 0
      - fall
-     - 115.6
-     - 63.3
-     - 122.3
-     - 96.6
+     - 114.8
+     - 64.1
+     - 121.9
+     - 97.0
    * - TX 0
      - rise
-     - 14.3
-     - 18.2
-     - 21.1
-     - 31.6
+     - 11.9
+     - 19.9
+     - 19.2
+     - 32.8
    * - TX 0
      - fall
-     - 19.5
-     - 9.2
-     - 20.6
-     - 27.3
+     - 18.5
+     - 11.6
+     - 19.4
+     - 28.7
    * - RX 1
      - rise
-     - 93.3
-     - 75.0
-     - 110.7
-     - 103.7
+     - 120.1
+     - 74.9
+     - 122.5
+     - 103.3
    * - RX 1
      - fall
-     - 83.8
-     - 64.5
-     - 108.6
-     - 97.3
+     - 113.7
+     - 64.3
+     - 120.7
+     - 97.0
    * - TX 1
      - rise
-     - 13.8
-     - 18.4
-     - 20.7
-     - 31.7
+     - 11.7
+     - 20.0
+     - 20.0
+     - 32.2
    * - TX 1
      - fall
+     - 17.1
+     - 11.7
+     - 19.6
+     - 28.6
+   * - RX 2
+     - rise
+     - 95.0
+     - 76.4
+     - 111.2
+     - 104.4
+   * - RX 2
+     - fall
+     - 85.4
+     - 65.8
+     - 109.2
+     - 98.1
+   * - TX 2
+     - rise
+     - 13.3
+     - 16.7
+     - 21.0
+     - 29.2
+   * - TX 2
+     - fall
+     - 18.5
+     - 9.8
      - 20.7
-     - 7.9
-     - 21.2
-     - 26.3
-   * - RX 2
-     - rise
-     - 123.1
-     - 75.3
-     - 122.8
-     - 103.7
-   * - RX 2
-     - fall
-     - 115.4
-     - 64.6
-     - 121.1
-     - 97.4
-   * - TX 2
-     - rise
-     - 14.9
-     - 16.4
-     - 22.0
-     - 29.8
-   * - TX 2
-     - fall
-     - 20.9
-     - 7.6
-     - 22.0
-     - 25.5
+     - 26.7
    * - RX 3
      - rise
-     - 121.1
-     - 75.5
-     - 123.7
+     - 120.8
+     - 75.6
+     - 123.5
      - 103.8
    * - RX 3
      - fall
-     - 114.7
-     - 64.9
-     - 121.8
-     - 97.4
+     - 114.5
+     - 65.0
+     - 121.7
+     - 97.5
    * - TX 3
      - rise
-     - 13.3
-     - 18.9
-     - 19.9
-     - 32.1
+     - 13.7
+     - 17.3
+     - 21.4
+     - 30.2
    * - TX 3
      - fall
-     - 20.8
-     - 6.9
-     - 20.7
-     - 26.2
+     - 19.3
+     - 9.2
+     - 21.3
+     - 27.0
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -778,23 +778,23 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 6.0 to 9.5 (3.5)
+     - 5.9 to 9.5 (3.6)
      - 3.5 to 4.9 (1.4)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
      - 16.9 to 27.9 (11.0)
-     - 9.6 to 13.6 (4.0)
+     - 9.6 to 13.7 (4.1)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.8 to 27.7 (10.9)
-     - 9.5 to 13.5 (4.0)
+     - 16.6 to 27.4 (10.8)
+     - 9.4 to 13.3 (3.9)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.4 to 27.1 (10.7)
-     - 9.4 to 13.4 (4.0)
+     - 16.2 to 26.9 (10.7)
+     - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
@@ -803,213 +803,213 @@ The rows marked FAIL stand open in the block's pending list.
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 36.6 to 60.3 (23.7)
-     - 19.5 to 27.6 (8.1)
+     - 36.4 to 60.0 (23.6)
+     - 19.4 to 27.5 (8.1)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 224.8 to 290.4 (68.2)
-     - 136.3 to 189.8 (54.6)
+     - 240.1 to 315.8 (78.3)
+     - 147.5 to 212.5 (66.1)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 226.8 to 297.5 (73.1)
-     - 141.5 to 203.6 (63.2)
+     - 243.4 to 330.3 (89.3)
+     - 152.5 to 225.2 (73.8)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 30.0 to 96.2 (73.6)
-     - 18.6 to 61.6 (46.1)
+     - 30.1 to 96.1 (73.4)
+     - 18.8 to 61.9 (46.2)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 30.5 to 95.4 (71.0)
-     - 19.1 to 64.6 (48.4)
+     - 30.6 to 95.5 (71.0)
+     - 19.3 to 64.8 (48.5)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.1 to 98.3 (76.5)
-     - 17.6 to 63.2 (48.7)
+     - 29.7 to 96.5 (74.2)
+     - 18.2 to 61.4 (46.2)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.7 to 97.2 (73.6)
-     - 18.1 to 65.9 (50.7)
+     - 30.1 to 95.3 (71.2)
+     - 18.7 to 64.0 (48.2)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.6 to 94.3 (73.1)
-     - 16.9 to 60.6 (46.8)
+     - 28.6 to 95.3 (74.0)
+     - 17.1 to 60.8 (46.7)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 29.0 to 93.8 (70.9)
-     - 17.4 to 63.5 (49.1)
+     - 29.0 to 94.4 (71.5)
+     - 17.6 to 63.5 (48.8)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 29.3 to 95.9 (73.9)
-     - 18.0 to 62.4 (47.4)
+     - 29.3 to 95.0 (73.1)
+     - 17.9 to 61.2 (46.3)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 29.9 to 95.7 (71.9)
-     - 18.5 to 65.5 (49.9)
+     - 29.8 to 94.6 (70.8)
+     - 18.5 to 64.1 (48.5)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 44.8 to 134.0 (103.1)
-     - 28.2 to 86.9 (64.5)
+     - 43.8 to 134.0 (104.1)
+     - 26.9 to 88.0 (66.9)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 48.0 to 142.0 (104.9)
-     - 30.1 to 94.6 (69.7)
+     - 47.0 to 142.2 (106.1)
+     - 28.8 to 95.5 (71.9)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 224.8 to 290.4 (68.2)
-     - 136.3 to 189.8 (54.6)
+     - 240.1 to 315.2 (77.7)
+     - 147.5 to 212.5 (66.1)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 140.1 to 161.0 (23.5)
-     - 89.4 to 102.2 (13.9)
+     - 167.8 to 193.1 (27.9)
+     - 106.6 to 121.9 (16.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 239.2 to 278.6 (42.0)
-     - 147.2 to 171.1 (25.0)
+     - 271.9 to 324.5 (55.2)
+     - 168.4 to 200.7 (33.4)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 260.2 to 300.1 (42.5)
-     - 160.5 to 183.6 (24.2)
+     - 292.5 to 337.0 (47.1)
+     - 180.6 to 206.2 (26.8)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 30.0 to 96.2 (73.6)
-     - 18.6 to 61.6 (46.1)
+     - 30.1 to 96.1 (73.4)
+     - 18.8 to 61.9 (46.2)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 30.0 to 40.6 (18.0)
-     - 18.6 to 26.0 (10.5)
+     - 30.1 to 40.1 (17.4)
+     - 18.8 to 25.5 (9.8)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.1 to 98.3 (76.5)
-     - 17.6 to 63.2 (48.7)
+     - 29.7 to 96.5 (74.2)
+     - 18.3 to 61.4 (46.2)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.1 to 40.3 (18.5)
-     - 17.6 to 25.6 (11.1)
+     - 29.7 to 40.5 (18.2)
+     - 18.3 to 25.9 (10.7)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.6 to 94.3 (73.1)
-     - 16.9 to 60.6 (46.8)
+     - 28.6 to 95.3 (74.0)
+     - 17.1 to 60.8 (46.7)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 28.6 to 40.1 (18.9)
-     - 16.9 to 25.5 (11.7)
+     - 28.6 to 39.6 (18.3)
+     - 17.1 to 25.1 (11.0)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 29.3 to 95.9 (73.9)
-     - 18.0 to 62.4 (47.4)
+     - 29.3 to 95.0 (73.1)
+     - 17.9 to 61.2 (46.3)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 29.3 to 40.1 (18.1)
-     - 18.0 to 25.6 (10.6)
+     - 29.3 to 40.0 (18.1)
+     - 17.9 to 25.5 (10.6)
      - pass
    * - tx_clk registers
      - none
-     - 44.8 to 134.0 (103.1)
-     - 28.2 to 86.9 (64.5)
+     - 43.8 to 134.0 (104.1)
+     - 26.9 to 88.0 (66.9)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 45.6 to 78.7 (47.0)
-     - 28.9 to 49.4 (26.2)
+     - 44.8 to 76.6 (45.7)
+     - 28.1 to 47.3 (25.0)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 44.8 to 77.7 (46.8)
-     - 28.2 to 48.5 (26.1)
+     - 45.0 to 78.2 (47.1)
+     - 28.3 to 49.0 (26.4)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 45.3 to 79.3 (47.8)
-     - 28.7 to 50.1 (27.2)
+     - 43.8 to 78.9 (49.0)
+     - 26.9 to 49.8 (28.7)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 45.6 to 78.5 (46.8)
-     - 29.0 to 49.2 (25.9)
+     - 45.2 to 80.0 (48.6)
+     - 28.7 to 50.9 (28.0)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 127.5 to 170.6 (56.9)
-     - 76.8 to 104.5 (33.5)
+     - 126.7 to 170.3 (57.5)
+     - 75.9 to 104.3 (34.2)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 140.4 to 180.4 (53.9)
-     - 86.0 to 108.6 (28.3)
+     - 138.2 to 178.6 (54.2)
+     - 84.3 to 106.8 (28.3)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 62.0
-     - skew 33.8
+     - skew 59.5
+     - skew 32.5
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 126.4 to 169.3 (56.8)
-     - 75.9 to 103.6 (33.4)
+     - 127.2 to 171.0 (57.6)
+     - 76.3 to 104.3 (33.7)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 139.0 to 180.3 (55.2)
-     - 85.1 to 108.3 (29.0)
+     - 138.1 to 178.4 (54.1)
+     - 84.9 to 107.5 (28.4)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 62.9
-     - skew 34.7
+     - skew 59.2
+     - skew 32.3
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 127.0 to 169.4 (56.2)
-     - 76.4 to 103.5 (32.9)
+     - 125.5 to 170.7 (59.0)
+     - 74.6 to 104.1 (35.3)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 141.2 to 181.1 (53.8)
-     - 86.9 to 109.5 (28.4)
+     - 139.4 to 179.8 (54.2)
+     - 85.9 to 108.7 (28.6)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 63.2
-     - skew 35.4
+     - skew 61.0
+     - skew 34.1
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 128.3 to 170.8 (56.4)
-     - 77.3 to 105.1 (33.6)
+     - 126.9 to 171.1 (58.0)
+     - 76.3 to 104.7 (34.1)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 140.2 to 182.3 (55.9)
-     - 85.9 to 109.6 (29.5)
+     - 140.2 to 181.3 (55.0)
+     - 86.6 to 110.0 (29.2)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 64.0
-     - skew 34.9
+     - skew 61.8
+     - skew 34.1
      - info
 
 
@@ -1040,7 +1040,8 @@ pin at the same edge, and the arrivals of the clocks that leave the block with
 their rows. It holds each figure within the tolerance of Accuracy of the
 timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
-views of the layout in the table above, model less table, in ps:
+views of r66 (release 1.3), model less table, in ps, as below. On r70's
+views every difference is within 0.4 ps at SS and at FF.
 
 .. list-table::
    :header-rows: 1
