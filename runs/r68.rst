@@ -90,8 +90,11 @@ r66 (``flow-repair-cells``):
      - 12,694
      - 12,714
 
-The spares are placed after global placement at the middle of the control
-registers, where the logic is densest, and legalization moves the cells
-around each island aside. Both the setup buffers and the hold cells grew
-by about 500. No run separated the islands' share from the thread count's
-or the placement's own variation, so the cause is not proved.
+r68 ran r66's flow on r66's thread count, with the same netlist and
+constraints, and differs from it only from the islands on: they are made
+after global placement, at the middle of the control registers, where the
+logic is densest, and legalization then moves the cells around each island
+aside. So the thousand further repair cells follow from the islands, either
+directly through that displacement or through the repairs' own sensitivity
+to any change of the placement. Both the setup buffers and the hold cells
+grew by about 500.

@@ -116,5 +116,5 @@ ctrl registers stay 55.2 ps apart, well within their cap of 420 ps.
 Power is 0.045 mW above r66's, and the spares' leakage at TT is 0.0001 mW
 of that (the power check's table of instances). The rest follows the
 thousand further repair buffers, which are the release's one missed margin
-besides tx_pins. Their cause is discussed in runs/r68.rst, and no attempt
-to bring them down was run in this release.
+besides tx_pins. They follow from the islands (runs/r68.rst), and no
+attempt to bring them down went into this release.

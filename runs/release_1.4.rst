@@ -35,9 +35,11 @@ The later commits change documents, run records, pictures, the spare table
 placement picture's script; no input of the layout and no check or limit
 of the sign-off of the release layout.
 
-A CI rehearsal of the commit tagged release-1.4 ran with an empty HOME
-(``env -i PATH="$PATH" HOME=/tmp/ci-empty-home TERM=dumb taskset -c 0-6
-.ci/run``); its result is in the README.
+A CI rehearsal of commit b64984f, whose flow and checks are r70's, ran
+from a clean clone with an empty HOME (``env -i PATH="$PATH"
+HOME=/tmp/ci-empty-home TERM=dumb taskset -c 0-6 .ci/run``) and gave 9
+passed, 0 failed in 14 minutes, with the placed netlist proved equal to the
+RTL with the spares in it.
 
 What stays open is in signoff/pending:
 

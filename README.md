@@ -154,9 +154,9 @@ Open, the first in signoff/pending with its figure, the others listed here:
   for hold, 4,864 setup buffers), against r66's 11,683, which release 1.4
   asked not to exceed, and the older goal of at most 10,000. Both the setup
   buffers and the hold cells grew by about 500 once the spare islands were
-  placed among the densest control logic (runs/r68.rst). Whether the islands,
-  the thread count or the placement's own variation cause it was not
-  separated, and no attempt to bring them down was run.
+  placed among the densest control logic: r68 differs from r66 only from
+  the islands on, and has 1,011 more (runs/r68.rst). No attempt to bring
+  them down went into the release.
 - Power at the workload is 99.03 mW in r70 against 98.99 mW in r66, 0.045 mW
   more, where release 1.4 allowed the spares' own leakage (0.0001 mW) more.
   It follows the further repair buffers.
