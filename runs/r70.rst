@@ -1,13 +1,15 @@
-r70: closing run of release 1.4
-===============================
+r70: first candidate of release 1.4
+===================================
 
 r70 is ``make signoff FLOW_CORES=6 FLOW_PIN="taskset -c 7-12"
 SIGNOFF_ARGS=--record`` from a clean clone of commit b4a3b46 with build/
 empty (a link to an empty folder under /var/cache), in a folder whose parent
 holds the locked limits and testbench. It ran from 19:27 to 20:33 UTC and
 exited with status 2, for the eight TX pin rows of the clock table alone.
-Its layout is the first release layout with spare cells: 79 islands of 12
-spares and a tie cell each (runs/r68.rst for the trials before it). Six
+Its layout has the 79 islands of 12 spares and a tie cell each
+(runs/r68.rst for the trials before it). It was documented as release 1.4
+until r72, which places the logic again around the islands, met the repair
+cell and skew margins that r70 missed; r72 is the release. Six
 cores were used because the last trial of the flow ran on six, and a run
 with the same thread count repeats exactly: r70's final DEF is byte for
 byte that trial's.
@@ -53,7 +55,7 @@ r66's is marked and explained below.
 
    * - Figure, SS unless noted
      - r66 (release 1.3)
-     - r70 (release 1.4)
+     - r70
    * - Worst setup, both modes, every corner
      - +12.7 ps
      - +10.7 ps (2.0 ps worse, see below)

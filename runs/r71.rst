@@ -1,9 +1,9 @@
 r71: rehearsal of a metal-only fix on r70
 ==========================================
 
-r71 proves the metal-only ECO stage on the layout of release 1.4. Its
-layout is a rehearsal, not the hand-off: release 1.4 is r70's layout, with
-every spare free.
+r71 proved the metal-only ECO stage on r70's layout, the first candidate
+of release 1.4. Its layout is a rehearsal, not the hand-off. The release is
+r72, and r73 repeats the rehearsal on r72's layout (runs/r73.rst).
 
 The change
 ----------

@@ -65,3 +65,5 @@ r68,5c2a8db,sign-off stopped after 56 minutes (first layout with the spare islan
 r69,8d06051,sign-off with the audits (SIGNOFF PASS; the flow's constraints carry the csr inputs' shift hold; core_clk skew 82.6 ps at SS fails the clock table),11.0,0.0,8.0,-,0,14556,87964
 r70,b4a3b46,sign-off with the audits (SIGNOFF PASS; closing run of release 1.4; clock gates in the routed balance; core_clk skew 77.7 ps at SS; only the TX pin rows miss),10.7,0.0,8.0,-,0,14556,87964
 r71,b4a3b46,metal-only ECO rehearsal on r70 (4 spares; frozen with M1 left out; equiv; timing; layout; drc and lvs pass; 49.9 um of wire added),11.4,0.0,8.0,-,0,14556,87964
+r72,4a8b0fe,sign-off with the audits (SIGNOFF PASS; closing run of release 1.4; the logic placed again around the fixed spare islands; core_clk skew 70.8 ps at SS; 10936 repair buffers and inverters; only the TX pin rows miss),10.9,0.0,2.4,-,0,14525,86232
+r73,4a8b0fe,metal-only ECO rehearsal on r72 (4 spares of island 05; frozen; equiv; timing; layout; drc and lvs pass; 40.2 um of wire added),10.9,0.0,1.2,-,0,14525,86232
