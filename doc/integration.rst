@@ -478,9 +478,9 @@ The tolerance is set from the sources of difference between the two sides:
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
   cells), no path of the block passes such an arc, and no margin needs to
-  be added: every figure of r70's models is within 0.7 ps of the block's at
-  SS and 0.4 ps at FF, and the clock figures within 0.4 ps of the clock
-  table at both corners.
+  be added: every figure of r72's models is within 0.8 ps of the block's at
+  SS and 0.4 ps at FF, and the clock figures within 0.4 ps at SS and 0.5 ps
+  at FF of the clock table.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -636,10 +636,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r70, the layout of release 1.4, timed on its
+These are the tables of layout r72, the layout of release 1.4, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r70.txt and runs/clocks_r70.txt). Margins and arrivals are in ps.
+runs/lanes_r72.txt and runs/clocks_r72.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -658,100 +658,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 121.2
-     - 74.8
-     - 123.5
-     - 103.4
+     - 120.7
+     - 75.5
+     - 123.1
+     - 103.8
    * - RX 0
      - fall
-     - 114.8
-     - 64.1
-     - 121.9
-     - 97.0
+     - 113.4
+     - 65.0
+     - 120.3
+     - 97.5
    * - TX 0
      - rise
-     - 11.9
-     - 19.9
-     - 19.2
-     - 32.8
+     - 12.2
+     - 19.3
+     - 19.8
+     - 32.0
    * - TX 0
      - fall
-     - 18.5
-     - 11.6
-     - 19.4
-     - 28.7
+     - 17.8
+     - 10.4
+     - 19.3
+     - 27.9
    * - RX 1
      - rise
-     - 120.1
-     - 74.9
-     - 122.5
-     - 103.3
-   * - RX 1
-     - fall
-     - 113.7
-     - 64.3
-     - 120.7
-     - 97.0
-   * - TX 1
-     - rise
-     - 11.7
-     - 20.0
-     - 20.0
-     - 32.2
-   * - TX 1
-     - fall
-     - 17.1
-     - 11.7
-     - 19.6
-     - 28.6
-   * - RX 2
-     - rise
-     - 95.0
-     - 76.4
+     - 94.3
+     - 76.0
      - 111.2
-     - 104.4
+     - 104.3
+   * - RX 1
+     - fall
+     - 85.0
+     - 65.7
+     - 109.0
+     - 97.9
+   * - TX 1
+     - rise
+     - 14.7
+     - 16.5
+     - 21.6
+     - 29.4
+   * - TX 1
+     - fall
+     - 20.8
+     - 7.5
+     - 21.8
+     - 25.5
+   * - RX 2
+     - rise
+     - 122.0
+     - 75.7
+     - 122.4
+     - 103.8
    * - RX 2
      - fall
-     - 85.4
-     - 65.8
-     - 109.2
-     - 98.1
+     - 114.6
+     - 65.0
+     - 120.6
+     - 97.4
    * - TX 2
      - rise
-     - 13.3
-     - 16.7
-     - 21.0
-     - 29.2
+     - 12.3
+     - 20.6
+     - 20.8
+     - 32.9
    * - TX 2
      - fall
-     - 18.5
-     - 9.8
-     - 20.7
-     - 26.7
+     - 20.9
+     - 8.9
+     - 22.3
+     - 27.0
    * - RX 3
      - rise
-     - 120.8
-     - 75.6
-     - 123.5
+     - 118.9
+     - 75.4
+     - 122.8
      - 103.8
    * - RX 3
      - fall
-     - 114.5
-     - 65.0
-     - 121.7
-     - 97.5
+     - 113.2
+     - 64.8
+     - 121.0
+     - 97.4
    * - TX 3
      - rise
-     - 13.7
-     - 17.3
-     - 21.4
-     - 30.2
+     - 11.5
+     - 21.2
+     - 18.6
+     - 34.0
    * - TX 3
      - fall
-     - 19.3
-     - 9.2
-     - 21.3
-     - 27.0
+     - 19.8
+     - 10.7
+     - 20.1
+     - 29.8
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -778,238 +778,238 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 5.9 to 9.5 (3.6)
+     - 6.0 to 9.6 (3.6)
      - 3.5 to 4.9 (1.4)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 16.9 to 27.9 (11.0)
-     - 9.6 to 13.7 (4.1)
+     - 16.4 to 27.1 (10.7)
+     - 9.4 to 13.3 (3.9)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.6 to 27.4 (10.8)
-     - 9.4 to 13.3 (3.9)
+     - 16.4 to 27.2 (10.8)
+     - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.2 to 26.9 (10.7)
+     - 16.3 to 27.0 (10.7)
      - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 16.5 to 27.3 (10.8)
-     - 9.4 to 13.3 (3.9)
+     - 16.6 to 27.4 (10.8)
+     - 9.5 to 13.5 (4.0)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 36.4 to 60.0 (23.6)
-     - 19.4 to 27.5 (8.1)
+     - 36.8 to 60.6 (23.8)
+     - 19.6 to 27.7 (8.1)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 240.1 to 315.8 (78.3)
-     - 147.5 to 212.5 (66.1)
+     - 244.8 to 313.0 (70.8)
+     - 151.7 to 208.6 (58.0)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 243.4 to 330.3 (89.3)
-     - 152.5 to 225.2 (73.8)
+     - 249.3 to 326.5 (79.6)
+     - 156.6 to 223.5 (68.0)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 30.1 to 96.1 (73.4)
-     - 18.8 to 61.9 (46.2)
+     - 29.4 to 98.1 (76.1)
+     - 17.9 to 62.7 (47.9)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 30.6 to 95.5 (71.0)
-     - 19.3 to 64.8 (48.5)
+     - 29.8 to 96.8 (73.1)
+     - 18.4 to 65.3 (49.9)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.7 to 96.5 (74.2)
-     - 18.2 to 61.4 (46.2)
+     - 28.8 to 98.7 (77.3)
+     - 17.2 to 63.2 (49.0)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 30.1 to 95.3 (71.2)
-     - 18.7 to 64.0 (48.2)
+     - 29.2 to 97.2 (74.0)
+     - 17.7 to 65.6 (50.8)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.6 to 95.3 (74.0)
-     - 17.1 to 60.8 (46.7)
+     - 28.5 to 96.5 (75.4)
+     - 16.9 to 61.3 (47.5)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 29.0 to 94.4 (71.5)
-     - 17.6 to 63.5 (48.8)
+     - 28.9 to 95.2 (72.4)
+     - 17.4 to 63.8 (49.3)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 29.3 to 95.0 (73.1)
-     - 17.9 to 61.2 (46.3)
+     - 28.4 to 95.8 (74.8)
+     - 16.8 to 61.2 (47.5)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 29.8 to 94.6 (70.8)
-     - 18.5 to 64.1 (48.5)
+     - 28.9 to 94.9 (72.1)
+     - 17.3 to 63.8 (49.4)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 43.8 to 134.0 (104.1)
-     - 26.9 to 88.0 (66.9)
+     - 44.6 to 127.8 (97.1)
+     - 27.8 to 83.8 (61.8)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 47.0 to 142.2 (106.1)
-     - 28.8 to 95.5 (71.9)
+     - 47.9 to 136.2 (99.3)
+     - 29.8 to 90.8 (66.3)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 240.1 to 315.2 (77.7)
-     - 147.5 to 212.5 (66.1)
+     - 244.8 to 313.0 (70.8)
+     - 151.7 to 208.6 (58.0)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 167.8 to 193.1 (27.9)
-     - 106.6 to 121.9 (16.4)
+     - 170.9 to 196.0 (27.7)
+     - 109.6 to 125.0 (16.5)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 271.9 to 324.5 (55.2)
-     - 168.4 to 200.7 (33.4)
+     - 268.0 to 310.7 (45.3)
+     - 166.0 to 192.3 (27.4)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 292.5 to 337.0 (47.1)
-     - 180.6 to 206.2 (26.8)
+     - 288.8 to 332.4 (46.2)
+     - 178.6 to 203.9 (26.4)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 30.1 to 96.1 (73.4)
-     - 18.8 to 61.9 (46.2)
+     - 29.8 to 98.1 (75.2)
+     - 18.4 to 62.7 (47.3)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 30.1 to 40.1 (17.4)
-     - 18.8 to 25.5 (9.8)
+     - 29.8 to 40.1 (17.2)
+     - 18.4 to 25.5 (10.1)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.7 to 96.5 (74.2)
-     - 18.3 to 61.4 (46.2)
+     - 28.8 to 98.7 (77.3)
+     - 17.2 to 63.2 (49.0)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.7 to 40.5 (18.2)
-     - 18.3 to 25.9 (10.7)
+     - 28.8 to 40.3 (18.9)
+     - 17.2 to 25.8 (11.6)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.6 to 95.3 (74.0)
-     - 17.1 to 60.8 (46.7)
+     - 28.5 to 96.5 (75.4)
+     - 16.9 to 61.3 (47.5)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 28.6 to 39.6 (18.3)
-     - 17.1 to 25.1 (11.0)
+     - 28.5 to 40.1 (19.0)
+     - 16.9 to 25.5 (11.7)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 29.3 to 95.0 (73.1)
-     - 17.9 to 61.2 (46.3)
+     - 28.4 to 95.8 (74.8)
+     - 16.8 to 61.2 (47.5)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 29.3 to 40.0 (18.1)
-     - 17.9 to 25.5 (10.6)
+     - 28.4 to 40.0 (19.0)
+     - 16.8 to 25.4 (11.7)
      - pass
    * - tx_clk registers
      - none
-     - 43.8 to 134.0 (104.1)
-     - 26.9 to 88.0 (66.9)
+     - 44.6 to 127.8 (97.1)
+     - 27.8 to 83.8 (61.8)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 44.8 to 76.6 (45.7)
-     - 28.1 to 47.3 (25.0)
+     - 45.3 to 78.1 (46.6)
+     - 28.7 to 48.8 (25.9)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 45.0 to 78.2 (47.1)
-     - 28.3 to 49.0 (26.4)
+     - 44.6 to 79.4 (48.6)
+     - 27.8 to 50.3 (28.2)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 43.8 to 78.9 (49.0)
-     - 26.9 to 49.8 (28.7)
+     - 45.4 to 78.7 (47.2)
+     - 28.7 to 49.2 (26.3)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 45.2 to 80.0 (48.6)
-     - 28.7 to 50.9 (28.0)
+     - 44.6 to 76.3 (45.6)
+     - 27.8 to 46.6 (24.6)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 126.7 to 170.3 (57.5)
-     - 75.9 to 104.3 (34.2)
+     - 126.8 to 170.5 (57.5)
+     - 76.3 to 104.6 (34.0)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 138.2 to 178.6 (54.2)
-     - 84.3 to 106.8 (28.3)
+     - 138.7 to 178.5 (53.7)
+     - 85.1 to 107.3 (28.0)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 59.5
-     - skew 32.5
+     - skew 60.8
+     - skew 33.2
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 127.2 to 171.0 (57.6)
-     - 76.3 to 104.3 (33.7)
+     - 127.7 to 169.9 (56.1)
+     - 76.3 to 103.9 (33.4)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 138.1 to 178.4 (54.1)
-     - 84.9 to 107.5 (28.4)
+     - 141.6 to 181.6 (53.8)
+     - 87.1 to 109.7 (28.4)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 59.2
-     - skew 32.3
+     - skew 63.3
+     - skew 35.4
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 125.5 to 170.7 (59.0)
-     - 74.6 to 104.1 (35.3)
+     - 127.4 to 168.5 (55.0)
+     - 76.8 to 102.4 (31.4)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 139.4 to 179.8 (54.2)
-     - 85.9 to 108.7 (28.6)
+     - 137.7 to 179.9 (56.0)
+     - 84.6 to 108.4 (29.6)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 61.0
+     - skew 62.0
      - skew 34.1
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 126.9 to 171.1 (58.0)
-     - 76.3 to 104.7 (34.1)
+     - 127.5 to 169.3 (55.6)
+     - 76.1 to 103.3 (33.0)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 140.2 to 181.3 (55.0)
-     - 86.6 to 110.0 (29.2)
+     - 138.1 to 178.8 (54.5)
+     - 83.6 to 106.4 (28.6)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 61.8
-     - skew 34.1
+     - skew 60.3
+     - skew 31.3
      - info
 
 
@@ -1040,8 +1040,8 @@ pin at the same edge, and the arrivals of the clocks that leave the block with
 their rows. It holds each figure within the tolerance of Accuracy of the
 timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
-views of r66 (release 1.3), model less table, in ps, as below. On r70's
-views every difference is within 0.4 ps at SS and at FF.
+views of r66 (release 1.3), model less table, in ps, as below. On r72's
+views every difference is within 0.4 ps at SS and 0.5 ps at FF.
 
 .. list-table::
    :header-rows: 1

@@ -454,19 +454,24 @@ side. That puts the islands closer together where the control logic is
 dense. Further islands are then added at the middle of any group of
 registers that still lies over 15 um from an island, and an island that
 falls within 2.2 um of a register file moves out of its keep-out. Each
-island is laid out in two rows of about 3 um, and detailed placement then
-legalizes it with the logic around it. On the global placement of commit
+island is laid out in two rows of about 3 um. The islands are then held
+fixed while the global placer places the logic again around them,
+incrementally and timing-driven, so that legalization need not push the
+densest control logic aside. Legalized straight into the placed logic, the
+islands cost about 1,000 more repair buffers than a layout without them
+(runs/r68.rst); placed around, r72 has 10,936, against r66's 11,683. On the global placement of commit
 5c2a8db this gave 79 islands (948 spares, 126.7 um2 with the tie cells,
 0.9% of the standard-cell area), with every control register within
 14.7 um of an island's middle. The script stops if any control register
 lies over 25 um from one.
 
-In r70, the layout of release 1.4, the islands hold 948 spares of
+In r72, the layout of release 1.4, the islands hold 948 spares of
 123.2 um2 and 79 tie cells of 3.5 um2, 0.86% of the standard-cell area.
-With them the cells (macros included) cover 57.73% of the core, and 57.37%
-without them. The die stays at 266.76 by 135.54 um. The largest distance
-from a control register to the nearest spare of each kind, center to
-center, is:
+With them the cells (macros included) cover 57.64% of the core, and 57.28%
+without them. The die stays at 266.76 by 135.54 um. The logic placed again
+around the islands lies a little further from them than at global
+placement. The largest distance from a control register to the nearest
+spare of each kind, center to center, is:
 
 .. list-table::
    :header-rows: 1
@@ -477,29 +482,29 @@ center, is:
      - Register
      - Spare
    * - nand2
-     - 14.83
-     - u_core.u_hazard.owned_q[43][2]
-     - spare_54_nand2_1
-   * - nor2, inv, buf
-     - 14.85
-     - u_core.u_txn.g_row[25].entry_row[8]
-     - spare_43_nor2_0, _inv_1, _buf_0
-   * - aoi22
-     - 14.67
-     - u_core.u_hazard.valid_q[103][0]
-     - spare_63_aoi22_0
+     - 16.66
+     - u_rx_unpack.flit_word[217]
+     - spare_62_nand2_1
+   * - nor2
+     - 16.14
+     - u_rx_unpack.flit_word[217]
+     - spare_62_nor2_1
+   * - inv, buf, aoi22
+     - 16.67, 16.45, 16.05
+     - u_csr.csr_rvalid
+     - spare_06_inv_0, _buf_0, _aoi22_0
    * - oai22
-     - 15.15
-     - u_core.u_snoop.g_entry[7].line_entry[8]
-     - spare_26_oai22_0
+     - 17.08
+     - u_rx_unpack.flit_word[217]
+     - spare_62_oai22_0
    * - xnor2
-     - 14.75
-     - u_core.u_snoop.g_entry[7].line_entry[8]
-     - spare_26_xnor2_0
+     - 16.61
+     - u_rx_unpack.flit_word[217]
+     - spare_62_xnor2_0
    * - dff
-     - 13.97
-     - u_core.u_hazard.owned_q[43][3]
-     - spare_63_dff_1
+     - 15.65
+     - u_rx_unpack.flit_word[217]
+     - spare_62_dff_0
 
 ``make -f flow/flow.mk flow-spares FLOW_STAGE=6_final`` reads the final DEF
 and fails unless every island is whole and placed, every free spare is tied

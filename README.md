@@ -9,14 +9,14 @@ direction at 1.0 GHz. It has 21 register-file macros, four clock families, the
 modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 `cioa`, and the chiplet places it four times.
 
-![Final layout of r70: cells by unit with a legend, the register files in the middle band, the request side above, the lanes below (TX west, RX east), the 79 spare cell islands as black marks, and the pins by interface on the die's edges](doc/placement.png)
+![Final layout of r72: cells by unit with a legend, the register files in the middle band, the request side above, the lanes below (TX west, RX east), the 79 spare cell islands as black marks, and the pins by interface on the die's edges](doc/placement.png)
 
 **State: the sign-off command gives SIGNOFF PASS, but the block is not
-signed off. Release 1.4 is the hand-off of layout r70 at commit b4a3b46.**
+signed off. Release 1.4 is the hand-off of layout r72 at commit 4a8b0fe.**
 The block is judged by the installed sign-off command `signoff`, which the
-project needs, and only its SIGNOFF PASS counts. r70 is `make signoff` from a
-clean checkout of commit b4a3b46 with build/ empty, in a folder beside the
-specification's locked limits and testbench (runs/r70.rst,
+project needs, and only its SIGNOFF PASS counts. r72 is `make signoff` from a
+clean checkout of commit 4a8b0fe with build/ empty, in a folder beside the
+specification's locked limits and testbench (runs/r72.rst,
 runs/release_1.4.rst). Its sign-off ran every check, the four constraint
 audits among them, and every check passed:
 
@@ -25,64 +25,63 @@ audits among them, and every check passed:
 The project's own checks miss one of the specification's targets, so the
 block is not signed off:
 
-- tx_clk reaches the TX pins in 170.3 to 181.3 ps from its pin at SS,
+- tx_clk reaches the TX pins in 168.5 to 181.6 ps from its pin at SS,
   against 150 ps, after three attempts (runs/r18.rst) and a fourth form of
   the launch tree (runs/r34.rst).
 
 It is the only miss among the project's own checks. `make signoff` exits
 with status 2 whenever one of them fails or the verdict is not SIGNOFF
-PASS, as it did for r70; the miss stands in signoff/pending with its figure
+PASS, as it did for r72; the miss stands in signoff/pending with its figure
 and cause.
 
-Release 1.4 puts 79 islands of spare cells into the layout and adds a
-scripted metal-only ECO stage (`make -f flow/flow.mk flow-eco`), with its
-own sign-off configuration (signoff/cioa_eco.toml). r71 rehearsed the stage
-on r70's layout with a change of u_link's restart logic: four spares, 49.9 um
-of wire, no cell moved, and frozen, equiv, timing, the layout group, drc and
-lvs all pass (runs/r71.rst). The rehearsal's layout is not the hand-off.
-Release 1.4 misses two of its own margins against release 1.3: 12,714
-repair buffers and inverters against 11,683, and 0.045 mW more power at the
-workload than r66 where the spares leak 0.0001 mW (see Closed and open).
+Release 1.4 puts 79 islands of spare cells into the layout, places the
+logic around them, and adds a scripted metal-only ECO stage
+(`make -f flow/flow.mk flow-eco`) with its own sign-off configuration
+(signoff/cioa_eco.toml). r73 rehearsed the stage on r72's layout with a
+change of u_link's restart logic: four spares, 40.2 um of wire, no cell
+added, moved, resized or removed, and frozen, equiv, timing, the layout
+group, drc and lvs all pass (runs/r73.rst). The rehearsal's layout is not
+the hand-off.
 
 ## Targets
 
-Every figure is from r70 (runs/r70.rst), the closing run of release 1.4,
+Every figure is from r72 (runs/r72.rst), the closing run of release 1.4,
 unless the row names another run. Clock insertion counts from the clock pins,
 without the driver that the constraints put on each clock port
 (doc/layout.rst, Clock trees).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.888 ns | met, worst +10.7 ps | r70 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +8.0 ps in func and in shift (FF) | r70 sign-off |
-| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r70 sign-off |
-| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +11.7 ps, hold +9.2 ps at SS; +19.2 and +26.7 ps at FF | r70, runs/lanes_r70.txt |
-| RX window, 150 ps either side of each edge | 0 | met: setup +85.4 ps, hold +64.1 ps at SS | r70, runs/lanes_r70.txt |
-| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 240.1 to 315.2 ps, 77.7 ps at SS (66.1 ps at FF) | r70, runs/clocks_r70.txt |
-| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 271.9 to 324.5 ps at SS | r70 |
-| Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 95.0 to 96.5 ps at SS | r70 |
-| Skew across a group's RX capture flops | 20 ps | met: 17.4 to 18.3 ps at SS, 9.8 to 11.0 ps at FF, each flop at its active edge, no credit for the shared path | r70 |
-| tx_clk from its pin to the TX pins | 150 ps | 170.3 to 181.3 ps at SS (open, four attempts) | r70 |
-| Clock pin slew at TT | 60 ps | met: 54.1 ps at worst (an RX row flop) | r70, `flow-check-clocks` |
-| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r70, `flow-check-clocks` |
-| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r70 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 0.73% (5.1 mV) | r70 sign-off |
-| Synthesized cells | about 71,000 (plan, revision 2) | 72,136 | r70 sign-off |
-| Placed cells | | 87,964 without taps and fill, of which 1,027 spares and tie cells and 12,714 repair buffers and inverters (4,051 cells for hold) | r70, `flow-repair-cells` |
-| Spare cells | about 1% of the cell area, each kind within about 25 um of every control register | 948 spares and 79 tie cells in 79 islands, 126.7 um2 (0.86%); 13.97 to 15.15 um at worst by kind | r70, `flow-spares` |
-| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.4% at the floorplan; die 266.76 x 135.54 um (36,157 um2); 57.73% of the core after routing with the spares, 57.37% without | r70 |
-| SLVT share | at most 32% | 15.4% | r70, `checks/vt_share.py` |
-| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass, 0 violations | r70 sign-off |
-| Address to transmit FIFO | at most 9 core cycles | 9 | r70, `checks/latency.py` |
-| Completion to blocked request eligible | at most 6 core cycles | 6 | r70, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 | r70 sign-off |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r70 sign-off |
-| Coverage, lines and branches | 90% | 99.9%, 98.4% | r70 sign-off |
-| Mutants, general and control draws | 85%, 70% | 96.7%, 100% (survivor 18, caught by `make bench-align`; runs/mutants_r18.rst) | r70 sign-off |
-| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | within 0.7 ps at SS and 0.4 ps at FF; clock figures within 0.4 ps | r70, `make views` |
-| Power at the workload | | 99.03 mW (98.99 mW in r66); the register files are the largest share | r70 sign-off |
-| Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass; 4 spares within 10.8 um of the register, 49.9 um of wire, M1 to M6 and V1 to V5 changed | r71 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above | r70 |
+| core_clk setup at SS | 0.888 ns | met, worst +10.9 ps | r72 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +2.4 ps (AXI write data inputs, FF) | r72 sign-off |
+| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r72 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +11.5 ps, hold +7.5 ps at SS; +18.6 and +25.5 ps at FF | r72, runs/lanes_r72.txt |
+| RX window, 150 ps either side of each edge | 0 | met: setup +85.0 ps, hold +64.8 ps at SS | r72, runs/lanes_r72.txt |
+| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 244.8 to 313.0 ps, 70.8 ps at SS (58.0 ps at FF) | r72, runs/clocks_r72.txt |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 268.0 to 310.7 ps at SS | r72 |
+| Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 95.8 to 98.7 ps at SS | r72 |
+| Skew across a group's RX capture flops | 20 ps | met: 17.2 to 19.0 ps at SS, 10.1 to 11.7 ps at FF, each flop at its active edge, no credit for the shared path | r72 |
+| tx_clk from its pin to the TX pins | 150 ps | 168.5 to 181.6 ps at SS (open, four attempts) | r72 |
+| Clock pin slew at TT | 60 ps | met: 56.5 ps at worst (an RX row flop) | r72, `flow-check-clocks` |
+| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r72, `flow-check-clocks` |
+| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r72 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 0.67% (4.7 mV) | r72 sign-off |
+| Synthesized cells | about 71,000 (plan, revision 2) | 72,136 | r72 sign-off |
+| Placed cells | | 86,232 without taps and fill, of which 1,027 spares and tie cells and 10,936 repair buffers and inverters (3,646 cells for hold) | r72, `flow-repair-cells` |
+| Spare cells | about 1% of the cell area, each kind within about 25 um of every control register | 948 spares and 79 tie cells in 79 islands, 126.7 um2 (0.86%); 15.65 to 17.08 um at worst by kind | r72, `flow-spares` |
+| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.4% at the floorplan; die 266.76 x 135.54 um (36,157 um2); 57.64% of the core after routing with the spares, 57.28% without | r72 |
+| SLVT share | at most 32% | 17.6% | r72, `checks/vt_share.py` |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass, 0 violations | r72 sign-off |
+| Address to transmit FIFO | at most 9 core cycles | 9 | r72, `checks/latency.py` |
+| Completion to blocked request eligible | at most 6 core cycles | 6 | r72, `checks/latency.py` |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 | r72 sign-off |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r72 sign-off |
+| Coverage, lines and branches | 90% | 99.9%, 98.4% | r72 sign-off |
+| Mutants, general and control draws | 85%, 70% | 96.7%, 100% (survivor 18, caught by `make bench-align`; runs/mutants_r18.rst) | r72 sign-off |
+| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | within 0.8 ps at SS and 0.4 ps at FF; clock figures within 0.5 ps | r72, `make views` |
+| Power at the workload | | 98.98 mW (98.99 mW in r66); the register files are the largest share | r72 sign-off |
+| Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass; 4 spares 10.3 to 11.7 um from the register, 40.2 um of wire, V0, M7 to M9 and V6 to V9 unchanged | r73 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above | r72 |
 
 ## RTL freeze
 
@@ -106,9 +105,10 @@ The synthesis read now prints none of those 33 warnings.
 
 ## Releases
 
-Release 1.4 is the hand-off of r70, built by `make signoff` from a clean
-checkout of commit b4a3b46 (runs/release_1.4.rst, tag release-1.4 on the
-commit whose documents name r70). Release 1.3 was r66 at commit f2d94e1 and
+Release 1.4 is the hand-off of r72, built by `make signoff` from a clean
+checkout of commit 4a8b0fe (runs/release_1.4.rst, tag release-1.4 on the
+commit whose documents name r72). r70 (commit b4a3b46) was its first
+candidate (runs/r70.rst). Release 1.3 was r66 at commit f2d94e1 and
 its repeat r67 at afd874b (runs/release_1.3.rst, tag release-1.3), release
 1.2 r37 at commit 97ab06c (runs/release_1.2.rst, tag release-1.2), release
 1.1 r33 at commit a29d5a7 (runs/release_1.1.rst, tag release-1.1), and
@@ -122,20 +122,23 @@ project check passes.
 ## Closed and open
 
 Closed, each with its run: the spare cell islands, planned in doc/layout.rst
-(Spare cells) and checked on the final layout by `flow-spares`, which fails
-on each of its eight bad layouts (r70); the metal-only ECO stage, its
-sign-off configuration and its rehearsal (runs/r71.rst); the floorplan of
-revision 2 (runs/r18.rst), setup and hold in both modes at every corner,
-with the csr inputs' shift-mode hold now in the flow's constraints
-(runs/r68.rst), the TX and RX lane windows, static drop (runs/ir_grid.rst),
-the core_clk and ctrl_clk trees with the ctrl_clk gate (runs/r29.rst),
-core_clk's skew within its cap with the tree balanced again on the extracted
-routes (77.7 ps at SS in r70; runs/r61.rst, runs/r68.rst), the RX trees
-within 120 ps of the pin and their capture flops within 20 ps
+(Spare cells), with the logic placed again around them, and checked on the
+final layout by `flow-spares`, which fails on each of its eight bad layouts
+(r72); the metal-only ECO stage, its sign-off configuration and its
+rehearsal on the release layout (runs/r73.rst); the repair cells and power
+against release 1.3 (10,936 against 11,683, 98.98 against 98.99 mW;
+runs/r68.rst gives what the islands first cost); the floorplan of revision 2
+(runs/r18.rst), setup and hold in both modes at every corner, with the csr
+inputs' shift-mode hold now in the flow's constraints (runs/r68.rst), the
+TX and RX lane windows, static drop (runs/ir_grid.rst), the core_clk and
+ctrl_clk trees with the ctrl_clk gate (runs/r29.rst), core_clk's skew within
+its cap with the tree balanced again on the extracted routes and the clock
+gates in that balance (70.8 ps at SS in r72; runs/r61.rst, runs/r68.rst),
+the RX trees within 120 ps of the pin and their capture flops within 20 ps
 (runs/r27.rst), the TX launch flops' clock slew (runs/r34.rst), the
 register file clock pins' slew with the ICGx8DC port gates (runs/r58.rst),
 insertion counted from the clock pins and the models' clock figures held to
-it (runs/r26.rst), the timing models within 0.7 ps of the block, the four
+it (runs/r26.rst), the timing models within 0.8 ps of the block, the four
 constraint audits in `make signoff` (runs/audit_time.rst), the models'
 pessimistic holds of release 1.1 (runs/views_model.rst), the scan chains
 stitched again after the trees (runs/scan_restitch.rst), the routed ECO
@@ -146,26 +149,19 @@ reset with the master reset alongside, the tests for mutants 99, 101 and
 
 Open, the first in signoff/pending with its figure, the others listed here:
 
-- tx_clk reaches the TX pins in 170.3 to 181.3 ps from its pin at SS, against
+- tx_clk reaches the TX pins in 168.5 to 181.6 ps from its pin at SS, against
   150 ps. The port's driver takes 37 to 61 ps into the four group buffers,
   the group buffer about 30 ps, and the launch itself (flop, XNOR and port
   buffer) 80 to 110 ps. A root buffer beside the pin added 15 ps (r34).
-- Repair cells: 12,714 repair buffers and inverters in r70 (4,051 cells
-  for hold, 4,864 setup buffers), against r66's 11,683, which release 1.4
-  asked not to exceed, and the older goal of at most 10,000. Both the setup
-  buffers and the hold cells grew by about 500 once the spare islands were
-  placed among the densest control logic: r68 differs from r66 only from
-  the islands on, and has 1,011 more (runs/r68.rst). No attempt to bring
-  them down went into the release.
-- Power at the workload is 99.03 mW in r70 against 98.99 mW in r66, 0.045 mW
-  more, where release 1.4 allowed the spares' own leakage (0.0001 mW) more.
-  It follows the further repair buffers.
-- core_clk's skew at SS is 77.7 ps, within the cap of 80 ps but above the
-  aim of 70 ps (68.2 ps in r66). The balance cannot slow the earliest
-  registers without their buffers' slew at SS passing 45 ps (runs/r68.rst).
-- Worst setup at SS is +10.7 ps, 2.0 ps below r66's, on an AXI port budget
-  path that moved with the placement (runs/r70.rst).
-- The RX window's hold at SS is 64.1 ps, 2.2 ps below r37's 66.3 ps, which
+- core_clk's skew at SS is 70.8 ps, within the cap of 80 ps but 0.8 ps
+  above the aim of 70 ps (68.2 ps in r66). The balance cannot slow the
+  earliest registers without their buffers' slew at SS passing 45 ps
+  (runs/r68.rst).
+- Worst hold is +2.4 ps at the AXI write data inputs at FF, 3.4 ps below
+  r66's; the flow's view reads 4.8 ps there, and the gap was not traced
+  (runs/r72.rst). The older goal of at most 10,000 repair buffers and
+  inverters is still missed (10,936).
+- The RX window's hold at SS is 64.8 ps, 1.5 ps below r37's 66.3 ps, which
   release 1.3 asked to keep. Not worked on.
 - Mutant 18 survives the sign-off's mutants check. It only delays the
   aligner's lock at the ports, and the project's `make bench-align` catches
