@@ -466,7 +466,9 @@ islands cost about 1,000 more repair buffers than a layout without them
 lies over 25 um from one.
 
 In r72, the layout of release 1.4, the islands hold 948 spares of
-123.2 um2 and 79 tie cells of 3.5 um2, 0.86% of the standard-cell area.
+123.2 um2 and 79 tie cells of 3.5 um2, 0.86% of the standard-cell area. By
+kind, in um2 over all islands: nand2 13.8, nor2 13.8, inv 6.9, buf 5.8,
+aoi22 11.5, oai22 11.5, xnor2 13.8 and dff 46.1.
 With them the cells (macros included) cover 57.64% of the core, and 57.28%
 without them. The die stays at 266.76 by 135.54 um. The logic placed again
 around the islands lies a little further from them than at global
