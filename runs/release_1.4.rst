@@ -42,7 +42,9 @@ commit b64984f, which has r70's flow and checks, ran from a clean clone
 with an empty HOME (``env -i PATH="$PATH" HOME=/tmp/ci-empty-home
 TERM=dumb taskset -c 0-6 .ci/run``) and gave 9 passed, 0 failed in 14
 minutes, with the placed netlist and its spares proved equal to the RTL.
-The CI rehearsal of the tagged commit is in the README.
+A CI rehearsal of commit d0f6a9a, the first commit whose documents name
+r72 (later commits change documents only), ran the same way and gave 9
+passed, 0 failed in 14 minutes (22:05 to 22:19 UTC).
 
 What stays open is in signoff/pending:
 

@@ -108,7 +108,8 @@ The synthesis read now prints none of those 33 warnings.
 Release 1.4 is the hand-off of r72, built by `make signoff` from a clean
 checkout of commit 4a8b0fe (runs/release_1.4.rst, tag release-1.4 on the
 commit whose documents name r72). r70 (commit b4a3b46) was its first
-candidate (runs/r70.rst). Release 1.3 was r66 at commit f2d94e1 and
+candidate (runs/r70.rst). A CI rehearsal of commit d0f6a9a from a clean
+clone with an empty HOME gave 9 passed, 0 failed in 14 minutes. Release 1.3 was r66 at commit f2d94e1 and
 its repeat r67 at afd874b (runs/release_1.3.rst, tag release-1.3), release
 1.2 r37 at commit 97ab06c (runs/release_1.2.rst, tag release-1.2), release
 1.1 r33 at commit a29d5a7 (runs/release_1.1.rst, tag release-1.1), and
