@@ -32,7 +32,7 @@ The workload's activity enabled the ports in 0.6 % (header store) to 31 %
 never. Each port's clock now comes through a clock gate on the port's
 enable in the RTL wrapper, opened by scan_en like every other gate. The
 locked testbench passes on the new RTL (lines 99.9 %, branches 98.4 %,
-mutants 96.7 % and 100 %, with the same survivor 18), and eqcheck proves the
+mutants 96.7 % and 100 %, with the same survivor 18), and the equivalence checker proves the
 placed netlist of r47 equal to it.
 
 Clock skew
@@ -54,7 +54,7 @@ The skew stayed at 87 to 115 ps through r53 all the same. The tree builder
 reported 15 to 21 ps for core_clk's tree, but the timer put its registers
 59.6 ps apart right after the tree (with the derates), 33 ps apart (late
 arrivals, placement estimate) after the hooks' repairs, and 51 to 53 ps apart
-once routed (r47, r49). laypnr spends skew on setup up to ``-max_skew``, in
+once routed (r47, r49). The tree builder spends skew on setup up to ``-max_skew``, in
 the tree and in every later repair, and keeps a reserve for routing
 besides; with the bound of 20 ps it said so::
 
