@@ -10,10 +10,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register files have only a typical view. Their delays take 10% for
-# the corner on top of the 5% for variation.
-set_timing_derate -early -cell_delay 0.855 [get_lib_cells */fakeregfile_*]
-set_timing_derate -late -cell_delay 1.155 [get_lib_cells */fakeregfile_*]
+# The register files have only a typical view. Their delays take 47% for
+# the corner, each way, the specification's typical-view allowance (the kit's
+# DFFHQNx1 clock to output slows by 1.47 from TT to SS), with the 5% for
+# variation on top: 1.47 x 1.05 late and 0.53 x 0.95 early.
+set_timing_derate -early -cell_delay 0.5035 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.5435 [get_lib_cells */fakeregfile_*]
 
 # Asynchronous inputs. Each reset and phy_link_up enters through its own
 # synchronizers, so only the wire to the first stage is bounded and hold

@@ -7,6 +7,10 @@ cells = 100000
 
 [limits]
 ir_drop_pct = 2.0
+# The register files have only a typical view. The kit's own cells slow by
+# 1.32 to 1.51 from TT to SS (DFFHQNx1 clock to output 1.47), so their SS
+# delay takes at least that much, each way
+typical_view_derate_percent = 47
 
 [routing]
 top_layer = "M7"
