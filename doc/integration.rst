@@ -208,9 +208,9 @@ Home agent response time and stream figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The adapter holds 48 transactions. At full rate (2.5 lane clocks per line) a
-slot lives 48 x 2.5 = 120 ns, and the adapter's own share of a slot's life is
-about 39 ns, so the home must answer within about 80 ns at the pins for the
-full rate. Measured with the bench (``make bench-round-trip``, seed 1,
+slot lives 48 x 2.5 = 120 ns, of which the adapter's own share is about 39 ns.
+The home must answer within 77 ns at the pins for the full rate, as the table
+below gives. Measured with the bench (``make bench-round-trip``, seed 1,
 ``runs/bench_round_trip.rst``), counting from the request's flit at the TX pins
 to the answer's flit at the RX pins:
 
@@ -239,9 +239,9 @@ to the answer's flit at the RX pins:
      - 3.760
      - 3.600
 
-Full rate holds up to a home at 77 ns. The requirements' 160 ns round trip,
-less the adapter's own 39 ns, leaves the home about 121 ns, at which each
-stream runs at about 3.4 and 3.2 lane clocks per line.
+The requirements' 160 ns round trip, less the adapter's own 39 ns, leaves the
+home about 121 ns, at which each stream runs at about 3.4 and 3.2 lane clocks
+per line.
 
 Power
 -----

@@ -40,7 +40,8 @@ Ports
    * - phy_link_up
      - in
      - 1
-     - PHY status, asynchronous. A fall starts link reset
+     - PHY status, asynchronous. The link is held in link reset while it is
+       low
    * - axi_awvalid, axi_awready
      - in, out
      - 1, 1
@@ -253,6 +254,9 @@ Requests that meet
    * - Seventeenth outstanding snoop
      - Protocol error: link reset.
 
+In the snoop rows, at once means that the SnpResp waits for no message from
+the home. It leaves through the response queue, which the packer serves first.
+
 Registers
 ---------
 
@@ -276,14 +280,17 @@ register, answers SLVERR and changes nothing, and such a read returns 0. csr_wst
    * - 0x004
      - STATUS
      - RO
-     - bits 1:0 link state (0 down, 1 aligning, 2 running). bit 2 receiver aligned.
+     - bits 1:0 link state: 0 down (core_rst_n, rx_rst_n or tx_rst_n asserted,
+       or phy_link_up low), 1 aligning (the handshake of link reset), 2 running.
+       bit 2 receiver aligned.
        bit 3 phy_link_up as synchronized. bits 14:8 slots in use
    * - 0x008
      - ERROR
      - RW1C
      - bit 0 CREDIT (credit error). bit 1 PROTOCOL (protocol error). bit 2 LOST
-       (a write with B sent was lost at link reset). Each bit is sticky, and writing
-       1 clears it
+       (a write whose B was sent or presented was lost at link reset). Each bit
+       is sticky, and writing 1 clears it. Every error found in one header flit
+       sets its bit
    * - 0x00C
      - LOST_WRITES
      - RO
@@ -291,7 +298,8 @@ register, answers SLVERR and changes nothing, and such a read returns 0. csr_wst
    * - 0x010
      - LINK_RESETS
      - RO
-     - Link reset entries since reset, 16 bits, saturating
+     - Link resets entered from the running state since reset, 16 bits,
+       saturating
    * - 0x014
      - CREDITS
      - RO
@@ -301,8 +309,12 @@ register, answers SLVERR and changes nothing, and such a read returns 0. csr_wst
      - RO
      - 0x0C10_A001
 
-csr_irq is IRQ_ENABLE AND (any bit of ERROR). It falls in the cycle after the
-write that clears the last set bit of ERROR.
+Bits that the table does not name read 0.
+
+csr_irq is IRQ_ENABLE AND (any bit of ERROR). A write presents B at the
+ctrl_clk_out edge after its AW and W handshakes, and csr_irq falls one
+ctrl_clk_out cycle after the B of the write that clears the last set bit of
+ERROR is presented.
 
 Link
 ----
@@ -312,12 +324,14 @@ Flits
 
 The link carries one 256-bit flit each lane clock in each direction. Group g
 carries 64-bit word g of each flit: bits 31 to 0 follow the rising edge of its
-clock, and bits 63 to 32 the falling edge. A flit is either a header flit, with
-four 64-bit slots (slot g in group g), or a data flit. The data flits of the
-data-bearing slots of a header flit follow it, two for each in slot order. Data
-flit 0 of a line carries bytes 0 to 31 and flit 1 bytes 32 to 63, with byte i of
-the flit in bit 8i+7 to 8i. Every other flit is in header position. Idle is a
-header flit of four empty slots (all zeros).
+clock, and bits 63 to 32 the falling edge. On receive, bits 31 to 0 are
+captured at a rising edge of rx_clk[g] and bits 63 to 32 at the falling edge
+after it. A flit is either a header flit, with four 64-bit slots (slot g in
+group g), or a data flit. The data flits of the data-bearing slots of a header
+flit follow it, two for each in slot order. Data flit 0 of a line carries bytes
+0 to 31 and flit 1 bytes 32 to 63, with byte i of the flit in bit 8i+7 to 8i.
+Every other flit is in header position. Idle is a header flit of four empty
+slots (all zeros).
 
 Lane pins
 ~~~~~~~~~
@@ -351,7 +365,9 @@ Slot format
    * - 63:60
      - op
    * - 59:58
-     - vc (requests and Credit): vc 0 TC0 read, 1 TC0 write, 2 TC1 read, 3 TC1 write
+     - vc (requests and Credit): vc 0 TC0 read, 1 TC0 write, 2 TC1 read, 3 TC1
+       write. The adapter sends 0 there in WrBack and SnpResp, and ignores it in
+       CompData, CompOwn, WrAck and Snoop
    * - 57:49
      - tag
    * - 48:42
@@ -395,7 +411,7 @@ Slot format
    * - 5
      - SnpResp
      - out, no credit
-     - snoop tag (bits 3:0), always answers "no copy"
+     - snoop tag (bits 3:0, the tag's other bits 0), always answers "no copy"
      - 0
    * - 6
      - CompData
@@ -446,10 +462,12 @@ some but not all slots Align is a protocol error.
 Link reset
 ~~~~~~~~~~
 
-Link reset starts when phy_link_up falls, when software writes CTRL.LINK_RESET,
-on a credit or protocol error, while core_rst_n, rx_rst_n or tx_rst_n is
-asserted, and when an alignment flit with "alignment received" clear arrives
-while the link runs. In link reset each side sends alignment flits. It sets
+Link reset starts when software writes CTRL.LINK_RESET, on a credit or
+protocol error, and when an alignment flit with "alignment received" clear
+arrives while the link runs. While phy_link_up is low, and while core_rst_n,
+rx_rst_n or tx_rst_n is asserted, the link is held in link reset (STATUS link
+state 0), and it starts its handshake when the pin rises and the resets are
+released. In link reset each side sends alignment flits. It sets
 "alignment received" once its own receiver has aligned on the other side's
 alignment flits. A side leaves link reset, and starts to run, once it has sent an
 alignment flit with the bit set and received one with the bit set. While running,
@@ -459,9 +477,12 @@ alignment flits cannot restart the reset.
 Alignment flits that the other side sent before it last started to run can still
 arrive after this side enters link reset. To avoid taking them as an answer, a
 side clears "alignment received" in its first four alignment flits after each
-entry. It treats a received bit as valid, and sets its own, only after an
+entry, and keeps it clear while its receiver is not aligned. Every cause is an
+entry, also one that arrives while the link is aligning, which restarts the
+handshake. It treats a received bit as valid, and sets its own, only after an
 alignment flit with the bit clear has arrived since the entry, or 256 core_clk
-cycles after the entry. Sequence numbers keep counting across link resets.
+cycles after the entry. Sequence numbers keep counting across link resets, and
+start again at 0 only after a core or transmit reset.
 
 The receiver aligns its four groups on the sequence number. It drops words in
 each group until every group shows an Align word, then drops words in the groups
@@ -485,8 +506,8 @@ Link reset does the following, once, when it starts:
   write still waiting for W beats takes them first. An R burst that has already
   started finishes with its data and OKAY, and a B that is already presented
   keeps OKAY,
-- counts the writes that already had B but no WrAck in LOST_WRITES and sets
-  ERROR.LOST,
+- counts the writes whose B was sent or presented but that had no WrAck in
+  LOST_WRITES, and sets ERROR.LOST,
 - counts one in LINK_RESETS, if the link was running. A cause that arrives while
   the link is aligning restarts the handshake without a count, and the first
   link-up after reset is not counted.
@@ -540,7 +561,9 @@ both released, and restart their output flops in those two clocks. In the first,
 each tx_fwd_clk sends one more Align word or none, in the second it stays low, and
 it then runs again, starting with an Align word with sequence number 0 and
 "alignment received" clear. A receiver therefore sees one or two lane clocks
-without forwarded edges there.
+without forwarded edges there. The lanes then send idle flits until the
+packer's first alignment flit, whose sequence number is 0 again after a core or
+transmit reset.
 
 The output flops power up in any state, so tx_fwd_clk and tx_data are undefined
 from power-on until this first restart. Before it, a group's tx_fwd_clk can show

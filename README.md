@@ -74,8 +74,8 @@ without the driver that the constraints put on each clock port
 | Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass, 0 violations | r72 sign-off |
 | Address to transmit FIFO | at most 9 core cycles | 9 | r72, `checks/latency.py` |
 | Completion to blocked request eligible | at most 6 core cycles | 6 | r72, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line | 2.500 | r72 sign-off |
-| Throughput, read stream (RX) | at most 2.5 lane clocks per line | 2.400 | r72 sign-off |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500; 2.964 with a home at 100 ns | r72 sign-off; 100 ns from `make bench-round-trip` (Integration notes, Home agent response time and stream figures) |
+| Throughput, read stream (RX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.400; 2.796 with a home at 100 ns | r72 sign-off; 100 ns from `make bench-round-trip` (Integration notes, Home agent response time and stream figures) |
 | Coverage, lines and branches | 90% | 99.9%, 98.4% | r72 sign-off |
 | Mutants, general and control draws | 85%, 70% | 96.7%, 100% (survivor 18, caught by `make bench-align`; runs/mutants_r18.rst) | r72 sign-off |
 | Timing models against the block | 2 ps optimistic, 6 ps pessimistic | within 0.8 ps at SS and 0.4 ps at FF; clock figures within 0.5 ps | r72, `make views` |
