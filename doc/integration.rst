@@ -141,17 +141,23 @@ tx_rst_n or core_rst_n asserted.
 
 The four reset inputs may be asserted and released in any order. core_rst_n is
 also the fabric's ARESETn, so drive both from one source. phy_link_up is not a
-reset. It passes a core_clk synchronizer, and its fall starts link reset.
+reset. It passes a core_clk synchronizer, and while it is low the link is
+held in link reset.
 
 A reset of one domain alone does the following, as the RTL implements it:
 
 - core_rst_n stops the divider two core_clk cycles after the synchronized
-  assertion, once the ctrl domain has taken its reset on one more ctrl_clk
-  edge, so ctrl_clk and ctrl_clk_out stop low. After the synchronized release
-  the first ctrl_clk edge comes four core_clk cycles later, and the ctrl domain
-  stays in reset for the first two edges. Every core reset therefore returns
-  the registers to their reset values, whatever ctrl_rst_n does. The lanes are
-  held in reset with the core side, and the link is in link reset.
+  assertion, so ctrl_clk and ctrl_clk_out stop low. A running divider gives
+  the ctrl domain at least one more ctrl_clk edge in reset first. From the
+  second core_clk edge after core_rst_n is asserted until the ctrl domain
+  leaves reset, the csr ready, response and interrupt outputs are held low,
+  whatever state the flops powered up in. After the synchronized release the
+  first ctrl_clk edge comes four core_clk cycles later, and the ctrl domain
+  stays in reset for the first two edges. At power-up the divider can start
+  stopped, so the ctrl domain's first reset is taken at these first edges
+  after the release. Every core reset therefore returns the registers to
+  their reset values, whatever ctrl_rst_n does. The lanes are held in reset
+  with the core side, and the link is in link reset.
 - ctrl_rst_n resets the registers and the csr ports only. AXI4 traffic and
   the link go on.
 - rx_rst_n holds both sides of the four receive FIFOs empty and puts the link
@@ -199,10 +205,22 @@ adapter's throughput and freedom from deadlock rest:
    * - Order of a request after a snooping transaction to its line
      - the request is not answered until that snoop has its SnpResp
 
-The partner follows the same link reset handshake as the adapter (alignment
-flits with sequence numbers and the "alignment received" bit), sends alignment
-words while its transmit side is in reset, and commits a received line only
-when the next flit in header position is not an alignment flit.
+The partner follows the adapter's own link reset handshake, which the
+interface page gives (Alignment flits and Link reset). Its alignment flits are
+numbered and echo the last alignment flit that it received, its first four
+alignment flits after every entry go with "alignment received" clear, and it
+trusts the adapter and takes its acknowledgement only from current alignment
+flits, those whose echo names one of its own alignment flits sent since its
+entry. It sends alignment words while its transmit side is in reset, and
+commits a received line only when the next flit in header position is not an
+alignment flit.
+
+An echo is judged modulo 256, so it must come back before the adapter has sent
+256 more alignment flits. The adapter takes about 30 lane clocks of that
+itself (up to 16 flits in its transmit FIFO, its two crossings and its receive
+path). The link in both directions and the partner's time from receiving an
+alignment flit to sending the first flit that echoes it must therefore stay
+below 200 lane clocks together.
 
 Home agent response time and stream figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -452,12 +452,37 @@ protocol error.
 Alignment flits
 ~~~~~~~~~~~~~~~
 
-An alignment flit is a header flit whose four slots are Align words. An Align
-word has op 15, 0xA1C in bits 59:48, the "alignment received" bit in bit 47, a
-sequence number in bits 46:39 and zeros below. The four words of one alignment
-flit carry the same values. The sequence number counts up by one for each flit
-sent, so a receiver can tell which words belong to one flit. A header flit with
-some but not all slots Align is a protocol error.
+An alignment flit is a header flit whose four slots are Align words, and the
+four words of one alignment flit carry the same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - op (15)
+   * - 59:48
+     - 0xA1C
+   * - 47
+     - alignment received
+   * - 46:39
+     - sequence number
+   * - 38
+     - echo valid
+   * - 37:30
+     - echo
+   * - 29:0
+     - 0
+
+The sequence number counts up by one for each alignment flit sent, so a
+receiver can tell which words belong to one flit. It keeps counting across
+link resets and starts again at 0 only after a core or transmit reset. The
+echo is the sequence number of the last alignment flit that the side has
+received. Echo valid is set once the side's receiver has received one since
+it last aligned, and every cause of link reset clears it, as does a receiver
+that is not aligned. A header flit with some but not all slots Align is a
+protocol error.
 
 Link reset
 ~~~~~~~~~~
@@ -467,22 +492,32 @@ protocol error, and when an alignment flit with "alignment received" clear
 arrives while the link runs. While phy_link_up is low, and while core_rst_n,
 rx_rst_n or tx_rst_n is asserted, the link is held in link reset (STATUS link
 state 0), and it starts its handshake when the pin rises and the resets are
-released. In link reset each side sends alignment flits. It sets
-"alignment received" once its own receiver has aligned on the other side's
-alignment flits. A side leaves link reset, and starts to run, once it has sent an
-alignment flit with the bit set and received one with the bit set. While running,
-a side ignores alignment flits with the bit set, so the other side's late
-alignment flits cannot restart the reset.
+released. Every cause is an entry into link reset, also one that arrives while
+the link is aligning, and each entry starts the handshake again.
 
-Alignment flits that the other side sent before it last started to run can still
-arrive after this side enters link reset. To avoid taking them as an answer, a
-side clears "alignment received" in its first four alignment flits after each
-entry, and keeps it clear while its receiver is not aligned. Every cause is an
-entry, also one that arrives while the link is aligning, which restarts the
-handshake. It treats a received bit as valid, and sets its own, only after an
-alignment flit with the bit clear has arrived since the entry, or 256 core_clk
-cycles after the entry. Sequence numbers keep counting across link resets, and
-start again at 0 only after a core or transmit reset.
+In link reset each side sends alignment flits. A side sets "alignment
+received" once its receiver is aligned, it trusts the other side, and its
+first four alignment flits since the entry have gone with the bit clear. It
+keeps the bit clear while its receiver is not aligned. A side leaves link
+reset, and starts to run, once it has sent an alignment flit with the bit set
+and taken an acknowledgement, in either order. While running, a side ignores
+alignment flits with the bit set, so the other side's late alignment flits
+cannot restart the reset.
+
+Alignment flits that the other side sent before it last started to run can
+still arrive after this side enters link reset. A side therefore acts only on
+current alignment flits, which the other side sent after it had received one
+of this side's alignment flits since this side's entry. A received alignment
+flit is current when its echo valid bit is set and its echo names one of the
+alignment flits that this side has sent since the entry,
+``1 <= (s - echo) mod 256 <= n``. Here s is the sequence number of this side's
+next alignment flit, and n is the number of alignment flits that it has sent
+since the entry, which saturates at 255.
+
+A side trusts the other side once a current alignment flit, with either value
+of "alignment received", has arrived since the entry. It takes an
+acknowledgement only from a current alignment flit with the bit set, and keeps
+it until the next entry.
 
 The receiver aligns its four groups on the sequence number. It drops words in
 each group until every group shows an Align word, then drops words in the groups
@@ -534,13 +569,18 @@ resets. The table gives what a reset of one domain alone does.
      - Effect on the other domains
    * - core_rst_n
      - axi_awready, axi_wready and axi_arready are low. No AXI response is sent.
-       ctrl_clk and ctrl_clk_out stop low. The csr ready and response outputs
-       are low. Both sides of every crossing FIFO are empty. The link is in link
-       reset
+       ctrl_clk and ctrl_clk_out stop low. From the second core_clk edge after
+       core_rst_n is asserted (the reset synchronizer's two stages) until the
+       ctrl domain leaves reset, csr_awready, csr_wready, csr_arready,
+       csr_bvalid, csr_rvalid and csr_irq are low, whatever state the flops
+       powered up in. Both sides of every crossing FIFO are empty. The link is
+       in link reset
      - The ctrl domain is held in reset until two ctrl_clk edges after the divider
        restarts, so the registers return to their reset values and every
-       AXI4-Lite transfer in flight ends without a response. The lane domains
-       are held empty and send alignment words
+       AXI4-Lite transfer in flight ends without a response. After power-up the
+       divider can start stopped, and the ctrl domain then takes its first reset
+       at the first ctrl_clk edges after the release. The lane domains are held
+       empty and send alignment words
    * - ctrl_rst_n
      - csr_awready, csr_wready and csr_arready are low, and every register returns
        to its reset value: CTRL, ERROR, LOST_WRITES and LINK_RESETS are cleared,
@@ -552,8 +592,8 @@ resets. The table gives what a reset of one domain alone does.
      - Open AXI transactions complete with SLVERR through link reset
    * - tx_rst_n
      - Both sides of the transmit FIFOs are held empty. Every group sends Align
-       words with "alignment received" clear and sequence number 0. The link is in
-       link reset
+       words with "alignment received" and echo valid clear and sequence number
+       0. The link is in link reset
      - Open AXI transactions complete with SLVERR through link reset
 
 The transmit lanes leave reset two lane clocks after core_rst_n and tx_rst_n are

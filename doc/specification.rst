@@ -452,14 +452,31 @@ reset, counts LINK_RESETS and LOST_WRITES, and keeps the error bits. rx_rst_n an
 tx_rst_n reach it through core_clk synchronizers. phy_link_up passes a
 synchronizer first.
 
-The link comes up once the adapter has received an alignment flit with "alignment
-received" set, which it treats as valid, and has sent one, in either order.
-cioa_link keeps a received acknowledged flit until the next cause of link reset, so
-one that arrives before the adapter has sent its own still counts when the adapter
-sends it. The other side may restart its own handshake right after its
-acknowledged flit, so that no further acknowledged flit follows. The adapter then
-starts to run once it has sent its own, and the other side's next alignment flit
-with the bit clear starts link reset again, with one count in LINK_RESETS.
+The handshake of link reset is given in the interface page (Link reset). The
+packer numbers the alignment flits, counts those sent since the last entry, and
+writes into each one the echo of the last alignment flit that the unpacker
+delivered. cioa_link judges every received alignment flit by its echo. The
+first current flit since the entry makes the adapter trust the other side,
+and a current flit with "alignment received" set is the acknowledgement.
+cioa_link keeps a taken acknowledgement until the next entry, so one that
+arrives before the adapter has sent its own still counts when the adapter sends
+it. The link comes up once the adapter has taken an acknowledgement and sent
+an alignment flit with the bit set, in either order.
+
+A side runs only on an acknowledgement that the other side sent after it had
+received a flit of this side's current entry, and every clear flit of the other
+side's handshake arrives before that acknowledgement. A running side therefore
+meets a clear flit only from a new entry of the other side, which needs a new
+cause there. An echo comes back a few tens of lane clocks after the flit that
+it names, far fewer than 256 alignment flits, so its age taken modulo 256
+cannot alias (Integration notes, Link partner, gives the bound).
+
+The other side may restart its own handshake right after its acknowledged
+flit, so that no further acknowledged flit follows. The adapter then starts to
+run once it has sent its own, and the other side's next alignment flit with the
+bit clear starts link reset again, with one count in LINK_RESETS. The other
+side's flits are current again only once they echo a flit of that new entry,
+and the handshake that follows brings the link up.
 
 Resets
 ------
@@ -471,11 +488,18 @@ one side alone replays or loses flits. Each side therefore also gets a synchroni
 copy of the other side's reset.
 
 core_rst_n resets the divider, so ctrl_clk stops low, since the gate's latch then
-holds 0. The ctrl domain's reset is ctrl_rst_n, synchronized on ctrl_clk, or
-ctrl_hold, a core_clk register that holds it after the divider restarts. The first
-ctrl_clk edge comes four core_clk cycles after the synchronized core reset falls,
-and the first two edges are held in reset. The ctrl domain is therefore defined
-after every core reset, whichever reset is released first. A core reset also ends
+holds 0. The divider's entry and stop flops have no reset, so at power-up it can
+also start stopped, and the ctrl domain may get no ctrl_clk edge during the first
+core reset. The ctrl domain's reset is ctrl_rst_n, synchronized on ctrl_clk, or
+ctrl_hold, the synchronized core reset ORed with a core_clk register that holds
+the domain in reset until two ctrl_clk edges after the divider restarts. The
+first ctrl_clk edge comes four core_clk cycles after the synchronized core reset
+falls. While ctrl_hold is asserted, the csr ready, valid and interrupt outputs
+and every ctrl-domain signal that the core domain reads are held at their reset
+values. The ctrl domain is therefore defined from the synchronized core reset
+on, whatever state its flops power up in, and its flops take their reset at the
+first ctrl_clk edges after the release at the latest, whichever reset is
+released first. A core reset also ends
 every AXI4-Lite transfer in flight, so the external master must be reset with the
 core (Integration notes, section Resets).
 
