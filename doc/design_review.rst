@@ -13,7 +13,8 @@ covers it. Bench runs are named by their plusargs
 (``test=hazards`` and so on).
 
 The budget pass confirmed these figures: the hazard cycle leaves about 553 ps after
-the macro's clock-to-output (218 ps with the 10% typical-view derate and 5% OCV),
+the macro's clock-to-output (336.5 ps late and 109.8 ps early, the Liberty's 218 ps
+with the typical-view allowance of 47% each way and 5% for on-chip variation),
 uncertainty and setup, against about 435 ps of logic; a read reaches the transmit
 FIFO in 9 cycles; the release path fits in 6; receive setup has more than 100 ps
 of margin; every edge has room for its pins; the macros take 5,150 um2.
