@@ -505,11 +505,11 @@ alignment flits with the bit set, so the other side's late alignment flits
 cannot restart the reset.
 
 Alignment flits that the other side sent before it last started to run can
-still arrive after this side enters link reset. A side therefore acts only on
-current alignment flits, which the other side sent after it had received one
-of this side's alignment flits since this side's entry. A received alignment
-flit is current when its echo valid bit is set and its echo names one of the
-alignment flits that this side has sent since the entry,
+still arrive after this side enters link reset, so only current alignment
+flits are taken as an answer, those that the other side sent after it had
+received one of this side's alignment flits since this side's entry. A
+received alignment flit is current when its echo valid bit is set and its echo
+names one of the alignment flits that this side has sent since the entry,
 ``1 <= (s - echo) mod 256 <= n``. Here s is the sequence number of this side's
 next alignment flit, and n is the number of alignment flits that it has sent
 since the entry, which saturates at 255.
