@@ -271,22 +271,24 @@ edge 1 and dispatched by the unpacker at edge 2. The core side clears the valid
 bit at edge 3 and wakes the oldest waiter of the set, which is at the lookup
 arbiter in cycle 6 at the latest.
 
-The 9-cycle figure ends at the transmit FIFO write and the 6-cycle figure
-starts when a word leaves a receive FIFO, so at the ports the crossings add
-their own latency, derived here from the RTL. A flit written into an empty transmit FIFO passes the two synchronizer stages
-of the write pointer and the pointer register on tx_clk, is read into the lane
-word at the next rising edge of tx_clk, and leaves the launch flops on bits
-31:0 at the rising edge after that. Bits 31:0 therefore leave 4 to 5 lane
-clocks after the FIFO write, with the delay from the tx_clk pin to the TX pins
-on top, and bits 63:32 half a lane clock later. On receive, a word is formed
-at the rising edge of rx_clk after the one that captures its bits 31:0, and is
-written into its FIFO at the next one. Its write pointer then passes two
-core_clk synchronizer stages, and the word leaves the FIFO at the core_clk
-edge after that, once every group holds its word of the flit. From the edge
-that captures bits 31:0 of the last group of a flit to its leaving the FIFO
-is 2 lane clocks and 2 to 3 core_clk cycles, 3.8 to 4.7 lane clocks. Each
-spread is the phase of the two clocks, and it also covers a first synchronizer
-stage that takes the pointer one edge late.
+The 9-cycle figure ends at the transmit FIFO write and the 6-cycle figure starts
+when a word leaves a receive FIFO, so at the ports the crossings add their own
+latency, derived here from the RTL. A flit written into an empty transmit FIFO
+passes the two synchronizer stages of the write pointer and the pointer register
+on tx_clk, is read into the lane word at the next rising edge of tx_clk, and
+leaves the launch flops on bits 31:0 at the rising edge after that. Bits 31:0
+therefore leave 4 to 5 lane clocks after the FIFO write, with the delay from the
+tx_clk pin to the TX pins on top, and bits 63:32 half a lane clock later.
+
+On receive, a word is formed at the rising edge of rx_clk after the one that
+captures its bits 31:0, and is written into its FIFO at the next one. Its write
+pointer then passes two core_clk synchronizer stages, and the word can leave at
+the core_clk edge after that. Once aligned, the four words of a flit leave their
+FIFOs together, so the last group to arrive sets the time. From the edge that
+captures bits 31:0 of that group's word to the flit's leaving the FIFOs is 2
+lane clocks and 2 to 3 core_clk cycles, 3.8 to 4.7 lane clocks. Each spread is
+the phase of the two clocks, and it also covers a first synchronizer stage that
+takes the pointer one edge late.
 
 Boundary between the request side and the link side
 ---------------------------------------------------
