@@ -469,7 +469,7 @@ side's handshake arrives before that acknowledgement. A running side therefore
 meets a clear flit only from a new entry of the other side, which needs a new
 cause there. An echo comes back a few tens of lane clocks after the flit that
 it names, far fewer than 256 alignment flits, so its age taken modulo 256
-cannot alias (Integration notes, Link partner, gives the bound).
+cannot alias. The integration notes (Link partner) give the bound.
 
 The other side may restart its own handshake right after its acknowledged
 flit, so that no further acknowledged flit follows. The adapter then starts to
