@@ -177,8 +177,15 @@ proc balance::touched_pins {cell} {
 
 proc balance::worst_slew {cell} {
   set worst 0.0
-  set net [[[ord::get_db_block] findInst $cell] findITerm Y]
-  foreach iterm [[$net getNet] getITerms] {
+
+  # Take the output by direction, since a clock gate's is GCLK
+  set output NULL
+  foreach iterm [[[ord::get_db_block] findInst $cell] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]

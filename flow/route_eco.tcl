@@ -70,6 +70,9 @@ proc eco_replace {cells} {
   detailed_route {*}$::all_args
 }
 
+# Keep the routed database from before the ECO, to start it again from
+write_db [file join $::env(RESULTS_DIR) 5_2_route_pre_eco.odb]
+
 set_propagated_clock [all_clocks]
 eco_extract
 
@@ -80,7 +83,10 @@ if {![info exists ::env(CIOA_BALANCE_TCL)] || ![file exists $::env(CIOA_BALANCE_
 }
 source $::env(CIOA_BALANCE_TCL)
 for {set pass 0} {$pass < $::env(CIOA_BALANCE_PASSES)} {incr pass} {
-  set resized [balance::run $::env(CIOA_BALANCE_GOAL) $::env(CIOA_BALANCE_MARGIN) $::env(CIOA_BALANCE_SLEW) $::env(CIOA_BALANCE_ROUNDS)]
+  if {[catch {balance::run $::env(CIOA_BALANCE_GOAL) $::env(CIOA_BALANCE_MARGIN) $::env(CIOA_BALANCE_SLEW) $::env(CIOA_BALANCE_ROUNDS)} resized]} {
+    puts $::errorInfo
+    utl::error FLW 957 "Clock balance failed: $resized"
+  }
   if {[llength $resized] == 0} break
   eco_replace $resized
   eco_extract
