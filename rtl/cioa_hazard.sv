@@ -322,13 +322,15 @@ module cioa_hazard #(
       end
       wrack_now[w] = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        wrack_now[w] = wrack_now[w] || (wrack_ok[i] && (wrack_entry[i] == {2'(w), lookup_set}));
+        wrack_now[w] = wrack_now[w] || (wrack_seen[i] && (wrack_entry[i] == {2'(w), lookup_set}));
       end
     end
   end
 
   assign valid_now = set_valid | recent_way;
   assign hit       = valid_now & tag_match;
+  // A WrAck of this cycle counts only on an owned way, which set_owned
+  // already asks for
   assign owned_hit = hit & set_owned & ~lookup_snoop_skip & ~wrack_now;
   assign set_full  = &valid_now;
 
@@ -411,22 +413,15 @@ module cioa_hazard #(
     decision_snoop_tag <= lookup_snoop_tag;
   end
 
-  // Events on the entries
-  logic [3:0] release_seen;
-  logic [3:0][8:0] release_entry;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      release_seen[i]  = wrack_ok[i] || (link_up && release_valid[i]);
-      release_entry[i] = wrack_ok[i] ? wrack_entry[i] : event_entry[i];
-    end
-  end
-
-  // Decode each event once: its set, and its way among the four
+  // Events on the entries. A WrAck clears an entry only where the entry's
+  // own owned bit is set, which each entry reads in place, so that no clear
+  // waits for a lookup of the owned bits by the message's entry. A message is
+  // a WrAck or a completion, never both, so a release and a WrAck of one
+  // message never meet.
+  logic [3:0][SETS-1:0] wrack_set;
   logic [3:0][SETS-1:0] event_set;
-  logic [3:0][SETS-1:0] release_set;
-  logic [3:0][3:0]      release_way;
   logic [3:0][3:0]      wrack_way;
+  logic [3:0][3:0]      release_way;
   logic [3:0][3:0]      own_way;
   logic [SETS-1:0]      issue_set;
   logic [3:0]           issue_way;
@@ -434,12 +429,12 @@ module cioa_hazard #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int s = 0; s < SETS; s++) begin
-        release_set[i][s] = (release_entry[i][6:0] == 7'(s));
-        event_set[i][s]   = (event_entry[i][6:0] == 7'(s));
+        wrack_set[i][s] = (wrack_entry[i][6:0] == 7'(s));
+        event_set[i][s] = (event_entry[i][6:0] == 7'(s));
       end
       for (int w = 0; w < 4; w++) begin
-        release_way[i][w] = release_seen[i] && (release_entry[i][8:7] == 2'(w));
-        wrack_way[i][w]   = wrack_ok[i] && (release_entry[i][8:7] == 2'(w));
+        wrack_way[i][w]   = wrack_seen[i] && (wrack_entry[i][8:7] == 2'(w));
+        release_way[i][w] = link_up && release_valid[i] && !wrack_seen[i] && (event_entry[i][8:7] == 2'(w));
         own_way[i][w]     = link_up && own_valid[i] && (event_entry[i][8:7] == 2'(w));
       end
     end
@@ -461,8 +456,8 @@ module cioa_hazard #(
       clear_owned[s] = 4'd0;
       set_own[s]     = 4'd0;
       for (int i = 0; i < 4; i++) begin
-        clear_valid[s] = clear_valid[s] | (release_way[i] & {4{release_set[i][s]}});
-        clear_owned[s] = clear_owned[s] | (wrack_way[i] & {4{release_set[i][s]}});
+        clear_valid[s] = clear_valid[s] | (wrack_way[i] & {4{wrack_set[i][s]}} & owned_q[s]) | (release_way[i] & {4{event_set[i][s]}});
+        clear_owned[s] = clear_owned[s] | (wrack_way[i] & {4{wrack_set[i][s]}});
         set_own[s]     = set_own[s] | (own_way[i] & {4{event_set[i][s]}});
       end
     end
@@ -504,8 +499,8 @@ module cioa_hazard #(
 
   always_comb begin
     wake_set = {SETS{recent_retry_issue}} & issue_set;
-    for (int i = 0; i < 4; i++) begin
-      wake_set = wake_set | ({SETS{release_seen[i]}} & release_set[i]);
+    for (int s = 0; s < SETS; s++) begin
+      wake_set[s] = wake_set[s] || (|clear_valid[s]);
     end
   end
 

@@ -747,24 +747,30 @@ module cioa_txn #(
   logic [OUTSTANDING-1:0]   open_owner;
   logic [OUTSTANDING-1:0]   granted;
   logic [OUTSTANDING-1:0]   b_given;
-  logic [OUTSTANDING-1:0][3:0] ack_match;
+  logic [OUTSTANDING-1:0][3:0] entry_match;
+  logic [OUTSTANDING-1:0]   wrback_seen;
+  logic [3:0]               open_match;
   logic [3:0]               ack_open;
 
+  // Match each message's entry against the slots first, and take the
+  // WrAck's own valid, which comes late from the owned bits, last
   always_comb begin
     for (int s = 0; s < OUTSTANDING; s++) begin
-      open_owner[s] = owner_q[s] && !acked_q[s] && !b_given_q[s];
-      granted[s]    = got_own[s] || (got_data[s] && write_q[s]);
-      b_given[s]    = b_okay && (b_okay_slot == SLOT_BITS'(s));
+      open_owner[s]  = owner_q[s] && !acked_q[s] && !b_given_q[s];
+      granted[s]     = got_own[s] || (got_data[s] && write_q[s]);
+      b_given[s]     = b_okay && (b_okay_slot == SLOT_BITS'(s));
+      wrback_seen[s] = wrback_out_q[s] || wrback_sent_q[s];
       for (int i = 0; i < 4; i++) begin
-        ack_match[s][i] = wrack_valid[i] && (msg_word[i][57:49] == entry_q[s]) && (wrback_out_q[s] || wrback_sent_q[s]);
+        entry_match[s][i] = (msg_word[i][57:49] == entry_q[s]) && wrback_seen[s];
       end
-      acked_now[s] = |ack_match[s];
+      acked_now[s] = |(entry_match[s] & wrack_valid);
     end
     for (int i = 0; i < 4; i++) begin
-      ack_open[i] = 1'b0;
+      open_match[i] = 1'b0;
       for (int s = 0; s < OUTSTANDING; s++) begin
-        ack_open[i] = ack_open[i] || (ack_match[s][i] && open_owner[s]);
+        open_match[i] = open_match[i] || (entry_match[s][i] && open_owner[s]);
       end
+      ack_open[i] = wrack_valid[i] && open_match[i];
     end
   end
 
@@ -800,7 +806,18 @@ module cioa_txn #(
   assign grant_total    = 3'(own_valid[0]) + 3'(own_valid[1]) + 3'(own_valid[2]) + 3'(own_valid[3]);
   assign wrack_total    = 3'(wrack_valid[0]) + 3'(wrack_valid[1]) + 3'(wrack_valid[2]) + 3'(wrack_valid[3]);
   assign ack_open_total = 3'(ack_open[0]) + 3'(ack_open[1]) + 3'(ack_open[2]) + 3'(ack_open[3]);
-  assign b_close        = b_okay && slot_flag(open_owner, b_okay_slot) && !slot_flag(acked_now, b_okay_slot);
+  // B closes an open owner unless a WrAck of this cycle acknowledges it
+  logic       b_open;
+  logic [3:0] b_match;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      b_match[i] = (msg_word[i][57:49] == slot_entry(entry_q, b_okay_slot)) && slot_flag(wrback_seen, b_okay_slot);
+    end
+  end
+
+  assign b_open  = b_okay && slot_flag(open_owner, b_okay_slot);
+  assign b_close = b_open && !(|(b_match & wrack_valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin
