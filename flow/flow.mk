@@ -222,6 +222,30 @@ flow-picture-routed: $(FLOW_RESULTS)/6_final.gds
 	$(FLOW_PIN) klayout -zz -r flow/picture_layout.py -rd gds=$< -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp \
 	  -rd window="$(FLOW_ROUTED_WINDOW)" -rd image=$(FLOW_ROUTED_PICTURE)
 
+# Worst setup at SS and hold at FF from and to each register file, in each
+# mode, one corner a session on the stage's SPEF. The register files have a
+# typical view only, so these paths rest on the allowance of the
+# constraints. FLOW_MACRO_RUN=r76 writes the table to
+# runs/macro_paths_r76.txt.
+FLOW_MACRO_RUN   ?=
+FLOW_MACRO_TABLE ?= $(if $(FLOW_MACRO_RUN),runs/macro_paths_$(FLOW_MACRO_RUN).txt,$(FLOW_REPORTS)/$(FLOW_STAGE)_macro_paths.txt)
+FLOW_MACRO_PATHS  = $(FLOW_REPORTS)/$(FLOW_STAGE)_macro_paths
+.PHONY: flow-macro-paths
+flow-macro-paths:
+	@rm -f $(FLOW_MACRO_PATHS)_*.rpt
+	@for mode in $(FLOW_MODES); do for corner in slow fast; do \
+	  name=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  echo "Timing the register files of $(FLOW_STAGE) in mode $$mode at $$name"; \
+	  CLOCK_CORNER=$$corner CORNER_NAME=$$name MODE_NAME=$$mode DATABASE=$(FLOW_STAGE).odb MODE_SDC=$(abspath constraints)/cioa_$$mode.sdc \
+	    SPEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).spef REPORT=$(abspath $(FLOW_MACRO_PATHS))_$${mode}_$$corner.rpt \
+	    $(FLOW_RUN) RUN_SCRIPT=$(abspath flow/macro_paths.tcl) RUN_LOG_NAME_STEM=$(FLOW_STAGE)_macro_paths_$${mode}_$$corner > /dev/null \
+	    || { grep -h '^FAIL\|^Error' $(FLOW_LOGS)/$(FLOW_STAGE)_macro_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@{ echo "# make -f flow/flow.mk flow-macro-paths on $(FLOW_STAGE) of $$(cat $(FLOW_RTL)/commit 2>/dev/null || git rev-parse --short HEAD), slack in ps"; \
+	  head -1 $(FLOW_MACRO_PATHS)_func_slow.rpt; \
+	  for report in $(FLOW_MACRO_PATHS)_*.rpt; do tail -n +2 $$report; done; } > $(FLOW_MACRO_TABLE)
+	@cat $(FLOW_MACRO_TABLE)
+
 # Insertion and skew of every clock at SS and FF against the caps, in one
 # table. Insertion counts from the arrival at each clock pin, and the driving
 # cell of the constraints only sets the pin's slew. Each corner is timed in a
