@@ -293,7 +293,6 @@ module cioa_hazard #(
   logic [3:0]  tag_match;
   logic [3:0]  valid_now;
   logic [3:0]  hit;
-  logic [3:0]  owned_hit;
   logic [3:0]  wrack_now;
   logic        set_full;
   logic [1:0]  free_way;
@@ -329,9 +328,6 @@ module cioa_hazard #(
 
   assign valid_now = set_valid | recent_way;
   assign hit       = valid_now & tag_match;
-  // A WrAck of this cycle counts only on an owned way, which set_owned
-  // already asks for
-  assign owned_hit = hit & set_owned & ~lookup_snoop_skip & ~wrack_now;
   assign set_full  = &valid_now;
 
   always_comb begin
@@ -375,13 +371,22 @@ module cioa_hazard #(
   logic is_retry;
   logic is_snoop;
   logic bypass;
-  logic blocked;
+  logic go;
+  logic held;
+  logic [3:0] wait_mask;
 
   assign is_request = lookup_valid && (lookup_kind == KIND_REQUEST);
   assign is_retry   = lookup_valid && (lookup_kind == KIND_RETRY) && link_up;
   assign is_snoop   = lookup_valid && (lookup_kind == KIND_SNOOP) && link_up;
   assign bypass     = !lookup_legal || !link_up;
-  assign blocked    = (|hit) || set_full || (is_request && waiters_ahead);
+
+  // The register files' tag compares come last: each way's hit meets only
+  // masks made from the earlier state
+  assign go        = (is_request && !bypass) || is_retry;
+  assign held      = set_full || (is_request && waiters_ahead);
+  // A WrAck of this cycle counts only on an owned way, which set_owned
+  // already asks for
+  assign wait_mask = {4{go}} | ({4{is_snoop}} & set_owned & ~lookup_snoop_skip & ~wrack_now);
 
   assign claim_valid = is_request;
   assign claim_write = lookup_write;
@@ -401,8 +406,8 @@ module cioa_hazard #(
     decision_retry     <= is_retry;
     decision_snoop     <= is_snoop;
     decision_error     <= is_request && bypass;
-    decision_issue     <= (is_request && !bypass && !blocked) || (is_retry && !blocked);
-    decision_wait      <= (is_request && !bypass && blocked) || (is_retry && blocked) || (is_snoop && (|owned_hit));
+    decision_issue     <= go && !held && !(|hit);
+    decision_wait      <= (go && held) || (|(hit & wait_mask));
     decision_slot      <= is_request ? next_slot : lookup_slot;
     decision_entry     <= {is_snoop ? hit_way : free_way, lookup_set};
     decision_line      <= lookup_line;
