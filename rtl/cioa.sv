@@ -438,6 +438,7 @@ module cioa (
     .protocol_error(unpack_error),
     .msg_valid     (msg_valid),
     .flit_word     (flit_word),
+    .msg_word      (msg_word),
     .rxd_valid     (rxd_valid),
     .rxd_slot      (rxd_slot),
     .rxd_half      (rxd_half),
@@ -447,7 +448,6 @@ module cioa (
     .credit_vc     (credit_vc)
   );
 
-  assign msg_word = flit_word;
   assign rxd_data = flit_word;
 
   // Transmit path
