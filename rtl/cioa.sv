@@ -179,6 +179,16 @@ module cioa (
   logic             link_reset_request;
   logic [2:0]       error_clear;
 
+  // Ctrl domain outputs ahead of the hold
+  logic             register_awready;
+  logic             register_wready;
+  logic             register_bvalid;
+  logic             register_arready;
+  logic             register_rvalid;
+  logic             register_irq;
+  logic             register_link_reset;
+  logic [2:0]       register_error_clear;
+
   assign scan_out = 20'd0;
 
   // Synchronize each reset into every domain that it resets
@@ -566,6 +576,21 @@ module cioa (
     .tx_fwd_clk(tx_fwd_clk[3])
   );
 
+  // Hold the ctrl domain's port handshakes, interrupt and core strobes
+  // at their reset values through ctrl_hold. The divider can power up
+  // stopped, and the ctrl registers then keep their power-up values until
+  // the first ctrl_clk edges after the release, where the master already
+  // samples them. ctrl_hold falls at a ctrl_clk edge that resets these
+  // registers once more, so the outputs cannot pulse there.
+  assign csr_awready        = register_awready && !ctrl_hold;
+  assign csr_wready         = register_wready && !ctrl_hold;
+  assign csr_bvalid         = register_bvalid && !ctrl_hold;
+  assign csr_arready        = register_arready && !ctrl_hold;
+  assign csr_rvalid         = register_rvalid && !ctrl_hold;
+  assign csr_irq            = register_irq && !ctrl_hold;
+  assign link_reset_request = register_link_reset && !ctrl_hold;
+  assign error_clear        = register_error_clear & {3{!ctrl_hold}};
+
   // Link control and registers
   cioa_link u_link (
     .clk               (core_clk),
@@ -599,22 +624,22 @@ module cioa (
     .clk               (ctrl_clk),
     .reset             (ctrl_reset),
     .csr_awvalid       (csr_awvalid),
-    .csr_awready       (csr_awready),
+    .csr_awready       (register_awready),
     .csr_awaddr        (csr_awaddr),
     .csr_wvalid        (csr_wvalid),
-    .csr_wready        (csr_wready),
+    .csr_wready        (register_wready),
     .csr_wdata         (csr_wdata),
-    .csr_bvalid        (csr_bvalid),
+    .csr_bvalid        (register_bvalid),
     .csr_bready        (csr_bready),
     .csr_bresp         (csr_bresp),
     .csr_arvalid       (csr_arvalid),
-    .csr_arready       (csr_arready),
+    .csr_arready       (register_arready),
     .csr_araddr        (csr_araddr),
-    .csr_rvalid        (csr_rvalid),
+    .csr_rvalid        (register_rvalid),
     .csr_rready        (csr_rready),
     .csr_rdata         (csr_rdata),
     .csr_rresp         (csr_rresp),
-    .csr_irq           (csr_irq),
+    .csr_irq           (register_irq),
     .link_state        (link_state),
     .aligned           (aligned),
     .phy_up            (phy_up),
@@ -623,8 +648,8 @@ module cioa (
     .lost_writes       (lost_writes),
     .link_resets       (link_resets),
     .credit_count      (credit_count),
-    .link_reset_request(link_reset_request),
-    .error_clear       (error_clear)
+    .link_reset_request(register_link_reset),
+    .error_clear       (register_error_clear)
   );
 
 endmodule

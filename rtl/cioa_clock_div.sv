@@ -15,8 +15,10 @@ module cioa_clock_div (
   logic [2:0] hold_count;
   logic       hold;
 
-  // Stop the divider two cycles into a core reset. The control domain then
-  // takes its reset on one more ctrl_clk edge before the clock stops low.
+  // Stop the divider two cycles into a core reset. A running divider gives
+  // the control domain one more ctrl_clk edge in reset before the clock
+  // stops low. entry and stop keep no reset, so the divider can also power
+  // up stopped and give no edge until the release.
   always_ff @(posedge clk) begin
     entry <= rst;
     stop  <= entry;
