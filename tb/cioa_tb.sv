@@ -225,19 +225,27 @@ module cioa_tb;
 
   always @(negedge csr_irq) irq_fall_time = $realtime;
 
+  // The register port's outputs are held from the synchronized core reset
+  // on, so they are judged from the third core_clk edge, whatever state the
+  // ctrl registers are in. The ctrl domain itself takes the core reset only
+  // at a later ctrl_clk edge, or at none where the divider powers up stopped.
   always @(posedge core_clk) begin
     core_reset_cycles = core_reset_check ? core_reset_cycles + 1 : 0;
-    if (core_reset_cycles > 6) begin
+    if (core_reset_cycles > 2 && model != null) begin
+      if (csr_awready || csr_wready || csr_arready)
+        model.fail("register port ready high while core_rst_n is asserted");
+      if (csr_bvalid || csr_rvalid)
+        model.fail("register response offered while core_rst_n is asserted");
+      if (csr_irq)
+        model.fail("csr_irq high while core_rst_n is asserted");
+    end
+    if (core_reset_cycles > 6 && model != null) begin
       if (axi_awready || axi_wready || axi_arready)
         model.fail("AXI ready high while core_rst_n is asserted");
       if (axi_bvalid || axi_rvalid)
         model.fail("AXI response offered while core_rst_n is asserted");
       if (ctrl_clk_out !== 1'b0)
         model.fail("ctrl_clk_out not stopped low while core_rst_n is asserted");
-      if (csr_awready || csr_wready || csr_arready)
-        model.fail("register port ready high while core_rst_n is asserted");
-      if (csr_bvalid || csr_rvalid)
-        model.fail("register response offered while core_rst_n is asserted");
     end
   end
 
@@ -249,6 +257,83 @@ module cioa_tb;
       if (csr_irq)
         model.fail("csr_irq high while ctrl_rst_n is asserted");
     end
+  end
+
+  // Count the register transfers open at the master. B and R may only answer
+  // one of them, and a core reset ends them all with the master's reset.
+  int register_writes_open;
+  int register_reads_open;
+
+  always @(negedge core_rst_n) begin
+    register_writes_open = 0;
+    register_reads_open = 0;
+  end
+
+  always @(posedge ctrl_clk_out) begin
+    if (csr_bvalid && csr_bready) begin
+      if (register_writes_open > 0) register_writes_open--;
+      else if (model != null) model.fail("register write response taken with no write open");
+    end
+    if (csr_rvalid && csr_rready) begin
+      if (register_reads_open > 0) register_reads_open--;
+      else if (model != null) model.fail("register read response taken with no read open");
+    end
+    if (csr_awvalid && csr_awready) register_writes_open++;
+    if (csr_arvalid && csr_arready) register_reads_open++;
+  end
+
+  // Register port through the power-on reset. The master is released with
+  // the core, holds bready and rready high and offers a write and a read for
+  // the first ctrl_clk_out edge after the release. The ctrl domain is still
+  // in reset at that edge and the next, and both must be answered after them.
+  realtime power_up_limit_ns = 200.0;
+  bit      power_up_done;
+
+  initial begin
+    bit          write_done;
+    bit          read_done;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [31:0] read_value;
+    realtime     released;
+
+    core_reset_check = 1;
+    wait (core_rst_n);
+    core_reset_check = 0;
+    released = $realtime;
+    u_csr.bready = 1;
+    u_csr.rready = 1;
+    fork
+      begin
+        u_csr.write(REG_CTRL, 32'h0, write_resp, 0);
+        write_done = 1;
+      end
+      begin
+        u_csr.read(REG_ID, read_value, read_resp, 0);
+        read_done = 1;
+      end
+    join_none
+
+    // Check the outputs at the two edges that the ctrl domain takes in reset
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge ctrl_clk_out);
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || csr_irq)
+        model.fail($sformatf("register port output high at ctrl_clk_out edge %0d after the power-on reset (awready %b, wready %b, arready %b, bvalid %b, rvalid %b, irq %b)",
+                             edge_count, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, csr_irq));
+    end
+
+    while (!(write_done && read_done) && $realtime - released < power_up_limit_ns) @(posedge core_clk);
+    if (!write_done)
+      model.fail("register write offered at the power-on release was not answered");
+    else if (write_resp !== RESP_OKAY)
+      model.fail($sformatf("register write at the power-on release gave response %0d", write_resp));
+    if (!read_done)
+      model.fail("register read offered at the power-on release was not answered");
+    else if (read_value !== ID_VALUE || read_resp !== RESP_OKAY)
+      model.fail($sformatf("register read at the power-on release gave %h (response %0d)", read_value, read_resp));
+    if (write_done && read_done)
+      $display("%0.3f ns: register write and read offered at the power-on release answered", $realtime);
+    power_up_done = 1;
   end
 
   // Check that each group's data holds still between the edges of its forwarded
@@ -351,6 +436,7 @@ module cioa_tb;
     end
     #10.0;
     u_tests.wait_link_up();
+    wait (power_up_done);
     $display("%0.3f ns: link up, starting %s", $realtime, test_name);
 
     u_tests.run(test_name, seed);

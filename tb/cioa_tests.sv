@@ -1343,10 +1343,16 @@ module cioa_tests;
       cioa_tb.u_link.sequence_restart = 1;
       cioa_tb.core_rst_n = 0;
       cioa_tb.ctrl_rst_n = 0;
+      cioa_tb.core_reset_check = 1;
       wait_ns(30.0);
-      if (order == 0) cioa_tb.ctrl_rst_n = 1;
-      else cioa_tb.core_rst_n = 1;
+      if (order == 0) begin
+        cioa_tb.ctrl_rst_n = 1;
+      end else begin
+        cioa_tb.core_reset_check = 0;
+        cioa_tb.core_rst_n = 1;
+      end
       wait_ns(30.0);
+      cioa_tb.core_reset_check = 0;
       if (order == 0) cioa_tb.core_rst_n = 1;
       else cioa_tb.ctrl_rst_n = 1;
       counter_base = model.epochs.size();
