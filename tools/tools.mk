@@ -62,3 +62,9 @@ flow-equivalence: $(FLOW_RESULTS)/$(FLOW_STAGE).v
 	  --hints $(SYNTH_DIR)/stages --clocks core_clk 'rx_clk[0]' 'rx_clk[1]' 'rx_clk[2]' 'rx_clk[3]' tx_clk \
 	  --constant scan_en=0 --remove scan_out --wall 900 --threads $(FLOW_CORES) --macro-libs $(FLOW_MACRO_LIBS) \
 	  --reset core_rst_n=0 --reset ctrl_rst_n=0 --reset rx_rst_n=0 --reset tx_rst_n=0
+
+# The testbench's resets run from random power-up states in Poppy, two-state,
+# on the RTL and on each bad design in tests/cases/power_up
+.PHONY: bench-power-up
+bench-power-up:
+	$(BENCH_PIN) bash tools/power_up.sh --jobs $(BENCH_CORES)
