@@ -13,6 +13,7 @@ help:
 	@echo "make bench-cases       the testbench on each bad design in tests/cases/bench"
 	@echo "make bench-align       the testbench with the aligner's hold-back check, on the RTL and tests/cases/align"
 	@echo "make bench-round-trip  the workload's streams with a slower home (HOME_NS)"
+	@echo "make bench-power-up    the resets run from random power-up states, on the RTL and tests/cases/power_up"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
 	@echo "make signoff    the layout to GDS, its views, the whole sign-off and the own checks"
 	@echo "make views      the hand-off views of the final layout in build/views"

@@ -177,6 +177,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
 | `make bench-cases` | the testbench on each bad design in tests/cases/bench, which it must fail |
 | `make bench-align` | the testbench with the aligner's hold-back assertion, on the RTL and on each bad design in tests/cases/align |
 | `make bench-round-trip HOME_NS="75 140"` | the write and read streams with a slower home |
+| `make bench-power-up` | the testbench's resets run from random power-up states, on the RTL and on each bad design in tests/cases/power_up (tools/README.rst) |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make flow-place` | synthesis to detailed placement, see doc/layout.rst |
 | `make signoff` | the layout to GDS, its views, the whole sign-off and the project's checks; exit 2 when not signed off |
