@@ -148,16 +148,13 @@ A reset of one domain alone does the following, as the RTL implements it:
 
 - core_rst_n stops the divider two core_clk cycles after the synchronized
   assertion, so ctrl_clk and ctrl_clk_out stop low. A running divider gives
-  the ctrl domain at least one more ctrl_clk edge in reset first. From the
-  second core_clk edge after core_rst_n is asserted until the ctrl domain
-  leaves reset, the csr ready, response and interrupt outputs are held low,
-  whatever state the flops powered up in. After the synchronized release the
-  first ctrl_clk edge comes four core_clk cycles later, and the ctrl domain
-  stays in reset for the first two edges. At power-up the divider can start
-  stopped, so the ctrl domain's first reset is taken at these first edges
-  after the release. Every core reset therefore returns the registers to
-  their reset values, whatever ctrl_rst_n does. The lanes are held in reset
-  with the core side, and the link is in link reset.
+  the ctrl domain at least one more ctrl_clk edge in reset first, but at
+  power-up the divider can start stopped and give none. After the
+  synchronized release the first ctrl_clk edge comes four core_clk cycles
+  later, and the ctrl domain stays in reset for the first two edges. Every
+  core reset therefore returns the registers to their reset values, whatever
+  ctrl_rst_n does. The lanes are held in reset with the core side, and the
+  link is in link reset.
 - ctrl_rst_n resets the registers and the csr ports only. AXI4 traffic and
   the link go on.
 - rx_rst_n holds both sides of the four receive FIFOs empty and puts the link
@@ -172,8 +169,10 @@ so the AXI4-Lite master must be reset whenever core_rst_n is asserted, for
 example with its ARESETn taken as ctrl_rst_n AND core_rst_n. A master that is
 only frozen by the stopped clock waits forever for the response of a read or
 write that was open at the core reset. The master is then released with
-core_rst_n, and a transfer that it offers from then on is taken once the ctrl
-domain leaves reset, two ctrl_clk_out edges after the restart.
+core_rst_n. A transfer that it offers from then on is taken at the fourth
+ctrl_clk_out edge after the restart at the earliest, because the ready
+outputs stay low while the ctrl domain is in reset and rise only after the
+third edge.
 
 What the ports show during and after each reset is given on the Interface
 page, section Resets.
