@@ -261,6 +261,7 @@ module cioa_tb;
 
   // Count the register transfers open at the master. B and R may only answer
   // one of them, and a core reset ends them all with the master's reset.
+  // The master does not sample while it is in reset.
   int register_writes_open;
   int register_reads_open;
 
@@ -270,16 +271,18 @@ module cioa_tb;
   end
 
   always @(posedge ctrl_clk_out) begin
-    if (csr_bvalid && csr_bready) begin
-      if (register_writes_open > 0) register_writes_open--;
-      else if (model != null) model.fail("register write response taken with no write open");
+    if (core_rst_n && model != null) begin
+      if (csr_bvalid && register_writes_open == 0)
+        model.fail("register write response offered with no write open");
+      else if (csr_bvalid && csr_bready)
+        register_writes_open--;
+      if (csr_rvalid && register_reads_open == 0)
+        model.fail("register read response offered with no read open");
+      else if (csr_rvalid && csr_rready)
+        register_reads_open--;
+      if (csr_awvalid && csr_awready) register_writes_open++;
+      if (csr_arvalid && csr_arready) register_reads_open++;
     end
-    if (csr_rvalid && csr_rready) begin
-      if (register_reads_open > 0) register_reads_open--;
-      else if (model != null) model.fail("register read response taken with no read open");
-    end
-    if (csr_awvalid && csr_awready) register_writes_open++;
-    if (csr_arvalid && csr_arready) register_reads_open++;
   end
 
   // Register port through the power-on reset. The master is released with
