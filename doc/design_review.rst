@@ -12,7 +12,7 @@ its severity, the fix (or the reason for none) and the test or run that
 covers it. Bench runs are named by their plusargs
 (``test=hazards`` and so on).
 
-The budget pass confirmed these figures: the hazard cycle leaves about 553 ps after
+The budget pass confirmed these figures: the hazard cycle leaves about 469 ps after
 the macro's clock-to-output (336.5 ps late and 109.8 ps early, the Liberty's 218 ps
 with the typical-view allowance of 47% each way and 5% for on-chip variation),
 uncertainty and setup, against about 435 ps of logic; a read reaches the transmit
