@@ -64,6 +64,20 @@ set_input_delay {*}$ctrl_reference -min 0 $csr_inputs
 set_output_delay {*}$ctrl_reference -max 800 $csr_outputs
 set_output_delay {*}$ctrl_reference -min 0 $csr_outputs
 
+# The csr ready, valid and interrupt outputs are held low through ctrl_hold,
+# which the synchronized core reset and the divider's hold register make on
+# core_clk. The reset raises it while the master is itself in reset, and hold
+# lowers it at a ctrl_clk edge whose registers are reset, so the outputs are
+# low on both sides of it, and the next edge at which the master samples
+# comes one ctrl_clk period later: multicycle 2 for setup from the launching
+# core_clk edge, and hold kept at its default. The testbench asserts in
+# every run that these outputs are low from the third core_clk edge of a
+# core reset, and at the first two ctrl_clk_out edges after the power-on
+# release.
+set ctrl_hold_sources [get_cells {u_core_reset_sync.sync_out* u_clock_div.hold$*}]
+set_multicycle_path 2 -setup -start -from $ctrl_hold_sources -to $csr_outputs
+set_multicycle_path 1 -hold -start -from $ctrl_hold_sources -to $csr_outputs
+
 # RX lanes: data stable from 150 ps before to 150 ps after each edge of its
 # group's clock at the pins
 foreach group {0 1 2 3} {
