@@ -130,9 +130,14 @@ if {$needed} {
     }
   }
 
+  # Setup is mended by sizes and threshold voltages alone, with no cell
+  # moved, so that few routes change. In r78 the free repair put 298 buffers
+  # on the routed layout for three endpoints at -9.4 ps, the 500 nets that
+  # it changed were routed again around the congestion, and setup ended at
+  # -41.0 ps.
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {vt_swap size} -skip_cell_moves -verbose
   # Hold is mended pin by pin, with a buffer ahead of each register or
   # macro pin that misses, where its setup slack can take the delay. The
   # stock repair also works on the TX pins, whose launch cells are kept, and
@@ -175,12 +180,17 @@ if {$needed} {
   }
   check_placement
 
-  # Nets on new, resized or moved cells
+  # Nets on new, moved or resized cells. A change of threshold voltage keeps
+  # the footprint and pins, and its nets keep their routes.
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] ||
-        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set now [list [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] master location
+      set before [list [regsub {_(SL|L|R)$} $master {}] $location]
+    }
+    if {![dict exists $cells_before $name] || $before ne $now} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
