@@ -303,11 +303,24 @@ module cioa_axi_in #(
   logic [12:0] w_allow;
   logic [12:0] w_allow_low;
 
+  // Form each sum ahead and let the handshakes pick one, since AW and W
+  // come from the ports late in the cycle
+  logic [12:0] w_allow_next;
+
+  always_comb begin
+    case ({aw_push, w_push})
+      2'b00:   w_allow_next = w_allow;
+      2'b01:   w_allow_next = w_allow - 13'd1;
+      2'b10:   w_allow_next = w_allow + {5'd0, axi_awlen} + 13'd1;
+      default: w_allow_next = w_allow + {5'd0, axi_awlen};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w_allow <= 13'd2;
     end else begin
-      w_allow <= w_allow + (aw_push ? ({5'd0, axi_awlen} + 13'd1) : 13'd0) - 13'(w_push);
+      w_allow <= w_allow_next;
     end
   end
 
