@@ -151,6 +151,11 @@ module cioa (
   logic             trusted;
   logic             align_valid;
   logic             align_ack;
+  logic [7:0]       align_sequence;
+  logic             align_echo_valid;
+  logic [7:0]       align_echo;
+  logic             echo_valid;
+  logic [7:0]       echo;
   logic             unpack_error;
   logic [255:0]     flit_word;
   logic [3:0]       credit_valid;
@@ -169,6 +174,8 @@ module cioa (
   logic [15:0]      fifo_row_enable;
   logic             fifo_pop;
   logic [3:0]       fifo_read_row;
+  logic             align_write;
+  logic [7:0]       sequence_number;
   logic             ack_sent;
 
   // Status
@@ -425,26 +432,29 @@ module cioa (
   );
 
   cioa_rx_unpack u_rx_unpack (
-    .clk           (core_clk),
-    .reset         (rx_core_reset),
-    .scan_en       (scan_en),
-    .running       (link_up),
-    .aligned       (aligned),
-    .flit_valid    (flit_valid),
-    .flit          (flit),
-    .realign       (realign),
-    .align_valid   (align_valid),
-    .align_ack     (align_ack),
-    .protocol_error(unpack_error),
-    .msg_valid     (msg_valid),
-    .flit_word     (flit_word),
-    .rxd_valid     (rxd_valid),
-    .rxd_slot      (rxd_slot),
-    .rxd_half      (rxd_half),
-    .commit_valid  (commit_valid),
-    .commit_slot   (commit_slot),
-    .credit_valid  (credit_valid),
-    .credit_vc     (credit_vc)
+    .clk             (core_clk),
+    .reset           (rx_core_reset),
+    .scan_en         (scan_en),
+    .running         (link_up),
+    .aligned         (aligned),
+    .flit_valid      (flit_valid),
+    .flit            (flit),
+    .realign         (realign),
+    .align_valid     (align_valid),
+    .align_ack       (align_ack),
+    .align_sequence  (align_sequence),
+    .align_echo_valid(align_echo_valid),
+    .align_echo      (align_echo),
+    .protocol_error  (unpack_error),
+    .msg_valid       (msg_valid),
+    .flit_word       (flit_word),
+    .rxd_valid       (rxd_valid),
+    .rxd_slot        (rxd_slot),
+    .rxd_half        (rxd_half),
+    .commit_valid    (commit_valid),
+    .commit_slot     (commit_slot),
+    .credit_valid    (credit_valid),
+    .credit_vc       (credit_vc)
   );
 
   assign msg_word = flit_word;
@@ -476,6 +486,8 @@ module cioa (
     .aligned          (aligned),
     .restart          (restart),
     .trusted          (trusted),
+    .echo_valid       (echo_valid),
+    .echo             (echo),
     .rsp_valid        (rsp_valid),
     .rsp_ready        (rsp_ready),
     .rsp_word         (rsp_word),
@@ -494,6 +506,8 @@ module cioa (
     .fifo_write       (fifo_write),
     .fifo_flit        (fifo_flit),
     .fifo_follow      (fifo_follow),
+    .align_write      (align_write),
+    .align_sequence   (sequence_number),
     .ack_sent         (ack_sent)
   );
 
@@ -583,12 +597,19 @@ module cioa (
     .aligned           (aligned),
     .align_valid       (align_valid),
     .align_ack         (align_ack),
+    .align_sequence    (align_sequence),
+    .align_echo_valid  (align_echo_valid),
+    .align_echo        (align_echo),
+    .align_write       (align_write),
+    .sequence_number   (sequence_number),
     .ack_sent          (ack_sent),
     .lost_valid        (lost_valid),
     .lost_count        (lost_count),
     .link_up           (link_up),
     .restart           (restart),
     .trusted           (trusted),
+    .echo_valid        (echo_valid),
+    .echo              (echo),
     .link_state        (link_state),
     .error             (error),
     .lost_writes       (lost_writes),

@@ -16,12 +16,19 @@ module cioa_link (
   input  logic        aligned,
   input  logic        align_valid,
   input  logic        align_ack,
+  input  logic [7:0]  align_sequence,
+  input  logic        align_echo_valid,
+  input  logic [7:0]  align_echo,
+  input  logic        align_write,
+  input  logic [7:0]  sequence_number,
   input  logic        ack_sent,
   input  logic        lost_valid,
   input  logic [9:0]  lost_count,
   output logic        link_up,
   output logic        restart,
   output logic        trusted,
+  output logic        echo_valid,
+  output logic [7:0]  echo,
   output logic [1:0]  link_state,
   output logic [2:0]  error,
   output logic [15:0] lost_writes,
@@ -43,8 +50,9 @@ module cioa_link (
   logic        sent;
   logic        received;
   logic        received_now;
-  logic        cleared_seen;
-  logic [7:0]  settle;
+  logic [7:0]  sent_count;
+  logic [7:0]  age;
+  logic        current;
   logic [16:0] lost_sum;
   logic        lost_update;
 
@@ -70,28 +78,46 @@ module cioa_link (
                   || (link_up && align_valid && !align_ack);
   assign entry     = link_up && cause;
 
-  // Trust the other side's alignment flits only once one with the bit clear
-  // has arrived since the restart, or 256 cycles after it. Its flits from
-  // before it last started to run may still be in flight. Taken as they
-  // come, they would end link reset here while the other side never resets.
+  // Count the alignment flits sent since the last cause
   always_ff @(posedge clk) begin
     if (reset || cause) begin
-      cleared_seen <= align_valid && !align_ack;
-      settle       <= 8'd255;
-    end else begin
-      if (align_valid && !align_ack) begin
-        cleared_seen <= 1'b1;
-      end
-      if (settle != 8'd0) begin
-        settle <= settle - 8'd1;
-      end
+      sent_count <= 8'd0;
+    end else if (align_write && sent_count != 8'd255) begin
+      sent_count <= sent_count + 8'd1;
     end
   end
 
-  assign trusted = cleared_seen || (settle == 8'd0);
+  // Echo the last alignment flit taken since the receiver aligned
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      echo_valid <= 1'b0;
+      echo       <= 8'd0;
+    end else if (cause || !aligned) begin
+      echo_valid <= 1'b0;
+      echo       <= 8'd0;
+    end else if (align_valid) begin
+      echo_valid <= 1'b1;
+      echo       <= align_sequence;
+    end
+  end
 
-  // Leave link reset once an acknowledged alignment flit went each way
-  assign received_now = !link_up && align_valid && align_ack && trusted;
+  // Take the other side's alignment flits only when their echo names a flit
+  // sent since the last cause. Its flits from before it last started to run
+  // can still arrive, and taken as an answer they would end link reset here
+  // while the other side goes on resetting.
+  assign age     = sequence_number - align_echo;
+  assign current = align_valid && align_echo_valid && (age != 8'd0) && (age <= sent_count);
+
+  always_ff @(posedge clk) begin
+    if (reset || cause) begin
+      trusted <= 1'b0;
+    end else if (current) begin
+      trusted <= 1'b1;
+    end
+  end
+
+  // Leave link reset once a current acknowledged flit came in and one went out
+  assign received_now = !link_up && current && align_ack;
 
   always_ff @(posedge clk) begin
     if (reset || cause || !aligned) begin

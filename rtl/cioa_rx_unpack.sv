@@ -11,6 +11,9 @@ module cioa_rx_unpack (
   output logic             realign,
   output logic             align_valid,
   output logic             align_ack,
+  output logic [7:0]       align_sequence,
+  output logic             align_echo_valid,
+  output logic [7:0]       align_echo,
   output logic             protocol_error,
   output logic [3:0]       msg_valid,
   output logic [255:0]     flit_word,
@@ -71,14 +74,17 @@ module cioa_rx_unpack (
   assign data_flit   = valid && (data_mask != 4'b0000);
   assign all_align   = &is_align;
   assign any_align   = |is_align;
-  assign align_equal = (flit[47:39] == flit[111:103])
-                    && (flit[111:103] == flit[175:167])
-                    && (flit[175:167] == flit[239:231]);
+  assign align_equal = (flit[47:30] == flit[111:94])
+                    && (flit[111:94] == flit[175:158])
+                    && (flit[175:158] == flit[239:222]);
   assign ordinary    = header && !any_align;
 
   // Alignment flits
   assign align_valid = header && all_align && align_equal;
-  assign align_ack   = flit[47];
+  assign align_ack        = flit[47];
+  assign align_sequence   = flit[46:39];
+  assign align_echo_valid = flit[38];
+  assign align_echo       = flit[37:30];
   assign misaligned  = header && all_align && !align_equal;
 
   always_ff @(posedge clk) begin

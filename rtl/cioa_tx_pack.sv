@@ -7,6 +7,8 @@ module cioa_tx_pack (
   input  logic             aligned,
   input  logic             restart,
   input  logic             trusted,
+  input  logic             echo_valid,
+  input  logic [7:0]       echo,
   input  logic             rsp_valid,
   output logic             rsp_ready,
   input  logic [63:0]      rsp_word,
@@ -25,6 +27,8 @@ module cioa_tx_pack (
   output logic             fifo_write,
   output logic [255:0]     fifo_flit,
   output logic [1:0]       fifo_follow,
+  output logic             align_write,
+  output logic [7:0]       align_sequence,
   output logic             ack_sent
 );
 
@@ -58,7 +62,6 @@ module cioa_tx_pack (
 
   logic [4:0]       reserve_pointer;
   logic [4:0]       used;
-  logic [7:0]       align_sequence;
   logic [2:0]       quiet;
   logic             align_ack;
 
@@ -66,7 +69,6 @@ module cioa_tx_pack (
   logic [3:0]       launch_size;
   logic             room_any;
   logic             busy;
-  logic             align_write;
   logic             rsp_take;
   logic [2:0]       base_count;
   logic [1:0]       base_data;
@@ -217,12 +219,12 @@ module cioa_tx_pack (
   assign busy        = header_wait || header_write || read_active || wbd_read
                     || return_valid1 || return_valid2;
   assign align_write = !running && !busy && (used != 5'd16);
-  assign align_word  = {ALIGN_MARK, align_ack, align_sequence, 39'd0};
+  assign align_word  = {ALIGN_MARK, align_ack, align_sequence, echo_valid, echo, 30'd0};
 
   // Clear the alignment received bit in the first four alignment flits after
   // every restart, even if the receiver is still aligned, so that the other
-  // side always sees the reset. Hold it clear too while the receiver may have
-  // aligned on flits that the other side sent before the restart.
+  // side always sees the reset. Hold it clear too until a flit of the other
+  // side has shown that it saw this restart.
   assign align_ack = aligned && trusted && !restart && (quiet == 3'd0);
 
   always_ff @(posedge clk) begin

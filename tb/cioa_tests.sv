@@ -839,10 +839,11 @@ module cioa_tests;
       model.fail($sformatf("LOST_WRITES rose by %0d for %s, expected %0d", after - earlier, what, expected));
   endtask
 
-  // The partner restarts its own handshake right after its acknowledged flit, and a short drop of
-  // phy_link_up lets the adapter receive that flit before it sends its own. The partner then holds
-  // its receiver unaligned until the adapter has withdrawn its bit, so that it takes no flit from
-  // the adapter's short run as an answer.
+  // The partner restarts its own handshake right after its acknowledged flit, and that flit is the
+  // first current one that the adapter gets, so the adapter receives it before it sends its own. A
+  // short drop of phy_link_up restarts the adapter's handshake while the partner holds its bit and
+  // sends no echo. After its restart the partner holds its receiver unaligned until the adapter has
+  // withdrawn its bit.
   task automatic restart_behind_acknowledge();
     logic [31:0] resets_before, resets_after, status;
     realtime start;
@@ -853,22 +854,27 @@ module cioa_tests;
     while (!(cioa_tb.u_link.in_reset() && cioa_tb.u_link.seen_bitset)) @(posedge cioa_tb.core_clk);
     csr_read(REG_LINK_RESETS, resets_before);
 
-    // Send one flit with the bit set, then restart the partner with its receiver held
-    cioa_tb.u_link.restart_after_acknowledge(1);
-    cioa_tb.u_link.hold_bitset = 0;
-    wait (cioa_tb.u_link.bitset_flits == 1);
+    // Drop phy_link_up for one core cycle while the partner's receiver is held
     cioa_tb.u_link.hold_alignment = 1;
-    cioa_tb.u_link.watch_acknowledgements();
-
-    // Drop phy_link_up for one core cycle, 2 ns after the partner's flit reaches the pins. The
-    // adapter has aligned again when the flit reaches the aligner some 6 ns later, and it sends
-    // its own flit with the bit set about 3 ns after that.
-    wait_ns(real'(cioa_tb.u_link.tx_delay_flits) + 1.0);
     @(posedge cioa_tb.core_clk);
     model.link_reset_trigger("phy_link_up falling while aligning", $realtime, 0);
     cioa_tb.phy_link_up = 0;
     @(posedge cioa_tb.core_clk);
     cioa_tb.phy_link_up = 1;
+    wait_ns(60.0 + 2.0 * real'(cioa_tb.u_link.tx_delay_flits));
+
+    // Release the receiver between two flits, and the bit once the echo names a new flit, so that
+    // the flit with the bit set is the partner's first with a current echo. Then restart the partner
+    // after that flit, with its receiver held.
+    @(cioa_tb.u_link.produced);
+    wait_ns(0.5);
+    cioa_tb.u_link.restart_after_acknowledge(1);
+    cioa_tb.u_link.hold_alignment = 0;
+    wait (cioa_tb.u_link.echo_valid);
+    cioa_tb.u_link.hold_bitset = 0;
+    wait (cioa_tb.u_link.bitset_flits == 1);
+    cioa_tb.u_link.hold_alignment = 1;
+    cioa_tb.u_link.watch_acknowledgements();
 
     // Wait for the adapter to give its bit and withdraw it again at the pins
     start = $realtime;

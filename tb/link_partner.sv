@@ -25,7 +25,6 @@ module link_partner
   int      wander_cycles[4] = '{150, 230, 90, 170};
   realtime tx_clock_phase = 0.210;
   int      lane_skew_words[4] = '{0, 0, 0, 0};
-  realtime trust_delay = 256 * 0.888;
 
   bit      trace;
 
@@ -36,6 +35,9 @@ module link_partner
   bit       seen_bitset;
   bit       trusted;
   int       clear_flits_left = 4;
+  int       sent_since_entry;
+  bit       echo_valid;
+  logic [7:0] echo = '0;
   realtime  entry_time;
   int       adapter_aligns;
   bit       sequence_restart;
@@ -57,6 +59,7 @@ module link_partner
 
   // Injections
   bit       inject_reset;
+  event     produced;
   bit       cut_armed;
   bit       cut_active;
   int       cut_after;
@@ -88,12 +91,20 @@ module link_partner
   realtime      pending_time;
   bit           pending_commit;
 
-  function automatic logic [63:0] align_word(bit received, logic [7:0] sequence_number);
-    return {OP_ALIGN, ALIGN_MARK, received, sequence_number, 39'd0};
+  function automatic logic [63:0] align_word(bit received, logic [7:0] sequence_number, bit echo_set = 0,
+                                             logic [7:0] echo_number = '0);
+    return {OP_ALIGN, ALIGN_MARK, received, sequence_number, echo_set, echo_number, 30'd0};
   endfunction
 
   function automatic bit is_align_word(logic [63:0] word);
-    return word[63:60] == OP_ALIGN && word[59:48] == ALIGN_MARK && word[38:0] == 0;
+    return word[63:60] == OP_ALIGN && word[59:48] == ALIGN_MARK && word[29:0] == 0;
+  endfunction
+
+  // An alignment flit of the adapter is current when its echo names one of the partner's
+  // alignment flits sent since the partner's last entry
+  function automatic bit is_current(logic [63:0] word);
+    logic [7:0] age = align_sequence - word[37:30];
+    return word[38] && age != 0 && int'(age) <= sent_since_entry;
   endfunction
 
   // Earliest pin time of a flit produced now
@@ -111,6 +122,9 @@ module link_partner
     adapter_seen_running = 0;
     trusted = 0;
     clear_flits_left = 4;
+    sent_since_entry = 0;
+    echo_valid = 0;
+    echo = '0;
     entry_time = now;
     adapter_aligns = aligned;
     data_expected = 0;
@@ -169,11 +183,15 @@ module link_partner
 
     if (!done && state == PARTNER_RESET) begin
       bit received;
-      if (!trusted && now - entry_time >= trust_delay) trusted = 1;
       received = receiver_aligned && trusted && !hold_alignment && !hold_bitset && clear_flits_left == 0;
       if (clear_flits_left > 0) clear_flits_left--;
-      flit = {4{align_word(received, align_sequence)}};
+      if (hold_alignment) begin
+        echo_valid = 0;
+        echo = '0;
+      end
+      flit = {4{align_word(received, align_sequence, echo_valid, echo)}};
       align_sequence++;
+      if (sent_since_entry < 255) sent_since_entry++;
       if (!first_align_sent) begin
         first_align_sent = 1;
         first_align_pin_time = now + pin_delay();
@@ -215,6 +233,7 @@ module link_partner
     for (int g = 0; g < 4; g++) lane_queue[g].push_back(flit[64*g +: 64]);
     if (trace) $display("%0.3f ns: partner sends %h", now, flit);
     try_run(now);
+    -> produced;
   endfunction
 
   // Producer at the partner's own 1.0 GHz
@@ -399,6 +418,14 @@ module link_partner
     adapter_bit_known = 1;
   endfunction
 
+  // Keep the number of the last alignment flit taken, to send back as the echo
+  function automatic void take_echo(logic [63:0] word);
+    if (receiver_aligned && !hold_alignment) begin
+      echo_valid = 1;
+      echo = word[46:39];
+    end
+  endfunction
+
   function automatic void receive_flit(logic [255:0] flit, realtime pin_time);
     logic [63:0] words[4];
     bit all_align, any_align;
@@ -423,13 +450,14 @@ module link_partner
         check_align_sequence(words[0]);
         if (pin_time >= model.current_epoch().trigger) model.adapter_align_seen(pin_time);
         if (!hold_alignment) receiver_aligned = 1;
-        if (!words[0][47]) trusted = 1;
-        if (words[0][47] && !seen_bitset && receiver_aligned && trusted) begin
+        if (receiver_aligned && is_current(words[0])) trusted = 1;
+        if (words[0][47] && !seen_bitset && receiver_aligned && is_current(words[0])) begin
           if (!unexpected_reset && (!first_align_sent || pin_time < first_align_pin_time))
             model.fail("adapter set alignment received before any partner alignment flit reached it");
           seen_bitset = 1;
           try_run(pin_time);
         end
+        take_echo(words[0]);
       end else if (flit != '0 && receiver_aligned && !hold_alignment) begin
         model.fail($sformatf("adapter sent %h during the alignment handshake", flit));
       end
@@ -469,6 +497,8 @@ module link_partner
         adapter_reset_expected = 0;
         model.adapter_align_seen(pin_time);
         enter_reset(1, pin_time);
+      end else begin
+        take_echo(words[0]);
       end
       return;
     end
