@@ -105,8 +105,8 @@
       "+test=hazards",
       "+test=snoops",
       "+test=writes",
-      "+test=order",
-      "+test=credits",
+      "+test=order+entries",
+      "+test=credits+handshakes",
       "+test=linkreset",
       "+test=resets",
       "+test=csr+illegal",

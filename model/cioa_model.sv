@@ -173,7 +173,7 @@ package cioa_model_pkg;
   class link_epoch;
     string   cause;
     realtime trigger;
-    bit      counted;
+    int      counted;
     bit      seen_align;
     realtime align_time;
     bit      bitset_sent;
@@ -232,6 +232,12 @@ package cioa_model_pkg;
       epoch.counted = counted;
       epochs.push_back(epoch);
       $display("%0.3f ns: link reset started by %s", now, cause);
+    endfunction
+
+    // Causes that come close together may count once or twice, which the bench reads from
+    // LINK_RESETS. The first epoch of the group then carries that count.
+    function void recount(int first, int count);
+      for (int e = first; e < epochs.size(); e++) epochs[e].counted = e == first ? count : 0;
     endfunction
 
     function link_epoch current_epoch();
@@ -590,7 +596,7 @@ package cioa_model_pkg;
     function int counted_resets(int first);
       int count;
       for (int e = first; e < epochs.size(); e++)
-        if (epochs[e].counted) count++;
+        count += epochs[e].counted;
       return count;
     endfunction
 

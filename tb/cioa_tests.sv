@@ -1142,6 +1142,225 @@ module cioa_tests;
     check_idle_registers("end of linkreset");
   endtask
 
+  //--------------------------------------------------------------------------------------------
+  // Link reset handshakes against a partner that keeps the adapter's own rules, with its receiver
+  // never held. Each case must bring the link up within 3 us with the count of its first cause
+  // and at most one more in LINK_RESETS, and the link must then stay up.
+  localparam int HS_PARTNER_RESTART = 0;
+  localparam int HS_WRITE_RESTART   = 1;
+  localparam int HS_TWO_WRITES      = 2;
+  localparam int HS_ADAPTER_FIRST   = 3;
+  localparam int HS_PARTNER_FIRST   = 4;
+  localparam int HS_WRITE_THEN_PHY  = 5;
+
+  typedef struct {
+    int      kind;
+    realtime lead;
+    realtime offset;
+    int      partner_delay;
+  } handshake_t;
+
+  // The partner's receive delay in lane clocks, near zero and near the adapter's own
+  int      partner_delays[2] = '{0, 10};
+  realtime stay_ns = 150.0;
+  int      handshake_cases;
+  int      handshake_extra;
+  realtime handshake_slowest;
+
+  function automatic realtime half_cycle();
+    return cioa_tb.period_ns / 2.0;
+  endfunction
+
+  function automatic string describe_handshake(handshake_t hs);
+    string text;
+    case (hs.kind)
+      HS_PARTNER_RESTART: text = "partner's cause, partner restarts after its acknowledged flit";
+      HS_WRITE_RESTART:   text = "CTRL.LINK_RESET, partner restarts after its acknowledged flit";
+      HS_TWO_WRITES:      text = $sformatf("two CTRL.LINK_RESET writes %0d ctrl_clk_out cycles apart", int'(hs.offset));
+      HS_ADAPTER_FIRST:   text = $sformatf("both sides, the adapter first by %0.3f ns", hs.offset);
+      HS_PARTNER_FIRST:   text = $sformatf("both sides, the partner first by %0.3f ns", hs.offset);
+      default:            text = $sformatf("CTRL.LINK_RESET, phy_link_up low 6 ns from %0.3f ns later", hs.offset);
+    endcase
+    return $sformatf("%s, %0.3f ns after a partner flit, partner receive delay %0d ns", text, hs.lead, hs.partner_delay);
+  endfunction
+
+  // Start link reset on the partner's side at its next flit
+  task automatic partner_cause();
+    cioa_tb.u_link.expect_adapter_reset();
+    cioa_tb.u_link.request_reset();
+  endtask
+
+  // A second CTRL.LINK_RESET write that takes effect this many ctrl_clk_out edges after the first.
+  // The first write returns just after the edge that presents its B, one edge after its effect.
+  task automatic second_link_reset_write(int edges);
+    realtime first = cioa_tb.u_csr.last_write_time;
+    repeat (edges - 3) @(posedge cioa_tb.ctrl_clk_out);
+    announce_reset("CTRL.LINK_RESET again", 0);
+    csr_write(REG_CTRL, 32'h1);
+    $display("%0.3f ns: second CTRL.LINK_RESET %0.3f ns after the first", $realtime,
+             cioa_tb.u_csr.last_write_time - first);
+  endtask
+
+  // Causes of one case, then link-up, the stay and the count
+  task automatic handshake_case(handshake_t hs);
+    logic [31:0] resets_before, resets_after, status;
+    string   name = describe_handshake(hs);
+    int      first_epoch, epochs_at_up, count;
+    realtime start, up_time, written;
+    bit      failed;
+
+    cioa_tb.u_link.rx_delay_flits = hs.partner_delay;
+    quiet_requests();
+    csr_read(REG_LINK_RESETS, resets_before);
+    first_epoch = model.epochs.size();
+    @(cioa_tb.u_link.produced);
+    wait_ns(hs.lead);
+    start = $realtime;
+
+    case (hs.kind)
+      HS_PARTNER_RESTART: begin
+        cioa_tb.u_link.restart_after_acknowledge(1);
+        partner_cause();
+      end
+
+      HS_WRITE_RESTART: begin
+        cioa_tb.u_link.restart_after_acknowledge(1);
+        software_link_reset();
+      end
+
+      HS_TWO_WRITES: begin
+        software_link_reset();
+        second_link_reset_write(int'(hs.offset));
+      end
+
+      // The partner takes its cause with its flit 21 ns after the start, unless the adapter's
+      // flits have started its link reset already
+      HS_ADAPTER_FIRST: begin
+        fork
+          begin
+            wait_ns(21.0 - hs.offset);
+            phy_link_drop(2.0 * cioa_tb.period_ns);
+          end
+          begin
+            wait_ns(20.5);
+            partner_cause();
+            wait_ns(1.0);
+            cioa_tb.u_link.inject_reset = 0;
+          end
+        join
+      end
+
+      HS_PARTNER_FIRST: begin
+        partner_cause();
+        @(cioa_tb.u_link.produced);
+        wait_ns(hs.offset);
+        phy_link_drop(2.0 * cioa_tb.period_ns);
+      end
+
+      HS_WRITE_THEN_PHY: begin
+        written = cioa_tb.u_csr.last_write_time;
+        fork
+          software_link_reset();
+          begin
+            while (cioa_tb.u_csr.last_write_time == written) @(posedge cioa_tb.core_clk);
+            wait_ns(hs.offset - ($realtime - cioa_tb.u_csr.last_write_time));
+            announce_reset("phy_link_up falling", 0);
+            cioa_tb.phy_link_up = 0;
+            wait_ns(6.0);
+            cioa_tb.phy_link_up = 1;
+          end
+        join
+      end
+    endcase
+
+    // Wait for the first cause and link-up, then watch the link stay up
+    while (!(model.epochs.size() > first_epoch && model.link_running() && cioa_tb.u_link.running())
+           && $realtime - start < 3000.0)
+      @(posedge cioa_tb.core_clk);
+    up_time = $realtime - start;
+    cioa_tb.u_link.restart_after_acknowledge(0);
+    if (!(model.link_running() && cioa_tb.u_link.running())) begin
+      model.fail($sformatf("%s: the link did not come up within 3 us", name));
+      failed = 1;
+    end else begin
+      epochs_at_up = model.epochs.size();
+      while ($realtime - start - up_time < stay_ns) begin
+        @(posedge cioa_tb.core_clk);
+        if (model.epochs.size() != epochs_at_up || !cioa_tb.u_link.running()) begin
+          model.fail($sformatf("%s: the link went down again %0.1f ns after it came up", name,
+                               $realtime - start - up_time));
+          failed = 1;
+          break;
+        end
+      end
+    end
+
+    // Break a loop of link resets with a pause of the partner's receiver, so that the next case
+    // starts from a running link
+    if (failed) begin
+      cioa_tb.u_link.hold_alignment = 1;
+      wait_ns(300.0);
+      cioa_tb.u_link.hold_alignment = 0;
+      wait_link_up();
+    end
+
+    // One count for the first cause and at most one more
+    csr_read(REG_LINK_RESETS, resets_after);
+    csr_read(REG_STATUS, status);
+    count = int'(resets_after - resets_before);
+    if (status[1:0] != 2'd2)
+      model.fail($sformatf("%s: STATUS %h at the end, expected running", name, status));
+    if (count < 1 || count > 2)
+      model.fail($sformatf("%s: LINK_RESETS rose by %0d, expected 1 or 2", name, count));
+    model.recount(first_epoch, count);
+
+    handshake_cases++;
+    if (count > 1) handshake_extra++;
+    if (up_time > handshake_slowest) handshake_slowest = up_time;
+    $display("%0.3f ns: %s: LINK_RESETS +%0d, up %0.1f ns after the start", $realtime, name, count, up_time);
+  endtask
+
+  // Run the cases in turn, then traffic and the counters
+  task automatic run_handshakes(string what, handshake_t cases[$]);
+    handshake_cases = 0;
+    handshake_extra = 0;
+    handshake_slowest = 0.0;
+    foreach (cases[i]) handshake_case(cases[i]);
+    cioa_tb.u_link.rx_delay_flits = cioa_tb.u_link.tx_delay_flits;
+    cioa_tb.u_axi.hold = 0;
+    traffic_runs_again(what);
+    check_counters(what);
+    $display("%0.3f ns: %s: %0d cases, %0d with one more link reset, the slowest up after %0.1f ns", $realtime,
+             what, handshake_cases, handshake_extra, handshake_slowest);
+  endtask
+
+  // Restarts behind the acknowledged flit, two writes, and a write followed by a fall of phy_link_up
+  task automatic test_handshakes();
+    handshake_t cases[$];
+    foreach (partner_delays[d]) begin
+      cases.push_back('{HS_PARTNER_RESTART, 0.0, 0.0, partner_delays[d]});
+      cases.push_back('{HS_WRITE_RESTART, 0.0, 0.0, partner_delays[d]});
+      for (int lead = 0; lead < 4; lead++)
+        for (int edges = 5; edges <= 6; edges++)
+          cases.push_back('{HS_TWO_WRITES, real'(lead) * half_cycle(), real'(edges), partner_delays[d]});
+      for (int step = 0; step <= 4; step++)
+        cases.push_back('{HS_WRITE_THEN_PHY, 0.0, 18.0 + real'(step) * half_cycle(), partner_delays[d]});
+    end
+    run_handshakes("handshakes", cases);
+  endtask
+
+  // Both sides entering link reset, 0 to 18 ns apart in half core cycles with the partner first,
+  // and in steps of two core cycles with the adapter first
+  task automatic test_entries();
+    handshake_t cases[$];
+    foreach (partner_delays[d])
+      for (int step = 0; step <= 40; step++) begin
+        cases.push_back('{HS_PARTNER_FIRST, 0.0, real'(step) * half_cycle(), partner_delays[d]});
+        if (step % 4 == 0) cases.push_back('{HS_ADAPTER_FIRST, 0.0, real'(step) * half_cycle(), partner_delays[d]});
+      end
+    run_handshakes("entries", cases);
+  endtask
+
   // A transmit reset whose release lasts one lane clock, too short for the lanes to restart. The
   // groups must go on sending Align words with sequence 0. Each output flop pair holds the parity
   // of the bits sent since the last restart, which the traffic before each round sets at random,
@@ -1611,6 +1830,8 @@ module cioa_tests;
       "illegal": test_illegal();
       "csr": test_csr();
       "random": test_random(seed);
+      "handshakes": test_handshakes();
+      "entries": test_entries();
       default: model.fail($sformatf("no test named %s", name));
     endcase
   endtask
