@@ -455,13 +455,15 @@ tx_rst_n reach it through core_clk synchronizers. phy_link_up passes a
 synchronizer first.
 
 The handshake of link reset is given in the interface page (Link reset). The
-packer numbers the alignment flits, counts those sent since the last entry, and
-writes into each one the echo of the last alignment flit that the unpacker
-delivered. cioa_link judges every received alignment flit by its echo, both
-for the trust in the other side and for the acknowledgement. It keeps a taken
-acknowledgement until the next entry, so one that arrives before the adapter
-has sent its own still counts when the adapter sends it. The link comes up once the adapter has taken an acknowledgement and sent
-an alignment flit with the bit set, in either order.
+packer numbers the alignment flits and writes into each one the echo that
+cioa_link keeps of the last alignment flit that the unpacker delivered.
+cioa_link counts the alignment flits sent since the last entry and judges
+every received alignment flit by its echo, both for the trust in the other
+side and for the acknowledgement. It keeps a taken acknowledgement until the
+next entry, so one that arrives before the adapter has sent its own still
+counts when the adapter sends it. The link comes up once the adapter has taken
+an acknowledgement and sent an alignment flit with the bit set, in either
+order.
 
 A side runs only on an acknowledgement that the other side sent after it had
 received a flit of this side's current entry, and every clear flit of the other
