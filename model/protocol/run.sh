@@ -25,10 +25,13 @@ variants=(
   "pipeline-no-release     pipeline fail  BYPASS_RELEASE=0"
   "pipeline-no-alloc       pipeline fail  BYPASS_ALLOC=0"
   "pipeline-no-rule-11     pipeline fail  WAITER_ORDER=0"
+  "handshake               handshake pass"
+  "handshake-drop-ack      handshake pass  KEEP_ACK=0"
+  "handshake-old-rule      handshake fail  ECHO_RULE=0 STAY_CHECK=0"
 )
 
 # check the tools, install nothing
-for tool in rumur cc python3 timeout; do
+for tool in rumur cc python3 timeout nproc; do
   if ! command -v "$tool" >/dev/null; then
     echo "run.sh: $tool not found (rumur is the Debian package rumur)" >&2
     exit 2
@@ -60,20 +63,25 @@ for row in "${variants[@]}"; do
     sed -i "s/^  $key: [0-9]*;/  $key: $value;/" "$variant_file"
   done
 
-  # the message model ends every run in its idle state, so any state
-  # without a successor is a deadlock; the pipeline model idles with its
-  # clock, so a state that only repeats itself is one
+  # the message model ends every run in its idle state and a running link
+  # of the handshake model can always send, so any state without a
+  # successor is a deadlock; the pipeline model idles with its clock, so a
+  # state that only repeats itself is one
   if [ "$model" = message ]; then
     deadlock=stuck
     capacity=4294967296
+  elif [ "$model" = handshake ]; then
+    deadlock=stuck
+    capacity=2147483648
   else
     deadlock=stuttering
     capacity=2147483648
   fi
 
   echo "== $name: generating the verifier (${switches:-specified rules})"
+  # one verifier thread for each core that this job may use
   if ! rumur --quiet --deadlock-detection "$deadlock" --set-capacity "$capacity" \
-       --pack-state off --output "$build/$name.c" "$variant_file"; then
+       --threads "$(nproc)" --pack-state off --output "$build/$name.c" "$variant_file"; then
     echo "run.sh: rumur failed on $name" >&2
     exit 2
   fi

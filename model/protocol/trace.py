@@ -2,7 +2,8 @@
 """Counterexample summary
 
 Reads a verifier's output and prints the error and its trace as one line per
-rule, with the link messages that each step sent or received.
+rule, with the link messages or alignment flits that each step sent or
+received.
 """
 
 import re
@@ -49,6 +50,8 @@ def count(state, channel):
 
 def main():
     text = sys.stdin.read() if len(sys.argv) < 2 else open(sys.argv[1]).read()
+    if "side[0].state" in text:
+        return handshake(text)
     start = text.find("The following is the error trace for the error:")
     if start < 0:
         print("no error trace")
@@ -214,6 +217,111 @@ def describe(step, rule, before, after, failed):
     print(f"{step:3d}  {text}")
     for event in events:
         print(f"       {event}")
+
+
+def handshake(text):
+    """Trace of the handshake model, with sequence numbers counted from 0"""
+    start = text.find("The following is the error trace for the error:")
+    if start >= 0:
+        lines = text[start:].splitlines()
+        error = next(line.strip() for line in lines[1:] if line.strip())
+    else:
+        match = re.search(r"liveness property .* violated:", text)
+        if not match:
+            print("no error trace")
+            return 1
+        lines = text[match.start():].splitlines()
+        error = lines[0].strip()
+    print(f"error: {error}")
+
+    # rebuild each state from the differences
+    states = []
+    rules = []
+    state = {}
+    rule = None
+    for line in lines[1:]:
+        if line.startswith("Startstate") or line.startswith("Rule"):
+            rule = line
+            continue
+        if line.startswith("End of the error trace"):
+            break
+        if rule is None:
+            continue
+        if line.startswith("----------"):
+            states.append(dict(state))
+            rules.append(rule)
+            rule = None
+            continue
+        match = re.match(r"\s*([^:]+):(.*)$", line)
+        if match:
+            state[match.group(1)] = match.group(2)
+    if rule is not None:
+        states.append(dict(state))
+        rules.append(rule)
+
+    sent = [0, 0]
+    for step in range(1, len(states)):
+        before, after = states[step - 1], states[step]
+        match = re.match(r'Rule "([^"]+)", i: (\d) fired', rules[step])
+        if not match:
+            continue
+        name, i = match.group(1), int(match.group(2))
+        j = 1 - i
+        events = []
+        if name == "send alignment flit":
+            sent[i] += 1
+            k = int(after[f"wire[{i}].count"]) - 1
+            events.append("sends " + align_flit(after, i, k, sent))
+        elif name == "send normal flit":
+            events.append("sends a normal flit")
+        elif name in ("receive flit", "aligner drops alignment flit"):
+            kind = before[f"wire[{j}].flit[0].kind"]
+            flit = align_flit(before, j, 0, sent) if kind == "F_ALIGN" else "a normal flit"
+            if name.startswith("aligner"):
+                events.append(f"aligner drops {flit}")
+            else:
+                events.append(f"takes {flit}")
+                events += side_changes(before, after, i)
+        elif name == "start running":
+            events.append("runs")
+        else:
+            events.append(name + ", a genuine cause" if "falls" in name or "request" in name else name)
+            events += side_changes(before, after, i)
+        if step == len(states) - 1 and error.startswith(("Assertion", "invariant")):
+            events.append("the check fails here")
+        print(f"{step:3d}  side {i}: " + "; ".join(events))
+    return 0
+
+
+def align_flit(state, i, k, sent):
+    prefix = f"wire[{i}].flit[{k}]."
+    number = sent[i] - int(state[prefix + "age"])
+    bit = "set" if state[prefix + "ack"] == "true" else "clear"
+    if state.get(prefix + "echo_valid") == "true":
+        echo = f"echo {sent[1 - i] - int(state[prefix + 'echo'])}"
+    else:
+        echo = "no echo"
+    return f"Align {number} (bit {bit}, {echo})"
+
+
+def side_changes(before, after, i):
+    def flag(key):
+        return (before.get(f"side[{i}].{key}"), after.get(f"side[{i}].{key}"))
+    events = []
+    old, new = flag("state")
+    if old == "RUNNING" and new != "RUNNING":
+        events.append(f"enters link reset ({after['clear_entries']} since the last genuine cause)")
+    elif old != new:
+        events.append("goes " + new.lower())
+    if flag("aligned") == ("false", "true"):
+        events.append("aligner locks")
+    if flag("trusted") == ("false", "true"):
+        events.append("trusts the other side")
+    if flag("received") == ("false", "true"):
+        events.append("takes the acknowledgement")
+    if flag("received") == ("true", "false") and new == "ALIGNING" and old == "ALIGNING":
+        events.append("drops its acknowledgement")
+    return events
 
 
 if __name__ == "__main__":
