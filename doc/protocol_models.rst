@@ -1,12 +1,13 @@
 Protocol models
 ===============
 
-Two Murphi models check the link protocol and the hazard lookup before the
-hazard, transaction and snoop RTL is relied on. The message model follows the
+Three Murphi models check the link protocol, the hazard lookup and the link
+reset handshake before the RTL is relied on. The message model follows the
 messages between the adapter, the home agent and a CPU that the home snoops for.
 The pipeline model follows the hazard lookup cycle by cycle, with its tables.
-Both are checked with rumur, an explicit-state model checker, at the smallest
-size at which requests collide.
+The handshake model follows two sides of the link through link reset. All three
+are checked with rumur, an explicit-state model checker, at the smallest size at
+which requests, or alignment flits and causes of link reset, collide.
 
 Running the models
 ------------------
@@ -20,8 +21,9 @@ pipeline``. The script installs nothing. It needs rumur (the Debian package
 ``rumur``), a C compiler and python3. For each variant it writes a copy of the
 model with the variant's switches set, generates the verifier with rumur,
 compiles it with ``cc -O2 -mcx16``, runs it for at most 5 minutes
-(``MODEL_TIME_LIMIT``) and prints one line of result. The compiled verifiers and
-their logs go to ``/var/cache/cioa-build/model`` (``MODEL_BUILD``). A variant
+(``MODEL_TIME_LIMIT``) and prints one line of result. The verifier runs one
+thread for each core that the script may use, so ``taskset`` bounds it. The
+compiled verifiers and their logs go to ``/var/cache/cioa-build/model`` (``MODEL_BUILD``). A variant
 that fails prints its counterexample, one line per step, through
 ``model/protocol/trace.py``. The script exits non-zero when a variant that
 should pass fails, when one that should fail passes, or when one runs out of
@@ -29,7 +31,9 @@ time. The models run outside CI.
 
 Each model has switches (constants at the top of the file). A switch at 1 is
 the specification's rule. A negative variant sets one switch to 0 and must fail
-with a counterexample, which shows that the rule is needed.
+with a counterexample, which shows that the rule is needed. The handshake model
+also has a variant that changes the specification's rule and must pass, and a
+switch that turns one check off.
 
 Message model
 -------------
@@ -162,6 +166,121 @@ It leaves out the set index (there is one set), the transaction engine after
 the issue (a request leaves its slot when it issues), data, and the difference
 between RdOwn and MkOwn. The home may answer at once, which only adds cases.
 
+Handshake model
+---------------
+
+``model/protocol/handshake.m`` contains two sides that keep the rules of link
+reset (Interface, section Link reset) and one ordered wire in each direction.
+Each side holds its link state (down, aligning, running), whether its receiver
+is aligned, the number of alignment flits that it has sent since its entry into
+link reset, the count of its first four flits, its echo, and whether it trusts
+the other side, has sent an acknowledged flit and has taken an acknowledgement.
+An alignment flit carries "alignment received", its sequence number, "echo
+valid" and the echo. The normal flits of a running side are one kind of token,
+which the other side ignores. Any interleaving of sends and deliveries is a
+legal link delay. A side starts to run in a step of its own, so further
+alignment flits may follow its acknowledged flit, as in the design.
+
+The genuine causes of link reset are a link reset request (software, a credit
+error or a protocol error) and a fall of phy_link_up, which holds the side down
+until it rises. A run has at most two of them, on either side and at any time,
+also while a side is aligning. The other cause is an alignment flit with the
+bit clear that arrives while the side runs. Every cause drops the receiver's
+alignment, which only adds cases, because the aligner may lock on the next flit
+at once. While it searches it may drop any alignment flit, and it locks on the
+one that it delivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Switch
+     - At 1
+     - At 0
+   * - ``ECHO_RULE``
+     - Trust and an acknowledgement come only from a current alignment flit
+     - Any flit with the bit clear since the entry, the one that caused it
+       included, brings trust, and a flit with the bit set is an
+       acknowledgement once the side trusts
+   * - ``KEEP_ACK``
+     - A taken acknowledgement is kept until the next entry
+     - An alignment flit with the bit clear that arrives after the
+       acknowledgement drops it
+   * - ``STAY_CHECK``
+     - The check of staying up is on
+     - It is off
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Size
+     - Model
+     - Design
+   * - Flits in flight each way
+     - 3
+     - the transmit FIFO, the lanes and the receive FIFOs
+   * - Sequence numbers
+     - ages up to 7
+     - modulo 256
+   * - Alignment flits with the bit clear after an entry
+     - 4
+     - 4
+   * - Genuine causes in a run
+     - 2, on both sides together
+     - any number
+   * - Normal flits
+     - one token
+     - headers and data
+
+The model keeps every sequence number as its age, the number of alignment flits
+that its side has sent since, which is (s - number) mod 256 in the design. The
+test for a current flit is then the design's, 1 <= age <= n, as long as no age
+reaches the modulus. Ages stop at 7, so a side sends an alignment flit only
+while every echo of its own numbers that can still reach it, in the other
+side's echo register or on the wire, is younger than 7. This is the model's
+bound on the link delay. An echo leaves at most 4 flits old, because the side
+that echoes takes the oldest of at most 3 flits on its wire, so a flit can
+still wait on its wire while the other side sends 3 more. The count since the
+entry saturates at 7, which changes no comparison. In the design the oldest
+echo that can arrive is one round trip old, a few tens of flits, well below
+256.
+
+The model checks these properties:
+
+- Currency: a received flit is judged current exactly when the other side sent
+  it after it had taken a flit of this side's current entry. Two bits on each
+  flit and one on each side record this for the check alone, so it tests the
+  comparison of ages and its saturation.
+- Entries: between two genuine causes, and after the last, the two sides
+  together enter link reset on a clear flit at most once.
+- Link up: from every state with no genuine cause left, a state in which both
+  sides run can be reached. This is rumur's liveness property. Because the
+  state space is finite, every run in which each step that is enabled again and
+  again is also taken again and again then reaches it. A run in which the
+  aligner drops every alignment flit need not.
+- Staying up: while both sides run, no alignment flit with the bit clear is on
+  its way to either of them, so neither leaves running without a genuine cause
+  (``STAY_CHECK``).
+- Deadlock: every state has a successor.
+
+Five cover properties must each be reached, or the run fails: a flit refused as
+not current, an acknowledged flit refused, a side that restarts right after its
+acknowledged flit, an entry on a clear flit with no genuine cause left, and both
+sides running with no genuine cause left. Each check fails on a copy of the
+model that is broken for it: the currency check when the comparison accepts one
+age more, the liveness property when a side can start to run only while causes
+remain, and the deadlock check when a running side stops receiving. The checks
+of entries and staying up fail in the variants below.
+
+The model leaves out the four groups and their skew, so an alignment flit
+arrives whole and the aligner only drops whole flits. It also leaves out a loss
+of alignment in link reset without a cause, which clears the bit without an
+entry, flits lost or corrupted on the wire, a transmit or core reset, which sets
+the sequence number back to 0, the 256-cycle fallback of the earlier rule, the
+counters and the cycle timing of the link state. A side that is down may send
+alignment flits with the bit clear or none.
+
 Results
 -------
 
@@ -253,6 +372,29 @@ seconds for the three passing variants, which is still well inside the limit.
      - write overtook an older write
      - 16,129
      - 0 s
+   * - handshake
+     - rules as specified
+     - pass
+     - fail: a clear flit on its way while both sides run
+     - 2,261,278
+     - 13 s
+   * - handshake-drop-ack
+     - KEEP_ACK=0
+     - pass
+     - pass
+     - 4,506,326
+     - 69 s
+   * - handshake-old-rule
+     - ECHO_RULE=0, STAY_CHECK=0
+     - fail
+     - second entry on a clear flit after one cause
+     - 142,237
+     - 1 s
+
+The handshake rows come from ``taskset -c 12-13 model/protocol/run.sh handshake
+handshake-drop-ack handshake-old-rule`` on two cores of the same machine, which
+took 94 seconds. The ``handshake`` variant is a listed miss: it is expected to
+pass and fails, so the script exits non-zero.
 
 For a failing variant the state count is the number explored before the error,
 and it changes from run to run because the verifier is multi-threaded. So does
@@ -315,6 +457,41 @@ Pipeline model, without rule 11 (order). A read of line 0 issues. Write A of
 line 0 waits behind it. Write B of line 0 (same ID) decides at the edge where
 the read's release takes effect, finds the line free and issues before A.
 
+In the handshake counterexamples the sides are 0 and 1, and each side numbers its
+alignment flits from 0.
+
+Handshake model, rules as specified (staying up). Both sides send flits 0 to 3
+with the bit clear. Side 1 sends flit 4 with the bit set and echo 3, which is
+current at side 0, and side 0 takes it as its acknowledgement. Side 1 then
+restarts on a link reset request and sends flits 5 to 8 with the bit clear and
+no echo. Side 0 takes flit 5 while it is still aligning, which is no cause, and
+keeps the acknowledgement. It sends its own flit 4 with the bit set and echo 5,
+takes flit 6 and runs. Side 1 takes that flit 4. Its echo names flit 5 of side
+1's current entry, so it is current, and side 1 takes it as its
+acknowledgement, sends flit 9 with the bit set and runs. Both sides now run
+while side 1's flits 7 and 8 (clear) are on their way to side 0.
+
+With ``STAY_CHECK`` at 0 the same rule fails the check of entries. Side 0 runs
+on the acknowledgement as before, but ahead of flit 6, which then starts link
+reset at side 0, the one count of Link control. Side 1 still takes side 0's flit 4, sent before that entry, as a
+current acknowledgement and runs, and side 0's flit 5, the first of its new
+entry, starts link reset at side 1 as well. Side 1 can also take that flit 5
+while it is still aligning and echo it in its flit 9, which makes flit 9
+current for side 0's new entry. Side 0 then runs on flit 9 and meets side 1's
+clear flits in turn, so the steps repeat with the roles swapped.
+
+Handshake model, earlier rule (second entry). Both sides send flits 0 to 3 with
+the bit clear. Side 1 sends flit 4 with the bit set. Side 0 takes it, sends its
+own flit 4 with the bit set and runs. Side 1 restarts on a link reset request
+before it has taken side 0's flit 4 and sends flits 5 to 8 with the bit clear.
+Flit 5 starts link reset at side 0, the one count of Link control. Side 1 then
+trusts side 0 on its flit 3 (clear) and takes its flit 4 (set) as the
+acknowledgement, although side 0 sent both before it ran. Side 1 sends flit 9
+with the bit set and runs, and side 0's flit 5, the first of its new entry,
+starts link reset at side 1. Side 1's flits 7 to 9, sent before it ran, are
+still on their way to side 0, so the same steps can follow with the roles
+swapped.
+
 What the models found
 ---------------------
 
@@ -337,6 +514,25 @@ are needed, and the ``pipeline`` variant passes with both:
 
 When a release and an allocation hit one entry at the same edge, the allocation
 wins, so the entry stays valid.
+
+The link reset handshake as specified does not hold (variant ``handshake``).
+The echo stops a side from taking flits of the other side's earlier handshakes.
+But a side that has taken an acknowledgement keeps it when the other side
+restarts right after sending it, and runs on it. Its own acknowledged flit
+echoes the other side's new entry, so the other side runs on that flit too, and
+the clear flits of the new entry, still on their way, then reset the link a
+second time. The ``handshake-drop-ack`` variant passes every property. There a
+taken acknowledgement is dropped when an alignment flit with the bit clear
+arrives after it, because that flit shows that the other side has restarted
+since. A side that has already sent its own acknowledged flit can still run
+before that clear flit arrives, and the flit then starts link reset with the
+one count of Link control.
+
+The earlier rule, in which any clear flit since the entry brings trust, fails as
+expected (variant ``handshake-old-rule``). A side trusts the clear flits and
+takes the acknowledged flit that the other side sent before it last started to
+run, and the two sides take turns to enter link reset on each other's clear
+flits.
 
 Decisions the specification left open
 -------------------------------------
@@ -405,3 +601,18 @@ the completion leaves the receive FIFO.
      - Two AXI reads of X on consecutive cycles, then reads of X and of X plus
        8 KiB on consecutive cycles.
      - One RdShared of X at a time, both lines of the set issue and complete
+   * - Restart right after an acknowledged flit
+     - The link partner keeps the adapter's link reset rules and restarts right
+       after its first alignment flit with the bit set. Repeat with the
+       partner's receive delay near zero and near the adapter's, with the
+       restart after its second and third such flit, and with the partner
+       entering link reset a few flits ahead of the adapter, so that its
+       acknowledged flit and its first clear flits arrive before the adapter
+       has sent its own acknowledged flit.
+     - LINK_RESETS of both sides together grows by at most one more than the
+       causes that arrived while the link ran, and the link is up within a few
+       microseconds and stays up
+   * - Entry on a clear flit at each offset
+     - Both sides enter link reset 0 to 18 ns apart, in half core cycles, and
+       two CTRL.LINK_RESET writes about 10 ns apart.
+     - As above
