@@ -127,6 +127,7 @@ module cioa (
   logic [5:0]       wb_sent_slot;
   logic [3:0]       msg_valid;
   logic [3:0][63:0] msg_word;
+  logic [3:0][12:0] msg_head;
   logic             rxd_valid;
   logic [5:0]       rxd_slot;
   logic             rxd_half;
@@ -458,7 +459,7 @@ module cioa (
     .protocol_error  (unpack_error),
     .msg_valid       (msg_valid),
     .flit_word       (flit_word),
-    .msg_word        (msg_word),
+    .msg_head        (msg_head),
     .rxd_valid       (rxd_valid),
     .rxd_slot        (rxd_slot),
     .rxd_half        (rxd_half),
@@ -469,6 +470,13 @@ module cioa (
   );
 
   assign rxd_data = flit_word;
+
+  // Messages for the core, with the op and entry fields from their own copy
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      msg_word[slot] = {msg_head[slot][12:9], flit_word[64*slot+59 -: 2], msg_head[slot][8:0], flit_word[64*slot+48 -: 49]};
+    end
+  end
 
   // Transmit path
   cioa_hdr_queue u_hdr_queue (

@@ -17,7 +17,7 @@ module cioa_rx_unpack (
   output logic             protocol_error,
   output logic [3:0]       msg_valid,
   output logic [255:0]     flit_word,
-  output logic [255:0]     msg_word,
+  output logic [3:0][12:0] msg_head,
   output logic             rxd_valid,
   output logic [5:0]       rxd_slot,
   output logic             rxd_half,
@@ -176,14 +176,16 @@ module cioa_rx_unpack (
     .gated_clk  (word_clk)
   );
 
-  // Register the flit twice, once for the receive data and once for the
-  // message decoders in the core. The decoders' paths through the hazard
+  // Register each message's op and entry a second time, for the decoders
+  // in the core. Their paths from the flit register through the hazard
   // table's owned bits are the longest of the core, and the flit reaches
-  // this stage with over 200 ps to spare, so the placer can take the
-  // decoders' copy towards them.
+  // this stage with over 200 ps to spare, so the placer can take the copy
+  // towards the decoders.
   always_ff @(posedge word_clk) begin
     flit_word <= flit;
-    msg_word  <= flit;
+    for (int slot = 0; slot < 4; slot++) begin
+      msg_head[slot] <= {flit[64*slot+63 -: 4], flit[64*slot+57 -: 9]};
+    end
   end
 
   always_ff @(posedge clk) begin
