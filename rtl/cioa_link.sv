@@ -50,6 +50,7 @@ module cioa_link (
   logic        sent;
   logic        received;
   logic        received_now;
+  logic        acknowledged;
   logic [7:0]  sent_count;
   logic [7:0]  age;
   logic        current;
@@ -116,8 +117,11 @@ module cioa_link (
     end
   end
 
-  // Leave link reset once a current acknowledged flit came in and one went out
+  // Leave link reset once a current acknowledged flit came in and one went out.
+  // Drop a taken acknowledgement when a clear alignment flit follows it, because
+  // the other side has restarted since it sent it.
   assign received_now = !link_up && current && align_ack;
+  assign acknowledged = received_now || (received && !(align_valid && !align_ack));
 
   always_ff @(posedge clk) begin
     if (reset || cause || !aligned) begin
@@ -130,8 +134,8 @@ module cioa_link (
   always_ff @(posedge clk) begin
     if (reset || cause) begin
       received <= 1'b0;
-    end else if (received_now) begin
-      received <= 1'b1;
+    end else begin
+      received <= acknowledged;
     end
   end
 
@@ -144,8 +148,7 @@ module cioa_link (
       link_up    <= 1'b0;
     end else if (link_state == DOWN) begin
       link_state <= ALIGNING;
-    end else if (link_state == ALIGNING && aligned && (sent || ack_sent)
-                 && (received || received_now)) begin
+    end else if (link_state == ALIGNING && aligned && (sent || ack_sent) && acknowledged) begin
       link_state <= RUNNING;
       link_up    <= 1'b1;
     end

@@ -451,6 +451,7 @@ module link_partner
         if (pin_time >= model.current_epoch().trigger) model.adapter_align_seen(pin_time);
         if (!hold_alignment) receiver_aligned = 1;
         if (receiver_aligned && is_current(words[0])) trusted = 1;
+        if (receiver_aligned && !words[0][47]) seen_bitset = 0;
         if (words[0][47] && !seen_bitset && receiver_aligned && is_current(words[0])) begin
           if (!unexpected_reset && (!first_align_sent || pin_time < first_align_pin_time))
             model.fail("adapter set alignment received before any partner alignment flit reached it");
