@@ -1152,6 +1152,7 @@ module cioa_tests;
   localparam int HS_ADAPTER_FIRST   = 3;
   localparam int HS_PARTNER_FIRST   = 4;
   localparam int HS_WRITE_THEN_PHY  = 5;
+  localparam int HS_CLEAR_AFTER_ACK = 6;
 
   typedef struct {
     int      kind;
@@ -1179,6 +1180,7 @@ module cioa_tests;
       HS_TWO_WRITES:      text = $sformatf("two CTRL.LINK_RESET writes %0d ctrl_clk_out cycles apart", int'(hs.offset));
       HS_ADAPTER_FIRST:   text = $sformatf("both sides, the adapter first by %0.3f ns", hs.offset);
       HS_PARTNER_FIRST:   text = $sformatf("both sides, the partner first by %0.3f ns", hs.offset);
+      HS_CLEAR_AFTER_ACK: text = $sformatf("partner's cause, phy_link_up low %0.3f ns after the partner trusts, partner restarts after the adapter's first current flit", hs.offset);
       default:            text = $sformatf("CTRL.LINK_RESET, phy_link_up low 6 ns from %0.3f ns later", hs.offset);
     endcase
     return $sformatf("%s, %0.3f ns after a partner flit, partner receive delay %0d ns", text, hs.lead, hs.partner_delay);
@@ -1205,7 +1207,7 @@ module cioa_tests;
   task automatic handshake_case(handshake_t hs);
     logic [31:0] resets_before, resets_after, status;
     string   name = describe_handshake(hs);
-    int      first_epoch, epochs_at_up, count;
+    int      first_epoch, epochs_at_up, count, most;
     realtime start, up_time, written;
     bit      failed;
 
@@ -1250,6 +1252,19 @@ module cioa_tests;
         join
       end
 
+      // The adapter restarts while the partner already trusts it, so the partner's first flit
+      // that echoes the adapter's new entry carries the bit set and brings the adapter trust and
+      // its acknowledgement at once. The partner's restart right after that flit sends clear
+      // flits that reach the adapter before it can run.
+      HS_CLEAR_AFTER_ACK: begin
+        partner_cause();
+        while (!(cioa_tb.u_link.in_reset() && cioa_tb.u_link.trusted)) @(posedge cioa_tb.core_clk);
+        wait_ns(hs.offset);
+        @(posedge cioa_tb.core_clk);
+        cioa_tb.u_link.restart_after_entry_echo(1);
+        phy_link_drop(cioa_tb.period_ns);
+      end
+
       HS_PARTNER_FIRST: begin
         partner_cause();
         @(cioa_tb.u_link.produced);
@@ -1279,6 +1294,10 @@ module cioa_tests;
       @(posedge cioa_tb.core_clk);
     up_time = $realtime - start;
     cioa_tb.u_link.restart_after_acknowledge(0);
+    cioa_tb.u_link.restart_after_entry_echo(0);
+    if (hs.kind == HS_CLEAR_AFTER_ACK && !cioa_tb.u_link.restart_echoed)
+      model.fail($sformatf("%s: the adapter echoed no flit of the partner's restart while it aligned, so the case missed its timing",
+                           name));
     if (!(model.link_running() && cioa_tb.u_link.running())) begin
       model.fail($sformatf("%s: the link did not come up within 3 us", name));
       failed = 1;
@@ -1304,14 +1323,16 @@ module cioa_tests;
       wait_link_up();
     end
 
-    // One count for the first cause and at most one more
+    // One count for the first cause and at most one more. A restart whose first flit reached
+    // the adapter while it aligned leaves it waiting for a new acknowledgement, so it adds none.
     csr_read(REG_LINK_RESETS, resets_after);
     csr_read(REG_STATUS, status);
     count = int'(resets_after - resets_before);
+    most = hs.kind == HS_CLEAR_AFTER_ACK ? 1 : 2;
     if (status[1:0] != 2'd2)
       model.fail($sformatf("%s: STATUS %h at the end, expected running", name, status));
-    if (count < 1 || count > 2)
-      model.fail($sformatf("%s: LINK_RESETS rose by %0d, expected 1 or 2", name, count));
+    if (count < 1 || count > most)
+      model.fail($sformatf("%s: LINK_RESETS rose by %0d, expected 1 to %0d", name, count, most));
     model.recount(first_epoch, count);
 
     handshake_cases++;
@@ -1334,12 +1355,16 @@ module cioa_tests;
              what, handshake_cases, handshake_extra, handshake_slowest);
   endtask
 
-  // Restarts behind the acknowledged flit, two writes, and a write followed by a fall of phy_link_up
+  // Restarts behind the acknowledged flit, two writes, and a write followed by a fall of phy_link_up.
+  // The restarts after the adapter's first current flit place that flit at two points of the beat
+  // between the lane and core clocks.
   task automatic test_handshakes();
     handshake_t cases[$];
     foreach (partner_delays[d]) begin
       cases.push_back('{HS_PARTNER_RESTART, 0.0, 0.0, partner_delays[d]});
       cases.push_back('{HS_WRITE_RESTART, 0.0, 0.0, partner_delays[d]});
+      cases.push_back('{HS_CLEAR_AFTER_ACK, 0.0, 1.0, partner_delays[d]});
+      cases.push_back('{HS_CLEAR_AFTER_ACK, 0.0, 2.0, partner_delays[d]});
       for (int lead = 0; lead < 4; lead++)
         for (int edges = 5; edges <= 6; edges++)
           cases.push_back('{HS_TWO_WRITES, real'(lead) * half_cycle(), real'(edges), partner_delays[d]});

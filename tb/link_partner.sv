@@ -46,6 +46,12 @@ module link_partner
   int       restart_after_bitset;
   int       bitset_flits;
   bit       restart_pending;
+  bit       restart_on_entry_echo;
+  bit       adapter_entry_seen;
+  logic [7:0] entry_search_from = '0;
+  logic [7:0] restart_sequence = '0;
+  bit       restart_watch;
+  bit       restart_echoed;
   bit       adapter_bit_known;
   bit       adapter_bit;
   bit       adapter_bit_raised;
@@ -125,6 +131,7 @@ module link_partner
     sent_since_entry = 0;
     echo_valid = 0;
     echo = '0;
+    restart_watch = 0;
     entry_time = now;
     adapter_aligns = aligned;
     data_expected = 0;
@@ -170,6 +177,9 @@ module link_partner
       restart_pending = 0;
       start_partner_reset("the partner restarting its handshake after its acknowledged flit", now);
       adapter_aligns = 4;
+      restart_sequence = align_sequence;
+      restart_watch = 1;
+      restart_echoed = 0;
     end
 
     if (tx_sequence.size() > 0) begin
@@ -205,6 +215,10 @@ module link_partner
             restart_after_bitset = 0;
             restart_pending = 1;
           end
+        end
+        if (restart_on_entry_echo && adapter_entry_seen && echo_valid) begin
+          restart_on_entry_echo = 0;
+          restart_pending = 1;
         end
       end
       done = 1;
@@ -452,6 +466,12 @@ module link_partner
         if (!hold_alignment) receiver_aligned = 1;
         if (receiver_aligned && is_current(words[0])) trusted = 1;
         if (receiver_aligned && !words[0][47]) seen_bitset = 0;
+
+        // Note the adapter's entry and the echo of the own restart for the tests
+        if (receiver_aligned && !words[0][38] && words[0][46:39] - entry_search_from < 8'd128)
+          adapter_entry_seen = 1;
+        if (restart_watch && words[0][38] && words[0][37:30] == restart_sequence) restart_echoed = 1;
+
         if (words[0][47] && !seen_bitset && receiver_aligned && is_current(words[0])) begin
           if (!unexpected_reset && (!first_align_sent || pin_time < first_align_pin_time))
             model.fail("adapter set alignment received before any partner alignment flit reached it");
@@ -557,6 +577,17 @@ module link_partner
   function automatic void restart_after_acknowledge(int flits);
     restart_after_bitset = flits;
     bitset_flits = 0;
+  endfunction
+
+  // Restart the own handshake right after the first flit with the bit set that echoes a flit
+  // of the adapter's next entry. Its first flit goes with echo valid clear. The adapter's
+  // flits in flight when this is armed may show echo valid clear from an earlier loss of
+  // alignment, so the search skips the next four.
+  function automatic void restart_after_entry_echo(bit enable);
+    restart_on_entry_echo = enable;
+    adapter_entry_seen = 0;
+    if (enable) restart_echoed = 0;
+    entry_search_from = last_align_sequence + 8'd5;
   endfunction
 
   function automatic void watch_acknowledgements();
