@@ -5,7 +5,7 @@ const
   ECHO_RULE: 1;     -- 1 only a current alignment flit brings trust and an
                     -- acknowledgement, 0 any flit with the bit clear since
                     -- the entry brings trust, the causing flit included
-  KEEP_ACK: 1;      -- 1 a taken acknowledgement is kept until the next
+  KEEP_ACK: 0;      -- 1 a taken acknowledgement is kept until the next
                     -- entry, 0 a later flit with the bit clear drops it
   STAY_CHECK: 1;    -- 1 no clear flit may be on its way while both sides
                     -- run

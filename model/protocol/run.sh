@@ -26,8 +26,8 @@ variants=(
   "pipeline-no-alloc       pipeline fail  BYPASS_ALLOC=0"
   "pipeline-no-rule-11     pipeline fail  WAITER_ORDER=0"
   "handshake               handshake pass"
-  "handshake-drop-ack      handshake pass  KEEP_ACK=0"
-  "handshake-old-rule      handshake fail  ECHO_RULE=0 STAY_CHECK=0"
+  "handshake-keep-ack      handshake fail  KEEP_ACK=1"
+  "handshake-old-rule      handshake fail  ECHO_RULE=0 KEEP_ACK=1 STAY_CHECK=0"
 )
 
 # check the tools, install nothing
