@@ -204,15 +204,16 @@ adapter's throughput and freedom from deadlock rest:
    * - Order of a request after a snooping transaction to its line
      - the request is not answered until that snoop has its SnpResp
 
-The partner follows the adapter's own link reset handshake, which the
-interface page gives (Alignment flits and Link reset). Its alignment flits are
-numbered and echo the last alignment flit that it received, its first four
-alignment flits after every entry go with "alignment received" clear, and it
-trusts the adapter and takes its acknowledgement only from current alignment
-flits, those whose echo names one of its own alignment flits sent since its
-entry. It sends alignment words while its transmit side is in reset, and
-commits a received line only when the next flit in header position is not an
-alignment flit.
+The partner follows the adapter's own link reset handshake, which the interface
+page gives (Alignment flits and Link reset). Its alignment flits are numbered
+and echo the last alignment flit that it received, its first four alignment
+flits after every entry go with "alignment received" clear, and it trusts the
+adapter and takes its acknowledgement only from current alignment flits, those
+whose echo names one of its own alignment flits sent since its entry. An
+alignment flit with the bit clear that arrives after the acknowledgement,
+before the partner runs, drops it. It sends alignment words while its transmit
+side is in reset, and commits a received line only when the next flit in header
+position is not an alignment flit.
 
 An echo is judged modulo 256, so it must come back before the adapter has sent
 256 more alignment flits. The adapter takes about 30 lane clocks of that

@@ -516,8 +516,9 @@ since the entry, which saturates at 255.
 
 A side trusts the other side once a current alignment flit, with either value
 of "alignment received", has arrived since the entry. It takes an
-acknowledgement only from a current alignment flit with the bit set, and keeps
-it until the next entry.
+acknowledgement only from a current alignment flit with the bit set. An
+alignment flit with the bit clear that arrives later, before the side runs,
+drops the acknowledgement, and the side then needs a new one.
 
 The receiver aligns its four groups on the sequence number. It drops words in
 each group until every group shows an Align word, then drops words in the groups

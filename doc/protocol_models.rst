@@ -102,9 +102,10 @@ The model checks these properties:
   and so are a Credit past the limit, a request without a credit entry and a
   snoop past the limit.
 
-It leaves out link reset with rule 12 and the alignment handshake, the second
-traffic class, illegal AXI requests, writes with no strobe set, full-set waits
-and the timing of the hazard pipeline. A waiting request issues as soon as its
+It leaves out link reset with rule 12, the second traffic class, illegal AXI
+requests, writes with no strobe set, full-set waits and the timing of the
+hazard pipeline. The alignment handshake of link reset is checked in the
+handshake model. A waiting request issues as soon as its
 line is free, and the pipeline model checks how it is woken. Data flits travel
 with their header.
 
@@ -375,26 +376,25 @@ seconds for the three passing variants, which is still well inside the limit.
    * - handshake
      - rules as specified
      - pass
-     - fail: a clear flit on its way while both sides run
-     - 2,261,278
-     - 13 s
-   * - handshake-drop-ack
-     - KEEP_ACK=0
-     - pass
      - pass
      - 4,506,326
-     - 69 s
+     - 64 s
+   * - handshake-keep-ack
+     - KEEP_ACK=1
+     - fail
+     - a clear flit on its way while both sides run
+     - 2,079,743
+     - 12 s
    * - handshake-old-rule
-     - ECHO_RULE=0, STAY_CHECK=0
+     - ECHO_RULE=0, KEEP_ACK=1, STAY_CHECK=0
      - fail
      - second entry on a clear flit after one cause
-     - 142,237
-     - 1 s
+     - 93,387
+     - 0 s
 
-The handshake rows come from ``taskset -c 12-13 model/protocol/run.sh handshake
-handshake-drop-ack handshake-old-rule`` on two cores of the same machine, which
-took 94 seconds. The ``handshake`` variant is a listed miss: it is expected to
-pass and fails, so the script exits non-zero.
+The handshake rows come from ``taskset -c 10-13 model/protocol/run.sh handshake
+handshake-keep-ack handshake-old-rule`` on four cores of the same machine,
+which took 83 seconds while a testbench run shared those cores.
 
 For a failing variant the state count is the number explored before the error,
 and it changes from run to run because the verifier is multi-threaded. So does
@@ -460,7 +460,8 @@ the read's release takes effect, finds the line free and issues before A.
 In the handshake counterexamples the sides are 0 and 1, and each side numbers its
 alignment flits from 0.
 
-Handshake model, rules as specified (staying up). Both sides send flits 0 to 3
+Handshake model, acknowledgement kept until the next entry (staying up). Both
+sides send flits 0 to 3
 with the bit clear. Side 1 sends flit 4 with the bit set and echo 3, which is
 current at side 0, and side 0 takes it as its acknowledgement. Side 1 then
 restarts on a link reset request and sends flits 5 to 8 with the bit clear and
@@ -471,7 +472,7 @@ takes flit 6 and runs. Side 1 takes that flit 4. Its echo names flit 5 of side
 acknowledgement, sends flit 9 with the bit set and runs. Both sides now run
 while side 1's flits 7 and 8 (clear) are on their way to side 0.
 
-With ``STAY_CHECK`` at 0 the same rule fails the check of entries. Side 0 runs
+With ``STAY_CHECK`` at 0 the same variant fails the check of entries. Side 0 runs
 on the acknowledgement as before, but ahead of flit 6, which then starts link
 reset at side 0, the one count of Link control. Side 1 still takes side 0's flit 4, sent before that entry, as a
 current acknowledgement and runs, and side 0's flit 5, the first of its new
@@ -515,18 +516,18 @@ are needed, and the ``pipeline`` variant passes with both:
 When a release and an allocation hit one entry at the same edge, the allocation
 wins, so the entry stays valid.
 
-The link reset handshake as specified does not hold (variant ``handshake``).
-The echo stops a side from taking flits of the other side's earlier handshakes.
-But a side that has taken an acknowledgement keeps it when the other side
-restarts right after sending it, and runs on it. Its own acknowledged flit
-echoes the other side's new entry, so the other side runs on that flit too, and
-the clear flits of the new entry, still on their way, then reset the link a
-second time. The ``handshake-drop-ack`` variant passes every property. There a
+The link reset handshake as specified holds (variant ``handshake``). The echo
+stops a side from taking flits of the other side's earlier handshakes, and a
 taken acknowledgement is dropped when an alignment flit with the bit clear
 arrives after it, because that flit shows that the other side has restarted
 since. A side that has already sent its own acknowledged flit can still run
 before that clear flit arrives, and the flit then starts link reset with the
-one count of Link control.
+one count of Link control. Kept until the next entry instead (variant
+``handshake-keep-ack``), the acknowledgement lets a side run on it when the
+other side restarts right after sending it. Its own acknowledged flit echoes
+the other side's new entry, so the other side runs on that flit too, and the
+clear flits of the new entry, still on their way, then reset the link a second
+time.
 
 The earlier rule, in which any clear flit since the entry brings trust, fails as
 expected (variant ``handshake-old-rule``). A side trusts the clear flits and
@@ -612,6 +613,15 @@ the completion leaves the receive FIFO.
      - LINK_RESETS of both sides together grows by at most one more than the
        causes that arrived while the link ran, and the link is up within a few
        microseconds and stays up
+   * - Clear flits after a taken acknowledgement
+     - The adapter restarts while the link partner already trusts it, so the
+       partner's first flit that echoes the new entry carries the bit set, and
+       the partner restarts right after it. Repeat with the partner's receive
+       delay near zero and near the adapter's, and at two points of the beat
+       between the lane and core clocks.
+     - The adapter echoes the partner's first clear flit while it aligns,
+       LINK_RESETS grows by the first cause alone, and the link is up within a
+       few microseconds and stays up
    * - Entry on a clear flit at each offset
      - Both sides enter link reset 0 to 18 ns apart, in half core cycles, and
        two CTRL.LINK_RESET writes about 10 ns apart.

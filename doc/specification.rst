@@ -459,11 +459,13 @@ packer numbers the alignment flits and writes into each one the echo that
 cioa_link keeps of the last alignment flit that the unpacker delivered.
 cioa_link counts the alignment flits sent since the last entry and judges
 every received alignment flit by its echo, both for the trust in the other
-side and for the acknowledgement. It keeps a taken acknowledgement until the
-next entry, so one that arrives before the adapter has sent its own still
-counts when the adapter sends it. The link comes up once the adapter has taken
-an acknowledgement and sent an alignment flit with the bit set, in either
-order.
+side and for the acknowledgement. A taken acknowledgement is dropped when an
+alignment flit with the bit clear arrives after it while the adapter is not
+running, because the other side has then restarted since it sent it. Otherwise
+it is kept until the next entry, so one that arrives before the adapter has
+sent its own still counts when the adapter sends it. The link comes up once the
+adapter holds an acknowledgement and has sent an alignment flit with the bit
+set, in either order.
 
 A side runs only on an acknowledgement that the other side sent after it had
 received a flit of this side's current entry, and every clear flit of the other
@@ -474,11 +476,12 @@ it names, far fewer than 256 alignment flits, so its age taken modulo 256
 cannot alias. The integration notes (Link partner) give the bound.
 
 The other side may restart its own handshake right after its acknowledged
-flit, so that no further acknowledged flit follows. The adapter then starts to
-run once it has sent its own, and the other side's next alignment flit with the
-bit clear starts link reset again, with one count in LINK_RESETS. The other
-side's flits are current again only once they echo a flit of that new entry,
-and the handshake that follows brings the link up.
+flit, so that no further acknowledged flit follows. If the adapter starts to
+run before the first flit of that restart arrives, that flit starts link reset
+again, with one count in LINK_RESETS. If the flit arrives first, the adapter
+drops the acknowledgement and stays in link reset without a count. The other
+side's flits are current again only once they echo a flit of the adapter's
+current entry, and the handshake that follows brings the link up.
 
 Resets
 ------
