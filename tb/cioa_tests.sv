@@ -842,11 +842,14 @@ module cioa_tests;
   // The partner restarts its own handshake right after its acknowledged flit, and that flit is the
   // first current one that the adapter gets, so the adapter receives it before it sends its own. A
   // short drop of phy_link_up restarts the adapter's handshake while the partner holds its bit and
-  // sends no echo. After its restart the partner holds its receiver unaligned until the adapter has
-  // withdrawn its bit.
+  // sends no echo. After its restart the partner holds its receiver unaligned for 300 ns. An adapter
+  // that runs before the restart's first flit arrives withdraws its bit once, with one entry. One
+  // that gets the flit first, which its echo of that flit shows, drops the acknowledgement and
+  // neither runs nor withdraws its bit.
   task automatic restart_behind_acknowledge();
     logic [31:0] resets_before, resets_after, status;
     realtime start;
+    int      first_epoch, entries;
 
     $display("%0.3f ns: partner restarting its handshake after its acknowledged flit", $realtime);
     cioa_tb.u_link.hold_bitset = 1;
@@ -868,6 +871,7 @@ module cioa_tests;
     // after that flit, with its receiver held.
     @(cioa_tb.u_link.produced);
     wait_ns(0.5);
+    first_epoch = model.epochs.size();
     cioa_tb.u_link.restart_after_acknowledge(1);
     cioa_tb.u_link.hold_alignment = 0;
     wait (cioa_tb.u_link.echo_valid);
@@ -876,12 +880,17 @@ module cioa_tests;
     cioa_tb.u_link.hold_alignment = 1;
     cioa_tb.u_link.watch_acknowledgements();
 
-    // Wait for the adapter to give its bit and withdraw it again at the pins
+    // Watch the adapter's bit at the pins
     start = $realtime;
-    while (cioa_tb.u_link.withdrawn_acknowledgements == 0 && $realtime - start < 300.0) @(posedge cioa_tb.core_clk);
-    if (cioa_tb.u_link.withdrawn_acknowledgements != 1)
-      model.fail($sformatf("the adapter withdrew its alignment received bit %0d times after the partner's restart, expected once",
-                           cioa_tb.u_link.withdrawn_acknowledgements));
+    while ($realtime - start < 300.0) @(posedge cioa_tb.core_clk);
+    entries = cioa_tb.u_link.restart_echoed ? 0 : 1;
+    if (cioa_tb.u_link.restart_echoed)
+      $display("%0.3f ns: the adapter echoed the partner's first flit after the restart while it aligned", $realtime);
+    else
+      $display("%0.3f ns: the adapter ran before the partner's first flit after the restart arrived", $realtime);
+    if (cioa_tb.u_link.withdrawn_acknowledgements != entries)
+      model.fail($sformatf("the adapter withdrew its alignment received bit %0d times after the partner's restart, expected %0d",
+                           cioa_tb.u_link.withdrawn_acknowledgements, entries));
     csr_read(REG_STATUS, status);
     if (status[1:0] != 2'd1)
       model.fail($sformatf("STATUS %h after the partner's restart, expected the link aligning", status));
@@ -891,9 +900,10 @@ module cioa_tests;
     csr_read(REG_LINK_RESETS, resets_after);
     $display("%0.3f ns: LINK_RESETS %0d before the partner's acknowledged flit, %0d after", $realtime, resets_before,
              resets_after);
-    if (resets_after != resets_before + 1)
-      model.fail($sformatf("LINK_RESETS went from %0d to %0d over the partner's restart, expected one entry",
-                           resets_before, resets_after));
+    if (resets_after != resets_before + entries)
+      model.fail($sformatf("LINK_RESETS went from %0d to %0d over the partner's restart, expected %0d entries",
+                           resets_before, resets_after, entries));
+    model.recount(first_epoch, entries);
     drain();
     check_counters("after the partner's restart behind its acknowledged flit");
     traffic_runs_again("after the partner's restart behind its acknowledged flit");
