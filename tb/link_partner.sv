@@ -465,7 +465,7 @@ module link_partner
         if (pin_time >= model.current_epoch().trigger) model.adapter_align_seen(pin_time);
         if (!hold_alignment) receiver_aligned = 1;
         if (receiver_aligned && is_current(words[0])) trusted = 1;
-        if (receiver_aligned && !words[0][47]) seen_bitset = 0;
+        if (receiver_aligned && !hold_alignment && !words[0][47]) seen_bitset = 0;
 
         // Note the adapter's entry and the echo of the own restart for the tests
         if (receiver_aligned && !words[0][38] && words[0][46:39] - entry_search_from < 8'd128)
