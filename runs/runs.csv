@@ -67,3 +67,11 @@ r70,b4a3b46,sign-off with the audits (SIGNOFF PASS; closing run of release 1.4; 
 r71,b4a3b46,metal-only ECO rehearsal on r70 (4 spares; frozen with M1 left out; equiv; timing; layout; drc and lvs pass; 49.9 um of wire added),11.4,0.0,8.0,-,0,14556,87964
 r72,4a8b0fe,sign-off with the audits (SIGNOFF PASS; closing run of release 1.4; the logic placed again around the fixed spare islands; core_clk skew 70.8 ps at SS; 10936 repair buffers and inverters; only the TX pin rows miss),10.9,0.0,2.4,-,0,14525,86232
 r73,4a8b0fe,metal-only ECO rehearsal on r72 (4 spares of island 05; frozen; equiv; timing; layout; drc and lvs pass; 40.2 um of wire added),10.9,0.0,1.2,-,0,14525,86232
+r74,350c216,final GDS on 8 threads (first layout with the register files' 47% allowance; routed clock balance stopped on a clock gate until b2c9ff6),-106.7,-8224.4,5.5,-,9,-,-
+r75,4a8b0fe,final GDS on 6 threads (r72 rebuilt: its ECO figures repeat; its register files' paths timed with the old and the new allowance),11.4,0.0,4.8,-,9,-,-
+r76,918a985,final GDS on 6 threads (WrAck clears without the owned lookup),-41.7,-1454.5,5.0,-,9,-,-
+r77,342c404,final GDS on 6 threads (decision masks; decoders' flit copy; csr outputs held by ctrl_hold),-128.0,-737.4,5.6,-,9,-,-
+r78,86d9d33,final GDS on 6 threads (multicycle to the csr outputs; the free routed ECO took setup from -9.4 to -41.0 ps),-41.4,-2682.3,5.8,-,21,-,-
+r79,174ad71,routing stopped on 6 threads (481 violations left; hazard logic south of the band),-,-,-,-,481,-,-
+r80,4ff8115,final GDS on 6 threads (echo handshake; sign-off slack and electrical pass alone: setup +2.8 ps and hold +7.2 ps),2.8,0.0,7.2,-,9,-,-
+r81,e7c56ab,make signoff stopped in routing (first release candidate of 1.5; 24 violations left; hazard logic south of the band),-,-,-,-,24,-,-

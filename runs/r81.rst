@@ -1,0 +1,32 @@
+r81: first release candidate of 1.5, stopped in routing
+=======================================================
+
+r81 is ``make signoff FLOW_CORES=6 FLOW_PIN="taskset -c 7-12"
+SIGNOFF_ARGS=--record`` from a clean clone of commit e7c56ab with build/
+empty, started at 09:43 UTC. Its RTL holds both mends of issue 28, and a CI
+rehearsal of the same commit from a clean clone with an empty HOME gave
+9 passed, 0 failed in 14 minutes (mutants: 26 of 30 in the general draw, 18
+of 20 in the control draw).
+
+The flow stopped in the routing stage after 22 minutes, so no sign-off
+check ran::
+
+  Clock balance: 78 cells resized in 123 rounds, core_clk registers 298.4 to 340.4 ps, 41.9 ps apart (72.3 before)
+  ECO before: setup -46.9/20.6 ps and hold -7.1/-1.1 ps at slow/fast, 156 slew and 0 capacitance misses
+  ECO: 196 nets changed, routing them again
+  [WARNING DRT-9910] 24 violations are left after 13 rounds; this call does not close the route.
+  [ERROR RCX-0577] 30 faults of the layout; no parasitics are kept.
+
+Global routing had found 5.9% of the die above capacity, the tightest area
+at (128.8, 46.7) um, and a total wire length of 1,291,035 um, against 2.1%
+to 4.0% and 1.21 to 1.24 million um in the layouts that routed (r77, r78,
+r80). The placement picture shows the cause: as in r79, the global placer
+split the hazard table and put most of its logic south of the register file
+band, between the TX and RX lanes, far from its ways in the north band. In
+r78 and r80 the table stood north of the band, beside its ways.
+
+The fix under trial keeps the hazard table's cells in an inclusive region
+that spans its ways with 60 um on each side, from their lower edge to the
+core's top, as the lane regions already keep the lanes' cells. It had not
+been placed when this record was written, and no release layout of 1.5
+exists yet.

@@ -43,6 +43,42 @@ added, moved, resized or removed, and frozen, equiv, timing, the layout
 group, drc and lvs all pass (runs/r73.rst). The rehearsal's layout is not
 the hand-off.
 
+## Release 1.5, in progress
+
+main holds the changes of release 1.5 (issue 28), and no layout of them has
+been signed off yet:
+
+- The ctrl domain's reset at power-up: the csr ready, valid and interrupt
+  outputs and the ctrl strobes into the core are held through ctrl_hold, so
+  that nothing is taken or answered before the ctrl domain has left reset,
+  whatever state its flops power up in. The testbench checks the port
+  through every core reset and the power-on release, and `make
+  bench-power-up` runs the resets from 30 random two-state power-up states;
+  it fails on the RTL of 8cdda1f (7 of its seeds power the divider up
+  stopped) and passes now.
+- The link handshake is judged by echoes: each Align word carries the
+  sequence number of the last alignment flit received, only current flits
+  bring trust and an acknowledgement, and a clear alignment flit that
+  arrives after a taken acknowledgement drops it (doc/interface.rst, Link
+  reset). The handshake model (doc/protocol_models.rst) passes on that rule
+  and fails on the earlier two, and the bench's handshakes and entries cases
+  fail on the RTL of 8cdda1f and pass now. The read stream's figure moves
+  from 2.400 to 2.412 lane clocks per line, because the first link-up waits
+  for an echo's round trip (111.4 against 99.9 ns).
+- The register files take the specification's 47% typical-view allowance
+  each way, with 5% for variation, in every mode and corner
+  (constraints/cioa_common.sdc). On r72's layout their worst path lost
+  84.7 ps and still met by 1.9 ps (runs/r75.rst). Setup was closed again
+  by RTL and flow changes (runs/r76.rst): r80's layout passed sign-off's
+  slack and electrical checks with setup +2.8 ps and hold +7.2 ps, and its
+  worst path out of a register file met by 70.0 ps. These figures rest on
+  the register files' typical-only view and are estimates.
+- The first release candidate, r81 at commit e7c56ab, stopped in routing:
+  the placer put most of the hazard table south of the register file band,
+  and routing did not close (runs/r81.rst). A placement region for the
+  table is the next trial. Until a candidate passes, release 1.4 (r72) stays
+  the hand-off, and the rows below are r72's.
+
 ## Targets
 
 Every figure is from r72 (runs/r72.rst), the closing run of release 1.4,
@@ -52,8 +88,8 @@ without the driver that the constraints put on each clock port
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.888 ns | met, worst +10.9 ps | r72 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +2.4 ps (AXI write data inputs, FF) | r72 sign-off |
+| core_clk setup at SS | 0.888 ns | met, worst +10.9 ps (estimate: register files with their 10% derate of release 1.4; +1.9 ps at worst on their paths with the 47% allowance, runs/r75.rst) | r72 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +2.4 ps (AXI write data inputs, FF); estimate, as the row above | r72 sign-off |
 | Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r72 sign-off |
 | TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +11.5 ps, hold +7.5 ps at SS; +18.6 and +25.5 ps at FF | r72, runs/lanes_r72.txt |
 | RX window, 150 ps either side of each edge | 0 | met: setup +85.0 ps, hold +64.8 ps at SS | r72, runs/lanes_r72.txt |
@@ -82,6 +118,10 @@ without the driver that the constraints put on each clock port
 | Power at the workload | | 98.98 mW (98.99 mW in r66); the register files are the largest share | r72 sign-off |
 | Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass; 4 spares 10.3 to 11.7 um from the register, 40.2 um of wire, V0, M7 to M9 and V6 to V9 unchanged | r73 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above | r72 |
+
+The rehearsal's layout patch and RTL patch (eco/rehearsal.eco, eco/rehearsal.patch) were
+written against release 1.4's layout and its RTL, and run at commit 305e5e7
+(tag release-1.4). Neither `make signoff` nor CI runs them.
 
 ## RTL freeze
 
@@ -191,6 +231,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
 | `make flow-spares FLOW_STAGE=6_final` | the spare cells by kind, their area and reach, and the table of every spare |
 | `make -f flow/flow.mk flow-eco ECO=rehearsal` | the metal-only ECO of eco/rehearsal.eco on the release's routed database, with the synthesis of eco/rehearsal.patch and the tables |
 | `make -f flow/flow.mk eco-signoff ECO=rehearsal` | the sign-off checks of a patched layout, with signoff/cioa_eco.toml |
+| `make -f flow/flow.mk flow-macro-paths FLOW_STAGE=6_final` | worst setup at SS and hold at FF from and to each register file, each mode |
 | `python3 checks/latency.py` | the two latencies on the RTL |
 | `tools/reset_x.sh` | outputs known after reset, both release orders |
 | `python3 checks/scan_shift.py` | a pattern through every scan chain of a netlist |
