@@ -815,12 +815,27 @@ module cioa_tests;
     drain();
     check_idle_registers("after snoops with the write VC empty");
 
-    // Excess credit: credit error and link reset
-    $display("%0.3f ns: excess credit", $realtime);
+    // Excess credit in the flit that frees waiting reads: credit error and link reset. The VC0
+    // Credit puts a waiting read on offer in the cycle before the reset starts, and the reset must
+    // drop it, so no request may reach the home after the restart until new traffic is sent.
+    $display("%0.3f ns: excess credit beside a Credit for waiting reads", $realtime);
+    home.hold_credits(0);
+    seen = home.requests_seen;
+    for (int i = 0; i < 36; i++) read(make_read(i % 4, fresh_line(), 0));
+    while (home.requests_seen - seen < 32) @(posedge cioa_tb.core_clk);
+    wait_ns(100.0);
     announce_reset("excess credit");
     home.raw_slots.push_back(home.slot_word(OP_CREDIT, 2, 0, '0));
-    random_traffic(60, 40);
+    home.send_held_credit(0);
+    while (home.running) @(posedge cioa_tb.core_clk);
+    seen = home.requests_seen;
+    home.release_credits(0);
     wait_link_up();
+    wait_ns(200.0);
+    if (home.requests_seen != seen)
+      model.fail($sformatf("%0d requests reached the home after the credit error with no AXI request open",
+                           home.requests_seen - seen));
+    random_traffic(60, 40);
     drain();
     check_register(REG_ERROR, 32'h1, 32'h3);
     check_counters("after credit error");

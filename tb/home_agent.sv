@@ -158,6 +158,12 @@ package home_agent_pkg;
       end
     endfunction
 
+    // Queue one Credit of a held VC now, from the entries that it holds back
+    function void send_held_credit(int vc);
+      held_entries[vc] -= 8;
+      credits_queued.push_back(vc);
+    endfunction
+
     function void release_wracks(realtime now);
       wrack_hold = 0;
       foreach (responses[i])
