@@ -25,8 +25,11 @@ split the hazard table and put most of its logic south of the register file
 band, between the TX and RX lanes, far from its ways in the north band. In
 r78 and r80 the table stood north of the band, beside its ways.
 
-The fix under trial keeps the hazard table's cells in an inclusive region
-that spans its ways with 60 um on each side, from their lower edge to the
-core's top, as the lane regions already keep the lanes' cells. It had not
-been placed when this record was written, and no release layout of 1.5
-exists yet.
+A placement region for the hazard table was tried on r81's commit, to
+placement only. With the region spanning the ways and 60 um on each side,
+from their lower edge to the core's top, the table's cells spread thinly
+over the north half and pushed the transaction engine out to both sides.
+With 25 um on each side, the table stood north of the band on both sides
+of its ways, and the transaction engine moved south of the band, where the
+table had been. Neither was routed or timed, and neither is in the flow.
+No release layout of 1.5 exists yet.

@@ -75,9 +75,20 @@ been signed off yet:
   the register files' typical-only view and are estimates.
 - The first release candidate, r81 at commit e7c56ab, stopped in routing:
   the placer put most of the hazard table south of the register file band,
-  and routing did not close (runs/r81.rst). A placement region for the
-  table is the next trial. Until a candidate passes, release 1.4 (r72) stays
-  the hand-off, and the rows below are r72's.
+  and routing did not close (runs/r81.rst). Two placement regions for the
+  table were tried to placement only and not taken further. Until a
+  candidate passes, release 1.4 (r72) stays the hand-off, and the rows
+  below are r72's.
+- The mutants check on main catches 26 of 30 in the general draw and 19 of
+  20 in the control draw. Survivors 15 and 23 change register file read
+  bits that no port reads (a held output, and bits 63:44 that the hazard
+  table never writes), survivor 26 clears an entry's valid bit in the two
+  cycles before the link reset that its WrAck starts, with no difference at
+  the ports that the specification rules on (reasoned from the RTL, not
+  simulated), 18 is the aligner's known survivor, and 97 drops a taken
+  acknowledgement that no port-level case has been found to show. The bad
+  design tests/cases/bench/acknowledge_not_kept.patch is the same fault and
+  is not caught: `make bench-cases` catches 6 of 7 and fails.
 
 ## Targets
 
@@ -184,8 +195,8 @@ constraint audits in `make signoff` (runs/audit_time.rst), the models'
 pessimistic holds of release 1.1 (runs/views_model.rst), the scan chains
 stitched again after the trees (runs/scan_restitch.rst), the routed ECO
 stage, the hand-off views, the integration notes, the register port's core
-reset with the master reset alongside, the tests for mutants 99, 101 and
-108, and the stream figures against the home's latency
+reset with the master reset alongside, the tests for mutants 101 and 108
+(the case of mutant 99 is no longer caught, above), and the stream figures against the home's latency
 (runs/bench_round_trip.rst).
 
 Open, the first in signoff/pending with its figure, the others listed here:
