@@ -31,5 +31,9 @@ from their lower edge to the core's top, the table's cells spread thinly
 over the north half and pushed the transaction engine out to both sides.
 With 25 um on each side, the table stood north of the band on both sides
 of its ways, and the transaction engine moved south of the band, where the
-table had been. Neither was routed or timed, and neither is in the flow.
-No release layout of 1.5 exists yet.
+table had been. A ``make signoff`` of r81's commit with the 25 um region
+(r82, on a trial branch that did not land) was stopped at global routing:
+13.9% of the die lay above capacity, the tightest area at (136.8, 10.3) um
+near the RX pins, and the wire length was 1,571,901 um, so the transaction
+engine's move south cost more than the table's had. Neither region is in
+the flow. No release layout of 1.5 exists yet.
