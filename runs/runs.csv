@@ -75,4 +75,4 @@ r78,86d9d33,final GDS on 6 threads (multicycle to the csr outputs; the free rout
 r79,174ad71,routing stopped on 6 threads (481 violations left; hazard logic south of the band),-,-,-,-,481,-,-
 r80,4ff8115,final GDS on 6 threads (echo handshake; sign-off slack and electrical pass alone: setup +2.8 ps and hold +7.2 ps),2.8,0.0,7.2,-,9,-,-
 r81,e7c56ab,make signoff stopped in routing (first release candidate of 1.5; 24 violations left; hazard logic south of the band),-,-,-,-,24,-,-
-r82,e7c56ab+,make signoff stopped at global routing (trial branch: hazard table in a placement region 25 um beside its ways; 13.9% of the die above capacity; 1571901 um of wire),-,-,-,0.139,-,-,-
+r82,e7c56ab+,make signoff stopped at global routing (trial branch: hazard table in a placement region 25 um beside its ways; 13.9% of the die above capacity; 1571901 um of wire),-,-,-,-,-,-,-
