@@ -76,7 +76,8 @@ been signed off yet:
 - The first release candidate, r81 at commit e7c56ab, stopped in routing:
   the placer put most of the hazard table south of the register file band,
   and routing did not close (runs/r81.rst). Two placement regions for the
-  table were tried to placement only and not taken further. Until a
+  table were tried; with the second, r82 stopped at global routing with
+  13.9% of the die above capacity, so neither is in the flow. Until a
   candidate passes, release 1.4 (r72) stays the hand-off, and the rows
   below are r72's.
 - The mutants check on main catches 26 of 30 in the general draw and 19 of
