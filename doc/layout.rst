@@ -381,6 +381,21 @@ stock flow repairs setup only after the clock tree. Repairing here shows
 which paths the logic itself leaves late, which the RTL can then shorten.
 Hold is repaired after the clock tree.
 
+The main global placement holds the hazard table by its ways
+(``flow/hazard_guide.tcl``): a region over the four ways and the two
+channels between them, from the ways' lower edge to the core's top, with a
+strip on each side as wide as the table needs to fill the free sites at
+``CIOA_HAZARD_GUIDE_DENSITY`` (0.2, 14.8 um a side in r85), and the ways in
+its group. The placer keeps every other cell out of the region's box. The
+region is removed after that placement, before the incremental placement
+around the spare islands, which goes on from the table's places and spreads
+it where its wires lead; legalization and every later step see no region
+there. Without the guide, the placer put most of the table south of the
+register file band in r79 and r81, between the lanes, and neither routed
+layout closed (runs/r81.rst); kept through the incremental placement too,
+the guide packed the table between its ways and global routing found 21.4%
+of the die above capacity (r83, runs/r85.rst).
+
 The TX output paths start at launch flops whose tree is built by
 ``flow/tx_clock.tcl`` after placement, so they cannot be judged before it.
 The placement's repair leaves out every path of clock tx_clk to the TX pins,

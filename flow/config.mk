@@ -30,6 +30,9 @@ export FOOTPRINT_TCL       = $(CIOA_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(CIOA_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CIOA_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(CIOA_FLOW)/lanes.tcl
+# Free sites of the hazard table's placement guide that its cells fill
+# (flow/hazard_guide.tcl)
+export CIOA_HAZARD_GUIDE_DENSITY = 0.2
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(CIOA_FLOW)/pdn.tcl

@@ -83,3 +83,7 @@ for {set group 0} {$group < 4} {incr group} {
   lane_region lane_tx$group $tx_pins [list "u_tx_lane$group.g_pin*" "u_tx_lane$group.launch_*" \
     "u_tx_lane$group.u_clock_*"]
 }
+
+# The hazard table's placement guide, for global placement only
+source [file join [file dirname [info script]] hazard_guide.tcl]
+hazard_guide::create

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
+# The hazard table's placement guide ends here, so that the placement below
+# goes on from the table's places by its ways without the region's bounds
+# (flow/hazard_guide.tcl)
+source [file join [file dirname [info script]] hazard_guide.tcl]
+hazard_guide::remove
+
 # Place the logic again around the spare islands, which stay where they are.
 # Legalized into the placed logic, the islands pushed the densest control
 # logic aside and cost about 1,000 more repair buffers than r66 (r68 to
