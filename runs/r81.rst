@@ -19,11 +19,15 @@ check ran::
 
 Global routing had found 5.9% of the die above capacity, the tightest area
 at (128.8, 46.7) um, and a total wire length of 1,291,035 um, against 2.1%
-to 4.0% and 1.21 to 1.24 million um in the layouts that routed (r77, r78,
-r80). The placement picture shows the cause: as in r79, the global placer
-split the hazard table and put most of its logic south of the register file
-band, between the TX and RX lanes, far from its ways in the north band. In
-r78 and r80 the table stood north of the band, beside its ways.
+to 6.8% and 1.21 to 1.24 million um in the layouts that routed (r77, r78,
+r80; r80 had 6.8%, which this record first gave as within 4.0%). The
+placement picture shows the cause: as in r79, the global placer split the
+hazard table and put most of its logic south of the register file band,
+between the TX and RX lanes, far from its ways in the north band. In r78
+and r80 the table stood north of the band, beside its ways. runs/r85.rst
+reads the saved layouts further: a table south of the band routed in r75
+and r76, and r81 failed through its core_clk tree, 72.3 ps apart before the
+balance.
 
 A placement region for the hazard table was tried on r81's commit, to
 placement only. With the region spanning the ways and 60 um on each side,

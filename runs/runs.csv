@@ -76,3 +76,6 @@ r79,174ad71,routing stopped on 6 threads (481 violations left; hazard logic sout
 r80,4ff8115,final GDS on 6 threads (echo handshake; sign-off slack and electrical pass alone: setup +2.8 ps and hold +7.2 ps),2.8,0.0,7.2,-,9,-,-
 r81,e7c56ab,make signoff stopped in routing (first release candidate of 1.5; 24 violations left; hazard logic south of the band),-,-,-,-,24,-,-
 r82,e7c56ab+,make signoff stopped at global routing (trial branch: hazard table in a placement region 25 um beside its ways; 13.9% of the die above capacity; 1571901 um of wire),-,-,-,-,-,-,-
+r83,e7c56ab+,global routing stopped on 6 threads (trial: hazard guide at density 0.4 kept through the incremental placement; 21.4% of the die above capacity; 1519048 um of wire),-,-,-,-,-,-,-
+r84,e7c56ab+,final GDS on 6 threads (trial: hazard guide at density 0.4 removed before the incremental placement; sign-off slack and electrical pass alone),8.7,0.0,3.3,-,9,-,-
+r85,e7c56ab+,final GDS on 6 threads (trial: hazard guide at density 0.2 as in 06d7cc2; no routed repair; sign-off slack and electrical pass alone),10.6,0.0,2.6,-,9,-,-
