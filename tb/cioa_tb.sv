@@ -425,6 +425,29 @@ module cioa_tb;
     u_link.configured = 1;
     $display("test %s, seed %0d, core clock %0.3f ns, link delay %0d flits each way", test_name, seed, period_ns, delay);
 
+    // In the resets run, scan_en holds the ctrl_clk gate open within the
+    // power-on reset, so ctrl_clk_out follows every core_clk pulse with the
+    // divider stopped in reset. scan_en shifts every scan chain of a netlist,
+    // so it is raised only where every reset is asserted and the lanes are
+    // not judged yet; the interface page has it at 0 in functional operation.
+    if (test_name == "resets") fork
+      begin
+        #10.0;
+        core_reset_check = 0;
+        @(negedge core_clk);
+        scan_en = 1;
+        repeat (4) begin
+          @(posedge core_clk);
+          #0.1;
+          if (ctrl_clk_out !== 1'b1)
+            model.fail("ctrl_clk_out does not follow core_clk with scan_en high");
+        end
+        @(negedge core_clk);
+        scan_en = 0;
+        core_reset_check = 1;
+      end
+    join_none
+
     // Power-on reset, released in a different order for each run
     #30.0;
     for (int i = 0; i < 4; i++) begin

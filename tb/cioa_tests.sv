@@ -1487,20 +1487,6 @@ module cioa_tests;
     model.cancel_open($realtime);
     wait_ns(12.0);
 
-    // scan_en holds the ctrl_clk gate open, so ctrl_clk_out follows every
-    // core_clk pulse, with the divider stopped in reset too
-    cioa_tb.core_reset_check = 0;
-    @(negedge cioa_tb.core_clk);
-    cioa_tb.scan_en = 1;
-    repeat (4) begin
-      @(posedge cioa_tb.core_clk);
-      #0.1;
-      if (cioa_tb.ctrl_clk_out !== 1'b1)
-        model.fail("ctrl_clk_out does not follow core_clk with scan_en high");
-    end
-    @(negedge cioa_tb.core_clk);
-    cioa_tb.scan_en = 0;
-    cioa_tb.core_reset_check = 1;
     cioa_tb.u_link.expect_align_words = 1;
     first_read = make_read(1, fresh_line());
     first_write = make_write(2, fresh_line(), WRITE_PARTIAL);
