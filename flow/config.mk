@@ -90,7 +90,11 @@ export CIOA_BALANCE_GOAL     = 25
 export CIOA_BALANCE_MARGIN   = 10
 export CIOA_BALANCE_SLEW     = 45
 export CIOA_BALANCE_ROUNDS   = 400
-export CIOA_BALANCE_PASSES   = 2
+# Each pass that resizes cells routes them again, and the next pass judges
+# their new routes. In r86 the second pass's routes left the registers
+# 34.2 ps apart and the clock table's core_clk skew at 80.5 ps at SS, over
+# its cap; a third pass brought them to 29.0 and 75.7 ps (r87).
+export CIOA_BALANCE_PASSES   = 3
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CIOA_FLOW)/final_rc.tcl
