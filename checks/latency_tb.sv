@@ -100,6 +100,8 @@ module latency_tb;
   bit          adapter_running;
   bit          failed;
   logic [7:0]  align_number;
+  bit          echo_valid;
+  logic [7:0]  echo_number;
   logic [255:0] send_queue [$];
   logic [255:0] lane_flit [64];
   logic [63:0] requests [$];
@@ -112,8 +114,12 @@ module latency_tb;
     return {op, vc, tag, 7'd0, line};
   endfunction
 
+  // Each Align word echoes the sequence number of the last alignment flit
+  // received (Interface, Flits and Link reset), which the adapter needs to
+  // take the partner's flits as current. The bench starts once, from the
+  // power-on entry, so every alignment flit that it receives is current.
   function automatic logic [63:0] align_word(bit received, logic [7:0] number);
-    return {OP_ALIGN, 12'hA1C, received, number, 39'd0};
+    return {OP_ALIGN, 12'hA1C, received, number, echo_valid, echo_number, 30'd0};
   endfunction
 
   // Data words keep their top nibble clear, so that no data word reads as a message
@@ -192,6 +198,8 @@ module latency_tb;
     if (!partner_running) begin
       if (all_align) begin
         partner_aligned = 1;
+        echo_valid = 1;
+        echo_number = flit[46:39];
         if (flit[47]) ack_seen = 1;
       end
       return;
