@@ -495,10 +495,18 @@ The tolerance is set from the sources of difference between the two sides:
   rising axi_awvalid reached a register through such an arc, and the SS
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
-  cells), no path of the block passes such an arc, and no margin needs to
-  be added: every figure of r72's models is within 0.8 ps of the block's at
-  SS and 0.4 ps at FF, and the clock figures within 0.4 ps at SS and 0.5 ps
-  at FF of the clock table.
+  cells), no path of the block passes such an arc. In r88's models (release 1.5)
+  every figure is within 0.4 ps of the block's at SS and 0.6 ps at FF, and
+  the clock figures within 0.4 ps of the clock table, except the early
+  figures of csr_bvalid and csr_irq. Each of those outputs has paths from
+  the ctrl register that drives it, launched by ctrl_clk, and paths from
+  the sources of ctrl_hold, launched by core_clk; the models' early arcs
+  follow the second kind only and are 18.8 to 46.8 ps later than the
+  block's earliest arrival (runs/r86.rst). A chip that times hold at these
+  two outputs takes the block's figures, from the core_clk pin's rising
+  edge: csr_bvalid 401.6 ps falling and 406.9 ps rising at SS, 228.4 and
+  229.4 ps at FF; csr_irq 396.6 and 396.7 ps at SS, 226.0 and 223.6 ps at FF
+  (``flow-check-model`` on r88's views, 30 ps of input slew and 4 fF).
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -654,10 +662,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r72, the layout of release 1.4, timed on its
+These are the tables of layout r88, the layout of release 1.5, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r72.txt and runs/clocks_r72.txt). Margins and arrivals are in ps.
+runs/lanes_r88.txt and runs/clocks_r88.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -676,100 +684,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 120.7
-     - 75.5
-     - 123.1
-     - 103.8
+     - 89.3
+     - 73.0
+     - 109.0
+     - 103.0
    * - RX 0
      - fall
-     - 113.4
-     - 65.0
-     - 120.3
-     - 97.5
+     - 80.0
+     - 62.9
+     - 107.0
+     - 96.7
    * - TX 0
-     - rise
-     - 12.2
-     - 19.3
-     - 19.8
-     - 32.0
-   * - TX 0
-     - fall
-     - 17.8
-     - 10.4
-     - 19.3
-     - 27.9
-   * - RX 1
-     - rise
-     - 94.3
-     - 76.0
-     - 111.2
-     - 104.3
-   * - RX 1
-     - fall
-     - 85.0
-     - 65.7
-     - 109.0
-     - 97.9
-   * - TX 1
-     - rise
-     - 14.7
-     - 16.5
-     - 21.6
-     - 29.4
-   * - TX 1
-     - fall
-     - 20.8
-     - 7.5
-     - 21.8
-     - 25.5
-   * - RX 2
-     - rise
-     - 122.0
-     - 75.7
-     - 122.4
-     - 103.8
-   * - RX 2
-     - fall
-     - 114.6
-     - 65.0
-     - 120.6
-     - 97.4
-   * - TX 2
-     - rise
-     - 12.3
-     - 20.6
-     - 20.8
-     - 32.9
-   * - TX 2
-     - fall
-     - 20.9
-     - 8.9
-     - 22.3
-     - 27.0
-   * - RX 3
-     - rise
-     - 118.9
-     - 75.4
-     - 122.8
-     - 103.8
-   * - RX 3
-     - fall
-     - 113.2
-     - 64.8
-     - 121.0
-     - 97.4
-   * - TX 3
      - rise
      - 11.5
-     - 21.2
-     - 18.6
+     - 22.2
+     - 19.9
      - 34.0
+   * - TX 0
+     - fall
+     - 18.5
+     - 10.7
+     - 20.0
+     - 26.8
+   * - RX 1
+     - rise
+     - 120.6
+     - 74.6
+     - 122.9
+     - 103.3
+   * - RX 1
+     - fall
+     - 114.3
+     - 63.9
+     - 121.6
+     - 96.9
+   * - TX 1
+     - rise
+     - 11.0
+     - 22.9
+     - 18.4
+     - 35.7
+   * - TX 1
+     - fall
+     - 17.1
+     - 14.0
+     - 18.4
+     - 31.3
+   * - RX 2
+     - rise
+     - 95.7
+     - 75.6
+     - 111.6
+     - 104.0
+   * - RX 2
+     - fall
+     - 85.8
+     - 65.2
+     - 109.5
+     - 97.6
+   * - TX 2
+     - rise
+     - 15.3
+     - 16.9
+     - 22.8
+     - 29.2
+   * - TX 2
+     - fall
+     - 22.9
+     - 5.4
+     - 23.4
+     - 23.5
+   * - RX 3
+     - rise
+     - 94.2
+     - 76.0
+     - 111.0
+     - 104.3
+   * - RX 3
+     - fall
+     - 85.0
+     - 65.6
+     - 108.9
+     - 98.0
+   * - TX 3
+     - rise
+     - 12.3
+     - 19.7
+     - 20.3
+     - 32.3
    * - TX 3
      - fall
-     - 19.8
-     - 10.7
-     - 20.1
-     - 29.8
+     - 20.8
+     - 7.7
+     - 21.4
+     - 26.0
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -796,238 +804,238 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 6.0 to 9.6 (3.6)
-     - 3.5 to 4.9 (1.4)
+     - 3.3 to 5.2 (1.9)
+     - 1.9 to 2.7 (0.8)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 16.4 to 27.1 (10.7)
-     - 9.4 to 13.3 (3.9)
+     - 17.3 to 28.5 (11.2)
+     - 9.8 to 13.9 (4.1)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.4 to 27.2 (10.8)
-     - 9.3 to 13.3 (4.0)
+     - 16.5 to 27.2 (10.7)
+     - 9.4 to 13.3 (3.9)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
      - 16.3 to 27.0 (10.7)
-     - 9.3 to 13.3 (4.0)
+     - 9.4 to 13.3 (3.9)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 16.6 to 27.4 (10.8)
-     - 9.5 to 13.5 (4.0)
+     - 16.4 to 27.2 (10.8)
+     - 9.3 to 13.3 (4.0)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 36.8 to 60.6 (23.8)
-     - 19.6 to 27.7 (8.1)
+     - 37.9 to 62.2 (24.3)
+     - 19.9 to 28.2 (8.3)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 244.8 to 313.0 (70.8)
-     - 151.7 to 208.6 (58.0)
+     - 251.5 to 331.8 (81.7)
+     - 153.1 to 227.8 (75.3)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 249.3 to 326.5 (79.6)
-     - 156.6 to 223.5 (68.0)
+     - 262.4 to 348.2 (87.0)
+     - 156.2 to 244.6 (89.0)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 29.4 to 98.1 (76.1)
-     - 17.9 to 62.7 (47.9)
+     - 30.6 to 99.3 (76.2)
+     - 18.6 to 63.8 (48.4)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 29.8 to 96.8 (73.1)
-     - 18.4 to 65.3 (49.9)
+     - 31.0 to 98.3 (73.5)
+     - 19.0 to 66.8 (50.7)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 28.8 to 98.7 (77.3)
-     - 17.2 to 63.2 (49.0)
+     - 29.4 to 97.5 (75.4)
+     - 17.8 to 62.2 (47.5)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.2 to 97.2 (74.0)
-     - 17.7 to 65.6 (50.8)
+     - 29.8 to 96.1 (72.3)
+     - 18.3 to 64.6 (49.2)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.5 to 96.5 (75.4)
-     - 16.9 to 61.3 (47.5)
+     - 28.4 to 96.7 (75.6)
+     - 16.7 to 61.7 (48.1)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 28.9 to 95.2 (72.4)
-     - 17.4 to 63.8 (49.3)
+     - 28.8 to 95.5 (72.8)
+     - 17.2 to 64.3 (50.1)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 28.4 to 95.8 (74.8)
-     - 16.8 to 61.2 (47.5)
+     - 29.0 to 96.6 (74.9)
+     - 17.5 to 61.2 (46.8)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 28.9 to 94.9 (72.1)
-     - 17.3 to 63.8 (49.4)
+     - 29.4 to 95.3 (71.9)
+     - 18.0 to 63.7 (48.6)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 44.6 to 127.8 (97.1)
-     - 27.8 to 83.8 (61.8)
+     - 45.4 to 143.4 (112.0)
+     - 28.2 to 98.7 (76.3)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 47.9 to 136.2 (99.3)
-     - 29.8 to 90.8 (66.3)
+     - 48.7 to 154.4 (116.7)
+     - 30.3 to 108.9 (83.9)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 244.8 to 313.0 (70.8)
-     - 151.7 to 208.6 (58.0)
+     - 257.5 to 331.8 (75.7)
+     - 153.8 to 227.8 (74.6)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 170.9 to 196.0 (27.7)
-     - 109.6 to 125.0 (16.5)
+     - 169.6 to 195.6 (27.4)
+     - 103.8 to 118.6 (15.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 268.0 to 310.7 (45.3)
-     - 166.0 to 192.3 (27.4)
+     - 251.5 to 293.2 (43.1)
+     - 153.1 to 176.8 (24.3)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 288.8 to 332.4 (46.2)
-     - 178.6 to 203.9 (26.4)
+     - 272.0 to 314.9 (44.3)
+     - 165.3 to 189.3 (24.6)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 29.8 to 98.1 (75.2)
-     - 18.4 to 62.7 (47.3)
+     - 30.6 to 99.3 (76.2)
+     - 18.6 to 63.8 (48.4)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 29.8 to 40.1 (17.2)
-     - 18.4 to 25.5 (10.1)
+     - 30.6 to 41.4 (18.3)
+     - 18.6 to 26.4 (11.0)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 28.8 to 98.7 (77.3)
-     - 17.2 to 63.2 (49.0)
+     - 29.4 to 97.5 (75.4)
+     - 17.8 to 62.2 (47.5)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 28.8 to 40.3 (18.9)
-     - 17.2 to 25.8 (11.6)
+     - 29.4 to 40.6 (18.5)
+     - 17.8 to 25.9 (11.2)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.5 to 96.5 (75.4)
-     - 16.9 to 61.3 (47.5)
+     - 28.4 to 96.7 (75.6)
+     - 16.7 to 61.7 (48.1)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 28.5 to 40.1 (19.0)
-     - 16.9 to 25.5 (11.7)
+     - 28.4 to 40.2 (19.1)
+     - 16.7 to 25.5 (11.9)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 28.4 to 95.8 (74.8)
-     - 16.8 to 61.2 (47.5)
+     - 29.4 to 96.6 (74.5)
+     - 18.0 to 61.2 (46.2)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 28.4 to 40.0 (19.0)
-     - 16.8 to 25.4 (11.7)
+     - 29.4 to 40.2 (18.1)
+     - 18.0 to 25.6 (10.6)
      - pass
    * - tx_clk registers
      - none
-     - 44.6 to 127.8 (97.1)
-     - 27.8 to 83.8 (61.8)
+     - 45.4 to 143.4 (112.0)
+     - 28.2 to 98.7 (76.3)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 45.3 to 78.1 (46.6)
-     - 28.7 to 48.8 (25.9)
+     - 47.3 to 81.0 (47.7)
+     - 30.4 to 51.1 (26.5)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 44.6 to 79.4 (48.6)
-     - 27.8 to 50.3 (28.2)
+     - 46.4 to 77.3 (44.9)
+     - 29.5 to 47.2 (23.5)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 45.4 to 78.7 (47.2)
-     - 28.7 to 49.2 (26.3)
+     - 45.4 to 81.0 (49.6)
+     - 28.2 to 51.5 (29.1)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 44.6 to 76.3 (45.6)
-     - 27.8 to 46.6 (24.6)
+     - 46.7 to 80.9 (48.2)
+     - 30.1 to 51.3 (27.0)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 126.8 to 170.5 (57.5)
-     - 76.3 to 104.6 (34.0)
+     - 130.3 to 171.7 (55.5)
+     - 79.0 to 105.6 (32.4)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 138.7 to 178.5 (53.7)
-     - 85.1 to 107.3 (28.0)
+     - 139.0 to 180.5 (55.5)
+     - 85.8 to 109.3 (29.3)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 60.8
-     - skew 33.2
+     - skew 60.7
+     - skew 34.5
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 127.7 to 169.9 (56.1)
-     - 76.3 to 103.9 (33.4)
+     - 129.0 to 170.5 (55.5)
+     - 77.8 to 104.3 (32.3)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 141.6 to 181.6 (53.8)
-     - 87.1 to 109.7 (28.4)
+     - 137.8 to 177.1 (53.4)
+     - 83.5 to 105.5 (27.8)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 63.3
-     - skew 35.4
+     - skew 57.2
+     - skew 29.9
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 127.4 to 168.5 (55.0)
-     - 76.8 to 102.4 (31.4)
+     - 128.1 to 170.4 (56.3)
+     - 76.4 to 104.1 (33.5)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 137.7 to 179.9 (56.0)
-     - 84.6 to 108.4 (29.6)
+     - 141.8 to 184.2 (56.5)
+     - 87.5 to 111.5 (29.8)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 62.0
-     - skew 34.1
+     - skew 65.9
+     - skew 37.6
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 127.5 to 169.3 (55.6)
-     - 76.1 to 103.3 (33.0)
+     - 129.0 to 171.2 (56.2)
+     - 78.0 to 105.5 (33.3)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 138.1 to 178.8 (54.5)
-     - 83.6 to 106.4 (28.6)
+     - 140.0 to 182.8 (56.8)
+     - 86.3 to 110.8 (30.3)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 60.3
-     - skew 31.3
+     - skew 63.6
+     - skew 35.2
      - info
 
 
@@ -1059,7 +1067,8 @@ their rows. It holds each figure within the tolerance of Accuracy of the
 timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
 views of r66 (release 1.3), model less table, in ps, as below. On r72's
-views every difference is within 0.4 ps at SS and 0.5 ps at FF.
+views every difference is within 0.4 ps at SS and 0.5 ps at FF, and on
+r88's (release 1.5) within 0.4 ps at both.
 
 .. list-table::
    :header-rows: 1

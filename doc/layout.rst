@@ -10,9 +10,10 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r37's final layout by unit and the 21
-register files in dark grey: the write and read buffers across the middle,
-the hazard ways above them at the middle, the header store below. The marks
+The picture shows the cells of r88's final layout (release 1.5) by unit and
+the 21 register files in dark grey: the write and read buffers across the
+middle, the hazard ways above them at the middle with the hazard table
+around them, the header store below. The marks
 outside the die are the pins, colored by interface. Synthesis flattens the
 logic under names such as ``_072140_``, so such a cell is colored with the
 unit that most of the cells on its nets belong to (``flow-picture``).
@@ -749,7 +750,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r37, the whole block on the left
+The picture shows the metals M1 to M9 of r88, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -911,11 +912,11 @@ named check to fail.
 Results
 -------
 
-The closing run r37 (``make signoff`` from a clean checkout of commit
-97ab06c, runs/r37.rst) against the targets. The clock figures come from
-``flow-clock-report`` and the lane margins from ``flow-lane-table`` on the
-final database and its SPEF, one corner a session, derates included, and
-count from the clock pins (runs/clocks_r37.txt, runs/lanes_r37.txt). Figures
+The closing run r88 of release 1.5 (``make signoff`` from a clean clone of
+commit 7a9cdba, runs/r88.rst) against the targets. The clock figures come
+from ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on
+the final database and its SPEF, one corner a session, derates included, and
+count from the clock pins (runs/clocks_r88.txt, runs/lanes_r88.txt). Figures
 that rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -924,49 +925,49 @@ that rest on the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r37
+     - r88
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
-     - 266.76 x 135.54 um (36,157 um2), 53.1%
+     - 266.76 x 135.54 um (36,157 um2), 53.3%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 71,031, 88,593 (15,600 repair buffers and inverters)
+     - 72,374, 88,053 (11,623 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +12.1 ps, worst hold +2.3 ps (shift, FF)
+     - met, worst setup +10.6 ps, worst hold +3.4 ps (estimates)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +12.5 ps, hold +4.9 ps
+     - setup +11.0 ps, hold +5.4 ps
    * - RX window margin, SS
      - 0 ps
-     - setup +83.9 ps, hold +66.3 ps
+     - setup +80.0 ps, hold +62.9 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 251.9 to 324.8 ps, 74.5 ps (57.7 ps)
+     - 257.5 to 331.8 ps, 75.7 ps (74.6 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 280.2 to 336.3 ps
+     - 251.5 to 293.2 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 95.1 to 96.1 ps
+     - 96.6 to 99.3 ps at the latest
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 17.8 to 18.5 ps
+     - 18.1 to 19.1 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 169.5 to 184.2 ps (open)
+     - 170.4 to 184.2 ps (open)
    * - Clock pin slew at TT
      - at most 60 ps
-     - 51.6 ps at worst (an RX row flop), 38.5 ps at the TX launch flops
+     - 56.3 ps at worst (an RX row flop)
    * - Static drop per rail
      - at most 2%
-     - 1.57%
+     - 0.72%
    * - SLVT share
      - at most 32%
-     - 17.1%
+     - 18.2%
    * - DRC, LVS, routing
      - clean
-     - pass, 0 violations
+     - pass
 
 The open rows stand in ``signoff/pending`` with their causes, and the
 README lists what is closed and what is open.

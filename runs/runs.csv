@@ -81,3 +81,4 @@ r84,e7c56ab+,final GDS on 6 threads (trial: hazard guide at density 0.4 removed 
 r85,e7c56ab+,final GDS on 6 threads (trial: hazard guide at density 0.2 as in 06d7cc2; no routed repair; sign-off slack and electrical pass alone),10.6,0.0,2.6,-,9,-,-
 r86,06d7cc2,make signoff (second release candidate of 1.5: SIGNOFF FAIL for gatesim's resets run on the final netlist; core_clk skew 80.5 ps at SS over its cap; latency check without the echo; 8 model figures optimistic),10.6,0.0,2.6,-,0,-,-
 r87,06d7cc2+,routing stage of r86 again with a third balance pass (trial: core_clk skew 75.7 ps at SS; routed ECO setup +11.0 ps and hold +5.4 ps),-,-,-,-,-,-,-
+r88,7a9cdba,sign-off with the audits (SIGNOFF PASS; closing run of release 1.5; hazard placement guide; three balance passes; core_clk skew 75.7 ps at SS; 11623 repair buffers and inverters; the TX pin rows and 8 model figures miss),10.6,0.0,3.4,-,0,14637,88053
