@@ -477,11 +477,8 @@ flow-views:
 	  $(FLOW_VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode \
 	    MODE_SDC=$(abspath constraints/cioa_$$mode.sdc) VIEW_SDC=$(abspath $(FLOW_VIEWS))/cioa_$$mode.sdc > /dev/null || $(call FLOW_VIEW_FAILED,views_sdc_$$mode); \
 	done
-	awk '{ command = command $$0 "\n" } !/\\$$/ { if (command !~ /^set_driving_cell/) printf "%s", command; command = "" }' \
-	  $(FLOW_VIEWS)/cioa_func.sdc > $(FLOW_VIEW_WORK)/model_func.sdc
-	awk '{ command = command $$0 "\n" } !/\\$$/ { if (command ~ /^set_driving_cell/) printf "%s", command; command = "" }' \
-	  $(FLOW_VIEWS)/cioa_func.sdc > $(FLOW_VIEW_WORK)/model_drivers.sdc
-	@test -s $(FLOW_VIEW_WORK)/model_drivers.sdc || { echo "FAIL cioa_func.sdc sets no driving cell"; exit 1; }
+	python3 flow/model_sdc.py $(FLOW_VIEWS)/cioa_func.sdc --model $(FLOW_VIEW_WORK)/model_func.sdc \
+	  --drivers $(FLOW_VIEW_WORK)/model_drivers.sdc
 	@for pair in $(FLOW_VIEW_CORNERS); do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
 	  echo "Writing the timing model at the $$corner corner"; \
@@ -531,6 +528,7 @@ flow-views-cases:
 	python3 flow/check_views_cases.py --views $(FLOW_VIEWS) --work $(FLOW_VIEW_WORK)/cases \
 	  --tech-lef $(FLOW_TECH_LEF) --obstructions $(FLOW_VIEW_BLOCKED) --layer-map $(FLOW_VIEW_LAYERS) \
 	  --model-block $(FLOW_VIEW_WORK)/model --clock-reports $(FLOW_CLOCK_REPORTS)
+	python3 flow/model_sdc_cases.py --sdc $(FLOW_VIEWS)/cioa_func.sdc --work $(FLOW_VIEW_WORK)/model_sdc_cases
 
 # Spare cells of a stage by kind and area, the utilization with and without
 # them, and each kind's largest distance from a control register, with the
