@@ -182,6 +182,41 @@ proc tx_average {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# Gather the forwarded clock's launch cells, its flops, XNOR and mixing
+# XORs, halfway between its port buffer and the group buffer, for the
+# legalisation that follows to place. The global placement left them spread
+# over up to 6 um in groups 2 and 3 of r88, and their forwarded clocks
+# reached the pins 184.2 and 182.8 ps after the tx_clk pin at SS, against
+# 177.1 ps in group 1, whose cells lay within 2 um of each other.
+proc tx_compact_clock {group group_x group_y row_y row_height} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "tx_fwd_clk\[$group\]"] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 944 "tx_fwd_clk\[$group\] has no port buffer."
+  }
+  lassign [tx_center $driver] port_x port_y
+  set x [expr {($port_x + $group_x) / 2}]
+  set y [expr {$row_y + round(double(($port_y + $group_y) / 2 - $row_y) / $row_height) * $row_height}]
+  set cells [lmap inst [tx_launch_cells $group] {
+    if {![string match *u_clock_out* [$inst getName]]} continue
+    set inst
+  }]
+  if {[llength $cells] != 5} {
+    utl::error FLW 945 "The forwarded clock of group $group has [llength $cells] launch cells, not 5."
+  }
+  foreach inst $cells {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  return [list $x $y]
+}
+
 # Build the tree once the other clocks have theirs. Each group's buffer
 # stands in the middle of its data flops and takes the tx_clk port net.
 # Beside the pin, group 0's buffer drove 22 um of wire, and its far flops
@@ -214,15 +249,30 @@ proc tx_launch_tree {} {
     # Group buffer on the row nearest the data flops' middle
     lassign [tx_average $flops] x y
     set y [expr {$row_y + round(double($y - $row_y) / $row_height) * $row_height}]
+    lassign [tx_compact_clock $group $x $y $row_y $row_height] clock_x clock_y
     set net [tx_buffer $::tx_group_cell tx_launch_drive$group $port_net $x $y $group]
     assign_ndr -ndr $::tx_spine_rule -net [$net getName]
     foreach member $flops {
       [lindex $member 2] connect $net
     }
 
+    # The first delay cell abuts the group buffer on the side of the clock's
+    # cells, so that it takes the group net at the buffer's output, and the
+    # second stands among the clock's cells. In r89, a trial, the first
+    # delay cell stood by the clock flops of the placement, and the group
+    # net reached it 4.5 to 5.2 ps after the buffer's output in groups 2 and
+    # 3, against 1.0 ps in group 1 (run record r90).
+    set side [expr {$clock_x >= $x ? 1 : -1}]
+    set buffer_width [[[ord::get_db] findMaster $::tx_group_cell] getWidth]
     set stage 0
     foreach cell $::tx_clock_delay_cells {
-      set net [tx_buffer $cell tx_launch_delay${group}_$stage $net {*}[tx_average $clock_flops] $group]
+      if {$stage == 0} {
+        set width [[[ord::get_db] findMaster $cell] getWidth]
+        set place [list [expr {$x + $side * ($buffer_width + $width) / 2}] $y]
+      } else {
+        set place [list $clock_x $clock_y]
+      }
+      set net [tx_buffer $cell tx_launch_delay${group}_$stage $net {*}$place $group]
       incr stage
     }
     foreach member $clock_flops {
