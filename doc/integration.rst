@@ -227,10 +227,16 @@ Home agent response time and stream figures
 
 The adapter holds 48 transactions. At full rate (2.5 lane clocks per line) a
 slot lives 48 x 2.5 = 120 ns, of which the adapter's own share is about 39 ns.
-The home must answer within 77 ns at the pins for the full rate, as the table
-below gives. Measured with the bench (``make bench-round-trip``, seed 1,
-``runs/bench_round_trip.rst``), counting from the request's flit at the TX pins
-to the answer's flit at the RX pins:
+The table gives the write and the read stream of the bench's workload run
+against the time that the home takes to answer at the pins, from the request's
+flit at the TX pins to the answer's flit at the RX pins. Each figure is the
+mean over lines 100 to 250 of a stream of 400 lines, in lane clocks per line.
+They were measured at commit aba68a5 with ``make bench-round-trip`` (test=workload,
+seed 1, the home's latency set by ``+home_latency_ns``; run record of release
+1.6, Stream figures). The 75 ns row is the run that the sign-off's testbench
+makes, and sign-off gives the same two figures. The home answers in the first
+flit that starts at or after its latency, so a figure can move by a few
+thousandths from one nanosecond to the next (2.412 at 75 ns, 2.400 at 76 ns).
 
 .. list-table::
    :header-rows: 1
@@ -238,28 +244,57 @@ to the answer's flit at the RX pins:
    * - Home at the pins
      - Write stream (lane clocks per line)
      - Read stream
-   * - 75 ns (the bench's partner)
+   * - 20 ns
+     - 2.500
+     - 2.272
+   * - 30 ns
+     - 2.500
+     - 2.308
+   * - 40 ns
+     - 2.500
+     - 2.272
+   * - 50 ns
+     - 2.492
+     - 2.300
+   * - 60 ns
+     - 2.500
+     - 2.308
+   * - 75 ns (the bench partner, and the sign-off workload run)
+     - 2.500
+     - 2.412
+   * - 76 ns
      - 2.500
      - 2.400
    * - 77 ns
      - 2.500
-     - 2.412
+     - 2.428
+   * - 78 ns
+     - 2.520
+     - 2.432
    * - 80 ns
-     - 2.568
-     - 2.472
+     - 2.560
+     - 2.480
+   * - 85 ns
+     - 2.664
+     - 2.540
+   * - 90 ns
+     - 2.748
+     - 2.620
    * - 100 ns
      - 2.964
-     - 2.796
+     - 2.804
    * - 120 ns
-     - 3.372
-     - 3.228
+     - 3.344
+     - 3.224
    * - 140 ns
      - 3.760
-     - 3.600
+     - 3.584
 
-The requirements' 160 ns round trip, less the adapter's own 39 ns, leaves the
-home about 121 ns, at which each stream runs at about 3.4 and 3.2 lane clocks
-per line.
+The write stream holds 2.5 lane clocks per line with the home at up to 77 ns
+at the pins and falls below it from 78 ns; the read stream stays within 2.5 up
+to 80 ns. The requirements' 160 ns round trip, less the adapter's own 39 ns,
+leaves the home about 121 ns, at which each stream runs at about 3.3 and 3.2
+lane clocks per line.
 
 Power
 -----

@@ -547,41 +547,10 @@ return together. The first two write-backs leave in header flits of their own on
 an otherwise idle link. From the third on, every header flit of the run carries
 two write-backs, so the stream runs at the link's rate without a settling phase.
 
-The table gives the write stream's figure over lines 100 to 250 against the home's
-latency, before and after the port rule of the Packer section. The 40 ns row is
-run test=fast_home, the others are run test=workload with ``+home_latency_ns``.
-The 50 ns figure lies just below the link's own limit, which a window of 150
-lines can show but a long stream cannot keep, and it was not traced further. The
-read stream stays at 2.400 with the home at 75 ns. Above 75 ns the slots, not the
-link, set the rate (see Sizes).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Home latency
-     - Before
-     - Now
-   * - 20 ns
-     - 2.744
-     - 2.500
-   * - 30 ns
-     - 2.696
-     - 2.500
-   * - 40 ns
-     - 2.533
-     - 2.500
-   * - 50 ns
-     - 2.528
-     - 2.492
-   * - 60 ns
-     - 2.500
-     - 2.500
-   * - 75 ns
-     - 2.500
-     - 2.500
-   * - 90 ns
-     - 2.784
-     - 2.784
-
-Earlier still, before write-backs were picked in B order and partial header flits
-were held back, the 40 ns stream measured 3.727.
+The write and read streams' figures against the home's latency, over lines
+100 to 250, are given once, in the integration notes (Home agent response time
+and stream figures): with the home at 75 ns the write stream measures 2.500 and
+the read stream 2.412 lane clocks per line, and the write stream stays at 2.5
+from 20 ns to 77 ns (2.492 at 50 ns, a window of 150 lines just below the
+link's own limit, which a long stream cannot keep and which was not traced
+further). Above about 77 ns the slots, not the link, set the rate (see Sizes).
