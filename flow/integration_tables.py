@@ -3,7 +3,9 @@
 
 Prints the lane window and clock tables of the integration guide, as
 reStructuredText, from the lane table and clock table of a final layout
-(flow-lane-table, flow-clock-report). Stops on any row it cannot read.
+(flow-lane-table, flow-clock-report), and with --model the table of the
+timing models' accuracy from the output of flow-check-model. Stops on any
+row it cannot read.
 """
 
 import argparse
@@ -83,11 +85,62 @@ def clock_rows(path):
     return rows
 
 
+MODEL_ROW = re.compile(r"^(AXI4 in|AXI4 out|AXI4-Lite in|AXI4-Lite out|RX data|TX data|scan in|scan out)\s+(\S+)\s+"
+                       r"(setup|hold|early|late)\s+(rise|fall)\s+(rise|fall)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)( estimate)?$")
+
+
+def model_rows(path):
+    # Range of model less block of each port and corner, over its figures
+    corner = None
+    ports = {}
+    order = []
+    for line in open(path):
+        line = line.rstrip("\n")
+        heading = re.match(r"^Model cioa_(\w+)\.lib against the block at (\w+)", line)
+        if heading:
+            corner = heading.group(1)
+            continue
+        if corner is None or not line.startswith(("AXI4", "RX data", "TX data", "scan")):
+            continue
+        match = MODEL_ROW.match(line)
+        if not match:
+            sys.exit(f"FAIL unread model row in {path}: {line}")
+        group, port, figure = match.group(1), match.group(2), match.group(3)
+        if (group, port) not in ports:
+            ports[(group, port)] = {"figures": set()}
+            order.append((group, port))
+        entry = ports[(group, port)]
+        entry["figures"].add(figure)
+        low, high, estimate = entry.get(corner, (None, None, False))
+        value = float(match.group(8))
+        entry[corner] = (value if low is None else min(low, value), value if high is None else max(high, value),
+                         estimate or bool(match.group(9)))
+    rows = []
+    for key in order:
+        entry = ports[key]
+        cells = []
+        for corner in ("SS", "FF"):
+            if corner not in entry:
+                sys.exit(f"FAIL {key[1]} has no figure at {corner} in {path}")
+            low, high, estimate = entry[corner]
+            cells.append(f"{low:.1f} to {high:.1f}" + (" (estimate)" if estimate else ""))
+        rows.append([key[0], key[1], ", ".join(sorted(entry["figures"])), *cells])
+    if not rows:
+        sys.exit(f"FAIL no model rows in {path}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", required=True)
-    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--lanes")
+    parser.add_argument("--clocks")
+    parser.add_argument("--model", help="the output of flow-check-model")
     arguments = parser.parse_args()
+    if arguments.model:
+        print(table(["Interface", "Port", "Figures", "SS (ps)", "FF (ps)"], model_rows(arguments.model)))
+        return
+    if not arguments.lanes or not arguments.clocks:
+        sys.exit("FAIL give --lanes and --clocks, or --model")
     print(table(["Group", "Edge", "Setup, SS", "Hold, SS", "Setup, FF", "Hold, FF"], lane_rows(arguments.lanes)))
     print()
     print(table(["Clock and sinks", "Caps (insertion / skew)", "SS, ps (skew)", "FF, ps (skew)", "Result"],
