@@ -442,6 +442,13 @@ loaded, the SPEF read, and the functional constraints without their
 ``set_driving_cell`` lines. The writer would otherwise count the assumed
 driver of each clock port into every arc and so hide hold misses at the chip.
 No driver is counted at any port, and your own drivers are timed at the chip.
+In the same constraints ctrl_clk, which the functional mode generates at the
+divider's clock gate, is left out, so that core_clk reaches the ctrl registers
+through the gate (``flow/model_sdc.py``). The csr ready, valid and interrupt
+outputs have paths from their ctrl registers and from the core_clk sources of
+ctrl_hold; with both clocks in the session the writer's early arcs of those
+outputs follow the core_clk paths alone. Written so, every path to them
+starts at one clock, and their early arcs follow the earliest path.
 
 The block's derates (5% early and late on cells and nets) are inside the
 setup and hold arcs, but not inside the clock-to-output arcs. Apply your own
@@ -530,18 +537,9 @@ The tolerance is set from the sources of difference between the two sides:
   rising axi_awvalid reached a register through such an arc, and the SS
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
-  cells), no path of the block passes such an arc. In r88's models (release 1.5)
-  every figure is within 0.4 ps of the block's at SS and 0.6 ps at FF, and
-  the clock figures within 0.4 ps of the clock table, except the early
-  figures of csr_bvalid and csr_irq. Each of those outputs has paths from
-  the ctrl register that drives it, launched by ctrl_clk, and paths from
-  the sources of ctrl_hold, launched by core_clk; the models' early arcs
-  follow the second kind only and are 18.8 to 46.8 ps later than the
-  block's earliest arrival (runs/r86.rst). A chip that times hold at these
-  two outputs takes the block's figures, from the core_clk pin's rising
-  edge: csr_bvalid 401.6 ps falling and 406.9 ps rising at SS, 228.4 and
-  229.4 ps at FF; csr_irq 396.6 and 396.7 ps at SS, 226.0 and 223.6 ps at FF
-  (``flow-check-model`` on r88's views, 30 ps of input slew and 4 fF).
+  cells), no path of the block passes such an arc. In r91's models (release
+  1.6) every figure is within 0.6 ps of the block's at SS and 0.4 ps at FF,
+  and the clock figures within 0.5 ps of the clock table.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -554,15 +552,14 @@ Setup, hold and late figures are optimistic when the model's is lower than
 the block's, early figures when it is higher.
 
 The table gives the range of differences of each port, model less block, over
-its figures, clock edges and data edges. It comes from ``flow-check-model`` on
-the views of r17, 112 figures at each corner. The worst setup path of
-axi_rready at FF passes a register file, so its figures there rest on the
-register files' typical-only Liberty view and are estimates. The check marks
-every such figure.
+its figures, clock edges and data edges, from ``flow-check-model`` on the views
+of r91, 128 figures at each corner (runs/model_r91.txt; printed by
+``flow/integration_tables.py --model``). Figures on a path through a register
+file rest on the register files' typical-only Liberty view and are estimates;
+the check marks every such figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 28 28
 
    * - Interface
      - Port
@@ -572,13 +569,13 @@ every such figure.
    * - AXI4 in
      - axi_awvalid
      - hold, setup
-     - 0.1 to 0.4
-     - 0.0 to 0.2
+     - -0.0 to 0.1
+     - 0.0 to 0.0
    * - AXI4 in
      - axi_wdata[0]
      - hold, setup
-     - -0.1 to 0.0
-     - -0.1 to -0.0
+     - -0.1 to 0.1
+     - 0.0 to 0.0
    * - AXI4 in
      - axi_wdata[255]
      - hold, setup
@@ -587,63 +584,83 @@ every such figure.
    * - AXI4 in
      - axi_araddr[47]
      - hold, setup
-     - 0.0 to 0.5
-     - -0.3 to 0.5
+     - -0.4 to 0.3
+     - -0.4 to 0.3
    * - AXI4 in
      - axi_rready
      - hold, setup
-     - -0.1 to 0.2
+     - -0.2 to 0.0 (estimate)
      - 0.0 to 0.1 (estimate)
    * - AXI4 out
      - axi_awready
      - early, late
-     - -0.3 to 0.5
-     - -0.3 to 0.3
+     - -0.1 to 0.1
+     - -0.3 to -0.0
    * - AXI4 out
      - axi_rvalid
      - early, late
-     - 0.0 to 0.4
-     - 0.0 to 0.3
+     - -0.3 to 0.1
+     - -0.4 to 0.2
    * - AXI4 out
      - axi_rdata[0]
      - early, late
-     - -0.1 to 0.6
-     - -0.1 to 0.5
+     - 0.1 to 0.2
+     - -0.4 to 0.2
    * - AXI4 out
      - axi_rdata[255]
      - early, late
      - -0.2 to -0.1
-     - -0.2 to 0.3
+     - -0.4 to 0.2
    * - AXI4 out
      - axi_bid[7]
      - early, late
-     - 0.0 to 0.2
-     - -0.1 to 0.4
+     - -0.6 to 0.0
+     - -0.4 to 0.3
    * - AXI4-Lite in
      - csr_awvalid
      - hold, setup
-     - 0.1 to 5.2
-     - 0.1 to 2.3
+     - -0.0 to -0.0
+     - 0.0 to 0.0
    * - AXI4-Lite in
      - csr_wdata[0]
      - hold, setup
-     - -0.7 to -0.1
-     - -0.4 to -0.0
+     - -0.1 to -0.0
+     - 0.0 to 0.0
    * - AXI4-Lite out
      - csr_rdata[0]
      - early, late
-     - -0.8 to 0.1
-     - -0.5 to -0.1
+     - -0.2 to 0.4
+     - -0.1 to 0.2
+   * - AXI4-Lite out
+     - csr_awready
+     - early, late
+     - -0.3 to 0.0
+     - -0.2 to 0.2
+   * - AXI4-Lite out
+     - csr_wready
+     - early, late
+     - -0.4 to 0.0
+     - -0.2 to 0.2
    * - AXI4-Lite out
      - csr_bvalid
      - early, late
-     - -0.6 to 0.2
-     - -0.5 to 0.0
+     - -0.3 to 0.0
+     - -0.2 to 0.2
+   * - AXI4-Lite out
+     - csr_arready
+     - early, late
+     - -0.3 to 0.0
+     - -0.2 to 0.2
+   * - AXI4-Lite out
+     - csr_rvalid
+     - early, late
+     - -0.3 to 0.0
+     - -0.2 to 0.2
    * - AXI4-Lite out
      - csr_irq
      - early, late
-     - -0.6 to 0.2
-     - -0.3 to -0.0
+     - -0.3 to 0.0
+     - -0.0 to 0.2
    * - RX data
      - rx_data[0]
      - hold, setup
@@ -653,7 +670,7 @@ every such figure.
      - rx_data[63]
      - hold, setup
      - -0.1 to 0.1
-     - -0.1 to -0.0
+     - -0.1 to 0.1
    * - RX data
      - rx_data[127]
      - hold, setup
@@ -662,33 +679,33 @@ every such figure.
    * - TX data
      - tx_data[0]
      - early, late
-     - -0.2 to 0.1
-     - -0.0 to 0.1
+     - -0.3 to -0.0
+     - -0.2 to -0.0
    * - TX data
      - tx_data[127]
      - early, late
-     - -0.2 to 0.1
-     - -0.1 to 0.2
+     - -0.3 to -0.0
+     - -0.2 to -0.2
    * - scan in
      - scan_in[0]
      - setup
-     - -0.1 to -0.1
-     - 0.0 to 0.0
+     - -0.0 to -0.0
+     - -0.0 to -0.0
    * - scan in
      - scan_in[19]
      - setup
-     - 0.0 to 0.0
-     - 0.0 to 0.0
+     - -0.1 to 0.0
+     - -0.1 to -0.1
    * - scan out
      - scan_out[0]
      - early, late
-     - -0.2 to 0.5
-     - -0.2 to 0.4
+     - -0.4 to 0.2
+     - -0.3 to 0.3
    * - scan out
      - scan_out[15]
      - early, late
-     - -0.4 to -0.2
-     - -0.1 to 0.2
+     - -0.2 to 0.4
+     - -0.0 to 0.1
 
 Note that without derates on the model the clock-to-output figures differ
 from the block's by the 5% (25 ps at SS on axi_rvalid), which is why the check
@@ -697,10 +714,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r88, the layout of release 1.5, timed on its
+These are the tables of layout r91, the layout of release 1.6, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r88.txt and runs/clocks_r88.txt). Margins and arrivals are in ps.
+runs/lanes_r91.txt and runs/clocks_r91.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -719,100 +736,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 89.3
-     - 73.0
-     - 109.0
-     - 103.0
+     - 90.1
+     - 73.2
+     - 109.4
+     - 103.1
    * - RX 0
      - fall
-     - 80.0
-     - 62.9
-     - 107.0
-     - 96.7
+     - 80.8
+     - 63.1
+     - 107.4
+     - 96.8
    * - TX 0
      - rise
-     - 11.5
-     - 22.2
+     - 12.7
+     - 19.8
      - 19.9
-     - 34.0
+     - 32.8
    * - TX 0
      - fall
-     - 18.5
-     - 10.7
-     - 20.0
-     - 26.8
+     - 17.9
+     - 8.9
+     - 19.3
+     - 26.2
    * - RX 1
      - rise
-     - 120.6
-     - 74.6
-     - 122.9
+     - 120.4
+     - 74.8
+     - 122.8
      - 103.3
    * - RX 1
      - fall
-     - 114.3
-     - 63.9
-     - 121.6
-     - 96.9
+     - 114.2
+     - 64.0
+     - 121.5
+     - 97.0
    * - TX 1
      - rise
-     - 11.0
-     - 22.9
-     - 18.4
-     - 35.7
-   * - TX 1
-     - fall
-     - 17.1
-     - 14.0
-     - 18.4
-     - 31.3
-   * - RX 2
-     - rise
-     - 95.7
-     - 75.6
-     - 111.6
-     - 104.0
-   * - RX 2
-     - fall
-     - 85.8
-     - 65.2
-     - 109.5
-     - 97.6
-   * - TX 2
-     - rise
-     - 15.3
-     - 16.9
-     - 22.8
-     - 29.2
-   * - TX 2
-     - fall
-     - 22.9
-     - 5.4
-     - 23.4
-     - 23.5
-   * - RX 3
-     - rise
-     - 94.2
-     - 76.0
-     - 111.0
-     - 104.3
-   * - RX 3
-     - fall
-     - 85.0
-     - 65.6
-     - 108.9
-     - 98.0
-   * - TX 3
-     - rise
-     - 12.3
+     - 11.1
+     - 22.3
      - 19.7
-     - 20.3
-     - 32.3
+     - 34.3
+   * - TX 1
+     - fall
+     - 18.2
+     - 11.7
+     - 20.1
+     - 29.1
+   * - RX 2
+     - rise
+     - 96.2
+     - 75.4
+     - 111.7
+     - 103.9
+   * - RX 2
+     - fall
+     - 86.2
+     - 65.0
+     - 109.7
+     - 97.5
+   * - TX 2
+     - rise
+     - 10.8
+     - 21.8
+     - 18.2
+     - 34.0
+   * - TX 2
+     - fall
+     - 17.0
+     - 12.0
+     - 18.2
+     - 29.0
+   * - RX 3
+     - rise
+     - 93.9
+     - 75.7
+     - 110.9
+     - 104.2
+   * - RX 3
+     - fall
+     - 84.8
+     - 65.3
+     - 108.8
+     - 97.8
+   * - TX 3
+     - rise
+     - 9.8
+     - 23.6
+     - 17.9
+     - 36.4
    * - TX 3
      - fall
-     - 20.8
-     - 7.7
-     - 21.4
-     - 26.0
+     - 17.0
+     - 14.1
+     - 18.1
+     - 31.7
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -844,7 +861,7 @@ The rows marked FAIL stand open in the block's pending list.
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 17.3 to 28.5 (11.2)
+     - 17.3 to 28.4 (11.1)
      - 9.8 to 13.9 (4.1)
      - info
    * - rx_clk1 pin, the driver's delay
@@ -854,7 +871,7 @@ The rows marked FAIL stand open in the block's pending list.
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.3 to 27.0 (10.7)
+     - 16.3 to 27.1 (10.8)
      - 9.4 to 13.3 (3.9)
      - info
    * - rx_clk3 pin, the driver's delay
@@ -864,213 +881,213 @@ The rows marked FAIL stand open in the block's pending list.
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 37.9 to 62.2 (24.3)
-     - 19.9 to 28.2 (8.3)
+     - 37.4 to 61.6 (24.2)
+     - 19.7 to 28.0 (8.3)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 251.5 to 331.8 (81.7)
-     - 153.1 to 227.8 (75.3)
+     - 247.1 to 319.6 (73.9)
+     - 152.1 to 219.2 (67.7)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 262.4 to 348.2 (87.0)
-     - 156.2 to 244.6 (89.0)
+     - 256.4 to 338.3 (83.1)
+     - 154.9 to 234.2 (79.9)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 30.6 to 99.3 (76.2)
-     - 18.6 to 63.8 (48.4)
+     - 29.5 to 98.9 (76.9)
+     - 17.4 to 63.5 (49.2)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 31.0 to 98.3 (73.5)
-     - 19.0 to 66.8 (50.7)
+     - 29.9 to 97.9 (74.1)
+     - 17.9 to 66.5 (51.6)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.4 to 97.5 (75.4)
-     - 17.8 to 62.2 (47.5)
+     - 29.3 to 97.6 (75.6)
+     - 17.7 to 62.2 (47.5)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.8 to 96.1 (72.3)
-     - 18.3 to 64.6 (49.2)
+     - 29.7 to 96.2 (72.5)
+     - 18.2 to 64.6 (49.3)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 28.4 to 96.7 (75.6)
-     - 16.7 to 61.7 (48.1)
+     - 29.0 to 95.7 (74.1)
+     - 17.3 to 60.5 (46.3)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 28.8 to 95.5 (72.8)
-     - 17.2 to 64.3 (50.1)
+     - 29.3 to 94.4 (71.2)
+     - 17.7 to 63.1 (48.3)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 29.0 to 96.6 (74.9)
-     - 17.5 to 61.2 (46.8)
+     - 29.6 to 96.2 (73.9)
+     - 18.1 to 61.4 (46.4)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 29.4 to 95.3 (71.9)
-     - 18.0 to 63.7 (48.6)
+     - 30.0 to 95.2 (71.2)
+     - 18.6 to 64.0 (48.3)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 45.4 to 143.4 (112.0)
-     - 28.2 to 98.7 (76.3)
+     - 45.5 to 142.7 (111.2)
+     - 28.3 to 98.0 (75.5)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 48.7 to 154.4 (116.7)
-     - 30.3 to 108.9 (83.9)
+     - 48.8 to 153.6 (115.8)
+     - 30.4 to 108.1 (83.0)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 257.5 to 331.8 (75.7)
-     - 153.8 to 227.8 (74.6)
+     - 250.3 to 319.6 (70.7)
+     - 152.1 to 219.2 (67.7)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 169.6 to 195.6 (27.4)
-     - 103.8 to 118.6 (15.4)
+     - 165.2 to 190.6 (26.8)
+     - 102.8 to 117.6 (15.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 251.5 to 293.2 (43.1)
-     - 153.1 to 176.8 (24.3)
+     - 247.1 to 288.2 (42.5)
+     - 152.2 to 175.8 (24.2)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 272.0 to 314.9 (44.3)
-     - 165.3 to 189.3 (24.6)
+     - 267.5 to 309.7 (43.6)
+     - 164.3 to 188.2 (24.5)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 30.6 to 99.3 (76.2)
-     - 18.6 to 63.8 (48.4)
+     - 29.5 to 98.9 (76.9)
+     - 17.4 to 63.5 (49.2)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 30.6 to 41.4 (18.3)
-     - 18.6 to 26.4 (11.0)
+     - 29.5 to 41.4 (19.4)
+     - 17.4 to 26.4 (12.1)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.4 to 97.5 (75.4)
-     - 17.8 to 62.2 (47.5)
+     - 29.3 to 97.6 (75.6)
+     - 17.7 to 62.2 (47.5)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.4 to 40.6 (18.5)
-     - 17.8 to 25.9 (11.2)
+     - 29.3 to 40.4 (18.4)
+     - 17.7 to 25.8 (11.1)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 28.4 to 96.7 (75.6)
-     - 16.7 to 61.7 (48.1)
+     - 29.0 to 95.7 (74.1)
+     - 17.3 to 60.5 (46.3)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 28.4 to 40.2 (19.1)
-     - 16.7 to 25.5 (11.9)
+     - 29.0 to 40.3 (18.7)
+     - 17.3 to 25.6 (11.4)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 29.4 to 96.6 (74.5)
-     - 18.0 to 61.2 (46.2)
+     - 29.6 to 96.2 (73.9)
+     - 18.1 to 61.4 (46.4)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 29.4 to 40.2 (18.1)
-     - 18.0 to 25.6 (10.6)
+     - 29.6 to 40.3 (18.0)
+     - 18.1 to 25.6 (10.6)
      - pass
    * - tx_clk registers
      - none
-     - 45.4 to 143.4 (112.0)
-     - 28.2 to 98.7 (76.3)
+     - 45.8 to 142.7 (110.8)
+     - 28.9 to 98.0 (74.9)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 47.3 to 81.0 (47.7)
-     - 30.4 to 51.1 (26.5)
+     - 47.0 to 80.5 (47.5)
+     - 30.2 to 50.5 (26.1)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 46.4 to 77.3 (44.9)
-     - 29.5 to 47.2 (23.5)
+     - 45.8 to 79.0 (47.1)
+     - 28.9 to 49.0 (25.9)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 45.4 to 81.0 (49.6)
-     - 28.2 to 51.5 (29.1)
+     - 46.0 to 78.6 (46.5)
+     - 29.1 to 48.6 (25.3)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 46.7 to 80.9 (48.2)
-     - 30.1 to 51.3 (27.0)
+     - 47.1 to 78.3 (45.2)
+     - 30.6 to 48.1 (23.3)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 130.3 to 171.7 (55.5)
-     - 79.0 to 105.6 (32.4)
+     - 129.1 to 172.4 (57.3)
+     - 78.1 to 106.1 (33.8)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 139.0 to 180.5 (55.5)
-     - 85.8 to 109.3 (29.3)
+     - 140.3 to 180.7 (54.4)
+     - 86.1 to 109.0 (28.7)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 60.7
-     - skew 34.5
+     - skew 62.3
+     - skew 35.0
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 129.0 to 170.5 (55.5)
-     - 77.8 to 104.3 (32.3)
+     - 128.2 to 170.1 (55.9)
+     - 77.1 to 103.6 (32.3)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 137.8 to 177.1 (53.4)
-     - 83.5 to 105.5 (27.8)
+     - 137.2 to 178.2 (55.0)
+     - 83.9 to 106.9 (28.8)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 57.2
-     - skew 29.9
+     - skew 59.4
+     - skew 32.0
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 128.1 to 170.4 (56.3)
-     - 76.4 to 104.1 (33.5)
+     - 129.1 to 171.2 (56.0)
+     - 77.5 to 105.3 (33.6)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 141.8 to 184.2 (56.5)
-     - 87.5 to 111.5 (29.8)
+     - 138.5 to 178.1 (53.5)
+     - 84.5 to 106.7 (28.0)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 65.9
-     - skew 37.6
+     - skew 59.2
+     - skew 32.1
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 129.0 to 171.2 (56.2)
-     - 78.0 to 105.5 (33.3)
+     - 129.2 to 170.9 (55.6)
+     - 78.6 to 105.1 (32.3)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 140.0 to 182.8 (56.8)
-     - 86.3 to 110.8 (30.3)
+     - 137.2 to 177.5 (54.2)
+     - 83.6 to 106.2 (28.4)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 63.6
-     - skew 35.2
+     - skew 57.2
+     - skew 29.5
      - info
 
 
@@ -1103,7 +1120,7 @@ timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
 views of r66 (release 1.3), model less table, in ps, as below. On r72's
 views every difference is within 0.4 ps at SS and 0.5 ps at FF, and on
-r88's (release 1.5) within 0.4 ps at both.
+r91's (release 1.6) within 0.5 ps at both.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r88's final layout (release 1.5) by unit and
+The picture shows the cells of r91's final layout (release 1.6) by unit and
 the 21 register files in dark grey: the write and read buffers across the
 middle, the hazard ways above them at the middle with the hazard table
 around them, the header store below. The marks
@@ -644,7 +644,12 @@ The TX launch flops take tx_clk through one stage (``flow/tx_clock.tcl``):
 a BUFx24 for each group in the middle of the group's data flops, on the port
 net, driving its 64 data launch flops over a net at twice the width and
 spacing. The forwarded clock's two flops take the group net through two
-INVx4, which puts their edge into the middle of the 60 ps window. With the
+INVx4, which puts their edge into the middle of the 60 ps window. The first
+INVx4 abuts the group buffer, and the clock's launch cells (its two flops,
+XNOR and mixing XORs) are set halfway between its port buffer and the group
+buffer before the legalisation that follows the tree, so that the placement
+cannot spread them; the forwarded clocks then reach their pins 177.5 to
+180.7 ps after the tx_clk pin at SS (r91). With the
 group buffers beside the pin, group 0's far flops saw 60.2 ps of clock slew
 at TT (r33); in the middle of the flops they see at most 38.5 ps (r36). A
 root buffer beside the pin, ahead of the group buffers, unloads the port's
@@ -750,7 +755,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r88, the whole block on the left
+The picture shows the metals M1 to M9 of r91, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -912,11 +917,11 @@ named check to fail.
 Results
 -------
 
-The closing run r88 of release 1.5 (``make signoff`` from a clean clone of
-commit 7a9cdba, runs/r88.rst) against the targets. The clock figures come
+The closing run r91 of release 1.6 (``make signoff`` from a clean clone of
+commit 0bc67f1, runs/r91.rst) against the targets. The clock figures come
 from ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on
 the final database and its SPEF, one corner a session, derates included, and
-count from the clock pins (runs/clocks_r88.txt, runs/lanes_r88.txt). Figures
+count from the clock pins (runs/clocks_r91.txt, runs/lanes_r91.txt). Figures
 that rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -925,46 +930,46 @@ that rest on the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r88
+     - r91
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
      - 266.76 x 135.54 um (36,157 um2), 53.3%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 72,374, 88,053 (11,623 repair buffers and inverters)
+     - 72,374, 88,071 (11,676 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +10.6 ps, worst hold +3.4 ps (estimates)
+     - met, worst setup +9.6 ps, worst hold +7.2 ps (estimates)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +11.0 ps, hold +5.4 ps
+     - setup +9.8 ps, hold +8.9 ps
    * - RX window margin, SS
      - 0 ps
-     - setup +80.0 ps, hold +62.9 ps
+     - setup +80.8 ps, hold +63.1 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 257.5 to 331.8 ps, 75.7 ps (74.6 ps)
+     - 250.3 to 319.6 ps, 70.7 ps (67.7 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 251.5 to 293.2 ps
+     - 247.1 to 288.2 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 96.6 to 99.3 ps at the latest
+     - 95.7 to 98.9 ps at the latest
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 18.1 to 19.1 ps
+     - 18.0 to 19.4 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 170.4 to 184.2 ps (open)
+     - 170.1 to 180.7 ps (open)
    * - Clock pin slew at TT
      - at most 60 ps
-     - 56.3 ps at worst (an RX row flop)
+     - 56.6 ps at worst (an RX row flop)
    * - Static drop per rail
      - at most 2%
-     - 0.72%
+     - 0.73%
    * - SLVT share
      - at most 32%
-     - 18.2%
+     - 18.4%
    * - DRC, LVS, routing
      - clean
      - pass

@@ -9,70 +9,63 @@ direction at 1.0 GHz. It has 21 register-file macros, four clock families, the
 modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 `cioa`, and the chiplet places it four times.
 
-![Final layout of r88: cells by unit with a legend, the register files in the middle band, the hazard table above them by its ways, the request side above, the lanes below (TX west, RX east), the 84 spare cell islands as black marks, and the pins by interface on the die's edges](doc/placement.png)
+![Final layout of r91: cells by unit with a legend, the register files in the middle band, the hazard table above them by its ways, the request side above, the lanes below (TX west, RX east), the 84 spare cell islands as black marks, and the pins by interface on the die's edges](doc/placement.png)
 
 **State: the sign-off command gives SIGNOFF PASS, but the block is not
-signed off. Release 1.5 is the hand-off of layout r88 at commit 7a9cdba.**
+signed off. Release 1.6 is the hand-off of layout r91 at commit 0bc67f1.**
 The block is judged by the installed sign-off command `signoff`, which the
-project needs, and only its SIGNOFF PASS counts. r88 is `make signoff` from a
-clean clone of commit 7a9cdba with build/ empty, in a folder beside the
-specification's locked limits (runs/r88.rst, runs/release_1.5.rst). Its
+project needs, and only its SIGNOFF PASS counts. r91 is `make signoff` from a
+clean clone of commit 0bc67f1 with build/ empty, in a folder beside the
+specification's locked limits (runs/r91.rst, runs/release_1.6.rst). Its
 sign-off ran every check, the four constraint audits among them:
 
     SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The project's own checks miss two targets, so the block is not signed off:
+The project's own checks miss one target, so the block is not signed off:
+tx_clk reaches the TX pins in 170.1 to 180.7 ps from its pin at SS, against
+150 ps, after three attempts (runs/r18.rst), a fourth form of the launch tree
+(runs/r34.rst) and the forwarded clocks' launch cells gathered (runs/r90.rst).
+It stands in signoff/pending with its figure and cause. `make signoff` exits
+with status 2 whenever one of the project's checks fails or the verdict is
+not SIGNOFF PASS, as it did for r91.
 
-- tx_clk reaches the TX pins in 170.4 to 184.2 ps from its pin at SS,
-  against 150 ps, after three attempts (runs/r18.rst) and a fourth form of
-  the launch tree (runs/r34.rst). It stands in signoff/pending with its
-  figure and cause.
-- The timing models' early clock-to-output arcs of csr_bvalid and csr_irq
-  are optimistic by 18.8 to 46.8 ps at SS and FF, against 2 ps
-  (runs/r86.rst): the model writer takes their earliest arrival from the
-  paths through ctrl_hold and leaves out the earlier ones from the ctrl
-  registers. The cause inside the writer was not found; the integration
-  notes give the block's figures for a chip that times hold there.
+Release 1.6 (issue 33) mends the timing models and the forwarded clocks'
+placement:
 
-`make signoff` exits with status 2 whenever one of the project's checks
-fails or the verdict is not SIGNOFF PASS, as it did for r88.
+- The timing models are written with ctrl_clk taken out of the model
+  sessions' constraints, so that core_clk reaches the ctrl registers through
+  the divider's gate (flow/model_sdc.py; Integration notes, Using the timing
+  models). With ctrl_clk generated at the gate, the writer's early arcs of
+  the six csr outputs held through ctrl_hold (csr_awready, csr_wready,
+  csr_bvalid, csr_arready, csr_rvalid and csr_irq) followed the paths from
+  ctrl_hold's core_clk sources and left out the earlier paths from their
+  ctrl registers: up to 46.8 ps optimistic on r88's layout. The model check
+  now measures all six; it fails on r88's models (24 figures) and passes on
+  r91's, every figure within 0.6 ps at SS and 0.4 ps at FF (runs/r90.rst,
+  runs/model_r91.txt).
+- Each forwarded clock's launch cells are gathered halfway between its port
+  buffer and its group buffer, and its first delay inverter abuts the group
+  buffer (flow/tx_clock.tcl). The TX pins take 170.1 to 180.7 ps from the
+  tx_clk pin at SS, within r72's 168.5 to 181.6 ps (r88: 170.4 to 184.2 ps).
 
-Release 1.5 mends two design bugs and the register files' corner allowance
-(issue 28):
-
-- The ctrl domain's reset at power-up: the csr ready, valid and interrupt
-  outputs and the ctrl strobes into the core are held through ctrl_hold, so
-  that nothing is taken or answered before the ctrl domain has left reset,
-  whatever state its flops power up in. The testbench checks the register
-  port through every core reset and the power-on release, and `make
-  bench-power-up` runs the resets from 30 random two-state power-up states;
-  it fails on the RTL of 8cdda1f (7 of its seeds power the divider up
-  stopped) and passes now.
-- The link handshake is judged by echoes: each Align word carries the
-  sequence number of the last alignment flit received, only current flits
-  bring trust and an acknowledgement, and a clear alignment flit that
-  arrives after a taken acknowledgement drops it (doc/interface.rst, Link
-  reset). The handshake model (doc/protocol_models.rst) passes on that rule
-  and fails on the earlier two, and the bench's handshakes and entries cases
-  fail on the RTL of 8cdda1f and pass now.
-- The register files take the specification's 47% typical-view allowance
-  each way, with 5% for variation, in every mode and corner
-  (constraints/cioa_common.sdc). In r88 the worst path out of a register
-  file meets setup at SS by 76.7 ps (hazard way 2 to the issue decision),
-  the worst into one by 11.0 ps (axi_rready to read buffer 0), and the
-  worst hold at a register file is 20.0 ps (runs/macro_paths_r88.txt).
-  These figures rest on the register files' typical-only view and are
-  estimates.
+The RTL is that of release 1.5, whose mends of the ctrl domain's reset at
+power-up, the link handshake's echo rule and the register files' 47%
+corner allowance stand as described in runs/release_1.5.rst. In r91 the
+worst path out of a register file meets setup at SS by 94.4 ps (hazard way
+2 to the issue decision), the worst into one by 29.0 ps (axi_rready to read
+buffer 0), and the worst hold at a register file is 18.4 ps
+(runs/macro_paths_r91.txt); these rest on the register files' typical-only
+view and are estimates.
 
 The layout places the hazard table by its ways with a placement guide during
 global placement (flow/hazard_guide.tcl, doc/layout.rst, Placement), and the
 routed clock balance takes three passes. Release 1.4's metal-only ECO stage
 stays in the flow; its rehearsal (r73) ran on release 1.4's layout and was
-not repeated on r88.
+not repeated since.
 
 ## Targets
 
-Every figure is from r88 (runs/r88.rst), the closing run of release 1.5,
+Every figure is from r91 (runs/r91.rst), the closing run of release 1.6,
 unless the row names another run. Clock insertion counts from the clock pins,
 without the driver that the constraints put on each clock port
 (doc/layout.rst, Clock trees). Figures that rest on the register files'
@@ -80,36 +73,36 @@ typical-only view are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.888 ns | met, worst +10.6 ps (estimate: the register files at their 47% allowance; their own worst paths meet by 76.7 ps out and 11.0 ps in, runs/macro_paths_r88.txt) | r88 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +3.4 ps; estimate, as the row above | r88 sign-off |
-| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r88 sign-off |
-| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +11.0 ps, hold +5.4 ps at SS; +18.4 and +23.5 ps at FF | r88, runs/lanes_r88.txt |
-| RX window, 150 ps either side of each edge | 0 | met: setup +80.0 ps, hold +62.9 ps at SS | r88, runs/lanes_r88.txt |
-| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 257.5 to 331.8 ps, 75.7 ps at SS (74.6 ps at FF) | r88, runs/clocks_r88.txt |
-| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 251.5 to 293.2 ps at SS (ctrl_clk_out 314.9 ps) | r88 |
-| Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 96.6 to 99.3 ps at SS | r88 |
-| Skew across a group's RX capture flops | 20 ps | met: 18.1 to 19.1 ps at SS, 10.6 to 11.9 ps at FF, each flop at its active edge, no credit for the shared path | r88 |
-| tx_clk from its pin to the TX pins | 150 ps | 170.4 to 184.2 ps at SS (open, four attempts) | r88 |
-| Clock pin slew at TT | 60 ps | met: 56.3 ps at worst (an RX row flop) | r88, `flow-check-clocks` |
-| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r88, `flow-check-clocks` |
-| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r88 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | 0.72% (5.05 mV, VSS) | r88 sign-off |
-| Synthesized cells | about 71,000 (plan, revision 2) | 72,374 | r88 sign-off |
-| Placed cells | | 88,053 without taps and fill, of which 1,092 spares and tie cells and 11,623 repair buffers and inverters (3,711 cells for hold) | r88, `flow-repair-cells` |
-| Spare cells | about 1% of the cell area, each kind within about 25 um of every control register | 1,008 spares and 84 tie cells in 84 islands, 134.7 um2 (0.91%); 23.99 to 24.80 um at worst by kind | r88, `flow-spares` |
-| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.3% at the floorplan; die 266.76 x 135.54 um (36,157 um2); 57.97% of the core after routing with the spares, 57.58% without | r88 |
-| SLVT share | at most 32% | 18.2% | r88, `checks/vt_share.py` |
-| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r88 sign-off |
-| Address to transmit FIFO | at most 9 core cycles | 9 | r88, `checks/latency.py` |
-| Completion to blocked request eligible | at most 6 core cycles | 6 | r88, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns | 75 ns: r88 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit aba68a5) |
+| core_clk setup at SS | 0.888 ns | met, worst +9.6 ps, a TX pin against its forwarded clock (estimate: the register files at their 47% allowance; their own worst paths meet by 94.4 ps out and 29.0 ps in, runs/macro_paths_r91.txt) | r91 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +7.2 ps; estimate, as the row above | r91 sign-off |
+| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r91 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +9.8 ps, hold +8.9 ps at SS; +17.9 and +26.2 ps at FF | r91, runs/lanes_r91.txt |
+| RX window, 150 ps either side of each edge | 0 | met: setup +80.8 ps, hold +63.1 ps at SS | r91, runs/lanes_r91.txt |
+| Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 250.3 to 319.6 ps, 70.7 ps at SS (67.7 ps at FF) | r91, runs/clocks_r91.txt |
+| Insertion delay ctrl_clk from the core_clk pin | 420 ps | 247.1 to 288.2 ps at SS (ctrl_clk_out 309.7 ps) | r91 |
+| Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 95.7 to 98.9 ps at SS | r91 |
+| Skew across a group's RX capture flops | 20 ps | met: 18.0 to 19.4 ps at SS, 10.6 to 12.1 ps at FF, each flop at its active edge, no credit for the shared path | r91 |
+| tx_clk from its pin to the TX pins | 150 ps | 170.1 to 180.7 ps at SS (open; 168.5 to 181.6 ps in r72, 170.4 to 184.2 ps in r88) | r91 |
+| Clock pin slew at TT | 60 ps | met: 56.6 ps at worst (an RX row flop) | r91, `flow-check-clocks` |
+| Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r91, `flow-check-clocks` |
+| Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r91 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 0.73% (5.14 mV, VSS) | r91 sign-off |
+| Synthesized cells | about 71,000 (plan, revision 2) | 72,374 | r91 sign-off |
+| Placed cells | | 88,071 without taps and fill, of which 1,092 spares and tie cells and 11,676 repair buffers and inverters (3,852 cells for hold) | r91, `flow-repair-cells` |
+| Spare cells | about 1% of the cell area, each kind within about 25 um of every control register | 1,008 spares and 84 tie cells in 84 islands, 134.7 um2 (0.91%); 24.14 to 24.81 um at worst by kind | r91, `flow-spares` |
+| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.3% at the floorplan; die 266.76 x 135.54 um (36,157 um2); 58.03% of the core after routing with the spares, 57.64% without | r91 |
+| SLVT share | at most 32% | 18.4% | r91, `checks/vt_share.py` |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r91 sign-off |
+| Address to transmit FIFO | at most 9 core cycles | 9 | r91, `checks/latency.py` |
+| Completion to blocked request eligible | at most 6 core cycles | 6 | r91, `checks/latency.py` |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns | 75 ns: r91 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit aba68a5) |
 | Throughput, read stream (RX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.412 with the home at 75 ns; 2.804 at 100 ns | as the row above |
-| Coverage, lines and branches | 90% | 99.9%, 99.1% | r88 sign-off |
-| Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r88 sign-off |
-| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | missed: the early arcs of csr_bvalid and csr_irq 18.8 to 46.8 ps optimistic; every other figure within 0.4 ps at SS and 0.6 ps at FF; clock figures within 0.4 ps | r88, `make views` |
-| Power at the workload | | 100.14 mW (98.98 mW in r72); the register files are the largest share | r88 sign-off |
-| Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass on release 1.4's layout; not rehearsed on r88 | r73 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the two open targets above | r88 |
+| Coverage, lines and branches | 90% | 99.9%, 99.1% | r91 sign-off |
+| Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r91 sign-off |
+| Timing models against the block | 2 ps optimistic, 6 ps pessimistic | met: every figure within 0.6 ps at SS and 0.4 ps at FF, the six csr outputs held through ctrl_hold among them; clock figures within 0.5 ps | r91, `make views` (runs/model_r91.txt) |
+| Power at the workload | | 100.20 mW (100.14 mW in r88); the register files are the largest share | r91 sign-off |
+| Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass on release 1.4's layout; not rehearsed since | r73 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above (tx_clk at the TX pins) | r91 |
 
 The rehearsal's layout patch and RTL patch (eco/rehearsal.eco, eco/rehearsal.patch) were
 written against release 1.4's layout and its RTL, and run at commit 305e5e7
@@ -137,11 +130,14 @@ The synthesis read now prints none of those 33 warnings.
 
 ## Releases
 
-Release 1.5 is the hand-off of r88, built by `make signoff` from a clean
-clone of commit 7a9cdba (runs/release_1.5.rst, tag release-1.5 on the commit
-whose documents name r88). Its candidates r81 (commit e7c56ab, stopped in
-routing; runs/r81.rst) and r86 (commit 06d7cc2, SIGNOFF FAIL for gate
-simulation; runs/r86.rst) were not handed off. A CI rehearsal of commit 6446844, which has r88's flow, tests and checks (later commits change documents and run records only), ran from a clean clone with an empty HOME (`env -i PATH="$PATH" HOME=/tmp/ci-empty-home TERM=dumb taskset -c 0-6 .ci/run`) and gave 9 passed, 0 failed in 13 minutes (17:40 to 17:53 UTC). Release 1.4 was r72 at
+Release 1.6 is the hand-off of r91, built by `make signoff` from a clean
+clone of commit 0bc67f1 (runs/release_1.6.rst, tag release-1.6 on the commit
+whose documents name r91). Its trials r89 and r90 ran on r88's placement
+(runs/r90.rst). A CI rehearsal of commit 0bc67f1 ran from a clean clone with
+an empty HOME (`env -i PATH="$PATH" HOME=/tmp/ci-empty-home TERM=dumb taskset
+-c 0-6 .ci/run`) beside r91 and gave 9 passed, 0 failed in 23 minutes (21:27
+to 21:50 UTC). Release 1.5 was r88 at commit 7a9cdba (runs/release_1.5.rst,
+tag release-1.5). Release 1.4 was r72 at
 commit 4a8b0fe (runs/release_1.4.rst, tag release-1.4), release 1.3 r66 at
 commit f2d94e1 and its repeat r67 at afd874b (runs/release_1.3.rst, tag
 release-1.3), release 1.2 r37 at commit 97ab06c (runs/release_1.2.rst, tag
@@ -155,12 +151,17 @@ since not every project check passes.
 
 ## Closed and open
 
-Closed in release 1.5, each with its test and run (issue 28): the ctrl
+Closed in release 1.6, each with its test and run (issue 33): the timing
+models' early arcs of the csr outputs held through ctrl_hold (the model
+check, which measures all six and fails on r88's models, runs/r90.rst and
+runs/model_r91.txt), and tx_clk at the TX pins back within r72's figure
+(170.1 to 180.7 ps, runs/r90.rst; still open against 150 ps). Closed in
+release 1.5 (issue 28): the ctrl
 domain's reset at power-up (`make bench-power-up`, which fails on 8cdda1f's
 RTL), the link handshake's echo rule (the bench's handshakes and entries
 cases and the handshake model, runs/r81.rst), setup and hold with the
 register files' 47% allowance in every mode and corner (runs/r75.rst,
-runs/r76.rst, runs/macro_paths_r88.txt), and the hazard table's placement
+runs/r76.rst, runs/macro_paths_r91.txt), and the hazard table's placement
 guide (runs/r85.rst). Closed before, each with its run: the spare cell
 islands with the logic placed around them, checked by `flow-spares`, which
 fails on each of its eight bad layouts; the metal-only ECO stage, its
@@ -178,24 +179,27 @@ clock figures held to it (runs/r26.rst); the four constraint audits in `make
 signoff` (runs/audit_time.rst); the scan chains stitched again after the
 trees (runs/scan_restitch.rst); the routed ECO stage, the hand-off views,
 the integration notes, and the stream figures against the home's latency
-(runs/bench_round_trip.rst).
+(Integration notes, Home agent response time and stream figures).
 
 Open, the first in signoff/pending with its figure, the others listed here:
 
-- tx_clk reaches the TX pins in 170.4 to 184.2 ps from its pin at SS, against
+- tx_clk reaches the TX pins in 170.1 to 180.7 ps from its pin at SS, against
   150 ps. The port's driver takes 37 to 61 ps into the four group buffers,
-  the group buffer about 30 ps, and the launch itself (flop, XNOR and port
-  buffer) 80 to 110 ps. A root buffer beside the pin added 15 ps (r34).
-- The timing models' early arcs of csr_bvalid and csr_irq are 18.8 to
-  46.8 ps optimistic at SS and FF (above and runs/r86.rst); `make views`
-  fails for them.
-- Figures worse than release 1.4's, each with its cause in runs/r88.rst:
-  setup +10.6 ps (+10.9), core_clk skew 75.7 ps at SS (70.8; above the aim of
-  70 ps), 11,623 repair buffers and inverters (10,936; the older goal of at
-  most 10,000 is still missed), 100.14 mW at the workload (98.98), the
-  spares' reach 24.80 um at worst (17.08), the RX window's hold 62.9 ps at
-  SS (64.8), static drop 0.72% (0.67%), the read stream 2.412 lane clocks per
-  line (2.400), and the mutants checks at 86.7% and 95% (96.7% and 100%).
+  the group buffer about 30 ps, the launch itself (flop, XNOR and port
+  buffer) 80 to 110 ps, and the forwarded clocks' two delay inverters about
+  20 ps more, which centre them in the 60 ps window. A root buffer beside the
+  pin added 15 ps (r34).
+- Figures worse than r88's, each with its cause in runs/r91.rst: setup
+  +9.6 ps (+10.6; a TX pin of group 3 now binds), the TX window's setup
+  9.8 ps at SS (11.0), the register files' worst hold 18.4 ps (20.0), 11,676
+  repair buffers and inverters (11,623; the older goal of at most 10,000 is
+  still missed), 100.20 mW at the workload (100.14), static drop 0.73%
+  (0.72%), clock pin slew 56.6 ps at TT (56.3), the RX capture flops' skew
+  19.4 ps (19.1) and the spares' reach 24.81 um (24.80). Worse than release
+  1.4's since release 1.5 (runs/r88.rst): the spares' reach (17.08 um), the
+  read stream 2.412 lane clocks per line (2.400, the echo rule's round trip
+  at the first link-up), and the mutants checks at 86.7% and 95% (96.7% and
+  100%).
 - The mutants check's survivors: 15 and 23 change register file read bits
   that no port reads (a held output, and bits 63:44 that the hazard table
   never writes); 26 clears an entry's valid bit in the two cycles before the
