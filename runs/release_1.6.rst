@@ -59,9 +59,9 @@ Issue 33, item by item:
 Stream figures
 --------------
 
-``make bench-round-trip HOME_NS="75 76 77 78 80 85 90 100 120 140"`` and
-``HOME_NS="20 30 40 50 60"`` at commit aba68a5, which has release 1.6's RTL
-and testbench, gave the table of the integration notes (Home agent response
+``make bench-round-trip HOME_NS="75 76 77 78 80 85 90 100 120 140"`` at
+commit aba68a5 and ``HOME_NS="20 30 40 50 60"`` at commit 20b7f3c, both with
+release 1.6's RTL and testbench, gave the table of the integration notes (Home agent response
 time and stream figures), write and read stream in lane clocks per line, over
 lines 100 to 250 of test=workload at seed 1:
 
