@@ -231,9 +231,8 @@ The table gives the write and the read stream of the bench's workload run
 against the time that the home takes to answer at the pins, from the request's
 flit at the TX pins to the answer's flit at the RX pins. Each figure is the
 mean over lines 100 to 250 of a stream of 400 lines, in lane clocks per line.
-They were measured with ``make bench-round-trip`` at commit aba68a5 (75 to
-140 ns) and at commit 20b7f3c (20 to 60 ns), whose RTL and testbench are
-those of aba68a5 and of release 1.6 (test=workload, seed 1, the home's
+They were measured with ``make bench-round-trip`` at commit 96155e5, whose
+RTL and testbench are those of release 1.6 (test=workload, seed 1, the home's
 latency set by ``+home_latency_ns``; run record of release 1.6, Stream
 figures). The 75 ns row is the run that the sign-off's testbench
 makes, and sign-off gives the same two figures. The home answers in the first

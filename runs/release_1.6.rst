@@ -59,9 +59,9 @@ Issue 33, item by item:
 Stream figures
 --------------
 
-``make bench-round-trip HOME_NS="75 76 77 78 80 85 90 100 120 140"`` at
-commit aba68a5 and ``HOME_NS="20 30 40 50 60"`` at commit 20b7f3c, both with
-release 1.6's RTL and testbench, gave the table of the integration notes (Home agent response
+``make bench-round-trip HOME_NS="20 30 40 50 60 75 76 77 78 80 85 90 100 120
+140"`` at commit 96155e5, which has release 1.6's RTL and testbench, gave the
+table of the integration notes (Home agent response
 time and stream figures), write and read stream in lane clocks per line, over
 lines 100 to 250 of test=workload at seed 1:
 
@@ -166,6 +166,8 @@ lines 100 to 250 of test=workload at seed 1:
      - 171.7
 
 r91's sign-off gave 2.500 and 2.412 for its workload run, as the 75 ns row.
+The same runs at commits aba68a5 (75 to 140 ns) and 20b7f3c (20 to 60 ns),
+with the same RTL and testbench, gave the same figures.
 
 The metal-only ECO stage is unchanged. Its rehearsal patches
 (eco/rehearsal.eco, eco/rehearsal.patch) were written against release 1.4

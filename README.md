@@ -95,7 +95,7 @@ typical-only view are estimates.
 | Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r91 sign-off |
 | Address to transmit FIFO | at most 9 core cycles | 9 | r91, `checks/latency.py` |
 | Completion to blocked request eligible | at most 6 core cycles | 6 | r91, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns | 75 ns: r91 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit aba68a5) |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns | 75 ns: r91 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit 96155e5) |
 | Throughput, read stream (RX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.412 with the home at 75 ns; 2.804 at 100 ns | as the row above |
 | Coverage, lines and branches | 90% | 99.9%, 99.1% | r91 sign-off |
 | Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r91 sign-off |
