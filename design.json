@@ -101,7 +101,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fast_home",
+      "+test=fast_home +core_phase_ns=0.833",
       "+test=hazards",
       "+test=snoops",
       "+test=writes",

@@ -119,6 +119,7 @@ module cioa (
   logic [63:0]      rsp_word;
   logic             rsp_data;
   logic [5:0]       rsp_slot;
+  logic [1:0]       wb_waiting;
   logic             wbd_read;
   logic [5:0]       wbd_slot;
   logic             wbd_half;
@@ -351,6 +352,7 @@ module cioa (
     .rsp_word      (rsp_word),
     .rsp_data      (rsp_data),
     .rsp_slot      (rsp_slot),
+    .wb_waiting    (wb_waiting),
     .wbd_read      (wbd_read),
     .wbd_slot      (wbd_slot),
     .wbd_half      (wbd_half),
@@ -511,6 +513,7 @@ module cioa (
     .rsp_word         (rsp_word),
     .rsp_data         (rsp_data),
     .rsp_slot         (rsp_slot),
+    .wb_waiting       (wb_waiting),
     .offer_valid      (offer_valid),
     .offer_word       (offer_word),
     .offer_take       (offer_take),

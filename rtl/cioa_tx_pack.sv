@@ -14,6 +14,7 @@ module cioa_tx_pack (
   input  logic [63:0]      rsp_word,
   input  logic             rsp_data,
   input  logic [5:0]       rsp_slot,
+  input  logic [1:0]       wb_waiting,
   input  logic             offer_valid,
   input  logic [63:0]      offer_word,
   output logic             offer_take,
@@ -74,6 +75,9 @@ module cioa_tx_pack (
   logic [1:0]       base_data;
   logic [2:0]       next_count;
   logic [1:0]       next_data;
+  logic [1:0]       wb_more;
+  logic [1:0]       data_free;
+  logic [1:0]       reserve;
   logic [63:0]      align_word;
 
   // Launch a header flit once its sequence has room and follows the last one.
@@ -89,11 +93,20 @@ module cioa_tx_pack (
                     && (gap == 3'd0)
                     && (room_any || ((slot_count == 3'd4) && ({1'b0, used} + {1'b0, launch_size} <= 6'd16)));
 
-  // Take a response and a request into the free slots, responses first
+  // Take a response and a request into the free slots, responses first. A
+  // request takes no slot that a waiting write-back could fill: while
+  // write-backs wait, as many slots as they could fill of the flit's free
+  // data slots are kept for them. wb_waiting counts those beyond the response
+  // register (one, two or more); a write-back that the register holds and
+  // the packer does not take now waits too.
   assign rsp_take   = rsp_valid && rsp_ready;
   assign base_count = launch ? 3'd0 : slot_count;
   assign base_data  = launch ? 2'd0 : data_count;
-  assign offer_take = offer_valid && running && (base_count + 3'(rsp_take) < 3'd4);
+  assign data_free  = 2'd2 - (base_data + 2'(rsp_take && rsp_data));
+  assign wb_more    = wb_waiting[1] ? 2'd2
+                    : 2'(wb_waiting[0]) + 2'(rsp_valid && rsp_data && !rsp_take);
+  assign reserve    = (wb_more < data_free) ? wb_more : data_free;
+  assign offer_take = offer_valid && running && (base_count + 3'(rsp_take) + 3'(reserve) < 3'd4);
   assign next_count = base_count + 3'(rsp_take) + 3'(offer_take);
   assign next_data  = base_data + 2'(rsp_take && rsp_data);
 

@@ -93,6 +93,7 @@ module cioa_txn #(
   output logic [63:0]            rsp_word,
   output logic                   rsp_data,
   output logic [SLOT_BITS-1:0]   rsp_slot,
+  output logic [1:0]             wb_waiting,
   input  logic                   wb_sent,
   input  logic [5:0]             wb_sent_slot,
   input  logic                   answer_valid,
@@ -681,6 +682,48 @@ module cioa_txn #(
       rsp_word <= {OP_WRBACK, 2'd0, port_entry, 7'd0, port_line};
     end else if (answer_go) begin
       rsp_word <= {OP_SNPRESP, 2'd0, 5'd0, answer_tag, 7'd0, answer_line};
+    end
+  end
+
+  // Write-backs waiting for the response register, counted up to the two
+  // data slots of a header flit: those in the pool, and one that the port
+  // read but the register could not take, which goes back to the pool.
+  // Registered, so the packer sees the count of the cycle before; a
+  // write-back that the port read in that cycle and the register took is
+  // the register's, which the packer sees itself.
+  localparam int WAIT_BITS = $clog2(OUTSTANDING);
+  localparam int WAIT_PADDED = 1 << WAIT_BITS;
+
+  logic [WAIT_PADDED-1:0] wait_one [WAIT_BITS+1];
+  logic [WAIT_PADDED-1:0] wait_two [WAIT_BITS+1];
+  logic                   port_wrback_back;
+
+  always_comb begin
+    for (int n = 0; n < WAIT_PADDED; n++) begin
+      wait_one[0][n] = (n < OUTSTANDING) ? wrback_pending_q[n] : 1'b0;
+      wait_two[0][n] = 1'b0;
+    end
+    for (int l = 1; l <= WAIT_BITS; l++) begin
+      for (int n = 0; n < WAIT_PADDED; n++) begin
+        if (n < (WAIT_PADDED >> l)) begin
+          wait_one[l][n] = wait_one[l-1][2*n] | wait_one[l-1][2*n+1];
+          wait_two[l][n] = wait_two[l-1][2*n] | wait_two[l-1][2*n+1] | (wait_one[l-1][2*n] & wait_one[l-1][2*n+1]);
+        end else begin
+          wait_one[l][n] = 1'b0;
+          wait_two[l][n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign port_wrback_back = (port_user_q == PORT_WRBACK) && !wrback_go;
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset || !link_up) begin
+      wb_waiting <= 2'b00;
+    end else begin
+      wb_waiting[0] <= wait_one[WAIT_BITS][0] || port_wrback_back;
+      wb_waiting[1] <= wait_two[WAIT_BITS][0] || (wait_one[WAIT_BITS][0] && port_wrback_back);
     end
   end
 

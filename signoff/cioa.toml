@@ -27,3 +27,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench/restart_late.patch"
 fails = "bench"
+
+# The testbench holds a write stream's header flits to two write-backs each
+# while they wait (fast_home, with core_clk started 0.833 ns late)
+[[fault]]
+patch = "tests/cases/bench/write_back_slot_not_kept.patch"
+fails = "bench"

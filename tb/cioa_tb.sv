@@ -207,9 +207,16 @@ module cioa_tb;
 
   cioa_tests u_tests ();
 
-  // Core clock from the period that the run is given
+  // Core clock from the period that the run is given. Its first rising edge
+  // comes half a period after the start, delayed by core_phase_ns: the stream
+  // tests sweep it against tx_clk's, whose first rising edge comes 0.71 ns
+  // after the start.
+  real core_phase_ns = 0.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("core_phase_ns=%f", core_phase_ns));
+    #(core_phase_ns);
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 

@@ -386,37 +386,104 @@ module cioa_tests;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // Sustained write stream with a home that answers sooner than the bound
-  task automatic test_fast_home();
-    int first = 100;
-    int fast_lines = 300;
-    int fast_window = 150;
-    realtime fast_answer_ns = 40.0;
-    realtime tx_span;
-    real tx_figure;
+  // Sustained write streams with a home that answers sooner than the bound.
+  // Specification, Throughput: in its first lines a stream's write-backs
+  // follow the first grants, and a header flit may leave with one or the link
+  // idle; from then on every header flit carries two write-backs while they
+  // wait, so the stream runs at the link's rate. From the first header flit
+  // with two WrBack that starts at line 8 or later, each header flit up to
+  // the last with a request is held to two, and every window of 150 lines to
+  // 2.5 lane clocks per line. The run sweeps nothing itself: make
+  // bench-phases runs it with core_clk's start moved against tx_clk's.
+  task automatic fast_stream(realtime answer_ns, int lines);
+    int window = 150;
+    int settle = 8;
     int written_before;
+    int logged_before;
+    int lines_before;
+    int first_two = -1;
+    int first_line = -1;
+    int last_request = -1;
+    int short_flits;
+    int checked_flits;
+    real worst = 0.0;
+    int worst_from;
+    realtime tx_span;
 
-    home.wrack_min = 20.0;
-    home.wrack_max = 40.0;
-    home.latency_min = fast_answer_ns;
-    home.latency_max = fast_answer_ns;
+    home.wrack_min = answer_ns;
+    home.wrack_max = answer_ns;
+    home.latency_min = answer_ns;
+    home.latency_max = answer_ns;
     written_before = home.writeback_times.size();
-    $display("%0.3f ns: write stream of %0d lines with the home answering in %0.1f ns", $realtime, fast_lines,
-             fast_answer_ns);
-    for (int i = 0; i < fast_lines; i++) begin
+    logged_before = cioa_tb.u_link.header_log.size();
+    cioa_tb.u_link.log_headers = 1;
+    $display("%0.3f ns: write stream of %0d lines with the home answering in %0.1f ns", $realtime, lines, answer_ns);
+    for (int i = 0; i < lines; i++) begin
       axi_txn txn = make_write(i % 4, fresh_line(), WRITE_FULL, 0);
       txn.w_delay = 0;
       write(txn);
     end
     drain();
-    tx_span = pin_span(home.writeback_times[written_before + first],
-                       home.writeback_times[written_before + first + fast_window]);
-    tx_figure = tx_span / 1.0 / real'(fast_window);
-    $display("%0.3f ns: write stream with the home answering in %0.1f ns: %0.3f lane clocks per line", $realtime,
-             fast_answer_ns, tx_figure);
-    if (tx_figure > 2.5)
-      model.fail($sformatf("write stream took %0.3f lane clocks per line with the home answering in %0.1f ns, limit 2.5",
-                           tx_figure, fast_answer_ns));
+    cioa_tb.u_link.log_headers = 0;
+
+    // Header flits of this stream: the first with two WrBack from line 8 on,
+    // the line it starts with, and the last flit with a request
+    for (int i = logged_before; i < cioa_tb.u_link.header_log.size(); i++) begin
+      if (first_two < 0 && cioa_tb.u_link.header_log[i].wrbacks == 2 && lines_before >= settle) begin
+        first_two = i;
+        first_line = lines_before;
+      end
+      lines_before += cioa_tb.u_link.header_log[i].wrbacks;
+      if (cioa_tb.u_link.header_log[i].requests > 0) last_request = i;
+    end
+    if (first_two < 0 || last_request < first_two) begin
+      model.fail($sformatf("write stream with the home at %0.1f ns: no header flit with two WrBack from line %0d before the last request",
+                           answer_ns, settle));
+      return;
+    end
+    for (int i = first_two; i <= last_request; i++) begin
+      checked_flits++;
+      if (cioa_tb.u_link.header_log[i].wrbacks != 2) begin
+        short_flits++;
+        if (short_flits <= 4)
+          $display("%0.3f ns: header flit at the pins at %0.3f ns carries %0d WrBack, %0d requests, %0d SnpResp, %0d Empty",
+                   $realtime, cioa_tb.u_link.header_log[i].pin_time, cioa_tb.u_link.header_log[i].wrbacks,
+                   cioa_tb.u_link.header_log[i].requests, cioa_tb.u_link.header_log[i].responses,
+                   cioa_tb.u_link.header_log[i].empty);
+      end
+    end
+
+    // Every window of 150 lines from that flit's first line on
+    if (home.writeback_times.size() - written_before != lines)
+      model.fail($sformatf("write stream with the home at %0.1f ns: %0d of %0d write-backs at the pins", answer_ns,
+                           home.writeback_times.size() - written_before, lines));
+    for (int i = written_before + first_line; i + window < home.writeback_times.size(); i++) begin
+      tx_span = pin_span(home.writeback_times[i], home.writeback_times[i + window]);
+      if (tx_span / real'(window) > worst) begin
+        worst = tx_span / real'(window);
+        worst_from = i - written_before;
+      end
+    end
+    $display("%0.3f ns: write stream with the home answering in %0.1f ns: first header flit with two WrBack from line %0d at line %0d, %0d of %0d header flits from it short of two WrBack, worst window of %0d lines %0.3f lane clocks per line (from line %0d)",
+             $realtime, answer_ns, settle, first_line, short_flits, checked_flits, window, worst, worst_from);
+    if (short_flits > 0)
+      model.fail($sformatf("write stream with the home at %0.1f ns: %0d of %0d header flits carry other than two WrBack",
+                           answer_ns, short_flits, checked_flits));
+    if (worst > 2.5)
+      model.fail($sformatf("write stream with the home at %0.1f ns took %0.3f lane clocks per line over lines %0d to %0d, limit 2.5",
+                           answer_ns, worst, worst_from, worst_from + window));
+  endtask
+
+  task automatic test_fast_home();
+    int lines = 400;
+    realtime only_ns = 0.0;
+    void'($value$plusargs("stream_lines=%d", lines));
+    void'($value$plusargs("stream_home_ns=%f", only_ns));
+    if (only_ns > 0.0) fast_stream(only_ns, lines);
+    else begin
+      fast_stream(40.0, lines);
+      fast_stream(60.0, lines);
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------

@@ -28,6 +28,19 @@ module link_partner
 
   bit      trace;
 
+  // Header flits while running, logged for the stream tests: the pin time and
+  // the number of slots of each kind
+  typedef struct {
+    realtime pin_time;
+    int      wrbacks;
+    int      requests;
+    int      responses;
+    int      empty;
+  } header_record_t;
+
+  bit             log_headers;
+  header_record_t header_log[$];
+
   // Link state
   partner_state_t state = PARTNER_RESET;
   bit       receiver_aligned;
@@ -543,6 +556,18 @@ module link_partner
         OP_SNPRESP: home.receive_snoop_response(words[s], pin_time);
         default: model.fail($sformatf("adapter sent op %0d in slot %0d", op, s));
       endcase
+    end
+    if (log_headers) begin
+      header_record_t record;
+      record.pin_time = pin_time;
+      for (int s = 0; s < 4; s++)
+        case (words[s][63:60])
+          OP_EMPTY: record.empty++;
+          OP_WRBACK: record.wrbacks++;
+          OP_SNPRESP: record.responses++;
+          default: record.requests++;
+        endcase
+      header_log.push_back(record);
     end
     if (data_slots > 0) begin
       data_expected = 2 * data_slots;
