@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cioa.toml
 BUILD   := build
 
-.PHONY: help model bench function lock ci-install bench-cases bench-align bench-round-trip
+.PHONY: help model bench function lock ci-install bench-cases bench-align bench-round-trip bench-phases
 
 help:
 	@echo "make bench      lock, design and testbench through sign-off"
@@ -13,6 +13,7 @@ help:
 	@echo "make bench-cases       the testbench on each bad design in tests/cases/bench"
 	@echo "make bench-align       the testbench with the aligner's hold-back check, on the RTL and tests/cases/align"
 	@echo "make bench-round-trip  the workload's streams with a slower home (HOME_NS)"
+	@echo "make bench-phases      the fast_home write streams at 20 to 77 ns with core_clk's start swept (PHASE_ARGS)"
 	@echo "make bench-power-up    the resets run from random power-up states, on the RTL and tests/cases/power_up"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
 	@echo "make signoff    the layout to GDS, its views, the whole sign-off and the own checks"
@@ -48,6 +49,12 @@ HOME_NS ?= 140
 
 bench-round-trip:
 	$(BENCH_PIN) python3 checks/bench_round_trip.py --jobs $(BENCH_CORES) $(HOME_NS)
+
+# Write streams with the home at 20, 40, 60, 75 and 77 ns, each with core_clk
+# started at 16 phases against tx_clk; every run must pass
+PHASE_ARGS ?=
+bench-phases:
+	$(BENCH_PIN) python3 checks/bench_phases.py --jobs $(BENCH_CORES) $(PHASE_ARGS)
 
 # Check the link protocol models
 model:
