@@ -351,3 +351,71 @@ proc balance::report {} {
   puts [format "Clock balance: routed core_clk registers %.1f to %.1f ps late at the slow corner, %.1f ps apart" \
     [lindex $low 1] [lindex $high 1] [expr {[lindex $high 1] - [lindex $low 1]}]]
 }
+
+# A buffer on the latest register's way down that drives one cell alone
+# adds its delay and no branch: the tree builder's delay for a branch that
+# the placement estimates put early. Where the routes have made that branch
+# the latest, and no threshold voltage or size above it helps (a larger
+# buffer on such a load only loads its driver more: in r92's first layout
+# the hazard table's owned_q branch, behind two such buffers of 24.4 and
+# 12.6 ps, stayed 35 ps after the earliest register), the buffer is taken
+# out and its driver drives its load. One buffer a call: the first from the
+# root whose registers all lie a margin after the earliest and whose own
+# delay leaves them no earlier than the earliest. Returns the joined net for
+# the caller to route again, or "".
+proc balance::bypass {goal margin} {
+  variable arrival
+  map_tree
+  array unset arrival
+  measure
+  lassign [extremes] low high
+  set spread [expr {[lindex $high 1] - [lindex $low 1]}]
+  if {$spread <= $goal} {
+    return ""
+  }
+  set floor [expr {[lindex $low 1] + $margin}]
+  set block [ord::get_db_block]
+  foreach cell [lreverse [ancestors [lindex $high 0]]] {
+    lassign [span $cell] cell_low cell_high
+    if {$cell_low eq "" || $cell_low < $floor} continue
+    set inst [$block findInst $cell]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set delay [expr {[late $cell/Y] - [late $cell/A]}]
+    if {$cell_low - $delay < [lindex $low 1]} {
+      if {[info exists ::env(CIOA_BALANCE_VERBOSE)]} {
+        puts [format "Clock balance: not taking out %s: %.1f ps would bring its registers from %.1f to before %.1f ps" \
+          $cell $delay $cell_low [lindex $low 1]]
+      }
+      continue
+    }
+    set load [lindex $loads 0]
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    $load disconnect
+    $input disconnect
+    $output disconnect
+    set wire [$out_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $inst
+    $load connect $in_net
+    puts [format "Clock balance: took out %s (%.1f ps), %s now on %s; its registers %.1f to %.1f ps, all %.1f to %.1f ps" \
+      $cell $delay $load_name [$in_net getName] $cell_low $cell_high [lindex $low 1] [lindex $high 1]]
+    return [$in_net getName]
+  }
+  return ""
+}

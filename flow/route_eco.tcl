@@ -31,8 +31,9 @@ proc eco_extract {} {
 }
 
 # Place the resized cells again, with every other cell locked, and route
-# the nets on them again
-proc eco_replace {cells} {
+# the nets on them again, and the net that a buffer taken out joined.
+# Incremental global routing is started by the caller.
+proc eco_replace {cells {joined ""}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -44,7 +45,6 @@ proc eco_replace {cells} {
   foreach name $cells {
     [$block findInst $name] setPlacementStatus PLACED
   }
-  global_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -59,6 +59,9 @@ proc eco_replace {cells} {
       }
     }
   }
+  if {$joined ne ""} {
+    dict set nets $joined [$block findNet $joined]
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -66,7 +69,7 @@ proc eco_replace {cells} {
     }
   }
   global_route -end_incremental
-  puts "ECO: [llength $cells] resized clock cells, [dict size $nets] nets routed again"
+  puts "ECO: [llength $cells] resized clock cells, [expr {$joined eq "" ? 0 : 1}] buffer taken out, [dict size $nets] nets routed again"
   detailed_route {*}$::all_args
 }
 
@@ -87,8 +90,18 @@ for {set pass 0} {$pass < $::env(CIOA_BALANCE_PASSES)} {incr pass} {
     puts $::errorInfo
     utl::error FLW 957 "Clock balance failed: $resized"
   }
-  if {[llength $resized] == 0} break
-  eco_replace $resized
+  # A buffer taken out changes the netlist, which incremental global
+  # routing must see
+  global_route -start_incremental
+  if {[catch {balance::bypass $::env(CIOA_BALANCE_GOAL) $::env(CIOA_BALANCE_MARGIN)} joined]} {
+    puts $::errorInfo
+    utl::error FLW 958 "Clock balance failed: $joined"
+  }
+  if {[llength $resized] == 0 && $joined eq ""} {
+    global_route -end_incremental
+    break
+  }
+  eco_replace $resized $joined
   eco_extract
 }
 balance::report
