@@ -172,55 +172,6 @@ proc tx_buffer {master name input x y group} {
   return $net
 }
 
-# Stand the first delay inverter of a group beside its legalised group
-# buffer's output, on the side of the forwarded clock's cells: in the
-# buffer's row if no fixed cell (a tap) stands there, else in the row below
-# or above, against the same edge. Both are then kept FIRM, so that the
-# legalisation that follows moves the cells around them. Placed beside the
-# buffer before legalisation and left PLACED, group 2's inverter went two
-# rows below the buffer in r92's first layout: its stage took 7.2 ps against
-# 5.4 ps in group 3, and tx_fwd_clk2 reached its pin 181.8 ps after the
-# tx_clk pin at SS. On the buffer's other side, away from its output, group
-# 3's took 8.3 ps (trial r94). Where no place is free the inverter stays
-# where the legalisation put it.
-proc tx_abut_delay {group} {
-  set block [ord::get_db_block]
-  set buffer [$block findInst tx_launch_drive$group]
-  set delay [$block findInst tx_launch_delay${group}_0]
-  set box [$buffer getBBox]
-  set width [[$delay getMaster] getWidth]
-  set height [[$delay getMaster] getHeight]
-  lassign [tx_center [$block findInst tx_launch_delay${group}_1]] clock_x
-  set x [expr {$clock_x >= ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] : [$box xMin] - $width}]
-  foreach y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
-    set row NULL
-    foreach candidate [$block getRows] {
-      set row_box [$candidate getBBox]
-      if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
-        set row $candidate
-      }
-    }
-    if {$row eq "NULL"} continue
-    set blocked 0
-    foreach inst [$block getInsts] {
-      if {![$inst isFixed] || $inst eq $buffer} continue
-      set other [$inst getBBox]
-      if {[$other xMin] < $x + $width && [$other xMax] > $x && [$other yMin] < $y + $height && [$other yMax] > $y} {
-        set blocked 1
-        break
-      }
-    }
-    if {$blocked} continue
-    $delay setOrient [$row getOrient]
-    $delay setLocation $x $y
-    $delay setPlacementStatus FIRM
-    $buffer setPlacementStatus FIRM
-    return 1
-  }
-  puts "TX launch tree: no free place beside group $group's buffer for its first delay inverter, left where the legalisation put it"
-  return 0
-}
-
 proc tx_average {points} {
   set sum_x 0
   set sum_y 0
@@ -336,13 +287,7 @@ proc tx_launch_tree {} {
   }
 
   global_connect
-  detailed_placement
-  set abutted 0
-  for {set group 0} {$group < 4} {incr group} {
-    incr abutted [tx_abut_delay $group]
-  }
-  puts "TX launch tree: a buffer in the middle of each group's data flops, and 4 delay chains to the forwarded clocks' flops, $abutted of them with the first delay inverter beside the buffer"
-
+  puts "TX launch tree: a buffer in the middle of each group's data flops, and 4 delay chains to the forwarded clocks' flops"
 }
 
 if {[info exists ::tx_launch_pins]} {
