@@ -231,11 +231,15 @@ The table gives the write and the read stream of the bench's workload run
 against the time that the home takes to answer at the pins, from the request's
 flit at the TX pins to the answer's flit at the RX pins. Each figure is the
 mean over lines 100 to 250 of a stream of 400 lines, in lane clocks per line.
-They were measured with ``make bench-round-trip`` at commit 96155e5, whose
-RTL and testbench are those of release 1.6 (test=workload, seed 1, the home's
-latency set by ``+home_latency_ns``; run record of release 1.6, Stream
+They were measured with ``make bench-round-trip`` at commit b11aa90, whose
+RTL and testbench are those of release 1.7 (test=workload, seed 1, the home's
+latency set by ``+home_latency_ns``; run record of release 1.7, Stream
 figures). The 75 ns row is the run that the sign-off's testbench
-makes, and sign-off gives the same two figures. The home answers in the first
+makes, and sign-off gives the same two figures. The write stream's limit
+holds at every phase of the clocks: ``make bench-phases`` runs write streams
+with the home at 20, 40, 60, 75 and 77 ns and core_clk started at 16 phases
+against tx_clk, and from the eighth line on every window of 150 lines takes
+at most 2.5 lane clocks per line. The home answers in the first
 flit that starts at or after its latency, so a figure can move by a few
 thousandths from one nanosecond to the next (2.412 at 75 ns, 2.400 at 76 ns).
 
@@ -255,8 +259,8 @@ thousandths from one nanosecond to the next (2.412 at 75 ns, 2.400 at 76 ns).
      - 2.500
      - 2.272
    * - 50 ns
-     - 2.492
-     - 2.300
+     - 2.500
+     - 2.272
    * - 60 ns
      - 2.500
      - 2.308
@@ -538,8 +542,8 @@ The tolerance is set from the sources of difference between the two sides:
   rising axi_awvalid reached a register through such an arc, and the SS
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
-  cells), no path of the block passes such an arc. In r91's models (release
-  1.6) every figure is within 0.6 ps of the block's at SS and 0.4 ps at FF,
+  cells), no path of the block passes such an arc. In r96's models (release
+  1.7) every figure is within 0.5 ps of the block's at SS and 0.4 ps at FF,
   and the clock figures within 0.5 ps of the clock table.
 
 A model figure that hides delay or constraint from the chip is optimistic and
@@ -554,7 +558,7 @@ the block's, early figures when it is higher.
 
 The table gives the range of differences of each port, model less block, over
 its figures, clock edges and data edges, from ``flow-check-model`` on the views
-of r91, 128 figures at each corner (runs/model_r91.txt; printed by
+of r96, 128 figures at each corner (runs/model_r96.txt; printed by
 ``flow/integration_tables.py --model``). Figures on a path through a register
 file rest on the register files' typical-only Liberty view and are estimates;
 the check marks every such figure.
@@ -570,98 +574,98 @@ the check marks every such figure.
    * - AXI4 in
      - axi_awvalid
      - hold, setup
-     - -0.0 to 0.1
-     - 0.0 to 0.0
+     - -0.2 to 0.2
+     - -0.0 to -0.0
    * - AXI4 in
      - axi_wdata[0]
      - hold, setup
-     - -0.1 to 0.1
+     - -0.2 to 0.1
      - 0.0 to 0.0
    * - AXI4 in
      - axi_wdata[255]
      - hold, setup
-     - -0.1 to 0.0
-     - -0.1 to 0.1
+     - -0.1 to 0.2
+     - -0.0 to 0.1
    * - AXI4 in
      - axi_araddr[47]
      - hold, setup
-     - -0.4 to 0.3
-     - -0.4 to 0.3
+     - -0.2 to 0.1
+     - -0.1 to 0.1
    * - AXI4 in
      - axi_rready
      - hold, setup
-     - -0.2 to 0.0 (estimate)
-     - 0.0 to 0.1 (estimate)
+     - -0.2 to 0.0
+     - 0.0 to 0.0 (estimate)
    * - AXI4 out
      - axi_awready
      - early, late
-     - -0.1 to 0.1
-     - -0.3 to -0.0
+     - -0.4 to -0.2
+     - -0.2 to 0.1
    * - AXI4 out
      - axi_rvalid
      - early, late
-     - -0.3 to 0.1
-     - -0.4 to 0.2
+     - -0.4 to 0.4
+     - -0.2 to 0.3
    * - AXI4 out
      - axi_rdata[0]
      - early, late
-     - 0.1 to 0.2
-     - -0.4 to 0.2
+     - -0.4 to -0.0
+     - -0.2 to 0.1
    * - AXI4 out
      - axi_rdata[255]
      - early, late
-     - -0.2 to -0.1
-     - -0.4 to 0.2
+     - -0.4 to -0.2
+     - -0.2 to 0.3
    * - AXI4 out
      - axi_bid[7]
      - early, late
-     - -0.6 to 0.0
-     - -0.4 to 0.3
+     - -0.3 to 0.4
+     - -0.3 to 0.1
    * - AXI4-Lite in
      - csr_awvalid
      - hold, setup
+     - -0.2 to 0.1
      - -0.0 to -0.0
-     - 0.0 to 0.0
    * - AXI4-Lite in
      - csr_wdata[0]
      - hold, setup
-     - -0.1 to -0.0
-     - 0.0 to 0.0
+     - -0.2 to 0.1
+     - -0.0 to -0.0
    * - AXI4-Lite out
      - csr_rdata[0]
      - early, late
-     - -0.2 to 0.4
-     - -0.1 to 0.2
+     - -0.4 to 0.5
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_awready
      - early, late
-     - -0.3 to 0.0
-     - -0.2 to 0.2
+     - -0.4 to 0.3
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_wready
      - early, late
-     - -0.4 to 0.0
-     - -0.2 to 0.2
+     - -0.4 to 0.3
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_bvalid
      - early, late
-     - -0.3 to 0.0
-     - -0.2 to 0.2
+     - -0.4 to 0.3
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_arready
      - early, late
-     - -0.3 to 0.0
-     - -0.2 to 0.2
+     - -0.4 to 0.3
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_rvalid
      - early, late
-     - -0.3 to 0.0
-     - -0.2 to 0.2
+     - -0.4 to 0.4
+     - -0.2 to 0.3
    * - AXI4-Lite out
      - csr_irq
      - early, late
-     - -0.3 to 0.0
-     - -0.0 to 0.2
+     - -0.4 to 0.4
+     - -0.2 to 0.3
    * - RX data
      - rx_data[0]
      - hold, setup
@@ -675,38 +679,38 @@ the check marks every such figure.
    * - RX data
      - rx_data[127]
      - hold, setup
-     - -0.1 to 0.1
+     - -0.2 to 0.2
      - -0.1 to 0.1
    * - TX data
      - tx_data[0]
      - early, late
      - -0.3 to -0.0
-     - -0.2 to -0.0
+     - -0.2 to -0.1
    * - TX data
      - tx_data[127]
      - early, late
-     - -0.3 to -0.0
+     - -0.3 to -0.1
      - -0.2 to -0.2
    * - scan in
      - scan_in[0]
      - setup
-     - -0.0 to -0.0
+     - 0.1 to 0.1
      - -0.0 to -0.0
    * - scan in
      - scan_in[19]
      - setup
      - -0.1 to 0.0
-     - -0.1 to -0.1
+     - -0.1 to -0.0
    * - scan out
      - scan_out[0]
      - early, late
-     - -0.4 to 0.2
-     - -0.3 to 0.3
+     - -0.3 to 0.4
+     - -0.2 to 0.4
    * - scan out
      - scan_out[15]
      - early, late
-     - -0.2 to 0.4
-     - -0.0 to 0.1
+     - -0.1 to 0.2
+     - -0.1 to 0.1
 
 Note that without derates on the model the clock-to-output figures differ
 from the block's by the 5% (25 ps at SS on axi_rvalid), which is why the check
@@ -1121,7 +1125,7 @@ timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
 views of r66 (release 1.3), model less table, in ps, as below. On r72's
 views every difference is within 0.4 ps at SS and 0.5 ps at FF, and on
-r91's (release 1.6) within 0.5 ps at both.
+r96's (release 1.7) within 0.4 ps at SS and 0.5 ps at FF.
 
 .. list-table::
    :header-rows: 1

@@ -333,6 +333,13 @@ flit follow it, two for each in slot order. Data flit 0 of a line carries bytes
 Every other flit is in header position. Idle is a header flit of four empty
 slots (all zeros).
 
+A header flit from the adapter carries at most two WrBack. While write-backs
+wait to be sent, its requests take no slot that one of them could fill, so a
+write stream sends two WrBack in each header flit once its first lines have
+passed, and runs at 2.5 lane clocks per line at every phase of the clocks
+(specification, Throughput; integration notes, Home agent response time and
+stream figures).
+
 Lane pins
 ~~~~~~~~~
 

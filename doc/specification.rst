@@ -431,6 +431,18 @@ for the oldest, and the slots then came free in bursts that kept the link short
 of write-backs.
 
 The packer must find a write-back whenever a header flit has a free data slot.
+A request therefore takes no data slot that a waiting write-back could fill. The
+transaction engine tells the packer, one cycle late, whether one or two and more
+write-backs wait beyond the response register (in the pool, or read by the slot
+read port and refused by the full register). The packer counts a write-back that
+the register holds and that it does not take in the cycle as waiting too, and
+takes a request only into a slot that leaves as many free slots as the flit's
+free data slots that the waiting write-backs could fill. A full header flit
+could otherwise leave with one write-back and three requests: while a full flit
+waits for room in the FIFO, the register keeps the write-back that it cannot
+take, the port's next write-back goes back to its pool, and after the launch
+the requests fill the new flit before that write-back reaches the register.
+
 The transaction engine's slot read port serves, one per cycle, a retry, the header
 of a write whose last W beat comes after its decision, a pending header or a
 write-back. A pending write-back is picked ahead of the W-beat read, and the header
@@ -543,14 +555,15 @@ two write-backs and the link never idles. With the home answering in 75 ns the
 slots hold the stream just below the link's rate, and the write stream measures
 2.500. With a home that answers in 40 ns, the stream's first requests leave one
 per header flit at the AXI rate, while no write-back exists yet, and their grants
-return together. The first two write-backs leave in header flits of their own on
-an otherwise idle link. From the third on, every header flit of the run carries
-two write-backs, so the stream runs at the link's rate without a settling phase.
+return together. The first write-backs follow those grants: in the stream's first
+lines (before the eighth at every phase that ``make bench-phases`` sweeps), a
+header flit may leave with one write-back and the link may idle for a lane
+clock, depending on the phases of the clocks. From then on, while write-backs
+wait, every header flit of the run carries two, so the stream runs at the
+link's rate at every phase of the clocks.
 
 The write and read streams' figures against the home's latency, over lines
 100 to 250, are given once, in the integration notes (Home agent response time
 and stream figures): with the home at 75 ns the write stream measures 2.500 and
 the read stream 2.412 lane clocks per line, and the write stream stays at 2.5
-from 20 ns to 77 ns (2.492 at 50 ns, a window of 150 lines just below the
-link's own limit, which a long stream cannot keep and which was not traced
-further). Above about 77 ns the slots, not the link, set the rate (see Sizes).
+from 20 ns to 77 ns. Above about 77 ns the slots, not the link, set the rate (see Sizes).

@@ -82,6 +82,10 @@ r85,e7c56ab+,final GDS on 6 threads (trial: hazard guide at density 0.2 as in 06
 r86,06d7cc2,make signoff (second release candidate of 1.5: SIGNOFF FAIL for gatesim's resets run on the final netlist; core_clk skew 80.5 ps at SS over its cap; latency check without the echo; 8 model figures optimistic),10.6,0.0,2.6,-,0,-,-
 r87,06d7cc2+,routing stage of r86 again with a third balance pass (trial: core_clk skew 75.7 ps at SS; routed ECO setup +11.0 ps and hold +5.4 ps),-,-,-,-,-,-,-
 r88,7a9cdba,sign-off with the audits (SIGNOFF PASS; closing run of release 1.5; hazard placement guide; three balance passes; core_clk skew 75.7 ps at SS; 11623 repair buffers and inverters; the TX pin rows and 8 model figures miss),10.6,0.0,3.4,-,0,14637,88053
-r89,aba68a5+,routing stage of r88's placement again (trial: forwarded clocks' launch cells gathered; forwarded clocks 176.1 to 181.7 ps at SS; routed ECO setup +10.6 ps, hold +9.3 ps at SS and +7.9 ps at FF),-,-,-,-,-,-,-
-r90,0bc67f1,routing stage of r88's placement again (trial: first delay inverter beside the group buffer; TX pins 170.1 to 180.7 ps at SS; routed ECO setup +9.8 ps, hold +9.0 ps at SS and +7.3 ps at FF),-,-,-,-,-,-,-
+r89,aba68a5+,routing stage of r88's placement again (trial: forwarded clocks' launch cells gathered; forwarded clocks 176.1 to 181.7 ps at SS; routed ECO setup +10.6 ps and hold +9.3 ps at SS and +7.9 ps at FF),-,-,-,-,-,-,-
+r90,0bc67f1,routing stage of r88's placement again (trial: first delay inverter beside the group buffer; TX pins 170.1 to 180.7 ps at SS; routed ECO setup +9.8 ps and hold +9.0 ps at SS and +7.3 ps at FF),-,-,-,-,-,-,-
 r91,0bc67f1,sign-off with the audits (SIGNOFF PASS; closing run of release 1.6; models with ctrl_clk taken out of their constraints pass the model check; TX pins 170.1 to 180.7 ps at SS; core_clk skew 70.7 ps at SS; 11676 repair buffers and inverters),9.6,0.0,7.2,-,0,14659,88071
+r92,b11aa90,sign-off stopped after 20 checks passed (first layout of release 1.7's RTL; routed balance 35.2 ps apart; core_clk skew 82.0 ps at SS over its cap; TX pins 172.1 to 181.8 ps at SS),-,-,-,-,-,-,-
+r93,d24e4e4+,routing stage of r92's placement again (trial: single-load buffers taken out by the routed balance; registers 31.5 ps apart; core_clk skew 78.2 ps at SS; routed ECO setup +10.1 ps and hold +9.3 ps at SS; +17.7 and +7.2 ps at FF),-,-,-,-,-,-,-
+r94,2b4fc74+,tree stage of r92's placement again (trial: first delay inverter held beside its group buffer; tx_fwd_clk 179.2 to 181.9 ps at SS; core_clk skew 78.7 ps at SS),-,-,-,-,-,-,-
+r95,2b4fc74,make signoff stopped at routing (routed ECO setup -15.9 ps at SS on a txn row clock gate enable; change taken back in 3eaf08f),-,-,-,-,-,-,-
