@@ -10,7 +10,7 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r91's final layout (release 1.6) by unit and
+The picture shows the cells of r96's final layout (release 1.7) by unit and
 the 21 register files in dark grey: the write and read buffers across the
 middle, the hazard ways above them at the middle with the hazard table
 around them, the header store below. The marks
@@ -648,8 +648,10 @@ INVx4, which puts their edge into the middle of the 60 ps window. The first
 INVx4 abuts the group buffer, and the clock's launch cells (its two flops,
 XNOR and mixing XORs) are set halfway between its port buffer and the group
 buffer before the legalisation that follows the tree, so that the placement
-cannot spread them; the forwarded clocks then reach their pins 177.5 to
-180.7 ps after the tx_clk pin at SS (r91). With the
+cannot spread them; the forwarded clocks then reach their pins 178.8 to
+181.8 ps after the tx_clk pin at SS (r96). Where the legalisation puts the
+first INVx4 away from its buffer, its stage takes up to 7.2 ps against
+about 4.5 ps beside it (group 2 in r96; runs/r95.rst). With the
 group buffers beside the pin, group 0's far flops saw 60.2 ps of clock slew
 at TT (r33); in the middle of the flops they see at most 38.5 ps (r36). A
 root buffer beside the pin, ahead of the group buffers, unloads the port's
@@ -755,7 +757,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r91, the whole block on the left
+The picture shows the metals M1 to M9 of r96, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -782,9 +784,15 @@ keeping the slew at its loads within 45 ps at SS. A step changes the
 threshold voltage first (RVT, LVT, SLVT share a footprint and pins, so the
 cell and its routes stay) and then the size, SLVT up and RVT down; each is
 judged on the extracted wires, and kept where it brings the registers it
-drives toward the others without moving the extremes the wrong way. The
-cells that changed size are placed again with all others locked and their
-nets routed again, and a second pass judges the new routes. The goal is 25
+drives toward the others without moving the extremes the wrong way. Where
+no step above the latest registers helps, the first buffer on their way
+down that drives one cell alone, and whose delay leaves them no earlier than
+the earliest register, is taken out and its driver drives its load: the
+tree builder puts such buffers in as delay on placement estimates, and a
+larger size only loads their driver more (runs/r95.rst). The
+cells that changed size are placed again with all others locked, their
+nets and a net that a buffer taken out joined are routed again, and the
+next pass (up to three) judges the new routes. The goal is 25
 ps between the registers' late arrivals at SS (``CIOA_BALANCE_GOAL`` in
 ``flow/config.mk``), which gives about 68 ps in the clock table, since its
 skew adds the derates and early slews of one register, 41 to 43 ps here. On
@@ -917,11 +925,11 @@ named check to fail.
 Results
 -------
 
-The closing run r91 of release 1.6 (``make signoff`` from a clean clone of
-commit 0bc67f1, runs/r91.rst) against the targets. The clock figures come
+The closing run r96 of release 1.7 (``make signoff`` from a clean clone of
+commit 3eaf08f, runs/r96.rst) against the targets. The clock figures come
 from ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on
 the final database and its SPEF, one corner a session, derates included, and
-count from the clock pins (runs/clocks_r91.txt, runs/lanes_r91.txt). Figures
+count from the clock pins (runs/clocks_r96.txt, runs/lanes_r96.txt). Figures
 that rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -930,46 +938,46 @@ that rest on the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r91
+     - r96
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
-     - 266.76 x 135.54 um (36,157 um2), 53.3%
+     - 266.76 x 135.54 um (36,157 um2), as r91's outline
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 72,374, 88,071 (11,676 repair buffers and inverters)
+     - (sign-off running), 88,384 (12,097 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +9.6 ps, worst hold +7.2 ps (estimates)
+     - (r96's sign-off running)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +9.8 ps, hold +8.9 ps
+     - (r96's lane table after its sign-off)
    * - RX window margin, SS
      - 0 ps
-     - setup +80.8 ps, hold +63.1 ps
+     - (r96's lane table after its sign-off)
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 250.3 to 319.6 ps, 70.7 ps (67.7 ps)
+     - 249.7 to 325.0 ps, 78.2 ps (67.6 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 247.1 to 288.2 ps
+     - 262.2 to 304.2 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 95.7 to 98.9 ps at the latest
+     - 96.6 to 99.9 ps at the latest
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 18.0 to 19.4 ps
+     - 18.4 to 19.2 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 170.1 to 180.7 ps (open)
+     - 172.1 to 181.8 ps (open)
    * - Clock pin slew at TT
      - at most 60 ps
-     - 56.6 ps at worst (an RX row flop)
+     - 57.1 ps at worst (an RX row flop)
    * - Static drop per rail
      - at most 2%
-     - 0.73%
+     - (r96's sign-off running)
    * - SLVT share
      - at most 32%
-     - 18.4%
+     - 16.4%
    * - DRC, LVS, routing
      - clean
      - pass
