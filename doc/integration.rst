@@ -719,10 +719,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r91, the layout of release 1.6, timed on its
+These are the tables of layout r96, the layout of release 1.7, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r91.txt and runs/clocks_r91.txt). Margins and arrivals are in ps.
+runs/lanes_r96.txt and runs/clocks_r96.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -741,100 +741,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 90.1
-     - 73.2
-     - 109.4
-     - 103.1
+     - 120.2
+     - 74.5
+     - 122.4
+     - 103.3
    * - RX 0
      - fall
-     - 80.8
-     - 63.1
-     - 107.4
-     - 96.8
-   * - TX 0
-     - rise
-     - 12.7
-     - 19.8
-     - 19.9
-     - 32.8
-   * - TX 0
-     - fall
-     - 17.9
-     - 8.9
-     - 19.3
-     - 26.2
-   * - RX 1
-     - rise
-     - 120.4
-     - 74.8
-     - 122.8
-     - 103.3
-   * - RX 1
-     - fall
-     - 114.2
-     - 64.0
-     - 121.5
+     - 113.8
+     - 64.3
+     - 120.6
      - 97.0
-   * - TX 1
+   * - TX 0
      - rise
-     - 11.1
-     - 22.3
-     - 19.7
-     - 34.3
-   * - TX 1
+     - 13.1
+     - 20.5
+     - 20.6
+     - 33.9
+   * - TX 0
      - fall
-     - 18.2
-     - 11.7
-     - 20.1
-     - 29.1
-   * - RX 2
+     - 19.0
+     - 10.6
+     - 20.4
+     - 28.5
+   * - RX 1
      - rise
-     - 96.2
-     - 75.4
-     - 111.7
-     - 103.9
-   * - RX 2
+     - 94.6
+     - 75.6
+     - 111.3
+     - 104.1
+   * - RX 1
      - fall
-     - 86.2
-     - 65.0
-     - 109.7
-     - 97.5
-   * - TX 2
-     - rise
-     - 10.8
-     - 21.8
-     - 18.2
-     - 34.0
-   * - TX 2
-     - fall
-     - 17.0
-     - 12.0
-     - 18.2
-     - 29.0
-   * - RX 3
-     - rise
-     - 93.9
-     - 75.7
-     - 110.9
-     - 104.2
-   * - RX 3
-     - fall
-     - 84.8
+     - 85.0
      - 65.3
-     - 108.8
-     - 97.8
+     - 108.7
+     - 97.7
+   * - TX 1
+     - rise
+     - 10.1
+     - 23.6
+     - 18.3
+     - 36.2
+   * - TX 1
+     - fall
+     - 17.6
+     - 10.0
+     - 18.6
+     - 27.6
+   * - RX 2
+     - rise
+     - 122.9
+     - 75.2
+     - 123.5
+     - 103.7
+   * - RX 2
+     - fall
+     - 115.7
+     - 64.7
+     - 121.7
+     - 97.4
+   * - TX 2
+     - rise
+     - 12.0
+     - 19.2
+     - 19.6
+     - 31.6
+   * - TX 2
+     - fall
+     - 18.4
+     - 9.3
+     - 19.6
+     - 27.0
+   * - RX 3
+     - rise
+     - 96.8
+     - 75.0
+     - 112.2
+     - 103.5
+   * - RX 3
+     - fall
+     - 87.0
+     - 64.7
+     - 110.2
+     - 97.2
    * - TX 3
      - rise
-     - 9.8
-     - 23.6
-     - 17.9
-     - 36.4
+     - 10.7
+     - 22.1
+     - 18.5
+     - 34.9
    * - TX 3
      - fall
-     - 17.0
-     - 14.1
-     - 18.1
-     - 31.7
+     - 15.7
+     - 13.4
+     - 17.7
+     - 30.9
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -861,238 +861,238 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 3.3 to 5.2 (1.9)
-     - 1.9 to 2.7 (0.8)
+     - 10.2 to 14.8 (4.6)
+     - 5.2 to 6.7 (1.5)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 17.3 to 28.4 (11.1)
-     - 9.8 to 13.9 (4.1)
+     - 16.8 to 27.7 (10.9)
+     - 9.6 to 13.6 (4.0)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.5 to 27.2 (10.7)
-     - 9.4 to 13.3 (3.9)
+     - 16.5 to 27.3 (10.8)
+     - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.3 to 27.1 (10.8)
-     - 9.4 to 13.3 (3.9)
+     - 16.4 to 27.2 (10.8)
+     - 9.4 to 13.4 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 16.4 to 27.2 (10.8)
-     - 9.3 to 13.3 (4.0)
+     - 16.5 to 27.3 (10.8)
+     - 9.4 to 13.3 (3.9)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 37.4 to 61.6 (24.2)
-     - 19.7 to 28.0 (8.3)
+     - 38.0 to 62.4 (24.4)
+     - 20.0 to 28.3 (8.3)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 247.1 to 319.6 (73.9)
-     - 152.1 to 219.2 (67.7)
+     - 249.7 to 325.0 (78.2)
+     - 150.8 to 217.3 (67.6)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 256.4 to 338.3 (83.1)
-     - 154.9 to 234.2 (79.9)
+     - 254.1 to 335.4 (83.8)
+     - 156.1 to 233.3 (78.3)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 29.5 to 98.9 (76.9)
-     - 17.4 to 63.5 (49.2)
+     - 29.1 to 99.0 (77.4)
+     - 17.2 to 64.8 (50.7)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 29.9 to 97.9 (74.1)
-     - 17.9 to 66.5 (51.6)
+     - 29.4 to 98.7 (75.4)
+     - 17.6 to 68.2 (53.5)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.3 to 97.6 (75.6)
-     - 17.7 to 62.2 (47.5)
+     - 29.3 to 99.9 (78.0)
+     - 17.8 to 64.0 (49.3)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.7 to 96.2 (72.5)
-     - 18.2 to 64.6 (49.3)
+     - 29.7 to 98.3 (74.6)
+     - 18.3 to 66.5 (51.1)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 29.0 to 95.7 (74.1)
-     - 17.3 to 60.5 (46.3)
+     - 29.2 to 98.5 (76.7)
+     - 17.5 to 63.7 (49.3)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 29.3 to 94.4 (71.2)
-     - 17.7 to 63.1 (48.3)
+     - 29.5 to 97.5 (74.0)
+     - 18.0 to 66.6 (51.6)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 29.6 to 96.2 (73.9)
-     - 18.1 to 61.4 (46.4)
+     - 28.9 to 96.6 (75.1)
+     - 17.4 to 61.0 (46.7)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 30.0 to 95.2 (71.2)
-     - 18.6 to 64.0 (48.3)
+     - 29.4 to 95.1 (71.8)
+     - 17.9 to 63.7 (48.7)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 45.5 to 142.7 (111.2)
-     - 28.3 to 98.0 (75.5)
+     - 45.4 to 134.0 (102.6)
+     - 28.0 to 91.7 (69.5)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 48.8 to 153.6 (115.8)
-     - 30.4 to 108.1 (83.0)
+     - 48.8 to 144.4 (106.7)
+     - 30.1 to 100.7 (75.9)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 250.3 to 319.6 (70.7)
-     - 152.1 to 219.2 (67.7)
+     - 249.7 to 325.0 (78.2)
+     - 150.8 to 217.3 (67.6)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 165.2 to 190.6 (26.8)
-     - 102.8 to 117.6 (15.4)
+     - 179.8 to 205.9 (29.0)
+     - 115.8 to 132.1 (17.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 247.1 to 288.2 (42.5)
-     - 152.2 to 175.8 (24.2)
+     - 262.2 to 304.2 (44.9)
+     - 165.5 to 191.2 (26.9)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 267.5 to 309.7 (43.6)
-     - 164.3 to 188.2 (24.5)
+     - 282.5 to 325.7 (46.1)
+     - 177.7 to 203.2 (26.7)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 29.5 to 98.9 (76.9)
-     - 17.4 to 63.5 (49.2)
+     - 29.1 to 99.0 (77.4)
+     - 17.2 to 64.8 (50.7)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 29.5 to 41.4 (19.4)
-     - 17.4 to 26.4 (12.1)
+     - 29.1 to 40.8 (19.2)
+     - 17.2 to 26.0 (11.9)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.3 to 97.6 (75.6)
-     - 17.7 to 62.2 (47.5)
+     - 29.3 to 99.9 (78.0)
+     - 17.8 to 64.0 (49.3)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.3 to 40.4 (18.4)
-     - 17.7 to 25.8 (11.1)
+     - 29.3 to 40.6 (18.7)
+     - 17.8 to 26.0 (11.3)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 29.0 to 95.7 (74.1)
-     - 17.3 to 60.5 (46.3)
+     - 29.2 to 98.5 (76.7)
+     - 17.5 to 63.7 (49.3)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 29.0 to 40.3 (18.7)
-     - 17.3 to 25.6 (11.4)
+     - 29.2 to 40.2 (18.4)
+     - 17.5 to 25.5 (11.1)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 29.6 to 96.2 (73.9)
-     - 18.1 to 61.4 (46.4)
+     - 28.9 to 96.6 (75.1)
+     - 17.4 to 61.0 (46.7)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 29.6 to 40.3 (18.0)
-     - 18.1 to 25.6 (10.6)
+     - 28.9 to 40.5 (19.0)
+     - 17.4 to 25.9 (11.6)
      - pass
    * - tx_clk registers
      - none
-     - 45.8 to 142.7 (110.8)
-     - 28.9 to 98.0 (74.9)
+     - 46.3 to 134.0 (101.7)
+     - 29.3 to 91.7 (68.2)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 47.0 to 80.5 (47.5)
-     - 30.2 to 50.5 (26.1)
+     - 47.3 to 80.6 (47.3)
+     - 30.5 to 50.3 (25.7)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 45.8 to 79.0 (47.1)
-     - 28.9 to 49.0 (25.9)
+     - 47.6 to 79.2 (45.6)
+     - 30.1 to 48.8 (24.0)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 46.0 to 78.6 (46.5)
-     - 29.1 to 48.6 (25.3)
+     - 46.3 to 80.6 (48.3)
+     - 29.3 to 50.8 (27.3)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 47.1 to 78.3 (45.2)
-     - 30.6 to 48.1 (23.3)
+     - 47.5 to 79.3 (45.8)
+     - 30.8 to 49.2 (24.2)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 129.1 to 172.4 (57.3)
-     - 78.1 to 106.1 (33.8)
+     - 130.2 to 172.1 (55.9)
+     - 79.3 to 105.2 (31.7)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 140.3 to 180.7 (54.4)
-     - 86.1 to 109.0 (28.7)
+     - 140.7 to 181.4 (54.7)
+     - 86.2 to 109.0 (28.6)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 62.3
-     - skew 35.0
+     - skew 60.8
+     - skew 32.8
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 128.2 to 170.1 (55.9)
-     - 77.1 to 103.6 (32.3)
+     - 130.0 to 172.6 (56.0)
+     - 79.3 to 105.7 (32.3)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 137.2 to 178.2 (55.0)
-     - 83.9 to 106.9 (28.8)
+     - 138.3 to 180.2 (55.9)
+     - 84.2 to 107.5 (29.1)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 59.4
-     - skew 32.0
+     - skew 61.2
+     - skew 33.5
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 129.1 to 171.2 (56.0)
-     - 77.5 to 105.3 (33.6)
+     - 129.9 to 172.8 (57.0)
+     - 77.9 to 106.2 (34.1)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 138.5 to 178.1 (53.5)
-     - 84.5 to 106.7 (28.0)
+     - 141.4 to 181.8 (54.5)
+     - 86.8 to 109.7 (28.7)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 59.2
-     - skew 32.1
+     - skew 61.8
+     - skew 34.2
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 129.2 to 170.9 (55.6)
-     - 78.6 to 105.1 (32.3)
+     - 129.8 to 173.3 (57.5)
+     - 78.9 to 106.5 (33.4)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 137.2 to 177.5 (54.2)
-     - 83.6 to 106.2 (28.4)
+     - 139.0 to 178.8 (53.9)
+     - 85.1 to 107.2 (28.0)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 57.2
-     - skew 29.5
+     - skew 58.0
+     - skew 30.4
      - info
 
 

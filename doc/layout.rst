@@ -941,19 +941,19 @@ that rest on the register files' typical-only view are estimates.
      - r96
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
-     - 266.76 x 135.54 um (36,157 um2), as r91's outline
+     - 266.76 x 135.54 um (36,157 um2), 53.4%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - (sign-off running), 88,384 (12,097 repair buffers and inverters)
+     - 72,572, 88,384 (12,097 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - (r96's sign-off running)
+     - met, worst setup +10.0 ps, worst hold +6.3 ps (estimates)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - (r96's lane table after its sign-off)
+     - setup +10.1 ps, hold +9.3 ps
    * - RX window margin, SS
      - 0 ps
-     - (r96's lane table after its sign-off)
+     - setup +85.0 ps, hold +64.3 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
      - 249.7 to 325.0 ps, 78.2 ps (67.6 ps)
@@ -974,7 +974,7 @@ that rest on the register files' typical-only view are estimates.
      - 57.1 ps at worst (an RX row flop)
    * - Static drop per rail
      - at most 2%
-     - (r96's sign-off running)
+     - 0.64%
    * - SLVT share
      - at most 32%
      - 16.4%

@@ -4,8 +4,8 @@ r96: closing run of release 1.7
 r96 is ``make signoff FLOW_CORES=6 FLOW_PIN="taskset -c 8-13"
 SIGNOFF_ARGS=--record`` from a clean clone of commit 3eaf08f with build/
 empty (a link to an empty folder under /var/cache), in a folder whose parent
-holds the locked limits. It ran from 03:42 to (still running when this record was first committed, 05:55) UTC and exited with
-status (not yet known). A CI rehearsal of the same commit ran beside it on cores 0
+holds the locked limits. It ran from 03:42 to 07:18 UTC and exited with
+status 2, for the clock table's eight TX pin rows alone. A CI rehearsal of the same commit ran beside it on cores 0
 to 6 from 03:56 to 04:21.
 
 Its synthesis, floorplan, placement, tree and global routing repeat r92's
@@ -19,9 +19,9 @@ took out two buffers that each drove one buffer above the latest registers
 
 Its verdict::
 
-  (running: 16 checks had passed by 05:52 UTC and none had failed)
+  SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Until 05:19 UTC the sign-off of run r95, whose stop at 03:41 had not ended all its processes, ran beside it on the same cores 8 to 13, and slowed its first checks; those processes were then ended. Of the project's checks that run before the sign-off, the views and their bad inputs, the model check (every figure within 0.5 ps at SS and 0.4 ps at FF) and the clock model check (within 0.5 ps) passed, and the clock table missed its eight TX pin rows alone.
+Until 05:19 UTC the sign-off of run r95, whose stop at 03:41 had not ended all its processes, ran beside it on the same cores 8 to 13, which made its first checks slower; those processes were then ended. Every check of the sign-off passed, the four constraint audits, the gate simulation of the final netlist and the four faults (the packer case write_back_slot_not_kept among them) included (runs/signoff_excerpt.txt). Of the project's own checks, all passed but the clock table's eight TX pin rows: the views and their 12 bad inputs, the model constraints' 4 bad inputs, the timing models against the block (every figure within 0.5 ps at SS and 0.4 ps at FF, runs/model_r96.txt), the models' clock figures against the clock table (within 0.5 ps), the design check of each mode, the floorplan check, the clock pin check, the lane table, the spare table and its eight bad cases, the SLVT share (16.4%), the scan chain flush, the latencies and the reset runs (21, 7 and 2 passed).
 
 Figures
 -------
@@ -40,10 +40,10 @@ layout pictures). Figures on paths through a register file are estimates.
      - r96 (release 1.7)
    * - Worst setup, both modes, every corner
      - +9.6 ps (tx_data[127] against tx_fwd_clk3, func)
-     - (sign-off running; routed ECO +10.1 ps)
+     - +10.0 ps (tx_data[42] against tx_fwd_clk1, func)
    * - Worst hold, both modes, every corner
      - +7.2 ps (FF, a txn row register)
-     - (sign-off running; routed ECO +9.3 ps at SS, +7.2 ps at FF)
+     - +6.3 ps (FF, shift, axi_wdata[0] into an AXI write entry)
    * - Register files' worst paths, setup out and in, hold
      - +94.4 ps out, +29.0 ps in, hold +18.4 ps
      - +70.7 ps out (hazard way 2 to decision_wait), +27.7 ps in
@@ -59,10 +59,10 @@ layout pictures). Figures on paths through a register file are estimates.
      - 172.1 to 181.8 ps
    * - TX bits, setup and hold (FF)
      - +9.8 ps, +8.9 ps (+17.9, +26.2 ps)
-     - (lane table after the sign-off)
+     - +10.1 ps, +9.3 ps (+17.7, +27.0 ps)
    * - RX window, setup and hold
      - +80.8 ps, +63.1 ps
-     - (lane table after the sign-off)
+     - +85.0 ps, +64.3 ps
    * - RX capture flops' skew, every sink's latest
      - 18.0 to 19.4 ps, 95.7 to 98.9 ps
      - 18.4 to 19.2 ps, 96.6 to 99.9 ps
@@ -71,10 +71,10 @@ layout pictures). Figures on paths through a register file are estimates.
      - 57.1 ps (an RX row flop)
    * - Static drop
      - 0.73% (5.14 mV)
-     - (sign-off running)
+     - 0.64% (4.51 mV)
    * - Synthesized, placed cells (taps and fill aside)
      - 72,374, 88,071
-     - (sign-off running), 88,384
+     - 72,572, 88,384
    * - Repair buffers and inverters (cells for hold)
      - 11,676 (3,852)
      - 12,097 (4,213)
@@ -86,16 +86,16 @@ layout pictures). Figures on paths through a register file are estimates.
      - 16.4%
    * - Power at the workload
      - 100.20 mW
-     - (sign-off running)
+     - 100.03 mW
    * - Streams at a 75 ns home, write and read
      - 2.500, 2.412
-     - (sign-off running)
+     - 2.500, 2.412
    * - Coverage, lines and branches
      - 99.9%, 99.1%
-     - (sign-off running)
+     - 99.9%, 99.1%
    * - Mutants, general and control
      - 86.7%, 95%
-     - (sign-off running)
+     - 86.7%, 95%
    * - Timing models against the block
      - every figure within 0.6 ps at SS and 0.4 ps at FF
      - every figure within 0.5 ps at SS and 0.4 ps at FF; clock figures
@@ -129,4 +129,7 @@ figure moved:
   further.
 - Placed cells, 313 more, and repair buffers and inverters, 421 more (361
   more for hold): a new placement and tree. Not traced further.
+- The worst hold, 0.9 ps less (+6.3 ps, axi_wdata[0] into an AXI write entry register at FF in shift, against +7.2 ps): a new placement and its hold repair. Not traced further.
+- Synthesized cells, 198 more (72,572): the packer's new logic (the waiting write-backs' count in the transaction engine and the slot rule in the packer) and a new synthesis. Not traced further.
 
+Better than r91's: setup (+10.0 ps), the TX and RX windows, the spares' reach (22.98 um), the SLVT share (16.4%), power (100.03 mW) and static drop (0.64%).

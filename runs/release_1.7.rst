@@ -7,7 +7,7 @@ of a header flit that a waiting write-back could fill, so a write stream's
 header flits carry two write-backs while they wait, at every phase of the
 clocks. The routed balance of core_clk's tree takes out single-load delay
 buffers above the latest registers (commit d24e4e4), which the new layout
-needed to keep core_clk's skew within its cap. Its sign-off was running when this record was first committed.
+needed to keep core_clk's skew within its cap. The sign-off command gives SIGNOFF PASS. The block is still not signed off against the specification, because one of the project's own checks misses: tx_clk at the TX pins, 172.1 to 181.8 ps at SS against 150 ps (signoff/pending).
 
 Commands, from a clean clone of commit 3eaf08f with build/ empty, in a
 folder whose parent also holds the specification's locked limits::
@@ -15,14 +15,14 @@ folder whose parent also holds the specification's locked limits::
   make signoff FLOW_CORES=6 FLOW_PIN="taskset -c 8-13" SIGNOFF_ARGS=--record
 
 ``make signoff`` ran ``make views`` within it and the sign-off with ``-j 6``
-on cores 8 to 13. It ran from 03:42 to (still running when this record was first committed, 05:55) UTC. ``signoff run
+on cores 8 to 13. It ran from 03:42 to 07:18 UTC. ``signoff run
 signoff/cioa.toml --release`` was not run.
 
 Verdict lines::
 
-  (running: 16 checks had passed by 05:52 UTC and none had failed)
-  (running)
-  make signoff exit (not yet known)
+  SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  8 of 19 capped rows miss, 0 figures not measured
+  make signoff exit 2, for the clock table's eight TX pin rows alone
 
 The figures are those of runs/r96.rst, runs/lanes_r96.txt,
 runs/clocks_r96.txt, runs/macro_paths_r96.txt, runs/model_r96.txt and
@@ -53,7 +53,7 @@ Issue 37, item by item:
    pass on this RTL, first judged flit at line 8 or 9, worst window 2.500;
    on release 1.6's packer 15 of the 32 runs at 40 and 60 ns fail (8 of 16
    at 40 ns, 7 of 16 at 60 ns, up to 2.527). Run: r96's sign-off (bench
-   (running), faults (running)). Still open: before a stream's eighth
+   20 of 20 items, faults 4 of 4, write_back_slot_not_kept among them). Still open: before a stream's eighth
    line a header flit may leave with one write-back and the link may idle,
    depending on the phases; with the home at 20 ns such windows of 150 lines
    took 2.507 to 2.520 lane clocks per line at 3 of 16 phases (README,
@@ -64,8 +64,8 @@ Issue 37, item by item:
    delay inverter stands two rows below its group buffer. The mend tried
    (trial r94, run r95) brought it to 179.2 ps but left setup at -15.9 ps
    after the routed ECO and was taken back (runs/r95.rst). The streams at
-   a 75 ns home are (sign-off running); the 9 and 6 cycle latencies (run after the sign-off);
-   setup and hold with the register files' 47% allowance (sign-off running); the
+   a 75 ns home are 2.500, 2.412; the 9 and 6 cycle latencies 9 and 6 (checks/latency.py, 7 passed);
+   setup and hold with the register files' 47% allowance met (setup +10.0 ps, hold +6.3 ps); the
    models within 0.5 ps at SS and 0.4 ps at FF. Figures worse than r91's
    are named with their cause in runs/r96.rst.
 
@@ -179,7 +179,7 @@ figures), write and read stream in lane clocks per line, over lines 100 to
      - 171.7
 
 Against release 1.6's table only the 50 ns row moved (2.492 and 2.300
-before). r96's sign-off gave (sign-off running) for its workload run, as the 75 ns
+before). r96's sign-off gave 2.500, 2.412 for its workload run, as the 75 ns
 row.
 
 The metal-only ECO stage is unchanged. Its rehearsal patches

@@ -89,3 +89,4 @@ r92,b11aa90,sign-off stopped after 20 checks passed (first layout of release 1.7
 r93,d24e4e4+,routing stage of r92's placement again (trial: single-load buffers taken out by the routed balance; registers 31.5 ps apart; core_clk skew 78.2 ps at SS; routed ECO setup +10.1 ps and hold +9.3 ps at SS; +17.7 and +7.2 ps at FF),-,-,-,-,-,-,-
 r94,2b4fc74+,tree stage of r92's placement again (trial: first delay inverter held beside its group buffer; tx_fwd_clk 179.2 to 181.9 ps at SS; core_clk skew 78.7 ps at SS),-,-,-,-,-,-,-
 r95,2b4fc74,make signoff stopped at routing (routed ECO setup -15.9 ps at SS on a txn row clock gate enable; change taken back in 3eaf08f),-,-,-,-,-,-,-
+r96,3eaf08f,sign-off with the audits (SIGNOFF PASS; closing run of release 1.7; packer keeps free data slots for waiting write-backs; routed balance took out two single-load buffers; core_clk skew 78.2 ps at SS; TX pins 172.1 to 181.8 ps at SS; 12097 repair buffers and inverters),10.0,0.0,6.3,-,0,14644,88384

@@ -11,14 +11,14 @@ modes `func` and `shift`, and full scan. It is built flat in ASAP7 as the block
 
 ![Final layout of r96: cells by unit with a legend, the register files in the middle band, the hazard table above them by its ways, the request side above, the lanes below (TX west, RX east), the 82 spare cell islands as black marks, and the pins by interface on the die's edges](doc/placement.png)
 
-**State: release 1.7's closing run r96 was still in its sign-off when this commit landed; release 1.6 (r91) is the last hand-off whose sign-off ended, with SIGNOFF PASS. This README gives r96's flow figures and the sign-off checks that had passed by 05:52 UTC. Release 1.7 is the hand-off of layout r96 at commit 3eaf08f.**
+**State: the sign-off command gives SIGNOFF PASS, but the block is not signed off. Release 1.7 is the hand-off of layout r96 at commit 3eaf08f.**
 The block is judged by the installed sign-off command `signoff`, which the
 project needs, and only its SIGNOFF PASS counts. r96 is `make signoff` from a
 clean clone of commit 3eaf08f with build/ empty, in a folder beside the
 specification's locked limits (runs/r96.rst, runs/release_1.7.rst). Its
-sign-off was running when this commit landed:
+sign-off ran every check, the four constraint audits among them:
 
-    (r96 running: lock, placement, size, structure, design, grid, crossings, lvs, equiv, rtl, electrical, parasitics, slack, corners, power and coverage had passed by 05:52 UTC; none had failed)
+    SIGNOFF PASS cioa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 The project's own checks miss one target, so the block is not signed off:
 tx_clk reaches the TX pins in 172.1 to 181.8 ps from its pin at SS, against
@@ -26,7 +26,7 @@ tx_clk reaches the TX pins in 172.1 to 181.8 ps from its pin at SS, against
 (runs/r34.rst) and the forwarded clocks' launch cells gathered (runs/r90.rst).
 It stands in signoff/pending with its figure and cause. `make signoff` exits
 with status 2 whenever one of the project's checks fails or the verdict is
-not SIGNOFF PASS, as it did for r91.
+not SIGNOFF PASS, as it did for r96.
 
 Release 1.7 (issue 37) mends the packing of write-backs into header flits:
 
@@ -78,11 +78,11 @@ typical-only view are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.888 ns | r96's slack check passed (36 items); its figures come with the end of the run. The routed ECO read +10.1 ps at SS | r96 sign-off |
-| Setup and hold, func and shift, SS, TT and FF | 0 | r96's slack and corners checks passed; the routed ECO read hold +9.3 ps at SS and +7.2 ps at FF | r96 sign-off |
-| Constraint audits (clocks, sdc, constrained, exceptions) | pass | running in r96 | r96 sign-off |
-| TX bits within 60 ps of their forwarded edge | 60 ps | r96's lane table runs after its sign-off; on trial r93's layout, whose routing stage r96 repeats, setup +10.1 ps and hold +9.3 ps at SS, +17.7 and +27.0 ps at FF | r96, runs/lanes_r96.txt |
-| RX window, 150 ps either side of each edge | 0 | as the row above: setup +85.0 ps, hold +64.3 ps at SS on r93's layout | r96, runs/lanes_r96.txt |
+| core_clk setup at SS | 0.888 ns | met, worst +10.0 ps, a TX pin against its forwarded clock (tx_data[42], func) (estimate: the register files at their 47% allowance; their own worst paths meet by 70.7 ps out and 27.7 ps in, runs/macro_paths_r96.txt) | r96 sign-off |
+| Setup and hold, func and shift, SS, TT and FF | 0 | met: worst hold +6.3 ps (FF, shift, axi_wdata[0] into an AXI write entry); estimate, as the row above | r96 sign-off |
+| Constraint audits (clocks, sdc, constrained, exceptions) | pass | pass, 43, 27, 19 and 3 items | r96 sign-off |
+| TX bits within 60 ps of their forwarded edge | 60 ps | met: setup +10.1 ps, hold +9.3 ps at SS; +17.7 and +27.0 ps at FF | r96, runs/lanes_r96.txt |
+| RX window, 150 ps either side of each edge | 0 | met: setup +85.0 ps, hold +64.3 ps at SS | r96, runs/lanes_r96.txt |
 | Insertion delay core_clk from its pin, skew | 350 ps, 80 ps | 249.7 to 325.0 ps, 78.2 ps at SS (67.6 ps at FF) | r96, runs/clocks_r96.txt |
 | Insertion delay ctrl_clk from the core_clk pin | 420 ps | 262.2 to 304.2 ps at SS (ctrl_clk_out 325.7 ps) | r96 |
 | Insertion delay rx_clk from its pin, every sink | 120 ps | met: latest 96.6 to 99.9 ps at SS | r96 |
@@ -91,23 +91,23 @@ typical-only view are estimates.
 | Clock pin slew at TT | 60 ps | met: 57.1 ps at worst (an RX row flop) | r96, `flow-check-clocks` |
 | Port registers from their clock's mean | 5% of the period or 30 ps | met in both modes at SS, TT and FF | r96, `flow-check-clocks` |
 | Slew, capacitance, fanout, port buffers | Liberty, SDC | met | r96 sign-off |
-| Static IR drop per rail, 2 mW per macro | at most 2% | running in r96 | r96 sign-off |
-| Synthesized cells | about 71,000 (plan, revision 2) | r96's size check passed; the count comes with the end of the run | r96 sign-off |
+| Static IR drop per rail, 2 mW per macro | at most 2% | 0.64% (4.51 mV, VDD) | r96 sign-off |
+| Synthesized cells | about 71,000 (plan, revision 2) | 72,572 | r96 sign-off |
 | Placed cells | | 88,384 without taps and fill, of which 1,066 spares and tie cells and 12,097 repair buffers and inverters (4,213 cells for hold) | r96, `flow-repair-cells` |
 | Spare cells | about 1% of the cell area, each kind within about 25 um of every control register | 984 spares and 82 tie cells in 82 islands, 131.5 um2 (0.89%); 20.65 to 22.98 um at worst by kind | r96, `flow-spares` |
-| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | as r91's floorplan (same outline) at the floorplan; die 266.76 x 135.54 um (36,157 um2); 57.99% of the core after routing with the spares, 57.61% without | r96 |
+| Utilization, outline | 53%, 2:1; die at most 36,200 um2 | 53.4% at the floorplan; die 266.76 x 135.54 um (36,157 um2); 57.99% of the core after routing with the spares, 57.61% without | r96 |
 | SLVT share | at most 32% | 16.4% | r96, `checks/vt_share.py` |
-| Signals on M1 to M7, DRC, LVS | clean | lvs passes in r96; routing and drc running | r96 sign-off |
-| Address to transmit FIFO | at most 9 core cycles | run after r96's sign-off | r96, `checks/latency.py` |
-| Completion to blocked request eligible | at most 6 core cycles | run after r96's sign-off | r96, `checks/latency.py` |
-| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns; at most 2.500 over every window of 150 lines from line 8 on at 16 phases from 20 to 77 ns | 75 and 100 ns: the table in Integration notes, Home agent response time and stream figures (`make bench-round-trip` at commit b11aa90); every phase: `make bench-phases` at commit b11aa90 |
+| Signals on M1 to M7, DRC, LVS | clean | routing, drc and lvs pass | r96 sign-off |
+| Address to transmit FIFO | at most 9 core cycles | 9 | r96, `checks/latency.py` |
+| Completion to blocked request eligible | at most 6 core cycles | 6 | r96, `checks/latency.py` |
+| Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns; at most 2.500 over every window of 150 lines from line 8 on, at 16 phases of core_clk, with the home at 20 to 77 ns | 75 ns: r96 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit b11aa90); every phase: `make bench-phases` at commit b11aa90 |
 | Throughput, read stream (RX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.412 with the home at 75 ns; 2.804 at 100 ns | 75 and 100 ns as the row above |
-| Coverage, lines and branches | 90% | r96's coverage check passed; its figures come with the end of the run | r96 sign-off |
-| Mutants, general and control draws | 85%, 70% | running in r96 (survivors below) | r96 sign-off |
+| Coverage, lines and branches | 90% | 99.9%, 99.1% | r96 sign-off |
+| Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r96 sign-off |
 | Timing models against the block | 2 ps optimistic, 6 ps pessimistic | met: every figure within 0.5 ps at SS and 0.4 ps at FF, the six csr outputs held through ctrl_hold among them; clock figures within 0.5 ps | r96, `make views` (runs/model_r96.txt) |
-| Power at the workload | | r96's power check passed; its figure comes with the end of the run | r96 sign-off |
+| Power at the workload | | 100.03 mW (100.20 mW in r91); the register files are the largest share | r96 sign-off |
 | Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass on release 1.4's layout; not rehearsed since | r73 |
-| Sign-off | SIGNOFF PASS | r96's sign-off running; not signed off for the open target above (tx_clk at the TX pins) | r96 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above (tx_clk at the TX pins) | r96 |
 
 The rehearsal's layout patch and RTL patch (eco/rehearsal.eco, eco/rehearsal.patch) were
 written against release 1.4's layout and its RTL, and run at commit 305e5e7
@@ -135,9 +135,9 @@ The synthesis read now prints none of those 33 warnings.
 
 ## Releases
 
-Release 1.7 is to be the hand-off of r96, built by `make signoff` from a
-clean clone of commit 3eaf08f (runs/release_1.7.rst), whose sign-off was
-running when this commit landed; it is not tagged yet. Its first layouts and trials, r92 to r95, are in
+Release 1.7 is the hand-off of r96, built by `make signoff` from a clean
+clone of commit 3eaf08f (runs/release_1.7.rst, tag release-1.7 on the commit
+whose documents name r96). Its first layouts and trials, r92 to r95, are in
 runs/r95.rst. A CI rehearsal of commit 3eaf08f ran from a clean clone with
 an empty HOME (`env -i PATH="$PATH" HOME=/tmp/ci-empty-home TERM=dumb taskset
 -c 0-6 .ci/run`) beside r96 and gave 9 passed, 0 failed in 25 minutes (03:56
@@ -157,12 +157,11 @@ since not every project check passes.
 
 ## Closed and open
 
-Closed for release 1.7 in its RTL and tests, its sign-off r96 still running
-(issue 37): the packing of write-backs into header flits while write-backs
-wait (the bench's fast_home run and `make bench-phases`, which fail on
-release 1.6's packer), and core_clk's skew on the new layout by the routed
-balance's taking out of single-load buffers (runs/r95.rst; 78.2 ps in r96's
-clock table).
+Closed in release 1.7, each with its test and run (issue 37): the packing
+of write-backs into header flits while write-backs wait (the bench's
+fast_home run and `make bench-phases`, which fail on release 1.6's packer;
+r96's sign-off, runs/release_1.7.rst), and core_clk's skew on a new layout
+by the routed balance's taking out of single-load buffers (runs/r95.rst).
 Closed in release 1.6, each with its test and run (issue 33): the timing
 models' early arcs of the csr outputs held through ctrl_hold (the model
 check, which measures all six and fails on r88's models, runs/r90.rst and
@@ -222,7 +221,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
   register files' worst paths (setup out 70.7 ps against 94.4, in 27.7
   against 29.0, hold 18.2 against 18.4), clock pin slew 57.1 ps at TT
   (56.6), 12,097 repair buffers and inverters (11,676; the older goal of at
-  most 10,000 is still missed). Worse than release 1.4's since
+  most 10,000 is still missed), the worst hold 6.3 ps (7.2) and 72,572 synthesized cells (72,374). Worse than release 1.4's since
   release 1.5 (runs/r88.rst): the read stream 2.412 lane clocks per line
   (2.400, the echo rule's round trip at the first link-up), and the mutants
   checks at 86.7% and 95% (96.7% and 100%).
@@ -235,7 +234,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
   the aligner (runs/mutants_r18.rst); 97 drops a taken acknowledgement that
   no port-level case has been found to show. The bad design
   tests/cases/bench/acknowledge_not_kept.patch is the same fault and is not
-  caught: `make bench-cases` catches 6 of 7 and fails.
+  caught: `make bench-cases` catches 7 of 8 (the packer case write_back_slot_not_kept among them; run on the RTL and testbench of release 1.7) and fails.
 
 ## Using the repository
 
