@@ -107,7 +107,7 @@
       "+test=writes",
       "+test=order+entries",
       "+test=credits+handshakes",
-      "+test=linkreset",
+      "+test=linkreset+lookalike",
       "+test=resets",
       "+test=csr+illegal",
       "+test=random +seed=1",

@@ -33,3 +33,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench/write_back_slot_not_kept.patch"
 fails = "bench"
+
+# The testbench sends one Align look-alike word in one group while the aligner
+# searches, and needs one of the partner's first alignment flits taken
+[[fault]]
+patch = "tests/cases/bench/wait_never_counted.patch"
+fails = "bench"

@@ -393,6 +393,17 @@ module cioa_tb;
     $finish;
   endtask
 
+  // Find one test among the names of a run, which are joined by '+'
+  function automatic bit names_test(string names, string name);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        if (names.substr(start, i - 1) == name) return 1;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
   // Run
   initial begin
     static string test_name = "workload";
@@ -401,15 +412,15 @@ module cioa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed * 1000 + test_name.len() * 17 + int'(test_name[0]));
-    if (test_name == "linkreset") delay = 12;
-    if (test_name == "linkreset" || test_name == "resets") u_link.lane_skew_words = '{0, 2, 1, 0};
+    if (names_test(test_name, "linkreset") || names_test(test_name, "lookalike")) delay = 12;
+    if (names_test(test_name, "linkreset") || names_test(test_name, "resets")) u_link.lane_skew_words = '{0, 2, 1, 0};
 
     // Put groups 1 and 2 a word or two ahead of the others
-    if (test_name == "align") u_link.lane_skew_words = '{1, 0, 0, 2};
+    if (names_test(test_name, "align")) u_link.lane_skew_words = '{1, 0, 0, 2};
 
     // Groups in phase and apart by whole words. Every group's word then reaches the aligner in
     // the same cycle, so groups released on different words meet only by dropping the behind ones.
-    if (test_name == "resets" || test_name == "align") begin
+    if (names_test(test_name, "resets") || names_test(test_name, "align")) begin
       u_link.lane_phase = '{0.130, 0.130, 0.130, 0.130};
       u_link.wander_ps = '{0, 0, 0, 0};
     end
@@ -437,7 +448,7 @@ module cioa_tb;
     // divider stopped in reset. scan_en shifts every scan chain of a netlist,
     // so it is raised only where every reset is asserted and the lanes are
     // not judged yet; the interface page has it at 0 in functional operation.
-    if (test_name == "resets") fork
+    if (names_test(test_name, "resets")) fork
       begin
         #10.0;
         core_reset_check = 0;

@@ -1742,6 +1742,85 @@ module cioa_tests;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // The adapter must take one of the partner's first alignment flits after the entry. Its
+  // aligner waits at most eight core_clk cycles for the groups to meet, and the groups are
+  // skewed by at most two lane clocks, with one more for the phase.
+  task automatic check_first_echo(string where);
+    int bound = int'($ceil(8.0 * cioa_tb.period_ns)) + 3;
+    if (cioa_tb.u_link.first_echo < 0)
+      model.fail($sformatf("%s: the adapter echoed no partner alignment flit", where));
+    else if (cioa_tb.u_link.first_echo > bound)
+      model.fail($sformatf("%s: the adapter first took partner alignment flit %0d after the entry, later than flit %0d",
+                           where, cioa_tb.u_link.first_echo, bound));
+    else
+      $display("%0.3f ns: %s: the adapter first took partner alignment flit %0d after the entry (at most %0d)",
+               $realtime, where, cioa_tb.u_link.first_echo, bound);
+  endtask
+
+  // One word that starts like an Align word, in one group, while the aligner searches after
+  // CTRL.LINK_RESET and the partner still runs. Its number leads the partner's next alignment
+  // flits by 7, and it reaches the aligner long before them, so the aligner must give it up.
+  task automatic test_lookalike();
+    home.latency_min = 30.0;
+    home.latency_max = 60.0;
+    for (int group = 0; group < 4; group++) begin
+      string where = $sformatf("after a look-alike word in group %0d", group);
+      logic [7:0] number = cioa_tb.u_link.align_sequence + 8'd7;
+
+      $display("%0.3f ns: Align look-alike word with number %0d in group %0d", $realtime, number, group);
+      random_traffic(20, 20);
+      drain();
+      cioa_tb.u_link.watch_first_echo();
+      software_link_reset();
+      cioa_tb.u_link.lookalike_group = group;
+      cioa_tb.u_link.lookalike_word = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'(random32())};
+      cioa_tb.u_link.lookalike_time = $realtime;
+      cioa_tb.u_link.inject_lookalike = 1;
+      wait_link_up();
+      drain();
+      check_counters(where);
+      check_first_echo(where);
+      traffic_runs_again(where);
+    end
+    check_idle_registers("end of lookalike");
+  endtask
+
+  // Read data whose words in one group all start like Align words, streaming while the aligner
+  // searches after CTRL.LINK_RESET. Their numbers lead the partner's next alignment flits by 7.
+  task automatic test_lookalike_stream();
+    home.latency_min = 40.0;
+    home.latency_max = 40.0;
+    home.max_data_slots = 4;
+    for (int group = 0; group < 4; group++) begin
+      string where = $sformatf("after look-alike read data in group %0d", group);
+      line_addr_t lines[$];
+      logic [7:0] number = cioa_tb.u_link.align_sequence + 8'd7;
+
+      $display("%0.3f ns: read data with Align look-alike words, number %0d, in group %0d", $realtime, number, group);
+      for (int i = 0; i < 24; i++) begin
+        axi_txn txn = make_write(i % 4, fresh_line(), WRITE_FULL);
+        for (int beat = 0; beat < 2; beat++)
+          txn.wdata[beat][64*group +: 64] = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'(random32())};
+        lines.push_back(txn.addr[47:6]);
+        write(txn);
+      end
+      drain();
+
+      // Start link reset once the partner sends the lines back
+      foreach (lines[i]) read(make_read(i % 4, lines[i]));
+      wait (cioa_tb.u_link.tx_sequence.size() > 0);
+      cioa_tb.u_link.watch_first_echo();
+      software_link_reset();
+      wait_link_up();
+      drain();
+      check_counters(where);
+      check_first_echo(where);
+      traffic_runs_again(where);
+    end
+    check_idle_registers("end of lookalike_stream");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task automatic test_illegal();
     line_addr_t lines[$];
     home.latency_min = 30.0;
@@ -1950,6 +2029,8 @@ module cioa_tests;
       "credits": test_credits();
       "linkreset": test_linkreset();
       "align": test_align();
+      "lookalike": test_lookalike();
+      "lookalike_stream": test_lookalike_stream();
       "resets": test_resets();
       "illegal": test_illegal();
       "csr": test_csr();

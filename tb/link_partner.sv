@@ -70,6 +70,9 @@ module link_partner
   bit       adapter_bit_raised;
   int       withdrawn_acknowledgements;
   logic [7:0] align_sequence = '0;
+  logic [7:0] entry_sequence = '0;
+  bit       watch_echo;
+  int       first_echo = -1;
   realtime  first_align_pin_time;
   bit       first_align_sent;
   bit       adapter_reset_expected;
@@ -84,6 +87,10 @@ module link_partner
   int       cut_after;
   int       cut_data_sent;
   bit       inject_partial_align;
+  bit       inject_lookalike;
+  realtime  lookalike_time;
+  int       lookalike_group;
+  logic [63:0] lookalike_word;
 
   // Checks on the adapter's transmit side
   bit       expect_reset_words;
@@ -145,6 +152,7 @@ module link_partner
     echo_valid = 0;
     echo = '0;
     restart_watch = 0;
+    entry_sequence = align_sequence;
     entry_time = now;
     adapter_aligns = aligned;
     data_expected = 0;
@@ -255,6 +263,15 @@ module link_partner
         cut_active = 1;
         cut_data_sent = 0;
       end
+    end
+
+    // Put a word that starts like an Align word into one group of one running flit
+    if (inject_lookalike && now >= lookalike_time) begin
+      inject_lookalike = 0;
+      if (state != PARTNER_RUN)
+        model.fail("the look-alike word fell into the partner's link reset");
+      flit[64*lookalike_group +: 64] = lookalike_word;
+      $display("%0.3f ns: partner sends %h in group %0d", now, lookalike_word, lookalike_group);
     end
 
     for (int g = 0; g < 4; g++) lane_queue[g].push_back(flit[64*g +: 64]);
@@ -485,6 +502,12 @@ module link_partner
           adapter_entry_seen = 1;
         if (restart_watch && words[0][38] && words[0][37:30] == restart_sequence) restart_echoed = 1;
 
+        // Note which of the own alignment flits since the entry the adapter took first
+        if (watch_echo && is_current(words[0])) begin
+          watch_echo = 0;
+          first_echo = int'(8'(words[0][37:30] - entry_sequence));
+        end
+
         if (words[0][47] && !seen_bitset && receiver_aligned && is_current(words[0])) begin
           if (!unexpected_reset && (!first_align_sent || pin_time < first_align_pin_time))
             model.fail("adapter set alignment received before any partner alignment flit reached it");
@@ -592,6 +615,12 @@ module link_partner
   function automatic void expect_adapter_reset();
     adapter_reset_expected = 1;
     unexpected_reset = 0;
+  endfunction
+
+  // Note the first current echo after the next entry
+  function automatic void watch_first_echo();
+    watch_echo = 1;
+    first_echo = -1;
   endfunction
 
   function automatic void request_reset();
