@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cioa.toml
 BUILD   := build
 
-.PHONY: help model bench function lock ci-install bench-cases bench-align bench-round-trip bench-phases
+.PHONY: help model bench function lock ci-install bench-cases bench-align bench-round-trip bench-phases bench-misses
 
 help:
 	@echo "make bench      lock, design and testbench through sign-off"
@@ -14,6 +14,7 @@ help:
 	@echo "make bench-align       the testbench with the aligner's hold-back check, on the RTL and tests/cases/align"
 	@echo "make bench-round-trip  the workload's streams with a slower home (HOME_NS)"
 	@echo "make bench-phases      the fast_home write streams at 20 to 77 ns with core_clk's start swept (PHASE_ARGS)"
+	@echo "make bench-misses      the testbench runs that fail on the RTL, listed in the README (MISS_RUNS)"
 	@echo "make bench-power-up    the resets run from random power-up states, on the RTL and tests/cases/power_up"
 	@echo "make flow-place synthesis to detailed placement (see doc/layout.rst)"
 	@echo "make signoff    the layout to GDS, its views, the whole sign-off and the own checks"
@@ -55,6 +56,12 @@ bench-round-trip:
 PHASE_ARGS ?=
 bench-phases:
 	$(BENCH_PIN) python3 checks/bench_phases.py --jobs $(BENCH_CORES) $(PHASE_ARGS)
+
+# Runs that fail on the RTL and stand as listed misses in the README
+MISS_RUNS ?= +test=lookalike_stream
+
+bench-misses:
+	$(BENCH_PIN) python3 checks/bench_misses.py --jobs $(BENCH_CORES) $(MISS_RUNS)
 
 # Check the link protocol models
 model:
