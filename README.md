@@ -28,6 +28,12 @@ It stands in signoff/pending with its figure and cause. `make signoff` exits
 with status 2 whenever one of the project's checks fails or the verdict is
 not SIGNOFF PASS, as it did for r96.
 
+Since release 1.7 the testbench has a test of the aligner's give-up (issue
+40, below) and the sign-off has one more fault; the RTL is unchanged, so r96
+is this RTL's layout. `make signoff` of commit 13a7bce from a clean clone
+(run r97) is running as this is written, and these pages name no figure of
+it yet.
+
 Release 1.7 (issue 37) mends the packing of write-backs into header flits:
 
 - The packer keeps a header flit's free data slots for waiting write-backs
@@ -157,6 +163,21 @@ since not every project check passes.
 
 ## Closed and open
 
+Closed after release 1.7 by the testbench alone, with no RTL change (issue
+40): the aligner's giving up of an Align word that the other groups do not
+match within eight core_clk cycles. The bench's lookalike test, in the run
+test=linkreset+lookalike, starts link reset by CTRL.LINK_RESET while the
+partner still runs, and the partner sends one word that starts like an Align
+word (16'hFA1C in bits 63:48), numbered seven ahead of its next alignment
+flit, in each group in turn. The adapter must count one link reset and take
+one of the partner's first 11 alignment flits after the partner's entry
+(eight core_clk cycles of waiting, two lane clocks of skew and one of
+phase). The RTL takes flit 0 in every group (`make bench` at commit
+1b5089a). With the wait count stuck (tests/cases/bench/
+wait_never_counted.patch, a sign-off fault and a case of `make
+bench-cases`) the aligner holds the word until the partner's numbers reach
+it and locks on it: it takes flit 12 to 15, and the partner sees a second
+link reset.
 Closed in release 1.7, each with its test and run (issue 37): the packing
 of write-backs into header flits while write-backs wait (the bench's
 fast_home run and `make bench-phases`, which fail on release 1.6's packer;
@@ -225,6 +246,19 @@ Open, the first in signoff/pending with its figure, the others listed here:
   release 1.5 (runs/r88.rst): the read stream 2.412 lane clocks per line
   (2.400, the echo rule's round trip at the first link-up), and the mutants
   checks at 86.7% and 95% (96.7% and 100%).
+- Read data in which every word of one group starts like an Align word can
+  be locked on while the aligner searches. The bench's lookalike_stream test
+  reads back 24 such lines and starts link reset by CTRL.LINK_RESET while
+  they stream, with the words numbered seven ahead of the partner's next
+  alignment flit. On this RTL it fails in all four groups (`make
+  bench-misses`): each CTRL.LINK_RESET gives two link resets, since the
+  adapter sets "alignment received", loses its alignment and sends the bit
+  clear to a partner that already runs, and the adapter first takes the
+  partner's alignment flit 11 to 14 after the entry. The aligner gives up
+  each such word after eight cycles, but the group's FIFO already holds the
+  next one, so the group falls behind, fills its FIFO and drops words, and
+  the aligner locks on a look-alike word. Not mended, since issue 40 asks
+  for tests alone; the RTL is unchanged.
 - The mutants check's survivors: 15 and 23 change register file read bits
   that no port reads (a held output, and bits 63:44 that the hazard table
   never writes); 26 clears an entry's valid bit in the two cycles before the
@@ -246,6 +280,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
 | `make bench-align` | the testbench with the aligner's hold-back assertion, on the RTL and on each bad design in tests/cases/align |
 | `make bench-round-trip HOME_NS="75 140"` | the write and read streams with a slower home |
 | `make bench-phases` | the fast_home write streams with the home at 20 to 77 ns and core_clk's start at 16 phases |
+| `make bench-misses` | the testbench runs that fail on the RTL, each a listed miss in Closed and open (now test=lookalike_stream) |
 | `make bench-power-up` | the testbench's resets run from random power-up states, on the RTL and on each bad design in tests/cases/power_up (tools/README.rst) |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make flow-place` | synthesis to detailed placement, see doc/layout.rst |
