@@ -268,7 +268,7 @@ Open, the first in signoff/pending with its figure, the others listed here:
   the aligner (runs/mutants_r18.rst); 97 drops a taken acknowledgement that
   no port-level case has been found to show. The bad design
   tests/cases/bench/acknowledge_not_kept.patch is the same fault and is not
-  caught: `make bench-cases` catches 7 of 8 (the packer case write_back_slot_not_kept among them; run on the RTL and testbench of release 1.7) and fails.
+  caught: `make bench-cases` catches 8 of 9 (the packer case write_back_slot_not_kept and the aligner case wait_never_counted among them; run on the RTL and testbench of commit 13a7bce) and fails.
 
 ## Using the repository
 
