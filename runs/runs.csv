@@ -90,3 +90,4 @@ r93,d24e4e4+,routing stage of r92's placement again (trial: single-load buffers 
 r94,2b4fc74+,tree stage of r92's placement again (trial: first delay inverter held beside its group buffer; tx_fwd_clk 179.2 to 181.9 ps at SS; core_clk skew 78.7 ps at SS),-,-,-,-,-,-,-
 r95,2b4fc74,make signoff stopped at routing (routed ECO setup -15.9 ps at SS on a txn row clock gate enable; change taken back in 3eaf08f),-,-,-,-,-,-,-
 r96,3eaf08f,sign-off with the audits (SIGNOFF PASS; closing run of release 1.7; packer keeps free data slots for waiting write-backs; routed balance took out two single-load buffers; core_clk skew 78.2 ps at SS; TX pins 172.1 to 181.8 ps at SS; 12097 repair buffers and inverters),10.0,0.0,6.3,-,0,14644,88384
+r97,13a7bce,sign-off with the audits (SIGNOFF PASS 30 passed with the record check; testbench of issue 40 and its fault; RTL and flow of release 1.7; layout figures equal to r96),10.0,0.0,6.3,-,0,14644,88384

@@ -29,10 +29,11 @@ with status 2 whenever one of the project's checks fails or the verdict is
 not SIGNOFF PASS, as it did for r96.
 
 Since release 1.7 the testbench has a test of the aligner's give-up (issue
-40, below) and the sign-off has one more fault; the RTL is unchanged, so r96
-is this RTL's layout. `make signoff` of commit 13a7bce from a clean clone
-(run r97) is running as this is written, and these pages name no figure of
-it yet.
+40, below) and the sign-off has one more fault; the RTL and the flow are
+unchanged. r97, `make signoff` of commit 13a7bce from a clean clone, built
+r96's layout again, figure for figure, and gave SIGNOFF PASS with 30 checks
+passed, the record check against r96's figures and the new fault among them;
+it exited with status 2 for the same eight TX pin rows (runs/r97.rst).
 
 Release 1.7 (issue 37) mends the packing of write-backs into header flits:
 
@@ -77,7 +78,9 @@ was not repeated since.
 ## Targets
 
 Every figure is from r96 (runs/r96.rst), the closing run of release 1.7,
-unless the row names another run. Clock insertion counts from the clock pins,
+unless the row names another run. r97 (runs/r97.rst), the sign-off of
+commit 13a7bce with issue 40's testbench, gave every layout and sign-off
+figure of r96 again; only coverage moved. Clock insertion counts from the clock pins,
 without the driver that the constraints put on each clock port
 (doc/layout.rst, Clock trees). Figures that rest on the register files'
 typical-only view are estimates.
@@ -108,12 +111,12 @@ typical-only view are estimates.
 | Completion to blocked request eligible | at most 6 core cycles | 6 | r96, `checks/latency.py` |
 | Throughput, write stream (TX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.500 with the home at 75 ns; 2.964 at 100 ns; at most 2.500 over every window of 150 lines from line 8 on, at 16 phases of core_clk, with the home at 20 to 77 ns | 75 ns: r96 sign-off's workload run, the same run and figure as the 75 ns row of the table in Integration notes, Home agent response time and stream figures; 100 ns: that table (`make bench-round-trip` at commit b11aa90); every phase: `make bench-phases` at commit b11aa90 |
 | Throughput, read stream (RX) | at most 2.5 lane clocks per line, with the home answering within 75 ns at the pins | 2.412 with the home at 75 ns; 2.804 at 100 ns | 75 and 100 ns as the row above |
-| Coverage, lines and branches | 90% | 99.9%, 99.1% | r96 sign-off |
-| Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r96 sign-off |
+| Coverage, lines and branches | 90% | 100%, 99.5% (r96: 99.9%, 99.1%) | r97 sign-off |
+| Mutants, general and control draws | 85%, 70% | 86.7%, 95% (survivors below) | r96 and r97 sign-off |
 | Timing models against the block | 2 ps optimistic, 6 ps pessimistic | met: every figure within 0.5 ps at SS and 0.4 ps at FF, the six csr outputs held through ctrl_hold among them; clock figures within 0.5 ps | r96, `make views` (runs/model_r96.txt) |
 | Power at the workload | | 100.03 mW (100.20 mW in r91); the register files are the largest share | r96 sign-off |
 | Metal-only ECO, rehearsed | frozen, equiv, timing, layout, drc, lvs pass | pass on release 1.4's layout; not rehearsed since | r73 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above (tx_clk at the TX pins) | r96 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; not signed off for the open target above (tx_clk at the TX pins) | r96, r97 |
 
 The rehearsal's layout patch and RTL patch (eco/rehearsal.eco, eco/rehearsal.patch) were
 written against release 1.4's layout and its RTL, and run at commit 305e5e7
@@ -140,6 +143,11 @@ warning of the synthesis read:
 The synthesis read now prints none of those 33 warnings.
 
 ## Releases
+
+No release has been made since release 1.7. r97 signed off commit 13a7bce,
+with issue 40's testbench, and a CI rehearsal of that commit from a clean
+clone with an empty HOME gave 9 passed, 0 failed in 15 minutes (03:42 to
+03:58 UTC, beside r97, runs/r97.rst).
 
 Release 1.7 is the hand-off of r96, built by `make signoff` from a clean
 clone of commit 3eaf08f (runs/release_1.7.rst, tag release-1.7 on the commit
@@ -173,7 +181,8 @@ flit, in each group in turn. The adapter must count one link reset and take
 one of the partner's first 11 alignment flits after the partner's entry
 (eight core_clk cycles of waiting, two lane clocks of skew and one of
 phase). The RTL takes flit 0 in every group (`make bench` at commit
-1b5089a). With the wait count stuck (tests/cases/bench/
+1b5089a, and r97's sign-off, which also ran the test on the synthesized and
+final netlists). With the wait count stuck (tests/cases/bench/
 wait_never_counted.patch, a sign-off fault and a case of `make
 bench-cases`) the aligner holds the word until the partner's numbers reach
 it and locks on it: it takes flit 12 to 15, and the partner sees a second
