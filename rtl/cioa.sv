@@ -143,11 +143,13 @@ module cioa (
   logic [3:0]       lane_available;
   logic [3:0][63:0] lane_word;
   logic [3:0]       lane_word_align;
+  logic [3:0]       lane_word_gap;
   logic [3:0]       lane_pop;
   logic [3:0]       lane_overflow;
   logic             flit_valid;
   logic [255:0]     flit;
   logic             aligned;
+  logic             settled;
   logic             realign;
   logic             restart;
   logic             trusted;
@@ -384,6 +386,7 @@ module cioa (
     .available (lane_available[0]),
     .word      (lane_word[0]),
     .word_align(lane_word_align[0]),
+    .word_gap  (lane_word_gap[0]),
     .overflow  (lane_overflow[0])
   );
 
@@ -398,6 +401,7 @@ module cioa (
     .available (lane_available[1]),
     .word      (lane_word[1]),
     .word_align(lane_word_align[1]),
+    .word_gap  (lane_word_gap[1]),
     .overflow  (lane_overflow[1])
   );
 
@@ -412,6 +416,7 @@ module cioa (
     .available (lane_available[2]),
     .word      (lane_word[2]),
     .word_align(lane_word_align[2]),
+    .word_gap  (lane_word_gap[2]),
     .overflow  (lane_overflow[2])
   );
 
@@ -426,6 +431,7 @@ module cioa (
     .available (lane_available[3]),
     .word      (lane_word[3]),
     .word_align(lane_word_align[3]),
+    .word_gap  (lane_word_gap[3]),
     .overflow  (lane_overflow[3])
   );
 
@@ -436,12 +442,14 @@ module cioa (
     .available (lane_available),
     .word      (lane_word),
     .word_align(lane_word_align),
+    .word_gap  (lane_word_gap),
     .realign   (realign),
     .restart   (restart),
     .pop       (lane_pop),
     .flit_valid(flit_valid),
     .flit      (flit),
-    .aligned   (aligned)
+    .aligned   (aligned),
+    .settled   (settled)
   );
 
   cioa_rx_unpack u_rx_unpack (
@@ -503,7 +511,7 @@ module cioa (
     .clk              (core_clk),
     .reset            (tx_core_reset),
     .running          (link_up),
-    .aligned          (aligned),
+    .aligned          (settled),
     .restart          (restart),
     .trusted          (trusted),
     .echo_valid       (echo_valid),

@@ -7,13 +7,17 @@ module cioa_lane_align (
   input  logic [3:0]       available,
   input  logic [3:0][63:0] word,
   input  logic [3:0]       word_align,
+  input  logic [3:0]       word_gap,
   input  logic             realign,
   input  logic             restart,
   output logic [3:0]       pop,
   output logic             flit_valid,
   output logic [255:0]     flit,
-  output logic             aligned
+  output logic             aligned,
+  output logic             settled
 );
+
+  localparam int SETTLE_FLITS = 12;
 
   logic [3:0]      held;
   logic [3:0]      shown_align;
@@ -25,7 +29,9 @@ module cioa_lane_align (
   logic            waiting;
   logic [2:0]      wait_count;
   logic            give_up;
+  logic            gap_seen;
   logic            drop_alignment;
+  logic [3:0]      settle_count;
   logic            lock;
   logic            deliver;
   logic            flit_pop;
@@ -79,7 +85,12 @@ module cioa_lane_align (
   // alignment is dropped. A restart can last as long as a reset input, and
   // groups that stopped popping would overflow and lose words behind the
   // ones that the next lock is taken on.
-  assign drop_alignment = realign || restart;
+  //
+  // A hold of the search can still fill a FIFO, and the words written
+  // before the drop then lack their successors. The first word after a gap
+  // drops an alignment taken ahead of it.
+  assign gap_seen       = aligned && |(held & word_gap);
+  assign drop_alignment = realign || restart || gap_seen;
   assign lock           = !aligned && all_align && all_equal;
   assign deliver        = (&held) && (aligned || lock) && !drop_alignment;
   assign search_drop    = drop_alignment ? held
@@ -111,6 +122,20 @@ module cioa_lane_align (
       aligned <= 1'b1;
     end
   end
+
+  // Count the flits since the lock. A gap behind the locked words shows
+  // within the FIFO's eight rows and the few writes that follow before the
+  // writer sees the first pop, so the link waits SETTLE_FLITS before it
+  // reports the alignment to the other side.
+  always_ff @(posedge clk) begin
+    if (reset || drop_alignment || !(aligned || lock)) begin
+      settle_count <= 4'd0;
+    end else if (deliver && settle_count != 4'(SETTLE_FLITS)) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = aligned && (settle_count == 4'(SETTLE_FLITS));
 
   // Register the flit
   always_ff @(posedge clk) begin
