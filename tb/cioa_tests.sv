@@ -1757,9 +1757,10 @@ module cioa_tests;
                $realtime, where, cioa_tb.u_link.first_echo, bound);
   endtask
 
-  // One word that starts like an Align word, in one group, while the aligner searches after
-  // CTRL.LINK_RESET and the partner still runs. Its number leads the partner's next alignment
-  // flits by 7, and it reaches the aligner long before them, so the aligner must give it up.
+  // One word in the form of an Align word, reserved bits clear, in one group, while the aligner
+  // searches after CTRL.LINK_RESET and the partner still runs. Its number leads the partner's
+  // next alignment flits by 7, and it reaches the aligner long before them, so the aligner must
+  // give it up.
   task automatic test_lookalike();
     home.latency_min = 30.0;
     home.latency_max = 60.0;
@@ -1773,7 +1774,7 @@ module cioa_tests;
       cioa_tb.u_link.watch_first_echo();
       software_link_reset();
       cioa_tb.u_link.lookalike_group = group;
-      cioa_tb.u_link.lookalike_word = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'(random32())};
+      cioa_tb.u_link.lookalike_word = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 9'(random32()), 30'd0};
       cioa_tb.u_link.lookalike_time = $realtime;
       cioa_tb.u_link.inject_lookalike = 1;
       wait_link_up();
@@ -1787,7 +1788,8 @@ module cioa_tests;
 
   // Read data whose words in one group all start like Align words, streaming while the aligner
   // searches after CTRL.LINK_RESET. Their numbers lead the partner's next alignment flits by 7.
-  task automatic test_lookalike_stream();
+  // With exact set, their reserved bits are clear too, so the aligner holds each of them.
+  task automatic test_lookalike_stream(bit exact = 0);
     home.latency_min = 40.0;
     home.latency_max = 40.0;
     home.max_data_slots = 4;
@@ -1800,7 +1802,8 @@ module cioa_tests;
       for (int i = 0; i < 24; i++) begin
         axi_txn txn = make_write(i % 4, fresh_line(), WRITE_FULL);
         for (int beat = 0; beat < 2; beat++)
-          txn.wdata[beat][64*group +: 64] = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'(random32())};
+          txn.wdata[beat][64*group +: 64] = exact ? {OP_ALIGN, ALIGN_MARK, 1'b0, number, 9'(random32()), 30'd0}
+                                                  : {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'(random32())};
         lines.push_back(txn.addr[47:6]);
         write(txn);
       end
@@ -2031,6 +2034,7 @@ module cioa_tests;
       "align": test_align();
       "lookalike": test_lookalike();
       "lookalike_stream": test_lookalike_stream();
+      "lookalike_exact_stream": test_lookalike_stream(1);
       "resets": test_resets();
       "illegal": test_illegal();
       "csr": test_csr();
