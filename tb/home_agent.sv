@@ -68,6 +68,7 @@ package home_agent_pkg;
     realtime wrack_max = 20.0;
     realtime line_latency[line_addr_t];
     bit      wrack_hold;
+    bit      hold_answers;
     int      max_data_slots = 4;
     realtime snoop_interval = 0.0;
     realtime next_random_snoop;
@@ -167,10 +168,27 @@ package home_agent_pkg;
     function void release_wracks(realtime now);
       wrack_hold = 0;
       foreach (responses[i])
-        if (responses[i].held) begin
+        if (responses[i].held && responses[i].op == OP_WRACK) begin
           responses[i].held = 0;
           responses[i].ready = now;
         end
+    endfunction
+
+    // Send the first held answer from now on
+    function bit release_answer(realtime now);
+      foreach (responses[i])
+        if (responses[i].held && responses[i].op != OP_WRACK) begin
+          responses[i].held = 0;
+          responses[i].ready = now;
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    function int answers_held();
+      int count;
+      foreach (responses[i]) count += responses[i].held && responses[i].op != OP_WRACK;
+      return count;
     endfunction
 
     function void send_snoop(line_addr_t line, realtime bound = 0.0);
@@ -233,7 +251,8 @@ package home_agent_pkg;
       response.line = line;
       response.tag = tag;
       response.ready = pin_time + pick_latency(line) - tx_delay_ns;
-      response.held = 0;
+      response.held = hold_answers;
+      hold_answers = 0;
       responses.push_back(response);
       recent_lines.push_back(line);
       if (recent_lines.size() > 64) void'(recent_lines.pop_front());

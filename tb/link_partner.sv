@@ -78,6 +78,8 @@ module link_partner
   bit       adapter_reset_expected;
   bit       unexpected_reset;
   bit       adapter_seen_running;
+  int       entries;
+  int       run_starts;
 
   // Injections
   bit       inject_reset;
@@ -91,6 +93,13 @@ module link_partner
   realtime  lookalike_time;
   int       lookalike_group;
   logic [63:0] lookalike_word;
+
+  // A held answer of the home, sent this many lane clocks ahead of the own first
+  // alignment flit
+  int       answer_lead;
+  bit       answer_sent;
+  realtime  answer_pin_time;
+  realtime  answer_ahead;
 
   // Checks on the adapter's transmit side
   bit       expect_reset_words;
@@ -108,6 +117,7 @@ module link_partner
   longint       stamp_queue[4][$];
   logic [255:0] rx_flits[$];
   realtime      rx_flit_times[$];
+  realtime      receive_time;
   longint       tx_cycle;
   int           data_expected;
   logic [63:0]  pending_header[4] = '{default: '0};
@@ -141,6 +151,7 @@ module link_partner
   // Link reset of the partner's own side
   function automatic void enter_reset(bit aligned, realtime now);
     state = PARTNER_RESET;
+    entries++;
     receiver_aligned = aligned && !hold_alignment;
     sent_bitset = 0;
     seen_bitset = 0;
@@ -164,6 +175,7 @@ module link_partner
   function automatic void try_run(realtime now);
     if (state == PARTNER_RESET && sent_bitset && seen_bitset && !restart_pending) begin
       state = PARTNER_RUN;
+      run_starts++;
       model.partner_running(now);
       home.link_up(now);
       $display("%0.3f ns: partner running", now);
@@ -174,6 +186,27 @@ module link_partner
     model.link_reset_trigger(cause, now);
     unexpected_reset = 0;
     enter_reset(0, now);
+  endfunction
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Lane clocks from now to the own first alignment flit, once the adapter's entry flit is in
+  // the receive path, or -1. The receive path runs a lane clock after its last run and takes
+  // the flit at its first run past the link delay; the partner then answers with an alignment
+  // flit at its next lane clock, unless a line still has data flits to send.
+  function automatic int clocks_to_entry(realtime now);
+    foreach (rx_flits[i]) begin
+      logic [63:0] word = rx_flits[i][63:0];
+      if (rx_flits[i] == {4{word}} && is_align_word(word) && !word[47]) begin
+        longint due = picoseconds(rx_flit_times[i]) + 1000 * longint'(rx_delay_flits);
+        longint last = picoseconds(receive_time);
+        longint entry = last + (due - last + 999) / 1000 * 1000;
+        return int'((entry - picoseconds(now)) / 1000) + 1;
+      end
+    end
+    return -1;
   endfunction
 
   // One flit toward the adapter each lane clock
@@ -226,6 +259,7 @@ module link_partner
       if (!first_align_sent) begin
         first_align_sent = 1;
         first_align_pin_time = now + pin_delay();
+        if (answer_sent && answer_ahead < 0.0) answer_ahead = first_align_pin_time - answer_pin_time;
       end
       if (received) begin
         if (!sent_bitset) model.partner_bitset_sent(now + pin_delay());
@@ -246,7 +280,19 @@ module link_partner
     end
 
     if (!done) begin
+      bit released;
+
+      // Release the held answer at its lead
+      if (answer_lead > 0 && clocks_to_entry(now) == answer_lead) released = home.release_answer(now);
+
       void'(home.fill_header(now, slots, data, has_data));
+      if (released && (has_data[0] || has_data[1] || has_data[2] || has_data[3])) begin
+        $display("%0.3f ns: partner sends the held CompData %0d lane clocks ahead of its first alignment flit",
+                 now, answer_lead);
+        answer_lead = 0;
+        answer_sent = 1;
+        answer_pin_time = now + pin_delay();
+      end
       if (inject_partial_align) begin
         inject_partial_align = 0;
         slots[0] = align_word(0, 8'd0);
@@ -418,6 +464,7 @@ module link_partner
     forever begin
       @(posedge tx_clk);
       #0.600;
+      receive_time = $realtime;
       while (rx_flits.size() > 0 && rx_flit_times[0] + real'(rx_delay_flits) <= $realtime) begin
         automatic logic [255:0] flit = rx_flits.pop_front();
         automatic realtime pin_time = rx_flit_times.pop_front();
@@ -642,6 +689,15 @@ module link_partner
     adapter_entry_seen = 0;
     if (enable) restart_echoed = 0;
     entry_search_from = last_align_sequence + 8'd5;
+  endfunction
+
+  // Hold the home's next answer and send it this many lane clocks ahead of the own first
+  // alignment flit after the adapter's next entry
+  function automatic void time_answer(int lead);
+    home.hold_answers = 1;
+    answer_lead = lead;
+    answer_sent = 0;
+    answer_ahead = -1.0;
   endfunction
 
   function automatic void watch_acknowledgements();
