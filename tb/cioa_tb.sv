@@ -412,7 +412,8 @@ module cioa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed * 1000 + test_name.len() * 17 + int'(test_name[0]));
-    if (names_test(test_name, "linkreset") || names_test(test_name, "lookalike")) delay = 12;
+    if (names_test(test_name, "linkreset") || names_test(test_name, "lookalike") ||
+        names_test(test_name, "lookalike_line")) delay = 12;
     if (names_test(test_name, "linkreset") || names_test(test_name, "resets")) u_link.lane_skew_words = '{0, 2, 1, 0};
 
     // Put groups 1 and 2 a word or two ahead of the others

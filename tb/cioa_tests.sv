@@ -1823,6 +1823,104 @@ module cioa_tests;
     check_idle_registers("end of lookalike_stream");
   endtask
 
+  // One Align look-alike word in the read data of the partner's last line before its link reset.
+  // The partner answers the read, open since before CTRL.LINK_RESET, while the adapter's first
+  // alignment flit is in its receive path, the header 3 to 10 lane clocks ahead of its own first
+  // alignment flit (a header and its two data flits take three). The word thus reaches the aligner
+  // just before the partner's alignment flits. Every other word has its reserved bits clear. The
+  // open read ends with SLVERR, and the line read again must bring the word back.
+  task automatic test_lookalike_line();
+    int leads[8] = '{3, 10, 6, 8, 4, 9, 5, 7};
+    home.latency_min = 30.0;
+    home.latency_max = 30.0;
+    for (int group = 0; group < 4; group++)
+      for (int trial = 0; trial < 4; trial++) begin
+        int lead = leads[(4 * group + trial) % 8];
+        int flit = (group + trial) % 2;
+        int ahead = random_range(1, 15);
+        logic [7:0] number;
+        logic [63:0] word;
+        logic [31:0] resets_before, resets_after;
+        int epoch;
+        line_addr_t line = fresh_line();
+        axi_txn txn = make_write(0, line, WRITE_FULL);
+        axi_txn open_read, again;
+        string where;
+
+        // Number the word ahead of the partner's next alignment flit, or at random
+        if (trial >= 2) number = 8'(random_range(0, 255));
+        else number = cioa_tb.u_link.align_sequence + 8'(ahead);
+        if (trial % 2 == 1) word = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 9'(random32()), 30'd0};
+        else word = {OP_ALIGN, ALIGN_MARK, 1'b0, number, 39'({random32(), random32()})};
+        where = $sformatf("after a look-alike word %h in group %0d of data flit %0d, %0d lane clocks ahead",
+                          word, group, flit, lead);
+        $display("%0.3f ns: look-alike word with number %0d in group %0d of data flit %0d, header %0d lane clocks ahead",
+                 $realtime, number, group, flit, lead);
+
+        // Write the line
+        txn.wdata[flit][64*group +: 64] = word;
+        write(txn);
+        drain();
+
+        // Read it with the answer held at the home
+        cioa_tb.u_link.time_answer(lead);
+        open_read = make_read(1, line);
+        read(open_read);
+        for (int wait_cycles = 0; home.answers_held() == 0 && wait_cycles < 500; wait_cycles++) cycles(1);
+        if (home.answers_held() == 0) model.fail($sformatf("%s: the read did not reach the home", where));
+
+        // Start link reset once
+        csr_read(REG_LINK_RESETS, resets_before);
+        cioa_tb.u_link.entries = 0;
+        cioa_tb.u_link.run_starts = 0;
+        cioa_tb.u_link.watch_first_echo();
+        epoch = model.epochs.size();
+        software_link_reset();
+        wait_link_up();
+        drain();
+
+        // Check the answer's lead
+        if (!cioa_tb.u_link.answer_sent)
+          model.fail($sformatf("%s: the held CompData did not leave", where));
+        else if (pin_span(0.0, cioa_tb.u_link.answer_ahead) != real'(lead))
+          model.fail($sformatf("%s: the CompData header left %0.3f ns ahead of the partner's first alignment flit",
+                               where, cioa_tb.u_link.answer_ahead));
+        else
+          $display("%0.3f ns: the CompData header left %0.3f ns ahead of the partner's first alignment flit",
+                   $realtime, cioa_tb.u_link.answer_ahead);
+
+        // Check one link reset at each side. A wrong count is taken as the model's, so that the
+        // later trials are judged alone.
+        csr_read(REG_LINK_RESETS, resets_after);
+        if (resets_after != resets_before + 1) begin
+          model.fail($sformatf("%s: LINK_RESETS went from %0d to %0d, expected one more", where, resets_before,
+                               resets_after));
+          model.recount(epoch, int'(resets_after - resets_before));
+        end
+        if (cioa_tb.u_link.entries != 1)
+          model.fail($sformatf("%s: the partner entered link reset %0d times, expected once", where,
+                               cioa_tb.u_link.entries));
+        if (cioa_tb.u_link.run_starts != 1)
+          model.fail($sformatf("%s: the partner started to run %0d times, expected once", where,
+                               cioa_tb.u_link.run_starts));
+        if (!open_read.responded || open_read.resp !== RESP_SLVERR)
+          model.fail($sformatf("%s: the read open at the link reset answered %0d, expected SLVERR", where,
+                               open_read.resp));
+        check_counters(where);
+        check_first_echo(where);
+
+        // Read the line again
+        again = make_read(2, line);
+        read(again);
+        drain();
+        if (!again.responded || again.resp !== RESP_OKAY || again.comp_data[256*flit + 64*group +: 64] !== word)
+          model.fail($sformatf("%s: the line read again answered %0d with %h, expected OKAY with the look-alike word",
+                               where, again.resp, again.comp_data[256*flit + 64*group +: 64]));
+        traffic_runs_again(where);
+      end
+    check_idle_registers("end of lookalike_line");
+  endtask
+
   //--------------------------------------------------------------------------------------------
   task automatic test_illegal();
     line_addr_t lines[$];
@@ -2035,6 +2133,7 @@ module cioa_tests;
       "lookalike": test_lookalike();
       "lookalike_stream": test_lookalike_stream();
       "lookalike_exact_stream": test_lookalike_stream(1);
+      "lookalike_line": test_lookalike_line();
       "resets": test_resets();
       "illegal": test_illegal();
       "csr": test_csr();
