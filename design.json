@@ -107,7 +107,7 @@
       "+test=writes",
       "+test=order+entries",
       "+test=credits+handshakes",
-      "+test=linkreset+lookalike+lookalike_stream",
+      "+test=linkreset+lookalike+lookalike_stream+lookalike_line",
       "+test=resets",
       "+test=csr+illegal",
       "+test=random +seed=1",
