@@ -535,8 +535,8 @@ while the link runs that is also a protocol error. The groups may be skewed by a
 most two lane clocks at the pins. A receive FIFO that overflows while the link
 runs is a protocol error. In link reset an overflow, or read data that looks
 like Align words and holds a group, only costs alignment words and a new search,
-since the adapter sets "alignment received" only after 12 flits have followed its
-lock with no word lost.
+since the adapter sets "alignment received" only 16 flits after its lock, by which
+time a lost word has shown as a misaligned alignment flit.
 
 When it runs, the home returns four Credits for each VC. A request leaves only
 with a credit entry of its VC, and each Credit adds 8 entries. A Credit is judged

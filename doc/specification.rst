@@ -374,19 +374,20 @@ it searches, it pops each group on its own and drops every word that is not an A
 word. Once every group holds an Align word, it holds back only a group whose number
 trails another group's, by dropping that group's word, and the other groups keep
 their words until the trailing groups catch up. It locks when all four show the same
-number. Numbers are compared modulo 16, and a group trails another when its number
-is lower by 1 to 7, which covers every skew that the receive FIFOs can hold. A group
-that no other group leads is therefore never held back, even when another group
-shows the same number. Apart from a restart or a realignment, the aligner drops the
-words of all four groups only when their numbers differ and none trails another, or
-when they have not met within eight core_clk cycles.
+number. Numbers are compared modulo 256, and a group trails another when its number
+is lower by 1 to 127. A group that no other group leads is therefore never held
+back, even when another group shows the same number. A group that the search holds
+fills its FIFO and drops words while the others keep up, so it can trail by more
+than the FIFO's 8 words. Apart from a restart or a realignment, the aligner drops
+the words of all four groups only when their numbers differ and none trails another,
+or when they have not met within eight core_clk cycles.
 
-A hold of the search can fill a FIFO, which then drops the words that arrive. The
-first word written after a drop carries a gap mark, and the aligner drops its
-alignment when a marked word follows the words that it locked on. Such a gap shows
-within 12 flits of the lock, because the writer drops words only while the FIFO's 8
-words are held and until it sees the first pops after the lock, so the packer sets
-"alignment received" only once 12 flits have followed the lock with no gap.
+A hold of the search can fill a FIFO, which then drops the words that arrive, and a
+later lock can be taken on words that such a gap follows. The gap lies within the
+FIFO's 8 words and the few writes before the writer sees the first pops after the
+lock, and the unpacker finds it as a misaligned alignment flit and drops the
+alignment. The packer therefore sets "alignment received" only once 16 flits have
+followed the lock.
 
 Transmit lanes
 ~~~~~~~~~~~~~~

@@ -143,7 +143,6 @@ module cioa (
   logic [3:0]       lane_available;
   logic [3:0][63:0] lane_word;
   logic [3:0]       lane_word_align;
-  logic [3:0]       lane_word_gap;
   logic [3:0]       lane_pop;
   logic [3:0]       lane_overflow;
   logic             flit_valid;
@@ -386,7 +385,6 @@ module cioa (
     .available (lane_available[0]),
     .word      (lane_word[0]),
     .word_align(lane_word_align[0]),
-    .word_gap  (lane_word_gap[0]),
     .overflow  (lane_overflow[0])
   );
 
@@ -401,7 +399,6 @@ module cioa (
     .available (lane_available[1]),
     .word      (lane_word[1]),
     .word_align(lane_word_align[1]),
-    .word_gap  (lane_word_gap[1]),
     .overflow  (lane_overflow[1])
   );
 
@@ -416,7 +413,6 @@ module cioa (
     .available (lane_available[2]),
     .word      (lane_word[2]),
     .word_align(lane_word_align[2]),
-    .word_gap  (lane_word_gap[2]),
     .overflow  (lane_overflow[2])
   );
 
@@ -431,7 +427,6 @@ module cioa (
     .available (lane_available[3]),
     .word      (lane_word[3]),
     .word_align(lane_word_align[3]),
-    .word_gap  (lane_word_gap[3]),
     .overflow  (lane_overflow[3])
   );
 
@@ -442,7 +437,6 @@ module cioa (
     .available (lane_available),
     .word      (lane_word),
     .word_align(lane_word_align),
-    .word_gap  (lane_word_gap),
     .realign   (realign),
     .restart   (restart),
     .pop       (lane_pop),

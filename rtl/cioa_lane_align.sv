@@ -7,7 +7,6 @@ module cioa_lane_align (
   input  logic [3:0]       available,
   input  logic [3:0][63:0] word,
   input  logic [3:0]       word_align,
-  input  logic [3:0]       word_gap,
   input  logic             realign,
   input  logic             restart,
   output logic [3:0]       pop,
@@ -17,7 +16,7 @@ module cioa_lane_align (
   output logic             settled
 );
 
-  localparam int SETTLE_FLITS = 12;
+  localparam int SETTLE_FLITS = 16;
 
   logic [3:0]      held;
   logic [3:0]      shown_align;
@@ -29,9 +28,8 @@ module cioa_lane_align (
   logic            waiting;
   logic [2:0]      wait_count;
   logic            give_up;
-  logic            gap_seen;
   logic            drop_alignment;
-  logic [3:0]      settle_count;
+  logic [4:0]      settle_count;
   logic            lock;
   logic            deliver;
   logic            flit_pop;
@@ -43,15 +41,16 @@ module cioa_lane_align (
     assign sequence_number[group] = word[group][46:39];
   end
 
-  // Find the groups that trail another group. The FIFOs bound the skew to
-  // far less than 8 flits, so the low four bits of the numbers decide.
+  // Find the groups that trail another group. A group held by the search
+  // fills its FIFO and drops words while the others keep up, so it can
+  // trail by more than the FIFO's 8 words, and the whole numbers decide.
   always_comb begin
     behind = 4'b0000;
     for (int group = 0; group < 4; group++) begin
       for (int other = 0; other < 4; other++) begin
-        logic [3:0] lead;
-        lead = sequence_number[other][3:0] - sequence_number[group][3:0];
-        if (other != group && lead != 4'd0 && !lead[3]) begin
+        logic [7:0] lead;
+        lead = sequence_number[other] - sequence_number[group];
+        if (other != group && lead != 8'd0 && !lead[7]) begin
           behind[group] = 1'b1;
         end
       end
@@ -85,12 +84,7 @@ module cioa_lane_align (
   // alignment is dropped. A restart can last as long as a reset input, and
   // groups that stopped popping would overflow and lose words behind the
   // ones that the next lock is taken on.
-  //
-  // A hold of the search can still fill a FIFO, and the words written
-  // before the drop then lack their successors. The first word after a gap
-  // drops an alignment taken ahead of it.
-  assign gap_seen       = aligned && |(held & word_gap);
-  assign drop_alignment = realign || restart || gap_seen;
+  assign drop_alignment = realign || restart;
   assign lock           = !aligned && all_align && all_equal;
   assign deliver        = (&held) && (aligned || lock) && !drop_alignment;
   assign search_drop    = drop_alignment ? held
@@ -123,19 +117,21 @@ module cioa_lane_align (
     end
   end
 
-  // Count the flits since the lock. A gap behind the locked words shows
-  // within the FIFO's eight rows and the few writes that follow before the
-  // writer sees the first pop, so the link waits SETTLE_FLITS before it
-  // reports the alignment to the other side.
+  // Count the flits since the lock. A hold of the search can fill a FIFO,
+  // which then drops words behind those that the lock is taken on. The
+  // gap lies within the FIFO's eight rows and the few writes before the
+  // writer sees the first pops, and the unpacker finds it two cycles later
+  // as a misaligned alignment flit, so the alignment is reported to the
+  // other side only after SETTLE_FLITS.
   always_ff @(posedge clk) begin
     if (reset || drop_alignment || !(aligned || lock)) begin
-      settle_count <= 4'd0;
-    end else if (deliver && settle_count != 4'(SETTLE_FLITS)) begin
-      settle_count <= settle_count + 4'd1;
+      settle_count <= 5'd0;
+    end else if (deliver && settle_count != 5'(SETTLE_FLITS)) begin
+      settle_count <= settle_count + 5'd1;
     end
   end
 
-  assign settled = aligned && (settle_count == 4'(SETTLE_FLITS));
+  assign settled = aligned && (settle_count == 5'(SETTLE_FLITS));
 
   // Register the flit
   always_ff @(posedge clk) begin

@@ -11,7 +11,6 @@ module cioa_rx_lane (
   output logic        available,
   output logic [63:0] word,
   output logic        word_align,
-  output logic        word_gap,
   output logic        overflow
 );
 
@@ -25,16 +24,15 @@ module cioa_rx_lane (
   logic             full;
   logic             overflow_flag;
   logic             overflow_clear;
-  logic             dropped;
   logic [7:0]       row_enable;
-  logic [7:0][64:0] row_data;
+  logic [7:0][63:0] row_data;
   logic [3:0]       read_pointer;
   logic [3:0]       read_gray;
   logic [3:0]       read_next;
   logic [3:0]       write_gray_sync;
   logic             take;
   logic             word_clk;
-  logic [64:0]      head_word;
+  logic [63:0]      head_word;
   logic             overflow_sync;
   logic             overflow_seen;
 
@@ -81,16 +79,6 @@ module cioa_rx_lane (
     end
   end
 
-  // Mark the first word written after a drop. A lock taken on the words
-  // ahead of it has lost their successors and must not be trusted.
-  always_ff @(posedge rx_clk) begin
-    if (rx_reset) begin
-      dropped <= 1'b0;
-    end else begin
-      dropped <= full;
-    end
-  end
-
   cioa_sync u_overflow_clear_sync (
     .clk     (rx_clk),
     .reset   (rx_reset),
@@ -101,7 +89,7 @@ module cioa_rx_lane (
   // Storage rows
   for (genvar row = 0; row < 8; row++) begin : g_row
     logic        row_clk;
-    logic [64:0] row_word;
+    logic [63:0] row_word;
 
     assign row_enable[row] = !rx_reset && !full && (write_pointer[2:0] == row);
 
@@ -113,7 +101,7 @@ module cioa_rx_lane (
     );
 
     always_ff @(posedge row_clk) begin
-      row_word <= {dropped, rx_word};
+      row_word <= rx_word;
     end
 
     assign row_data[row] = row_word;
@@ -141,9 +129,7 @@ module cioa_rx_lane (
     end
   end
 
-  // Hold the popped word and mark Align words and gaps as they leave. Only a
-  // word with its reserved bits clear counts, so that less read data can hold
-  // the search.
+  // Hold the popped word and mark Align words as they leave
   assign head_word = row_data[read_pointer[2:0]];
 
   cioa_clock_gate u_word_gate (
@@ -153,10 +139,11 @@ module cioa_rx_lane (
     .gated_clk  (word_clk)
   );
 
+  // Only a word with its reserved bits clear counts as Align, so that less
+  // read data can hold the aligner's search
   always_ff @(posedge word_clk) begin
-    word       <= head_word[63:0];
+    word       <= head_word;
     word_align <= (head_word[63:48] == 16'hFA1C) && (head_word[29:0] == 30'd0);
-    word_gap   <= head_word[64];
   end
 
   // Report each overflow once
