@@ -58,7 +58,7 @@ bench-phases:
 	$(BENCH_PIN) python3 checks/bench_phases.py --jobs $(BENCH_CORES) $(PHASE_ARGS)
 
 # Runs that fail on the RTL and stand as listed misses in the README
-MISS_RUNS ?= +test=lookalike_stream
+MISS_RUNS ?= "+test=lookalike_exact_stream +seed=2" "+test=lookalike_exact_stream +seed=4"
 
 bench-misses:
 	$(BENCH_PIN) python3 checks/bench_misses.py --jobs $(BENCH_CORES) $(MISS_RUNS)

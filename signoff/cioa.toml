@@ -39,3 +39,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench/wait_never_counted.patch"
 fails = "bench"
+
+# The testbench sends one look-alike word in the partner's last line before its
+# link reset, and needs one link reset at each side
+[[fault]]
+patch = "tests/cases/bench/alignment_reported_at_lock.patch"
+fails = "bench"

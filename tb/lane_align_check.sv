@@ -14,8 +14,8 @@ module lane_align_check (
 );
 
   function automatic bit leads(logic [7:0] ahead, logic [7:0] behind);
-    logic [3:0] lead = ahead[3:0] - behind[3:0];
-    return lead != 4'd0 && !lead[3];
+    logic [7:0] lead = ahead - behind;
+    return lead != 8'd0 && !lead[7];
   endfunction
 
   int checked_steps;
