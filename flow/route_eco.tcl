@@ -106,6 +106,21 @@ for {set pass 0} {$pass < $::env(CIOA_BALANCE_PASSES)} {incr pass} {
 }
 balance::report
 
+# Split the forwarded clocks' delay chains (flow/tx_edges.tcl)
+global_route -start_incremental
+source [file join [file dirname [info script]] tx_edges.tcl]
+foreach net [tx_edges::run] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route their nets again
+global_route -end_incremental
+detailed_route {*}$::all_args
+eco_extract
+
 # Read the constraints again, so that the port budgets follow the balanced
 # tree as sign-off's do: they count from the register whose arrival lies
 # nearest the mean, which the balance moves. In r64, on budgets from before

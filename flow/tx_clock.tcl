@@ -23,7 +23,9 @@ set ::tx_scan_cell BUFx2_ASAP7_75t_SL
 # and the pins missed hold by 19.8 ps at SS (r18). INVx1 and INVx2, and a
 # BUFx2, each took about 40 ps from the group buffer's output at its slow
 # slew, and the pins missed hold by 9.0 and 10.8 ps with 18 to 21 ps of setup
-# to spare (r19, r20). The strong pair is meant to take about 25 ps.
+# to spare (r19, r20). The strong pair is meant to take about 25 ps. After
+# core_clk's routed balance, flow/tx_edges.tcl gives each clock flop a
+# second inverter of its own.
 set ::tx_clock_delay_cells {INVx4_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
 
 # The group nets are routed at twice the width and spacing. At the default
