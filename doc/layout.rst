@@ -651,7 +651,16 @@ buffer before the legalisation that follows the tree, so that the placement
 cannot spread them; the forwarded clocks then reach their pins 178.8 to
 181.8 ps after the tx_clk pin at SS (r96). Where the legalisation puts the
 first INVx4 away from its buffer, its stage takes up to 7.2 ps against
-about 4.5 ps beside it (group 2 in r96; runs/r95.rst). With the
+about 4.5 ps beside it (group 2 in r96; runs/r95.rst). After core_clk's
+routed balance, ``flow/tx_edges.tcl`` gives each clock flop a second
+inverter of its own, an INVx1 for the rising flop and an INVx2 for the
+falling flop, since the clock rises through the XNOR's fast arcs and falls
+through its slow ones: behind one chain its rising edges stood early in
+the data window and its falling edges late, and these reached the pins
+last. On r97's layout, with the routing stage run again, the forwarded
+clocks reach their pins 176.5 to 179.9 ps after the tx_clk pin at SS
+(181.8 ps at most before), and the TX window's worst setup and hold at SS
+are 10.9 and 11.8 ps (10.1 and 9.3 ps before). With the
 group buffers beside the pin, group 0's far flops saw 60.2 ps of clock slew
 at TT (r33); in the middle of the flops they see at most 38.5 ps (r36). A
 root buffer beside the pin, ahead of the group buffers, unloads the port's
@@ -801,6 +810,17 @@ from 55.0 to 25.0 ps apart, and the clock table's skew from 94.4 to 68.2 ps
 (r65). The router's own routed tree repair reached 91.5 ps there (r61), and
 size steps alone 75.4 ps, since smaller buffers soon met the slew bound and
 the rerouted nets moved (r62).
+
+After the balance, ``flow/tx_edges.tcl`` splits each forwarded clock's
+delay chain after its first inverter (see Clock trees). The new and shrunk
+inverters stand beside their flops' clock pins and the clock flops' scan
+buffers beside the flops' outputs, in free sites of the lane region, and
+only their nets are routed again, so the balance and every other route
+stay as they were. The scan buffers had stayed where the placement put the
+clock flops before their cells were gathered, with up to 12 um of wire on
+the flops' outputs in r97. Made after the tree step's repairs instead, the
+same kind of change turned global routing and the balance with it: in two
+trials on r97's placement core_clk's skew came to 76.2 and 84.2 ps at SS.
 
 The ECO then reads the constraints again, so that the port budgets count
 from the register nearest the balanced tree's mean, as sign-off's do, and
