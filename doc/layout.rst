@@ -826,7 +826,15 @@ The ECO then reads the constraints again, so that the port budgets count
 from the register nearest the balanced tree's mean, as sign-off's do, and
 times both corners and mends what routing and the balance left: slew and capacitance, then setup, then
 hold by a buffer ahead of each register pin that misses by less than 5 ps,
-where that pin's setup can take the delay. The placed cells are locked while
+where that pin's setup can take the delay. Setup is mended by threshold
+voltages and sizes, and then on each path that still misses, a hold buffer
+is taken out where every load's hold keeps 10 ps after its early delay, or
+else made the smallest hold buffer that keeps 10 ps. The tree step pads
+hold for the clocks of its time, and the balance moves them after it: in
+trial r98 of release 1.8's RTL, hold buffers of 30 to 68 ps stood on AXI
+read data inputs that missed setup by 3.4 ps at sign-off, and with five
+taken out and thirteen made smaller, sign-off read setup +5.7 ps and hold
++6.8 ps (trial e98). The placed cells are locked while
 the new ones are legalised, and only the nets whose pins changed are routed
 again. Ports are left alone, since the TX launch cells behind them are kept
 from repair, and so is a pin of any other kept cell, which cannot take a

@@ -166,6 +166,117 @@ if {$needed} {
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -sequence {vt_swap size} -skip_cell_moves -verbose
+
+  # Take out or shrink hold buffers on paths that still miss setup, where
+  # the hold of their loads can spare the delay and a guard. The hold
+  # repair of the tree stage pads pins for the skew of its time, and the
+  # routed balance moves the clocks after it. In r98 hold buffers of 30 to
+  # 68 ps stood on AXI read data inputs that missed setup by 3.4 ps. A
+  # smaller hold buffer is narrower and keeps its place.
+  set trim_guard [expr {[info exists ::env(ECO_TRIM_GUARD)] ? $::env(ECO_TRIM_GUARD) : 5}]
+  set hold_floor [expr {$eco_hold_margin + $trim_guard}]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set buffers {}
+    foreach pin [lreverse [[$path path] pins]] {
+      if {![regexp {^(.*)/Y$} [get_full_name $pin] -> cell]} continue
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      if {[[$inst findITerm A] getNet] eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} continue
+
+      # Early delay of the buffer, and the hold slack behind it
+      set delay 0.0
+      foreach edge {rise fall} {
+        set before [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $cell/A] vertices] 0] $edge min]
+        set after [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $cell/Y] vertices] 0] $edge min]
+        if {$before eq "NULL" || $after eq "NULL"} continue
+        set delay [expr {max($delay, [sta::time_sta_ui [$after arrival]] - [sta::time_sta_ui [$before arrival]])}]
+      }
+      set hold [get_property [get_pins $cell/Y] slack_min]
+      if {![string is double -strict $hold]} {
+        utl::error FLW 971 "No hold slack at $cell/Y: $hold"
+      }
+      lappend buffers [list $cell $delay $hold]
+    }
+    if {[llength $buffers]} {
+      dict set candidates $endpoint $buffers
+    }
+  }
+
+  # Take out the first buffer whose loads can spare its whole delay
+  set trims {}
+  dict for {endpoint buffers} $candidates {
+    foreach buffer $buffers {
+      lassign $buffer cell delay hold
+      if {$hold - $delay >= $hold_floor && ![dict exists $trims $cell]} {
+        dict set trims $cell [list $endpoint $delay $hold]
+        dict unset candidates $endpoint
+        break
+      }
+    }
+  }
+  dict for {cell facts} $trims {
+    lassign $facts endpoint delay hold
+    set inst [$block findInst $cell]
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    $input disconnect
+    $output disconnect
+    set wire [$out_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    odb::dbNet_destroy $out_net
+    set locked [lsearch -all -inline -not -exact $locked $inst]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm connect $in_net
+    }
+    puts [format "ECO: took out hold buffer %s (%.1f ps early) on the way to %s, whose hold had %.1f ps" \
+      $cell $delay $endpoint $hold]
+  }
+
+  # Shrink one buffer on each other path, the fastest size that keeps hold
+  set shrunk 0
+  dict for {endpoint buffers} $candidates {
+    foreach buffer $buffers {
+      lassign $buffer cell delay hold
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || ![regexp {^HB([1-4])xp67(_.*)$} [[$inst getMaster] getName] -> size suffix]} continue
+      set kept ""
+      for {set smaller 1} {$smaller < $size} {incr smaller} {
+        replace_cell $cell HB${smaller}xp67$suffix
+        set now [get_property [get_pins $cell/Y] slack_min]
+        if {[string is double -strict $now] && $now >= $hold_floor} {
+          set kept HB${smaller}xp67$suffix
+          break
+        }
+      }
+      if {$kept eq ""} {
+        replace_cell $cell HB${size}xp67$suffix
+        continue
+      }
+      incr shrunk
+      puts [format "ECO: hold buffer %s from HB%dxp67 to %s on the way to %s, hold %.1f to %.1f ps" \
+        $cell $size $kept $endpoint $hold $now]
+      break
+    }
+  }
+  puts "ECO: [dict size $trims] hold buffers taken out, $shrunk made smaller"
+
   # Hold is mended pin by pin, with a buffer ahead of each register or
   # macro pin that misses, where its setup slack can take the delay. The
   # stock repair also works on the TX pins, whose launch cells are kept, and
