@@ -91,3 +91,6 @@ r94,2b4fc74+,tree stage of r92's placement again (trial: first delay inverter he
 r95,2b4fc74,make signoff stopped at routing (routed ECO setup -15.9 ps at SS on a txn row clock gate enable; change taken back in 3eaf08f),-,-,-,-,-,-,-
 r96,3eaf08f,sign-off with the audits (SIGNOFF PASS; closing run of release 1.7; packer keeps free data slots for waiting write-backs; routed balance took out two single-load buffers; core_clk skew 78.2 ps at SS; TX pins 172.1 to 181.8 ps at SS; 12097 repair buffers and inverters),10.0,0.0,6.3,-,0,14644,88384
 r97,13a7bce,sign-off with the audits (SIGNOFF PASS 30 passed with the record check; testbench of issue 40 and its fault; RTL and flow of release 1.7; layout figures equal to r96),10.0,0.0,6.3,-,0,14644,88384
+r98,ce8ac2a,final layout (trial: first flow of issue 43's RTL with the gap mark; routed ECO setup -9.0 ps at SS; signoff --only slack setup -3.4 ps on four AXI read data registers behind hold buffers; hold +6.8 ps),-3.4,-6.8,6.8,-,-,-,-
+e98,ce8ac2a+,routing stage of r98 again with the routed ECO step of 4a9f883 (trial: routed ECO takes out 5 hold buffers and shrinks 13 on paths that miss setup; ECO setup +0.1 ps; signoff --only slack setup +5.7 ps and hold +6.8 ps),5.7,0.0,6.8,-,-,-,-
+x97,613a7e7,tree to final stages of r97's placement again (trial: forwarded clock edges on delay inverters of their own after the routed balance; TX pins 172.1 to 179.9 ps at SS; TX window setup 10.9 and hold 11.8 ps; core_clk skew 78.2 ps),-,-,-,-,-,-,-
