@@ -234,7 +234,8 @@ mean over lines 100 to 250 of a stream of 400 lines, in lane clocks per line.
 They were measured with ``make bench-round-trip`` at commit b11aa90, whose
 RTL and testbench are those of release 1.7 (test=workload, seed 1, the home's
 latency set by ``+home_latency_ns``; run record of release 1.7, Stream
-figures). The 75 ns row is the run that the sign-off's testbench
+figures). Release 1.8's RTL (commit 4a9f883) gives the same figures at 75
+and 100 ns. The 75 ns row is the run that the sign-off's testbench
 makes, and sign-off gives the same two figures. The write stream's limit
 holds at every phase of the clocks: ``make bench-phases`` runs write streams
 with the home at 20, 40, 60, 75 and 77 ns and core_clk started at 16 phases
@@ -542,9 +543,9 @@ The tolerance is set from the sources of difference between the two sides:
   rising axi_awvalid reached a register through such an arc, and the SS
   model was 7.1 ps optimistic on its hold. Since release 1.3 synthesis uses
   neither cell (FAx1 is kept out, HAxp5 is among the platform's barred xp
-  cells), no path of the block passes such an arc. In r96's models (release
-  1.7) every figure is within 0.5 ps of the block's at SS and 0.4 ps at FF,
-  and the clock figures within 0.5 ps of the clock table.
+  cells), no path of the block passes such an arc. In r99's models (release
+  1.8) every figure is within 0.6 ps of the block's at SS and 0.4 ps at FF,
+  and the clock figures within 0.6 ps of the clock table.
 
 A model figure that hides delay or constraint from the chip is optimistic and
 can hide a setup or hold miss at the chip. A pessimistic figure only costs
@@ -558,7 +559,7 @@ the block's, early figures when it is higher.
 
 The table gives the range of differences of each port, model less block, over
 its figures, clock edges and data edges, from ``flow-check-model`` on the views
-of r96, 128 figures at each corner (runs/model_r96.txt; printed by
+of r99, 128 figures at each corner (runs/model_r99.txt; printed by
 ``flow/integration_tables.py --model``). Figures on a path through a register
 file rest on the register files' typical-only Liberty view and are estimates;
 the check marks every such figure.
@@ -574,73 +575,73 @@ the check marks every such figure.
    * - AXI4 in
      - axi_awvalid
      - hold, setup
-     - -0.2 to 0.2
-     - -0.0 to -0.0
+     - 0.0 to 0.0
+     - -0.1 to 0.1
    * - AXI4 in
      - axi_wdata[0]
      - hold, setup
-     - -0.2 to 0.1
+     - -0.1 to 0.3
      - 0.0 to 0.0
    * - AXI4 in
      - axi_wdata[255]
      - hold, setup
      - -0.1 to 0.2
-     - -0.0 to 0.1
+     - -0.1 to 0.1
    * - AXI4 in
      - axi_araddr[47]
      - hold, setup
-     - -0.2 to 0.1
      - -0.1 to 0.1
+     - 0.0 to 0.0
    * - AXI4 in
      - axi_rready
      - hold, setup
-     - -0.2 to 0.0
-     - 0.0 to 0.0 (estimate)
+     - 0.0 to 0.0
+     - -0.1 to 0.1 (estimate)
    * - AXI4 out
      - axi_awready
      - early, late
-     - -0.4 to -0.2
+     - -0.2 to 0.0
      - -0.2 to 0.1
    * - AXI4 out
      - axi_rvalid
      - early, late
-     - -0.4 to 0.4
-     - -0.2 to 0.3
+     - -0.1 to 0.4
+     - -0.1 to 0.3
    * - AXI4 out
      - axi_rdata[0]
      - early, late
-     - -0.4 to -0.0
-     - -0.2 to 0.1
+     - -0.2 to 0.2
+     - -0.2 to 0.2
    * - AXI4 out
      - axi_rdata[255]
      - early, late
-     - -0.4 to -0.2
+     - -0.1 to 0.2
      - -0.2 to 0.3
    * - AXI4 out
      - axi_bid[7]
      - early, late
-     - -0.3 to 0.4
-     - -0.3 to 0.1
+     - -0.4 to 0.2
+     - 0.0 to 0.2
    * - AXI4-Lite in
      - csr_awvalid
      - hold, setup
-     - -0.2 to 0.1
-     - -0.0 to -0.0
+     - -0.1 to 0.1
+     - 0.0 to 0.0
    * - AXI4-Lite in
      - csr_wdata[0]
      - hold, setup
-     - -0.2 to 0.1
-     - -0.0 to -0.0
+     - -0.1 to 0.1
+     - -0.0 to 0.1
    * - AXI4-Lite out
      - csr_rdata[0]
      - early, late
-     - -0.4 to 0.5
-     - -0.2 to 0.3
+     - -0.2 to 0.6
+     - -0.2 to 0.4
    * - AXI4-Lite out
      - csr_awready
      - early, late
      - -0.4 to 0.3
-     - -0.2 to 0.3
+     - -0.3 to 0.3
    * - AXI4-Lite out
      - csr_wready
      - early, late
@@ -655,17 +656,17 @@ the check marks every such figure.
      - csr_arready
      - early, late
      - -0.4 to 0.3
-     - -0.2 to 0.3
+     - -0.3 to 0.3
    * - AXI4-Lite out
      - csr_rvalid
      - early, late
-     - -0.4 to 0.4
-     - -0.2 to 0.3
+     - -0.4 to 0.2
+     - -0.3 to 0.3
    * - AXI4-Lite out
      - csr_irq
      - early, late
-     - -0.4 to 0.4
-     - -0.2 to 0.3
+     - -0.4 to 0.3
+     - -0.3 to 0.3
    * - RX data
      - rx_data[0]
      - hold, setup
@@ -679,18 +680,18 @@ the check marks every such figure.
    * - RX data
      - rx_data[127]
      - hold, setup
-     - -0.2 to 0.2
-     - -0.1 to 0.1
+     - -0.0 to 0.1
+     - -0.1 to -0.0
    * - TX data
      - tx_data[0]
      - early, late
      - -0.3 to -0.0
-     - -0.2 to -0.1
+     - -0.2 to -0.0
    * - TX data
      - tx_data[127]
      - early, late
-     - -0.3 to -0.1
-     - -0.2 to -0.2
+     - -0.3 to -0.0
+     - -0.2 to -0.1
    * - scan in
      - scan_in[0]
      - setup
@@ -699,18 +700,18 @@ the check marks every such figure.
    * - scan in
      - scan_in[19]
      - setup
-     - -0.1 to 0.0
-     - -0.1 to -0.0
+     - 0.0 to 0.2
+     - 0.1 to 0.1
    * - scan out
      - scan_out[0]
      - early, late
-     - -0.3 to 0.4
-     - -0.2 to 0.4
+     - -0.2 to 0.5
+     - -0.1 to 0.4
    * - scan out
      - scan_out[15]
      - early, late
-     - -0.1 to 0.2
-     - -0.1 to 0.1
+     - -0.2 to 0.4
+     - -0.0 to 0.1
 
 Note that without derates on the model the clock-to-output figures differ
 from the block's by the 5% (25 ps at SS on axi_rvalid), which is why the check
@@ -719,10 +720,10 @@ applies the mode's derates on both sides, as the chip must.
 Lane and clock tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-These are the tables of layout r96, the layout of release 1.7, timed on its
+These are the tables of layout r99, the layout of release 1.8, timed on its
 final database and SPEF one corner a session with the derates
 (``make flow-lane-table`` and ``make flow-clock-report`` with FLOW_STAGE=6_final;
-runs/lanes_r96.txt and runs/clocks_r96.txt). Margins and arrivals are in ps.
+runs/lanes_r99.txt and runs/clocks_r99.txt). Margins and arrivals are in ps.
 Both tables are printed by ``flow/integration_tables.py`` from those files.
 
 The window margin at the pins of every lane group and edge. An RX row times
@@ -741,100 +742,100 @@ forwarded clock and the 60 ps window.
      - Hold, FF
    * - RX 0
      - rise
-     - 120.2
-     - 74.5
-     - 122.4
-     - 103.3
+     - 89.5
+     - 73.2
+     - 109.1
+     - 103.0
    * - RX 0
      - fall
-     - 113.8
-     - 64.3
-     - 120.6
-     - 97.0
+     - 78.3
+     - 62.8
+     - 105.4
+     - 96.7
    * - TX 0
      - rise
-     - 13.1
+     - 9.7
+     - 23.1
+     - 17.2
+     - 36.1
+   * - TX 0
+     - fall
+     - 14.3
+     - 16.9
+     - 16.2
+     - 33.8
+   * - RX 1
+     - rise
+     - 121.5
+     - 74.5
+     - 123.7
+     - 103.2
+   * - RX 1
+     - fall
+     - 114.9
+     - 63.7
+     - 121.8
+     - 96.9
+   * - TX 1
+     - rise
+     - 12.5
+     - 21.7
      - 20.5
-     - 20.6
-     - 33.9
-   * - TX 0
+     - 34.0
+   * - TX 1
      - fall
-     - 19.0
-     - 10.6
-     - 20.4
-     - 28.5
-   * - RX 1
+     - 16.7
+     - 14.8
+     - 19.3
+     - 31.0
+   * - RX 2
      - rise
-     - 94.6
-     - 75.6
-     - 111.3
+     - 121.4
+     - 76.0
+     - 123.9
      - 104.1
-   * - RX 1
-     - fall
-     - 85.0
-     - 65.3
-     - 108.7
-     - 97.7
-   * - TX 1
-     - rise
-     - 10.1
-     - 23.6
-     - 18.3
-     - 36.2
-   * - TX 1
-     - fall
-     - 17.6
-     - 10.0
-     - 18.6
-     - 27.6
-   * - RX 2
-     - rise
-     - 122.9
-     - 75.2
-     - 123.5
-     - 103.7
    * - RX 2
      - fall
-     - 115.7
-     - 64.7
-     - 121.7
-     - 97.4
+     - 114.7
+     - 65.6
+     - 121.8
+     - 97.8
    * - TX 2
      - rise
-     - 12.0
+     - 11.9
      - 19.2
-     - 19.6
-     - 31.6
+     - 19.0
+     - 32.1
    * - TX 2
      - fall
-     - 18.4
-     - 9.3
-     - 19.6
-     - 27.0
-   * - RX 3
-     - rise
-     - 96.8
-     - 75.0
-     - 112.2
-     - 103.5
-   * - RX 3
-     - fall
-     - 87.0
-     - 64.7
-     - 110.2
-     - 97.2
-   * - TX 3
-     - rise
-     - 10.7
-     - 22.1
-     - 18.5
-     - 34.9
-   * - TX 3
-     - fall
-     - 15.7
+     - 15.3
      - 13.4
-     - 17.7
-     - 30.9
+     - 17.2
+     - 30.4
+   * - RX 3
+     - rise
+     - 96.3
+     - 75.2
+     - 111.7
+     - 103.7
+   * - RX 3
+     - fall
+     - 86.7
+     - 64.8
+     - 109.7
+     - 97.4
+   * - TX 3
+     - rise
+     - 12.1
+     - 20.8
+     - 20.2
+     - 32.4
+   * - TX 3
+     - fall
+     - 16.9
+     - 14.5
+     - 19.3
+     - 30.8
 
 Insertion delay and skew of every clock against its cap, counted from the
 block's clock pins, to which the chip balances its trees. Each sink's arrival
@@ -861,238 +862,238 @@ The rows marked FAIL stand open in the block's pending list.
      - Result
    * - core_clk pin, the driver's delay
      - none
-     - 10.2 to 14.8 (4.6)
-     - 5.2 to 6.7 (1.5)
+     - 7.2 to 11.1 (3.9)
+     - 4.0 to 5.4 (1.4)
      - info
    * - rx_clk0 pin, the driver's delay
      - none
-     - 16.8 to 27.7 (10.9)
-     - 9.6 to 13.6 (4.0)
+     - 17.2 to 28.3 (11.1)
+     - 9.8 to 13.8 (4.0)
      - info
    * - rx_clk1 pin, the driver's delay
      - none
-     - 16.5 to 27.3 (10.8)
-     - 9.3 to 13.3 (4.0)
+     - 16.6 to 27.4 (10.8)
+     - 9.4 to 13.4 (4.0)
      - info
    * - rx_clk2 pin, the driver's delay
      - none
-     - 16.4 to 27.2 (10.8)
-     - 9.4 to 13.4 (4.0)
+     - 16.2 to 26.9 (10.7)
+     - 9.3 to 13.3 (4.0)
      - info
    * - rx_clk3 pin, the driver's delay
      - none
-     - 16.5 to 27.3 (10.8)
+     - 16.6 to 27.4 (10.8)
      - 9.4 to 13.3 (3.9)
      - info
    * - tx_clk pin, the driver's delay
      - none
-     - 38.0 to 62.4 (24.4)
-     - 20.0 to 28.3 (8.3)
+     - 37.6 to 61.8 (24.2)
+     - 19.8 to 28.1 (8.3)
      - info
    * - core_clk every register clock pin, rise
      - none
-     - 249.7 to 325.0 (78.2)
-     - 150.8 to 217.3 (67.6)
+     - 262.9 to 333.5 (73.3)
+     - 161.4 to 223.5 (63.1)
      - info
    * - core_clk every register clock pin, fall
      - none
-     - 254.1 to 335.4 (83.8)
-     - 156.1 to 233.3 (78.3)
+     - 267.9 to 349.4 (84.0)
+     - 166.6 to 241.5 (76.0)
      - info
    * - rx_clk0 every register clock pin, rise
      - none
-     - 29.1 to 99.0 (77.4)
-     - 17.2 to 64.8 (50.7)
+     - 30.6 to 98.5 (75.4)
+     - 18.7 to 62.5 (46.9)
      - info
    * - rx_clk0 every register clock pin, fall
      - none
-     - 29.4 to 98.7 (75.4)
-     - 17.6 to 68.2 (53.5)
+     - 31.0 to 97.0 (72.1)
+     - 19.2 to 65.3 (49.1)
      - info
    * - rx_clk1 every register clock pin, rise
      - none
-     - 29.3 to 99.9 (78.0)
-     - 17.8 to 64.0 (49.3)
+     - 30.1 to 98.5 (75.7)
+     - 18.6 to 62.9 (47.4)
      - info
    * - rx_clk1 every register clock pin, fall
      - none
-     - 29.7 to 98.3 (74.6)
-     - 18.3 to 66.5 (51.1)
+     - 30.5 to 97.0 (72.5)
+     - 19.0 to 65.4 (49.3)
      - info
    * - rx_clk2 every register clock pin, rise
      - none
-     - 29.2 to 98.5 (76.7)
-     - 17.5 to 63.7 (49.3)
+     - 29.3 to 96.2 (74.3)
+     - 17.8 to 61.2 (46.5)
      - info
    * - rx_clk2 every register clock pin, fall
      - none
-     - 29.5 to 97.5 (74.0)
-     - 18.0 to 66.6 (51.6)
+     - 29.6 to 95.0 (71.5)
+     - 18.2 to 63.7 (48.4)
      - info
    * - rx_clk3 every register clock pin, rise
      - none
-     - 28.9 to 96.6 (75.1)
-     - 17.4 to 61.0 (46.7)
+     - 29.1 to 96.4 (74.7)
+     - 17.6 to 61.2 (46.7)
      - info
    * - rx_clk3 every register clock pin, fall
      - none
-     - 29.4 to 95.1 (71.8)
-     - 17.9 to 63.7 (48.7)
+     - 29.6 to 95.1 (71.6)
+     - 18.1 to 63.7 (48.5)
      - info
    * - tx_clk every register clock pin, rise
      - none
-     - 45.4 to 134.0 (102.6)
-     - 28.0 to 91.7 (69.5)
+     - 45.4 to 136.2 (104.8)
+     - 28.4 to 94.8 (72.2)
      - info
    * - tx_clk every register clock pin, fall
      - none
-     - 48.8 to 144.4 (106.7)
-     - 30.1 to 100.7 (75.9)
+     - 48.7 to 147.8 (110.0)
+     - 30.5 to 104.3 (79.1)
      - info
    * - core_clk registers and register files
      - 350 / 80
-     - 249.7 to 325.0 (78.2)
-     - 150.8 to 217.3 (67.6)
+     - 262.9 to 333.5 (73.3)
+     - 161.4 to 223.5 (63.1)
      - pass
    * - core_clk at the ctrl_clk gate
      - none
-     - 179.8 to 205.9 (29.0)
-     - 115.8 to 132.1 (17.4)
+     - 186.3 to 213.4 (29.8)
+     - 118.3 to 134.7 (17.4)
      - info
    * - ctrl_clk registers, from the core_clk pin
      - 420
-     - 262.2 to 304.2 (44.9)
-     - 165.5 to 191.2 (26.9)
+     - 274.2 to 327.3 (55.9)
+     - 170.7 to 204.2 (34.6)
      - pass
    * - ctrl_clk_out pin, from the core_clk pin
      - 420
-     - 282.5 to 325.7 (46.1)
-     - 177.7 to 203.2 (26.7)
+     - 294.9 to 339.7 (47.6)
+     - 183.3 to 209.3 (27.1)
      - pass
    * - rx_clk0 every sink
      - 120
-     - 29.1 to 99.0 (77.4)
-     - 17.2 to 64.8 (50.7)
+     - 30.6 to 98.5 (75.4)
+     - 18.7 to 62.5 (46.9)
      - pass
    * - rx_clk0 capture flops
      - 120 / 20
-     - 29.1 to 40.8 (19.2)
-     - 17.2 to 26.0 (11.9)
+     - 30.6 to 41.1 (18.0)
+     - 18.7 to 26.1 (10.5)
      - pass
    * - rx_clk1 every sink
      - 120
-     - 29.3 to 99.9 (78.0)
-     - 17.8 to 64.0 (49.3)
+     - 30.1 to 98.5 (75.7)
+     - 18.6 to 62.9 (47.4)
      - pass
    * - rx_clk1 capture flops
      - 120 / 20
-     - 29.3 to 40.6 (18.7)
-     - 17.8 to 26.0 (11.3)
+     - 30.1 to 40.6 (17.8)
+     - 18.6 to 25.8 (10.3)
      - pass
    * - rx_clk2 every sink
      - 120
-     - 29.2 to 98.5 (76.7)
-     - 17.5 to 63.7 (49.3)
+     - 29.6 to 96.2 (73.9)
+     - 18.2 to 61.2 (46.1)
      - pass
    * - rx_clk2 capture flops
      - 120 / 20
-     - 29.2 to 40.2 (18.4)
-     - 17.5 to 25.5 (11.1)
+     - 29.6 to 39.9 (17.6)
+     - 18.2 to 25.3 (10.2)
      - pass
    * - rx_clk3 every sink
      - 120
-     - 28.9 to 96.6 (75.1)
-     - 17.4 to 61.0 (46.7)
+     - 29.1 to 96.4 (74.7)
+     - 17.6 to 61.2 (46.7)
      - pass
    * - rx_clk3 capture flops
      - 120 / 20
-     - 28.9 to 40.5 (19.0)
-     - 17.4 to 25.9 (11.6)
+     - 29.1 to 40.3 (18.6)
+     - 17.6 to 25.7 (11.2)
      - pass
    * - tx_clk registers
      - none
-     - 46.3 to 134.0 (101.7)
-     - 29.3 to 91.7 (68.2)
+     - 45.4 to 136.2 (104.8)
+     - 28.4 to 94.8 (72.2)
      - info
    * - tx_clk launch flops of group 0
      - none
-     - 47.3 to 80.6 (47.3)
-     - 30.5 to 50.3 (25.7)
+     - 47.2 to 78.3 (45.1)
+     - 30.2 to 47.8 (23.4)
      - info
    * - tx_clk launch flops of group 1
      - none
-     - 47.6 to 79.2 (45.6)
-     - 30.1 to 48.8 (24.0)
+     - 46.5 to 78.4 (45.9)
+     - 29.5 to 48.8 (25.1)
      - info
    * - tx_clk launch flops of group 2
      - none
-     - 46.3 to 80.6 (48.3)
-     - 29.3 to 50.8 (27.3)
+     - 45.9 to 79.5 (47.6)
+     - 28.8 to 49.3 (26.3)
      - info
    * - tx_clk launch flops of group 3
      - none
-     - 47.5 to 79.3 (45.8)
-     - 30.8 to 49.2 (24.2)
+     - 45.4 to 79.6 (48.2)
+     - 28.4 to 50.0 (27.4)
      - info
    * - tx_clk to the tx_data pins of group 0
      - 150
-     - 130.2 to 172.1 (55.9)
-     - 79.3 to 105.2 (31.7)
+     - 130.1 to 172.6 (56.4)
+     - 78.6 to 106.0 (33.2)
      - FAIL
    * - tx_clk to tx_fwd_clk0
      - 150
-     - 140.7 to 181.4 (54.7)
-     - 86.2 to 109.0 (28.6)
+     - 138.1 to 176.1 (52.0)
+     - 83.8 to 104.9 (26.9)
      - FAIL
    * - group 0 bits to their forwarded edge
      - none
-     - skew 60.8
-     - skew 32.8
+     - skew 54.3
+     - skew 27.5
      - info
    * - tx_clk to the tx_data pins of group 1
      - 150
-     - 130.0 to 172.6 (56.0)
-     - 79.3 to 105.7 (32.3)
+     - 129.4 to 170.0 (54.6)
+     - 77.8 to 103.5 (31.5)
      - FAIL
    * - tx_clk to tx_fwd_clk1
      - 150
-     - 138.3 to 180.2 (55.9)
-     - 84.2 to 107.5 (29.1)
+     - 138.5 to 176.0 (51.5)
+     - 84.8 to 105.8 (26.8)
      - FAIL
    * - group 1 bits to their forwarded edge
      - none
-     - skew 61.2
-     - skew 33.5
+     - skew 56.3
+     - skew 30.1
      - info
    * - tx_clk to the tx_data pins of group 2
      - 150
-     - 129.9 to 172.8 (57.0)
-     - 77.9 to 106.2 (34.1)
+     - 129.4 to 173.3 (57.9)
+     - 77.4 to 106.7 (35.1)
      - FAIL
    * - tx_clk to tx_fwd_clk2
      - 150
-     - 141.4 to 181.8 (54.5)
-     - 86.8 to 109.7 (28.7)
+     - 140.6 to 178.5 (51.8)
+     - 86.0 to 107.2 (27.0)
      - FAIL
    * - group 2 bits to their forwarded edge
      - none
-     - skew 61.8
-     - skew 34.2
+     - skew 57.7
+     - skew 30.6
      - info
    * - tx_clk to the tx_data pins of group 3
      - 150
-     - 129.8 to 173.3 (57.5)
-     - 78.9 to 106.5 (33.4)
+     - 128.7 to 170.5 (55.8)
+     - 76.8 to 104.4 (33.4)
      - FAIL
    * - tx_clk to tx_fwd_clk3
      - 150
-     - 139.0 to 178.8 (53.9)
-     - 85.1 to 107.2 (28.0)
+     - 138.6 to 176.9 (52.3)
+     - 85.3 to 106.9 (27.4)
      - FAIL
    * - group 3 bits to their forwarded edge
      - none
-     - skew 58.0
-     - skew 30.4
+     - skew 56.8
+     - skew 30.5
      - info
 
 
@@ -1124,8 +1125,9 @@ their rows. It holds each figure within the tolerance of Accuracy of the
 timing models (2 ps optimistic, 6 ps pessimistic). A late figure is
 optimistic when the model's is lower, an early one when it is higher. On the
 views of r66 (release 1.3), model less table, in ps, as below. On r72's
-views every difference is within 0.4 ps at SS and 0.5 ps at FF, and on
-r96's (release 1.7) within 0.4 ps at SS and 0.5 ps at FF.
+views every difference is within 0.4 ps at SS and 0.5 ps at FF, on r96's
+(release 1.7) within 0.4 ps at SS and 0.5 ps at FF, and on r99's (release
+1.8) within 0.5 ps at SS and 0.6 ps at FF.
 
 .. list-table::
    :header-rows: 1

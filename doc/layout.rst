@@ -10,7 +10,7 @@ run and check the flow. ``tools/README.rst`` says which tool runs each step.
 .. image:: placement.png
    :width: 100%
 
-The picture shows the cells of r96's final layout (release 1.7) by unit and
+The picture shows the cells of r99's final layout (release 1.8) by unit and
 the 21 register files in dark grey: the write and read buffers across the
 middle, the hazard ways above them at the middle with the hazard table
 around them, the header store below. The marks
@@ -648,8 +648,7 @@ INVx4, which puts their edge into the middle of the 60 ps window. The first
 INVx4 abuts the group buffer, and the clock's launch cells (its two flops,
 XNOR and mixing XORs) are set halfway between its port buffer and the group
 buffer before the legalisation that follows the tree, so that the placement
-cannot spread them; the forwarded clocks then reach their pins 178.8 to
-181.8 ps after the tx_clk pin at SS (r96). Where the legalisation puts the
+cannot spread them. Where the legalisation puts the
 first INVx4 away from its buffer, its stage takes up to 7.2 ps against
 about 4.5 ps beside it (group 2 in r96; runs/r95.rst). After core_clk's
 routed balance, ``flow/tx_edges.tcl`` gives each clock flop a second
@@ -660,7 +659,9 @@ the data window and its falling edges late, and these reached the pins
 last. On r97's layout, with the routing stage run again, the forwarded
 clocks reach their pins 176.5 to 179.9 ps after the tx_clk pin at SS
 (181.8 ps at most before), and the TX window's worst setup and hold at SS
-are 10.9 and 11.8 ps (10.1 and 9.3 ps before). With the
+are 10.9 and 11.8 ps (10.1 and 9.3 ps before). In r99 (release 1.8) the
+forwarded clocks reach their pins 176.0 to 178.5 ps and the data pins
+170.0 to 173.3 ps after the tx_clk pin at SS. With the
 group buffers beside the pin, group 0's far flops saw 60.2 ps of clock slew
 at TT (r33); in the middle of the flops they see at most 38.5 ps (r36). A
 root buffer beside the pin, ahead of the group buffers, unloads the port's
@@ -766,7 +767,7 @@ Routing
 .. image:: routed.png
    :width: 100%
 
-The picture shows the metals M1 to M9 of r96, the whole block on the left
+The picture shows the metals M1 to M9 of r99, the whole block on the left
 and a window of 12 um around the tx_clk pin, among the TX pins of groups 1 and 2, on
 the right. M7 to M9, which carry the wide supply straps, are hatched, so
 that the signal routing below them stays visible (``flow-picture-routed``).
@@ -953,11 +954,11 @@ named check to fail.
 Results
 -------
 
-The closing run r96 of release 1.7 (``make signoff`` from a clean clone of
-commit 3eaf08f, runs/r96.rst) against the targets. The clock figures come
+The closing run r99 of release 1.8 (``make signoff`` from a clean clone of
+commit 4a9f883, runs/r99.rst) against the targets. The clock figures come
 from ``flow-clock-report`` and the lane margins from ``flow-lane-table`` on
 the final database and its SPEF, one corner a session, derates included, and
-count from the clock pins (runs/clocks_r96.txt, runs/lanes_r96.txt). Figures
+count from the clock pins (runs/clocks_r99.txt, runs/lanes_r99.txt). Figures
 that rest on the register files' typical-only view are estimates.
 
 .. list-table::
@@ -966,46 +967,46 @@ that rest on the register files' typical-only view are estimates.
 
    * - Figure
      - Target
-     - r96
+     - r99
    * - Die, utilization at the floorplan
      - 2:1 at 53%, at most 36,200 um2
      - 266.76 x 135.54 um (36,157 um2), 53.4%
    * - Cells after synthesis, after routing (fill and taps aside)
      - about 71,000 synthesized
-     - 72,572, 88,384 (12,097 repair buffers and inverters)
+     - 73,064, 88,597 (11,857 repair buffers and inverters)
    * - Setup and hold, func and shift, SS, TT and FF
      - 0 ps
-     - met, worst setup +10.0 ps, worst hold +6.3 ps (estimates)
+     - met, worst setup +6.5 ps, worst hold +6.5 ps (estimates)
    * - TX bits against their forwarded edge, SS
      - within 60 ps
-     - setup +10.1 ps, hold +9.3 ps
+     - setup +9.7 ps, hold +13.4 ps
    * - RX window margin, SS
      - 0 ps
-     - setup +85.0 ps, hold +64.3 ps
+     - setup +78.3 ps, hold +62.8 ps
    * - core_clk insertion and skew, SS (FF)
      - 350 ps, 80 ps
-     - 249.7 to 325.0 ps, 78.2 ps (67.6 ps)
+     - 262.9 to 333.5 ps, 73.3 ps (63.1 ps)
    * - ctrl_clk insertion from the core_clk pin, SS
      - at most 420 ps
-     - 262.2 to 304.2 ps
+     - 274.2 to 327.3 ps
    * - rx_clk insertion to every sink, SS
      - at most 120 ps
-     - 96.6 to 99.9 ps at the latest
+     - 96.2 to 98.5 ps at the latest
    * - Skew across a group's capture flops at their edges, SS
      - at most 20 ps
-     - 18.4 to 19.2 ps
+     - 17.6 to 18.6 ps
    * - tx_clk at the TX pins, SS
      - within 150 ps
-     - 172.1 to 181.8 ps (open)
+     - 170.0 to 178.5 ps (open)
    * - Clock pin slew at TT
      - at most 60 ps
-     - 57.1 ps at worst (an RX row flop)
+     - 57.2 ps at worst (an RX row flop)
    * - Static drop per rail
      - at most 2%
-     - 0.64%
+     - 0.69%
    * - SLVT share
      - at most 32%
-     - 16.4%
+     - 17.4%
    * - DRC, LVS, routing
      - clean
      - pass

@@ -94,3 +94,4 @@ r97,13a7bce,sign-off with the audits (SIGNOFF PASS 30 passed with the record che
 r98,ce8ac2a,final layout (trial: first flow of issue 43's RTL with the gap mark; routed ECO setup -9.0 ps at SS; signoff --only slack setup -3.4 ps on four AXI read data registers behind hold buffers; hold +6.8 ps),-3.4,-6.8,6.8,-,-,-,-
 e98,ce8ac2a+,routing stage of r98 again with the routed ECO step of 4a9f883 (trial: routed ECO takes out 5 hold buffers and shrinks 13 on paths that miss setup; ECO setup +0.1 ps; signoff --only slack setup +5.7 ps and hold +6.8 ps),5.7,0.0,6.8,-,-,-,-
 x97,613a7e7,tree to final stages of r97's placement again (trial: forwarded clock edges on delay inverters of their own after the routed balance; TX pins 172.1 to 179.9 ps at SS; TX window setup 10.9 and hold 11.8 ps; core_clk skew 78.2 ps),-,-,-,-,-,-,-
+r99,4a9f883,sign-off with the audits (SIGNOFF PASS; closing run of release 1.8; aligner reports alignment 16 flits after the lock and compares whole numbers; routed ECO took out no hold buffer; forwarded clock edge inverters; core_clk skew 73.3 ps at SS; TX pins 170.0 to 178.5 ps at SS; 11857 repair buffers and inverters),6.5,0.0,6.5,-,0,14673,88597
