@@ -55,8 +55,9 @@ pin back within 181.6 ps:
   tx_fwd_clk0 to 3 reach their pins in 176.0 to 178.5 ps at SS.
 - The routed ECO takes out or shrinks hold buffers on paths that still miss
   setup, where their loads keep 10 ps of hold (flow/route_eco.tcl; doc/layout.rst,
-  Routing). On r99 it had nothing to do; on the first layout of the new RTL
-  it took sign-off setup from -3.4 to +5.7 ps (runs/r98.rst).
+  Routing). On r99 it had nothing to do; on trial r98, the first layout of
+  an earlier form of the aligner, it took sign-off setup from -3.4 to +5.7 ps
+  (runs/r98.rst).
 
 In r99 the worst path out of a register file meets setup at SS by 81.3 ps
 (hazard way 0 to the issue decision), the worst into one by 17.7 ps (the
